@@ -1,0 +1,212 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone,
+by reviewers who had no part in it. They worked concrete cases through it and
+recomputed its budgets, and reported only faults that they could show with a
+failing case. Rows R1 to R15 are that review. Rows S1 to S5 come from a second
+review of the fixed plan. The specification carries
+every fix. The last column names the bench run (``+test=...``), model or
+script that must show it, and results are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An MMA's done reaches the table while its last column still waits in
+       the quadrant's write-back buffer. A LOAD of that column decoded in the
+       next cycle is not held, reaches the banks first and returns the old
+       accumulator.
+     - high
+     - Every load read checks its column's pending bit in the quadrant,
+       whether it was held or not.
+     - ``hazards``, with the load decoded in the cycle after the done on each
+       quadrant. Pipeline model (``make model``).
+   * - R2
+     - With one broadcast queue per quadrant, a K loop of four MMAs ahead of
+       an independent LOAD leaves ``rf_ld`` idle for about 770 cycles, so a
+       column cannot reach the registers every four cycles.
+     - medium
+     - Separate MMA and load queues in each quadrant, each with its own
+       credit.
+     - ``workload`` (``cycles_per_column``). ``hazards`` with a K loop and an
+       independent load.
+   * - R3
+     - If an outgoing stream's ready were registered, its slice would learn of
+       a transfer a cycle late. A beat is then sent twice while ready stays
+       high, or lost when ready falls.
+     - medium
+     - The ready pin of an outgoing stream goes through its buffer straight to
+       the slice. Incoming streams capture every cycle and qualify with their
+       own registered ready.
+     - ``backpressure``, with ready toggled every cycle on every port and a
+       check for lost or repeated beats.
+   * - R4
+     - Arrivals and allocation results leave ``bar_`` in one issue order.
+       Warp 0's arrival waits behind warp 1's pending allocation, which waits
+       for warp 0's FREE, which follows the arrival.
+     - medium
+     - Arrivals keep commit order, results leave when known, the order
+       between them is free, and a waiting ALLOC blocks nothing.
+     - ``allocator`` and ``barriers``, with a full allocator, a waiting ALLOC,
+       then COMMIT and FREE. Message model (``make model``).
+   * - R5
+     - The kit's ``fakeram_256x128`` model ORs a write into the old word, so a
+       second MMA on a column stores the OR of both results. The kit's
+       ``fakeregfile_64x64`` model has single-port pins and does not bind to
+       a 1R1W wrapper.
+     - medium
+     - Our own macro models with the Liberty pin set and plain overwrite, used
+       in every simulation, sign-off's included.
+     - Every bench run on RTL and netlists. ``hazards`` writes one column
+       twice with values whose OR differs from the second.
+   * - R6
+     - A non-accumulating MMA is broadcast behind a LOAD that a low
+       ``rf_ld`` ready holds up. Its write-back arrives before the write-back
+       sequencer has an entry, and is dropped or blocks, so its COMMIT does
+       not retire.
+     - high
+     - The write-back sequencer follows the MMA queue with its own pointer.
+       Beats with no MMA outstanding are a true error, accepted and dropped.
+     - ``hazards``, with ``rf_ld`` ready low, two loads queued and a
+       non-accumulating MMA answered at once.
+   * - R7
+     - The allocator's request FIFO is full and the next ALLOC stalls decode.
+       The FREE that would satisfy the head sits behind it, so no granule is
+       freed again.
+     - high
+     - An ALLOC does not stall decode on a full FIFO. It is answered with a
+       retry code on ``bar_``.
+     - ``allocator``, filling the FIFO, sending more ALLOCs, then the FREE.
+       Retries are expected, then progress.
+   * - R8
+     - The tensor cores raise ``last`` at column 15 of a 32-column MMA.
+       Columns 16 to 31 keep their pending bits, and the next MMA on them
+       waits forever.
+     - medium
+     - The write-back sequencer resynchronizes on ``last``. An early ``last``
+       closes the MMA, clears its unwritten pending bits and reports done.
+       Extra beats are dropped up to ``last``. A LOAD past column 255 is
+       clipped and delivered.
+     - ``errors``, with early and late ``last`` followed by an MMA on the
+       same columns, and a LOAD that ends past column 255.
+   * - R9
+     - The ``clk`` reset clears the register port's acknowledge and read data
+       while the ``reg_clk`` half samples them. The access then completes
+       inside the reset with reset data, or repeats after it.
+     - medium
+     - The handshake flops on both sides are reset by ``reg_rst_n`` only,
+       synchronized into each domain. The ``clk`` half makes no access while
+       in reset.
+     - ``reset_main``, with a register read and a write in flight when
+       ``rst_n`` falls. ``regport``.
+   * - R10
+     - ``rst_n`` falls just after an edge. ``desc_ready`` stays high until the
+       next edge, the sender retires a descriptor, and the capture register is
+       reset at that edge, so the descriptor is lost. After shift, scanned
+       state can drive ``bar_valid`` in func mode before reset.
+     - medium
+     - Every ready and valid pin is gated by the synchronized reset after its
+       port register. Both resets are asserted before ``scan_en`` falls and
+       for two cycles after.
+     - ``reset_main`` and ``reset_reg``, with resets at random phases in
+       mid-traffic and an access in the first cycle after each. Scan shift
+       simulation followed by reset.
+   * - R11
+     - A descriptor bypass register adds a stage. Pin, port register, bypass,
+       broadcast, quadrant input, macro, buffer, output and head register make
+       8 cycles against the limit of 7.
+     - high
+     - With the queue empty, decode takes the descriptor from the top's port
+       register, and the bypass register loads only on a stall. The in-flight
+       table sits beside the descriptor pins, and cycle 2 has a gate budget.
+     - ``latency`` (``read_latency_cycles``). Placed timing of the cycle-2
+       paths at SS.
+   * - R12
+     - Two banks sharing one channel make it 18 um wide, over the 12 um limit
+       on channels.
+     - medium
+     - Each bank has its own channel of about 9 um on its pin side, with all
+       banks unmirrored.
+     - The floorplan check, which measures every channel.
+   * - R13
+     - Resizing at freeze removes only width, since two tiers of banks fix the
+       height. The die falls to 2.2:1 against a target near 5:2.
+     - medium
+     - Channel widths up to 12 um are chosen at freeze to keep the die between
+       2.4:1 and 2.6:1.
+     - Outline derivation at RTL freeze. The floorplan check's aspect figure.
+   * - R14
+     - Cells count as placed. Buffers at every partition port and top pin,
+       and hold buffers for the macros' 50 ps hold time, add about 8,000 to
+       12,000 cells after synthesis, more than ``INFLIGHT_DEPTH`` can take
+       back.
+     - medium
+     - Count at synthesis and as placed, set ``INFLIGHT_DEPTH`` on the placed
+       count, and correct the planned size in the specification if it is
+       still off. The buffers are budgeted in the outline.
+     - Cell counts of the first synthesis and placement in ``runs/``, with
+       the depth decision.
+   * - R15
+     - Three register files along the issue partition's 30 um north edge leave
+       too few M3 tracks. 460 pins on M3 alone use well over half of them.
+     - medium
+     - An 8 um band under the north edge stays free of macros, pins use M3
+       and M5, strap tracks are counted, and the broadcast and done pins move
+       to the side edges if needed.
+     - The floorplan check's pin-track figure for each partition edge.
+   * - S1
+     - The tensor cores send an early ``last`` while the read sequencer is
+       still inside the MMA's range. If reading stops, ``tc_rd`` ends without
+       ``last``. If it goes on as usual, it sets pending bits that no
+       write-back will clear, and the next MMA on those columns hangs.
+     - medium
+     - The MMA is closed. The read sequencer reads the rest of the range to
+       ``tc_rd`` with ``last`` on the final column, and sets no more pending
+       bits for it.
+     - ``errors``, with an early ``last`` during an accumulating MMA's read
+       and a following MMA on the same columns. Pipeline model.
+   * - S2
+     - The synchronized reset asserts between edges. A ready pin then falls
+       mid-cycle, inside the sender's setup window, and the two sides can
+       disagree on whether a transfer took place.
+     - medium
+     - Each synchronizer is followed by two plain flops of its clock, kept out
+       of the chains. Only their output gates pins, resets the partitions and
+       the top, and enables register-port accesses.
+     - ``reset_main`` and ``reset_reg`` at random phases. Four-state Icarus
+       run.
+   * - S3
+     - ``rst_n`` is asserted while an MMA's write-back is outstanding. The
+       tensor cores send the rest afterwards, and the beats are written into
+       the columns of the first MMA issued after reset.
+     - medium
+     - Interface rule: the tensor cores and register-file slices discard all
+       work in flight when ``rst_n`` is asserted. The testbench follows it.
+     - ``reset_main``, with write-back and loads in flight at the reset.
+   * - S4
+     - ``bar_ready`` is held low and the answer queue fills. An ALLOC that
+       must be answered at once (retry or bad size) either loses its answer,
+       and the warp waits forever, or stalls decode, which can deadlock if
+       ``bar_ready`` waits for a later descriptor.
+     - high
+     - Decode stalls such an ALLOC only while the answer queue is full.
+       ``bar_ready`` must not depend on a later descriptor, which is an
+       interface rule.
+     - ``allocator`` and ``backpressure``, with ``bar_ready`` low until the
+       queue is full, then ALLOCs answered at once, a COMMIT and a FREE.
+       Message model.
+   * - S5
+     - An eight-bit count of columns cannot express a 256-column MMA, LOAD or
+       ALLOC, and a count of zero has no meaning.
+     - medium
+     - The descriptor's count is columns minus one (1 to 256 columns). Decode
+       converts it to the nine-bit ``bcast_count``.
+     - ``allocator`` with a 256-column ALLOC. ``hazards`` and ``errors`` with
+       1- and 256-column ranges, and ranges that end past column 255.

@@ -1,0 +1,787 @@
+TMEM specification
+==================
+
+The TMEM block holds the FP32 tensor-core accumulators of one streaming
+multiprocessor and issues its MMA work. It is built in ASAP7 for a 1.0 GHz
+clock as a top level with five hardened partitions: four copies of one
+accumulator quadrant and one MMA issue partition. We plan about 113,000 cells
+and 35 SRAM macros as placed.
+
+A quadrant stores 32 lanes by 256 columns in eight 256x128 single-port macros.
+It moves one column to the tensor cores, one back from them and one to its
+register-file slice every four cycles. The issue partition queues one thread's
+192-bit descriptors, commands the tensor cores, keeps the in-flight table that
+orders register loads against MMAs, allocates column ranges to warps and
+writes barrier arrivals to shared memory.
+
+The ports, encodings and registers are specified in *TMEM interface*, and the
+partition boundaries in *Partition interfaces*. This note gives the design
+behind them, with the floorplan, clocking and budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells as placed
+     - macros
+     - signal layers
+   * - top
+     - ``tmem``
+     - the die
+     - 10,000 of its own
+     - none of its own
+     - M1 to M7
+   * - quadrant
+     - ``tmem_quadrant``
+     - ``u_quadrant0`` to ``u_quadrant3``
+     - 21,000 each
+     - 8 x ``fakeram_256x128``
+     - M1 to M6
+   * - issue
+     - ``tmem_issue``
+     - ``u_issue``
+     - 19,000
+     - 3 x ``fakeregfile_64x64``
+     - M1 to M5
+
+M8 and M9 carry power at the top. The quadrant is hardened once and placed
+four times from one abstract and one budget set. It is not mirrored, so the
+four copies share one pin order. Partitions take no parameter override. Each
+level has its own sign-off configuration (``signoff/tmem.toml``,
+``signoff/tmem_quadrant.toml`` and ``signoff/tmem_issue.toml``), with locked
+limits in the files of the same names ending in ``.limits.toml``.
+
+The sizing parameter is ``INFLIGHT_DEPTH`` in ``tmem_pkg`` (32 planned, 16 to
+48 accepted). Fewer entries stall runs of short operations but keep the column
+rate. It is set once, after the first synthesis and placement, to bring the
+block nearest 113,000 cells as placed.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - func
+     - shift
+     - domain
+   * - ``clk``
+     - clock
+     - 1.0 ns
+     - 10 ns
+     - everything except the outer half of the register port
+   * - ``reg_clk``
+     - clock, asynchronous to ``clk``
+     - 5.0 ns
+     - 10 ns
+     - register-port pins and handshake, top only
+   * - ``rst_n``
+     - reset, active low
+     -
+     -
+     - ``clk``
+   * - ``reg_rst_n``
+     - reset, active low
+     -
+     -
+     - ``reg_clk``, and the ``clk`` side of the register-port handshake
+
+The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high). The
+main clock is an eighth of the 8.0 Gb/s HBM3E pin rate that the fabric runs
+against.
+
+Resets
+~~~~~~
+
+Each reset pin asserts asynchronously into a two-flop synchronizer with
+asynchronous-reset flops. Two plain flops of the same clock follow it, and
+only their output gates the pins, resets the top's state and the partitions,
+and enables register-port accesses. A reset therefore takes hold at a clock
+edge, and its release is seen four edges after the pin. These four flops stay
+out of the scan chains.
+
+- Every ready and valid pin is gated by that output with one gate after its
+  port register. No transfer completes at or after the edge at which reset
+  takes hold.
+- A partition registers ``rst_n`` once at its boundary, so it enters and
+  leaves reset one cycle after the top.
+- Registers inside the partitions and the top have a synchronous reset or
+  none, because no ASAP7 scan flop has an asynchronous reset. Only the
+  synchronizers use asynchronous-reset flops.
+- The register-port handshake flops on both sides are reset by ``reg_rst_n``,
+  synchronized into each domain, and not by ``rst_n``. The ``clk`` half makes
+  no access while its domain is in reset, so a request made during a ``clk``
+  reset waits for it to end, and an acknowledged access was made before any
+  reset.
+- When ``rst_n`` is asserted, the tensor cores and register-file slices
+  discard all work in flight. This is an interface rule. The block does not
+  tell write-back beats of an old MMA from those of a new one.
+
+What each reset clears, and what an abandoned register write leaves, is
+specified in *TMEM interface*, Clocks and resets.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - into
+     - scheme
+   * - ``rst_n``
+     - ``clk``
+     - reset synchronizer and two plain flops
+   * - ``reg_rst_n``
+     - ``reg_clk`` and ``clk``
+     - reset synchronizer and two plain flops in each domain
+   * - ``reg_req``
+     - ``clk``
+     - two-flop synchronizer
+   * - ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``clk``
+     - held by the four-phase protocol, sampled when the synchronized request
+       rises
+   * - acknowledge of the ``clk`` half
+     - ``reg_clk``
+     - two-flop synchronizer
+   * - read data
+     - ``reg_clk``
+     - held until the request falls, sampled when the synchronized
+       acknowledge rises
+
+Scan
+~~~~
+
+Each partition and the top have four chains, 24 in all. Clock gates take
+``scan_en`` on their test pin. The chain order and the reset rule around
+``scan_en`` are in *TMEM interface*, Scan.
+
+Column layout
+-------------
+
+Bank m (m = 0 to 7) holds lanes 4m to 4m+3 of column c at address c, so a
+column read or write is one access to all eight banks at one address. Inside
+the 128-bit bank word, lane 4m+b sits in bits [32b+31:32b]. Beat b of a column
+therefore takes bits [32b+31:32b] of every bank and places bank m's word in
+bits [32m+31:32m] of the beat.
+
+Each bank feeds 32 bits of every beat, so gathering and serializing stay in
+the slice beside its macro, and no bus crosses between banks.
+
+Units
+-----
+
+Top (``tmem``)
+~~~~~~~~~~~~~~
+
+- A port register for each signal pin, with only a buffer between register
+  and pin, and the reset gate on ready and valid.
+- Outgoing streams (``tc_cmd``, ``tc_rd``, ``rf_ld``, ``bar_``) leave through
+  a two-entry slice whose head register drives the pin. The ready pin of an
+  outgoing stream is the one input that is not registered first. It goes
+  through its buffer straight to the slice's state and head enable, within
+  the port budget, so each beat transfers exactly once.
+- Incoming streams (``desc_``, ``tc_wb``) capture valid and data every cycle
+  and qualify them with the block's registered ready of that cycle. The
+  receiving partition keeps two beats of space in reserve behind its ready.
+- No pin reaches a partition combinationally.
+- The register-port block holds the ``reg_clk`` port registers, the request
+  and acknowledge synchronizers, and the CONTROL, STATUS, ERROR, counter and
+  SCRATCH registers in the ``clk`` domain.
+- Both reset synchronizers, and the range-broadcast wiring, which is buffered
+  and not registered.
+
+Issue partition (``tmem_issue``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Descriptor queue of 64 entries in three ``fakeregfile_64x64``, one 64-bit
+  word of the descriptor in each. When the queue is empty, decode takes the
+  descriptor straight from the top's port register through the partition's
+  input pins. The bypass register is loaded only when issue stalls.
+- Decoder for MMA, LOAD, ALLOC, FREE and COMMIT. It converts the descriptor's
+  count (columns minus one) to the nine-bit ``bcast_count`` of 1 to 256
+  columns.
+- In-flight table of ``INFLIGHT_DEPTH`` entries, each with kind, first and
+  last column, tag, state and a quadrant done mask.
+- Column allocator over eight granules of 32 columns. It grants buddy-aligned
+  blocks of 1, 2, 4 or 8 granules from a request FIFO of four entries, served
+  strictly in order, lowest free aligned block first.
+- Range broadcast with one valid per quadrant (``bcast_valid[3:0]``) and a
+  shared payload (``bcast_op``, ``bcast_col[7:0]``, ``bcast_count[8:0]``,
+  ``bcast_tag[5:0]``). Each quadrant returns two credits, one for MMA ranges
+  and one for loads.
+- Done collection from each quadrant (``done_valid``, ``done_kind``,
+  ``done_tag[5:0]``).
+- Barrier commit, which writes arrivals to ``bar_`` in commit order, and
+  allocation results when they are known, through an answer queue of four
+  entries.
+
+Quadrant (``tmem_quadrant``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Eight banks ``u_bank0`` to ``u_bank7``, each a ``fakeram_256x128`` behind a
+  wrapper, with its slice beside it. A slice holds 128 bits of each buffer
+  entry: two tensor-core read entries, two write-back entries and two
+  register-load entries.
+- Two broadcast queues of four entries, written from the broadcast input
+  register, one for MMA ranges and one for loads, each with its own credit.
+  The read and write-back sequencers follow the MMA queue with separate
+  pointers, and the register-load sequencer follows the load queue. A
+  write-back never waits behind a load, and a load never waits behind an MMA.
+- Bank slot arbiter. Each column access takes one cycle on all eight banks,
+  and each port needs one access every four cycles, so three slots in four
+  are used. It is round robin, with an immediate grant when only one
+  sequencer asks.
+- 256 pending bits, one per column, for accumulator ordering.
+- Done reporting and the sticky early-last, late-last and stray write-back
+  flags.
+
+The macros' simulation models are our own, with the Liberty pin set, plain
+overwrite on write and X when not enabled. The kit's ``fakeram_256x128`` model
+ORs new data into old, and its ``fakeregfile_64x64`` model has single-port
+pins. All RTL and netlist simulations, sign-off's included, use our models.
+
+Ordering rules
+--------------
+
+The outcome of each collision at the ports is given in *TMEM interface*,
+Ordering. The block keeps it with these rules.
+
+- An MMA's range is read to the tensor cores if its accumulate flag is set,
+  and always written back in column order.
+- The read sequencer walks each MMA range in order and sets a column's pending
+  bit as it passes it. It does not pass a column whose bit is set. The bit
+  clears when that column's write-back is written to the banks.
+- A write-back column is written only after the read sequencer has passed that
+  column for the same MMA. Back-to-back MMAs on one accumulator therefore wait
+  per column, not per MMA.
+- A LOAD is checked in one cycle against every in-flight MMA older than it. On
+  overlap it is held in the table with that cycle's overlap vector as its wait
+  mask, and the descriptors behind it go on. It is released when every MMA in
+  its mask is done, which means each quadrant has accepted all of their
+  write-back beats.
+- An MMA that overlaps an older in-flight LOAD, held or issued, stalls issue
+  until that LOAD is done, which means each quadrant in its mask has read its
+  columns. A later write can then not pass an earlier load.
+- In the quadrant, each load read checks its column's pending bit before it
+  asks for a slot, whether it was held or not. A done can reach the table
+  while the column still sits in the write-back buffer, and a load of such a
+  column waits for the write.
+- A COMMIT retires when all older MMAs are done. Commits retire in issue
+  order.
+- Allocation results and barrier arrivals share ``bar_``. Arrivals keep commit
+  order among themselves, results are written when known, and the order
+  between the two kinds is free.
+- An ALLOC does not stall decode, and a waiting ALLOC blocks no COMMIT, FREE
+  or other descriptor. Decode stalls an ALLOC that must be answered at once
+  (a retry or a bad size) only while the answer queue is full. This stall
+  ends because ``bar_ready`` never depends on a later descriptor.
+- The tensor cores must not make a write-back wait for a later read. This is
+  an interface rule.
+
+Errors and recovery
+~~~~~~~~~~~~~~~~~~~
+
+The errors, their flags and the action on each are listed in *TMEM interface*,
+Errors. No error leaves a waiter behind. Two of them need a rule inside the
+quadrant:
+
+- The write-back sequencer resynchronizes on ``last``. An early ``last``
+  closes the MMA, clears the pending bits of its unwritten columns and reports
+  it done. Beats past the count are dropped up to ``last``.
+- An MMA closed by an early ``last`` while the read sequencer is still inside
+  its range is read to the end of that range, with ``last`` on the final
+  column, so the ``tc_rd`` stream stays well formed. The read sequencer sets
+  no more pending bits for it.
+
+A range ends at ``column + count``. Decode forms this sum with a ninth bit, and
+that bit marks an MMA to drop or a LOAD to clip at column 255.
+
+Ordering models
+~~~~~~~~~~~~~~~
+
+These rules are the block's memory ordering, so two small Murphi models check
+them before the RTL of the table, sequencers and pending bits is written. The
+message model follows descriptors, broadcasts, done reports, credits, the
+tensor cores' streams and ``bar_`` writes, and treats a message that a state
+does not expect as an error. The pipeline model steps the issue partition and
+the quadrants cycle by cycle, with all their tables and only the stalls and
+bypasses stated here. Both
+check ownership of a column, the data a read returns, order and deadlock.
+``make model`` runs them outside CI with rumur. Their sizes, findings and what
+they leave out are recorded in *Ordering models*, and each counterexample
+becomes a testbench case.
+
+Read pipeline
+-------------
+
+The accumulator read latency is at most 7 cycles. Cycle 0 is the descriptor at
+the ``desc_`` pins, and cycle n is the edge at which the value sits in the
+named register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - level
+     - register
+   * - 1
+     - top
+     - ``desc_`` port register
+   * - 2
+     - issue
+     - decode from the top's register, overlap check, issue decision,
+       broadcast register
+   * - 3
+     - quadrant
+     - broadcast input register at the north edge
+   * - 4
+     - quadrant
+     - slot grant, address and enable captured by all eight banks
+   * - 5
+     - quadrant
+     - macro read captured in the slice's column buffer
+   * - 6
+     - quadrant
+     - beat 0 selected, quadrant output register at the north edge
+   * - 7
+     - top
+     - ``tc_rd`` slice head register drives the pin
+
+No stage is spare. In cycle 4 the bank macro is the register. The grant logic
+drives its address and enable pins directly, and the macro captures them at
+the edge. Cycle 3 crosses about 190 um of top wiring from the middle of the
+issue partition to the middle of ``u_quadrant0`` or ``u_quadrant3``. Cycles 4
+and 6 cross the quadrant's 170 um between its north edge and the far tier of
+banks, so they carry little logic. A long path is fixed by moving logic
+between these stages, never by adding one. A load that overlaps nothing takes
+the same path to ``rf_ld``.
+
+Cycle 2 budget
+~~~~~~~~~~~~~~
+
+Cycle 2 holds the most logic, so the in-flight table is placed beside the
+descriptor pins and the cycle gets this budget at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - clock period
+     - 1,000
+   * - setup uncertainty
+     - -30
+   * - 5% derates on the data path and the unshared clock path
+     - -55
+   * - clock to output of the top's ``desc_`` port register
+     - -100
+   * - wire and buffers from that register into decode
+     - -40
+   * - setup of the broadcast, bypass and table registers
+     - -40
+   * - left for logic
+     - 735
+
+A small gate with a short wire takes about 30 ps at SS (the kit's
+``NAND2xp5_ASAP7_75t_R`` takes 27 ps into 1.44 fF from a 20 ps edge), which
+gives 24 levels. We plan 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - levels
+   * - range end, ``column + count`` with carry out
+     - 5
+   * - the new range driven to every entry
+     - 2
+   * - nine-bit compares with each entry's first and last column
+     - 4
+   * - quadrant-mask overlap, entry valid and kind
+     - 2
+   * - OR over all entries (three levels for 16 to 48)
+     - 3
+   * - issue decision (stall, credits, queue and answer-queue state)
+     - 3
+   * - enables to the broadcast, bypass and table registers
+     - 4
+   * - total
+     - 23
+
+This leaves about 45 ps. If placed timing at SS falls short, the cycle-2 cone
+takes low-threshold cells first, within the SLVT share. The compare against
+each entry's first column can also be formed as a carry-save sum of the new
+column, the count and the entry's column, which takes the range-end adder out
+of series for about 1,500 more cells at 32 entries.
+
+Floorplan
+---------
+
+The partitions stand in one row from west to east: ``u_quadrant0``,
+``u_quadrant1``, ``u_issue``, ``u_quadrant2``, ``u_quadrant3``. The issue
+partition sits in the middle to shorten the broadcast, and its full height
+lets ``bar_`` leave south. A 12 um strip along the north edge holds the port
+registers above the partition that each serves. The south strip is 6 um, the
+west channel holds the register port, and the channels between partitions
+carry the broadcast, the clock trunk and scan. No channel, inside a partition
+or between them, is wider than 12 um.
+
+The sizes below are those of the first floorplan. The outline is set again at
+RTL freeze from the synthesized area, so that each quadrant reaches 52%
+utilization and the issue partition 54%. Utilization is standard-cell area,
+taps included and fill left out, over the core less the macros and their
+keep-out halos. The floorplan check measures it at placement.
+
+Quadrant
+~~~~~~~~
+
+The banks stand upright in two tiers of four, unmirrored, since their pins are
+on M4 along the west long side. Each bank has its own channel of about 9 um on
+that side, which holds its slice. Buffer data runs north on M5 over the banks,
+whose obstructions stop at M4. A 14 um control strip along the north edge
+holds the broadcast input, the sequencers, the arbiter, the pending bits and
+the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - um
+   * - width
+     - 4 x (9 + 16.72), and about 0.5 at each side
+     - 104
+   * - height
+     - 2 x 84 + 14, and 2 below each tier and under the strip
+     - 188
+   * - north edge to far tier
+     - 188 less the south gap and part of the near tier
+     - about 170
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - derivation
+     - um2
+   * - core
+     - 104 x 188
+     - 19,552
+   * - banks
+     - 8 x 16.72 x 84
+     - 11,236
+   * - free, before halos
+     - 19,552 - 11,236
+     - 8,316
+   * - cells at 52%
+     - 0.52 x 8,316
+     - 4,320
+
+At synthesis we expect about 3,900 um2 of cells, mostly the 6,144 buffer
+flops and the pipeline registers. Placement adds a buffer at each partition
+port and hold buffers on the macro inputs, whose hold time is 50 ps. These
+bring the estimate to about 4,300 um2, which the first outline just holds.
+
+Keep-out halos count against the free area. A 1 um halo on all four sides of
+every bank takes 1,643 um2, a fifth of it, and the flow's stock halo of 10 um
+would not fit in the 9 um channels at all. The halos are therefore held to
+what pin access needs, and the freeze outline includes them.
+
+Issue partition
+~~~~~~~~~~~~~~~
+
+An 8 um band under the north edge stays free of macros for pin escape. The
+three macros stand below that band beside the descriptor pins, with the
+in-flight table next to them. The allocator and the barrier logic lie toward
+the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - derivation
+     - um2
+   * - core
+     - 30 x 188
+     - 5,640
+   * - macros
+     - 3 x 8.36 x 28
+     - 702
+   * - free, before halos
+     - 5,640 - 702
+     - 4,938
+   * - cells at 54%
+     - 0.54 x 4,938
+     - 2,670
+
+We expect about 2,400 um2 of cells at synthesis. The height matches the
+quadrants, so the five partitions share one row.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from west to east
+     - um
+   * - west channel, register port
+     - 12
+   * - ``u_quadrant0``
+     - 104
+   * - channel
+     - 8
+   * - ``u_quadrant1``
+     - 104
+   * - channel, clock trunk
+     - 10
+   * - ``u_issue``
+     - 30
+   * - channel
+     - 10
+   * - ``u_quadrant2``
+     - 104
+   * - channel
+     - 8
+   * - ``u_quadrant3``
+     - 104
+   * - east margin
+     - 1
+   * - width
+     - 495
+
+The height is 188 + 12 + 6 = 206 um. The first die is therefore about
+495 x 206 um, 2.4:1 and 0.102 mm2. Of this, 18,122 um2 lies outside the
+partitions for the top's cells.
+
+Resizing at freeze changes only widths, since the two tiers of banks fix the
+height. Bank channels and the channels between partitions may each grow to
+12 um, and they are chosen to keep the die between 2.4:1 and 2.6:1, that is
+between 494 and 536 um wide.
+
+The north strip is the densest part of the top. Above a quadrant it holds
+1,302 port and slice flops (``tc_rd``, ``rf_ld`` and ``tc_wb``) and 783 pin
+buffers, about 600 um2 on 1,248 um2. Above the issue partition the ``desc_``
+and ``tc_cmd`` registers need about 260 um2, and they spread into the ends of
+the two 10 um channels beside it (600 um2 in all).
+
+Pins
+~~~~
+
+The north edge carries 4 x 783 + 388 = 3,520 signal pins. A quadrant's 783 are
+its ``tc_rd``, ``tc_wb`` and ``rf_ld`` streams (259 + 259 + 265), and the 388
+are ``desc_`` and ``tc_cmd`` (194 + 194). The north pin order follows the
+banks from west to east in each quadrant, so the order on the die is the
+banks' order. It is written down and frozen with the outline.
+
+Partition pins use the vertical layers M3 (36 nm pitch) and M5 (48 nm pitch),
+and may take at most 45% of their tracks, power straps counted. We count 9 M5
+tracks for each VDD and VSS strap pair every 5.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signal pins
+     - M3 tracks
+     - M5 tracks
+     - strap tracks
+     - use
+   * - quadrant north, 104 um
+     - 836
+     - 2,888
+     - 2,166
+     - 171
+     - 20%
+   * - issue north, 30 um
+     - 459
+     - 833
+     - 625
+     - 54
+     - 35%
+
+A quadrant has all its pins on its north edge. The issue partition's north
+edge takes ``desc_``, ``tc_cmd``, the broadcast, the credits, the done reports,
+clock and reset. ``bar_``, status, error and scan leave on its south edge. On
+M3 alone the issue partition's north edge would be 55% used, so both layers
+are needed there. If its count grows, the broadcast and done pins move to the
+north ends of its east and west edges.
+
+Power grid
+----------
+
+- Partitions use M1 and M2 rails with M5 straps. The quadrant adds M6 straps
+  and has its power pins on M6. The issue partition has its pins on M5, and
+  the top meets them with M6 over it.
+- The top grid is M7, M8 and M9.
+- We assume the chip grid feeds the block at points 20 um apart on every M9
+  strap. Those points are the feed points of the IR analysis.
+
+The static drop is at most 3% of the supply per rail. Since the drops of the
+two levels add, the top gets 2.0% from the feed points to the partition pins
+and its cells, and each partition 1.0% from its pins. At the typical corner's
+0.70 V these are 14 mV and 7 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - macro power assumed
+   * - top
+     - 2.0%
+     - none of its own
+   * - quadrant
+     - 1.0%
+     - 8 x 6 mW
+   * - issue
+     - 1.0%
+     - 3 x 2 mW
+
+Clock
+-----
+
+``clk`` enters at the south edge. The top tree runs north through the channel
+beside the issue partition to the north strip, and reaches each partition's
+clock pin at the middle of its north edge. The top's port registers are
+balanced against the insertion delay that the partition views report, and lie
+within the sign-off limit on port skew. Bank clock pins join the register tree
+after clock tree synthesis, so the macros are not clocked early against their
+neighbours' flops. ``reg_clk`` enters on the west edge and stays in the west
+channel.
+
+Budgets
+-------
+
+Cells
+~~~~~
+
+Cells are counted at synthesis and again as placed, since the requirement
+counts them as placed. The plan is 113,000 = 4 x 21,000 + 19,000 + 10,000.
+``INFLIGHT_DEPTH`` is then set within 16 to 48 to come nearest that total. If
+it is still off, the planned size is corrected here, and nothing is padded or
+cut.
+
+The top's 10,000 is the figure most at risk. Its two-entry slices and capture
+registers alone hold about 6,300 flops, and the 3,520 pin buffers come on top.
+The first placement decides.
+
+Area
+~~~~
+
+The partition areas are derived under Floorplan. Port buffers, hold buffers on
+the macro inputs, and the late change's free sites are budgeted in the areas
+that set the outline.
+
+Timing
+~~~~~~
+
+- Uncertainty of 30 ps for setup and 8 ps for hold, at SS (0.63 V, 100 C) for
+  setup and at SS and FF for hold.
+- 5% derates, early and late, on cells and nets.
+- 10% on the SRAM views, which are typical only. Every figure that rests on a
+  macro's timing is an estimate.
+- Partitions close hold with 6 ps of slack beyond the uncertainty, because
+  hold inside a partition reads a few picoseconds worse in flat timing across
+  the levels than in the partition alone.
+- Port budgets of the block are given in *TMEM interface*, Ports. The budgets
+  at each partition boundary are derived in *Budgets*.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+At most 35% of the cells at each level are SLVT, counted by our own script.
+
+Late change, designed in
+------------------------
+
+After closure, a register load of a column that still sits in the write-back
+buffer is served from that buffer instead of being held. The change adds a
+column tag match on the write-back buffer and a path from it into the
+register-load entries of each slice. A load is served from the buffer only
+when all four beats of that column are there. A load of a column whose beats
+are still arriving waits for the write as before.
+
+The change is about 1,200 cells per quadrant (about 85 um2, 11 um2 per slice),
+placed beside the banks. The slices are placed under a density screen that
+keeps at least twice that free in each slice channel after closure. The tests
+for the late case are written with the first testbench. In the frozen design
+they expect the hold, and the ECO's patch to the testbench expects service
+from the buffer.
+
+The change goes in as an ECO on the closed database of the quadrant, so all
+four instances take it. The frozen RTL and scripts stay as they are. The RTL
+and test changes are a patch in ``eco/`` that the build applies to a copy, and
+the ECO has its own sign-off configuration with the same limits and a frozen
+outline, pin set and budgets.
+
+Verification and sign-off
+-------------------------
+
+The specification, a behavioural model in SystemVerilog and the Murphi models
+come before the RTL. The self-checking top-level testbench is written from
+this specification by a different author than the RTL. Its runs are listed in
+*Verification*. The partitions are tested where they stand.
+
+The locked goals read three figures from the workload and latency runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - limit
+   * - ``stream_columns``
+     - columns measured on each of the twelve streams (three ports in four
+       quadrants) in steady state
+     -
+   * - ``stream_cycles``
+     - cycles the slowest stream took for them, from the first beat of its
+       first measured column to the first beat of the column after its last
+     -
+   * - ``cycles_per_column``
+     - ``stream_cycles / stream_columns``
+     - at most 4.0
+   * - ``read_latency_cycles``
+     - cycles from an accumulating MMA's descriptor at the ``desc_`` pins to
+       the first beat at the ``tc_rd`` pins of an idle quadrant
+     - at most 7
+
+Sign-off is the installed ``signoff`` command, run on each partition and then
+on the top. CI runs the lock, design and bench checks, mutants, coverage from
+RTL freeze, the flow through global placement, the floorplan check and the
+early constraint check on each level. ``make signoff`` rebuilds all levels
+from a clean checkout to GDS, the ECO included, and runs the command and our
+own scripts. Our scripts cover:
+
+- scan shift through every chain,
+- a short four-state simulation in Icarus, in which no control output is
+  unknown after reset,
+- flat timing across the levels on extracted parasitics,
+- the floorplan check (utilization, keep-outs, channel widths, aspect, pin
+  sides and order, pin-track use, macro orientation, routing layers),
+- the SLVT share and the IR split.
+
+A miss stands in ``signoff/pending`` with its figure until it is fixed. Runs
+are recorded in ``runs/``.
+
+Related documents
+-----------------
+
+- *TMEM interface*, the ports, encodings, registers and ordering at the pins
+- *Partition interfaces*, the ports between the top and its partitions
+- *Budgets*, the constraints and port budgets of each level
+- *Floorplan*, the implementation of the floorplan, grid and clock
+- *Ordering models*, the Murphi models and their results
+- *Verification*, the testbench and its runs
+- *Design review*, the failing cases found in the plan and their fixes
+- *Integration notes*, the block's views and rules for chip integration
