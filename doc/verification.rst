@@ -1,0 +1,344 @@
+Verification
+============
+
+The top-level testbench drives ``tmem`` at its pins only and checks every
+outgoing beat against a reference model. Both were written from *TMEM
+interface*, *Partition interfaces* and the encodings in ``tmem_pkg``, without
+reference to the RTL. The same bench tests the partitions where they stand,
+so sign-off also uses it with ``dut.u_quadrant0`` and ``dut.u_issue`` as the
+instance whose power is reported.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/tmem_tb_pkg.sv``
+     - knobs, random numbers, descriptor builders, beat packing, the tensor
+       cores' arithmetic, and the tensor-core agent's buffers
+   * - ``model/tmem_model.sv``
+     - the reference model
+   * - ``tb/tmem_tc_writeback.sv``
+     - tensor-core write-back driver of one quadrant
+   * - ``tb/tmem_tb.sv``
+     - ``tmem_tb``: clocks, resets, the DUT, drivers, monitors and the runs
+
+The model is a sequential interpreter of descriptors in the order they cross
+the ``desc_`` pins. It keeps the 128-lane by 256-column store as bits, with a
+known flag per column of each quadrant, and the allocator, error flags and
+expected outputs. From each descriptor it predicts:
+
+- the ``tc_cmd`` stream, exactly, in descriptor order,
+- per quadrant, the ``tc_rd`` columns of every accumulating MMA, with the
+  store as it was before that MMA,
+- per quadrant, the ``rf_ld`` columns of every LOAD, with its tag and the store
+  after every earlier MMA and before any later one,
+- the ``bar_`` arrivals in commit order, and the allocation results as three
+  ordered lists (grants, retries, bad sizes) whose mutual order is free,
+- the ERROR flags and the allocated granules.
+
+Only columns written since the start of the run are checked for value. A
+column read before any write, or written from such a read, has an unknown
+value. The tensor-core agent computes each write-back lane as the old lane
+plus a hash of the descriptor, the lane and the column, or as the hash alone
+without accumulate, so a beat sent to the wrong lane, column or MMA shows up
+in the next read or load.
+
+The agents around the DUT:
+
+- The descriptor driver offers one descriptor at a time, with random gaps
+  between them, and holds it until it is taken.
+- The tensor-core model takes every ``tc_cmd`` and returns each MMA's columns
+  on ``tc_wb_q<q>`` in MMA order, with a random latency counted from the
+  arrival of that column's read (accumulate) or of the command. It accepts
+  every read and never makes a write-back wait for a later read. On request
+  it ends an MMA with an early ``last``, sends columns past the range up to a
+  late ``last``, holds an MMA back, or sends stray columns.
+- The receivers of ``tc_cmd``, ``tc_rd_q<q>``, ``rf_ld_q<q>`` and ``bar_``
+  drive ready at random, in a toggle pattern, or held low, per port.
+- The register-port driver runs the four-phase handshake on ``reg_clk``. That
+  clock runs at 5.0317 ns, 0.6% slow of its nominal period, and starts at a
+  random phase, so its edges slide across every phase of ``clk``.
+- When ``rst_n`` is asserted, the tensor-core model and the register-file
+  sinks discard everything in flight, as the interface requires.
+
+Checks
+------
+
+At every ``clk`` edge the monitor checks:
+
+- each transfer on ``tc_cmd``, ``tc_rd``, ``rf_ld`` and ``bar_`` against the
+  model, so a lost, repeated or reordered beat fails the run,
+- ``last`` on beat 3 of the final column of every range, and nowhere else,
+- that a refused beat stays on the pins unchanged until it is taken,
+- that no outgoing valid is high while the model expects nothing on that port,
+- that two loads of one quadrant leave in descriptor order unless the earlier
+  one may be waiting for an MMA, and that a load is not interrupted by another,
+- that an arrival leaves only after every earlier MMA's write-back has been
+  accepted in every quadrant of its mask,
+- that every ready and valid pin is low from the third edge after ``rst_n``
+  falls until it rises again, and that ``reg_ack`` is low from the third
+  ``reg_clk`` edge after ``reg_rst_n`` falls,
+- that ``desc_ready`` stays low while CONTROL pause is set.
+
+On ``reg_clk`` the monitor checks that ``reg_ack`` rises only while
+``reg_req`` is high, falls only after ``reg_req`` has fallen, and that
+``reg_rdata`` holds while ``reg_ack`` is high. When the block is quiet the
+runs read STATUS, ERROR and the three counters and compare them exactly with
+the model and the transfers counted at the pins. A counter read in mid-traffic
+must lie between the counts at the rise of ``reg_req`` and at the rise of
+``reg_ack``.
+
+A run that stops moving fails: 3,000 cycles without a transfer on any port
+while work is outstanding, a register access without an answer for 2,000
+``reg_clk`` cycles, or 60,000 cycles in all.
+
+Model timing assumptions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model cannot see inside the block, so three rules bound what it assumes.
+
+- An MMA whose last write-back beat crossed the pins at least 16 cycles before
+  a LOAD is taken as done for that LOAD. Otherwise the LOAD may be waiting, and
+  a later load may pass it.
+- After a ``rst_n`` reset, a column keeps its known value only if the last
+  MMA to write it had all its write-back accepted at least 64 cycles before
+  the reset. Every other column of an MMA in flight becomes unknown, since its
+  write-back may have been lost in the buffers.
+- Which FREEs the allocator has applied when it grants a waiting ALLOC depends
+  on timing (*TMEM interface*, Ordering). The random runs therefore send a
+  FREE only when no grant is outstanding and no other ALLOC or FREE is on its
+  way, and keep at most three ALLOCs waiting, so that a retry never depends on
+  timing either. The allocator run places its FREEs so that only one block can
+  be the answer.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs list. Sign-off adds
+``+period_ns`` last, and ``clk`` takes that period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks beyond the model
+     - covers
+   * - ``+test=workload``
+     - accumulating MMAs alternating over two ranges of 16 columns and LOADs of
+       32 columns on a third range, all quadrants, full ready
+     - prints ``stream_cycles``, ``stream_columns`` and
+       ``read_latency_cycles``; fails if the latency exceeds 7
+     - R2, R11
+   * - ``+test=latency``
+     - single accumulating MMAs on an idle block with seven masks, then MMAs and
+       LOADs of 1 and 256 columns
+     - fails if any first ``tc_rd`` beat comes more than 7 cycles after its
+       descriptor
+     - R11, count field
+   * - ``+test=hazards``
+     - a LOAD offered 0 to 9 cycles after the last write-back beat of its MMA
+       in every quadrant, for one accumulating MMA, two non-accumulating MMAs
+       and two overlapping accumulating MMAs; two loads stalled on ``rf_ld``
+       and a non-accumulating MMA with a COMMIT; an MMA after an overlapping
+       LOAD; a LOAD behind a held MMA; a K loop of four MMAs and a LOAD; then
+       random traffic on 16 hot columns
+     - the COMMIT retires while ``rf_ld`` is held; no ``tc_cmd`` before the
+       earlier LOAD has read; later work passes a held LOAD; the LOAD behind
+       the K loop starts within 60 cycles
+     - R1, R2, R6, late change
+   * - ``+test=allocator``
+     - requests of every size, a full allocator with a waiting ALLOC and a
+       COMMIT, a full request FIFO with further ALLOCs, bad sizes and bad
+       FREEs, then a full allocator with a full FIFO, ``bar_ready`` held low and
+       nine ALLOCs beyond it, then random allocation traffic
+     - the COMMIT's arrival leaves while the ALLOC waits; every ALLOC is
+       answered once ``bar_ready`` rises; STATUS granules and idle
+     - R4, R7, second review case 4
+   * - ``+test=barriers``
+     - COMMITs among MMAs with write-back latencies up to 40 cycles, a COMMIT
+       behind a held MMA with an ALLOC after it, twelve COMMITs against a low
+       ``bar_ready``, COMMITs mixed with allocation results
+     - the grant passes the waiting arrival; arrivals stay in order
+     - R4
+   * - ``+test=backpressure``
+     - random traffic with every ready toggling each cycle and every incoming
+       valid gapped each cycle, then 45% ready and 30% gaps, then long stalls
+       of single ports
+     - no lost or repeated beat
+     - R3
+   * - ``+test=errors``
+     - every issue error alone; early ``last`` in a 32-column accumulating MMA
+       while ``tc_rd`` is still inside its range, followed by an MMA and a LOAD
+       on those columns; early ``last`` without accumulate; late ``last``;
+       stray write-back; all on each quadrant; a LOAD clipped at 255; errors
+       raised while software clears them
+     - ERROR read and cleared after each case, writing 0 clears nothing and
+       writing 1 clears only its bit
+     - R8, second review case 1
+   * - ``+test=reset_main``
+     - ``rst_n`` asserted at a random phase in mid-traffic, once with a
+       register write in flight, twice with a read in flight (ID and
+       SCRATCH), three times with a descriptor offered and a register request
+       raised in the first cycle after release; then a scan shift of 24
+       cycles with both resets held
+     - pins low during reset; the in-flight access completes once, ID reads
+       its value, SCRATCH reads the old or the reset value; store kept;
+       registers back to their reset values
+     - R9, R10, second review cases 2 and 3
+   * - ``+test=reset_reg``
+     - ``reg_rst_n`` asserted in each phase of a SCRATCH write (request up, ack
+       up, request down, before ack) while traffic runs on ``clk``, and a
+       request raised in the first ``reg_clk`` cycle after release
+     - ``reg_ack`` low in reset; SCRATCH reads the old or the new value; ERROR,
+       CONTROL and DESC_COUNT untouched; the ``clk`` traffic is undisturbed
+     - R9, R10
+   * - ``+test=regport``
+     - every register after reset, writes to read-only and unmapped addresses,
+       CONTROL pause, counters after known traffic and in mid-traffic, STATUS
+       with decode stalled, partial clears of ERROR
+     - exact register values
+     -
+   * - ``+test=random +seed=N``
+     - three phases of mixed traffic with random knobs, including bad
+       descriptors and LOADs clipped at 255, with counter reads
+     - registers exact after each phase
+     - all
+
+The late change is tested in the hazards run as the frozen design expects it:
+a LOAD of a column whose write-back may still sit in the quadrant's buffer
+returns the written value. A hold and a service from the buffer look the same
+at the pins, so the test does not tell them apart.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured in the workload run as
+   * - ``stream_columns``
+     - 128 columns on each of the twelve streams
+   * - ``stream_cycles``
+     - the largest span, over the twelve streams, from the first beat of the
+       first measured column to the first beat of the column after the last.
+       The window starts at the latest of the streams' ninth columns, so that
+       every stream is past its start.
+   * - ``read_latency_cycles``
+     - edges from the one at which the MMA's descriptor crosses ``desc_`` to
+       the one at which ``tc_rd_valid`` is first seen high, on an idle block
+   * - ``cycles``
+     - length of each run, printed at its end
+
+Running
+-------
+
+``make bench`` builds the bench with Verilator into ``build/bench/`` and runs
+every entry of the list below, one log each. Sign-off reads the same list
+from the bench entry of ``design.json``:
+
+.. code-block:: text
+
+   top      tmem_tb
+   files    tb/tmem_tb_pkg.sv model/tmem_model.sv tb/tmem_tc_writeback.sv tb/tmem_tb.sv
+   plusargs +test=workload, +test=latency, +test=hazards, +test=allocator,
+            +test=barriers, +test=backpressure, +test=errors, +test=reset_main,
+            +test=reset_reg, +test=regport, +test=random +seed=1,
+            +test=random +seed=2
+
+``+verbose=N`` prints the model's outstanding work and the pins every N
+cycles, which is the quickest way into a hang.
+
+Verilator notes
+~~~~~~~~~~~~~~~
+
+Three properties of Verilator 5.046 shaped the bench.
+
+- A resumed process's nonblocking write is visible to other processes at the
+  same edge. The register-port pins, driven from a process that waits on
+  ``reg_clk``, therefore change 100 ps after the edge.
+- A ``push_back`` into an array of queues whose size is not a power of two is
+  lost. The stream timestamps use sixteen queues for twelve streams.
+- Tasks and functions are inlined at every call. Helpers are static class
+  methods, which are built once, and the register handshake and random traffic
+  each run in one process that the runs call into. Bench and RTL then build in
+  about 100 s with three jobs.
+
+Results
+-------
+
+We ran ``make bench`` on the RTL with Verilator 5.046 and ``+period_ns=1``.
+Every run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - seconds
+   * - ``+test=workload``
+     - 1,482
+     - 0.20
+   * - ``+test=latency``
+     - 3,302
+     - 0.42
+   * - ``+test=hazards``
+     - 11,036
+     - 1.52
+   * - ``+test=allocator``
+     - 3,640
+     - 0.43
+   * - ``+test=barriers``
+     - 1,472
+     - 0.23
+   * - ``+test=backpressure``
+     - 13,302
+     - 1.80
+   * - ``+test=errors``
+     - 8,801
+     - 1.04
+   * - ``+test=reset_main``
+     - 6,344
+     - 0.85
+   * - ``+test=reset_reg``
+     - 4,181
+     - 0.55
+   * - ``+test=regport``
+     - 11,309
+     - 1.49
+   * - ``+test=random +seed=1``
+     - 13,832
+     - 1.79
+   * - ``+test=random +seed=2``
+     - 18,228
+     - 2.26
+   * - total
+     - 96,929
+     - 12.6
+
+The workload run gives ``stream_cycles`` 512 for ``stream_columns`` 128, that
+is 4.0 cycles per column on the slowest of the twelve streams (every stream
+took 512), and ``read_latency_cycles`` 7. The latency run measured at most 7
+cycles over seven masks. Every run also passed with at least five other seeds,
+and the workload, ``reset_main`` and ``regport`` runs passed with
+``+period_ns=2.5``.
+
+To see the checks fail, we built the bench once with the kit's
+``fakeram_256x128`` model, which ORs a write into the old word. The workload
+and hazards runs failed at the first column written twice. We also built 16
+copies of the RTL, each with one operator or constant flipped at random. The
+bench caught 13. Of the three left, one turns ``1'b1`` into ``2'b1``, which
+is the same value, and one changes only an assertion. The third changes when
+the quadrant's write-back sequencer reloads a column position register
+without a beat arriving, and may be equivalent. Sign-off's own mutant draw
+has not been run.
+
+Sign-off's bench check passed on the RTL with the eleven runs then listed in
+the bench entry (one random seed). It found both clocks applied within 1% of
+their periods, took 7.3 s of simulation and recorded the same three figures.
+The gate-level runs, coverage and sign-off's mutants have not been run.
