@@ -1,0 +1,152 @@
+# MODE
+# Sign-off names the mode. Without it we are in the flow, which times the func clocks with scan_en free so that
+# shift paths get their hold repair as well.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+
+# CLOCKS
+set clk_period 1000
+set reg_clk_period 5000
+if {$mode eq "shift"} {
+    set clk_period 10000
+    set reg_clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+# Hold scan_en at its mode's value. The flow leaves it free.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set outside_reg [at_mean_arrival reg_clk]
+
+# SCAN SHIFT
+# Every port but the register port and the resets counts against clk, which the tester drives in phase
+# with reg_clk.
+if {$mode eq "shift"} {
+    set shift_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match reg_* [get_full_name $port]] && [get_full_name $port] ne "rst_n"} {
+            lappend shift_inputs $port
+        }
+    }
+    set shift_outputs {}
+    foreach port [all_outputs] {
+        if {![string match reg_* [get_full_name $port]]} {
+            lappend shift_outputs $port
+        }
+    }
+    set_input_delay {*}$outside -max 2000 $shift_inputs
+    set_input_delay {*}$outside -min 0 $shift_inputs
+    set_output_delay {*}$outside -max 2000 $shift_outputs
+    set_output_delay {*}$outside -min 0 $shift_outputs
+} else {
+    # SCAN
+    set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in*}]
+    set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+    set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+    # DESCRIPTORS
+    set_input_delay {*}$outside -max 500 [get_ports {desc_valid desc_data*}]
+    set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data*}]
+    set_output_delay {*}$outside -max 500 [get_ports desc_ready]
+    set_output_delay {*}$outside -min 0 [get_ports desc_ready]
+
+    # TENSOR-CORE COMMANDS, READS AND WRITE-BACK
+    set tc_inputs [get_ports {tc_cmd_ready tc_rd_q*_ready tc_wb_q*_valid tc_wb_q*_last tc_wb_q*_data*}]
+    set tc_outputs [get_ports {tc_cmd_valid tc_cmd_data* tc_rd_q*_valid tc_rd_q*_last tc_rd_q*_data* tc_wb_q*_ready}]
+    set_input_delay {*}$outside -max 400 $tc_inputs
+    set_input_delay {*}$outside -min 0 $tc_inputs
+    set_output_delay {*}$outside -max 400 $tc_outputs
+    set_output_delay {*}$outside -min 0 $tc_outputs
+
+    # REGISTER-FILE LOADS
+    set rf_outputs [get_ports {rf_ld_q*_valid rf_ld_q*_last rf_ld_q*_tag* rf_ld_q*_data*}]
+    set_input_delay {*}$outside -max 450 [get_ports rf_ld_q*_ready]
+    set_input_delay {*}$outside -min 0 [get_ports rf_ld_q*_ready]
+    set_output_delay {*}$outside -max 450 $rf_outputs
+    set_output_delay {*}$outside -min 0 $rf_outputs
+
+    # BARRIER WRITES
+    set bar_outputs [get_ports {bar_valid bar_kind bar_addr* bar_data*}]
+    set_input_delay {*}$outside -max 550 [get_ports bar_ready]
+    set_input_delay {*}$outside -min 0 [get_ports bar_ready]
+    set_output_delay {*}$outside -max 550 $bar_outputs
+    set_output_delay {*}$outside -min 0 $bar_outputs
+}
+
+# REGISTER PORT
+# The same 2.0 ns on reg_clk in both modes.
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$outside_reg -max 2000 $reg_inputs
+set_input_delay {*}$outside_reg -min 0 $reg_inputs
+set_output_delay {*}$outside_reg -max 2000 $reg_outputs
+set_output_delay {*}$outside_reg -min 0 $reg_outputs
+
+# RESETS
+# rst_n and reg_rst_n are asynchronous at the pins and reach only the asynchronous clears of the reset
+# synchronizers' first two flops. Each keeps its port budget, and its path is bounded to one clk period
+# beyond that budget, with no hold check, so a release reaches both flops of every synchronizer within
+# a cycle.
+set reset_budget [expr {$mode eq "shift" ? 2000 : 400}]
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside_reg -max 2000 [get_ports reg_rst_n]
+set_input_delay {*}$outside_reg -min 0 [get_ports reg_rst_n]
+set_max_delay [expr {$reset_budget + 1000}] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 3000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# REGISTER PORT CROSSINGS
+# Func and the flow bound these crossings. In shift the two clocks are one tester clock, and every path is
+# timed in phase.
+if {$mode ne "shift"} {
+    # reg_req_q is captured by the request synchronizer and ack by the acknowledge synchronizer. Each is
+    # bounded to one clk period from launch to the first stage.
+    set request_sync [get_pins *u_request_sync*stage?0?*/D]
+    set ack_sync [get_pins *u_ack_sync*stage?0?*/D]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ack_sync
+
+    # Write, address and write data stay in their reg_clk registers from before reg_req rises until reg_ack,
+    # and read_data holds from the access until the next request. Each is sampled only after its qualifier
+    # has passed a synchronizer, two cycles of the receiving clock later. One clk period keeps the skew
+    # between bits well inside that.
+    set request_data [get_cells {*regport*reg_write_q* *regport*reg_addr_q* *regport*reg_wdata_q*}]
+    set read_data [get_cells *regport*read_data*]
+    set_max_delay 1000 -ignore_clock_latency -from $request_data -to [get_clocks clk]
+    set_max_delay 1000 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
+}
+
+# The same crossings carry no hold check in sign-off. The flow keeps it, because the held registers also feed
+# scan inputs of the other clock when scan_en is free.
+if {$mode eq "func"} {
+    set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
+    set_false_path -hold -from [get_clocks clk] -to $ack_sync
+    set_false_path -hold -from $request_data -to [get_clocks clk]
+    set_false_path -hold -from $read_data -to [get_clocks reg_clk]
+}

@@ -1,0 +1,105 @@
+{
+  "top": "tmem",
+  "files": [
+    "rtl/tmem_pkg.sv",
+    "rtl/tmem_clock_gate.sv",
+    "rtl/tmem_issue_fifo.sv",
+    "rtl/tmem_issue_alloc.sv",
+    "rtl/tmem_issue_barrier.sv",
+    "rtl/tmem_issue_credit.sv",
+    "rtl/tmem_regfile.sv",
+    "rtl/tmem_issue_queue.sv",
+    "rtl/tmem_issue_table.sv",
+    "rtl/tmem_issue.sv",
+    "rtl/tmem_port_in.sv",
+    "rtl/tmem_port_out.sv",
+    "rtl/tmem_quadrant_arbiter.sv",
+    "rtl/tmem_quadrant_load_queue.sv",
+    "rtl/tmem_quadrant_mma_queue.sv",
+    "rtl/tmem_quadrant_pending.sv",
+    "rtl/tmem_quadrant_slice.sv",
+    "rtl/tmem_quadrant_stream.sv",
+    "rtl/tmem_quadrant_writeback.sv",
+    "rtl/tmem_sram_bank.sv",
+    "rtl/tmem_quadrant.sv",
+    "rtl/tmem_sync.sv",
+    "rtl/tmem_regport.sv",
+    "rtl/tmem_reset_sync.sv",
+    "rtl/tmem.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tmem_tb",
+    "files": [
+      "tb/tmem_tb_pkg.sv",
+      "model/tmem_model.sv",
+      "tb/tmem_tc_writeback.sv",
+      "tb/tmem_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=hazards",
+      "+test=allocator",
+      "+test=barriers",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=reset_main",
+      "+test=reset_reg",
+      "+test=regport",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tmem_model.sv",
+  "macros": [
+    "tmem_quadrant",
+    "tmem_issue",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tmem/config.mk",
+    "sdc": [
+      "constraints/tmem.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_column",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

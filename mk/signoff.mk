@@ -1,0 +1,40 @@
+# SIGN-OFF INPUTS
+# Each configuration reads its level's files under build/LEVEL/, copied from the flow's results.
+define signoff_inputs
+build/$(1)/synth.v: $(call results,$(1))/1_2_yosys.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/final.odb: $(call results,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/final.gds: $(call results,$(1))/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+.PHONY: signoff-$(1)
+signoff-$(1): build/$(1)/synth.v build/$(1)/final.odb build/$(1)/final.gds
+	signoff run signoff/$(1).toml -j $(NUM_CORES) --out build/signoff/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_inputs,$(level))))
+
+# The top is judged after both partitions, whose runs it reads.
+signoff-tmem: signoff-tmem_quadrant signoff-tmem_issue
+
+.PHONY: signoff
+signoff: signoff-tmem
+
+# POWER FEED POINTS
+# signoff/tmem_sources.toml follows the top's core area and its M9 straps. Run 'make power-sources' after
+# either moves.
+top_core_area = $(shell awk '/^export CORE_AREA/ {print $$4, $$5, $$6, $$7}' flow/tmem/config.mk)
+top_m9_straps = $(shell awk '/add_pdn_stripe -grid core -layer M9/ { \
+	for (i = 1; i < NF; i++) if ($$i ~ /^-(offset|width|spacing|pitch)$$/) value[$$i] = $$(i + 1); \
+	print value["-offset"], value["-width"], value["-spacing"], value["-pitch"] }' flow/tmem/pdn.tcl)
+power_sources = tclsh signoff/power_sources.tcl $(top_core_area) $(top_m9_straps)
+
+.PHONY: power-sources
+power-sources:
+	$(power_sources) > signoff/tmem_sources.toml
