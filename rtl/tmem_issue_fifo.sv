@@ -1,0 +1,85 @@
+// Small register FIFO with registered empty and full flags.
+module tmem_issue_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4                 // a power of two
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head_data,
+  output logic             empty,
+  output logic             full
+);
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]         entries [DEPTH];
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH:0]   count;
+  logic [POINTER_WIDTH:0]   count_kept;
+  logic [POINTER_WIDTH:0]   count_pushed;
+
+  assign head_data = entries[read_pointer];
+
+  // Push can arrive late, so it only selects between two counts formed
+  // from registers.
+  assign count_kept = count - (POINTER_WIDTH + 1)'(pop);
+  assign count_pushed = count_kept + 1'b1;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    tmem_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push & (write_pointer == POINTER_WIDTH'(entry))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
+    end
+
+    assign entries[entry] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      empty <= 1'b1;
+      full <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push) begin
+        count <= count_pushed;
+        empty <= 1'b0;
+        full <= count_pushed == (POINTER_WIDTH + 1)'(DEPTH);
+      end else begin
+        count <= count_kept;
+        empty <= count_kept == '0;
+        full <= count_kept == (POINTER_WIDTH + 1)'(DEPTH);
+      end
+    end
+  end
+
+  // PROTOCOL CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && full && !pop)) else $error("push into a full FIFO");
+      assert (!(pop && empty)) else $error("pop from an empty FIFO");
+    end
+  end
+
+endmodule
