@@ -2,7 +2,7 @@
 package tmem_pkg;
 
   // SIZES
-  localparam int INFLIGHT_DEPTH = 32;       // in-flight table entries, 16 to 48
+  localparam int INFLIGHT_DEPTH = 16;       // in-flight table entries, 16 to 48
   localparam int QUADRANTS = 4;
   localparam int BANKS = 8;
   localparam int COLUMNS = 256;
