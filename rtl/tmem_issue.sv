@@ -88,11 +88,14 @@ module tmem_issue
   end
 
   // DESCRIPTOR QUEUE
-  logic                  queue_ready;
-  logic                  queue_empty;
-  logic                  decode_valid;
-  logic [DESC_WIDTH-1:0] decode_data;
-  logic                  decode_taken;
+  logic                      queue_ready;
+  logic                      queue_empty;
+  logic                      decode_valid;
+  logic [DESC_WIDTH-1:0]     decode_data;
+  logic                      taken_clear;
+  logic                      taken_overlap;
+  logic [INFLIGHT_DEPTH-1:0] decode_hits;
+  logic                      overlap;
 
   tmem_issue_queue u_queue (
     .clk         (clk),
@@ -105,7 +108,9 @@ module tmem_issue
     .queue_empty (queue_empty),
     .decode_valid(decode_valid),
     .decode_data (decode_data),
-    .decode_taken(decode_taken)
+    .decode_taken_clear  (taken_clear),
+    .decode_taken_overlap(taken_overlap),
+    .decode_hits         (decode_hits)
   );
 
   assign desc_ready = queue_ready & rst_n_boundary;
@@ -157,10 +162,7 @@ module tmem_issue
   assign last_column = beyond_end ? 8'hff : range_end[7:0];
 
   // IN-FLIGHT TABLE
-  logic                       load_conflict;
-  logic                       mma_overlap;
   logic                       entry_free;
-  logic                       allocate;
   logic                       release_valid;
   logic [QUADRANTS-1:0]       release_mask;
   logic [7:0]                 release_first;
@@ -174,9 +176,9 @@ module tmem_issue
   logic                       table_empty;
   logic                       mma_legal;
   logic                       load_legal;
-  logic                       mma_issue;
-  logic                       load_issue;
-  logic                       load_hold;
+  logic                       mma_send;
+  logic                       load_send;
+  logic                       load_park;
 
   tmem_issue_table #(
     .EPOCH_WIDTH(EPOCH_WIDTH)
@@ -187,13 +189,12 @@ module tmem_issue
     .decode_first   (column),
     .decode_count   (count),
     .decode_mask    (mask),
-    .load_conflict  (load_conflict),
-    .mma_overlap    (mma_overlap),
+    .decode_load    (is_load),
+    .decode_hits    (decode_hits),
     .entry_free     (entry_free),
-    .prepare        (mma_legal | load_legal),
-    .allocate       (allocate),
-    .allocate_load  (is_load),
-    .allocate_held  (load_hold),
+    .prepare        (is_mma | is_load),
+    .allocate_clear (mma_send | load_send),
+    .allocate_hold  (load_park),
     .allocate_last  (last_column),
     .allocate_tag   (tag),
     .allocate_epoch (commit_epoch),
@@ -320,10 +321,15 @@ module tmem_issue
   // decoded MMA or load that needs the broadcast waits a cycle behind it.
   // A decoded load also waits while a released load of a common quadrant
   // waits for credits, so that new loads cannot starve it.
+  // Everything is decided twice ahead of the overlap check, once for a
+  // range that overlaps nothing and once for one that overlaps, and the
+  // late overlap only selects.
   logic tc_cmd_valid_register;
   logic tc_cmd_clk;
   logic tc_cmd_free;
   logic release_blocks_load;
+  logic mma_issue;
+  logic broadcast;
 
   assign tc_cmd_free = ~tc_cmd_valid_register | tc_cmd_ready;
   assign release_fire = release_valid & (&(load_room | ~release_mask));
@@ -332,28 +338,37 @@ module tmem_issue
   assign mma_legal = is_mma & ~empty_mask & ~beyond_end;
   assign load_legal = is_load & ~empty_mask;
 
-  assign mma_issue = mma_legal & ~load_conflict & entry_free & (&(mma_room | ~mask)) & tc_cmd_free & ~release_fire;
-  assign load_hold = load_legal & mma_overlap & entry_free;
-  assign load_issue = load_legal & ~mma_overlap & entry_free & (&(load_room | ~mask)) & ~release_fire & ~release_blocks_load;
-  assign allocate = mma_issue | load_hold | load_issue;
+  assign mma_send = mma_legal & entry_free & (&(mma_room | ~mask)) & tc_cmd_free & ~release_fire;
+  assign load_send = load_legal & entry_free & (&(load_room | ~mask)) & ~release_fire & ~release_blocks_load;
+  assign load_park = load_legal & entry_free;
 
   assign answer_now = ~size_legal | request_full;
   assign answer_status = size_legal ? ALLOC_RETRY : ALLOC_BAD_SIZE;
   assign alloc_accept = is_alloc & ~(answer_now & answer_full);
   assign commit_accept = is_commit & ~commit_full;
 
-  assign decode_taken = is_unknown
-                      | (is_mma & ~mma_legal)
-                      | (is_load & empty_mask)
-                      | mma_issue
-                      | load_hold
-                      | load_issue
-                      | alloc_accept
-                      | is_free
-                      | commit_accept;
+  assign taken_clear = is_unknown
+                     | (is_mma & ~mma_legal)
+                     | (is_load & empty_mask)
+                     | mma_send
+                     | load_send
+                     | alloc_accept
+                     | is_free
+                     | commit_accept;
+  assign taken_overlap = is_unknown
+                       | (is_mma & ~mma_legal)
+                       | (is_load & empty_mask)
+                       | load_park
+                       | alloc_accept
+                       | is_free
+                       | commit_accept;
+
+  assign overlap = |decode_hits;
+  assign mma_issue = mma_send & ~overlap;
+  assign broadcast = (mma_send | load_send) & ~overlap;
 
   assign mma_take = mma_issue ? mask : '0;
-  assign load_take = release_fire ? release_mask : (load_issue ? mask : '0);
+  assign load_take = release_fire ? release_mask : ((load_send & ~overlap) ? mask : '0);
 
   // BROADCAST REGISTER
   logic [QUADRANTS-1:0] bcast_valid_register;
@@ -364,16 +379,18 @@ module tmem_issue
       bcast_valid_register <= '0;
     end else if (release_fire) begin
       bcast_valid_register <= release_mask;
-    end else if (mma_issue | load_issue) begin
+    end else if (broadcast) begin
       bcast_valid_register <= mask;
     end else begin
       bcast_valid_register <= '0;
     end
   end
 
+  // The payload is also loaded for a range that turns out to overlap. Only
+  // the valid bits wait for the late overlap, which keeps it off the gate.
   tmem_clock_gate u_bcast_gate (
     .clk        (clk),
-    .enable     (release_fire | mma_issue | load_issue),
+    .enable     (release_fire | mma_send | load_send),
     .test_enable(scan_en),
     .gated_clk  (bcast_clk)
   );
@@ -408,9 +425,11 @@ module tmem_issue
     end
   end
 
+  // Loaded whenever the register is free for an MMA, overlap or not, since
+  // the command is read only while valid.
   tmem_clock_gate u_tc_cmd_gate (
     .clk        (clk),
-    .enable     (mma_issue),
+    .enable     (mma_send),
     .test_enable(scan_en),
     .gated_clk  (tc_cmd_clk)
   );
@@ -433,7 +452,7 @@ module tmem_issue
     end else begin
       error_set[ERR_BAD_OPCODE] <= is_unknown;
       error_set[ERR_MMA_RANGE] <= is_mma & beyond_end;
-      error_set[ERR_LOAD_CLIPPED] <= (load_hold | load_issue) & beyond_end;
+      error_set[ERR_LOAD_CLIPPED] <= (overlap ? load_park : load_send) & beyond_end;
       error_set[ERR_EMPTY_MASK] <= (is_mma | is_load) & empty_mask;
       error_set[ERR_ALLOC_SIZE] <= alloc_accept & ~size_legal;
       error_set[ERR_ALLOC_RETRY] <= alloc_accept & size_legal & request_full;

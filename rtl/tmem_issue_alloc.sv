@@ -76,7 +76,8 @@ module tmem_issue_alloc
     .pop      (grant_taken),
     .head_data(head),
     .empty    (request_empty),
-    .full     (request_full)
+    .full     (request_full),
+    .one_left ()
   );
 
   assign head_span = head[2:0];

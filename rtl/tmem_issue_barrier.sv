@@ -111,7 +111,8 @@ module tmem_issue_barrier
     .pop      (answer_taken),
     .head_data(answer_head),
     .empty    (answer_empty),
-    .full     (answer_full)
+    .full     (answer_full),
+    .one_left ()
   );
 
   // ARBITER

@@ -12,19 +12,19 @@ module tmem_issue_credit #(
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
   logic [COUNT_WIDTH-1:0] count;
-  logic [COUNT_WIDTH-1:0] count_returned;
+  logic                   taken;          // take of the last cycle, not yet counted
 
-  // The late take only selects between two sums formed from registers.
-  assign count_returned = count + COUNT_WIDTH'(give_back);
-  assign available = count != '0;
+  // The late take only sets a flag, and the count catches up a cycle later.
+  // Available leaves out the credit under way.
+  assign available = (count > COUNT_WIDTH'(1)) | ((count == COUNT_WIDTH'(1)) & ~taken);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= COUNT_WIDTH'(DEPTH);
-    end else if (take) begin
-      count <= count_returned - 1'b1;
+      taken <= 1'b0;
     end else begin
-      count <= count_returned;
+      count <= count + COUNT_WIDTH'(give_back) - COUNT_WIDTH'(taken);
+      taken <= take;
     end
   end
 
@@ -32,7 +32,7 @@ module tmem_issue_credit #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(take && !available)) else $error("broadcast without a credit");
-      assert (!(give_back && !take && count == COUNT_WIDTH'(DEPTH))) else $error("credit returned beyond the queue depth");
+      assert (!(give_back && !taken && count == COUNT_WIDTH'(DEPTH))) else $error("credit returned beyond the queue depth");
     end
   end
 

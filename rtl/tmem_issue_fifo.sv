@@ -11,7 +11,8 @@ module tmem_issue_fifo #(
   input  logic             pop,
   output logic [WIDTH-1:0] head_data,
   output logic             empty,
-  output logic             full
+  output logic             full,
+  output logic             one_left                // exactly one place free
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
@@ -20,15 +21,15 @@ module tmem_issue_fifo #(
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH:0]   count;
-  logic [POINTER_WIDTH:0]   count_kept;
-  logic [POINTER_WIDTH:0]   count_pushed;
+  logic [POINTER_WIDTH:0]   count_up;
+  logic [POINTER_WIDTH:0]   count_down;
 
   assign head_data = entries[read_pointer];
 
-  // Push can arrive late, so it only selects between two counts formed
-  // from registers.
-  assign count_kept = count - (POINTER_WIDTH + 1)'(pop);
-  assign count_pushed = count_kept + 1'b1;
+  // Push and pop can both arrive late, so they only select between counts
+  // and flags formed from registers.
+  assign count_up = count + 1'b1;
+  assign count_down = count - 1'b1;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic             entry_clk;
@@ -55,6 +56,7 @@ module tmem_issue_fifo #(
       count <= '0;
       empty <= 1'b1;
       full <= 1'b0;
+      one_left <= DEPTH == 1;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
@@ -62,14 +64,16 @@ module tmem_issue_fifo #(
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      if (push) begin
-        count <= count_pushed;
+      if (push && !pop) begin
+        count <= count_up;
         empty <= 1'b0;
-        full <= count_pushed == (POINTER_WIDTH + 1)'(DEPTH);
-      end else begin
-        count <= count_kept;
-        empty <= count_kept == '0;
-        full <= count_kept == (POINTER_WIDTH + 1)'(DEPTH);
+        full <= count_up == (POINTER_WIDTH + 1)'(DEPTH);
+        one_left <= count_up == (POINTER_WIDTH + 1)'(DEPTH - 1);
+      end else if (pop && !push) begin
+        count <= count_down;
+        empty <= count_down == '0;
+        full <= 1'b0;
+        one_left <= count_down == (POINTER_WIDTH + 1)'(DEPTH - 1);
       end
     end
   end

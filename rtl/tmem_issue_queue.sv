@@ -16,7 +16,9 @@ module tmem_issue_queue
   // DECODE
   output logic                  decode_valid,
   output logic [DESC_WIDTH-1:0] decode_data,
-  input  logic                  decode_taken
+  input  logic                  decode_taken_clear,     // taken if the range overlaps nothing
+  input  logic                  decode_taken_overlap,   // taken if it overlaps
+  input  logic [INFLIGHT_DEPTH-1:0] decode_hits         // late
 );
 
   localparam int WORDS = DESC_WIDTH / 64;
@@ -46,6 +48,15 @@ module tmem_issue_queue
   logic [FRONT_DEPTH-1:0]   taken_load;
   logic [FRONT_DEPTH-1:0]   kept_load;
   logic [DESC_WIDTH-1:0]    push_data;
+  logic                     decode_overlap;
+  logic                     decode_taken;
+
+  // Synthesis sees every module input as early, so these are kept as nets to
+  // leave the late overlap as the last select into the registers.
+  (* keep *) logic [FRONT_DEPTH-1:0] valid_if_clear;
+  (* keep *) logic [FRONT_DEPTH-1:0] valid_if_overlap;
+  (* keep *) logic [FRONT_DEPTH-1:0] load_if_clear;
+  (* keep *) logic [FRONT_DEPTH-1:0] load_if_overlap;
 
   // DECODE SOURCE
   // The instruction fields that decide issue take their select from a copy
@@ -104,8 +115,8 @@ module tmem_issue_queue
   // the port register only when decode stalls with nothing older waiting.
   // Three positions let the register files stream one descriptor a cycle,
   // since a read is issued before it is known whether decode takes one.
-  // The next state is formed for both outcomes of decode, and the late
-  // decode_taken only selects.
+  // The next state is formed for both outcomes of decode and of the overlap
+  // check, and the late overlap only selects.
   function automatic logic [FRONT_DEPTH-1:0] lowest_empty(logic [FRONT_DEPTH-1:0] valid);
     return ~valid & {valid[FRONT_DEPTH-2:0], 1'b1};
   endfunction
@@ -121,13 +132,20 @@ module tmem_issue_queue
   assign taken_load = taken_insert | {1'b0, {(FRONT_DEPTH - 1){front_valid[0]}}};
   assign kept_load = kept_insert;
 
+  assign valid_if_clear = decode_taken_clear ? taken_valid : kept_valid;
+  assign valid_if_overlap = decode_taken_overlap ? taken_valid : kept_valid;
+  assign load_if_clear = decode_taken_clear ? taken_load : kept_load;
+  assign load_if_overlap = decode_taken_overlap ? taken_load : kept_load;
+  assign decode_overlap = |decode_hits;
+  assign decode_taken = decode_overlap ? decode_taken_overlap : decode_taken_clear;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       front_valid <= '0;
       word_from_port <= 1'b1;
     end else begin
-      front_valid <= decode_taken ? taken_valid : kept_valid;
-      word_from_port <= decode_taken ? ~taken_valid[0] : ~kept_valid[0];
+      front_valid <= decode_overlap ? valid_if_overlap : valid_if_clear;
+      word_from_port <= decode_overlap ? ~valid_if_overlap[0] : ~valid_if_clear[0];
     end
   end
 
@@ -150,7 +168,7 @@ module tmem_issue_queue
 
     tmem_clock_gate u_gate (
       .clk        (clk),
-      .enable     (decode_taken ? taken_load[position] : kept_load[position]),
+      .enable     (decode_overlap ? load_if_overlap[position] : load_if_clear[position]),
       .test_enable(scan_en),
       .gated_clk  (position_clk)
     );

@@ -12,15 +12,14 @@ module tmem_issue_table
   input  logic [7:0]                     decode_first,
   input  logic [7:0]                     decode_count,    // columns minus one
   input  logic [QUADRANTS-1:0]           decode_mask,
-  output logic                           load_conflict,   // a busy load overlaps in a common quadrant
-  output logic                           mma_overlap,     // a busy MMA overlaps in a common quadrant
+  input  logic                           decode_load,     // 1 for a load, 0 for an MMA
+  output logic [INFLIGHT_DEPTH-1:0]      decode_hits,     // busy entries of the other kind that overlap
   output logic                           entry_free,
 
   // NEW ENTRY
-  input  logic                           prepare,         // a legal MMA or load is at decode
-  input  logic                           allocate,
-  input  logic                           allocate_load,
-  input  logic                           allocate_held,
+  input  logic                           prepare,         // an MMA or load is at decode
+  input  logic                           allocate_clear,  // allocation if nothing overlaps
+  input  logic                           allocate_hold,   // allocation if something overlaps
   input  logic [7:0]                     allocate_last,
   input  logic [TAG_WIDTH-1:0]           allocate_tag,
   input  logic [EPOCH_WIDTH-1:0]         allocate_epoch,
@@ -55,8 +54,8 @@ module tmem_issue_table
   logic [ENTRIES-1:0]         busy;
   logic [ENTRIES-1:0]         held;         // waiting for overlapping MMAs
   logic [ENTRIES-1:0]         issued;       // broadcast, waiting for done reports
-  logic [QUADRANTS-1:0]       mma_quadrants [ENTRIES];
-  logic [QUADRANTS-1:0]       load_quadrants [ENTRIES];
+  logic [ENTRIES-1:0]         load_entry;   // a load, else an MMA
+  logic [QUADRANTS-1:0]       quadrants [ENTRIES];
   logic [QUADRANTS-1:0]       pending [ENTRIES];
   logic [7:0]                 first [ENTRIES];
   logic [7:0]                 last [ENTRIES];
@@ -64,9 +63,8 @@ module tmem_issue_table
   logic [EPOCH_WIDTH-1:0]     epoch [ENTRIES];
   logic [ENTRIES-1:0]         waits_for [ENTRIES];
 
-  logic [ENTRIES-1:0]         range_hit;
-  logic [ENTRIES-1:0]         load_hit;
-  logic [ENTRIES-1:0]         mma_hit;
+  logic                       overlap;
+  logic                       allocate;
   logic [ENTRIES-1:0]         first_free;
   logic [ENTRIES-1:0]         other_free;
   logic                       free_valid;
@@ -74,11 +72,15 @@ module tmem_issue_table
   logic [INDEX_WIDTH-1:0]     free_index;
   logic [ENTRIES-1:0]         prepare_onehot;
   logic [ENTRIES-1:0]         allocate_onehot;
-  logic                       allocate_broadcast;
   logic                       settle_valid;
   logic [INDEX_WIDTH-1:0]     settle_index;
   logic                       settle_held;
+  logic                       settle_load;
+  logic [QUADRANTS-1:0]       settle_mask;
+  logic [ENTRIES-1:0]         settle_waits;
+  logic                       settle_broadcast;
   logic [ENTRIES-1:0]         settle_onehot;
+  logic                       release_fired;
   logic [QUADRANTS-1:0]       clear [ENTRIES];
   logic [ENTRIES-1:0]         done_now;
   logic [ENTRIES-1:0]         releasable;
@@ -89,28 +91,74 @@ module tmem_issue_table
   logic                       release_clk;
   logic [5:0]                 busy_total;
 
+  logic [QUADRANTS-1:0]       mma_push;
+  logic [QUADRANTS-1:0]       load_push;
+  logic [INDEX_WIDTH-1:0]     load_push_index;
   logic [QUADRANTS-1:0]       mma_pop;
   logic [QUADRANTS-1:0]       load_pop;
+  logic [QUADRANTS-1:0]       mma_track_stored_full;
+  logic [QUADRANTS-1:0]       load_track_stored_full;
+  logic [QUADRANTS-1:0]       mma_track_one_left;
+  logic [QUADRANTS-1:0]       load_track_one_left;
   logic [QUADRANTS-1:0]       mma_track_empty;
   logic [QUADRANTS-1:0]       load_track_empty;
   logic [INDEX_WIDTH-1:0]     mma_head [QUADRANTS];
   logic [INDEX_WIDTH-1:0]     load_head [QUADRANTS];
 
   // OVERLAP CHECK
-  // The far end is compared as the sign of first column plus count minus the
-  // entry's first column, a single carry chain after a carry-save stage,
-  // rather than an adder followed by a comparator.
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_check
-    logic [9:0] reach;
+  // The decoded range [f, f+c] overlaps an entry's [F, L] when f <= L and
+  // F <= f+c. Neither test forms a sum. The second reduces f + c + ~F + 1
+  // in carry-save form and keeps only the carry out of bit 7, so both are
+  // one prefix tree of eight bits. A load looks only at MMAs and an MMA
+  // only at loads, which gives one hit vector and one late select.
+  function automatic logic carry_out(logic [7:0] generate_bits, logic [7:0] propagate_bits);
+    logic [7:0] carry_generate;
+    logic [7:0] carry_propagate;
+    carry_generate = generate_bits;
+    carry_propagate = propagate_bits;
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int bit_index = 7; bit_index >= span; bit_index--) begin
+        carry_generate[bit_index] = carry_generate[bit_index] | (carry_propagate[bit_index] & carry_generate[bit_index-span]);
+        carry_propagate[bit_index] = carry_propagate[bit_index] & carry_propagate[bit_index-span];
+      end
+    end
+    return carry_generate[7];
+  endfunction
 
-    assign reach = {2'b0, decode_first} + {2'b0, decode_count} - {2'b0, first[entry]};
-    assign range_hit[entry] = busy[entry] & (decode_first <= last[entry]) & ($signed(reach) >= 0);
-    assign load_hit[entry] = range_hit[entry] & (|(load_quadrants[entry] & decode_mask));
-    assign mma_hit[entry] = range_hit[entry] & (|(mma_quadrants[entry] & decode_mask));
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_check
+    logic [7:0]           entry_first_inverted;
+    logic [7:0]           save_sum;
+    logic [7:0]           save_carry;
+    logic [7:0]           lower_generate;
+    logic [7:0]           lower_propagate;
+    logic [7:0]           upper_generate;
+    logic [7:0]           upper_propagate;
+    logic [7:0]           upper_addend;
+    logic                 lower_ok;
+    logic                 upper_ok;
+
+    // f <= L, as the carry out of L - f
+    assign lower_generate = last[entry] & ~decode_first;
+    assign lower_propagate = last[entry] | ~decode_first;
+    assign lower_ok = carry_out({lower_generate[7:1], lower_propagate[0]}, lower_propagate);
+
+    // F <= f + c, as the carry out of f + c + ~F + 1
+    assign entry_first_inverted = ~first[entry];
+    assign save_sum = decode_first ^ decode_count ^ entry_first_inverted;
+    assign save_carry = (decode_first & decode_count) | (decode_first & entry_first_inverted) | (decode_count & entry_first_inverted);
+    assign upper_addend = {save_carry[6:0], 1'b0};
+    assign upper_generate = save_sum & upper_addend;
+    assign upper_propagate = save_sum | upper_addend;
+    assign upper_ok = save_carry[7] | carry_out({upper_generate[7:1], upper_propagate[0]}, upper_propagate);
+
+    assign decode_hits[entry] = busy[entry] & lower_ok & upper_ok & (|(quadrants[entry] & decode_mask))
+                              & (load_entry[entry] ^ decode_load);
   end
 
-  assign load_conflict = |load_hit;
-  assign mma_overlap = |mma_hit;
+  // Users outside the table form their own OR of the hits, which splits the
+  // load on this late net.
+  assign overlap = |decode_hits;
+  assign allocate = overlap ? allocate_hold : allocate_clear;
 
   // FREE ENTRY
   // The entry for the next allocation is chosen a cycle ahead, so that its
@@ -163,21 +211,30 @@ module tmem_issue_table
   assign entry_free = free_valid;
   assign prepare_onehot = prepare ? free_onehot : '0;
   assign allocate_onehot = allocate ? free_onehot : '0;
-  assign allocate_broadcast = allocate & ~allocate_held;
 
   // SETTLE
+  // Whatever the issue decision starts, apart from busy and the free entry,
+  // is done here in the next cycle from registers: the hold state, the wait
+  // set of a held load and the push into done tracking.
   always_ff @(posedge clk) begin
     if (reset) begin
       settle_valid <= 1'b0;
+      release_fired <= 1'b0;
     end else begin
       settle_valid <= allocate;
+      release_fired <= release_fire;
     end
   end
 
   always_ff @(posedge clk) begin
     settle_index <= free_index;
-    settle_held <= allocate_held;
+    settle_held <= overlap;
+    settle_load <= decode_load;
+    settle_mask <= decode_mask;
+    settle_waits <= decode_hits & ~done_now;
   end
+
+  assign settle_broadcast = settle_valid & ~settle_held;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_settle
     assign settle_onehot[entry] = settle_valid & (settle_index == INDEX_WIDTH'(entry));
@@ -186,15 +243,15 @@ module tmem_issue_table
   // DONE MATCHING
   // Done reports of one kind leave a quadrant in broadcast order, so each
   // quadrant and kind keeps the table indices of its broadcasts in order.
-  for (genvar quadrant = 0; quadrant < QUADRANTS; quadrant++) begin : g_track
-    logic                   mma_push;
-    logic                   load_push;
-    logic [INDEX_WIDTH-1:0] load_push_index;
+  // A broadcast is pushed a cycle after it leaves. No done report can come
+  // back that soon (one that did would trip the empty check below), and
+  // full counts the push under way.
+  assign load_push_index = release_fired ? release_index : settle_index;
 
-    assign mma_push = allocate_broadcast & ~allocate_load & decode_mask[quadrant];
-    assign load_push = (allocate_broadcast & allocate_load & decode_mask[quadrant])
-                     | (release_fire & release_mask[quadrant]);
-    assign load_push_index = release_fire ? release_index : free_index;
+  for (genvar quadrant = 0; quadrant < QUADRANTS; quadrant++) begin : g_track
+    assign mma_push[quadrant] = settle_broadcast & ~settle_load & settle_mask[quadrant];
+    assign load_push[quadrant] = (settle_broadcast & settle_load & settle_mask[quadrant])
+                               | (release_fired & release_mask[quadrant]);
     assign mma_pop[quadrant] = done_valid[quadrant] & (done_kind[quadrant] == DONE_MMA) & ~mma_track_empty[quadrant];
     assign load_pop[quadrant] = done_valid[quadrant] & (done_kind[quadrant] == DONE_LOAD) & ~load_track_empty[quadrant];
 
@@ -205,12 +262,13 @@ module tmem_issue_table
       .clk      (clk),
       .reset    (reset),
       .scan_en  (scan_en),
-      .push     (mma_push),
-      .push_data(free_index),
+      .push     (mma_push[quadrant]),
+      .push_data(settle_index),
       .pop      (mma_pop[quadrant]),
       .head_data(mma_head[quadrant]),
       .empty    (mma_track_empty[quadrant]),
-      .full     (mma_track_full[quadrant])
+      .full     (mma_track_stored_full[quadrant]),
+      .one_left (mma_track_one_left[quadrant])
     );
 
     tmem_issue_fifo #(
@@ -220,13 +278,17 @@ module tmem_issue_table
       .clk      (clk),
       .reset    (reset),
       .scan_en  (scan_en),
-      .push     (load_push),
+      .push     (load_push[quadrant]),
       .push_data(load_push_index),
       .pop      (load_pop[quadrant]),
       .head_data(load_head[quadrant]),
       .empty    (load_track_empty[quadrant]),
-      .full     (load_track_full[quadrant])
+      .full     (load_track_stored_full[quadrant]),
+      .one_left (load_track_one_left[quadrant])
     );
+
+    assign mma_track_full[quadrant] = mma_track_stored_full[quadrant] | (mma_track_one_left[quadrant] & mma_push[quadrant]);
+    assign load_track_full[quadrant] = load_track_stored_full[quadrant] | (load_track_one_left[quadrant] & load_push[quadrant]);
 
     always_ff @(posedge clk) begin
       if (!reset) begin
@@ -277,19 +339,19 @@ module tmem_issue_table
       if (prepare_onehot[entry]) begin
         held[entry] <= 1'b0;
         issued[entry] <= 1'b0;
-        mma_quadrants[entry] <= allocate_load ? '0 : decode_mask;
-        load_quadrants[entry] <= allocate_load ? decode_mask : '0;
+        load_entry[entry] <= decode_load;
+        quadrants[entry] <= decode_mask;
       end else if (settle_onehot[entry]) begin
         held[entry] <= settle_held;
         issued[entry] <= ~settle_held;
-        pending[entry] <= settle_held ? '0 : (mma_quadrants[entry] | load_quadrants[entry]);
+        pending[entry] <= settle_held ? '0 : quadrants[entry];
       end else begin
         if (pick_onehot[entry]) begin
           held[entry] <= 1'b0;
         end
         if (release_here) begin
           issued[entry] <= 1'b1;
-          pending[entry] <= load_quadrants[entry];
+          pending[entry] <= quadrants[entry];
         end else begin
           pending[entry] <= pending[entry] & ~clear[entry];
         end
@@ -316,11 +378,12 @@ module tmem_issue_table
     assign epoch[entry] = stored_epoch;
 
     // A held load waits only for older MMAs, since a younger MMA that
-    // overlaps it stalls at decode. An MMA that completes in this cycle is
-    // left out of the wait set, because its done event will not come again.
+    // overlaps it stalls at decode. An MMA that completes in the decode or
+    // settle cycle is left out of the wait set, because its done event will
+    // not come again.
     always_ff @(posedge clk) begin
-      if (prepare_onehot[entry]) begin
-        waits_for[entry] <= mma_hit & ~done_now;
+      if (settle_onehot[entry]) begin
+        waits_for[entry] <= settle_waits & ~done_now;
       end else begin
         waits_for[entry] <= waits_for[entry] & ~done_now;
       end
@@ -352,7 +415,7 @@ module tmem_issue_table
 
   always_ff @(posedge release_clk) begin
     release_index <= pick_index;
-    release_mask <= load_quadrants[pick_index];
+    release_mask <= quadrants[pick_index];
     release_first <= first[pick_index];
     release_last <= last[pick_index];
     release_tag <= tag[pick_index];
@@ -365,7 +428,7 @@ module tmem_issue_table
     epoch_busy = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       for (int value = 0; value < EPOCHS; value++) begin
-        epoch_busy[value] = epoch_busy[value] | (busy[entry] & (|mma_quadrants[entry]) & (epoch[entry] == EPOCH_WIDTH'(value)));
+        epoch_busy[value] = epoch_busy[value] | (busy[entry] & ~load_entry[entry] & (epoch[entry] == EPOCH_WIDTH'(value)));
       end
     end
   end
