@@ -1,0 +1,609 @@
+Ordering models
+===============
+
+The in-flight table, the quadrant's two broadcast queues, its read, write-back
+and load sequencers and its pending bits decide the order in which
+accumulator columns are read, written and loaded. We check these rules with
+two Murphi models before their RTL is written. The message model follows the
+messages between the issue unit, the quadrants, the tensor cores, the
+register-file slices and shared memory. The pipeline model steps the issue
+partition and one quadrant cycle by cycle. Both use abstract data: an MMA
+writes its own descriptor number into each column as the column's version,
+and a checker keeps the version that every column should hold.
+
+The models are ``murphi/tmem_messages.m`` and ``murphi/tmem_pipeline.m``.
+``make model`` runs them outside CI with rumur (Debian package ``rumur``,
+version 2025.02.02). Each row of ``murphi/runs.tsv`` is one run: a setting of
+the model's constants, or a broken variant made from the model by a sed edit
+at run time. ``murphi/check.sh`` builds and runs one row in ``build/model/``,
+compiling the verifier with ``-O2 -mcx16``. A run of the design passes only
+when rumur reports no error, and a broken variant passes only when it fails
+with the error named in its row. A missing rumur, a compile error or a run
+longer than five minutes fails.
+
+What the models check
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - kind
+     - rule
+     - error reported
+   * - ownership
+     - A bank write carries the write-back of the MMA that the write-back
+       sequencer assigned it to, on a column of that MMA's range and not past
+       an early ``last``.
+     - column written by a write-back it does not own
+   * - data
+     - A LOAD returns, on each column, the version of the last earlier MMA
+       that covers it in that quadrant.
+     - load returned the wrong version
+   * - data
+     - An accumulating MMA reads the previous MMA's write-back.
+     - read returned a stale accumulator
+   * - data
+     - When all work is done, every column holds its last MMA's write-back and
+       no pending bit is set.
+     - two invariants
+   * - order
+     - Reads arrive in column order with ``last`` on the final column, and
+       load columns arrive in order, one LOAD at a time.
+     - read out of order, load column out of order
+   * - order
+     - Arrivals leave in commit order, each after every earlier MMA's
+       write-back was accepted in every quadrant. Grants leave in request
+       order.
+     - arrivals out of commit order, arrival before an earlier MMA is done,
+       grants out of request order
+   * - protocol
+     - A message that the receiving state does not expect is an error.
+     - read that no MMA expects, write-back with no MMA outstanding, done
+       report that no entry expects
+   * - capacity
+     - No queue or buffer takes more than it holds.
+     - answer queue overflow, done report lost, MMA or load queue overflow,
+       write-back beat with no buffer space
+   * - deadlock
+     - Some step is possible until all work is done.
+     - deadlock
+
+An early ``last`` leaves the rest of an MMA's range unwritten. The checker then
+moves every expectation that names that MMA on those columns back to the
+version before it, so a later LOAD or read must return the older value.
+
+Message model
+-------------
+
+Each agent is a set of rules that fire in any order. A descriptor thread
+offers descriptors through a one-entry channel, so a descriptor that decode
+cannot take blocks the ones behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - message
+     - from
+     - to
+     - how it is modelled
+   * - descriptor
+     - thread
+     - decode
+     - one-entry channel
+   * - broadcast and ``tc_cmd``
+     - issue unit
+     - quadrant queue, tensor cores
+     - one step at issue
+   * - credit
+     - quadrant
+     - issue unit
+     - returned when the queue entry is released
+   * - read column
+     - quadrant
+     - tensor cores
+     - handed over in the read sequencer's step
+   * - write-back column with ``last``
+     - tensor cores
+     - quadrant
+     - handed over when the write-back buffer has room
+   * - done report
+     - quadrant
+     - issue unit
+     - queue of three per quadrant, taken in a step of its own
+   * - load column
+     - quadrant
+     - register-file slice
+     - handed over in the load sequencer's step
+   * - ``bar_`` write
+     - issue unit
+     - shared memory
+     - answer queue of two entries
+
+The broadcast and the command are one step because the broadcast lands in the
+quadrant's queue at least two cycles before a write-back beat for that MMA can
+reach the quadrant. The pipeline model checks that timing. The other streams
+hand a column over in one step, because a column waiting between sender and
+receiver only adds states. The done reports keep their own queue, because the
+race between a done report and the bank write is what the model looks for.
+
+A warp frees its columns only after its barrier, so the thread sends a FREE
+only after the arrivals of all its earlier COMMITs. This is the dependency
+behind design review R4. An ALLOC that still waits for granules that no FREE
+returns is allowed at the end.
+
+The model is run in three settings. All use a table of three entries, MMA and
+load queues of two, two write-back entries, an answer queue of two, an
+allocator of two granules and a request FIFO of one entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - quadrants
+     - columns
+     - descriptors
+     - longest range
+     - early or late ``last``
+     - ALLOC and FREE
+   * - ``messages``
+     - 2
+     - 2
+     - 3
+     - 2
+     - no
+     - no
+   * - ``messages-columns``
+     - 1
+     - 3
+     - 4
+     - 2
+     - one per run
+     - no
+   * - ``messages-allocator``
+     - 1
+     - 1
+     - 5
+     - 1
+     - no
+     - yes
+
+The quadrants form a scalarset, so rumur merges states that differ only by
+which quadrant is which. Every rule consumes work, so the state graph has no
+cycle other than the idle state at the end. A state in which no rule can fire
+before all work is done is therefore a deadlock, and rumur's ``stuck`` check
+finds it.
+
+Left out of the message model:
+
+- beats (a column is one message), ready and valid timing, and the reserve
+  behind ``tc_wb_ready``,
+- two quadrants with three columns, which ran past the time limit (over 16
+  million states after five minutes). The two-quadrant run uses two columns,
+  and depth along the columns is checked with one quadrant,
+- early and late ``last`` with two quadrants, stray write-back beats (the
+  tensor cores follow the interface) and write-back after a reset,
+- the descriptor queue (one entry), ``tc_cmd`` back-pressure, allocations
+  larger than two granules and the register port.
+
+Pipeline model
+--------------
+
+The pipeline model has the issue partition and one quadrant, with four
+columns of four beats. The latencies follow the read pipeline in *TMEM
+specification*, Read pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycles
+   * - descriptor at the pins to decode (from the port register when the
+       descriptor queue is empty)
+     - 1
+   * - decode to the quadrant's queue (broadcast register, then the queue
+       written from the broadcast input register)
+     - 2
+   * - slot grant to the column in a read or load entry
+     - 2
+   * - done decided in the quadrant to the table change that decode sees
+       (done register, issue input register, table update)
+     - 3
+   * - credit pulse to the issue partition's counter
+     - 3
+   * - write-back beat at the pin to the buffer (top capture register, quadrant
+       input register)
+     - 2
+   * - quadrant's ``tc_wb_ready`` register to the pin (top register)
+     - 1
+
+The issue partition has the descriptor queue of two entries, the in-flight
+table of three, the MMA and load credits, the broadcast register, the done
+and credit input registers and the answer queue of two. The quadrant has the
+MMA and load queues of two, the read, write-back and load sequencers, the
+pending bits, the round-robin slot arbiter with an immediate grant, two read
+entries, two load entries and two write-back entries of four beats.
+
+The tensor cores see ``tc_cmd`` in the cycle after decode. A read beat leaves
+the read entry at the pin, without the quadrant output register and the top's
+slice, so the tensor cores get the data one cycle earlier than the real pins
+give it. Both shortcuts only make the tensor cores faster.
+
+The environment chooses, in every cycle, whether the thread sends the next
+descriptor, whether ``tc_rd``, ``rf_ld`` and ``bar_`` are ready and whether
+the tensor cores send a write-back beat. A receiver may hold ready low only
+before the first beat of a column, and the tensor cores pause only between
+columns. A stall inside a column only moves the column's last beat, which a
+stall before its first beat does as well. Back-to-back beats are also the
+worst case for the write-back reserve. The tensor cores may end one MMA per
+run with an early ``last``.
+
+The three descriptors of a run are drawn from this list, in which most ranges
+meet on columns 0 and 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - descriptor
+   * - 1
+     - MMA, column 0, count 1, accumulate
+   * - 2
+     - MMA, column 0, count 1
+   * - 3
+     - MMA, column 0, count 3, accumulate
+   * - 4
+     - LOAD, column 1, count 0
+   * - 5
+     - LOAD, column 2, count 1
+   * - 6
+     - LOAD, column 1, count 3 (clipped to columns 1 to 3)
+   * - 7
+     - MMA, column 3, count 1, accumulate (past the last column, dropped)
+   * - 8
+     - COMMIT
+   * - 9
+     - ALLOC of a bad size (answered at once)
+   * - 10
+     - MMA, column 0, count 3 (more write-back beats than the buffer holds)
+
+The count is columns minus one, and decode turns it into ``bcast_count``.
+The clock always has a successor, so rumur's stuttering check looks for a
+state whose successors are all the state itself while work is left. An idle
+environment leaves a stuck design unchanged, and the registers that move
+without work (the ready registers, done and credit pulses) settle within two
+cycles. After all work is done the model toggles one bit, so that state does
+not count.
+
+Left out of the pipeline model:
+
+- a second quadrant, so quadrant masks and done masks are checked only in the
+  message model,
+- FREE and allocation grants (only answers given at once), late ``last``,
+  stray beats, ``tc_cmd`` back-pressure, resets and the register port,
+- a fourth descriptor, which ran past the time limit (over six million
+  states after five minutes).
+
+Decisions
+---------
+
+The models needed these rules, which the specification must state. Rules 1
+to 5 change or add to it, and the others make precise what it leaves open.
+
+1. A quadrant reports an MMA done when its last write-back beat has been
+   accepted (or its early ``last``) and the read sequencer has passed every
+   column that the write-back delivered. Until then the MMA's buffered
+   columns may have no pending bit. Arrivals and LOAD releases can come later
+   than before, and nothing changes in the order seen at the ports.
+2. After an early ``last`` the read sequencer still sets the pending bit of
+   each column up to the one that carried ``last``, and of none after it.
+3. An early ``last`` clears only the pending bits that the read sequencer has
+   set for the closed MMA past the column that carried ``last``. A bit in that
+   range can belong to an earlier MMA whose column is still in the buffer.
+4. ``tc_wb_ready`` is high only while at least four beats of the write-back
+   buffer are free, which is a reserve of three beats, not two. After the
+   quadrant lowers its ready register, four beats can still arrive: those in
+   the top's capture register and the quadrant's input register, and two sent
+   while the pin still shows the older value.
+5. The tensor cores keep taking ``tc_rd`` beats while ``tc_wb`` is held off,
+   and take the rest of an MMA that they ended with an early ``last``.
+   Otherwise the buffer can fill with a later non-accumulating MMA's columns
+   that the read sequencer, held inside the closed MMA, cannot pass, and
+   neither stream moves. The testbench's tensor-core model already does this.
+   This is an interface rule.
+6. An MMA queue entry and its credit are released when the read sequencer has
+   passed it, its done has been reported and none of its columns is left in
+   the write-back buffer, so a buffered column always finds its entry.
+7. The read sequencer walks a non-accumulating MMA at one column a cycle
+   without a bank slot, setting pending bits as for a read.
+8. The pending bit is set at the read's slot grant and cleared at the write's
+   slot grant. Both go through the same macro pipeline, so the banks see them
+   in grant order.
+9. Decode reads the table as it stood at the start of the cycle. A LOAD
+   decoded in the cycle in which a done report is in the issue partition's
+   input register is held, and one decoded a cycle later is not.
+10. A held LOAD released in a cycle takes the broadcast register ahead of
+    decode.
+11. An ALLOC answered at once takes the answer queue ahead of a COMMIT that
+    retires in the same cycle, so decode stalls only while the queue is full.
+12. A quadrant sends one done report a cycle. An MMA report goes first, and a
+    LOAD report waits a cycle behind it.
+
+Findings
+--------
+
+Done before the buffered columns are pending
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With done reported on the last accepted beat, the message model fails at once.
+A non-accumulating MMA's write-back can arrive before the read sequencer has
+walked its range (design review R6). The columns wait in the buffer without
+pending bits, the done releases the table, and a LOAD decoded next reads the
+banks before the write. The pipeline model shows the same fault with the
+stated latencies when the read sequencer is held inside an earlier MMA that
+the tensor cores closed with an early ``last`` and whose reads they hold off.
+Decision 1 fixes it.
+
+Test case, in one quadrant (cycle 0 is the first descriptor at the pins).
+The cycles are the model's. The real ``tc_rd`` pins are a cycle later, so the
+testbench should time the tensor cores' actions from the beats they see.
+
+1. MMA, column 0, count 3, accumulate. The tensor cores take the four read
+   beats of column 0 in cycles 6 to 9 and then hold ``tc_rd_ready`` low. They
+   write back column 0 in cycles 10 to 13 with ``last`` on beat 3.
+2. MMA, column 0, count 1, no accumulate, at the pins in cycle 12. The tensor
+   cores write back both columns in cycles 14 to 21.
+3. LOAD, column 1, count 0, at the pins in cycle 25.
+
+The LOAD must return the second MMA's column 1 (the model fails in cycle 31
+with the old value). ``tc_rd_ready`` is then raised, the rest of the first
+MMA is read with ``last`` on column 3, and the early-last flag is set.
+
+Early last clears an earlier MMA's pending bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clearing the pending bits of all the MMA's unwritten columns, as *TMEM
+specification*, Errors and recovery, states it, fails in the message model.
+Decision 3 fixes it.
+
+Test case:
+
+1. MMA, column 1, count 0, no accumulate.
+2. MMA, column 0, count 1, no accumulate.
+3. LOAD, column 1, count 0.
+
+The tensor cores write back the first MMA's column, then column 0 of the
+second MMA with ``last`` on beat 3. The LOAD must return the first MMA's
+write-back. The fault needs the first MMA's column still in the buffer when
+the early ``last`` arrives, so the run should keep the read and load
+sequencers busy on other columns (an accumulating MMA and a LOAD on columns 8
+to 15, ready toggling).
+
+Reads after an early last set no pending bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setting no more pending bits after an early ``last``, as design review S1 and
+*TMEM specification*, Errors and recovery, state it, fails in the message model when the write-back reached the buffer before the
+read sequencer reached the range. The next MMA then reads the column before
+the buffered write. Decision 2 fixes it.
+
+Test case:
+
+1. MMA, column 0, count 1, no accumulate.
+2. MMA, column 0, count 0, accumulate.
+
+The tensor cores write back column 0 of the first MMA with ``last`` on beat 3
+as soon as they have the command. The second MMA's read of column 0 must
+return that write-back. To reach the banks first, the write-back must arrive
+while the read sequencer is held elsewhere, so the run should place an
+accumulating MMA on columns 8 to 15 in front, ended early by the tensor cores
+with its reads held off for 50 cycles.
+
+Write-back reserve of two beats
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the reserve of two beats from *Partition interfaces*, Quadrant, the
+pipeline model overflows the write-back buffer. Decision 4 fixes it, and
+decision 5 keeps the stream moving afterwards.
+
+Test case, in one quadrant:
+
+1. MMA, column 0, count 3, accumulate. The tensor cores take the reads of
+   column 0 in cycles 6 to 9, hold ``tc_rd_ready`` low, and write back
+   column 0 in cycles 10 to 13 with ``last`` on beat 3.
+2. MMA, column 0, count 3, no accumulate, at the pins in cycle 12. The tensor
+   cores send its write-back beats in every cycle in which
+   ``tc_wb_q0_ready`` is high.
+3. After 40 cycles ``tc_rd_ready`` rises. A LOAD of columns 0 to 3 must then
+   return the second MMA's four columns, with no stray or late-last flag.
+
+The model fails in cycle 24, when the ninth beat of the second MMA reaches a
+full buffer.
+
+Pending checks that the timing already covers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the pipeline model, removing the load's pending check (design review R1),
+or using either earlier early-``last`` rule instead of decisions 2 and 3,
+gives no failure. Each of these runs reaches 1,617,619 states, the same as the
+design, so the pending check never stops a load there. With decision 1, the
+buffered columns become writable in the cycle in which done is decided, and
+the slot arbiter writes them before a LOAD decoded after that done can reach
+the banks, five cycles after the decision. The message model, in which any
+step can be late, fails in all three cases. We keep the three rules because
+their margin is one or two cycles of arbitration.
+
+Broken variants
+---------------
+
+Each row changes one rule of the model by a sed edit at run time. The
+``messages-columns`` and ``messages-allocator`` rows start from those
+settings, and the rows with one descriptor show the idle invariants before a
+later descriptor turns the fault into a deadlock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 38 26
+
+   * - run
+     - change
+     - fails with
+   * - ``messages-load-ignores-pending``
+     - load reads without the pending check (R1)
+     - load returned the wrong version
+   * - ``messages-done-at-acceptance``
+     - done on the last accepted beat
+     - load returned the wrong version
+   * - ``messages-early-last-clears-all``
+     - early ``last`` clears every later column's bit
+     - load returned the wrong version
+   * - ``messages-early-last-stops-pending``
+     - no pending bit after an early ``last``
+     - read returned a stale accumulator
+   * - ``messages-early-last-keeps-pending``
+     - pending bits set past an early ``last``, one descriptor
+     - no pending bit when idle
+   * - ``messages-load-not-held``
+     - overlapping LOAD not held
+     - load returned the wrong version
+   * - ``messages-mma-passes-load``
+     - MMA does not stall behind an older overlapping LOAD
+     - load returned the wrong version
+   * - ``messages-read-ignores-pending``
+     - read sequencer passes set bits
+     - read returned a stale accumulator
+   * - ``messages-write-before-read``
+     - buffered column written before the read sequencer passed it (R6)
+     - deadlock
+   * - ``messages-commit-passes-mma``
+     - COMMIT retires with an older MMA in flight
+     - arrival before an earlier MMA is done
+   * - ``messages-commits-reordered``
+     - a later COMMIT may retire first
+     - arrivals out of commit order
+   * - ``messages-arrival-behind-alloc``
+     - arrivals wait behind waiting ALLOCs (R4)
+     - deadlock
+   * - ``messages-alloc-blocks-decode``
+     - ALLOC stalls decode while the FIFO is full (R7)
+     - deadlock
+   * - ``messages-answer-overflow``
+     - ALLOC answered at once without a free answer entry (S4)
+     - answer queue overflow
+   * - ``messages-grant-passes-queue``
+     - a full FIFO answers with a grant
+     - grants out of request order
+   * - ``messages-double-done``
+     - done reported twice
+     - done report that no entry expects
+   * - ``messages-stray-write-back``
+     - non-accumulating MMA not queued in the quadrant
+     - write-back with no MMA outstanding
+   * - ``messages-read-not-expected``
+     - non-accumulating MMA read to the tensor cores
+     - read that no MMA expects
+   * - ``messages-read-last-wrong``
+     - ``last`` on the first read column
+     - read out of order
+   * - ``messages-load-last-missing``
+     - no ``last`` on a LOAD's final column
+     - load column out of order
+   * - ``messages-beat-to-wrong-mma``
+     - write-back sequencer stays on a finished MMA
+     - column written by a write-back it does not own
+   * - ``messages-write-lost``
+     - bank write dropped, one descriptor
+     - every column holds its last MMA's write-back when idle
+   * - ``messages-done-queue-short``
+     - done queue of two entries
+     - done report lost
+   * - ``pipeline-done-at-acceptance``
+     - done on the last accepted beat
+     - load returned the wrong version
+   * - ``pipeline-early-last-keeps-pending``
+     - pending bits set past an early ``last``
+     - no pending bit when idle
+   * - ``pipeline-two-beat-reserve``
+     - reserve of two beats
+     - write-back beat with no buffer space
+   * - ``pipeline-answer-overflow``
+     - ALLOC answered at once without a free answer entry
+     - answer queue overflow
+   * - ``pipeline-commit-passes-mma``
+     - COMMIT retires with an older MMA in flight
+     - arrival before an earlier MMA is done
+   * - ``pipeline-commits-reordered``
+     - the youngest COMMIT retires first
+     - arrivals out of commit order
+   * - ``pipeline-extra-mma-credit``
+     - three MMA credits for a queue of two
+     - MMA queue overflow
+   * - ``pipeline-extra-load-credit``
+     - three load credits for a queue of two
+     - load queue overflow
+   * - ``pipeline-count-not-converted``
+     - ``bcast_count`` takes the count field unchanged (S5)
+     - read out of order
+   * - ``pipeline-held-load-stuck``
+     - a held LOAD is never released
+     - deadlock
+   * - ``pipeline-load-not-held``
+     - overlapping LOAD not held
+     - load returned the wrong version
+   * - ``pipeline-read-ignores-pending``
+     - read sequencer passes set bits
+     - read returned a stale accumulator
+   * - ``pipeline-write-before-read``
+     - buffered column written before the read sequencer passed it
+     - no pending bit when idle
+   * - ``pipeline-beat-to-wrong-mma``
+     - buffer entry tagged with the queue's oldest MMA
+     - column written by a write-back it does not own
+   * - ``pipeline-stray-write-back``
+     - non-accumulating MMA not queued in the quadrant
+     - write-back with no MMA outstanding
+   * - ``pipeline-double-done``
+     - done reported every cycle
+     - done report that no entry expects
+   * - ``pipeline-read-not-expected``
+     - non-accumulating MMA read to the tensor cores
+     - read that no MMA expects
+   * - ``pipeline-load-last-missing``
+     - no ``last`` on a LOAD's final column
+     - load column out of order
+   * - ``pipeline-write-lost``
+     - bank write dropped
+     - every column holds its last MMA's write-back when idle
+
+Results
+-------
+
+Runs of the design, with two threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - seconds
+     - result
+   * - ``messages``
+     - 6,950,375
+     - 132
+     - no error
+   * - ``messages-columns``
+     - 11,653,112
+     - 145
+     - no error
+   * - ``messages-allocator``
+     - 2,011,258
+     - 19
+     - no error
+   * - ``pipeline``
+     - 1,617,619
+     - 84
+     - no error
+
+All 42 broken variants failed with the expected error. A full ``make model``
+took 20 minutes on two threads, most of it compiling the 46 verifiers.
