@@ -108,7 +108,13 @@ module tmem_quadrant_mma_queue
   assign walk_pass = walk_valid && !walk_blocked && (walk_accumulate ? read_grant : 1'b1);
   assign read_final = read_column == walk_last;
   assign walk_finish = walk_pass && read_final;
-  assign pending_set = walk_pass && !walk_closed;
+  // A closed MMA still marks the columns that its write-back delivered, since
+  // they may wait in the write-back entries for this walk. Columns past its
+  // early last are never written, so they are left clear.
+  logic       walk_unwritten;
+
+  assign walk_unwritten = walk_closed && ({1'b0, read_position} >= entry_flush_from[read_index]);
+  assign pending_set = walk_pass && !walk_unwritten;
   assign pending_set_column = read_column;
   assign read_next_queued = (read_pointer + 1'b1) != write_pointer;
 
