@@ -55,8 +55,9 @@ The agents around the DUT:
   on ``tc_wb_q<q>`` in MMA order, with a random latency counted from the
   arrival of that column's read (accumulate) or of the command. It accepts
   every read and never makes a write-back wait for a later read. On request
-  it ends an MMA with an early ``last``, sends columns past the range up to a
-  late ``last``, holds an MMA back, or sends stray columns.
+  it ends an MMA with an early ``last`` after a whole column or inside one,
+  sends columns past the range up to a late ``last``, holds back one MMA or
+  every MMA from a given one on, or sends stray columns.
 - The receivers of ``tc_cmd``, ``tc_rd_q<q>``, ``rf_ld_q<q>`` and ``bar_``
   drive ready at random, in a toggle pattern, or held low, per port.
 - The register-port driver runs the four-phase handshake on ``reg_clk``. That
@@ -132,7 +133,9 @@ Each run is one entry of the bench's plusargs list. Sign-off adds
      - accumulating MMAs alternating over two ranges of 16 columns and LOADs of
        32 columns on a third range, all quadrants, full ready
      - prints ``stream_cycles``, ``stream_columns`` and
-       ``read_latency_cycles``; fails if the latency exceeds 7
+       ``read_latency_cycles``; fails if the latency exceeds 7 or any stream
+       takes more than four cycles a column, also for a run of 48 one-column
+       LOADs on every quadrant
      - R2, R11
    * - ``+test=latency``
      - single accumulating MMAs on an idle block with seven masks, then MMAs and
@@ -145,11 +148,13 @@ Each run is one entry of the bench's plusargs list. Sign-off adds
        in every quadrant, for one accumulating MMA, two non-accumulating MMAs
        and two overlapping accumulating MMAs; two loads stalled on ``rf_ld``
        and a non-accumulating MMA with a COMMIT; an MMA after an overlapping
-       LOAD; a LOAD behind a held MMA; a K loop of four MMAs and a LOAD; then
-       random traffic on 16 hot columns
+       LOAD; a LOAD behind a held MMA; a held LOAD released while independent
+       LOADs issue back to back; a sweep of the overlap check (below); a K
+       loop of four MMAs and a LOAD; then random traffic on 16 hot columns
      - the COMMIT retires while ``rf_ld`` is held; no ``tc_cmd`` before the
-       earlier LOAD has read; later work passes a held LOAD; the LOAD behind
-       the K loop starts within 60 cycles
+       earlier LOAD has read; later work passes a held LOAD; each probe of
+       the sweep waits or goes ahead as its range says; the LOAD behind the K
+       loop starts within 60 cycles
      - R1, R2, R6, late change
    * - ``+test=allocator``
      - requests of every size, a full allocator with a waiting ALLOC and a
@@ -160,10 +165,13 @@ Each run is one entry of the bench's plusargs list. Sign-off adds
        answered once ``bar_ready`` rises; STATUS granules and idle
      - R4, R7, second review case 4
    * - ``+test=barriers``
-     - COMMITs among MMAs with write-back latencies up to 40 cycles, a COMMIT
-       behind a held MMA with an ALLOC after it, twelve COMMITs against a low
-       ``bar_ready``, COMMITs mixed with allocation results
-     - the grant passes the waiting arrival; arrivals stay in order
+     - a sweep of the in-flight table (below); COMMITs among MMAs with
+       write-back latencies up to 40 cycles, a COMMIT behind a held MMA with an
+       ALLOC after it, twelve COMMITs against a low ``bar_ready``, COMMITs
+       mixed with allocation results
+     - each COMMIT of the sweep waits for its own MMA, and each late MMA for
+       the LOAD before it; the grant passes the waiting arrival; arrivals stay
+       in order
      - R4
    * - ``+test=backpressure``
      - random traffic with every ready toggling each cycle and every incoming
@@ -174,11 +182,14 @@ Each run is one entry of the bench's plusargs list. Sign-off adds
    * - ``+test=errors``
      - every issue error alone; early ``last`` in a 32-column accumulating MMA
        while ``tc_rd`` is still inside its range, followed by an MMA and a LOAD
-       on those columns; early ``last`` without accumulate; late ``last``;
-       stray write-back; all on each quadrant; a LOAD clipped at 255; errors
-       raised while software clears them
+       on those columns; the same with ``tc_rd`` held low and a
+       non-accumulating MMA behind it, whose write-back fills the buffer and
+       waits; early ``last`` without accumulate; early ``last`` inside a
+       column; late ``last``; stray write-back; all on each quadrant; a LOAD
+       clipped at 255; errors raised while software clears them
      - ERROR read and cleared after each case, writing 0 clears nothing and
-       writing 1 clears only its bit
+       writing 1 clears only its bit; read latency at most 7 right after the
+       early ``last``, when the banks last served a read
      - R8, second review case 1
    * - ``+test=reset_main``
      - ``rst_n`` asserted at a random phase in mid-traffic, once with a
@@ -208,6 +219,28 @@ Each run is one entry of the bench's plusargs list. Sign-off adds
        descriptors and LOADs clipped at 255, with counter reads
      - registers exact after each phase
      - all
+
+The hazards run sweeps the overlap check of the in-flight table. A target is
+placed in each entry in turn, first an accumulating MMA and then a LOAD. Loads
+held behind an anchor MMA fill the entries below it and finish once the target
+is in place, and a low ``tc_rd`` or ``rf_ld`` ready keeps the target busy.
+Probes of the other kind then miss its range by one column at either end, with
+two lengths each, and probes in the other quadrants overlap it, as does an MMA
+in its own quadrant when the target is an MMA. All of these must go ahead.
+Probes that touch its first or last column, or reach one to three columns
+into it, must wait for it. The target ranges differ from entry to entry, so
+the comparators of every entry see different operands.
+
+The barriers run starts with a sweep of the in-flight table. An MMA takes the
+lowest free entry, and its commit epoch is the number of COMMITs accepted
+before it, modulo 8. An anchor MMA whose write-back is held fills the table
+with LOADs held behind it. Up to four single-quadrant MMAs sit at every fourth
+entry, each followed by a COMMIT and by a LOAD held on that MMA alone. One more
+MMA per such LOAD overlaps it at the end, so it must wait until that LOAD has
+read. The write-backs are then let go one MMA at a time, which leaves each
+COMMIT waiting for its own MMA only. Padding COMMITs set the epoch. Over 32
+layouts every entry holds MMAs of all eight epochs and of all four quadrants,
+and every entry but the first holds a held LOAD.
 
 The late change is tested in the hazards run as the frozen design expects it:
 a LOAD of a column whose write-back may still sit in the quadrant's buffer
@@ -273,7 +306,7 @@ Results
 -------
 
 We ran ``make bench`` on the RTL with Verilator 5.046 and ``+period_ns=1``.
-Every run passed.
+Every run passed. The seconds are those of each run alone on one core.
 
 .. list-table::
    :header-rows: 1
@@ -282,63 +315,206 @@ Every run passed.
      - cycles
      - seconds
    * - ``+test=workload``
-     - 1,482
-     - 0.20
+     - 1,703
+     - 0.24
    * - ``+test=latency``
      - 3,302
-     - 0.42
+     - 0.35
    * - ``+test=hazards``
-     - 11,036
-     - 1.52
+     - 24,728
+     - 2.28
    * - ``+test=allocator``
      - 3,640
-     - 0.43
+     - 0.32
    * - ``+test=barriers``
-     - 1,472
-     - 0.23
+     - 8,854
+     - 0.96
    * - ``+test=backpressure``
      - 13,302
-     - 1.80
+     - 1.77
    * - ``+test=errors``
-     - 8,801
-     - 1.04
+     - 11,076
+     - 1.34
    * - ``+test=reset_main``
      - 6,344
-     - 0.85
+     - 0.60
    * - ``+test=reset_reg``
      - 4,181
-     - 0.55
+     - 0.54
    * - ``+test=regport``
      - 11,309
-     - 1.49
+     - 1.02
    * - ``+test=random +seed=1``
      - 13,832
-     - 1.79
+     - 1.67
    * - ``+test=random +seed=2``
      - 18,228
-     - 2.26
+     - 2.35
    * - total
-     - 96,929
-     - 12.6
+     - 120,499
+     - 13.4
 
 The workload run gives ``stream_cycles`` 512 for ``stream_columns`` 128, that
 is 4.0 cycles per column on the slowest of the twelve streams (every stream
-took 512), and ``read_latency_cycles`` 7. The latency run measured at most 7
-cycles over seven masks. Every run also passed with at least five other seeds,
-and the workload, ``reset_main`` and ``regport`` runs passed with
-``+period_ns=2.5``.
+took 512), and ``read_latency_cycles`` 7. Its run of one-column LOADs moved 32
+columns in 128 cycles on every quadrant. The latency run measured at most 7
+cycles over seven masks. The hazards, barriers, errors and workload runs also
+passed with two other seeds, and the hazards run with ``+period_ns=2.5``.
 
 To see the checks fail, we built the bench once with the kit's
 ``fakeram_256x128`` model, which ORs a write into the old word. The workload
-and hazards runs failed at the first column written twice. We also built 16
-copies of the RTL, each with one operator or constant flipped at random. The
-bench caught 13. Of the three left, one turns ``1'b1`` into ``2'b1``, which
-is the same value, and one changes only an assertion. The third changes when
-the quadrant's write-back sequencer reloads a column position register
-without a beat arriving, and may be equivalent. Sign-off's own mutant draw
-has not been run.
+and hazards runs failed at the first column written twice. Every check added
+for a mutant below was seen to fail on that mutant.
 
-Sign-off's bench check passed on the RTL with the eleven runs then listed in
-the bench entry (one random seed). It found both clocks applied within 1% of
-their periods, took 7.3 s of simulation and recorded the same three figures.
-The gate-level runs, coverage and sign-off's mutants have not been run.
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+We ran sign-off's mutant and coverage checks on each level with four jobs.
+Both partitions are tested where they stand, with the top's bench. The bars
+are 26 of 30 mutants drawn over all modules, 14 of 20 in control logic, and
+90% of lines and of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, before
+     - all, after
+     - control, after
+     - lines, after
+     - branches, after
+     - mutant check
+   * - ``tmem``
+     - 23 of 30
+     - 28 of 30
+     - 20 of 20
+     - 100% (700)
+     - 100% (327)
+     - 383 s
+   * - ``tmem_quadrant``
+     - 27 of 30
+     - 28 of 30
+     - 19 of 20
+     - 100% (280)
+     - 100% (138)
+     - 142 s
+   * - ``tmem_issue``
+     - 22 of 30
+     - 26 of 30
+     - 20 of 20
+     - 100% (322)
+     - 100% (147)
+     - 146 s
+
+The first top run used ``INFLIGHT_DEPTH`` 32 and an earlier in-flight table,
+and the issue partition's RTL changed again between our runs, so the draws
+moved. Each figure is from the RTL of its own run. Before this work the bench
+reached 100% of lines and 99.7% of branches at the top (326 of 327). The
+branch it missed is an early ``last`` inside a column. The mutant checks
+took 595 s, 132 s and 180 s before and 383 s, 142 s and 146 s after, about
+11 minutes together. Each coverage check takes about one minute. That leaves
+little of the 20 minutes that CI aims at.
+
+Survivors and their answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor was rerun from its command file, its effect at the pins worked
+out, and a check added where some input shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - effect
+     - answer
+   * - top
+     - ``tmem_port_out.sv``: ``inner_ready`` of ``u_tc_rd_q3`` stuck at 0
+     - quadrant 3 loads its output register every other cycle, so ``tc_rd_q3``
+       moves a column in 8 cycles
+     - workload run fails above four cycles a column
+   * - top
+     - ``tmem_quadrant_arbiter.sv``: ``!request[2]`` stuck at 0 in quadrant 3
+     - a read after a read waits a cycle, so the first read after an early
+       ``last`` takes 8 cycles
+     - errors run measures the read latency right after each early ``last``
+   * - top
+     - ``tmem_quadrant_writeback.sv``: ``accept && column_done`` stuck at 1
+       for ``entry_column`` in quadrants 2 and 3
+     - a column waiting in a full write-back buffer takes the next column's
+       address
+     - errors run: a non-accumulating MMA behind one closed early, with
+       ``tc_rd`` held low
+   * - top
+     - ``tmem_issue_table.sv``: ``pending``, ``stored_epoch``, ``epoch_busy``
+       and ``releasable`` of single entries (17 to 23 at depth 32)
+     - an MMA in that entry is done at once or hidden from its COMMIT, or a
+       held LOAD there is never released
+     - barriers run: sweep of the in-flight table
+   * - quadrant
+     - ``tmem_quadrant_mma_queue.sv``: bit 6 of ``read_position`` stuck at 1
+       in ``check_passed``
+     - a write-back column below 64 passes the order check before the read
+       sequencer sets its pending bit, which then stays set
+     - errors run: the same write-back that waits behind the closed range
+   * - issue
+     - ``tmem_issue_table.sv``: ``clear``, ``settle_onehot``, ``issued``,
+       ``lowest`` of the release pick, the read address of ``mma_quadrants``
+       in ``epoch_busy``, and the write of ``load_quadrants`` into ``pending``
+     - an entry finishes early, never settles, or several held LOADs are
+       picked at once
+     - barriers run: sweep of the in-flight table
+   * - issue
+     - ``tmem_issue_table.sv``: terms of the overlap comparators and of
+       ``other_kind``
+     - a LOAD or MMA beside an entry is held, or one that overlaps it is not
+     - hazards run: sweep of the overlap check
+   * - issue
+     - ``tmem_issue.sv``: ``~release_fire`` stuck at 1 in ``load_send``
+     - a decoded LOAD and a released LOAD broadcast in the same cycle, and one
+       is lost
+     - hazards run: a held LOAD released while independent LOADs issue back
+       to back
+
+These survivors remain. None is a fault of the RTL.
+
+- Top, ``tmem_reset_sync.sv``: ``hold_stage[0]`` of ``u_reg_rst_sync_clk``
+  stuck at 1, so ``reg_rst_n`` no longer resets the ``clk`` half of the
+  register-port handshake. That half returns to idle by itself once
+  ``reg_req_q`` is reset, which takes at least four ``reg_clk`` cycles. What
+  changes is only whether a write abandoned by ``reg_rst_n`` is performed,
+  and *TMEM interface* leaves that open.
+- Top, ``tmem_issue.sv``: ``rst_n_boundary`` stuck at 1 in
+  ``queue_ready & rst_n_boundary``. The top's gate on ``desc_ready`` still
+  holds the pin low in reset, and after release the pin rises one cycle
+  earlier. The descriptor then reaches decode after the issue partition has
+  left reset, and the specification fixes no cycle for the first ready.
+- Quadrant, ``tmem_quadrant.sv``: ``reset_n`` stuck at 1 in
+  ``credit_mma_q && reset_n``. A credit pulse can leave in the first cycle of
+  a reset, and the issue partition, which is then in reset too, drops it.
+  Nothing changes at the block's pins.
+- Quadrant, ``tmem_quadrant_writeback.sv``: bit 1 of the reset value of
+  ``entry_owned`` inverted. The flag is written together with
+  ``entry_passed`` before any write can use it, so the mutant is equivalent.
+  The proof did not finish on the quadrant.
+- Quadrant, ``tmem_quadrant.sv``: ``mma_done`` stuck at 1 as the condition of
+  the ``done_kind`` update (control draw). ``done_kind`` and ``done_tag`` then
+  change in cycles without a done report, and the issue partition reads them
+  only with ``done_valid``. Nothing changes at the block's pins.
+- Issue, ``tmem_issue_table.sv``: one carry term of the overlap comparator of
+  entry 13 (and of entry 8 in an earlier top draw). Such a term changes the
+  result only for ranges that overlap by a few columns with particular low
+  bits, which the sweep's probes at every entry did not meet.
+- Issue, ``tmem_issue_table.sv``: ``one_left`` of the load tracking of
+  quadrant 3 stuck at 1. A second LOAD to that quadrant is broadcast a cycle
+  later when two issue in consecutive cycles. The quadrant reads one column
+  every four cycles, so the loads leave on ``rf_ld`` at the same time.
+- Issue, ``tmem_issue_fifo.sv``: ``full`` inverted on the pop-only branch of
+  the load tracking of quadrant 1. Four load credits keep that tracking at
+  four of its eight entries, so the flag only holds a LOAD to quadrant 1 at
+  decode for a cycle now and then. We found no input that shows it at the
+  pins.
+- Issue, ``tmem_issue_table.sv``: ``done_now[1]`` stuck at 0 in the wait set
+  that entry 11 takes when it settles. It needs a LOAD settling in entry 11 in
+  the very cycle an overlapping MMA in entry 1 reports done. The hazards run
+  meets that cycle only with the MMA and the LOAD in the lowest entries.

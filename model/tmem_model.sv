@@ -12,6 +12,7 @@ package tmem_model_pkg;
     bit accumulate;
     logic [QUADRANTS-1:0][8:0] sent;        // columns the tensor cores return
     logic [QUADRANTS-1:0][8:0] extra;       // columns past the range
+    logic [QUADRANTS-1:0][1:0] partial;     // beats of a column cut short by an early last
     logic [3:0] done;
     logic [QUADRANTS-1:0][63:0] done_cycle;
     bit flushed;
@@ -120,6 +121,7 @@ package tmem_model_pkg;
       error_flags = '0;
       fault_mask = '0;
       fault_early_columns = 0;
+      fault_early_beats = 0;
       fault_late_columns = 0;
     endfunction
 
@@ -202,9 +204,12 @@ package tmem_model_pkg;
       for (int q = 0; q < QUADRANTS; q++) begin
         mma.sent[q] = 9'(mma.columns);
         mma.extra[q] = '0;
+        mma.partial[q] = '0;
         if (mma.mask[q] && fault_mask[q]) begin
           if (fault_early_columns > 0 && fault_early_columns < mma.columns) begin
             mma.sent[q] = 9'(fault_early_columns);
+            if (fault_early_columns + 1 < mma.columns)
+              mma.partial[q] = 2'(fault_early_beats);
             error_flags[quadrant_flag(q, ERR_EARLY_LAST)] = 1;
           end
           if (fault_late_columns > 0) begin
@@ -215,6 +220,7 @@ package tmem_model_pkg;
       end
       fault_mask = '0;
       fault_early_columns = 0;
+      fault_early_beats = 0;
       fault_late_columns = 0;
 
       id = mmas.size();

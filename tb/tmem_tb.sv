@@ -191,6 +191,7 @@ module tmem_tb;
   int unsigned desc_count = 0;
   int unsigned cmd_count = 0;
   int unsigned bar_count = 0;
+  int unsigned commit_count = 0;            // COMMITs accepted since reset, whose low bits are the issue epoch
   bit pause_expected = 0;
   int tag_next = 0;
   int tag_load [64] = '{default: -1};
@@ -270,6 +271,7 @@ module tmem_tb;
         desc_count = 0;
         cmd_count = 0;
         bar_count = 0;
+        commit_count = 0;
         bench::stream_reset();
       end
       if (power_up && reset_edges == 5)
@@ -332,6 +334,8 @@ module tmem_tb;
       if (desc_valid && desc_ready) begin
         tmem_model::accept(desc_data);
         desc_count++;
+        if (bench::desc_opcode(desc_data) == OP_COMMIT)
+          commit_count++;
         if (bench::desc_opcode(desc_data) == OP_LOAD && bench::desc_mask(desc_data) != 0) begin
           tag_reserved[bench::desc_tag(desc_data)] = 0;
           tag_load[bench::desc_tag(desc_data)] = tmem_model::last_load();
@@ -694,6 +698,7 @@ module tmem_tb;
     tc_latency_min = 0;
     tc_latency_max = 0;
     tc_hold_id = -1;
+    tc_hold_from = -1;
   endfunction
 
   // Writes known values into a range of every quadrant.
@@ -919,12 +924,29 @@ module tmem_tb;
       else begin
         longint unsigned span = bench::stream_at(s, k + MEASURED) - bench::stream_at(s, k);
         $display("stream %0d: %0d columns in %0d cycles", s, MEASURED, span);
+        if (span > 4 * MEASURED)
+          bench::fail($sformatf("stream %0d took %0d cycles for %0d columns, over four a column", s, span, MEASURED));
         if (span > slowest)
           slowest = span;
       end
     end
     $display("FIGURE stream_cycles %0d", slowest);
     $display("FIGURE stream_columns %0d", MEASURED);
+
+    // a run of one-column LOADs on every quadrant keeps the column rate
+    bench::stream_clear();
+    measuring = 1;
+    for (int k = 0; k < 48; k++)
+      load_range(4'hF, 128 + k, 1);
+    wait_quiet();
+    measuring = 0;
+    for (int q = 0; q < QUADRANTS; q++) begin
+      int stream = 2 * QUADRANTS + q;
+      longint unsigned span = bench::stream_at(stream, 40) - bench::stream_at(stream, 8);
+      $display("rf_ld_q%0d: 32 one-column loads in %0d cycles", q, span);
+      if (span > 4 * 32)
+        bench::fail($sformatf("rf_ld_q%0d took %0d cycles for 32 one-column loads, over four a column", q, span));
+    end
     check_registers();
   endtask
 
@@ -967,6 +989,121 @@ module tmem_tb;
   endtask
 
   // HAZARDS
+  // The overlap check compares each decoded range with every busy entry of
+  // the in-flight table. A target MMA or LOAD is put in each entry in turn
+  // and kept busy by a low tc_rd or rf_ld ready. Probes of the other kind
+  // that miss it by one column, and probes in other quadrants, must go ahead.
+  // Probes that touch its first or last column must wait for it.
+  function automatic bit load_started(logic [5:0] tag);
+    return tmem_model::load_start.exists(tag_load[tag]);
+  endfunction
+
+  task automatic overlap_sweep();
+    fill(0, 256);
+    for (int target = 0; target < 2 * INFLIGHT_DEPTH; target++) begin
+      int entry = target / 2;
+      bit target_load = target % 2;
+      int anchor_quadrant = entry % 4;
+      int quadrant = (anchor_quadrant + 1 + target % 2) % 4;
+      logic [3:0] mask = 4'(1 << quadrant);
+      logic [3:0] other_mask = ~mask;
+      int first = 16 + (53 * entry + 29 * target_load) % 172;
+      int columns = 5 + (7 * entry + 3 * target_load) % 40;
+      int last = first + columns - 1;
+      int lead_columns [2] = '{1 + entry % 6, 7 + entry % 5};
+      int trail_columns [2] = '{1 + (entry + 3) % 8, 9 + entry % 7};
+      int touch_columns [2] = '{1 + (entry * 5) % 7, 8 + entry % 6};
+      int depth = 1 + entry % 3;                  // columns the second touching pair reaches into the range
+      int anchor = 0;
+      logic [5:0] target_tag;
+      logic [5:0] passing [5];
+      logic [5:0] touching [4];
+
+      // the target takes entry, and the entries below it free up again
+      if (entry > 0) begin
+        anchor = tmem_model::mmas.size();
+        tc_hold_id = anchor;
+        send(bench::make_mma(4'(1 << anchor_quadrant), 0, 1, 0));
+        for (int k = 1; k < entry; k++)
+          load_range(4'(1 << anchor_quadrant), 0, 1);
+      end
+      ready_percent[PORT_RD + quadrant] = 0;
+      ready_percent[PORT_LD + quadrant] = 0;
+      if (target_load)
+        send_load(mask, first, columns, target_tag);
+      else
+        send(bench::make_mma(mask, first, columns, 1));
+      wait_sent();
+      tc_hold_id = -1;
+      if (entry > 0) begin
+        int waited = 0;
+        while (tmem_model::load_pending(anchor_quadrant) || !tmem_model::mma_done(anchor)) begin
+          cycles(1);
+          if (++waited > 400)
+            fatal($sformatf("the loads below table entry %0d did not finish", entry));
+        end
+      end
+      cycles(20);
+
+      if (!target_load) begin
+        // target MMA, probe LOADs and MMAs
+        ready_percent[PORT_LD + quadrant] = 100;
+        send(bench::make_mma(mask, first + 1, 1, 0));
+        for (int k = 0; k < 2; k++) begin
+          send_load(mask, last + 1, trail_columns[k], passing[2 * k]);
+          send_load(mask, first - lead_columns[k], lead_columns[k], passing[2 * k + 1]);
+          send_load(mask, last - k * depth, touch_columns[k], touching[2 * k]);
+          send_load(mask, first + k * depth + 1 - touch_columns[k], touch_columns[k], touching[2 * k + 1]);
+        end
+        send_load(other_mask, first, 1, passing[4]);
+        send(bench::make_mma(other_mask, last, 1, 0));
+        wait_sent();
+        for (int waited = 0; waited < 300; waited++) begin
+          bit started = !tmem_model::command_pending();
+          for (int k = 0; k < 5; k++)
+            started &= load_started(passing[k]);
+          if (started)
+            break;
+          cycles(1);
+        end
+        for (int k = 0; k < 5; k++)
+          if (!load_started(passing[k]))
+            bench::fail($sformatf("LOAD probe %0d beside the MMA in table entry %0d was held", k, entry));
+        for (int k = 0; k < 4; k++)
+          if (load_started(touching[k]))
+            bench::fail($sformatf("LOAD probe %0d touching the MMA in table entry %0d was not held", k, entry));
+        if (tmem_model::command_pending())
+          bench::fail($sformatf("an MMA after the MMA in table entry %0d was held", entry));
+        ready_percent[PORT_RD + quadrant] = 100;
+      end else begin
+        // target LOAD, probe MMAs and a LOAD
+        ready_percent[PORT_RD + quadrant] = 100;
+        for (int k = 0; k < 2; k++) begin
+          send(bench::make_mma(mask, last + 1, trail_columns[k], 0));
+          send(bench::make_mma(mask, first - lead_columns[k], lead_columns[k], 0));
+        end
+        send(bench::make_mma(other_mask, first, 1, 0));
+        send_load(other_mask, last, 1, passing[0]);
+        wait_sent();
+        cycles(40);
+        if (tmem_model::command_pending())
+          bench::fail($sformatf("an MMA beside the LOAD in table entry %0d was held", entry));
+        if (!load_started(passing[0]))
+          bench::fail($sformatf("LOAD probe beside the LOAD in table entry %0d was held", entry));
+        if (entry % 2 == 0)
+          send(bench::make_mma(mask, last, touch_columns[0], 0));
+        else
+          send(bench::make_mma(mask, first + 1 - touch_columns[0], touch_columns[0], 0));
+        wait_sent();
+        cycles(40);
+        if (!tmem_model::command_pending())
+          bench::fail($sformatf("an MMA touching the LOAD in table entry %0d passed it", entry));
+        ready_percent[PORT_LD + quadrant] = 100;
+      end
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_hazards();
     int id;
     int commands_before;
@@ -1053,6 +1190,22 @@ module tmem_tb;
       bench::fail("LOAD overlapping a held MMA started early");
     tc_hold_id = -1;
     wait_quiet();
+
+    // a held LOAD released while independent LOADs issue back to back
+    for (int offset = 0; offset < 8; offset++) begin
+      tc_hold_id = tmem_model::mmas.size();
+      send(bench::make_mma(4'h1, 200, 1, 0));
+      load_range(4'h1, 200, 1);
+      wait_sent();
+      cycles(10);
+      tc_hold_id = -1;
+      cycles(offset);
+      for (int k = 0; k < 12; k++)
+        load_range(4'(2 << (k % 3)), 210 + k, 1);
+      wait_quiet();
+    end
+
+    overlap_sweep();
 
     // an independent LOAD behind a K loop of four MMAs starts at once
     for (int k = 0; k < 4; k++)
@@ -1211,9 +1364,68 @@ module tmem_tb;
   endtask
 
   // BARRIERS
+  // An MMA takes the lowest free entry of the in-flight table, and its epoch
+  // is the count of COMMITs accepted before it, modulo 8. An anchor MMA holds
+  // its write-back, and loads held behind it fill the table. Up to four MMAs
+  // sit at entries first, first + 4 and so on, each followed by a COMMIT and
+  // by a LOAD held on that MMA alone, and an MMA at the end overlaps each of
+  // those LOADs. The write-backs are then let go one MMA at a time, so that
+  // each COMMIT waits for its own MMA and each late MMA for its own LOAD. Over
+  // eight rounds every entry holds MMAs of every epoch and every quadrant.
+  task automatic table_sweep();
+    fill(0, 32);
+    for (int round = 0; round < 8; round++)
+      for (int first = 1; first <= 4; first++) begin
+        int anchor_quadrant = round % 4;
+        logic [3:0] anchor_mask = 4'(1 << anchor_quadrant);
+        logic [3:0] masks [4];
+        int count = 0;
+        int loads = 0;
+        int anchor;
+
+        // the anchor and the MMA at entry first share epoch first + round
+        while (commit_count % 8 != (first + round) % 8) begin
+          send(bench::make_commit(6'(commit_count), 32'hC600_0000 + 32'(commit_count)));
+          wait_sent();
+        end
+
+        anchor = tmem_model::mmas.size();
+        tc_hold_from = anchor;
+        send(bench::make_mma(anchor_mask, 0, 1, 0));
+        for (int entry = 1; entry < INFLIGHT_DEPTH; entry++)
+          if (entry == first + 4 * count && count < 4) begin
+            masks[count] = 4'(1 << ((anchor_quadrant + 1 + count) % 4));
+            send(bench::make_mma(masks[count], 8 + count, 1, 0));
+            send(bench::make_commit(6'(entry), 32'hC500_0000 + 32'(256 * round + entry)));
+            count++;
+          end else if (count > 0 && entry == first + 4 * count - 3) begin
+            load_range(masks[count - 1], 8 + count - 1, 8);
+            loads++;
+          end else
+            load_range(anchor_mask, 0, 1);
+        for (int k = 0; k < loads; k++)
+          send(bench::make_mma(masks[k], 12 + k, 4, 0));
+        cycles(30);
+
+        // release the anchor, then each MMA in turn
+        for (int k = 0; k <= count; k++) begin
+          int waited = 0;
+          tc_hold_from = k < count ? anchor + 1 + k : -1;
+          while (!tmem_model::mma_done(anchor + k) || tmem_model::arrivals.size() > count - k) begin
+            cycles(1);
+            if (++waited > 400)
+              fatal($sformatf("MMA %0d or the COMMIT before it did not finish: %s", anchor + k, tmem_model::pending_text()));
+          end
+          cycles(12);
+        end
+        wait_quiet();
+      end
+  endtask
+
   task automatic test_barriers();
     int id;
 
+    table_sweep();
     fill(0, 64);
 
     // commits against MMAs with long write-back latency
@@ -1316,6 +1528,8 @@ module tmem_tb;
   task automatic test_errors();
     int commands_before;
     int id;
+    int latency;
+    int load_latency;
 
     fill(0, 128);
     fill(224, 32);
@@ -1392,10 +1606,30 @@ module tmem_tb;
       wait_until_done(id);
       if (tmem_model::reads[q].size() == 0 || tmem_model::reads[q][0].id != id)
         bench::fail($sformatf("early last in quadrant %0d came after the reads ended", q));
-      send(bench::make_mma(mask, 64, 32, 1));
+
+      // the banks last served a read, and the next accumulating MMA still meets the latency
+      probe_read_latency(bench::make_mma(mask, 64, 32, 1), latency, load_latency);
+      if (latency > 7)
+        bench::fail($sformatf("read latency %0d cycles in quadrant %0d after an early last, over 7", latency, q));
       load_range(mask, 64, 32);
       wait_quiet();
       ready_percent[PORT_RD + q] = 100;
+
+      // A non-accumulating MMA behind one closed early. Its write-back fills both
+      // buffer entries and waits while tc_rd holds the read sequencer inside the
+      // closed range.
+      fault_mask = mask;
+      fault_early_columns = 8;
+      send(bench::make_mma(mask, 32, 32, 1));
+      wait_sent();
+      id = tmem_model::last_mma();
+      wait_until_done(id);
+      ready_percent[PORT_RD + q] = 0;
+      send(bench::make_mma(mask, 32, 32, 0));
+      cycles(60);
+      ready_percent[PORT_RD + q] = 100;
+      load_range(mask, 32, 32);
+      wait_quiet();
 
       // early last without accumulate
       fault_mask = mask;
@@ -1403,6 +1637,14 @@ module tmem_tb;
       send(bench::make_mma(4'hF, 96, 8, 0));
       send(bench::make_mma(4'hF, 96, 8, 1));
       load_range(4'hF, 96, 8);
+      wait_quiet();
+
+      // early last inside a column, whose beats are dropped
+      fault_mask = mask;
+      fault_early_columns = 1;
+      fault_early_beats = 1 + q % 3;
+      send(bench::make_mma(mask, 112, 4, q % 2));
+      load_range(mask, 112, 4);
       wait_quiet();
 
       // late last, beats past the range dropped

@@ -28,11 +28,13 @@ package tmem_tb_pkg;
   int tc_latency_min = 0;
   int tc_latency_max = 0;
   int tc_hold_id = -1;                      // write-back of this MMA waits
+  int tc_hold_from = -1;                    // write-back of this MMA and every later one waits
   int tc_stray_columns [QUADRANTS] = '{default: 0};
 
   // Applied to the next accepted MMA and then cleared.
   logic [3:0] fault_mask = 4'h0;
   int fault_early_columns = 0;              // columns sent before an early last
+  int fault_early_beats = 0;                // beats of one more column sent before that last
   int fault_late_columns = 0;               // columns sent past the range
 
   // Static methods, so that Verilator builds each once instead of inlining it at every call.
@@ -186,6 +188,11 @@ package tmem_tb_pkg;
     static function void stream_reset();
       for (int s = 0; s < 3 * QUADRANTS; s++)
         stream_beats[s] = 0;
+    endfunction
+
+    static function void stream_clear();
+      for (int s = 0; s < 3 * QUADRANTS; s++)
+        stream_starts[s].delete();
     endfunction
 
     // DESCRIPTOR FIELDS

@@ -20,7 +20,8 @@ module tmem_tc_writeback
   int first = 0;
   int columns = 0;
   int total = 0;                  // columns sent, late ones included
-  int final_index = 0;            // column whose beat 3 makes the MMA done
+  int final_index = 0;            // column whose final beat makes the MMA done
+  int last_beat = 0;              // beat of the last column that carries last
   int index = 0;
   int beat = 0;
 
@@ -75,7 +76,7 @@ module tmem_tc_writeback
           tc_stray_columns[QUADRANT]--;
         end
       end else if (sent) begin
-        if (beat == BEATS - 1) begin
+        if (beat == BEATS - 1 || (index == total - 1 && beat == last_beat)) begin
           if (index == final_index)
             tmem_model::writeback_done(QUADRANT, id);
           index++;
@@ -95,13 +96,20 @@ module tmem_tc_writeback
         last <= 0;
 
         if (!active && !stray) begin
-          if (bench::job_count(QUADRANT) > 0 && bench::job_head(QUADRANT) != tc_hold_id) begin
+          if (bench::job_count(QUADRANT) > 0 && bench::job_head(QUADRANT) != tc_hold_id
+              && !(tc_hold_from >= 0 && bench::job_head(QUADRANT) >= tc_hold_from)) begin
             id = bench::job_head(QUADRANT);
             desc = tmem_model::mmas[id].desc;
             first = tmem_model::mmas[id].first;
             columns = tmem_model::mmas[id].columns;
             total = int'(tmem_model::mmas[id].sent[QUADRANT]) + int'(tmem_model::mmas[id].extra[QUADRANT]);
             final_index = int'(tmem_model::mmas[id].sent[QUADRANT]) - 1;
+            last_beat = BEATS - 1;
+            if (tmem_model::mmas[id].partial[QUADRANT] != 0) begin
+              total++;
+              final_index++;
+              last_beat = int'(tmem_model::mmas[id].partial[QUADRANT]) - 1;
+            end
             index = 0;
             beat = 0;
             value_ready = 0;
@@ -126,7 +134,7 @@ module tmem_tc_writeback
             last <= stray_beat == BEATS - 1;
           end else begin
             data <= bench::beat_of(value, beat);
-            last <= index == total - 1 && beat == BEATS - 1;
+            last <= index == total - 1 && beat == last_beat;
           end
         end
       end
