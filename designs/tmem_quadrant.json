@@ -65,7 +65,8 @@
       "+test=reset_main",
       "+test=reset_reg",
       "+test=regport",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

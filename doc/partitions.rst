@@ -74,7 +74,7 @@ Outgoing streams (``tc_rd``, ``rf_ld``) transfer at an edge where valid and
 ready are both high. The incoming write-back stream has no handshake at this
 boundary: every cycle with ``tc_wb_valid`` high carries a beat, which the
 quadrant must accept. ``tc_wb_ready`` is the quadrant's registered promise of
-space, and the quadrant keeps two beats of space in reserve behind it, because
+space, and the quadrant keeps at least two beats of space in reserve behind it, because
 the top registers it once more on the way to the pin and captures the pin's
 beat in a register before passing it on.
 
@@ -106,7 +106,7 @@ Issue partition ``tmem_issue``
    * - ``desc_valid``, ``desc_data``, ``desc_ready``
      - in, in, out
      - 1, 192, 1
-     - descriptors from the top's port register; each valid cycle is a transfer, and two descriptors of space stay in reserve behind a high ``desc_ready``
+     - descriptors from the top's port register; each valid cycle is a transfer, and at least two descriptors of space stay in reserve behind a high ``desc_ready``
    * - ``tc_cmd_valid``, ``tc_cmd_data``, ``tc_cmd_ready``
      - out, out, in
      - 1, 192, 1

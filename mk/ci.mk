@@ -37,11 +37,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# LOCK, DESIGN, BENCH AND MUTANTS
+# LOCK, DESIGN, BENCH, COVERAGE AND MUTANTS
 define ci_function
 .PHONY: ci-function-$(1)
 ci-function-$(1):
-	signoff run signoff/$(1).toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants --out build/constraints/ci-$(1)
+	signoff run signoff/$(1).toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/constraints/ci-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_function,$(level))))
