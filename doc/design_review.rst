@@ -27,7 +27,8 @@ script that must show it, and results are recorded in ``runs/``.
      - Every load read checks its column's pending bit in the quadrant,
        whether it was held or not.
      - ``hazards``, with the load decoded in the cycle after the done on each
-       quadrant. Pipeline model (``make model``).
+       quadrant. Message model (``make model``), in which removing the check
+       fails; the pipeline model's latencies never reach it.
    * - R2
      - With one broadcast queue per quadrant, a K loop of four MMAs ahead of
        an independent LOAD leaves ``rf_ld`` idle for about 770 cycles, so a
@@ -168,10 +169,16 @@ script that must show it, and results are recorded in ``runs/``.
        write-back will clear, and the next MMA on those columns hangs.
      - medium
      - The MMA is closed. The read sequencer reads the rest of the range to
-       ``tc_rd`` with ``last`` on the final column, and sets no more pending
-       bits for it.
+       ``tc_rd`` with ``last`` on the final column. It keeps setting pending
+       bits up to the last column that the write-back delivered, since those
+       can still wait in the write-back entries, and sets none after it. The
+       MMA is done only after the walk, and it clears only bits that it set.
+       The message model showed that setting no bits after the close, or
+       clearing every unwritten column, lets a read or load pass a buffered
+       write.
      - ``errors``, with an early ``last`` during an accumulating MMA's read
-       and a following MMA on the same columns. Pipeline model.
+       and a following MMA on the same columns, and the ordering models'
+       counterexamples. Message and pipeline models.
    * - S2
      - The synchronized reset asserts between edges. A ready pin then falls
        mid-cycle, inside the sender's setup window, and the two sides can

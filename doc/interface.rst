@@ -221,8 +221,10 @@ COMMIT
   arrival to ``bar_`` at ``address`` with the tag as data. Commits are
   written in descriptor order.
 
-An MMA is done in a quadrant when all its write-back beats have been accepted
-there. A LOAD is done in a quadrant when all its columns have been read there.
+An MMA is done in a quadrant when all its write-back beats (or its early
+``last``) have been accepted there and every column of its range has been
+walked by the quadrant's read sequencer. A LOAD is done in a quadrant when
+all its columns have been read there.
 
 Barrier port
 ------------
@@ -287,7 +289,8 @@ resource, the table below gives the outcome.
        it. Writes to read-only registers are ignored.
 
 The tensor cores must never make a write-back wait for a later read, in any
-quadrant. Write-back beats of quadrant q must arrive in the order of the MMAs
+quadrant, and must keep taking ``tc_rd`` beats while ``tc_wb`` is held off,
+including the rest of an MMA that they ended with an early ``last``. Write-back beats of quadrant q must arrive in the order of the MMAs
 on ``tc_cmd`` that include quadrant q.
 
 Errors

@@ -74,16 +74,18 @@ Outgoing streams (``tc_rd``, ``rf_ld``) transfer at an edge where valid and
 ready are both high. The incoming write-back stream has no handshake at this
 boundary: every cycle with ``tc_wb_valid`` high carries a beat, which the
 quadrant must accept. ``tc_wb_ready`` is the quadrant's registered promise of
-space, and the quadrant keeps at least two beats of space in reserve behind it, because
-the top registers it once more on the way to the pin and captures the pin's
-beat in a register before passing it on.
+space. The quadrant counts every beat that the top may still deliver after
+``tc_wb_ready`` falls (the ready is registered once more on the way to the pin,
+and the pin's beat is captured in a register before it is passed on), so it
+lowers ready while at least that much space is left.
 
 A broadcast is sent only against a credit, so the quadrant always has room
 for it. The issue partition holds ``MMA_QUEUE_DEPTH`` MMA credits and
 ``LOAD_QUEUE_DEPTH`` load credits for each quadrant after reset. Done reports
 of one kind leave a quadrant in the order of the broadcasts. An MMA is done
-when its last write-back beat has been accepted (or its early ``last``), and a
-LOAD when its last column has been read from the banks.
+when its last write-back beat (or its early ``last``) has been accepted and the
+read sequencer has walked its whole range, and a LOAD when its last column has
+been read from the banks.
 
 Issue partition ``tmem_issue``
 ------------------------------

@@ -266,8 +266,11 @@ Ordering. The block keeps it with these rules.
 - A LOAD is checked in one cycle against every in-flight MMA older than it. On
   overlap it is held in the table with that cycle's overlap vector as its wait
   mask, and the descriptors behind it go on. It is released when every MMA in
-  its mask is done, which means each quadrant has accepted all of their
-  write-back beats.
+  its mask is done. An MMA is done in a quadrant when that quadrant has
+  accepted all its write-back beats (or its early ``last``) and the read
+  sequencer has walked its whole range. Without the second condition, the
+  write-back of a non-accumulating MMA could be complete before its columns
+  were marked pending, and a released LOAD would read the old value.
 - An MMA that overlaps an older in-flight LOAD, held or issued, stalls issue
   until that LOAD is done, which means each quadrant in its mask has read its
   columns. A later write can then not pass an earlier load.
@@ -284,8 +287,12 @@ Ordering. The block keeps it with these rules.
   or other descriptor. Decode stalls an ALLOC that must be answered at once
   (a retry or a bad size) only while the answer queue is full. This stall
   ends because ``bar_ready`` never depends on a later descriptor.
-- The tensor cores must not make a write-back wait for a later read. This is
-  an interface rule.
+- The tensor cores must not make a write-back wait for a later read, and must
+  keep taking ``tc_rd`` beats while ``tc_wb`` is held off, including the rest
+  of an MMA that they ended early. These are interface rules.
+- A released held LOAD wins the single broadcast of its cycle, and a decoded
+  MMA or LOAD waits one cycle. Held loads are released lowest table index
+  first.
 
 Errors and recovery
 ~~~~~~~~~~~~~~~~~~~
@@ -295,12 +302,21 @@ Errors. No error leaves a waiter behind. Two of them need a rule inside the
 quadrant:
 
 - The write-back sequencer resynchronizes on ``last``. An early ``last``
-  closes the MMA, clears the pending bits of its unwritten columns and reports
-  it done. Beats past the count are dropped up to ``last``.
-- An MMA closed by an early ``last`` while the read sequencer is still inside
-  its range is read to the end of that range, with ``last`` on the final
-  column, so the ``tc_rd`` stream stays well formed. The read sequencer sets
-  no more pending bits for it.
+  closes the MMA. A column is kept if ``last`` came on its beat 3 and dropped
+  if ``last`` came inside it. Beats past the count are dropped up to
+  ``last``.
+- An MMA closed by an early ``last`` is still read to the end of its range,
+  with ``last`` on the final column, so the ``tc_rd`` stream stays well
+  formed. The read sequencer keeps setting pending bits up to the last column
+  that the write-back delivered, because those columns can still wait in the
+  write-back entries for the walk, and sets none after it.
+- Before the closed MMA is reported done, the quadrant clears the pending bits
+  that this MMA set on columns that will never be written. Bits that an
+  earlier MMA set are never cleared by a later one.
+
+The two rules on early ``last`` replace a first version (clear every unwritten
+column, set no bits after the close) that the message model showed to be
+wrong. *Ordering models*, Findings, gives the failing cases.
 
 A range ends at ``column + count``. Decode forms this sum with a ninth bit, and
 that bit marks an MMA to drop or a LOAD to clip at column 255.
@@ -313,7 +329,7 @@ them before the RTL of the table, sequencers and pending bits is written. The
 message model follows descriptors, broadcasts, done reports, credits, the
 tensor cores' streams and ``bar_`` writes, and treats a message that a state
 does not expect as an error. The pipeline model steps the issue partition and
-the quadrants cycle by cycle, with all their tables and only the stalls and
+one quadrant cycle by cycle, with all their tables and only the stalls and
 bypasses stated here. Both
 check ownership of a column, the data a read returns, order and deadlock.
 ``make model`` runs them outside CI with rumur. Their sizes, findings and what
@@ -671,9 +687,15 @@ counts them as placed. The plan is 113,000 = 4 x 21,000 + 19,000 + 10,000.
 it is still off, the planned size is corrected here, and nothing is padded or
 cut.
 
-The top's 10,000 is the figure most at risk. Its two-entry slices and capture
-registers alone hold about 6,300 flops, and the 3,520 pin buffers come on top.
-The first placement decides.
+The first placements gave about 28,500 cells per quadrant (taps and end caps
+left out) and 22,300 in the issue partition at a depth of 32, and the top maps
+to about 11,600 cells of its own at synthesis. Every depth from 16 to 48
+therefore lands above 113,000, and the total grows with depth, so we set
+``INFLIGHT_DEPTH`` to 16. The issue partition then places at about 14,100
+cells. The corrected plan is the measured total in *Floorplan* and in the run
+records, about 140,000 cells as placed. The quadrant's column buffers (6,144
+flops with their beat selection) and the top's port slices are the difference,
+and neither can be cut without losing a port or the column rate.
 
 Area
 ~~~~

@@ -1,0 +1,303 @@
+Floorplan
+=========
+
+The block is a row of five hardened partitions under one top. Each quadrant
+holds eight accumulator banks in two tiers, each bank with its column
+buffers (its slice) in a channel on its pin side, and sends all of its ports
+north. The issue partition stacks its three register files under its north
+edge. The top places the partitions side by side, keeps its port registers in
+a strip above them and its register port and scan in channels at the sides.
+This note gives the sizes, how they were derived, the pin order, the power
+grid, and what we measured at placement. The scripts are under ``flow/``, one
+folder per level.
+
+Quadrant
+--------
+
+The bank macro ``fakeram_256x128`` is 16.72 um wide and 84.00 um tall. All of
+its signal pins lie on M4 along its west edge (read data in the lower 37 um,
+write data above it, address, enables and clock at the top), and its supply
+pins are M4 bars across its full width. Every bank stands upright and
+unmirrored (R0), so every pin faces west into the bank's own channel.
+
+Bank m stands in column m/2, the even bank in the north tier and the odd bank
+below it. Columns run west to east in bank order, so the bank order is the
+pin order on the north edge.
+
+.. list-table:: Quadrant sizes
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - column pitch
+     - 25.92 um
+     - 9.2 um channel plus the 16.72 um bank, on the 0.054 um site grid
+   * - bank x
+     - 9.18 + 25.92 m/2 um
+     - channel west of the bank, rounded down to a site, so the rows cut
+       beside the bank end on a whole site
+   * - bank y
+     - 0.288 um (south tier), 84.528 um (north tier)
+     - on the 0.048 um M4 track grid, which puts the bank pins on tracks;
+       tier pitch 84.24 um
+   * - slice channel
+     - 9.18 um (column 0), 9.20 um (columns 1 to 3)
+     - one channel per bank, holding its slice
+   * - pin-side keep-out
+     - 1.08 um
+     - rows cut and a hard placement blockage, for access to the M4 pins
+   * - other keep-outs
+     - 0.216 um (x), 0.27 um (y)
+     - row cut only
+   * - control strip
+     - 19.12 um
+     - core top less the north tier's top edge
+   * - die
+     - 103.68 x 187.92 um
+     - four columns; core 0.27 um inside the die at top and bottom, so that
+       the outer M1 and M2 rails keep their vias
+   * - free area
+     - 7,466 um2
+     - core (103.68 x 187.38) less 8 banks (11,236) less 8 keep-outs (726)
+
+The slices are not fenced. With fences (``dbRegion`` and ``dbGroup``) the
+global placer diverged and the detailed placer either stopped or did not
+finish, so the slices are steered by the floorplan alone: each channel is
+the only room next to its bank's pins, and a density screen (a partial
+placement blockage of 80% over each channel) keeps a fifth of its sites free
+for the write-back bypass that lands there after closure. The screen binds
+global placement only and is made soft before detailed placement, which
+would treat it as a full blockage. The floorplan check measures, for each
+slice, the share of its cells that sit in its own channel.
+
+Quadrant pins
+~~~~~~~~~~~~~
+
+All 836 signal pins lie on the north edge, on M3 and M5 in turn, on tracks
+that no supply strap covers. Bank m carries bits [32m+31:32m] of every beat.
+Its 96 pins lie over its own column, the even bank's in the west half and
+the odd bank's in the east half, one bit of each port in turn:
+``tc_wb_data[b]``, ``tc_rd_data[b]``, ``rf_ld_data[b]``, then b+1. The other
+68 pins (handshakes, broadcast, credits, done reports, error flags, reset and
+scan) form a group at the middle of the edge, with ``clk`` at the centre,
+where the top's clock reaches every partition. The group squeezes the data
+pins of banks 3 and 4 toward their own columns' outer halves.
+
+Issue partition
+---------------
+
+The three ``fakeregfile_64x64`` (8.36 x 28.00 um, pins on M4 along the west
+edge) are stacked against the east edge, R0, under an 8 um band that stays
+free for the north pins. Word w (descriptor bits [64w+63:64w]) stands w
+places below the band, at a pitch of 28.032 um on the M4 track grid. Decode,
+the in-flight table, the allocator and the barrier logic fill the area west
+of and below them. Each register file has the same 1.08 um keep-out on its
+pin side.
+
+.. list-table:: Issue partition sizes
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 32.40 x 187.92 um, the quadrant's height
+   * - register files
+     - x = 24.03 um, top edge 8 um below the core top
+   * - free area
+     - 5,294 um2 (core 6,071 less 688 of macros and 91 of keep-outs)
+
+North edge, west to east: broadcast, credits and done reports (69 pins);
+descriptors and commands bit by bit (``desc_data[b]``, ``tc_cmd_data[b]``),
+with ``clk`` and ``rst_n`` at the centre (392 pins); status, error and scan
+(43 pins). The barrier port (67 pins) leaves through the south edge, address
+and data bit by bit. The north edge uses 34% of its free M3 and M5 tracks,
+so the broadcast and done pins stay on the north edge and the side edges
+carry none.
+
+Top
+---
+
+.. list-table:: Top sizes
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - partitions
+     - u_quadrant0, u_quadrant1, u_issue, u_quadrant2, u_quadrant3 at
+       x = 10.8, 123.12, 235.44, 276.48, 388.8 um, y = 6.48 um
+     - origins on a 0.432 um grid, where the M3 and M5 tracks and the sites
+       of both levels coincide, so the partitions' north pins lie on the
+       top's tracks
+   * - channels
+     - west 10.8 um (register port), 8.64 um between partitions, east 8.64 um
+       (scan)
+     - at most 12 um
+   * - strips
+     - south 6.21 um, north 11.88 um (port registers)
+     -
+   * - die
+     - 501.12 x 206.55 um, aspect 2.43
+     - 10.8 + 4 x 103.68 + 32.4 + 5 x 8.64 wide; 0.27 + 6.21 + 187.92 +
+       11.88 + 0.27 tall
+
+Every wide port lies on the north edge above the partition that it serves.
+For each quadrant and bank, the top's pins of bits [32m+31:32m] sit over the
+quadrant's own pins of those bits, so the top's order is the quadrants' bank
+order. Descriptors and commands lie over the issue partition, bit by bit.
+The barrier port lies on the south edge under the issue partition, and
+``clk`` and ``rst_n`` enter on the south edge in the channel west of it,
+where the clock trunk runs north. The register port is on the west edge and
+scan on the east edge, both on M4 and M6.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+     - role
+   * - quadrant
+     - M1, M2
+     - 0.018 um rails on every row
+     - cell supply
+   * - quadrant
+     - M5
+     - 0.12 um pairs at 5.184 um, also over the banks
+     - meets the rails and every bank's M4 bars
+   * - quadrant
+     - M6
+     - 0.288 um pairs at 5.4 um
+     - the block's supply pins
+   * - issue
+     - M1, M2, M5
+     - rails, 0.12 um M5 pairs at 3.24 um
+     - M5 straps are the block's supply pins and meet the register files' M4
+       bars
+   * - top
+     - M1, M2
+     - rails in the strips and channels
+     - cell supply, joined to M7 by stacked vias
+   * - top
+     - M6
+     - 0.288 um pairs at 5.4 um over the issue partition only
+     - meets its M5 pins
+   * - top
+     - M7
+     - 0.544 um pairs at 5.4 um, a pair in every channel
+     - meets the quadrants' M6 pins and the issue's M6 straps
+   * - top
+     - M8, M9
+     - 1.6 um pairs at 20 um
+     - M9 straps are the block's supply pins, fed by the chip on every strap
+
+The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, and those
+between M8 and M9 0.114 um, to keep the cuts at the deck's spacing. Static IR
+drop has not been analysed yet.
+
+Measured at placement
+---------------------
+
+Placement runs global placement (timing and routability driven), repair of
+slew, capacitance and fanout, setup repair and detailed placement. Timing is
+read in func mode at the slow corner with estimated parasitics and ideal
+clocks. Slack through a macro rests on its typical-only view and is an
+estimate. The figures below come from ``make tmem_quadrant-place
+tmem_issue-place tmem-place`` and the checks, and the run records in
+``runs/`` give the history.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - cells placed
+     - utilization
+     - WNS
+     - TNS
+     - SLVT
+   * - quadrant
+     - 27,601
+     - 28,463
+     - 63.2%
+     - +0.2 ps
+     - 0
+     - 0.1%
+   * - issue
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The quadrant is at 63% against the 52% of the specification. Its placed cell
+area with taps is 4,718 um2, so 52% needs 9,073 um2 of free area, 1,607 um2
+more. The two tiers fix the height, so the width must grow: 1,607 um2 over
+the eight 84 um channels is 2.4 um each, which makes the channels 11.6 um
+(below the 12 um limit) and the quadrant 113.3 um wide. Four such quadrants,
+an issue partition at 54% (about 36.7 um) and channels of 8.64 um give a die
+of 541 um, 2.62:1, just over the 2.6 limit. Either the top's channels narrow
+to about 6.5 um, or part of the growth goes into the control strip.
+
+Flow
+----
+
+``make`` builds every level through placement from the committed files and
+the installed tools: ``make tmem_quadrant-place``, ``tmem_issue-place`` and
+``tmem-place``, or ``make place`` for all three. The top first needs each
+partition's views, which ``flow/lib/abstract.tcl`` writes from the placed
+partition: an abstract LEF and one Liberty file per corner, each corner in a
+session of its own and from the SDC without its driving cells.
+
+Each level runs the flow's stages under ``build/flow/LEVEL/`` and keeps the
+database of every stage. A stage is redone when the content of what it reads
+changes: its RTL, the SDC, its scripts, or the settings of its own and the
+earlier sections of ``flow/common.mk`` and the level's ``config.mk``. A hash
+of that content is kept beside each stage's stamp, so a new checkout with new
+file dates reuses ``build/`` as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``make LEVEL-synth``, ``-floorplan``, ``-globalplace``, ``-place``
+     - the flow up to that stage
+   * - ``make LEVEL-flow-check``
+     - ``flow/lib/checks.tcl`` on the globally placed database: an
+       unconstrained endpoint, a constraint that matches nothing, an illegal
+       macro or an unconnected supply fails it
+   * - ``make LEVEL-check``
+     - ``scripts/check_floorplan.tcl`` and ``scripts/count_vt.tcl`` on the
+       placed database
+   * - ``make ci-flow``
+     - the quadrant through global placement, its flow checks and its
+       floorplan check, as CI runs them
+   * - ``make pictures``
+     - copies each placed level's picture into ``runs/``
+
+``check_floorplan`` holds a placed database to the rules above: utilization
+within 2 points of 52% (quadrant) or 54% (issue), no cell on a macro or a
+keep-out, a keep-out on every macro's pin side, R0 macros, channels of at
+most 12 um, a die of 2.4:1 to 2.6:1 at the top, no pin or supply wire above
+its level's top layer, pins on their sides and in bank order, at most 45% of
+each edge's free pin tracks, and for the quadrant at least 95% of each
+slice's cells in its own channel. ``count_vt`` holds each level to 35% SLVT
+cells. A miss that is listed in ``signoff/pending`` as
+``check_floorplan.LEVEL.ITEM`` is printed as open and does not fail the
+check.
