@@ -59,7 +59,8 @@ The agents around the DUT:
   sends columns past the range up to a late ``last``, holds back one MMA or
   every MMA from a given one on, or sends stray columns.
 - The receivers of ``tc_cmd``, ``tc_rd_q<q>``, ``rf_ld_q<q>`` and ``bar_``
-  drive ready at random, in a toggle pattern, or held low, per port.
+  drive ready at random, in a toggle pattern, or held low, per port. A
+  ``tc_rd`` receiver can also stop after a given number of beats.
 - The register-port driver runs the four-phase handshake on ``reg_clk``. That
   clock runs at 5.0317 ns, 0.6% slow of its nominal period, and starts at a
   random phase, so its edges slide across every phase of ``clk``.
@@ -185,12 +186,13 @@ Each run is one entry of the bench's plusargs list. Sign-off adds
        on those columns; the same with ``tc_rd`` held low and a
        non-accumulating MMA behind it, whose write-back fills the buffer and
        waits; early ``last`` without accumulate; early ``last`` inside a
-       column; late ``last``; stray write-back; all on each quadrant; a LOAD
-       clipped at 255; errors raised while software clears them
+       column; late ``last``; stray write-back; all on each quadrant; the
+       four counterexamples of the ordering models on each quadrant (below);
+       a LOAD clipped at 255; errors raised while software clears them
      - ERROR read and cleared after each case, writing 0 clears nothing and
        writing 1 clears only its bit; read latency at most 7 right after the
        early ``last``, when the banks last served a read
-     - R8, second review case 1
+     - R8, second review case 1, ordering model findings
    * - ``+test=reset_main``
      - ``rst_n`` asserted at a random phase in mid-traffic, once with a
        register write in flight, twice with a read in flight (ID and
@@ -246,6 +248,67 @@ The late change is tested in the hazards run as the frozen design expects it:
 a LOAD of a column whose write-back may still sit in the quadrant's buffer
 returns the written value. A hold and a service from the buffer look the same
 at the pins, so the test does not tell them apart.
+
+Ordering model cases
+~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models found four faults in the ordering rules as first written,
+each with a test case (*Ordering models*, Findings). The errors run holds all
+four as directed sequences. They run on each quadrant in turn, after the
+other early-``last`` cases, and each quadrant's set ends with ERROR read and
+cleared. ERROR must then show that quadrant's early-``last`` flag and nothing
+else, so a stray or late ``last`` raised by a lost beat fails the run. The
+model checks every read and load beat against its prediction, and
+``wait_quiet`` fails on a beat that never arrives.
+
+The tensor cores act on the beats they have taken, not on fixed cycles. The
+receiver knob ``rd_allowance`` lets ``tc_rd`` take a given number of beats
+and then holds its ready low. Set to four, it stops the read sequencer inside
+an accumulating MMA of four or more columns right after its first column,
+because both read entries are then full. Write-back beats follow the reads
+they depend on, with no added latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - case
+     - sequence in one quadrant
+     - decision
+   * - done before the buffered columns are pending
+     - MMA on columns 0 to 3 with accumulate, closed after column 0, with
+       ``tc_rd`` taking only that column. A non-accumulating MMA on columns
+       0 and 1, sent once the fourth read beat is taken. A LOAD of column 1,
+       sent three cycles after that MMA's last write-back beat. ``tc_rd`` is
+       released 40 cycles later.
+     - 1
+   * - early last clears an earlier MMA's pending bit
+     - With ``tc_rd`` and ``rf_ld`` ready toggling, an accumulating MMA on
+       columns 8 to 15 and a LOAD of columns 16 to 23 keep the read and load
+       sequencers busy. Then a non-accumulating MMA on column 1, one on
+       columns 0 and 1 closed after column 0, and a LOAD of column 1. A
+       second pass adds an accumulating MMA on column 1 before the LOAD.
+     - 3
+   * - reads after an early last set no pending bits
+     - Accumulating MMA on columns 8 to 15, closed after column 8, with
+       ``tc_rd`` holding after that column for 50 cycles. Meanwhile a
+       non-accumulating MMA on columns 0 and 1, closed after column 0, and an
+       accumulating MMA on column 0. A second pass puts a non-accumulating
+       MMA on column 0 in front of them.
+     - 2
+   * - write-back reserve of two beats
+     - The first MMA of the first case, then a non-accumulating MMA on
+       columns 0 to 3 whose sixteen beats the tensor cores offer in every
+       cycle. ``tc_rd`` is released 40 cycles later, and a LOAD of columns 0
+       to 3 follows. The run also fails if that MMA's write-back completes
+       while ``tc_rd`` is held, since the buffer holds eight beats.
+     - 4
+
+The second pass of the third case is needed for the RTL. After a read grant
+the bank slot arbiter favours the write, so without the leading MMA the
+buffered column reaches the banks before the next MMA's read even when no
+pending bit orders them. The leading MMA's write makes the last grant a
+write, and the read then wins the slot.
 
 Figures
 -------
@@ -333,8 +396,8 @@ Every run passed. The seconds are those of each run alone on one core.
      - 13,302
      - 1.77
    * - ``+test=errors``
-     - 11,076
-     - 1.34
+     - 14,759
+     - 1.24
    * - ``+test=reset_main``
      - 6,344
      - 0.60
@@ -351,7 +414,7 @@ Every run passed. The seconds are those of each run alone on one core.
      - 18,228
      - 2.35
    * - total
-     - 120,499
+     - 124,182
      - 13.4
 
 The workload run gives ``stream_cycles`` 512 for ``stream_columns`` 128, that
@@ -365,6 +428,58 @@ To see the checks fail, we built the bench once with the kit's
 ``fakeram_256x128`` model, which ORs a write into the old word. The workload
 and hazards runs failed at the first column written twice. Every check added
 for a mutant below was seen to fail on that mutant.
+
+Ordering faults
+~~~~~~~~~~~~~~~
+
+We built the bench against the RTL before the fix of decision 2 and against
+four variants of the current RTL, each changed in one place in a scratch copy,
+and ran the errors run on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - RTL
+     - change
+     - errors run
+   * - before the fix of decision 2
+     - ``pending_set`` is ``walk_pass && !walk_closed`` in
+       ``tmem_quadrant_mma_queue.sv``, without ``walk_unwritten``
+     - fails in the second pass of the third case on every quadrant. The read
+       of column 0 returns the value before the buffered write, first at
+       cycle 10,469, and later reads of column 0 differ as a result. The run
+       stops once it has more than 30 errors.
+   * - done without the walk
+     - ``head_finished`` without ``entry_walked``
+     - fails in the first case on every quadrant. The LOAD of column 1
+       returns the old value (16 errors).
+   * - early last clears every later column
+     - ``flush_needed`` compares ``head_flush_from`` with ``entry_last``
+       instead of ``entry_set_end``
+     - passes
+   * - reserve one beat short
+     - the ``4'd1`` term, or the ``ready_previous`` term, left out of
+       ``beats_held`` in ``tmem_quadrant_writeback.sv``
+     - fails in the fourth case on every quadrant, where the LOAD returns a
+       column that a later beat overwrote in the buffer (8 errors each). The
+       earlier case of a non-accumulating MMA behind a closed one fails too.
+
+The first pass of the third case, which is the model's sequence as written,
+passes on the RTL before the fix, for the arbitration reason given above.
+
+No sequence of ours shows the third variant at the pins. A closed MMA's walk
+still stops at a pending bit set by an earlier MMA, and done waits for the
+walk, so that column has been written before the flush can start. We found
+no timing in which the flush reaches a bit that a later MMA had already set.
+The pipeline model agrees (*Ordering models*, Pending checks that the timing
+already covers). The second case stays in the run as the message model's
+sequence, and decision 3 rests on that model.
+
+With these cases in the errors run, sign-off's bench check on the top passed
+all twelve runs, and its mutant check again caught 28 of 30 drawn over all
+modules and 20 of 20 in control logic, in 415 s. Coverage was not run again
+for this change.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~

@@ -156,7 +156,9 @@ module tmem_tb;
   always @(posedge clk) begin
     tc_cmd_ready <= bench::next_ready(ready_percent[PORT_CMD], tc_cmd_ready);
     for (int q = 0; q < QUADRANTS; q++) begin
-      tc_rd_ready[q] <= bench::next_ready(ready_percent[PORT_RD + q], tc_rd_ready[q]);
+      if (tc_rd_valid[q] && tc_rd_ready[q] && rd_allowance[q] > 0)
+        rd_allowance[q]--;
+      tc_rd_ready[q] <= bench::next_ready(ready_percent[PORT_RD + q], tc_rd_ready[q]) && rd_allowance[q] != 0;
       rf_ld_ready[q] <= bench::next_ready(ready_percent[PORT_LD + q], rf_ld_ready[q]);
     end
     bar_ready <= bench::next_ready(ready_percent[PORT_BAR], bar_ready);
@@ -699,6 +701,8 @@ module tmem_tb;
     tc_latency_max = 0;
     tc_hold_id = -1;
     tc_hold_from = -1;
+    for (int q = 0; q < QUADRANTS; q++)
+      rd_allowance[q] = -1;
   endfunction
 
   // Writes known values into a range of every quadrant.
@@ -1524,6 +1528,106 @@ module tmem_tb;
     check_registers();
   endtask
 
+  // ORDERING MODEL CASES
+  // The counterexamples of the Murphi models. The tensor cores act on the
+  // tc_rd beats they have taken, not on fixed cycles.
+  task automatic wait_allowance(int q);
+    int waited = 0;
+    while (rd_allowance[q] != 0) begin
+      cycles(1);
+      if (++waited > 300)
+        fatal($sformatf("tc_rd_q%0d did not deliver the beats a case waits for", q));
+    end
+  endtask
+
+  // The fault goes to the next MMA accepted, so the queue drains first.
+  task automatic send_early_last(desc_t d, int columns);
+    wait_sent();
+    fault_mask = bench::desc_mask(d);
+    fault_early_columns = columns;
+    send(d);
+    wait_sent();
+  endtask
+
+  task automatic ordering_cases(int q);
+    logic [3:0] mask = 4'(1 << q);
+    longint unsigned held_from;
+    int id;
+
+    // done waits for the read walk
+    bench::note($sformatf("done after the walk, quadrant %0d", q));
+    rd_allowance[q] = BEATS;
+    send_early_last(bench::make_mma(mask, 0, 4, 1), 1);
+    wait_allowance(q);
+    cycles(1);
+    send(bench::make_mma(mask, 0, 2, 0));
+    wait_sent();
+    id = tmem_model::last_mma();
+    wait_until_done(id);
+    cycles(3);
+    load_range(mask, 1, 1);
+    wait_sent();
+    cycles(40);
+    rd_allowance[q] = -1;
+    wait_quiet();
+
+    // early last clears only the bits that its own walk set
+    for (int later = 0; later < 2; later++) begin
+      bench::note($sformatf("early last beside pending bits of other MMAs, quadrant %0d, pass %0d", q, later));
+      ready_percent[PORT_RD + q] = TOGGLE;
+      ready_percent[PORT_LD + q] = TOGGLE;
+      send(bench::make_mma(mask, 8, 8, 1));
+      load_range(mask, 16, 8);
+      send(bench::make_mma(mask, 1, 1, 0));
+      send_early_last(bench::make_mma(mask, 0, 2, 0), 1);
+      if (later)
+        send(bench::make_mma(mask, 1, 1, 1));
+      load_range(mask, 1, 1);
+      wait_quiet();
+    end
+    ready_percent[PORT_RD + q] = 100;
+    ready_percent[PORT_LD + q] = 100;
+
+    // a closed MMA still marks the columns that its write-back delivered
+    // The second pass puts a one-column MMA on column 0 ahead. Its write is
+    // then the last bank grant, so the next read wins the slot against the
+    // buffered write. After a read grant the write would win.
+    for (int lead = 0; lead < 2; lead++) begin
+      bench::note($sformatf("closed MMA marks its delivered columns, quadrant %0d, pass %0d", q, lead));
+      rd_allowance[q] = BEATS;
+      send_early_last(bench::make_mma(mask, 8, 8, 1), 1);
+      wait_allowance(q);
+      held_from = cycle;
+      if (lead)
+        send(bench::make_mma(mask, 0, 1, 0));
+      send_early_last(bench::make_mma(mask, 0, 2, 0), 1);
+      send(bench::make_mma(mask, 0, 1, 1));
+      wait_sent();
+      while (cycle < held_from + 50)
+        cycles(1);
+      rd_allowance[q] = -1;
+      wait_quiet();
+    end
+
+    // the write-back reserve covers every beat in flight
+    bench::note($sformatf("write-back reserve, quadrant %0d", q));
+    rd_allowance[q] = BEATS;
+    send_early_last(bench::make_mma(mask, 0, 4, 1), 1);
+    wait_allowance(q);
+    cycles(1);
+    send(bench::make_mma(mask, 0, 4, 0));
+    wait_sent();
+    id = tmem_model::last_mma();
+    cycles(40);
+    if (tmem_model::mma_done(id))
+      bench::fail($sformatf("quadrant %0d took 16 write-back beats with the read walk held", q));
+    rd_allowance[q] = -1;
+    load_range(mask, 0, 4);
+    wait_quiet();
+
+    expect_errors(32'(1) << (8 + 4 * q));
+  endtask
+
   // ERRORS
   task automatic test_errors();
     int commands_before;
@@ -1667,6 +1771,9 @@ module tmem_tb;
 
       expect_errors(32'(7) << (8 + 4 * q));
     end
+
+    for (int q = 0; q < QUADRANTS; q++)
+      ordering_cases(q);
 
     // an MMA whose range ends past column 255 after a LOAD clipped there
     load_range(4'h2, 200, 128);

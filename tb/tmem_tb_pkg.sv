@@ -30,6 +30,7 @@ package tmem_tb_pkg;
   int tc_hold_id = -1;                      // write-back of this MMA waits
   int tc_hold_from = -1;                    // write-back of this MMA and every later one waits
   int tc_stray_columns [QUADRANTS] = '{default: 0};
+  int rd_allowance [QUADRANTS] = '{default: -1};   // tc_rd beats still taken, -1 for no limit
 
   // Applied to the next accepted MMA and then cleared.
   logic [3:0] fault_mask = 4'h0;
