@@ -383,9 +383,10 @@ to 15, ready toggling).
 Reads after an early last set no pending bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Setting no more pending bits after an early ``last``, as design review S1 and
-*TMEM specification*, Errors and recovery, state it, fails in the message model when the write-back reached the buffer before the
-read sequencer reached the range. The next MMA then reads the column before
+Setting no more pending bits after an early ``last``, as the first version of
+*TMEM specification*, Errors and recovery, stated it, fails in the message
+model when the write-back reached the buffer before the read sequencer reached
+the range. The next MMA then reads the column before
 the buffered write. Decision 2 fixes it.
 
 Test case:
@@ -399,6 +400,12 @@ return that write-back. To reach the banks first, the write-back must arrive
 while the read sequencer is held elsewhere, so the run should place an
 accumulating MMA on columns 8 to 15 in front, ended early by the tensor cores
 with its reads held off for 50 cycles.
+
+On the RTL this sequence alone passes even without the fix, because after a
+read grant the slot arbiter favours the waiting write. The errors run
+therefore adds a second pass with a one-column MMA on column 0 in front,
+whose write takes the last grant, so that the next read wins the slot. That
+pass fails without the fix.
 
 Write-back reserve of two beats
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
