@@ -73,10 +73,13 @@ away from any edge. The run then does the following:
 - 300 more idle cycles.
 
 The receivers' ready inputs follow fixed patterns of the cycle count, so
-every outgoing port is also held off at times. Every data input is driven X
-in any cycle that carries no transfer (``desc_data``, ``tc_wb_q<q>_last`` and
-``_data``, ``reg_write``, ``reg_addr`` and ``reg_wdata``), so a data path that
-reaches a control output without its valid shows up.
+every outgoing port is also held off at times. Between transfers the data
+inputs (``desc_data``, ``tc_wb_q<q>_last`` and ``_data``, ``reg_write``,
+``reg_addr`` and ``reg_wdata``) keep their last value. With the plusarg
+``+idle_unknown`` (``FOURSTATE_PLUSARGS=+idle_unknown``) they are driven X
+instead, so a data path that reaches a control output without its valid
+shows up. That option is not the default because a netlist fails it through
+X pessimism alone (see Results).
 
 The outputs below are sampled just before every rising edge of their clock,
 from the fourth edge after their reset is asserted to the end of the run. The
@@ -117,12 +120,13 @@ with its traffic lost. A handshake that does not complete within 2,000 cycles
 fails it.
 
 ``fourstate-rtl`` reads all of ``rtl/``. ``fourstate-netlist`` reads the
-latest netlist that the flow has written for each partition (``6_final.v``,
-else ``1_synth.v``, else ``1_2_yosys.v`` under ``build/flow/LEVEL/results``),
-or the files named by ``FOURSTATE_NETLIST_tmem_quadrant`` and
-``FOURSTATE_NETLIST_tmem_issue``. The top's own netlist is read the same way
-once it exists. Until then the top's RTL holds the partitions' netlists. A
-partition without a netlist fails the run.
+latest netlist that the flow has written for each level (``6_final.v``, else
+``1_synth.v``, else ``1_2_yosys.v`` under ``build/flow/LEVEL/results``), or
+the files named by ``FOURSTATE_NETLIST_tmem``,
+``FOURSTATE_NETLIST_tmem_quadrant`` and ``FOURSTATE_NETLIST_tmem_issue``. The
+top's netlist holds the partitions as blocks, which the partitions' netlists
+fill. While the top has no netlist its RTL is used instead, and a partition
+without a netlist fails the run.
 
 Scan shift run
 --------------
@@ -185,9 +189,16 @@ Results
      - pass: 16,326 values judged, 0 unknown, 0 data mismatches, 1,048 ns
        simulated in about 5 s
    * - ``fourstate-netlist``
-     - top RTL with ``1_2_yosys.v`` of both partitions
+     - ``1_2_yosys.v`` of the top and both partitions
      - pass: 16,326 values judged, 0 unknown, 0 data mismatches, in about
-       60 s with the compile
+       90 s with the compile
+   * - ``fourstate-rtl`` with ``+idle_unknown``
+     - ``rtl/``
+     - pass, as above
+   * - ``fourstate-netlist`` with ``+idle_unknown``
+     - ``1_2_yosys.v`` of the top and both partitions
+     - fail: ``tc_cmd_valid`` unknown from 485.5 ns, then ``bar_valid`` and
+       every quadrant's valids, and issue stops
    * - ``fourstate-fault``
      - ``head_valid`` held through reset
      - failed as intended: 13 unknown valids on ``tc_cmd``, ``bar_``,
@@ -199,6 +210,18 @@ Results
      - placed partitions (``SCAN_FROM=place``), whose scan flops still feed
        their own SI
      - fail with "no stitched netlist: scan_in[0] reaches no scan flop"
+
+The ``+idle_unknown`` failure on the netlist is X pessimism, not a fault of
+the logic. In an idle cycle with an entry busy, the X descriptor makes the
+in-flight table's overlap X. The RTL then still computes ``allocate`` as 0,
+since ``overlap ? allocate_hold : allocate_clear`` has 0 on both sides, but
+the synthesized gates of ``settle_valid`` pass the X on. ``mma_push`` of the
+next cycle is X, the MMA done-tracking FIFOs lose their ``full`` and
+``empty`` flags, and ``mma_send`` stays X from then on. Registering the
+overlap and the settle state only when decode is valid would keep netlist
+simulation with unknown idle data clean. The earlier synthesis of
+``tmem_issue``, run with the top's RTL, passed with the same unknown idle
+data.
 
 The shift itself has not been run yet, because no level has stitched chains,
 and ``scanshift-fault`` has not yet been seen to fail for the right reason.
@@ -214,5 +237,5 @@ What the runs leave out
   are covered by the testbench (``+test=reset_main``, ``+test=reset_reg``),
   not here.
 - The kit's sequential models are not used (see Cell models).
-- The top has no netlist yet, so its port registers, register port and reset
-  synchronizers are simulated as RTL in ``fourstate-netlist``.
+- The netlists are the synthesized ones. Placed and routed netlists, with
+  their buffers and clock tree, are read once ``6_final.v`` exists.

@@ -4,7 +4,7 @@ TMEM accumulator store and MMA issue unit
 The TMEM block holds the FP32 tensor-core accumulators of one streaming
 multiprocessor of a datacenter GPU, and issues its MMA work. It is built in
 ASAP7 at 1.0 GHz as a top level with four accumulator quadrants and one issue
-partition, about 113,000 cells and 35 SRAM macros as placed.
+partition, about 148,000 cells and 35 SRAM macros as placed.
 
 Documents
 ---------
@@ -21,6 +21,7 @@ Documents
 - `Ordering models <ordering_models.rst>`_, the Murphi models of the ordering
   rules and their results
 - `Verification <verification.rst>`_, the testbench and its runs
+- `Own checks <checks.rst>`_, the four-state and scan shift simulations
 - `Design review <design_review.rst>`_, the failing cases found in the plan
   and their fixes
 - `Integration notes <integration.rst>`_, the views and rules for chip
