@@ -85,5 +85,6 @@ ci-early-tmem_quadrant:
 ci-early-tmem_issue: build/constraints/tmem_issue_synth.v
 	signoff run signoff/tmem_issue.toml -j 2 --early $< --out build/constraints/early-tmem_issue
 
+# CI hardens no partition, so the top's early check reads the partitions as black boxes.
 ci-early-tmem: build/constraints/tmem_synth.v
-	signoff run signoff/tmem.toml -j 2 --early $< --out build/constraints/early-tmem
+	signoff run signoff/tmem.toml -D views=none -j 2 --early $< --out build/constraints/early-tmem

@@ -1,5 +1,11 @@
-include = ["signoff/tmem.limits.toml", "signoff/tmem_sources.toml"]
+include = ["signoff/tmem.limits.toml", "signoff/tmem_sources.toml", "signoff/tmem_views_$views.toml"]
+
 design = "designs/tmem.json"
+
+# The partitions' views: "placed" reads the views that the flow writes, and "none" treats the partitions as
+# black boxes with their RTL's ports, for an early check before any partition is hardened.
+[vars]
+views = "placed"
 
 [files]
 synth = "build/tmem/synth.v"
@@ -14,20 +20,6 @@ sdc = ["constraints/tmem.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tmem.sdc"]
-
-# HARDENED PARTITIONS
-# The views are the ones that the top's flow reads.
-[[macro]]
-name = "tmem_quadrant"
-lef = "build/flow/tmem_quadrant/results/asap7/tmem_quadrant/base/tmem_quadrant.lef"
-gds = "build/tmem_quadrant/final.gds"
-lib = { SS = "build/flow/tmem_quadrant/results/asap7/tmem_quadrant/base/tmem_quadrant_slow.lib", TT = "build/flow/tmem_quadrant/results/asap7/tmem_quadrant/base/tmem_quadrant_typical.lib", FF = "build/flow/tmem_quadrant/results/asap7/tmem_quadrant/base/tmem_quadrant_fast.lib" }
-
-[[macro]]
-name = "tmem_issue"
-lef = "build/flow/tmem_issue/results/asap7/tmem_issue/base/tmem_issue.lef"
-gds = "build/tmem_issue/final.gds"
-lib = { SS = "build/flow/tmem_issue/results/asap7/tmem_issue/base/tmem_issue_slow.lib", TT = "build/flow/tmem_issue/results/asap7/tmem_issue/base/tmem_issue_typical.lib", FF = "build/flow/tmem_issue/results/asap7/tmem_issue/base/tmem_issue_fast.lib" }
 
 # MEMORIES INSIDE THE PARTITIONS
 [[macro]]
