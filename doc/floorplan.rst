@@ -7,9 +7,7 @@ buffers (its slice) in a channel on its pin side, and sends all of its ports
 north. The issue partition stacks its three register files under its north
 edge. The top places the partitions side by side, keeps its port registers in
 a strip above them and its register port and scan in channels at the sides.
-This note gives the sizes, how they were derived, the pin order, the power
-grid, and what we measured at placement. The scripts are under ``flow/``, one
-folder per level.
+The scripts are under ``flow/``, one folder per level.
 
 Quadrant
 --------
@@ -74,10 +72,12 @@ slice, the share of its cells that sit in its own channel.
 Quadrant pins
 ~~~~~~~~~~~~~
 
-All 836 signal pins lie on the north edge, on M3 and M5 in turn, on tracks
-that no supply strap covers. Bank m carries bits [32m+31:32m] of every beat.
-Its 96 pins lie over its own column, the even bank's in the west half and
-the odd bank's in the east half, one bit of each port in turn:
+All 836 signal pins lie on the north edge. Each group of pins is spread
+evenly over the free M3 and M5 tracks of its span, taken in the order of
+their positions, so the order holds exactly and no pin lies under a supply
+strap. Bank m carries bits [32m+31:32m] of every beat. Its 96 pins lie over
+its own column, the even bank's in the west half and the odd bank's in the
+east half, one bit of each port in turn:
 ``tc_wb_data[b]``, ``tc_rd_data[b]``, ``rf_ld_data[b]``, then b+1. The other
 68 pins (handshakes, broadcast, credits, done reports, error flags, reset and
 scan) form a group at the middle of the edge, with ``clk`` at the centre,
@@ -105,7 +105,7 @@ pin side.
    * - register files
      - x = 24.03 um, top edge 8 um below the core top
    * - free area
-     - 5,294 um2 (core 6,071 less 688 of macros and 91 of keep-outs)
+     - 5,278 um2 (core 6,071 less 702 of macros and 91 of keep-outs)
 
 North edge, west to east: broadcast, credits and done reports (69 pins);
 descriptors and commands bit by bit (``desc_data[b]``, ``tc_cmd_data[b]``),
@@ -220,39 +220,55 @@ tmem_issue-place tmem-place`` and the checks, and the run records in
      - WNS
      - TNS
      - SLVT
+     - worst path
    * - quadrant
-     - 27,601
-     - 28,463
-     - 63.2%
-     - +0.2 ps
-     - 0
+     - 27,762
+     - 28,516
+     - 63.3%
+     - -3.5 ps
+     - -7.9 ps
      - 0.1%
+     - read sequencer, pending lookup, slot grant, pending bit (20 levels)
    * - issue
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 13,400
+     - 14,054
+     - 39.0%
+     - -0.4 ps
+     - -0.4 ps
+     - 0.0%
+     - allocation map register to its status pin (wire only)
    * - top
+     - 16,339
+     - 19,995
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - +19.5 ps
+     - 0
+     - 0.4%
+     - reset retiming stage to ``rf_ld_q3_valid``
+
+The issue figures are for ``INFLIGHT_DEPTH`` of 16. The top counts only its
+own cells, so the block has 148,113 cells as placed with the four quadrants.
+``runs/cell_counts.rst`` has the counts, ``runs/runs.csv`` every run, and
+``runs/LEVEL_placed.png`` a picture of each placed level (banks grey, slice
+cells blue, other cells green, keep-outs hatched red).
+
+The floorplan check passes at the top. At the partitions it fails on
+utilization (63.3% and 39.0%, since the outlines are the first ones) and,
+in the quadrant, on slice 6, of which only 59.9% sits in its own channel
+because the pending bits were placed in the upper half of that channel.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The quadrant is at 63% against the 52% of the specification. Its placed cell
-area with taps is 4,718 um2, so 52% needs 9,073 um2 of free area, 1,607 um2
-more. The two tiers fix the height, so the width must grow: 1,607 um2 over
+area with taps is 4,725 um2, so 52% needs 9,087 um2 of free area, 1,621 um2
+more. The two tiers fix the height, so the width must grow: 1,621 um2 over
 the eight 84 um channels is 2.4 um each, which makes the channels 11.6 um
-(below the 12 um limit) and the quadrant 113.3 um wide. Four such quadrants,
-an issue partition at 54% (about 36.7 um) and channels of 8.64 um give a die
-of 541 um, 2.62:1, just over the 2.6 limit. Either the top's channels narrow
-to about 6.5 um, or part of the growth goes into the control strip.
+(below the 12 um limit) and the quadrant 113.3 um wide. The issue partition
+is at 39% against 54%: its 2,058 um2 need 3,812 um2 of free area, a width of
+24.6 um. Its north edge would then use about 44% of its pin tracks, just
+under 45%. Four such quadrants, that issue partition and the present top
+channels give a die of 532 x 206.55 um, 2.57:1, inside 2.4 to 2.6.
 
 Flow
 ----

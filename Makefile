@@ -1,0 +1,137 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export FLOW_HOME
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+PARTITIONS := tmem_quadrant tmem_issue
+LEVELS := $(PARTITIONS) tmem
+
+# RTL OF EACH LEVEL
+# Synthesis reads, and its hash covers, only the files of its own level, so that work on one partition does not
+# rerun the others. The top takes the partitions from their views.
+RTL_tmem_quadrant := $(sort rtl/tmem_pkg.sv rtl/tmem_clock_gate.sv rtl/tmem_sram_bank.sv $(wildcard rtl/tmem_quadrant*.sv))
+RTL_tmem_issue := $(sort rtl/tmem_pkg.sv rtl/tmem_clock_gate.sv rtl/tmem_regfile.sv rtl/tmem_sync.sv \
+	$(wildcard rtl/tmem_issue*.sv))
+RTL_tmem := $(sort rtl/tmem.sv rtl/tmem_pkg.sv rtl/tmem_clock_gate.sv rtl/tmem_regport.sv rtl/tmem_reset_sync.sv \
+	rtl/tmem_sync.sv $(wildcard rtl/tmem_port_*.sv))
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# CELL SELECTION
+# The platform overwrites DONT_USE_CELLS, so the list goes on ORFS's command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# SLVT is left to timing repair, which the SLVT count holds to 35% of each level.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+PYTHON_EXE ?= /opt/eda/bin/python3
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+	WORK_HOME=build/flow/$(1) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(2)"
+
+results = build/flow/$(1)/results/asap7/$(1)/base
+stamps = build/flow/$(1)/stamps
+
+# STAGE HASHES
+# A stage reruns when the content of what it reads changes, never on file dates alone, because build/ outlives
+# checkouts. The hash file is rewritten only when its content changes, so make sees its date move only then.
+settings_upto = awk 'FNR == 1 {keep = 1} /^\# $(2)$$/ {keep = 0} keep' flow/common.mk flow/$(1)/config.mk
+
+define write_hash
+	@mkdir -p $(dir $@)
+	@{ for file in $(1); do echo "== $$file"; cat $$file; done; $(2); echo '$(3)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+define level_rules
+$(call stamps,$(1))/synth.sha: FORCE
+	$$(call write_hash,$(RTL_$(1)) constraints/$(1).sdc $(2),$$(call settings_upto,$(1),FLOORPLAN),$(SYNTH_DONT_USE))
+
+$(call stamps,$(1))/floorplan.sha: FORCE
+	$$(call write_hash,$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$$(call settings_upto,$(1),PLACEMENT),$(DONT_USE))
+
+$(call stamps,$(1))/globalplace.sha $(call stamps,$(1))/place.sha: FORCE
+	$$(call write_hash,$(FLOW_LIB),$$(call settings_upto,$(1),CLOCK TREE),$(DONT_USE))
+
+$(call stamps,$(1))/synth.done: $(call stamps,$(1))/synth.sha $(3)
+	$$(call orfs,$(1),$(SYNTH_DONT_USE)) VERILOG_FILES="$(RTL_$(1))" do-yosys-canonicalize do-yosys do-1_synth
+	touch $$@
+
+$(call stamps,$(1))/floorplan.done: $(call stamps,$(1))/floorplan.sha $(call stamps,$(1))/synth.done
+	$$(call orfs,$(1),$(DONT_USE)) do-floorplan
+	touch $$@
+
+$(call stamps,$(1))/globalplace.done: $(call stamps,$(1))/globalplace.sha $(call stamps,$(1))/floorplan.done
+	$$(call orfs,$(1),$(DONT_USE)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $$@
+
+$(call stamps,$(1))/place.done: $(call stamps,$(1))/place.sha $(call stamps,$(1))/globalplace.done
+	$$(call orfs,$(1),$(DONT_USE)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$$(PYTHON_EXE) flow/lib/image.py $(call results,$(1))/3_5_place_dp.def $(call results,$(1))/3_place.png \
+		$(LEFS) $(wildcard build/flow/*/results/asap7/*/base/*.lef)
+	touch $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-check $(1)-flow-check
+$(1)-synth: $(call stamps,$(1))/synth.done
+$(1)-floorplan: $(call stamps,$(1))/floorplan.done
+$(1)-globalplace: $(call stamps,$(1))/globalplace.done
+$(1)-place: $(call stamps,$(1))/place.done
+
+# FLOW CHECKS
+# Unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies.
+$(1)-flow-check: $(call stamps,$(1))/globalplace.done
+	$$(call orfs,$(1),$(DONT_USE)) run RUN_SCRIPT=flow/lib/checks.tcl RUN_LOG_NAME_STEM=3_3_checks \
+		CHECK_ODB=$(call results,$(1))/3_3_place_gp.odb
+
+# FLOORPLAN AND VT CHECKS
+$(1)-check: $(call stamps,$(1))/place.done
+	CHECK_BLOCK=$(1) CHECK_ODB=$(call results,$(1))/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(call results,$(1))/3_place.odb openroad -no_init -no_splash -exit scripts/count_vt.tcl
+endef
+
+# PARTITION VIEWS
+# The top reads each partition as a hard block: an abstract LEF and one Liberty file per corner, each corner
+# written in a session of its own.
+define view_rules
+$(call stamps,$(1))/views.sha: FORCE
+	$$(call write_hash,flow/lib/abstract.tcl constraints/$(1).sdc,true,)
+
+$(call stamps,$(1))/views.done: $(call stamps,$(1))/views.sha $(call stamps,$(1))/place.done
+	for corner in slow fast; do \
+		$$(call orfs,$(1),$(DONT_USE)) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=3_views_$$$$corner \
+			VIEW_CORNER=$$$$corner; \
+	done
+	touch $$@
+endef
+
+$(eval $(call level_rules,tmem_quadrant,,))
+$(eval $(call level_rules,tmem_issue,,))
+$(eval $(call level_rules,tmem,,$(foreach partition,$(PARTITIONS),$(call stamps,$(partition))/views.done)))
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+
+# CI
+# The quadrant through global placement, with the flow checks and the floorplan check on that database.
+.PHONY: ci-flow
+ci-flow: tmem_quadrant-flow-check
+	CHECK_BLOCK=tmem_quadrant CHECK_ODB=$(call results,tmem_quadrant)/3_3_place_gp.odb \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: place check pictures all
+place: $(foreach level,$(LEVELS),$(level)-place)
+check: $(foreach level,$(LEVELS),$(level)-check)
+all: place check
+
+# The layout pictures in runs/ are copies of the placed levels' pictures, made by flow/lib/image.py.
+pictures: place
+	for level in $(LEVELS); do cp build/flow/$$level/results/asap7/$$level/base/3_place.png runs/$${level}_placed.png; done
+
+.PHONY: FORCE
+FORCE:
+
+include $(wildcard mk/*.mk)

@@ -1,0 +1,44 @@
+# SYNTHESIS
+export PLATFORM = asap7
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Placement repairs setup only, so the stages up to it read the slow corner. Hold repair comes with the clock
+# tree, which adds the fast corner.
+export CORNERS = slow
+
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 1
+export TMPDIR = /tmp
+
+# The stages after the floorplan lose SDC_FILE, and the reports read the SDC again.
+export FLOW_SDC = $(SDC_FILE)
+
+# Every corner reads the macros' only (typical) view, so the SDC derates them.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(or $(MACRO_SLOW_LIBS),$(MACRO_LIBS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(or $(MACRO_FAST_LIBS),$(MACRO_LIBS))
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+
+# FLOORPLAN
+export MIN_ROUTING_LAYER = M2
+export TAPCELL_TCL = flow/lib/tapcell.tcl
+
+# Macros are placed by script and fixed. The macro placer then finds nothing to move, but first it checks that the
+# cells fit beside the halos it is given.
+export MACRO_PLACE_HALO = 1 1
+export POST_FLOORPLAN_TCL = flow/lib/post_floorplan.tcl
+export SKIP_REPORT_METRICS = 1
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/lib/post_global_place.tcl
+export POST_RESIZE_TCL = flow/lib/repair.tcl
+export POST_DETAIL_PLACE_TCL = flow/lib/report.tcl
+export TNS_END_PERCENT = 100

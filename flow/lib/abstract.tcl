@@ -1,0 +1,25 @@
+# LIBERTY OF ONE CORNER
+# Each corner is written in a session of its own. With several corners loaded, every view would get the slow
+# clock-to-output and hide hold misses at the top.
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The views are written from the SDC without its driving cells, because write_timing_model would count the clock
+# port's driver into every arc.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

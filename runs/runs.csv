@@ -1,0 +1,15 @@
+run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilization (%),WNS (ps),TNS (ps),hold (ps),overflow (% of tiles),DRC,record
+1,tmem_quadrant,macro placement failed (MPL-0065),27606,,,,,,,,,quadrant_macro_placer.rst
+2,tmem_quadrant,global placement failed (GPL-0305) with slice fences,27606,,,,,,,,,quadrant_fences.rst
+3,tmem_quadrant,detailed placement failed (DPL-0017) with slice fences,27606,,,,,,,,,quadrant_fences.rst
+4,tmem_quadrant,detailed placement failed (DPL-0033) on end caps in keep-outs,27601,,,,,,,,,quadrant_rows.rst
+5,tmem_quadrant,placed (slow and fast corners loaded),27601,28463,4564.2,63.2,0.2,0.0,,2.70,,quadrant_first_place.rst
+6,tmem_issue,floorplan failed (FLW-0911) placing north pins,20334,,,,,,,,,issue_pins.rst
+7,tmem_issue,placed (INFLIGHT_DEPTH 32),20334,22309,3265.4,62.7,-201.9,-97025.2,,10.35,,issue_first_place.rst
+8,tmem_quadrant,flow checks failed: 4876 supply pins unconnected after global placement,27601,,,,,,,,,flow_checks_bad_input.rst
+9,tmem_quadrant,placed (slow corner only),27601,28451,4567.5,63.2,-4.1,-20.9,,2.83,,quadrant_first_place.rst
+10,tmem_issue,placed (INFLIGHT_DEPTH 16),13400,14067,2016.1,39.1,6.9,0.0,,10.94,,issue_first_place.rst
+11,tmem,placed,16339,19994,3413.3,,-44.0,-81.9,,74.75,,top_first_place.rst
+12,tmem_quadrant,placed (pins spread in track order),27762,28516,4571.4,63.3,-3.5,-7.9,,2.99,,quadrant_first_place.rst
+13,tmem_issue,placed (pins spread in track order),13400,14054,2013.5,39.0,-0.4,-0.4,,10.83,,issue_first_place.rst
+14,tmem,placed (pins spread in track order),16339,19995,3409.1,,19.5,0.0,,74.80,,top_first_place.rst
