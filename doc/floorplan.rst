@@ -252,10 +252,11 @@ own cells, so the block has 148,113 cells as placed with the four quadrants.
 ``runs/LEVEL_placed.png`` a picture of each placed level (banks grey, slice
 cells blue, other cells green, keep-outs hatched red).
 
-The floorplan check passes at the top. At the partitions it fails on
+The floorplan check passes at the top. At the partitions it misses on
 utilization (63.3% and 39.0%, since the outlines are the first ones) and,
 in the quadrant, on slice 6, of which only 59.9% sits in its own channel
 because the pending bits were placed in the upper half of that channel.
+These misses stand as open items in ``signoff/pending``.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~

@@ -171,15 +171,15 @@ On the chip
    * - figure
      - per block
      - 144 blocks
-   * - cells as placed, planned
-     - 113,000
-     - 16.3 million
+   * - cells as placed, first placement
+     - 148,113
+     - 21.3 million
    * - macros
      - 35
      - 5,040
-   * - die area, first floorplan
-     - 0.102 mm2
-     - 14.7 mm2
+   * - die area, first floorplan (501.12 x 206.55 um)
+     - 0.104 mm2
+     - 14.9 mm2
    * - signal pins
      - 3,715
      - 534,960

@@ -4,8 +4,8 @@ TMEM specification
 The TMEM block holds the FP32 tensor-core accumulators of one streaming
 multiprocessor and issues its MMA work. It is built in ASAP7 for a 1.0 GHz
 clock as a top level with five hardened partitions: four copies of one
-accumulator quadrant and one MMA issue partition. We plan about 113,000 cells
-and 35 SRAM macros as placed.
+accumulator quadrant and one MMA issue partition. It has about 148,000 cells
+and 35 SRAM macros as placed (the first plan was 113,000 cells, see Cells).
 
 A quadrant stores 32 lanes by 256 columns in eight 256x128 single-port macros.
 It moves one column to the tensor cores, one back from them and one to its
@@ -58,8 +58,8 @@ limits in the files of the same names ending in ``.limits.toml``.
 
 The sizing parameter is ``INFLIGHT_DEPTH`` in ``tmem_pkg`` (32 planned, 16 to
 48 accepted). Fewer entries stall runs of short operations but keep the column
-rate. It is set once, after the first synthesis and placement, to bring the
-block nearest 113,000 cells as placed.
+rate. It was set once, after the first synthesis and placement, to bring the
+block nearest 113,000 cells as placed, and is 16.
 
 Clocks, resets and modes
 ------------------------
@@ -692,8 +692,8 @@ left out) and 22,300 in the issue partition at a depth of 32, and the top maps
 to about 11,600 cells of its own at synthesis. Every depth from 16 to 48
 therefore lands above 113,000, and the total grows with depth, so we set
 ``INFLIGHT_DEPTH`` to 16. The issue partition then places at about 14,100
-cells. The corrected plan is the measured total in *Floorplan* and in the run
-records, about 140,000 cells as placed. The quadrant's column buffers (6,144
+cells. The corrected plan is the measured total, 148,113 cells as placed
+(4 x 28,516 + 14,054 + 19,995, run records 12 to 14). The quadrant's column buffers (6,144
 flops with their beat selection) and the top's port slices are the difference,
 and neither can be cut without losing a port or the column rate.
 
