@@ -17,8 +17,9 @@ The design is **not signed off**. Every level is placed on its designed
 floorplan, and routing, the clock trees and the whole sign-off run are the
 next pass. Placement figures come from commit `e0a6a47` and the runs named
 in the last column (records in `runs/`). Bench, mutant and coverage figures
-come from sign-off's runs on commit `31a82dc` with the same RTL, and the
-ordering models from `make model` on commit `185163a`.
+come from `make ci` on a clean checkout of commit `85043ee` (8 passed,
+0 failed, 19.5 minutes), and the ordering models from `make model` on commit
+`185163a`.
 
 ## Targets and results
 
@@ -37,8 +38,8 @@ ordering models from `make model` on commit `185163a`.
 | SLVT share per level | at most 35% | quadrant 0.1%, issue 0.0%, top 0.4% | runs 9, 10, 14 |
 | static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | not measured yet (no routed grid) | |
 | hold, routing, DRC, LVS, power | sign-off | not reached yet | |
-| mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 20/20, quadrant 28/30 and 19/20, issue 26/30 and 20/20 | `signoff run --only mutants` |
-| RTL coverage | 90% of lines and branches | 100% and 100% at every level | `signoff run --only coverage` |
+| mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 20/20, quadrant 28/30 and 19/20, issue 26/30 and 20/20 | `make ci` |
+| RTL coverage | 90% of lines and branches | 100% and 100% at every level | `make ci` |
 | ordering models | no error, every broken variant fails | 4 runs clean, 42 of 42 variants fail | `make model` |
 
 Read-latency and column-rate figures rest on the project's own SRAM models,
