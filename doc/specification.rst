@@ -222,7 +222,8 @@ Issue partition (``tmem_issue``)
   ``done_tag[5:0]``).
 - Barrier commit, which writes arrivals to ``bar_`` in commit order, and
   allocation results when they are known, through an answer queue of four
-  entries.
+  entries. Up to four COMMITs wait for their MMAs, and decode stalls at a
+  fifth. ``bar_`` serves arrivals, grants and immediate answers round robin.
 
 Quadrant (``tmem_quadrant``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
