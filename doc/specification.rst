@@ -195,7 +195,11 @@ Top (``tmem``)
 - No pin reaches a partition combinationally.
 - The register-port block holds the ``reg_clk`` port registers, the request
   and acknowledge synchronizers, and the CONTROL, STATUS, ERROR, counter and
-  SCRATCH registers in the ``clk`` domain.
+  SCRATCH registers in the ``clk`` domain. An access takes the address into a
+  ``clk`` register, and the read word is selected in the next cycle and
+  registered with the acknowledge. The status and error inputs from the
+  partitions are sampled into ``clk`` registers in every cycle, so neither the
+  crossing nor the select carries their wire across the die.
 - Both reset synchronizers, and the range-broadcast wiring, which is buffered
   and not registered.
 
@@ -241,7 +245,9 @@ Quadrant (``tmem_quadrant``)
   and each port needs one access every four cycles, so three slots in four
   are used. It is round robin, with an immediate grant when only one
   sequencer asks.
-- 256 pending bits, one per column, for accumulator ordering.
+- 256 pending bits, one per column, for accumulator ordering, with a
+  registered lookahead for each sequencer and a summary bit per granule (see
+  Read pipeline).
 - Done reporting and the sticky early-last, late-last and stray write-back
   flags.
 
@@ -381,6 +387,29 @@ and 6 cross the quadrant's 170 um between its north edge and the far tier of
 banks, so they carry little logic. A long path is fixed by moving logic
 between these stages, never by adding one. A load that overlaps nothing takes
 the same path to ``rf_ld``.
+
+Cycle 4 starts from registers only. The slot requests of the read and
+register-load sequencers do not look up a pending bit among 256. Each
+sequencer has a registered pending bit for the column it presents, looked up
+one cycle ahead:
+
+- In every cycle the bits of the three columns that the walk can present next
+  are read from the pending register: the same column, the column after it,
+  and the first column of the range that follows.
+- The set and the clear of that cycle are forwarded into all three, the set
+  winning as in the pending bits themselves.
+- The walk's step (column passed) or jump (last column of its range passed)
+  picks one at the edge.
+
+An idle sequencer takes its first column straight from the broadcast input
+register, so there is no cycle for a lookahead. It checks a registered bit per
+granule of 32 columns instead, which is set when any column of the granule is
+pending or is set in that cycle, and sees a clear one cycle late. A broadcast
+whose granule holds a pending column is loaded into the sequencer and checked
+exactly in the next cycle. This costs one cycle only when the granule is
+busy, which the latency figure, taken on an idle quadrant, does not see.
+Allocated ranges are aligned to granules, so work of another warp is not held
+back.
 
 Cycle 2 budget
 ~~~~~~~~~~~~~~

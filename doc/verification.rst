@@ -139,11 +139,13 @@ Each run is one entry of the bench's plusargs list. Sign-off adds
        LOADs on every quadrant
      - R2, R11
    * - ``+test=latency``
-     - single accumulating MMAs on an idle block with seven masks, then MMAs and
-       LOADs of 1 and 256 columns
-     - fails if any first ``tc_rd`` beat comes more than 7 cycles after its
-       descriptor
-     - R11, count field
+     - single accumulating MMAs on an idle block with seven masks, LOADs on
+       one to four quadrants, a LOAD in each granule while a non-accumulating
+       MMA walks another granule and marks a column pending in every cycle,
+       then MMAs and LOADs of 1 and 256 columns
+     - fails if any first ``tc_rd`` or ``rf_ld`` beat comes more than 7 cycles
+       after its descriptor
+     - R11, count field, granule check
    * - ``+test=hazards``
      - a LOAD offered 0 to 9 cycles after the last write-back beat of its MMA
        in every quadrant, for one accumulating MMA, two non-accumulating MMAs
@@ -186,8 +188,11 @@ Each run is one entry of the bench's plusargs list. Sign-off adds
        on those columns; the same with ``tc_rd`` held low and a
        non-accumulating MMA behind it, whose write-back fills the buffer and
        waits; early ``last`` without accumulate; early ``last`` inside a
-       column; late ``last``; stray write-back; all on each quadrant; the
-       four counterexamples of the ordering models on each quadrant (below);
+       column; late ``last``; stray write-back; an accumulating MMA queued
+       right behind one closed early, then another on its column while its
+       write-back is held, with the closed MMA in queue entries of both
+       parities; all on each quadrant; the four counterexamples of the
+       ordering models on each quadrant (below);
        a LOAD clipped at 255; errors raised while software clears them
      - ERROR read and cleared after each case, writing 0 clears nothing and
        writing 1 clears only its bit; read latency at most 7 right after the
@@ -379,50 +384,52 @@ Every run passed. The seconds are those of each run alone on one core.
      - seconds
    * - ``+test=workload``
      - 1,703
-     - 0.24
+     - 0.22
    * - ``+test=latency``
-     - 3,302
-     - 0.35
+     - 4,636
+     - 0.51
    * - ``+test=hazards``
-     - 24,728
-     - 2.28
+     - 24,859
+     - 3.00
    * - ``+test=allocator``
      - 3,640
-     - 0.32
+     - 0.44
    * - ``+test=barriers``
      - 8,854
-     - 0.96
+     - 1.07
    * - ``+test=backpressure``
-     - 13,302
-     - 1.77
+     - 12,109
+     - 1.74
    * - ``+test=errors``
-     - 14,759
-     - 1.24
+     - 15,605
+     - 2.26
    * - ``+test=reset_main``
-     - 6,344
-     - 0.60
+     - 5,981
+     - 0.86
    * - ``+test=reset_reg``
-     - 4,181
-     - 0.54
+     - 4,518
+     - 0.75
    * - ``+test=regport``
-     - 11,309
-     - 1.02
+     - 8,697
+     - 0.95
    * - ``+test=random +seed=1``
-     - 13,832
-     - 1.67
+     - 17,787
+     - 2.75
    * - ``+test=random +seed=2``
-     - 18,228
-     - 2.35
+     - 21,725
+     - 1.88
    * - total
-     - 124,182
-     - 13.4
+     - 130,114
+     - 16.4
 
 The workload run gives ``stream_cycles`` 512 for ``stream_columns`` 128, that
 is 4.0 cycles per column on the slowest of the twelve streams (every stream
 took 512), and ``read_latency_cycles`` 7. Its run of one-column LOADs moved 32
 columns in 128 cycles on every quadrant. The latency run measured at most 7
-cycles over seven masks. The hazards, barriers, errors and workload runs also
-passed with two other seeds, and the hazards run with ``+period_ns=2.5``.
+cycles over seven masks, and every LOAD started within 7 cycles. On the RTL
+before the pending lookahead, the hazards, barriers, errors and workload runs
+also passed with two other seeds, and the hazards run with
+``+period_ns=2.5``. We have not repeated those runs since.
 
 To see the checks fail, we built the bench once with the kit's
 ``fakeram_256x128`` model, which ORs a write into the old word. The workload
@@ -480,6 +487,57 @@ With these cases in the errors run, sign-off's bench check on the top passed
 all twelve runs, and its mutant check again caught 28 of 30 drawn over all
 modules and 20 of 20 in control logic, in 415 s. Coverage was not run again
 for this change.
+
+Pending lookahead and register-port read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quadrant's sequencers start cycle 4 from a registered pending bit, and an
+idle sequencer checks a broadcast against one registered bit per granule
+(*TMEM specification*, Read pipeline). The register port selects its read
+word one ``clk`` cycle after the access, from ``clk`` registers only. We
+checked both changes as follows.
+
+- The lookahead alone, in a scratch copy that still looked the broadcast up
+  among all 256 bits, gave the same cycle count as the RTL before it in each
+  of the twelve runs. The lookahead therefore moves no transfer by a cycle.
+- With the granule check as well, every run passed. The workload figures
+  stayed at 512 cycles for 128 columns and a read latency of 7, and every
+  LOAD of the latency run started within 7 cycles. Runs whose random traffic
+  depends on timing took a different number of cycles (table above).
+- Two cases were added. The latency run sends a LOAD into each granule while
+  a non-accumulating MMA walks another granule, and fails above 7 cycles. A
+  granule bit that takes every set, a mutant that the check drew, failed it
+  at 8 cycles. The errors run queues an accumulating MMA right behind one
+  closed early, with the closed MMA in entries of both parities, and another
+  on the same column while the first one's write-back is held. A walk that
+  reads the closed bit of the neighbouring entry, also a drawn mutant,
+  failed it at the first read of column 200. Both cases pass on the RTL
+  before the change.
+
+Sign-off's checks with three jobs then gave these figures, all above their
+bars. Survivors are explained below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - lines
+     - branches
+     - mutant check
+   * - ``tmem``
+     - 28 of 30
+     - 19 of 20
+     - 100% (730)
+     - 100% (335)
+     - 660 s
+   * - ``tmem_quadrant``
+     - 28 of 30
+     - 18 of 20
+     - 100% (297)
+     - 100% (143)
+     - 227 s
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
@@ -616,6 +674,20 @@ These survivors remain. None is a fault of the RTL.
   the ``done_kind`` update (control draw). ``done_kind`` and ``done_tag`` then
   change in cycles without a done report, and the issue partition reads them
   only with ``done_valid``. Nothing changes at the block's pins.
+- Quadrant, ``tmem_quadrant_mma_queue.sv``: ``head_finished`` stuck at 1 in
+  ``flush_clear`` (control draw). The flush of a closed MMA's unwritten
+  columns may then start before its walk ends. Once the MMA is closed its walk
+  sets no bit at or past the early ``last``, so the flush clears the same
+  bits, only earlier. No later MMA walks those columns before this walk ends,
+  and a LOAD of them waits for this MMA's done, so nothing changes at the
+  pins.
+- Top, ``tmem_quadrant_pending.sv``: the set forwarded into the next column
+  of the read walk's lookahead stuck at 1, in ``u_quadrant1`` (control draw).
+  The read walk sets only the column it passes, so the term is always false
+  for the next column, and stuck at 1 it holds the walk for one cycle after
+  each column it marks. An accumulating walk needs a read entry, which the
+  stream frees every four cycles, and a non-accumulating walk is still faster
+  than its write-back, so no transfer moves.
 - Issue, ``tmem_issue_table.sv``: one carry term of the overlap comparator of
   entry 13 (and of entry 8 in an earlier top draw). Such a term changes the
   result only for ranges that overlap by a few columns with particular low

@@ -97,8 +97,14 @@ module tmem_quadrant
   // PENDING BITS
   logic                 read_pending;
   logic                 load_pending;
-  logic [7:0]           read_position;
-  logic [7:0]           load_position;
+  logic [7:0]           read_column;
+  logic [7:0]           read_next_first;
+  logic                 read_step;
+  logic                 read_jump;
+  logic [7:0]           load_column;
+  logic [7:0]           load_next_first;
+  logic                 load_finish;
+  logic [2:0]           grant;
   logic                 pending_set;
   logic [7:0]           pending_set_column;
   logic                 flush_clear;
@@ -108,25 +114,29 @@ module tmem_quadrant
   logic [7:0]           write_column;
 
   tmem_quadrant_pending u_pending (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .set_valid     (pending_set),
-    .set_column    (pending_set_column),
-    .clear_valid   (write_clear || flush_clear),
-    .clear_column  (write_request ? write_column : flush_column),
-    .read_column   (read_position),
-    .load_column   (load_position),
-    .bcast_column  (bcast_col_q),
-    .read_pending  (read_pending),
-    .load_pending  (load_pending),
-    .bcast_pending (bcast_pending)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .set_valid       (pending_set),
+    .set_column      (pending_set_column),
+    .clear_valid     (write_clear || flush_clear),
+    .clear_column    (write_request ? write_column : flush_column),
+    .read_column     (read_column),
+    .read_next_first (read_next_first),
+    .read_step       (read_step),
+    .read_jump       (read_jump),
+    .read_pending    (read_pending),
+    .load_column     (load_column),
+    .load_next_first (load_next_first),
+    .load_step       (grant[SLOT_LOAD]),
+    .load_jump       (load_finish),
+    .load_pending    (load_pending),
+    .bcast_column    (bcast_col_q),
+    .bcast_pending   (bcast_pending)
   );
 
   // MMA QUEUE AND READ SEQUENCER
   logic                          read_entry_free;
   logic [2:0]                    request;
-  logic [2:0]                    grant;
-  logic [7:0]                    read_column;
   logic                          read_final;
   logic                          writeback_available;
   logic [INDEX_BITS-1:0]         writeback_entry;
@@ -152,7 +162,9 @@ module tmem_quadrant
     .bcast_last           (bcast_last),
     .bcast_tag            (bcast_tag_q),
     .bcast_pending        (bcast_pending),
-    .read_position        (read_position),
+    .read_next_first      (read_next_first),
+    .read_step            (read_step),
+    .read_jump            (read_jump),
     .read_pending         (read_pending),
     .read_entry_free      (read_entry_free),
     .read_request         (request[SLOT_READ]),
@@ -182,10 +194,8 @@ module tmem_quadrant
 
   // LOAD QUEUE AND SEQUENCER
   logic                 load_entry_free;
-  logic [7:0]           load_column;
   logic                 load_final;
   logic [TAG_WIDTH-1:0] load_tag;
-  logic                 load_finish;
 
   tmem_quadrant_load_queue u_load_queue (
     .clk             (clk),
@@ -195,7 +205,7 @@ module tmem_quadrant
     .bcast_last      (bcast_last),
     .bcast_tag       (bcast_tag_q),
     .bcast_pending   (bcast_pending),
-    .load_position   (load_position),
+    .load_next_first (load_next_first),
     .load_pending    (load_pending),
     .load_entry_free (load_entry_free),
     .load_request    (request[SLOT_LOAD]),

@@ -15,8 +15,8 @@ module tmem_quadrant_load_queue
   input  logic                   bcast_pending,
 
   // LOAD SEQUENCER
-  output logic [7:0]             load_position,
-  input  logic                   load_pending,    // pending bit at load_position
+  output logic [7:0]             load_next_first,
+  input  logic                   load_pending,    // pending bit of load_column, registered
   input  logic                   load_entry_free,
   output logic                   load_request,
   input  logic                   load_grant,
@@ -53,6 +53,7 @@ module tmem_quadrant_load_queue
   // As for MMAs, an idle sequencer takes its first column straight from the
   // broadcast input register.
   logic       load_loaded;
+  logic [7:0] load_position;
   logic       walk_valid;
   logic       walk_blocked;
   logic [7:0] walk_last;
@@ -87,9 +88,11 @@ module tmem_quadrant_load_queue
     end
   end
 
+  assign load_next_first = load_next_queued ? entry_first[load_next_index] : bcast_first;
+
   always_ff @(posedge clk) begin
     if (load_finish) begin
-      load_position <= load_next_queued ? entry_first[load_next_index] : bcast_first;
+      load_position <= load_next_first;
     end else if (load_grant) begin
       load_position <= load_column + 8'd1;
     end else if (!load_loaded) begin

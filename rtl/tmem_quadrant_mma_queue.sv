@@ -16,8 +16,10 @@ module tmem_quadrant_mma_queue
   input  logic                           bcast_pending,
 
   // READ SEQUENCER
-  output logic [7:0]                     read_position,
-  input  logic                           read_pending,    // pending bit at read_position
+  output logic [7:0]                     read_next_first,
+  output logic                           read_step,
+  output logic                           read_jump,
+  input  logic                           read_pending,    // pending bit of read_column, registered
   input  logic                           read_entry_free,
   output logic                           read_request,
   input  logic                           read_grant,
@@ -88,6 +90,7 @@ module tmem_quadrant_mma_queue
   // With no MMA loaded, the walk starts from the broadcast input register in
   // the cycle the entry is written, so an idle quadrant reaches the banks at once.
   logic       read_loaded;
+  logic [7:0] read_position;
   logic       walk_valid;
   logic       walk_accumulate;
   logic       walk_blocked;
@@ -130,9 +133,13 @@ module tmem_quadrant_mma_queue
     end
   end
 
+  assign read_next_first = read_next_queued ? entry_first[read_next_index] : bcast_first;
+  assign read_step = walk_pass;
+  assign read_jump = walk_finish;
+
   always_ff @(posedge clk) begin
     if (walk_finish) begin
-      read_position <= read_next_queued ? entry_first[read_next_index] : bcast_first;
+      read_position <= read_next_first;
     end else if (walk_pass) begin
       read_position <= read_column + 8'd1;
     end else if (!read_loaded) begin

@@ -49,6 +49,8 @@ module tmem_regport
   logic        request;
   logic        ack;
   logic        access;
+  logic        reading;          // access made, read word selected in this cycle
+  logic [7:0]  read_address;
   logic [31:0] read_value;
   logic [31:0] read_data;
 
@@ -106,33 +108,64 @@ module tmem_regport
   );
 
   // The handshake is reset by reg_rst_n alone. A clk reset only holds the
-  // access back, so a request made during it is served when it ends.
-  assign access = request & ~ack & rst_n;
+  // access back, so a request made during it is served when it ends. Once
+  // begun, an access finishes its read and acknowledges.
+  assign access = request & ~ack & ~reading & rst_n;
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
+      reading <= 1'b0;
       ack <= 1'b0;
-    end else if (access) begin
-      ack <= 1'b1;
-    end else if (!request) begin
-      ack <= 1'b0;
+    end else begin
+      reading <= access;
+      if (reading) begin
+        ack <= 1'b1;
+      end else if (!request) begin
+        ack <= 1'b0;
+      end
     end
   end
 
   // READ
-  always_comb begin
-    error_value = '0;
-    error_value[ISSUE_ERRORS-1:0] = issue_error_flags;
-    for (int q = 0; q < QUADRANTS; q++) begin
-      error_value[8 + 4 * q +: QUADRANT_ERRORS] = quadrant_error_flags[q];
+  // The address is taken into clk at the access, and the word is selected in
+  // the next cycle from clk registers only. The status and error inputs come
+  // from across the die, so they are sampled every cycle first and their wire
+  // stays out of both the crossing and the select.
+  logic [6:0]                                status_queue_count_q;
+  logic [5:0]                                status_inflight_count_q;
+  logic [GRANULES-1:0]                       status_alloc_map_q;
+  logic                                      status_idle_q;
+  logic [ISSUE_ERRORS-1:0]                   issue_error_flags_q;
+  logic [QUADRANTS-1:0][QUADRANT_ERRORS-1:0] quadrant_error_flags_q;
+
+  always_ff @(posedge clk) begin
+    status_queue_count_q <= status_queue_count;
+    status_inflight_count_q <= status_inflight_count;
+    status_alloc_map_q <= status_alloc_map;
+    status_idle_q <= status_idle;
+    issue_error_flags_q <= issue_error_flags;
+    quadrant_error_flags_q <= quadrant_error_flags;
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_address <= reg_addr_q;
     end
   end
 
   always_comb begin
-    case (reg_addr_q)
+    error_value = '0;
+    error_value[ISSUE_ERRORS-1:0] = issue_error_flags_q;
+    for (int q = 0; q < QUADRANTS; q++) begin
+      error_value[8 + 4 * q +: QUADRANT_ERRORS] = quadrant_error_flags_q[q];
+    end
+  end
+
+  always_comb begin
+    case (read_address)
       REG_ID:         read_value = ID_VALUE;
       REG_CONTROL:    read_value = {31'b0, pause};
-      REG_STATUS:     read_value = {7'b0, status_idle, status_alloc_map, 2'b0, status_inflight_count, 1'b0, status_queue_count};
+      REG_STATUS:     read_value = {7'b0, status_idle_q, status_alloc_map_q, 2'b0, status_inflight_count_q, 1'b0, status_queue_count_q};
       REG_ERROR:      read_value = error_value;
       REG_DESC_COUNT: read_value = desc_count;
       REG_CMD_COUNT:  read_value = cmd_count;
@@ -144,7 +177,7 @@ module tmem_regport
 
   // Not reset by rst_n, so an access answered before a clk reset keeps its data.
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (reading) begin
       read_data <= read_value;
     end
   end

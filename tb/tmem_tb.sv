@@ -979,7 +979,39 @@ module tmem_tb;
       if (load_latency > worst_load)
         worst_load = load_latency;
     end
+
+    // A LOAD of an idle granule keeps the latency while a non-accumulating MMA
+    // marks a column of another granule pending in every cycle.
+    for (int granule = 0; granule < GRANULES; granule++) begin
+      tc_hold_id = tmem_model::mmas.size();
+      send(bench::make_mma(4'hF, 32 * ((granule + 4) % GRANULES), 32, 0));
+      wait_sent();
+      cycles(2);
+      take_tag(tag);
+      for (int q = 0; q < QUADRANTS; q++)
+        probe_ld_cycle[q] = 0;
+      probe_desc_cycle = 0;
+      probe_armed = 1;
+      send(bench::make_load(4'hF, 32 * granule + 8, 2, tag));
+      begin
+        int waited = 0;
+        while (probe_desc_cycle == 0 || probe_ld_cycle[0] == 0 || probe_ld_cycle[1] == 0
+               || probe_ld_cycle[2] == 0 || probe_ld_cycle[3] == 0) begin
+          cycles(1);
+          if (++waited > 200)
+            fatal("LOAD beside a non-accumulating MMA did not start");
+        end
+      end
+      for (int q = 0; q < QUADRANTS; q++)
+        if (int'(probe_ld_cycle[q] - probe_desc_cycle) > worst_load)
+          worst_load = int'(probe_ld_cycle[q] - probe_desc_cycle);
+      probe_desc_cycle = 0;
+      tc_hold_id = -1;
+      wait_quiet();
+    end
     $display("load latency %0d cycles", worst_load);
+    if (worst_load > 7)
+      bench::fail($sformatf("load latency %0d cycles, over 7", worst_load));
 
     // count field is columns minus one, from 1 to 256 columns
     send(bench::make_mma(4'hF, 0, 256, 0));
@@ -1768,6 +1800,23 @@ module tmem_tb;
       load_range(4'hF, 118, 6);
       load_range(4'hF, 0, 2);
       wait_quiet();
+
+      // An MMA queued right behind one closed early still marks its column, so
+      // the next MMA on that column waits for its held write-back. Every queue
+      // entry last held column 200, and the two passes put the closed MMA in
+      // entries of both parities.
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 4 + 2 * pass; k++)
+          send(bench::make_mma(mask, 200, 1, 0));
+        send_early_last(bench::make_mma(mask, 204, 8, 1), 1);
+        tc_hold_id = tmem_model::mmas.size();
+        send(bench::make_mma(mask, 200, 1, 1));
+        send(bench::make_mma(mask, 200, 1, 1));
+        wait_sent();
+        cycles(40);
+        tc_hold_id = -1;
+        wait_quiet();
+      end
 
       expect_errors(32'(7) << (8 + 4 * q));
     end
