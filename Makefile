@@ -18,7 +18,12 @@ RTL_tmem_issue := $(sort rtl/tmem_pkg.sv rtl/tmem_clock_gate.sv rtl/tmem_regfile
 RTL_tmem := $(sort rtl/tmem.sv rtl/tmem_pkg.sv rtl/tmem_clock_gate.sv rtl/tmem_regport.sv rtl/tmem_reset_sync.sv \
 	rtl/tmem_sync.sv $(wildcard rtl/tmem_port_*.sv))
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# FLOW SCRIPTS OF EACH STAGE
+FLOW_LIB_FLOORPLAN := $(addprefix flow/lib/,stage.tcl rc.tcl floorplan.tcl pins.tcl post_floorplan.tcl scan_swap.tcl \
+	tapcell.tcl)
+FLOW_LIB_PLACE := $(addprefix flow/lib/,post_global_place.tcl scan_stitch.tcl repair.tcl report.tcl)
+FLOW_LIB_CTS := $(addprefix flow/lib/,gate_split.tcl pre_cts.tcl post_cts.tcl)
 
 # CELL SELECTION
 # The platform overwrites DONT_USE_CELLS, so the list goes on ORFS's command line. DFFHQx4 has no scan twin.
@@ -33,7 +38,10 @@ LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_
 	$(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
-	WORK_HOME=build/flow/$(1) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(2)"
+	WORK_HOME=build/flow/$(1) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(2)" PLATFORM_TCL=flow/lib/stage.tcl
+
+# From the clock tree on, the stages read both corners, and after it the SDC counts from the built tree.
+orfs_late = $(call orfs,$(1),$(DONT_USE)) CORNERS="slow fast" CLOCK_TREE_BUILT=$(2)
 
 results = build/flow/$(1)/results/asap7/$(1)/base
 stamps = build/flow/$(1)/stamps
@@ -54,10 +62,19 @@ $(call stamps,$(1))/synth.sha: FORCE
 	$$(call write_hash,$(RTL_$(1)) constraints/$(1).sdc $(2),$$(call settings_upto,$(1),FLOORPLAN),$(SYNTH_DONT_USE))
 
 $(call stamps,$(1))/floorplan.sha: FORCE
-	$$(call write_hash,$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$$(call settings_upto,$(1),PLACEMENT),$(DONT_USE))
+	$$(call write_hash,$(filter-out flow/$(1)/clock.tcl,$(wildcard flow/$(1)/*.tcl)) $(FLOW_LIB_FLOORPLAN),$$(call settings_upto,$(1),PLACEMENT),$(DONT_USE))
 
 $(call stamps,$(1))/globalplace.sha $(call stamps,$(1))/place.sha: FORCE
-	$$(call write_hash,$(FLOW_LIB),$$(call settings_upto,$(1),CLOCK TREE),$(DONT_USE))
+	$$(call write_hash,$(FLOW_LIB_PLACE),$$(call settings_upto,$(1),CLOCK TREE),$(DONT_USE))
+
+$(call stamps,$(1))/cts.sha: FORCE
+	$$(call write_hash,$(FLOW_LIB_CTS) $(wildcard flow/$(1)/clock.tcl),$$(call settings_upto,$(1),ROUTING),$(DONT_USE))
+
+$(call stamps,$(1))/grt.sha $(call stamps,$(1))/route.sha: FORCE
+	$$(call write_hash,,$$(call settings_upto,$(1),FINISHING),$(DONT_USE))
+
+$(call stamps,$(1))/final.sha: FORCE
+	$$(call write_hash,,cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))
 
 $(call stamps,$(1))/synth.done: $(call stamps,$(1))/synth.sha $(3)
 	$$(call orfs,$(1),$(SYNTH_DONT_USE)) VERILOG_FILES="$(RTL_$(1))" do-yosys-canonicalize do-yosys do-1_synth
@@ -77,11 +94,35 @@ $(call stamps,$(1))/place.done: $(call stamps,$(1))/place.sha $(call stamps,$(1)
 		$(LEFS) $(wildcard build/flow/*/results/asap7/*/base/*.lef)
 	touch $$@
 
+$(call stamps,$(1))/cts.done: $(call stamps,$(1))/cts.sha $(call stamps,$(1))/place.done
+	$$(call orfs_late,$(1),0) do-4_1_cts do-4_cts
+	touch $$@
+
+$(call stamps,$(1))/grt.done: $(call stamps,$(1))/grt.sha $(call stamps,$(1))/cts.done
+	$$(call orfs_late,$(1),1) do-5_1_grt
+	touch $$@
+
+$(call stamps,$(1))/route.done: $(call stamps,$(1))/route.sha $(call stamps,$(1))/grt.done
+	$$(call orfs_late,$(1),1) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+$(call stamps,$(1))/final.done: $(call stamps,$(1))/final.sha $(call stamps,$(1))/route.done
+	$$(call orfs_late,$(1),1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$(call orfs_late,$(1),1) do-gds
+	$$(PYTHON_EXE) flow/lib/image.py $(call results,$(1))/6_final.def $(call results,$(1))/6_final.png \
+		$(LEFS) $(wildcard build/flow/*/results/asap7/*/base/*.lef)
+	touch $$@
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-check $(1)-flow-check
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-synth: $(call stamps,$(1))/synth.done
 $(1)-floorplan: $(call stamps,$(1))/floorplan.done
 $(1)-globalplace: $(call stamps,$(1))/globalplace.done
 $(1)-place: $(call stamps,$(1))/place.done
+$(1)-cts: $(call stamps,$(1))/cts.done
+$(1)-grt: $(call stamps,$(1))/grt.done
+$(1)-route: $(call stamps,$(1))/route.done
+$(1)-final: $(call stamps,$(1))/final.done
 
 # FLOW CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies.
@@ -96,15 +137,15 @@ $(1)-check: $(call stamps,$(1))/place.done
 endef
 
 # PARTITION VIEWS
-# The top reads each partition as a hard block: an abstract LEF and one Liberty file per corner, each corner
-# written in a session of its own.
+# The top reads each routed partition as a hard block: an abstract LEF, its GDS and one Liberty file per corner,
+# each corner written in a session of its own.
 define view_rules
 $(call stamps,$(1))/views.sha: FORCE
 	$$(call write_hash,flow/lib/abstract.tcl constraints/$(1).sdc,true,)
 
-$(call stamps,$(1))/views.done: $(call stamps,$(1))/views.sha $(call stamps,$(1))/place.done
-	for corner in slow fast; do \
-		$$(call orfs,$(1),$(DONT_USE)) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=3_views_$$$$corner \
+$(call stamps,$(1))/views.done: $(call stamps,$(1))/views.sha $(call stamps,$(1))/final.done
+	for corner in slow typical fast; do \
+		$$(call orfs,$(1),$(DONT_USE)) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_views_$$$$corner \
 			VIEW_CORNER=$$$$corner; \
 	done
 	touch $$@

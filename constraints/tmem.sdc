@@ -64,7 +64,14 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -min 0 $shift_outputs
 } else {
     # SCAN
-    set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in*}]
+    # The flow times scan_en free at the func clock. It changes only between shifts at 100 MHz, so there its tree
+    # to every scan flop and clock gate gets the whole cycle rather than driving setup repair.
+    set scan_enable_delay 400
+    if {$mode eq "flow"} {
+        set scan_enable_delay 0
+    }
+    set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
+    set_input_delay {*}$outside -max 400 [get_ports scan_in*]
     set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
     set_output_delay {*}$outside -max 400 [get_ports scan_out*]
     set_output_delay {*}$outside -min 0 [get_ports scan_out*]

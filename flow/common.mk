@@ -42,3 +42,26 @@ export POST_GLOBAL_PLACE_TCL = flow/lib/post_global_place.tcl
 export POST_RESIZE_TCL = flow/lib/repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/report.tcl
 export TNS_END_PERCENT = 100
+export LAYER_PARASITICS_FILE = flow/lib/rc.tcl
+export SCAN_CHAINS = 4
+
+# CLOCK TREE
+# From here on every stage reads the slow and the fast corner (CORNERS on the Makefile's command line), so that
+# hold is repaired at both. The tree is BUFx12 in LVT. Clock gates are split to at most 16 registers each before
+# the tree, and macro clock pins join the register tree after it.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(or $(MACRO_TYPICAL_LIBS),$(MACRO_LIBS))
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export GATE_SPLIT_SINKS = 16
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = flow/lib/pre_cts.tcl
+export POST_CTS_TCL = flow/lib/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Flat timing reads hold inside a block a few picoseconds worse than the block alone, so hold is repaired to 5 ps.
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+
+# FINISHING
+# The macros have no layout of their own in the kit.
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*

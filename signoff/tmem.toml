@@ -2,10 +2,10 @@ include = ["signoff/tmem.limits.toml", "signoff/tmem_sources.toml", "signoff/tme
 
 design = "designs/tmem.json"
 
-# The partitions' views: "placed" reads the views that the flow writes, and "none" treats the partitions as
-# black boxes with their RTL's ports, for an early check before any partition is hardened.
+# The partitions' views: "routed" reads the views that the flow writes from the routed partitions, and "none"
+# treats the partitions as black boxes with their RTL's ports, for an early check before any partition is hardened.
 [vars]
-views = "placed"
+views = "routed"
 
 [files]
 synth = "build/tmem/synth.v"

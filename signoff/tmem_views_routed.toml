@@ -1,4 +1,4 @@
-# The partitions' views as the top's flow reads them.
+# The routed partitions' views as the top's flow reads them.
 [[macro]]
 name = "tmem_quadrant"
 lef = "build/flow/tmem_quadrant/results/asap7/tmem_quadrant/base/tmem_quadrant.lef"

@@ -5,20 +5,21 @@ set corner $::env(VIEW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The views are written from the SDC without its driving cells, because write_timing_model would count the clock
-# port's driver into every arc.
+# port's driver into every arc. The tree is built, so the port delays count from the mean clock arrival.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 set ::SIGNOFF_MODE func
-read_sdc $::env(SDC_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# EXTRACTED PARASITICS
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

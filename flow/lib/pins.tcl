@@ -23,6 +23,15 @@ proc free_tracks {layer_name edge from to} {
   set lower [ord::microns_to_dbu $from]
   set upper [ord::microns_to_dbu $to]
 
+  # A pin at the corner of the die has no room for the router to reach it, so the first and last 0.5 um of
+  # every edge stay free.
+  set die [$block getDieArea]
+  set margin [ord::microns_to_dbu 0.5]
+  set edge_low [expr {$vertical ? [$die xMin] : [$die yMin]}]
+  set edge_high [expr {$vertical ? [$die xMax] : [$die yMax]}]
+  set lower [expr {max($lower, $edge_low + $margin)}]
+  set upper [expr {min($upper, $edge_high - $margin)}]
+
   # Supply wires on the layer, widened by one pitch
   set pitch [$layer getPitch]
   set blocked {}

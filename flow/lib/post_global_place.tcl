@@ -11,3 +11,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     $blockage setSoft
   }
 }
+
+# SCAN CHAINS
+source flow/lib/scan_stitch.tcl

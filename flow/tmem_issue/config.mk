@@ -6,10 +6,11 @@ export MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 include flow/common.mk
 
 # FLOORPLAN
-# The quadrant's height, an 8 um pin band under the north edge and the descriptor queue's three register files
-# stacked against the east edge.
-export DIE_AREA = 0 0 32.4 187.92
-export CORE_AREA = 0 0.27 32.4 187.65
+# An 8 um pin band under the north edge and the descriptor queue's three register files stacked against the east
+# edge. The outline is set for 54% utilization at RTL freeze (doc/floorplan.rst). The partition is shorter than a
+# quadrant and wider, because a quadrant-tall outline of that area left too few vertical tracks.
+export DIE_AREA = 0 0 40.176 114.48
+export CORE_AREA = 0 0.27 40.176 114.21
 export FOOTPRINT_TCL = flow/tmem_issue/floorplan.tcl
 export PDN_TCL = flow/tmem_issue/pdn.tcl
 export POST_PDN_TCL = flow/tmem_issue/pins.tcl
@@ -19,3 +20,4 @@ export PLACE_DENSITY = 0.70
 # PLACEMENT
 
 # CLOCK TREE
+export MACRO_CLOCK_PINS = fakeregfile_64x64/wclk fakeregfile_64x64/rclk

@@ -6,9 +6,10 @@ export MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 include flow/common.mk
 
 # FLOORPLAN
-# Four columns of a 9.2 um slice channel and a 16.72 um bank, two tiers of 84 um banks and a 19 um control strip.
-export DIE_AREA = 0 0 103.68 187.92
-export CORE_AREA = 0 0.27 103.68 187.65
+# Four columns of an 11.576 um slice channel and a 16.72 um bank, two tiers of 84 um banks and a 19 um control
+# strip. The width is set for 52% utilization at RTL freeze (doc/floorplan.rst).
+export DIE_AREA = 0 0 113.184 187.92
+export CORE_AREA = 0 0.27 113.184 187.65
 export FOOTPRINT_TCL = flow/tmem_quadrant/floorplan.tcl
 export PDN_TCL = flow/tmem_quadrant/pdn.tcl
 export POST_MACRO_PLACE_TCL = flow/tmem_quadrant/screen.tcl
@@ -19,3 +20,4 @@ export PLACE_DENSITY = 0.70
 # PLACEMENT
 
 # CLOCK TREE
+export MACRO_CLOCK_PINS = fakeram_256x128/clk
