@@ -131,9 +131,10 @@ $(1)-flow-check: $(call stamps,$(1))/globalplace.done
 		CHECK_ODB=$(call results,$(1))/3_3_place_gp.odb
 
 # FLOORPLAN AND VT CHECKS
-$(1)-check: $(call stamps,$(1))/place.done
-	CHECK_BLOCK=$(1) CHECK_ODB=$(call results,$(1))/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_ODB=$(call results,$(1))/3_place.odb openroad -no_init -no_splash -exit scripts/count_vt.tcl
+# On the final database. CI runs the floorplan check on the globally placed quadrant instead.
+$(1)-check: $(call stamps,$(1))/final.done
+	CHECK_BLOCK=$(1) CHECK_ODB=$(call results,$(1))/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(call results,$(1))/6_final.odb openroad -no_init -no_splash -exit scripts/count_vt.tcl
 endef
 
 # PARTITION VIEWS
@@ -163,14 +164,15 @@ ci-flow: tmem_quadrant-flow-check
 	CHECK_BLOCK=tmem_quadrant CHECK_ODB=$(call results,tmem_quadrant)/3_3_place_gp.odb \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: place check pictures all
+.PHONY: place final check pictures all
 place: $(foreach level,$(LEVELS),$(level)-place)
+final: $(foreach level,$(LEVELS),$(level)-final)
 check: $(foreach level,$(LEVELS),$(level)-check)
-all: place check
+all: final check
 
-# The layout pictures in runs/ are copies of the placed levels' pictures, made by flow/lib/image.py.
-pictures: place
-	for level in $(LEVELS); do cp build/flow/$$level/results/asap7/$$level/base/3_place.png runs/$${level}_placed.png; done
+# The layout pictures in runs/ are copies of the routed levels' pictures, made by flow/lib/image.py.
+pictures: final
+	for level in $(LEVELS); do cp build/flow/$$level/results/asap7/$$level/base/6_final.png runs/$${level}_routed.png; done
 
 .PHONY: FORCE
 FORCE:

@@ -134,8 +134,9 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 if {$mode ne "shift"} {
     # reg_req_q is captured by the request synchronizer and ack by the acknowledge synchronizer. Each is
     # bounded to one clk period from launch to the first stage.
-    set request_sync [get_pins *u_request_sync*stage?0?*/D]
-    set ack_sync [get_pins *u_ack_sync*stage?0?*/D]
+    # The patterns avoid brackets, which sta keeps escaped in a netlist's names and openroad does not.
+    set request_sync [get_pins {*u_request_sync*stage*0*]*/D}]
+    set ack_sync [get_pins {*u_ack_sync*stage*0*]*/D}]
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ack_sync
 

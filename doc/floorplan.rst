@@ -310,11 +310,93 @@ file dates reuses ``build/`` as it is.
 
 ``check_floorplan`` holds a placed database to the rules above: utilization
 within 2 points of 52% (quadrant) or 54% (issue), no cell on a macro or a
-keep-out, a keep-out on every macro's pin side, R0 macros, channels of at
-most 12 um, a die of 2.4:1 to 2.6:1 at the top, no pin or supply wire above
-its level's top layer, pins on their sides and in bank order, at most 45% of
-each edge's free pin tracks, and for the quadrant at least 95% of each
-slice's cells in its own channel. ``count_vt`` holds each level to 35% SLVT
-cells. A miss that is listed in ``signoff/pending`` as
-``check_floorplan.LEVEL.ITEM`` is printed as open and does not fail the
-check.
+keep-out, a keep-out on every macro's pin side, R0 macros, channels of at most
+12 um, a die of 2.4:1 to 2.6:1 at the top, no pin or supply wire above its
+level's top layer, pins on their sides and in bank order, at most 45% of each
+edge's free pin tracks, for the quadrant at least 95% of each slice's cells in
+its own channel, and whole, balanced scan chains (below). ``count_vt`` holds
+each level to 35% SLVT cells. A miss that is listed in ``signoff/pending`` as
+``check_floorplan.LEVEL.ITEM`` is printed as open and does not fail the check.
+
+Scan chain rule
+~~~~~~~~~~~~~~~
+
+The flow stitches the four chains of each level by location after global
+placement (``flow/lib/scan_stitch.tcl``). ``check_floorplan`` follows chain i
+of the level from ``scan_in[i]`` forward through SI pins only, and walks
+through buffers and inverters (``BUF``, ``INV``, ``HB`` and ``CKINV`` cells),
+because repair and hold fixing insert them on chain nets. The rule fails
+when:
+
+- a chain does not reach its own ``scan_out[i]``, because it stops, forks
+  (one net reaches two SI pins, or an SI pin and a ``scan_out`` port), loops
+  back on itself or runs into another chain,
+- a chain holds no flop, or a flop that matches the level's
+  ``SCAN_EXCLUDE`` patterns,
+- an ``SDFH`` flop of the level lies on no chain,
+- the flops of one chain have more than one clock root, or a root other than
+  the chain's clock (``clk``, or ``reg_clk`` for chain 3 of the top),
+- the last flop of a chain is a synchronizer first stage, which is an
+  instance whose name contains ``_sync/stage[0]`` (``tmem_sync``) or
+  ``_sync/sync_stage[0]`` (``tmem_reset_sync``),
+- the longest ``clk`` chain of the level is more than 2% longer than the
+  shortest.
+
+A clock root is found by tracing the CLK pin back through clock buffers,
+inverters and clock gates (``ICG``, GCLK to CLK) to an input port. The top's
+chains 4 to 23 pass straight to the partitions' pins, so they are checked in
+each partition's own database. The check prints every chain's length, clock
+and end, and folds all faults into one result row, so a single pending row
+``check_floorplan.LEVEL.chains`` covers the group. Polarity and the SE
+connection are left to the scan shift simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - chains 0 to 3 (flops)
+     - spread
+     - result
+   * - quadrant, ``3_3_place_gp.odb``
+     - 1,839, 1,840, 1,840, 1,840
+     - 0.05%
+     - pass
+   * - issue, ``3_3_place_gp.odb``
+     - 677, 677, 677, 678
+     - 0.15%
+     - pass
+   * - top, ``3_3_place_gp.odb``
+     - 2,054, 2,054, 2,054, 75 (``reg_clk``)
+     - 0.00%
+     - pass
+   * - quadrant, ``5_1_grt.odb`` (clock tree built, 1,757 SI pins behind a
+       buffer or inverter)
+     - 1,839, 1,840, 1,840, 1,840
+     - 0.05%
+     - pass, every chain on ``clk``
+   * - issue, ``5_1_grt.odb`` (617 SI pins behind a buffer or inverter)
+     - 677, 677, 677, 678
+     - 0.15%
+     - pass, every chain on ``clk``
+   * - quadrant, SI of the 920th flop of chain 2 disconnected
+     - 1,839, 1,840, 919, 1,840
+     - 100.22%
+     - fail, 3 faults
+   * - quadrant, that SI moved onto the QN net of the 100th flop of chain 0
+     - 100, 1,840, 919, 1,840
+     - 1,740%
+     - fail, 4 faults
+   * - quadrant, chain 1's last flop renamed as a synchronizer first stage
+       and a chain 3 flop's CLK moved to an undriven net
+     - 1,839, 1,840, 1,840, 1,840
+     - 0.05%
+     - fail, 2 faults
+
+We made the three faulty databases in a scratch OpenROAD session from the
+quadrant's globally placed database. The first fails because chain 2 stops
+after 919 flops, the 921 flops behind the break lie on no chain, and the
+spread exceeds 2%. The second adds a fork in chain 0 after 100 flops, which
+strands 2,660 flops in all. The third fails on the synchronizer end of chain 1
+and on chain 3, whose clock roots are ``clk`` and none. With a pending row for
+``chains`` the first prints as open, and the intact database then fails with a
+request to remove the row.

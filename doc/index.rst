@@ -22,6 +22,8 @@ Documents
   rules and their results
 - `Verification <verification.rst>`_, the testbench and its runs
 - `Own checks <checks.rst>`_, the four-state and scan shift simulations
+- `Flat timing, clock report and IR split <own_checks.rst>`_, the checks
+  across levels that sign-off does not make
 - `Design review <design_review.rst>`_, the failing cases found in the plan
   and their fixes
 - `Integration notes <integration.rst>`_, the views and rules for chip

@@ -1,30 +1,41 @@
 # SIGN-OFF INPUTS
 # Each configuration reads its level's files under build/LEVEL/, copied from the flow's results.
 define signoff_inputs
-build/$(1)/synth.v: $(call results,$(1))/1_2_yosys.v
+build/$(1)/synth.v: $(call stamps,$(1))/synth.done
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(call results,$(1))/1_2_yosys.v $$@
 
-build/$(1)/final.odb: $(call results,$(1))/6_final.odb
+build/$(1)/final.odb: $(call stamps,$(1))/final.done
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(call results,$(1))/6_final.odb $$@
 
-build/$(1)/final.gds: $(call results,$(1))/6_final.gds
+build/$(1)/final.gds: $(call stamps,$(1))/final.done
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(call results,$(1))/6_final.gds $$@
 
 .PHONY: signoff-$(1)
 signoff-$(1): build/$(1)/synth.v build/$(1)/final.odb build/$(1)/final.gds
-	signoff run signoff/$(1).toml -j $(NUM_CORES) --out build/signoff/$(1)
+	mkdir -p build/signoff
+	rm -f build/signoff/$(1).failed
+	signoff run signoff/$(1).toml -j $(NUM_CORES) --out build/signoff/$(1) || touch build/signoff/$(1).failed
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_inputs,$(level))))
 
-# The top is judged after both partitions, whose runs it reads.
+# The top is judged after both partitions, whose runs it reads. A level that does not pass leaves a mark and the
+# others still run, and so do the project's own checks. The target fails at the end if anything did.
 signoff-tmem: signoff-tmem_quadrant signoff-tmem_issue
+
+OWN_SIGNOFF_CHECKS := flat-timing clock-report ir-split fourstate scanshift check
 
 .PHONY: signoff
 signoff: signoff-tmem
+	failed=0; \
+	for target in $(OWN_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; failed=1; }; done; \
+	for level in $(LEVELS); do \
+		if [[ -e build/signoff/$$level.failed ]]; then echo "signoff of $$level did not pass"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # POWER FEED POINTS
 # signoff/tmem_sources.toml follows the top's core area and its M9 straps. Run 'make power-sources' after

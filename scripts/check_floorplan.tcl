@@ -479,6 +479,189 @@ if {$block_name eq "tmem_quadrant"} {
   result slices "slice cells beside their bank, worst (%)" [format %.1f $worst] ">= 95" [expr {$worst >= 95.0}]
 }
 
+# SCAN CHAINS
+# Each of the level's own chains is followed from scan_in[i] through SI pins, buffers and inverters to
+# scan_out[i]. All rows fold into one result, so a pending row for the chains covers the whole group.
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+}
+
+# SI pins and scan_out ports that a net reaches through buffers and inverters
+proc scan_sinks {net} {
+  set inputs {}
+  set ports {}
+  set queue [list $net]
+  set seen [list [$net getId]]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set current [lindex $queue $index]
+    foreach bterm [$current getBTerms] {
+      if {[string match "scan_out*" [$bterm getName]]} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend inputs $iterm
+      } elseif {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {[$output isOutputSignal] && $next ne "NULL" && [$next getId] ni $seen} {
+            lappend seen [$next getId]
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  return [list $inputs $ports]
+}
+
+# Clock port behind a net, through clock buffers, inverters and clock gates
+set clock_roots {}
+proc clock_root {net} {
+  global clock_roots
+  if {$net eq "NULL"} {
+    return none
+  }
+  set id [$net getId]
+  if {[dict exists $clock_roots $id]} {
+    return [dict get $clock_roots $id]
+  }
+  dict set clock_roots $id none
+  set root none
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set root [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set input NULL
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm CLK]
+    } elseif {[is_repeater $inst]} {
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isInputSignal]} {
+          set input $candidate
+        }
+      }
+    }
+    if {$input ne "NULL"} {
+      set root [clock_root [$input getNet]]
+    }
+  }
+  dict set clock_roots $id $root
+  return $root
+}
+
+# Flops kept out of the chains, as the flow's settings name them
+set excluded {}
+foreach settings [list flow/common.mk flow/$block_name/config.mk] {
+  if {[file exists $settings]} {
+    set stream [open $settings]
+    regexp -line {^export SCAN_EXCLUDE\s*=\s*(.*)$} [read $stream] -> excluded
+    close $stream
+  }
+}
+
+set chain_clocks [expr {$block_name eq "tmem" ? {clk clk clk reg_clk} : {clk clk clk clk}}]
+set on_chain {}
+set chain_faults {}
+set clk_lengths {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set expected [lindex $chain_clocks $chain]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set ending "starts at no net"
+  set length 0
+  set last ""
+  set roots {}
+  while {$net ne "NULL"} {
+    lassign [scan_sinks $net] inputs ports
+    if {[llength $inputs] + [llength $ports] > 1} {
+      set ending "forks after $length flops"
+      break
+    }
+    if {[llength $ports] == 1} {
+      set ending "reaches [lindex $ports 0]"
+      break
+    }
+    if {[llength $inputs] == 0} {
+      set ending "stops after $length flops"
+      break
+    }
+    set inst [[lindex $inputs 0] getInst]
+    set name [$inst getName]
+    if {[dict exists $on_chain $name]} {
+      set owner [dict get $on_chain $name]
+      set ending [expr {$owner == $chain ? "loops back after $length flops" : "runs into chain $owner"}]
+      break
+    }
+    dict set on_chain $name $chain
+    incr length
+    set last $name
+
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {$root ni $roots} {
+      lappend roots $root
+    }
+    foreach pattern $excluded {
+      if {[string match $pattern $name]} {
+        lappend chain_faults "chain $chain holds $name, which must stay out of the chains"
+      }
+    }
+    set net [[$inst findITerm QN] getNet]
+    set ending "stops after $length flops"
+  }
+
+  if {$ending ne "reaches scan_out\[$chain\]"} {
+    lappend chain_faults "chain $chain $ending"
+  } elseif {$length == 0} {
+    lappend chain_faults "chain $chain holds no flop"
+  }
+  if {$length > 0 && $roots ne [list $expected]} {
+    lappend chain_faults "chain $chain is clocked from [join $roots /] instead of $expected"
+  }
+  # Synchronizer first stages are tmem_sync's stage[0] and tmem_reset_sync's sync_stage[0].
+  if {[regexp {_sync/(sync_)?stage\\?\[0\\?\]} $last]} {
+    lappend chain_faults "chain $chain ends on the synchronizer first stage $last"
+  }
+  if {$expected eq "clk"} {
+    lappend clk_lengths $length
+  }
+  set clock_text [expr {[llength $roots] > 0 ? [join $roots /] : "none"}]
+  puts [format "%-4s %-14s %-44s %-14s %s" "" chains "chain $chain flops, clock $clock_text" $length $ending]
+}
+
+# Coverage and balance
+set unchained 0
+foreach inst $cells {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    incr unchained
+  }
+}
+if {$unchained > 0} {
+  lappend chain_faults "$unchained scan flops on no chain"
+}
+set shortest [tcl::mathfunc::min {*}$clk_lengths]
+set longest [tcl::mathfunc::max {*}$clk_lengths]
+set spread [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
+puts [format "%-4s %-14s %-44s %-14s %s" "" chains "clk chain length spread (%)" [format %.2f $spread] "<= 2"]
+if {$spread > 2.0} {
+  lappend chain_faults "clk chains of $shortest to $longest flops differ by more than 2%"
+}
+foreach fault $chain_faults {
+  puts [format "%-4s %-14s %s" "" chains $fault]
+}
+result chains "scan chain faults" [llength $chain_faults] 0 [expr {[llength $chain_faults] == 0}]
+
 if {$failures > 0} {
   puts "check_floorplan: $block_name FAILED ($failures)"
   exit 1

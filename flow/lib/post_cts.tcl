@@ -1,26 +1,36 @@
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
-# Each macro clock pin gets a buffer of its own beside it, driven from the nearest leaf of the register tree
-# (a net that clocks flops or clock gates), so the macro is clocked with the registers around it.
+# Each macro clock pin gets a buffer of its own beside it, driven from the nearest leaf of the tree that clocks
+# the clock gates. The gates' own delay then roughly equals the buffer's, so the macro is clocked with the gated
+# registers that write it. Where no gate leaf exists, the nearest register leaf serves.
 proc leaf_drivers {block} {
-  set found {}
+  set gate_leaves {}
+  set register_leaves {}
   foreach net [$block getNets] {
     set driver ""
-    set sinks 0
+    set gates 0
+    set registers 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
-        incr sinks
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [$master getName]]} {
+        incr gates
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
+        incr registers
       }
     }
-    if {$driver ne "" && $sinks > 0 && [string match {BUF*} [[$driver getMaster] getName]]} {
-      lappend found [list $net $driver]
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      continue
+    }
+    if {$gates > 0} {
+      lappend gate_leaves [list $net $driver]
+    } elseif {$registers > 0} {
+      lappend register_leaves [list $net $driver]
     }
   }
-  return $found
+  return [expr {[llength $gate_leaves] > 0 ? $gate_leaves : $register_leaves}]
 }
 
 set leaves [leaf_drivers $block]

@@ -27,5 +27,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 
 # PLACEMENT
+# The register port's reg_clk flops form scan chain 3, so no chain changes clock.
+export SCAN_OWN_CHAIN = reg_clk
 
 # CLOCK TREE
