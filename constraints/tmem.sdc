@@ -71,10 +71,37 @@ if {$mode eq "shift"} {
         set scan_enable_delay 0
     }
     set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
-    set_input_delay {*}$outside -max 400 [get_ports scan_in*]
-    set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-    set_output_delay {*}$outside -max 400 [get_ports scan_out*]
-    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+    if {$mode eq "flow"} {
+        # The flow's scan_en counts from clk, so at the reg_clk flops it would be a crossing. Shift mode times
+        # these paths with both clocks in phase.
+        set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+    }
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+    # The top's chain 3 holds only reg_clk flops, so its ports count from reg_clk.
+    set clk_scan_in {}
+    set clk_scan_out {}
+    for {set chain 0} {$chain < 24} {incr chain} {
+        if {$chain != 3} {
+            set clk_scan_in [concat $clk_scan_in [get_ports "scan_in\[$chain\]"]]
+            set clk_scan_out [concat $clk_scan_out [get_ports "scan_out\[$chain\]"]]
+        }
+    }
+    set_input_delay {*}$outside -max 400 $clk_scan_in
+    set_input_delay {*}$outside -min 0 $clk_scan_in
+    set_output_delay {*}$outside -max 400 $clk_scan_out
+    set_output_delay {*}$outside -min 0 $clk_scan_out
+    set_input_delay {*}$outside_reg -max 400 [get_ports {scan_in[3]}]
+    set_input_delay {*}$outside_reg -min 0 [get_ports {scan_in[3]}]
+    set_output_delay {*}$outside_reg -max 400 [get_ports {scan_out[3]}]
+    set_output_delay {*}$outside_reg -min 0 [get_ports {scan_out[3]}]
+
+    # The tester drives scan_in and samples scan_out only while scan_en is high, in shift mode. With scan_en
+    # low every SDFH takes D, and scan_out is not observed, so the paths from scan_in and to scan_out, which
+    # cross the die from the east edge to the far quadrant, have no setup requirement at the func clock. Their
+    # hold checks stay.
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
 
     # DESCRIPTORS
     set_input_delay {*}$outside -max 500 [get_ports {desc_valid desc_data*}]
@@ -150,9 +177,9 @@ if {$mode ne "shift"} {
     set_max_delay 1000 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
 }
 
-# The same crossings carry no hold check in sign-off. The flow keeps it, because the held registers also feed
-# scan inputs of the other clock when scan_en is free.
-if {$mode eq "func"} {
+# The same crossings carry no hold check, since the two clocks have no phase relation outside shift. No scan
+# chain changes clock (the reg_clk flops form a chain of their own), so no scan input crosses either.
+if {$mode ne "shift"} {
     set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
     set_false_path -hold -from [get_clocks clk] -to $ack_sync
     set_false_path -hold -from $request_data -to [get_clocks clk]

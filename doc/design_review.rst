@@ -133,15 +133,17 @@ script that must show it, and results are recorded in ``runs/``.
      - Two banks sharing one channel make it 18 um wide, over the 12 um limit
        on channels.
      - medium
-     - Each bank has its own channel of about 9 um on its pin side, with all
-       banks unmirrored.
+     - Each bank has its own channel on its pin side, with all banks
+       unmirrored. At RTL freeze the channels are 11.6 um.
      - The floorplan check, which measures every channel.
    * - R13
      - Resizing at freeze removes only width, since two tiers of banks fix the
        height. The die falls to 2.2:1 against a target near 5:2.
      - medium
      - Channel widths up to 12 um are chosen at freeze to keep the die between
-       2.4:1 and 2.6:1.
+       2.4:1 and 2.6:1. At freeze the areas grew instead, and the first
+       8.64 um channels would give 2.65:1, so the channels between partitions
+       were narrowed to 6.48 um, for a die of 536.112 x 206.55 um (2.60:1).
      - Outline derivation at RTL freeze. The floorplan check's aspect figure.
    * - R14
      - Cells count as placed. Buffers at every partition port and top pin,

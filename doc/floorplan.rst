@@ -4,10 +4,12 @@ Floorplan
 The block is a row of five hardened partitions under one top. Each quadrant
 holds eight accumulator banks in two tiers, each bank with its column
 buffers (its slice) in a channel on its pin side, and sends all of its ports
-north. The issue partition stacks its three register files under its north
-edge. The top places the partitions side by side, keeps its port registers in
-a strip above them and its register port and scan in channels at the sides.
-The scripts are under ``flow/``, one folder per level.
+north. The issue partition is shorter than the quadrants and stacks its three
+register files under its north edge. The top places the partitions side by
+side with their north edges on one line, keeps its port registers in a strip
+above them and its register port and scan in channels at the sides. The
+outline was set at RTL freeze and is fixed from then on. The scripts are
+under ``flow/``, one folder per level.
 
 Quadrant
 --------
@@ -28,20 +30,24 @@ pin order on the north edge.
    * - item
      - value
      - derivation
+   * - die
+     - 113.184 x 187.92 um
+     - four columns; core 0.27 um inside the die at top and bottom, so that
+       the outer M1 and M2 rails keep their vias
    * - column pitch
-     - 25.92 um
-     - 9.2 um channel plus the 16.72 um bank, on the 0.054 um site grid
+     - 28.296 um
+     - 113.184 / 4, an 11.576 um slice channel plus the 16.72 um bank
    * - bank x
-     - 9.18 + 25.92 m/2 um
-     - channel west of the bank, rounded down to a site, so the rows cut
-       beside the bank end on a whole site
+     - 11.556 + 28.296 (m/2) um
+     - the column's west edge plus the channel, rounded down to a site
+       (0.054 um), so the rows cut beside the bank end on a whole site
    * - bank y
      - 0.288 um (south tier), 84.528 um (north tier)
      - on the 0.048 um M4 track grid, which puts the bank pins on tracks;
        tier pitch 84.24 um
    * - slice channel
-     - 9.18 um (column 0), 9.20 um (columns 1 to 3)
-     - one channel per bank, holding its slice
+     - 11.556 um (column 0), 11.576 um (columns 1 to 3)
+     - one channel per bank, holding its slice, below the 12 um limit
    * - pin-side keep-out
      - 1.08 um
      - rows cut and a hard placement blockage, for access to the M4 pins
@@ -51,13 +57,10 @@ pin order on the north edge.
    * - control strip
      - 19.12 um
      - core top less the north tier's top edge
-   * - die
-     - 103.68 x 187.92 um
-     - four columns; core 0.27 um inside the die at top and bottom, so that
-       the outer M1 and M2 rails keep their vias
    * - free area
-     - 7,466 um2
-     - core (103.68 x 187.38) less 8 banks (11,236) less 8 keep-outs (726)
+     - 9,247 um2
+     - core (113.184 x 187.38 = 21,208) less 8 banks (11,236) less 8
+       keep-outs (726)
 
 The slices are not fenced. With fences (``dbRegion`` and ``dbGroup``) the
 global placer diverged and the detailed placer either stopped or did not
@@ -82,7 +85,12 @@ east half, one bit of each port in turn:
 68 pins (handshakes, broadcast, credits, done reports, error flags, reset and
 scan) form a group at the middle of the edge, with ``clk`` at the centre,
 where the top's clock reaches every partition. The group squeezes the data
-pins of banks 3 and 4 toward their own columns' outer halves.
+pins of banks 3 and 4 toward their own columns' outer halves. This order is
+frozen with the outline, and *Integration notes*, Pin order, lists it.
+
+At every level the first and last 0.5 um of each edge carry no pin. On the
+first issue outline the router could not reach ``bcast_valid[0]`` at x = 0
+(DRT-0255).
 
 Issue partition
 ---------------
@@ -101,19 +109,30 @@ pin side.
    * - item
      - value
    * - die
-     - 32.40 x 187.92 um, the quadrant's height
+     - 40.176 x 114.48 um, core from y = 0.27 to 114.21 um
    * - register files
-     - x = 24.03 um, top edge 8 um below the core top
+     - x = 31.806 um, word w at y = 78.192 - 28.032 w um, top edge 8.02 um
+       below the core top
    * - free area
-     - 5,278 um2 (core 6,071 less 702 of macros and 91 of keep-outs)
+     - 3,785 um2 (core 40.176 x 113.94 = 4,578, less 702 of macros and 91 of
+       keep-outs)
+
+The partition routes on M1 to M5, so its nets run north and south on M3 and
+M5 alone. A quadrant-tall outline of the same area (24.624 x 187.92 um) was
+placed and globally routed first. Global placement estimated 15.4% of the
+routing tiles over capacity, and global routing was still removing overflow
+in its 20th of 30 extra iterations when we stopped it: a block 24.6 um wide
+whose nets run 187 um north-south has too few vertical tracks. The partition
+is therefore shorter and wider. Global routing of the 40.176 um outline has no
+overflow, with M3 at 66%.
 
 North edge, west to east: broadcast, credits and done reports (69 pins);
 descriptors and commands bit by bit (``desc_data[b]``, ``tc_cmd_data[b]``),
-with ``clk`` and ``rst_n`` at the centre (392 pins); status, error and scan
-(43 pins). The barrier port (67 pins) leaves through the south edge, address
-and data bit by bit. The north edge uses 34% of its free M3 and M5 tracks,
-so the broadcast and done pins stay on the north edge and the side edges
-carry none.
+with ``clk`` and ``rst_n`` at the centre (390 pins); status, error and scan
+(45 pins). The barrier port (67 pins) leaves through the south edge, address
+and data bit by bit. The north edge uses about 27% of its free M3 and M5
+tracks, so the broadcast and done pins stay on the north edge and the side
+edges carry none.
 
 Top
 ---
@@ -126,20 +145,24 @@ Top
      - derivation
    * - partitions
      - u_quadrant0, u_quadrant1, u_issue, u_quadrant2, u_quadrant3 at
-       x = 10.8, 123.12, 235.44, 276.48, 388.8 um, y = 6.48 um
+       x = 10.8, 130.464, 250.128, 296.784, 416.448 um; quadrants at
+       y = 6.48 um, u_issue at y = 79.92 um
      - origins on a 0.432 um grid, where the M3 and M5 tracks and the sites
        of both levels coincide, so the partitions' north pins lie on the
-       top's tracks
+       top's tracks; every north edge at y = 194.4 um
    * - channels
-     - west 10.8 um (register port), 8.64 um between partitions, east 8.64 um
-       (scan)
-     - at most 12 um
+     - west 10.8 um (register port), 6.48 um between partitions, east
+       6.48 um (scan)
+     - at most 12 um, and narrow enough for the aspect limit
    * - strips
      - south 6.21 um, north 11.88 um (port registers)
      -
+   * - under u_issue
+     - 40.176 x 73.44 um
+     - room for top cells between the south strip and the issue partition
    * - die
-     - 501.12 x 206.55 um, aspect 2.43
-     - 10.8 + 4 x 103.68 + 32.4 + 5 x 8.64 wide; 0.27 + 6.21 + 187.92 +
+     - 536.112 x 206.55 um, aspect 2.596
+     - 10.8 + 4 x 113.184 + 40.176 + 5 x 6.48 wide; 0.27 + 6.21 + 187.92 +
        11.88 + 0.27 tall
 
 Every wide port lies on the north edge above the partition that it serves.
@@ -199,16 +222,49 @@ The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, and those
 between M8 and M9 0.114 um, to keep the cuts at the deck's spacing. Static IR
 drop has not been analysed yet.
 
-Measured at placement
----------------------
+Clock tree
+----------
 
-Placement runs global placement (timing and routability driven), repair of
-slew, capacitance and fanout, setup repair and detailed placement. Timing is
-read in func mode at the slow corner with estimated parasitics and ideal
-clocks. Slack through a macro rests on its typical-only view and is an
-estimate. The figures below come from ``make tmem_quadrant-place
-tmem_issue-place tmem-place`` and the checks, and the run records in
-``runs/`` give the history.
+Every level builds its tree from ``BUFx12_ASAP7_75t_L``. Clock wires are
+estimated on M5 (``set_wire_rc -clock -layer M5``, about 19 ohm/um), where
+the tree is routed, rather than at the platform's 51 ohm/um. Two steps come
+before the tree (``flow/lib/pre_cts.tcl``):
+
+- Every clock gate with more than 16 registers is copied, and each copy
+  stands at the centre of one compact group of those registers and clocks
+  them alone (``flow/lib/gate_split.tcl``). This adds 318 gates in the
+  quadrant, 118 in the issue partition and 342 at the top. A gated net then
+  needs no tree of its own, and its enable loses only the gate's delay.
+- The macro clock pins (banks and register files) are taken off the clock
+  net. The tree builder would otherwise balance them apart from the
+  registers that talk to them.
+
+After the tree (``flow/lib/post_cts.tcl``), each macro clock pin is joined
+through a ``BUFx4_ASAP7_75t_L`` of its own beside the pin, driven from the
+nearest leaf that clocks clock gates. The buffer's delay is about the gate's,
+so a macro is clocked with the gated registers that write it. The SDC is then
+read again, so that port budgets count from the mean clock arrival at the
+registers, and setup and hold are repaired. Hold is repaired to 5 ps at both
+corners, because flat timing reads hold inside a partition a few picoseconds
+worse than the partition alone.
+
+At the top, the partitions' clock pins stay on the tree. The tree builder
+balances them with the insertion delay that the partitions' views give
+(``max_clock_tree_path`` at SS from the globally routed views: 365 ps for the
+quadrant, 246 ps for the issue partition), so the top's port registers are
+clocked with the partitions' registers behind them. ``clk`` enters on the
+south edge in the channel west of the issue partition. The run record *Clock
+tree: clock gates and macro clock pins* compares the trees that were tried.
+
+Placement of the first outline
+------------------------------
+
+These figures are from runs 12 to 14, on the first outline and the RTL before
+the freeze. Placement ran global placement (timing and routability driven),
+repair of slew, capacitance and fanout, setup repair and detailed placement.
+Timing was read in func mode at the slow corner with estimated parasitics and
+ideal clocks. Slack through a macro rests on its typical-only view and is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -247,39 +303,55 @@ tmem_issue-place tmem-place`` and the checks, and the run records in
      - reset retiming stage to ``rf_ld_q3_valid``
 
 The issue figures are for ``INFLIGHT_DEPTH`` of 16. The top counts only its
-own cells, so the block has 148,113 cells as placed with the four quadrants.
-``runs/cell_counts.rst`` has the counts, ``runs/runs.csv`` every run, and
-``runs/LEVEL_placed.png`` a picture of each placed level (banks grey, slice
-cells blue, other cells green, keep-outs hatched red).
-
-The floorplan check passes at the top. At the partitions it misses on
-utilization (63.3% and 39.0%, since the outlines are the first ones) and,
-in the quadrant, on slice 6, of which only 59.9% sits in its own channel
-because the pending bits were placed in the upper half of that channel.
-These misses stand as open items in ``signoff/pending``.
+own cells, so the block had 148,113 cells as placed with the four quadrants.
+The run record *Cell counts* has the counts, ``runs/runs.csv`` every run, and
+``runs/LEVEL_placed.png`` a picture of each level as placed in these runs
+(banks grey, slice cells blue, other cells green, keep-outs hatched red).
+Routed figures at the freeze outline go into ``runs/`` as the runs come in.
 
 Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
+---------------------
 
-The quadrant is at 63% against the 52% of the specification. Its placed cell
-area with taps is 4,725 um2, so 52% needs 9,087 um2 of free area, 1,621 um2
-more. The two tiers fix the height, so the width must grow: 1,621 um2 over
-the eight 84 um channels is 2.4 um each, which makes the channels 11.6 um
-(below the 12 um limit) and the quadrant 113.3 um wide. The issue partition
-is at 39% against 54%: its 2,058 um2 need 3,812 um2 of free area, a width of
-24.6 um. Its north edge would then use about 44% of its pin tracks, just
-under 45%. Four such quadrants, that issue partition and the present top
-channels give a die of 532 x 206.55 um, 2.57:1, inside 2.4 to 2.6.
+The RTL was frozen at commit 815aea8, which took the pending lookup out of
+the quadrant's slot cycle and the wire out of the register-port crossing.
+The outline was set from the placed area of the RTL before it (runs 12 and
+13). The freeze RTL places 29,657 cells (4,694.3 um2 without taps) in the
+quadrant and 14,056 cells (2,009.4 um2) in the issue partition.
+
+The quadrant placed 4,725 um2 of cells with taps, 63% of the first outline
+against the 52% of the specification. The two tiers fix the height, so the
+width grows: four columns of 28.296 um, each an 11.576 um channel (below the
+12 um limit) and the bank. The free area becomes 9,247 um2, so 4,725 um2 is
+51.1%. On the globally placed database of the freeze RTL the floorplan check
+measures 52.4%, within its 2 points of 52%.
+
+The issue partition placed 2,058 um2, 39% of the first outline against 54%.
+Its new outline, 40.176 x 114.48 um, has 3,785 um2 of free area, so
+2,058 um2 is 54.4%, and the floorplan check measures 53.9% on the globally
+placed database of the freeze RTL. Its north edge lines up with the
+quadrants' north edges, so it stands at y = 79.92 um in the top and leaves
+73.44 um below it for top cells.
+
+With the first channels of 8.64 um the top would be 546.9 um wide, 2.65:1.
+The channels between partitions and the east channel were narrowed to
+6.48 um, which gives 536.112 x 206.55 um, 2.596:1, inside 2.4 to 2.6.
+
+The quadrant's slices still miss the check: on the globally placed database
+of the freeze RTL 80.9% of the worst slice's cells lie in its own channel
+against 95%, because the slices spill into the control strip. The miss
+stands in ``signoff/pending`` until placement guides hold them.
 
 Flow
 ----
 
-``make`` builds every level through placement from the committed files and
-the installed tools: ``make tmem_quadrant-place``, ``tmem_issue-place`` and
-``tmem-place``, or ``make place`` for all three. The top first needs each
-partition's views, which ``flow/lib/abstract.tcl`` writes from the placed
-partition: an abstract LEF and one Liberty file per corner, each corner in a
-session of its own and from the SDC without its driving cells.
+``make`` builds every level from the committed files and the installed tools,
+from synthesis to GDS. The top needs each partition's views, which
+``flow/lib/abstract.tcl`` writes from the routed partition (``6_final`` and
+its SPEF): an abstract LEF and one Liberty file each for slow, typical and
+fast, each corner in a session of its own and from the SDC without its
+driving cells. ``VIEW_STAGE=grt`` writes early views from the globally routed
+database instead, so that the top can start before its partitions are
+routed.
 
 Each level runs the flow's stages under ``build/flow/LEVEL/`` and keeps the
 database of every stage. A stage is redone when the content of what it reads
@@ -293,20 +365,29 @@ file dates reuses ``build/`` as it is.
 
    * - target
      - does
-   * - ``make LEVEL-synth``, ``-floorplan``, ``-globalplace``, ``-place``
+   * - ``make LEVEL-synth``, ``-floorplan``, ``-globalplace``, ``-place``,
+       ``-cts``, ``-grt``, ``-route``, ``-final``
      - the flow up to that stage
+   * - ``make place``, ``make final``
+     - every level through placement, or to its final database and GDS
    * - ``make LEVEL-flow-check``
      - ``flow/lib/checks.tcl`` on the globally placed database: an
        unconstrained endpoint, a constraint that matches nothing, an illegal
        macro or an unconnected supply fails it
-   * - ``make LEVEL-check``
+   * - ``make LEVEL-check``, ``make check``
      - ``scripts/check_floorplan.tcl`` and ``scripts/count_vt.tcl`` on the
-       placed database
+       final database (``6_final.odb``), of one level or of all three
+   * - ``make all``
+     - ``make final`` and ``make check``
    * - ``make ci-flow``
      - the quadrant through global placement, its flow checks and its
        floorplan check, as CI runs them
+   * - ``make signoff``
+     - every level's sign-off run, then ``flat-timing``, ``clock-report``,
+       ``ir-split``, ``fourstate``, ``scanshift`` and ``check``; it runs all
+       of them and fails at the end if any failed
    * - ``make pictures``
-     - copies each placed level's picture into ``runs/``
+     - copies each routed level's picture to ``runs/LEVEL_routed.png``
 
 ``check_floorplan`` holds a placed database to the rules above: utilization
 within 2 points of 52% (quadrant) or 54% (issue), no cell on a macro or a

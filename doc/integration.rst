@@ -12,7 +12,9 @@ Views
 
 The Makefile builds every view from the repository and the installed tools.
 They are taken from the ECO database, which is the final one. The closed
-database from before the ECO is also kept as GDS.
+database from before the ECO is also kept as GDS. Today the Makefile writes
+views for the partitions, which the top reads as hard blocks, and the block's
+own set is written the same way once its hand-off targets are in.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,8 @@ database from before the ECO is also kept as GDS.
      - outline, signal pins, VDD and VSS on M9, obstructions on M1 to M9
    * - Liberty
      - timing model at SS, TT and FF, one file a corner, each written in a
-       session with that corner alone
+       session with that corner alone, from the routed database and its SPEF
+       and from the SDC without its driving cells
    * - netlist
      - Verilog gate netlists of the top and of each partition
    * - SPEF
@@ -41,8 +44,8 @@ signed off.
 Outline and pins
 ----------------
 
-The first die is about 495 x 206 um. The outline is set again at RTL freeze,
-between 2.4:1 and 2.6:1 at the same height, and is fixed from then on.
+The die is 536.112 x 206.55 um (2.60:1). The outline was set at RTL freeze
+and is fixed from then on.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +72,70 @@ west to east come the groups of quadrants 0 and 1, then ``desc_`` and
 ``tc_cmd``, then quadrants 2 and 3. Inside a quadrant's group the order follows
 its banks from west to east, and the span above bank m carries bits
 [32m+31:32m] of the quadrant's ``tc_rd``, ``tc_wb`` and ``rf_ld`` data. The
-order is written down and frozen with the outline at RTL freeze, and the LEF
-carries it. The tensor cores and register-file slices must take their pins in
-the same order.
+tensor cores and register-file slices must take their pins in the same order.
+
+Pin order
+~~~~~~~~~
+
+The order below is frozen with the outline, and the LEF carries the exact
+positions. Each group is spread evenly, in the order given, over the tracks
+of its span that no supply strap covers. No pin lies within 0.5 um of a die
+corner. The partitions stand at x = 10.8 (``u_quadrant0``),
+130.464 (``u_quadrant1``), 250.128 (``u_issue``), 296.784 (``u_quadrant2``)
+and 416.448 um (``u_quadrant3``). Buses run from bit 0 upward, west to east on
+the north and south edges and south to north on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 40
+
+   * - port group
+     - edge
+     - span
+     - order
+   * - bits [32m+31:32m] of quadrant q's data, for each bank m
+     - north
+     - over ``u_quadrant<q>``'s own pins of those bits, which lie over bank
+       m's column (M3, M5, M7)
+     - ``tc_wb_q<q>_data[b]``, ``tc_rd_q<q>_data[b]``,
+       ``rf_ld_q<q>_data[b]``, for b = 32m to 32m+31
+   * - quadrant q's handshakes
+     - north
+     - over the control group at the middle of ``u_quadrant<q>`` (M3, M5)
+     - ``tc_wb_q<q>_valid``, ``_last``, ``_ready``, ``tc_rd_q<q>_ready``,
+       ``_valid``, ``_last``, ``rf_ld_q<q>_ready``, ``_valid``, ``_last``,
+       ``_tag``
+   * - descriptors and commands
+     - north
+     - over ``u_issue``, from its first ``desc_`` pin to its last
+       ``tc_cmd_`` pin (M3, M5, M7)
+     - ``desc_valid``, ``desc_ready``, then ``desc_data[b]``,
+       ``tc_cmd_data[b]`` for b = 0 to 191, then ``tc_cmd_valid``,
+       ``tc_cmd_ready``
+   * - barrier port
+     - south
+     - under ``u_issue``, 250.128 to 290.304 um (M3, M5, M7)
+     - ``bar_valid``, ``bar_ready``, ``bar_kind``, then ``bar_addr[b]``,
+       ``bar_data[b]`` for b = 0 to 31
+   * - clock and reset
+     - south
+     - the channel west of ``u_issue``, 243.648 to 250.128 um (M5)
+     - ``rst_n``, ``clk``
+   * - register port
+     - west
+     - 80 um about the middle of the edge, y = 63.3 to 143.3 um (M4, M6)
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+   * - scan
+     - east
+     - 60 um about the middle of the edge, y = 73.3 to 133.3 um (M4, M6)
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+The quadrant's own north edge has the same data order: bank m's 96 pins lie
+over its column (the west half for an even bank, the east half for an odd
+one), ``tc_wb_data[b]``, ``tc_rd_data[b]``, ``rf_ld_data[b]`` bit by bit, with
+a control group of 68 pins at the middle. The top's pins above it follow from
+that order, so the quadrant's order and the block's are one.
 
 The block is signed off as placed in R0. A copy mirrored about the vertical
 axis reverses the north order, and its neighbours would need the reversed
@@ -96,7 +160,8 @@ Clocks
      - south
      - 1.0 GHz
      - 100 MHz
-     - runs north through the channel beside the issue partition
+     - enters in the channel west of the issue partition and runs north
+       through it
    * - ``reg_clk``
      - west
      - 200 MHz
@@ -106,6 +171,10 @@ Clocks
 ``reg_clk`` is asynchronous to ``clk`` and needs no phase relation to it.
 Both clocks must run while their resets are asserted, because a reset takes
 hold at a clock edge.
+
+Inside the block the top's tree reaches every partition's clock pin and is
+balanced with the partitions' own insertion delay, which the Liberty arcs
+include.
 
 Resets and scan
 ---------------
@@ -117,8 +186,29 @@ Either reset may be used alone, and what each clears is specified in *TMEM
 interface*, Clocks and resets.
 
 The block has 24 scan chains, four for each level, shifted at 100 MHz with
-``scan_en`` high. The chain numbering is in *TMEM interface*, Scan. On entry and
-exit from shift:
+``scan_en`` high. The chain numbering is in *TMEM interface*, Scan. The chains
+are stitched by location after placement and cut into equal lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops in each chain
+   * - top
+     - 0 to 3
+     - 2,054, 2,054, 2,054, and 75 (``reg_clk``)
+   * - each quadrant
+     - 4 to 11, 16 to 23
+     - 1,839, 1,840, 1,840, 1,840
+   * - issue partition
+     - 12 to 15
+     - 677, 677, 677, 678
+
+No chain changes clock, so the chains need no lockup latch. The tester drives
+``scan_in`` and samples ``scan_out`` in shift mode only, so in func mode the
+block's timing puts no setup requirement on them, and their hold checks stay.
+On entry and exit from shift:
 
 - ``scan_en`` is low in func mode,
 - ``rst_n`` and ``reg_rst_n`` are asserted at least four cycles of their
@@ -171,15 +261,15 @@ On the chip
    * - figure
      - per block
      - 144 blocks
-   * - cells as placed, first placement
+   * - cells as placed, first placement (runs 12 to 14)
      - 148,113
      - 21.3 million
    * - macros
      - 35
      - 5,040
-   * - die area, first floorplan (501.12 x 206.55 um)
-     - 0.104 mm2
-     - 14.9 mm2
+   * - die area (536.112 x 206.55 um)
+     - 0.111 mm2
+     - 15.9 mm2
    * - signal pins
      - 3,715
      - 534,960

@@ -160,9 +160,11 @@ Clock crossings
 Scan
 ~~~~
 
-Each partition and the top have four chains, 24 in all. Clock gates take
-``scan_en`` on their test pin. The chain order and the reset rule around
-``scan_en`` are in *TMEM interface*, Scan.
+Each partition and the top have four chains, 24 in all, stitched by location
+after global placement and cut into equal lengths. The top's chain 3 holds
+only its 75 ``reg_clk`` flops, so no chain changes clock and no lockup latch
+is needed. Clock gates take ``scan_en`` on their test pin. The chain order
+and the reset rule around ``scan_en`` are in *TMEM interface*, Scan.
 
 Column layout
 -------------
@@ -474,26 +476,29 @@ Floorplan
 
 The partitions stand in one row from west to east: ``u_quadrant0``,
 ``u_quadrant1``, ``u_issue``, ``u_quadrant2``, ``u_quadrant3``. The issue
-partition sits in the middle to shorten the broadcast, and its full height
-lets ``bar_`` leave south. A 12 um strip along the north edge holds the port
-registers above the partition that each serves. The south strip is 6 um, the
-west channel holds the register port, and the channels between partitions
-carry the broadcast, the clock trunk and scan. No channel, inside a partition
-or between them, is wider than 12 um.
+partition sits in the middle to shorten the broadcast. All five north edges
+lie on one line under an 11.88 um strip along the die's north edge, which
+holds the port registers above the partition that each serves. The issue
+partition is shorter than the quadrants, so ``bar_`` leaves its south edge
+and crosses the top's area below it to the south pins. The south strip is
+6.21 um, the west channel holds the register port, and the channels between
+partitions carry the broadcast, the clock trunk and scan. No channel, inside
+a partition or between them, is wider than 12 um.
 
-The sizes below are those of the first floorplan. The outline is set again at
-RTL freeze from the synthesized area, so that each quadrant reaches 52%
-utilization and the issue partition 54%. Utilization is standard-cell area,
-taps included and fill left out, over the core less the macros and their
-keep-out halos. The floorplan check measures it at placement.
+The outline was set at RTL freeze (commit 815aea8) from the placed area of
+the RTL before it, so that each quadrant reaches 52% utilization and the
+issue partition 54%. Utilization is standard-cell area, taps included and
+fill left out, over the core less the macros and their keep-out halos. The
+floorplan check measures it on the placed database and allows 2 points
+either way.
 
 Quadrant
 ~~~~~~~~
 
 The banks stand upright in two tiers of four, unmirrored, since their pins are
-on M4 along the west long side. Each bank has its own channel of about 9 um on
+on M4 along the west long side. Each bank has its own channel of 11.6 um on
 that side, which holds its slice. Buffer data runs north on M5 over the banks,
-whose obstructions stop at M4. A 14 um control strip along the north edge
+whose obstructions stop at M4. A 19 um control strip along the north edge
 holds the broadcast input, the sequencers, the arbiter, the pending bits and
 the port registers.
 
@@ -504,11 +509,12 @@ the port registers.
      - derivation
      - um
    * - width
-     - 4 x (9 + 16.72), and about 0.5 at each side
-     - 104
+     - 4 x (11.576 + 16.72)
+     - 113.184
    * - height
-     - 2 x 84 + 14, and 2 below each tier and under the strip
-     - 188
+     - 0.288 under the south tier, two tiers of 84 at a pitch of 84.24, the
+       19.12 strip and 0.27 above the core
+     - 187.92
    * - north edge to far tier
      - 188 less the south gap and part of the near tier
      - about 170
@@ -520,35 +526,48 @@ the port registers.
      - derivation
      - um2
    * - core
-     - 104 x 188
-     - 19,552
+     - 113.184 x 187.38
+     - 21,208
    * - banks
      - 8 x 16.72 x 84
      - 11,236
-   * - free, before halos
-     - 19,552 - 11,236
-     - 8,316
+   * - pin-side keep-outs
+     - 8 x 1.08 x 84
+     - 726
+   * - free
+     - 21,208 - 11,236 - 726
+     - 9,247
    * - cells at 52%
-     - 0.52 x 8,316
-     - 4,320
+     - 0.52 x 9,247
+     - 4,808
+   * - cells placed, RTL before the freeze (run 12), taps included
+     - 51.1% of 9,247
+     - 4,725
 
-At synthesis we expect about 3,900 um2 of cells, mostly the 6,144 buffer
-flops and the pipeline registers. Placement adds a buffer at each partition
-port and hold buffers on the macro inputs, whose hold time is 50 ps. These
-bring the estimate to about 4,300 um2, which the first outline just holds.
+The placed area includes the buffers at every partition port. The floorplan
+check measures 52.4% on the globally placed database of the freeze RTL,
+which places 4,694.3 um2 of cells without taps.
 
 Keep-out halos count against the free area. A 1 um halo on all four sides of
 every bank takes 1,643 um2, a fifth of it, and the flow's stock halo of 10 um
-would not fit in the 9 um channels at all. The halos are therefore held to
-what pin access needs, and the freeze outline includes them.
+would not fit in the channels at all. The halos are therefore held to what
+pin access needs, and the freeze outline includes them.
 
 Issue partition
 ~~~~~~~~~~~~~~~
 
 An 8 um band under the north edge stays free of macros for pin escape. The
-three macros stand below that band beside the descriptor pins, with the
-in-flight table next to them. The allocator and the barrier logic lie toward
-the south edge.
+three macros stand below that band at the east edge beside the descriptor
+pins, with the in-flight table next to them. The allocator and the barrier
+logic lie toward the south edge.
+
+The partition routes on M1 to M5. A quadrant-tall outline of the needed area
+(24.624 x 187.92 um) was placed and globally routed first. Global placement
+estimated 15.4% of the routing tiles over capacity, and global routing was
+still removing overflow in its 20th of 30 extra iterations when it was
+stopped, because M1 to M5 leave too few vertical tracks in a block 24.6 um
+wide whose nets run 187 um north-south. The partition is therefore
+40.176 x 114.48 um, and its global routing has no overflow (M3 at 66%).
 
 .. list-table::
    :header-rows: 1
@@ -557,20 +576,26 @@ the south edge.
      - derivation
      - um2
    * - core
-     - 30 x 188
-     - 5,640
+     - 40.176 x 113.94
+     - 4,578
    * - macros
      - 3 x 8.36 x 28
      - 702
-   * - free, before halos
-     - 5,640 - 702
-     - 4,938
+   * - pin-side keep-outs
+     - 3 x 1.08 x 28
+     - 91
+   * - free
+     - 4,578 - 702 - 91
+     - 3,785
    * - cells at 54%
-     - 0.54 x 4,938
-     - 2,670
+     - 0.54 x 3,785
+     - 2,044
+   * - cells placed, RTL before the freeze (run 13), taps included
+     - 54.4% of 3,785
+     - 2,058
 
-We expect about 2,400 um2 of cells at synthesis. The height matches the
-quadrants, so the five partitions share one row.
+The floorplan check measures 53.9% on the globally placed database of the
+freeze RTL, which places 2,009.4 um2 of cells.
 
 Die
 ~~~
@@ -581,44 +606,45 @@ Die
    * - from west to east
      - um
    * - west channel, register port
-     - 12
+     - 10.8
    * - ``u_quadrant0``
-     - 104
+     - 113.184
    * - channel
-     - 8
+     - 6.48
    * - ``u_quadrant1``
-     - 104
+     - 113.184
    * - channel, clock trunk
-     - 10
+     - 6.48
    * - ``u_issue``
-     - 30
+     - 40.176
    * - channel
-     - 10
+     - 6.48
    * - ``u_quadrant2``
-     - 104
+     - 113.184
    * - channel
-     - 8
+     - 6.48
    * - ``u_quadrant3``
-     - 104
-   * - east margin
-     - 1
+     - 113.184
+   * - east channel, scan
+     - 6.48
    * - width
-     - 495
+     - 536.112
 
-The height is 188 + 12 + 6 = 206 um. The first die is therefore about
-495 x 206 um, 2.4:1 and 0.102 mm2. Of this, 18,122 um2 lies outside the
-partitions for the top's cells.
+The height is 0.27 + 6.21 + 187.92 + 11.88 + 0.27 = 206.55 um, so the die is
+536.112 x 206.55 um, 2.60:1 and 0.111 mm2. Of this, 21,056 um2 lies outside
+the partitions for the top's cells, including 40.176 x 73.44 um under the
+issue partition, whose north edge stands at y = 194.4 um like the quadrants'.
 
-Resizing at freeze changes only widths, since the two tiers of banks fix the
-height. Bank channels and the channels between partitions may each grow to
-12 um, and they are chosen to keep the die between 2.4:1 and 2.6:1, that is
-between 494 and 536 um wide.
+Resizing at freeze changes mostly widths, since the two tiers of banks fix
+the quadrants' height. The limit of 2.4:1 to 2.6:1 allows 495.7 to 537.0 um
+at this height. With the first channels of 8.64 um the die would be 546.9 um
+wide, 2.65:1, so the channels between partitions and the east channel were
+narrowed to 6.48 um.
 
 The north strip is the densest part of the top. Above a quadrant it holds
 1,302 port and slice flops (``tc_rd``, ``rf_ld`` and ``tc_wb``) and 783 pin
-buffers, about 600 um2 on 1,248 um2. Above the issue partition the ``desc_``
-and ``tc_cmd`` registers need about 260 um2, and they spread into the ends of
-the two 10 um channels beside it (600 um2 in all).
+buffers, about 600 um2 on 1,345 um2. Above the issue partition the ``desc_``
+and ``tc_cmd`` registers need about 260 um2 of the 477 um2 there.
 
 Pins
 ~~~~
@@ -627,11 +653,15 @@ The north edge carries 4 x 783 + 388 = 3,520 signal pins. A quadrant's 783 are
 its ``tc_rd``, ``tc_wb`` and ``rf_ld`` streams (259 + 259 + 265), and the 388
 are ``desc_`` and ``tc_cmd`` (194 + 194). The north pin order follows the
 banks from west to east in each quadrant, so the order on the die is the
-banks' order. It is written down and frozen with the outline.
+banks' order. It is frozen with the outline, and *Integration notes*, Pin
+order, lists it. No pin lies within 0.5 um of a die corner, where the router
+cannot reach it.
 
 Partition pins use the vertical layers M3 (36 nm pitch) and M5 (48 nm pitch),
-and may take at most 45% of their tracks, power straps counted. We count 9 M5
-tracks for each VDD and VSS strap pair every 5.4 um.
+and may take at most 45% of an edge's free tracks, which are its tracks less
+those under the M5 supply straps. We count 9 M5 tracks for each VDD and VSS
+strap pair (every 5.184 um in the quadrant, every 3.24 um in the issue
+partition).
 
 .. list-table::
    :header-rows: 1
@@ -642,25 +672,25 @@ tracks for each VDD and VSS strap pair every 5.4 um.
      - M5 tracks
      - strap tracks
      - use
-   * - quadrant north, 104 um
+   * - quadrant north, 113.184 um
      - 836
-     - 2,888
-     - 2,166
-     - 171
-     - 20%
-   * - issue north, 30 um
-     - 459
-     - 833
-     - 625
-     - 54
-     - 35%
+     - 3,144
+     - 2,358
+     - 189
+     - 16%
+   * - issue north, 40.176 um
+     - 504
+     - 1,116
+     - 837
+     - 108
+     - 27%
 
 A quadrant has all its pins on its north edge. The issue partition's north
-edge takes ``desc_``, ``tc_cmd``, the broadcast, the credits, the done reports,
-clock and reset. ``bar_``, status, error and scan leave on its south edge. On
-M3 alone the issue partition's north edge would be 55% used, so both layers
-are needed there. If its count grows, the broadcast and done pins move to the
-north ends of its east and west edges.
+edge takes ``desc_``, ``tc_cmd``, the broadcast, the credits, the done
+reports, clock, reset, status, error and scan, and ``bar_`` leaves on its
+south edge. On M3 alone the issue partition's north edge would be 45% used,
+so both layers are needed there. The broadcast and done pins stay on the
+north edge, and the side edges carry none.
 
 Power grid
 ----------
@@ -696,14 +726,22 @@ and its cells, and each partition 1.0% from its pins. At the typical corner's
 Clock
 -----
 
-``clk`` enters at the south edge. The top tree runs north through the channel
-beside the issue partition to the north strip, and reaches each partition's
-clock pin at the middle of its north edge. The top's port registers are
-balanced against the insertion delay that the partition views report, and lie
-within the sign-off limit on port skew. Bank clock pins join the register tree
-after clock tree synthesis, so the macros are not clocked early against their
-neighbours' flops. ``reg_clk`` enters on the west edge and stays in the west
-channel.
+``clk`` enters at the south edge in the channel west of the issue partition.
+The top tree runs north through that channel to the north strip, and reaches
+each partition's clock pin at the middle of its north edge. The tree builder
+balances the partitions' clock pins with the insertion delay that their views
+give, so the top's port registers are clocked with the partition registers
+behind them and must stay within the sign-off limit on port skew. ``reg_clk``
+enters on the west edge and stays in the west channel.
+
+Every level builds its tree from LVT ``BUFx12`` buffers. Before the tree, each
+clock gate with more than 16 registers is split into copies that each clock
+one compact group, so a gated net needs no tree of its own. The bank and
+register-file clock pins are taken off the clock net before the tree and
+joined after it, each through a buffer of its own driven from the nearest leaf
+that clocks clock gates. The macros are then clocked with the gated registers
+that write them and not balanced apart from them. *Floorplan*, Clock tree,
+gives the details.
 
 Budgets
 -------
@@ -723,16 +761,19 @@ to about 11,600 cells of its own at synthesis. Every depth from 16 to 48
 therefore lands above 113,000, and the total grows with depth, so we set
 ``INFLIGHT_DEPTH`` to 16. The issue partition then places at about 14,100
 cells. The corrected plan is the measured total, 148,113 cells as placed
-(4 x 28,516 + 14,054 + 19,995, run records 12 to 14). The quadrant's column buffers (6,144
-flops with their beat selection) and the top's port slices are the difference,
-and neither can be cut without losing a port or the column rate.
+(4 x 28,516 + 14,054 + 19,995, run records 12 to 14). The quadrant's column
+buffers (6,144 flops with their beat selection) and the top's port slices are
+the difference, and neither can be cut without losing a port or the column
+rate. The freeze RTL places 29,657 cells in the quadrant and 14,056 in the
+issue partition. Counts from the routed levels go into ``runs/``.
 
 Area
 ~~~~
 
-The partition areas are derived under Floorplan. Port buffers, hold buffers on
-the macro inputs, and the late change's free sites are budgeted in the areas
-that set the outline.
+The partition areas are derived under Floorplan. The placed areas that set the
+outline include the buffers at every partition port. Hold buffers, which come
+with the clock tree, and the late change's free sites use the area that 52%
+and 54% leave free.
 
 Timing
 ~~~~~~
@@ -742,9 +783,13 @@ Timing
 - 5% derates, early and late, on cells and nets.
 - 10% on the SRAM views, which are typical only. Every figure that rests on a
   macro's timing is an estimate.
-- Partitions close hold with 6 ps of slack beyond the uncertainty, because
-  hold inside a partition reads a few picoseconds worse in flat timing across
-  the levels than in the partition alone.
+- Hold is repaired to 5 ps of slack beyond the uncertainty at SS and FF,
+  because hold inside a partition reads a few picoseconds worse in flat
+  timing across the levels than in the partition alone.
+- In func mode the top's paths from ``scan_in`` and to ``scan_out`` have no
+  setup requirement, because the tester drives and samples them only in
+  shift. They cross the die from the east edge to the far quadrant. Their
+  hold checks stay.
 - Port budgets of the block are given in *TMEM interface*, Ports. The budgets
   at each partition boundary are derived in *Budgets*.
 
