@@ -5,8 +5,9 @@ The plan was reviewed before any design work, against the requirements alone,
 by reviewers who had no part in it. They worked concrete cases through it and
 recomputed its budgets, and reported only faults that they could show with a
 failing case. Rows R1 to R15 are that review. Rows S1 to S5 come from a second
-review of the fixed plan. The specification carries
-every fix. The last column names the bench run (``+test=...``), model or
+review of the fixed plan, and rows S6 to S8 from a review of the outline set
+at RTL freeze, which changed the issue partition's shape. The specification
+carries every fix. The last column names the bench run (``+test=...``), model or
 script that must show it, and results are recorded in ``runs/``.
 
 .. list-table::
@@ -219,3 +220,32 @@ script that must show it, and results are recorded in ``runs/``.
        converts it to the nine-bit ``bcast_count``.
      - ``allocator`` with a 256-column ALLOC. ``hazards`` and ``errors`` with
        1- and 256-column ranges, and ranges that end past column 255.
+   * - S6
+     - The issue partition at freeze is 40.176 x 114.48 um, not full height,
+       because the full-height outline of the same area (24.624 um wide) had
+       not removed its routing overflow after 20 of 30 extra iterations.
+       Below it, ``u_quadrant1`` and ``u_quadrant2`` then face each other
+       across 53.14 um for 73.44 um of height, against the 12 um channel
+       limit.
+     - high
+     - None yet. The next outline goes back to full height with the plan's
+       fall-back (broadcast and done pins at the north ends of the side
+       edges), and must first route globally. The channel rule of the
+       floorplan check missed this gap, since it took the nearest neighbour
+       over a macro's whole height. It now measures each side band by band
+       and fails on this floorplan.
+     - Open: ``check_floorplan.tmem.channels`` in ``signoff/pending``.
+   * - S7
+     - The north strip is 12.15 um tall, over 12 um.
+     - low
+     - None. The plan names the north and south strips apart from the
+       channels, and the strip holds the port registers above each partition.
+     - The floorplan check measures channels only.
+   * - S8
+     - The top's grid as described (M6 over the issue partition, M7, M8, M9)
+       does not reach the top's own cells.
+     - medium
+     - Not a fault of the design. The top also has M1 and M2 rails in its
+       strips and channels, joined to M7 by stacked vias
+       (``flow/tmem/pdn.tcl``).
+     - The flow checks (unconnected supplies) and the grid check of sign-off.

@@ -143,29 +143,63 @@ result orientation "macros not [dict get $rule orient]" $turned 0 [expr {$turned
 # CHANNELS
 # A channel is the gap between two facing macros, or between a macro and the west or east core edge where its row
 # holds other macros too. The north strip along the pins and the open logic area beside a lone column are no
-# channels.
+# channels. Each side of a macro is measured along its whole height, band by band between the other macros'
+# edges, so a gap that opens below a shorter neighbour counts with its own width.
+proc side_gap {box macros side core} {
+  set edges [list [$box yMin] [$box yMax]]
+  foreach other $macros {
+    set next [$other getBBox]
+    foreach y [list [$next yMin] [$next yMax]] {
+      if {$y > [$box yMin] && $y < [$box yMax]} {
+        lappend edges $y
+      }
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  set widest ""
+  for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+    set low [lindex $edges $index]
+    set high [lindex $edges [expr {$index + 1}]]
+    set gap ""
+    set facing 0
+    foreach other $macros {
+      set next [$other getBBox]
+      if {$next eq $box || [$next yMin] >= $high || [$next yMax] <= $low} {
+        continue
+      }
+      if {$side eq "west" && [$next xMax] <= [$box xMin]} {
+        set width [expr {[$box xMin] - [$next xMax]}]
+      } elseif {$side eq "east" && [$next xMin] >= [$box xMax]} {
+        set width [expr {[$next xMin] - [$box xMax]}]
+      } else {
+        continue
+      }
+      set gap [expr {$gap eq "" ? $width : min($gap, $width)}]
+    }
+    if {$gap ne ""} {
+      set widest [expr {$widest eq "" ? $gap : max($widest, $gap)}]
+    }
+  }
+  return $widest
+}
+
 set widest 0.0
 foreach inst $macros {
   set box [$inst getBBox]
-  set west ""
-  set east ""
+  set boxes {}
+  foreach other $macros {
+    if {$other ne $inst} {
+      lappend boxes $other
+    }
+  }
+  set west [side_gap $box $boxes west $core]
+  set east [side_gap $box $boxes east $core]
   set south ""
   set row_mates 0
-  foreach other $macros {
-    if {$other eq $inst} {
-      continue
-    }
+  foreach other $boxes {
     set next [$other getBBox]
     if {[$next yMin] < [$box yMax] && [$next yMax] > [$box yMin]} {
       incr row_mates
-      if {[$next xMax] <= [$box xMin]} {
-        set gap [expr {[$box xMin] - [$next xMax]}]
-        set west [expr {$west eq "" ? $gap : min($west, $gap)}]
-      }
-      if {[$next xMin] >= [$box xMax]} {
-        set gap [expr {[$next xMin] - [$box xMax]}]
-        set east [expr {$east eq "" ? $gap : min($east, $gap)}]
-      }
     }
     if {[$next xMin] < [$box xMax] && [$next xMax] > [$box xMin] && [$next yMax] <= [$box yMin]} {
       set gap [expr {[$box yMin] - [$next yMax]}]
