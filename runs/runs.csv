@@ -13,3 +13,9 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 12,tmem_quadrant,placed (pins spread in track order),27762,28516,4571.4,63.3,-3.5,-7.9,,2.99,,quadrant_first_place.rst
 13,tmem_issue,placed (pins spread in track order),13400,14054,2013.5,39.0,-0.4,-0.4,,10.83,,issue_first_place.rst
 14,tmem,placed (pins spread in track order),16339,19995,3409.1,,19.5,0.0,,74.80,,top_first_place.rst
+15,tmem_quadrant,clock tree failed (RSZ-0060) after 7094 hold buffers; stock tree with clock gates on the macro tree,27762,,,,,,-67.8,,,clock_tree_gates.rst
+16,tmem_issue,global routing stopped in extra iteration 20 of 30 on a 24.624 x 187.92 um outline,13400,,,,,,,15.40,,first_full_pass.rst
+17,tmem_issue,detailed routing failed (DRT-0255) on a pin at the die corner; 40.176 x 114.48 um outline,13400,14102,2014.3,,1.6,0.0,5.0,0.00,,first_full_pass.rst
+18,tmem_quadrant,global route with split clock gates; detailed routing stopped for the RTL change,27762,28353,,,-9.1,,5.0,0.00,,first_full_pass.rst
+19,tmem_quadrant,clock tree with banks on register leaves (5851 hold buffers); stopped,27762,29657,4694.3,,-35.0,,-88.8,,,clock_tree_gates.rst
+20,tmem,clock tree failed (RSZ-0060) after 6313 hold buffers; partitions on the stock tree and crossings timed for hold,16339,20235,,,,,-734.1,,,first_full_pass.rst

@@ -33,45 +33,50 @@ proc leaf_drivers {block} {
   return [expr {[llength $gate_leaves] > 0 ? $gate_leaves : $register_leaves}]
 }
 
-set leaves [leaf_drivers $block]
-set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set index 0
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net driver
-    if {[clock_root $net] ne $root_name} {
-      continue
+# A level with a clock script of its own (the top) joins its macro clock pins there instead.
+if {[info exists ::env(CLOCK_TCL)]} {
+  source $::env(CLOCK_TCL)
+} else {
+  set leaves [leaf_drivers $block]
+  set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+  set index 0
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name root_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net driver
+      if {[clock_root $net] ne $root_name} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$best eq ""} {
+      utl::error FLW 942 "No leaf of the $root_name tree for $inst_name/$pin_name"
     }
-  }
-  if {$best eq ""} {
-    utl::error FLW 942 "No leaf of the $root_name tree for $inst_name/$pin_name"
-  }
 
-  set name "clkbuf_macro_$index"
-  incr index
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  [$buffer findITerm A] connect $best
-  set net [odb::dbNet_create $block "${name}_out"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 943 "$inst_name/$pin_name by $name from [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+    set name "clkbuf_macro_$index"
+    incr index
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    [$buffer findITerm A] connect $best
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 943 "$inst_name/$pin_name by $name from [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  }
+  global_connect
+  detailed_placement
 }
-global_connect
-detailed_placement
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the SDC is read again once the tree is built, then setup and hold are repaired.

@@ -42,3 +42,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 941 "[llength $::macro_clock_pins] macro clock pins taken off the clock net before the tree"
+
+# A level with a clock structure of its own builds it here, ahead of the tree builder.
+if {[info exists ::env(CLOCK_PRE_TCL)]} {
+  source $::env(CLOCK_PRE_TCL)
+}

@@ -31,3 +31,8 @@ export PLACE_DENSITY = 0.60
 export SCAN_OWN_CHAIN = reg_clk
 
 # CLOCK TREE
+# The partitions' clock pins are fed by chains of their own, ahead of the top's register tree by their insertion
+# delay (flow/tmem/clock.tcl).
+export MACRO_CLOCK_PINS = tmem_quadrant/clk tmem_issue/clk
+export CLOCK_TCL = flow/tmem/clock.tcl
+export CLOCK_PRE_TCL = flow/tmem/clock_spine.tcl

@@ -1,0 +1,216 @@
+# PARTITION CLOCK FEED
+# The partitions' clock pins are taken off the tree before it is built. Each gets a chain of its own from a
+# buffer at the clk port, north through the channel beside the issue partition and along the north strip, so
+# that it is clocked earlier than the top's registers by its own insertion delay (the views'
+# max_clock_tree_path). The top's register tree is then held back by a delay chain at its root, so that the top's
+# port registers and the partitions' registers are clocked together. Latencies are measured at the slow corner
+# with placement parasitics.
+set block [ord::get_db_block]
+set repeater [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::spacing [ord::microns_to_dbu 60.0]
+set ::clock_buffers 0
+
+proc add_buffer {block master input x y} {
+  set name "clkbuf_feed_$::clock_buffers"
+  incr ::clock_buffers
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block "${name}_out"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Insertion delay of a partition, from its slow view
+proc insertion_delay {master} {
+  foreach lib $::env(MACRO_SLOW_LIBS) {
+    if {[file tail $lib] ne "${master}_slow.lib"} {
+      continue
+    }
+    set text [read [set channel [open $lib]]]
+    close $channel
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      return $value
+    }
+  }
+  utl::error FLW 970 "No max_clock_tree_path for $master"
+}
+
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+proc register_mean {} {
+  set latencies [::clock_arrival::latencies {tmem_quadrant tmem_issue}]
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get $latencies clk] {
+    set sum [expr {$sum + [dict get $corners slow]}]
+    incr count
+  }
+  return [expr {$sum / $count * 1e12}]
+}
+
+# Chain from the feed root to one pin: north to the strip, then along it, a repeater every 60 um.
+proc feed_chain {block master root_net from_x from_y pin} {
+  lassign [$pin getAvgXY] found to_x to_y
+  set strip_y [expr {$to_y + [ord::microns_to_dbu 2.0]}]
+  set net $root_net
+  set x $from_x
+  set y $from_y
+  while {$y + $::spacing < $strip_y} {
+    set y [expr {$y + $::spacing}]
+    set net [add_buffer $block $master $net $x $y]
+  }
+  set step [expr {$to_x > $x ? $::spacing : -$::spacing}]
+  while {abs($to_x - $x) > $::spacing} {
+    set x [expr {$x + $step}]
+    set net [add_buffer $block $master $net $x $strip_y]
+  }
+  set net [add_buffer $block $master $net $to_x $strip_y]
+  $pin connect $net
+}
+
+proc delay_chain {block master input count x y} {
+  set net $input
+  for {set index 0} {$index < $count} {incr index} {
+    set net [add_buffer $block $master $net $x $y]
+  }
+  return $net
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax] + [ord::microns_to_dbu 2.0]}]
+
+# The register tree's root is the one load of the port net.
+set tree_root [lindex [$port_net getITerms] 0]
+if {[llength [$port_net getITerms]] != 1} {
+  utl::error FLW 971 "The clk port drives [llength [$port_net getITerms]] pins, expected the tree's root alone"
+}
+
+# PARTITION CHAINS
+set feed_root [add_buffer $block $repeater $port_net $port_x $port_y]
+set partitions {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm $pin_name]
+  set head [odb::dbNet_create $block "clk_feed_${inst_name}"]
+  $head setSigType CLOCK
+  set first [odb::dbInst_create $block $repeater "clkbuf_head_${inst_name}"]
+  [$first findITerm A] connect $feed_root
+  [$first findITerm Y] connect $head
+  $first setLocation $port_x [expr {$port_y + [ord::microns_to_dbu 1.0]}]
+  $first setPlacementStatus PLACED
+  feed_chain $block $repeater $head $port_x $port_y $pin
+  lappend partitions [list $inst_name $pin $first [insertion_delay [[$inst getMaster] getName]]]
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TRUNK TAP
+# The registers away from the strip hang on a tap of the trunk, three spine levels earlier than the strip's, and
+# get a delay chain ahead of that tap to match the strip.
+proc under_net {net target} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    if {[$net getName] eq $target} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc trunk_means {block} {
+  sta::worst_slack_cmd max
+  set latencies [dict get [::clock_arrival::latencies {tmem_quadrant tmem_issue}] clk]
+  set sums {0.0 0.0}
+  set counts {0 0}
+  dict for {pin corners} $latencies {
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set side [expr {$net ne "NULL" && [under_net $net $::trunk_tap] ? 0 : 1}]
+    lset sums $side [expr {[lindex $sums $side] + [dict get $corners slow]}]
+    lset counts $side [expr {[lindex $counts $side] + 1}]
+  }
+  return [list [expr {[lindex $sums 0] / max(1, [lindex $counts 0]) * 1e12}] \
+    [expr {[lindex $sums 1] / max(1, [lindex $counts 1]) * 1e12}] [lindex $counts 0]]
+}
+
+# The chain is added in two steps, the second from a new measurement, since a stage's delay depends on its load.
+if {[info exists ::trunk_tap]} {
+  set tap_driver ""
+  foreach iterm [[$block findNet $::trunk_tap] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap_driver [$iterm getInst]
+    }
+  }
+  lassign [$tap_driver getLocation] tap_x tap_y
+  set total 0
+  foreach stage_delay {35.0 25.0} {
+    lassign [trunk_means $block] trunk_mean strip_mean trunk_count
+    set count [expr {int(floor(($strip_mean - $trunk_mean) / $stage_delay))}]
+    if {$count > 0} {
+      set input [[$tap_driver findITerm A] getNet]
+      [$tap_driver findITerm A] disconnect
+      [$tap_driver findITerm A] connect [delay_chain $block $delay_cell $input $count $tap_x $tap_y]
+      detailed_placement
+      estimate_parasitics -placement
+      incr total $count
+    }
+  }
+  lassign [trunk_means $block] trunk_mean strip_mean trunk_count
+  utl::info FLW 976 "Trunk tap: $trunk_count registers at [format %.0f $trunk_mean] ps, strip at [format %.0f $strip_mean] ps, $total delay stages"
+}
+
+# BALANCE
+# Each partition's registers are clocked at its pin's arrival plus its insertion delay. The earlier ones get a
+# delay chain ahead of their head buffer, and the register tree is held back to the latest.
+set latest 0.0
+foreach entry $partitions {
+  lassign $entry inst_name pin first insertion
+  set at [expr {[slow_arrival "$inst_name/[[$pin getMTerm] getName]"] + $insertion}]
+  dict set reach $inst_name $at
+  set latest [expr {max($latest, $at)}]
+}
+set stage_delay 22.0
+foreach entry $partitions {
+  lassign $entry inst_name pin first insertion
+  set count [expr {int(round(($latest - [dict get $reach $inst_name]) / $stage_delay))}]
+  if {$count > 0} {
+    set input [[$first findITerm A] getNet]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect [delay_chain $block $delay_cell $input $count $port_x $port_y]
+  }
+  utl::info FLW 972 "$inst_name: registers at [format %.0f [dict get $reach $inst_name]] ps, $count delay stages"
+}
+set registers [register_mean]
+set count [expr {int(round(($latest - $registers) / $stage_delay))}]
+if {$count > 0} {
+  $tree_root disconnect
+  $tree_root connect [delay_chain $block $delay_cell $port_net $count $port_x $port_y]
+}
+utl::info FLW 973 "Top registers at [format %.0f $registers] ps against partitions at [format %.0f $latest] ps, $count delay stages"
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 974 "Top registers at [format %.0f [register_mean]] ps after the delay"
+foreach entry $partitions {
+  lassign $entry inst_name pin first insertion
+  utl::info FLW 975 "$inst_name: registers at [format %.0f [expr {[slow_arrival $inst_name/[[$pin getMTerm] getName]] + $insertion}]] ps"
+}
