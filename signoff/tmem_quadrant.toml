@@ -25,6 +25,12 @@ model = ["macros/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["bcast_count[8]"]
+reason = "Ranges are aligned powers of two of at most 256 columns, so a count of 256 wraps to 0 in the low byte and still gives the right last column (col + count - 1). The partition port keeps the interface's nine-bit count."
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -83,7 +83,11 @@ if {[info exists ::env(CLOCK_TCL)]} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 global_connect

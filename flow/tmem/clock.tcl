@@ -1,8 +1,8 @@
 # PARTITION CLOCK FEED
 # The partitions' clock pins are taken off the tree before it is built. Each gets a chain of its own from a
 # buffer at the clk port, north through the channel beside the issue partition and along the north strip, so
-# that it is clocked earlier than the top's registers by its own insertion delay (the views'
-# max_clock_tree_path). The top's register tree is then held back by a delay chain at its root, so that the top's
+# that it is clocked earlier than the top's registers by its own insertion delay (the middle of the views'
+# min_clock_tree_path and max_clock_tree_path). The top's register tree is then held back by a delay chain at its root, so that the top's
 # port registers and the partitions' registers are clocked together. Latencies are measured at the slow corner
 # with placement parasitics.
 set block [ord::get_db_block]
@@ -24,7 +24,8 @@ proc add_buffer {block master input x y} {
   return $output
 }
 
-# Insertion delay of a partition, from its slow view
+# Clock arrival at a partition's registers behind its pin, from its slow view: the middle of the view's
+# shortest and longest clock tree paths, since its port registers lie near the middle of its spread.
 proc insertion_delay {master} {
   foreach lib $::env(MACRO_SLOW_LIBS) {
     if {[file tail $lib] ne "${master}_slow.lib"} {
@@ -32,11 +33,18 @@ proc insertion_delay {master} {
     }
     set text [read [set channel [open $lib]]]
     close $channel
-    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-      return $value
+    set values {}
+    foreach kind {min max} {
+      set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $kind]
+      if {[regexp -- $pattern $text -> value]} {
+        lappend values $value
+      }
+    }
+    if {[llength $values] == 2} {
+      return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
     }
   }
-  utl::error FLW 970 "No max_clock_tree_path for $master"
+  utl::error FLW 970 "No clock tree paths for $master"
 }
 
 proc slow_arrival {pin} {
@@ -116,9 +124,9 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# TRUNK TAP
-# The registers away from the strip hang on a tap of the trunk, three spine levels earlier than the strip's, and
-# get a delay chain ahead of that tap to match the strip.
+# REGIONAL TAPS
+# The registers away from the strip hang on regional taps fed from the trunk, fewer levels from the root than
+# the strip's, and each tap gets a delay chain ahead of it to match the strip.
 proc under_net {net target} {
   for {set depth 0} {$depth < 12} {incr depth} {
     if {[$net getName] eq $target} {
@@ -130,53 +138,78 @@ proc under_net {net target} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+    if {$driver eq ""} {
       return 0
     }
-    set net [[$driver findITerm A] getNet]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
   }
   return 0
 }
 
-proc trunk_means {block} {
+# Mean slow latency of the registers below one tap, and of those below no regional tap
+proc tap_means {block tap} {
   sta::worst_slack_cmd max
   set latencies [dict get [::clock_arrival::latencies {tmem_quadrant tmem_issue}] clk]
   set sums {0.0 0.0}
   set counts {0 0}
   dict for {pin corners} $latencies {
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    set side [expr {$net ne "NULL" && [under_net $net $::trunk_tap] ? 0 : 1}]
-    lset sums $side [expr {[lindex $sums $side] + [dict get $corners slow]}]
-    lset counts $side [expr {[lindex $counts $side] + 1}]
+    set side -1
+    if {$net ne "NULL" && [under_net $net $tap]} {
+      set side 0
+    } elseif {$net ne "NULL"} {
+      set side 1
+      foreach other $::regional_taps {
+        if {[under_net $net $other]} {
+          set side -1
+        }
+      }
+    }
+    if {$side >= 0} {
+      lset sums $side [expr {[lindex $sums $side] + [dict get $corners slow]}]
+      lset counts $side [expr {[lindex $counts $side] + 1}]
+    }
   }
   return [list [expr {[lindex $sums 0] / max(1, [lindex $counts 0]) * 1e12}] \
     [expr {[lindex $sums 1] / max(1, [lindex $counts 1]) * 1e12}] [lindex $counts 0]]
 }
 
-# The chain is added in two steps, the second from a new measurement, since a stage's delay depends on its load.
-if {[info exists ::trunk_tap]} {
-  set tap_driver ""
-  foreach iterm [[$block findNet $::trunk_tap] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tap_driver [$iterm getInst]
+# Each chain is added in two steps, the second from a new measurement, since a stage's delay depends on its load.
+if {[info exists ::regional_taps]} {
+  foreach tap $::regional_taps {
+    set tap_driver ""
+    foreach iterm [[$block findNet $tap] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tap_driver [$iterm getInst]
+      }
     }
-  }
-  lassign [$tap_driver getLocation] tap_x tap_y
-  set total 0
-  foreach stage_delay {35.0 25.0} {
-    lassign [trunk_means $block] trunk_mean strip_mean trunk_count
-    set count [expr {int(floor(($strip_mean - $trunk_mean) / $stage_delay))}]
-    if {$count > 0} {
-      set input [[$tap_driver findITerm A] getNet]
-      [$tap_driver findITerm A] disconnect
-      [$tap_driver findITerm A] connect [delay_chain $block $delay_cell $input $count $tap_x $tap_y]
-      detailed_placement
-      estimate_parasitics -placement
-      incr total $count
+    lassign [$tap_driver getLocation] tap_x tap_y
+    set total 0
+    foreach stage_delay {35.0 25.0} {
+      lassign [tap_means $block $tap] tap_mean strip_mean tap_count
+      if {$tap_count == 0} {
+        break
+      }
+      set count [expr {int(floor(($strip_mean - $tap_mean) / $stage_delay))}]
+      if {$count > 0} {
+        set input [[$tap_driver findITerm A] getNet]
+        [$tap_driver findITerm A] disconnect
+        [$tap_driver findITerm A] connect [delay_chain $block $delay_cell $input $count $tap_x $tap_y]
+        detailed_placement
+        estimate_parasitics -placement
+        incr total $count
+      }
     }
+    lassign [tap_means $block $tap] tap_mean strip_mean tap_count
+    utl::info FLW 976 "Tap $tap: $tap_count registers at [format %.0f $tap_mean] ps, strip at [format %.0f $strip_mean] ps, $total delay stages"
   }
-  lassign [trunk_means $block] trunk_mean strip_mean trunk_count
-  utl::info FLW 976 "Trunk tap: $trunk_count registers at [format %.0f $trunk_mean] ps, strip at [format %.0f $strip_mean] ps, $total delay stages"
 }
 
 # BALANCE

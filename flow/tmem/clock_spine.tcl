@@ -4,8 +4,8 @@
 # channel beside the issue partition to the die's centre line in the north strip, then a binary tree along the
 # strip with three levels of equal wires, which ends in eight taps 67 um apart. Every register and clock gate
 # of the strip joins the nearest tap, and the tree builder then builds only the local trees below the taps.
-# Registers away from the strip (register port, barrier slice, reset synchronizers) join one more tap on the
-# trunk. The partitions' pins are off this net here and are fed by flow/tmem/clock.tcl after the tree.
+# Registers away from the strip (register port, barrier slice, reset synchronizers) join regional taps fed from
+# the trunk. The partitions' pins are off this net here and are fed by flow/tmem/clock.tcl after the tree.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set repeater [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -47,13 +47,12 @@ foreach iterm [$port_net getITerms] {
 
 # TRUNK
 set net [spine_buffer $block $repeater $port_net $port_x [expr {[$port_box yMax] + [ord::microns_to_dbu 2.0]}]]
+set trunk_nodes [list [list $net [expr {[$port_box yMax] + [ord::microns_to_dbu 2.0]}]]]
 set y [ord::microns_to_dbu 2.0]
 while {$y + $step < $strip_y} {
   set y [expr {$y + $step}]
   set net [spine_buffer $block $repeater $net $port_x $y]
-  if {$y > [ord::microns_to_dbu 60.0] && ![info exists other_tap]} {
-    set other_tap [spine_buffer $block $repeater $net [expr {$port_x - [ord::microns_to_dbu 2.0]}] $y]
-  }
+  lappend trunk_nodes [list $net $y]
 }
 set net [spine_buffer $block $repeater $net $centre $strip_y]
 
@@ -87,18 +86,85 @@ foreach sink $strip_sinks {
   }
   $iterm connect $best
 }
-foreach sink $other_sinks {
-  $sink connect $other_tap
-}
 foreach entry $level_nets {
   lappend taps [[lindex $entry 0] getName]
 }
-lappend taps [$other_tap getName]
-set ::trunk_tap [$other_tap getName]
+
+# REGIONAL TAPS
+# Registers away from the strip are grouped by the channel or area that holds them (the west channel, each
+# channel between partitions, the east channel, the area below the issue partition). Each group gets a tap at
+# its centre, fed from the nearest trunk node by repeaters every 60 um. flow/tmem/clock.tcl balances each tap
+# against the strip with a delay chain.
+set anchors {}
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set partitions [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $partitions]
+set core [$block getCoreArea]
+set west [$core xMin]
+foreach box $partitions {
+  lappend anchors [list [expr {($west + [$box xMin]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  if {[$box yMin] > [ord::microns_to_dbu 40.0]} {
+    lappend anchors [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] / 2}]]
+  }
+  set west [$box xMax]
+}
+lappend anchors [list [expr {($west + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+
+set groups [dict create]
+foreach iterm $other_sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set best 0
+  set best_distance ""
+  for {set index 0} {$index < [llength $anchors]} {incr index} {
+    lassign [lindex $anchors $index] anchor_x anchor_y
+    set distance [expr {abs($anchor_x - $x) + abs($anchor_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  dict lappend groups $best [list $iterm $x $y]
+}
+
+set ::regional_taps {}
+dict for {index members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  set tap_x [expr {$sum_x / [llength $members]}]
+  set tap_y [expr {$sum_y / [llength $members]}]
+  set source [lindex $trunk_nodes 0]
+  foreach node $trunk_nodes {
+    if {abs([lindex $node 1] - $tap_y) < abs([lindex $source 1] - $tap_y)} {
+      set source $node
+    }
+  }
+  lassign $source net x
+  set x $port_x
+  set y [lindex $source 1]
+  set direction [expr {$tap_x > $x ? 1 : -1}]
+  while {abs($tap_x - $x) > $step} {
+    set x [expr {$x + $direction * $step}]
+    set net [spine_buffer $block $repeater $net $x $y]
+  }
+  set net [spine_buffer $block $repeater $net $tap_x $tap_y]
+  foreach member $members {
+    [lindex $member 0] connect $net
+  }
+  lappend taps [$net getName]
+  lappend ::regional_taps [$net getName]
+}
 lappend taps [[[$block findBTerm reg_clk] getNet] getName]
 detailed_placement
 
 # The tree builder builds local trees below the taps, and the register port's reg_clk tree, only. Gated nets are left out: each split gate clocks at
 # most 16 registers nearby and drives them itself.
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets {$taps}"
-utl::info FLW 980 "Clock spine: [llength $strip_sinks] strip sinks on 8 taps, [llength $other_sinks] on the trunk tap"
+utl::info FLW 980 "Clock spine: [llength $strip_sinks] strip sinks on 8 taps, [llength $other_sinks] on [llength $::regional_taps] regional taps"

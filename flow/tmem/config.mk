@@ -36,3 +36,7 @@ export SCAN_OWN_CHAIN = reg_clk
 export MACRO_CLOCK_PINS = tmem_quadrant/clk tmem_issue/clk
 export CLOCK_TCL = flow/tmem/clock.tcl
 export CLOCK_PRE_TCL = flow/tmem/clock_spine.tcl
+
+# The top's hold repair after the tree needs more buffers than the default fifth of its cells: its port slices
+# capture from the partitions and its scan links cross between gated and free registers.
+export HOLD_BUFFER_PERCENT = 60
