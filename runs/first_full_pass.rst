@@ -4,6 +4,8 @@ First full pass: clock trees, routing and GDS
 This pass took every level from its placed database through the clock tree,
 global and detailed routing, fill and GDS, on the outline set at RTL freeze
 (RTL of commit 815aea8). Runs 15 to 23 of ``runs/runs.csv`` belong to it.
+Hold and setup figures after routing are the sign-off command's, with
+extracted parasitics; the others are the flow's.
 The partitions ran at 8 (quadrant) and 5 (issue) threads, the top at 3 to 4.
 
 Issue partition outline
@@ -57,14 +59,77 @@ after the tree (+1.5% of area) and the issue partition 414.
      - M3, 63%
      - M3, 66%
 
+Run numbers in this record: the quadrant is run 21 and the issue partition run
+22 from global route on.
+
 Detailed routing
 ----------------
 
 Detailed routing is the longest step by far. The quadrant's first iteration
 took 36 minutes and left 9,718 violations, the second 57 minutes (1,122) and
-the third 27 minutes (581). The issue partition took 32 minutes for 6,638
-and 58 minutes for 1,279. Most markers are M2 end-of-line keep-outs and M3
-spacing, where M3 carries 63 to 66% of its tracks.
+the third 27 minutes (581); it ended with none after about 2.5 hours. The
+issue partition took 32 minutes for 6,638 and 58 minutes for 1,279, reached
+8 markers, and then spent over half an hour in each stubborn-tile iteration
+without removing them, so we stopped it. All 8 are spacing to the supply::
+
+  violation type: Metal Spacing
+    srcs: net:VDD net:desc_data[134]
+    bbox = (27.0720, 114.1330) - (27.1200, 114.2190) on Layer M5
+
+Four are north pins on M5 one track from an M5 strap, and four are M3 wires
+beside the straps' via stacks. Pins of the issue partition now keep two
+tracks from a strap, global routing leaves more of M2 and M3 free (0.45
+against 0.25), and detailed routing ends after 20 iterations. Most markers of
+both partitions are M2 end-of-line keep-outs and M3 spacing, where M3 carries
+63 to 66% of its tracks.
+
+Quadrant sign-off
+-----------------
+
+The quadrant's whole sign-off run (``signoff run signoff/tmem_quadrant.toml``)
+gave SIGNOFF OPEN: 24 checks passed, among them equivalence, crossings,
+routing, DRC, LVS, IR drop, clocks and the SDC checks. Three stay open::
+
+  fail setup/func/SS: -0.003145 ns (at least 0), tc_wb_valid to
+    u_slice7/g_entry[1].g_beat[2].u_write_gate/u_cell_split1/ENA
+  fail hold/func/FF: -0.004349 ns (at least 0),
+    u_slice4/g_entry[0].g_beat[1].write_lanes[11]$_DFF_P_/QN to u_bank4/u_ram/wd_in[43]
+  fail slew/func/SS: 40 pins over; worst u_slice7/g_entry[0].u_load_gate/u_cell/ENA
+    0.3532 ns (at most 0.32)
+  fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error:
+    tmem_issue_queue.sv:198: Assertion failed in tmem_tb.dut.u_issue.u_queue
+
+The slew misses are the enables of split clock gates: one enable net now
+reaches up to eight gate copies. The gate-level runs start from random
+register values, and four assertions of the issue partition check before the
+partition's first reset. They now begin with the first reset, in code that
+synthesis does not see; the netlist still changes (Yosys had kept the
+assertions' logic, 13,400 cells against 13,357), so the issue partition is
+synthesized again. A stage on the routed database (``flow/lib/eco.tcl``)
+repairs slew, setup and hold with extracted parasitics at both corners and
+routes only the touched nets again; it has not run yet.
+
+.. list-table:: Quadrant, run 21
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, func, SS / TT / FF
+     - -3.1 / +89.0 / +122.6 ps
+   * - hold WNS, func, SS / TT / FF
+     - +14.1 / +7.5 / -4.3 ps
+   * - clock latency, skew, port-register skew
+     - 355 ps, 76 ps, 44 ps
+   * - cells placed (taps and fill aside), cell area
+     - 35,914, 5,447 um2
+   * - utilization (cells, taps and macros over the core)
+     - 79.4%
+   * - wire length, vias
+     - 268,176 um, 354,051
+   * - power (quadrant workload), of which banks
+     - 82.4 mW, 71.0 mW
+   * - static IR drop
+     - 0.62% (limit 1.0%)
 
 Top clock tree
 --------------
@@ -97,3 +162,18 @@ view's clock tree paths (``flow/tmem/clock.tcl``).
    * - trunk, spine and partition chains, balanced to the views' maximum
      - 694 to 807, mean 736
      - 701 to 735
+
+The tree then needed 11,080 hold buffers at the top (run 23). The worst
+misses before repair were the tensor-core read slices capturing from the
+quadrants at FF (-91.6 ps at ``u_tc_rd_q0/spare_data[23]``): the chains were
+balanced at SS, and at FF the quadrants' registers run ahead of the top's.
+Balancing at both corners is the next step.
+
+Not run or not reached
+----------------------
+
+- The issue partition's second detailed route and the top's detailed route,
+  GDS and sign-off run.
+- The repair stage on the routed database.
+- Flat timing, the IR split and the scan shift simulation, which need every
+  level routed. The clock report ran on the quadrant only.

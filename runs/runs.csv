@@ -19,3 +19,6 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 18,tmem_quadrant,global route with split clock gates; detailed routing stopped for the RTL change,27762,28353,,,-9.1,,5.0,0.00,,first_full_pass.rst
 19,tmem_quadrant,clock tree with banks on register leaves (5851 hold buffers); stopped,27762,29657,4694.3,,-35.0,,-88.8,,,clock_tree_gates.rst
 20,tmem,clock tree failed (RSZ-0060) after 6313 hold buffers; partitions on the stock tree and crossings timed for hold,16339,20235,,,,,-734.1,,,first_full_pass.rst
+21,tmem_quadrant,"routed to GDS, 0 router violations; sign-off OPEN (setup, hold, slew, gate-level runs)",29285,29657,4694.3,52.4,-3.1,-3.1,-4.3,0.00,0,first_full_pass.rst
+22,tmem_issue,detailed routing stopped in its 6th stubborn iteration with 8 spacing markers at north pins beside M5 straps,13400,14056,2009.4,53.9,0.2,0.0,5.0,0.00,8,first_full_pass.rst
+23,tmem,"clock tree with trunk, spine and partition chains (11,080 hold buffers); global route on the partitions' early views",16564,20270,,,,,5.0,0.00,,first_full_pass.rst

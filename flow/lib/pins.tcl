@@ -32,8 +32,9 @@ proc free_tracks {layer_name edge from to} {
   set lower [expr {max($lower, $edge_low + $margin)}]
   set upper [expr {min($upper, $edge_high - $margin)}]
 
-  # Supply wires on the layer, widened by one pitch
-  set pitch [$layer getPitch]
+  # Supply wires on the layer, widened by one pitch, or by PIN_STRAP_CLEARANCE pitches where a level sets it
+  set clearance [expr {[info exists ::env(PIN_STRAP_CLEARANCE)] ? $::env(PIN_STRAP_CLEARANCE) : 1}]
+  set pitch [expr {[$layer getPitch] * $clearance}]
   set blocked {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {

@@ -14,6 +14,9 @@ export CORE_AREA = 0 0.27 40.176 114.21
 export FOOTPRINT_TCL = flow/tmem_issue/floorplan.tcl
 export PDN_TCL = flow/tmem_issue/pdn.tcl
 export POST_PDN_TCL = flow/tmem_issue/pins.tcl
+
+# North pins one track from an M5 strap left 8 spacing markers that detailed routing could not remove.
+export PIN_STRAP_CLEARANCE = 2
 export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.70
 
@@ -21,3 +24,9 @@ export PLACE_DENSITY = 0.70
 
 # CLOCK TREE
 export MACRO_CLOCK_PINS = fakeregfile_64x64/wclk fakeregfile_64x64/rclk
+
+# ROUTING
+# M3 carried 66% of its tracks and most of the detailed router's markers, with M4 at 22%. Global routing leaves
+# more of M2 and M3 free, and detailed routing ends after 20 iterations rather than searching on.
+export PRE_GLOBAL_ROUTE_TCL = flow/tmem_issue/route.tcl
+export DETAILED_ROUTE_END_ITERATION = 20

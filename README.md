@@ -11,63 +11,78 @@ holds the port registers, the register port and the range broadcast. It is
 laid out hierarchically: `tmem_quadrant` (placed four times from one
 abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 
-![Top level after placement](runs/tmem_placed.png)
+![Quadrant after routing](runs/tmem_quadrant_routed.png)
 
-The design is **not signed off**. Every level is placed on its designed
-floorplan, and routing, the clock trees and the whole sign-off run are the
-next pass. Placement figures come from commit `e0a6a47` and the runs named
-in the last column (records in `runs/`). Bench, mutant and coverage figures
-come from `make ci` on a clean checkout of commit `85043ee` (8 passed,
-0 failed, 19.5 minutes), and the ordering models from `make model` on commit
-`185163a`.
+The design is **not signed off**. The quadrant is routed to GDS with no
+router violation, and its whole sign-off run (run 21) fails on three items
+only: setup by 3.1 ps, hold by 4.3 ps and 40 slew misses, all left to a
+repair on the routed database, plus the gate-level runs, which stop at an
+issue-partition assertion that checks before the first reset. The issue
+partition is being routed again on a fixed outline, and the top has its
+clock tree and global route but no detailed route yet. Figures name their
+run in `runs/runs.csv`; layouts come from RTL commit `815aea8` (RTL freeze)
+with the flow of commit `1f792c8`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS 0.63 V 100 C, placed, ideal clock | 1.0 GHz, WNS within about 50 ps | quadrant -3.5 ps, issue -0.4 ps, top +19.5 ps | runs 12, 13, 14 of `runs/runs.csv` |
+| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant -3.1 ps (one split clock gate's enable) | quadrant sign-off run, run 21 |
+| hold at SS and FF, routed | slack at least 0 | quadrant -4.3 ps at FF (four bank data inputs), +14.1 ps at SS | run 21 |
+| scan shift, 100 MHz | met | quadrant +7.48 ns setup, -4.3 ps hold (same paths as func) | run 21 |
 | accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
 | column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload` |
-| load overlap check and hold decision | one cycle | one cycle, issue partition placed at -0.4 ps | run 13 |
-| cells as placed | about 113,000 (plan) | 148,113 with `INFLIGHT_DEPTH` 16 (4 x 28,516 + 14,054 + 19,995); plan corrected | runs 12, 13, 14, `runs/cell_counts.rst` |
+| load overlap check and hold decision | one cycle | one cycle; the issue partition met setup at global route (+0.2 ps) | run 22 |
+| cells as placed | about 113,000 (plan) | 4 x 29,657 + 14,056 + 20,270 = 152,954 at placement, RTL `815aea8`; plan corrected | runs 21 to 23 |
 | macros | 35 | 35 (32 x `fakeram_256x128`, 3 x `fakeregfile_64x64`) | |
-| utilization | 52% quadrant, 54% issue | 63.3% quadrant, 39.0% issue (open: outline set at RTL freeze) | runs 12, 13 |
-| die aspect | 2.4:1 to 2.6:1 | 501.12 x 206.55 um, 2.43:1 | run 14 |
-| channels | at most 12 um | 9.2 um in the quadrant | floorplan check, run 12 |
-| north-edge pin tracks | at most 45% | quadrant 17.0%, issue 33.7% | floorplan check, runs 12, 13 |
-| SLVT share per level | at most 35% | quadrant 0.1%, issue 0.0%, top 0.4% | runs 9, 10, 14 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | not measured yet (no routed grid) | |
-| hold, routing, DRC, LVS, power | sign-off | not reached yet | |
-| mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 20/20, quadrant 28/30 and 19/20, issue 26/30 and 20/20 | `make ci` |
-| RTL coverage | 90% of lines and branches | 100% and 100% at every level | `make ci` |
+| utilization at placement | 52% quadrant, 54% issue | 52.4% quadrant, 53.9% issue (60.6% in the routed quadrant, with the tree and hold buffers) | floorplan check |
+| die aspect | 2.4:1 to 2.6:1 | 536.112 x 206.55 um, 2.596:1 | top floorplan |
+| channels | at most 12 um | 11.58 um in the quadrant; **53.14 um below the issue partition (open)** | floorplan check |
+| north-edge pin tracks | at most 45% | quadrant 15.6%, issue about 27% | floorplan check |
+| SLVT share per level | at most 35% | quadrant 1.2% routed | `count_vt`, run 21 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.62% | run 21 |
+| port-register skew | within 5% of the period of the mean | quadrant 44 ps at worst (sign-off), 46.4 ps SS and 26.6 ps FF (own clock report) | run 21 |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers; DRC and LVS pass) | run 21 |
+| power, quadrant workload | no limit | 82.4 mW, of which 71.0 mW in the banks | run 21 |
+| mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
+| RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
 | ordering models | no error, every broken variant fails | 4 runs clean, 42 of 42 variants fail | `make model` |
 
-Read-latency and column-rate figures rest on the project's own SRAM models,
-and timing figures on the typical-only SRAM views with a 10% derate, so they
-are estimates until the sign-off run.
+Timing through the SRAMs rests on their typical-only views with a 10%
+derate, and read latency and column rate on the project's own SRAM models,
+so those figures are estimates.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table with a
 covering run for every finding, both Murphi models, the reference model, the
-full RTL at every level, the testbench (12 runs, all passing), the
-constraints by mode, the sign-off configurations, and placement of every level
-on its designed floorplan.
+RTL at every level (frozen at `815aea8`, see below), the testbench, the
+constraints by mode, the floorplans and outline derived at RTL freeze, scan
+chains stitched by location, the clock trees of every level, and the quadrant
+from synthesis to GDS.
 
-Open, each listed in `signoff/pending` where the sign-off command judges it:
+Open, each listed in `signoff/pending` with its figure:
 
-- scan stitching, clock trees, routing, GDS and a whole sign-off run of every
-  level,
-- the outline at RTL freeze (quadrant utilization 63.3% against 52%, issue
-  39.0% against 54%), and with it the frozen north-edge pin order,
-- the quadrant's slices, of which up to 40% of the cells spill out of their
-  bank's channel into the control strip,
-- placed setup margin: the quadrant's broadcast-to-bank path (cycle 4) and the
-  issue partition's cycle 2 meet only within a few picoseconds, and the top's
-  register-port read path moved by 70 ps between two placements,
-- the project's own scripts that need routed data (flat timing, IR split).
+- the quadrant's last setup, hold and slew misses; the repair stage on the
+  routed database (`flow/lib/eco.tcl`, `make LEVEL-eco`) is written but has
+  not run yet,
+- the gate-level runs: four assertions of the issue partition check before
+  the first reset; the fix is in the RTL (simulation only) and needs the issue
+  partition synthesized again, which is in progress,
+- the issue partition's detailed route: its first one kept 8 spacing markers
+  between north pins and M5 straps, so pins now keep two tracks from a strap
+  and the partition is routed again,
+- the top's detailed route, GDS and sign-off run; its clock tree needed
+  11,080 hold buffers, mostly where the top captures from the quadrants at FF,
+- the 53.14 um gap below the shorter issue partition (review row S6),
+- the quadrant's slices, of which up to 19% of the cells lie outside their
+  bank's channel,
+- flat timing, the IR split and the scan shift simulation need every level
+  routed; the clock report passes on the quadrant.
 
-RTL freeze has not been declared.
+RTL freeze is declared at commit `815aea8`. Since then the only RTL change is
+the simulation-only reset guard of the issue partition's assertions, made for
+the failing gate-level runs.
 
 ## Tools
 
@@ -85,11 +100,14 @@ on the machine, and Debian's `rumur` for `make model`.
 | `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants on every level, the quadrant's flow to global placement with its checks, the early constraint checks, and the floorplan check |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs both Murphi models and their broken variants (outside CI, about 20 minutes) |
-| `make place` | synthesis, floorplan and placement of every level, then `make check` |
-| `make fourstate`, `make scanshift` | the project's own four-state and scan shift simulations |
+| `make LEVEL-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final` | one level through that stage |
+| `make final`, `make check` | every level to GDS, then the floorplan and SLVT checks |
+| `make signoff` | every level's whole sign-off run, then flat timing, the clock report, the IR split, the four-state and scan shift simulations and the checks; it fails if any of them fails |
+| `make fourstate`, `make scanshift`, `make flat-timing`, `make clock-report`, `make ir-split` | the project's own checks, one at a time |
 
 `build/` holds every result and is never committed. A stage reruns when the
-content of its inputs changes.
+content of its inputs changes. Detailed routing is the longest step: about
+2.5 hours for a quadrant at 8 threads.
 
 ## Layout of the repository
 
@@ -100,7 +118,7 @@ content of its inputs changes.
 | `model/`, `tb/` | reference model and top-level testbench |
 | `murphi/` | ordering models |
 | `constraints/` | SDC by level, with func and shift modes |
-| `flow/` | the flow's Tcl library and each level's setup, floorplan, pins and power grid |
+| `flow/` | the flow's Tcl library and each level's setup, floorplan, pins, power grid and clock scripts |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending list, design descriptions |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, partition interfaces, budgets, floorplan, verification, review table |
