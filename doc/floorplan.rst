@@ -366,8 +366,10 @@ file dates reuses ``build/`` as it is.
    * - target
      - does
    * - ``make LEVEL-synth``, ``-floorplan``, ``-globalplace``, ``-place``,
-       ``-cts``, ``-grt``, ``-route``, ``-final``
-     - the flow up to that stage
+       ``-cts``, ``-grt``, ``-route``, ``-eco``, ``-final``
+     - the flow up to that stage; ``-eco`` repairs slew, setup and hold on
+       the routed database (``flow/lib/eco.tcl``) and routes the touched
+       nets again, and ``-final`` fills, extracts and writes the GDS
    * - ``make place``, ``make final``
      - every level through placement, or to its final database and GDS
    * - ``make LEVEL-flow-check``
@@ -375,8 +377,9 @@ file dates reuses ``build/`` as it is.
        unconstrained endpoint, a constraint that matches nothing, an illegal
        macro or an unconnected supply fails it
    * - ``make LEVEL-check``, ``make check``
-     - ``scripts/check_floorplan.tcl`` and ``scripts/count_vt.tcl`` on the
-       final database (``6_final.odb``), of one level or of all three
+     - ``scripts/check_floorplan.tcl`` on the placed database, where the
+       specification sets utilization, and ``scripts/count_vt.tcl`` on the
+       final database, of one level or of all three
    * - ``make all``
      - ``make final`` and ``make check``
    * - ``make ci-flow``
