@@ -26,7 +26,5 @@ export PLACE_DENSITY = 0.70
 export MACRO_CLOCK_PINS = fakeregfile_64x64/wclk fakeregfile_64x64/rclk
 
 # ROUTING
-# M3 carried 66% of its tracks and most of the detailed router's markers, with M4 at 22%. Global routing leaves
-# more of M2 and M3 free, and detailed routing ends after 20 iterations rather than searching on.
-export PRE_GLOBAL_ROUTE_TCL = flow/tmem_issue/route.tcl
+# Detailed routing ends after 20 iterations rather than searching on markers that it cannot remove.
 export DETAILED_ROUTE_END_ITERATION = 20
