@@ -94,6 +94,11 @@ the model and the transfers counted at the pins. A counter read in mid-traffic
 must lie between the counts at the rise of ``reg_req`` and at the rise of
 ``reg_ack``.
 
+The design's own assertions are held off (``$assertoff``) until the power-up
+reset has been low for 12 cycles. A gate-level run starts from random register
+values, and the issue partition's protocol assertions would otherwise fire
+before its reset has arrived.
+
 A run that stops moving fails: 3,000 cycles without a transfer on any port
 while work is outstanding, a register access without an answer for 2,000
 ``reg_clk`` cycles, or 60,000 cycles in all.

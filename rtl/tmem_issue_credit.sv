@@ -28,22 +28,9 @@ module tmem_issue_credit #(
     end
   end
 
-  // A gate-level run starts from random register values, so the checks begin with the first reset.
-`ifndef SYNTHESIS
-  logic checking = 1'b0;
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-`else
-  logic checking;
-  assign checking = 1'b0;
-`endif
-
   // PROTOCOL CHECKS
   always_ff @(posedge clk) begin
-    if (checking && !reset) begin
+    if (!reset) begin
       assert (!(take && !available)) else $error("broadcast without a credit");
       assert (!(give_back && !taken && count == COUNT_WIDTH'(DEPTH))) else $error("credit returned beyond the queue depth");
     end

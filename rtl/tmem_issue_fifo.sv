@@ -78,22 +78,9 @@ module tmem_issue_fifo #(
     end
   end
 
-  // A gate-level run starts from random register values, so the checks begin with the first reset.
-`ifndef SYNTHESIS
-  logic checking = 1'b0;
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-`else
-  logic checking;
-  assign checking = 1'b0;
-`endif
-
   // PROTOCOL CHECKS
   always_ff @(posedge clk) begin
-    if (checking && !reset) begin
+    if (!reset) begin
       assert (!(push && full && !pop)) else $error("push into a full FIFO");
       assert (!(pop && empty)) else $error("pop from an empty FIFO");
     end

@@ -187,22 +187,9 @@ module tmem_issue_queue
     end
   end
 
-  // A gate-level run starts from random register values, so the checks begin with the first reset.
-`ifndef SYNTHESIS
-  logic checking = 1'b0;
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-`else
-  logic checking;
-  assign checking = 1'b0;
-`endif
-
   // PROTOCOL CHECKS
   always_ff @(posedge clk) begin
-    if (checking && !reset) begin
+    if (!reset) begin
       assert (!(write_enable && stored_count == COUNT_WIDTH'(DESC_QUEUE_DEPTH)))
         else $error("descriptor beyond the reserve behind desc_ready");
       assert (!(read_pending && &front_valid && !decode_taken))

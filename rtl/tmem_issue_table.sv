@@ -45,20 +45,6 @@ module tmem_issue_table
   output logic                           table_empty
 );
 
-  // A gate-level run starts from random register values, so the checks begin with the first reset.
-`ifndef SYNTHESIS
-  logic checking = 1'b0;
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      checking <= 1'b1;
-    end
-  end
-`else
-  logic checking;
-  assign checking = 1'b0;
-`endif
-
-
   localparam int ENTRIES = INFLIGHT_DEPTH;
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
   localparam int EPOCHS = 2 ** EPOCH_WIDTH;
@@ -305,7 +291,7 @@ module tmem_issue_table
     assign load_track_full[quadrant] = load_track_stored_full[quadrant] | (load_track_one_left[quadrant] & load_push[quadrant]);
 
     always_ff @(posedge clk) begin
-      if (checking && !reset) begin
+      if (!reset) begin
         assert (!(done_valid[quadrant] && done_kind[quadrant] == DONE_MMA && mma_track_empty[quadrant]))
           else $error("MMA done report with no MMA outstanding");
         assert (!(done_valid[quadrant] && done_kind[quadrant] == DONE_LOAD && load_track_empty[quadrant]))

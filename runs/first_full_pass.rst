@@ -102,10 +102,20 @@ routing, DRC, LVS, IR drop, clocks and the SDC checks. Three stay open::
 The slew misses are the enables of split clock gates: one enable net now
 reaches up to eight gate copies. The gate-level runs start from random
 register values, and four assertions of the issue partition check before the
-partition's first reset. They now begin with the first reset, in code that
-synthesis does not see; the netlist still changes (Yosys had kept the
-assertions' logic, 13,400 cells against 13,357), so the issue partition is
-synthesized again. A stage on the routed database (``flow/lib/eco.tcl``)
+partition's first reset. A first fix kept a flag in the RTL behind
+`` `ifndef SYNTHESIS``, which the sign-off design check refuses (the tools
+would read different code), and which also changed the synthesized netlist
+(13,357 cells against 13,400, since Yosys had kept the assertions' logic). The
+testbench now holds the design's assertions off (``$assertoff``) until the
+power-up reset has reached every register, and the RTL is that of the
+freeze. Run again (``--only gatesim``), the runs from random register values
+pass, and every run from all-ones registers fails as the register port leaves
+reset::
+
+  fail synth/test=regport: fails from ones: BENCH FAIL cycle 12: reg_ack rose
+    with no request
+
+This is not diagnosed yet. A stage on the routed database (``flow/lib/eco.tcl``)
 repairs slew, setup and hold with extracted parasitics at both corners and
 routes only the touched nets again; it has not run yet.
 

@@ -2170,6 +2170,10 @@ module tmem_tb;
     default_knobs();
     $display("test %s seed %0d clk %.3f ns reg_clk %.4f ns", test, seed, period_ns, reg_period_ns);
 
+    // A gate-level run starts from random register values, so the design's own assertions wait until the
+    // power-up reset has reached every register.
+    $assertoff(0, dut);
+
     fork
       forever begin
         #(period_ns * 0.5ns);
@@ -2191,6 +2195,7 @@ module tmem_tb;
 
     // power-up reset, both domains
     cycles(12);
+    $asserton(0, dut);
     #(random_phase() * 1ns);
     reg_rst_n = 1;
     cycles(2);

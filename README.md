@@ -16,10 +16,10 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 The design is **not signed off**. The quadrant is routed to GDS with no
 router violation, and its whole sign-off run (run 21) fails on three items
 only: setup by 3.1 ps, hold by 4.3 ps and 40 slew misses, all left to a
-repair on the routed database, plus the gate-level runs, which stop at an
-issue-partition assertion that checks before the first reset. The issue
-partition is being routed again on a fixed outline, and the top has its
-clock tree and global route but no detailed route yet. Figures name their
+repair on the routed database, plus the gate-level runs, which fail from
+all-ones registers as the register port leaves reset. The issue
+partition is being routed again with its pins clear of the supply straps, and
+the top has its clock tree and global route but no detailed route yet. Figures name their
 run in `runs/runs.csv`; layouts come from RTL commit `815aea8` (RTL freeze)
 with the flow of commit `1f792c8`.
 
@@ -66,9 +66,10 @@ Open, each listed in `signoff/pending` with its figure:
 - the quadrant's last setup, hold and slew misses; the repair stage on the
   routed database (`flow/lib/eco.tcl`, `make LEVEL-eco`) is written but has
   not run yet,
-- the gate-level runs: four assertions of the issue partition check before
-  the first reset; the fix is in the RTL (simulation only) and needs the issue
-  partition synthesized again, which is in progress,
+- the gate-level runs: from random register values they now pass, since the
+  testbench holds the design's assertions off during the power-up reset; from
+  all-ones registers every run fails at cycles 12 to 17 with `reg_ack` rising
+  with no request as the register port leaves reset, not yet diagnosed,
 - the issue partition's detailed route: its first one kept 8 spacing markers
   between north pins and M5 straps, so pins now keep two tracks from a strap
   and the partition is routed again,
@@ -80,9 +81,8 @@ Open, each listed in `signoff/pending` with its figure:
 - flat timing, the IR split and the scan shift simulation need every level
   routed; the clock report passes on the quadrant.
 
-RTL freeze is declared at commit `815aea8`. Since then the only RTL change is
-the simulation-only reset guard of the issue partition's assertions, made for
-the failing gate-level runs.
+RTL freeze is declared at commit `815aea8`, and the RTL has not changed
+since.
 
 ## Tools
 
