@@ -90,7 +90,10 @@ frozen with the outline, and *Integration notes*, Pin order, lists it.
 
 At every level the first and last 0.5 um of each edge carry no pin. On the
 first issue outline the router could not reach ``bcast_valid[0]`` at x = 0
-(DRT-0255).
+(DRT-0255). A pin also keeps one track from a supply strap on its layer, and
+in the issue partition two (``PIN_STRAP_CLEARANCE``), where its north pins
+one track from the 3.24 um M5 straps left spacing markers that detailed
+routing could not remove.
 
 Issue partition
 ---------------
