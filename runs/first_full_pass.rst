@@ -179,11 +179,31 @@ quadrants at FF (-91.6 ps at ``u_tc_rd_q0/spare_data[23]``): the chains were
 balanced at SS, and at FF the quadrants' registers run ahead of the top's.
 Balancing at both corners is the next step.
 
+The top's global route (run 23) had no overflow after its extra iterations,
+with setup +1.0 ps and hold +5.0 ps after 1,089 more hold buffers. Its first
+detailed-route iteration left 11,736 markers in 37 minutes at 5 threads,
+mostly M2 and M3 spacing among the hold buffers of the north strip (run 24).
+We stopped it, since the issue partition's new pins change the top's pins
+above it.
+
+Repair on the routed database
+-----------------------------
+
+The repair stage ran once on the quadrant (run 25). With the routed wires
+extracted it found 4 slew violations (7 buffers), could not repair the one
+setup miss (-6.7 ps in the flow's mode, where ``scan_en`` is free; the
+sign-off run reads -3.1 ps in func), and added 193 hold buffers for 180
+endpoints. 385 nets lost their wires. Detailed routing of them had not left
+its first iteration after 15 minutes, sharing the machine with two other
+routes, and did not finish in the session. The flow's repair found 4 slew nets
+where sign-off counts 40 pins over the limit; we have not yet found why the
+two counts differ.
+
 Not run or not reached
 ----------------------
 
 - The issue partition's second detailed route and the top's detailed route,
   GDS and sign-off run.
-- The repair stage on the routed database.
+- A finished repair on the routed database.
 - Flat timing, the IR split and the scan shift simulation, which need every
   level routed. The clock report ran on the quadrant only.

@@ -22,3 +22,5 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 21,tmem_quadrant,"routed to GDS, 0 router violations; sign-off OPEN (setup, hold, slew, gate-level runs)",29285,29657,4694.3,52.4,-3.1,-3.1,-4.3,0.00,0,first_full_pass.rst
 22,tmem_issue,detailed routing stopped in its 6th stubborn iteration with 8 spacing markers at north pins beside M5 straps,13400,14056,2009.4,53.9,0.2,0.0,5.0,0.00,8,first_full_pass.rst
 23,tmem,"clock tree with trunk, spine and partition chains (11,080 hold buffers); global route on the partitions' early views",16564,20270,,,,,5.0,0.00,,first_full_pass.rst
+24,tmem,"detailed routing on the partitions' early views stopped after its first iteration (11,736 markers in 37 minutes); superseded by the issue partition's new pins",16564,,,,1.0,0.0,5.0,0.00,11736,first_full_pass.rst
+25,tmem_quadrant,"repair on the routed database: 7 buffers on 4 slew nets, setup not repaired (-6.7 ps flow mode), 193 hold buffers, 385 nets to route again; detailed routing not finished in the session",29285,,,,-6.7,-6.7,4.5,,,first_full_pass.rst

@@ -65,8 +65,9 @@ from synthesis to GDS.
 Open, each listed in `signoff/pending` with its figure:
 
 - the quadrant's last setup, hold and slew misses; the repair stage on the
-  routed database (`flow/lib/eco.tcl`, `make LEVEL-eco`) is written but has
-  not run yet,
+  routed database (`flow/lib/eco.tcl`, `make LEVEL-eco`) ran its repairs once
+  (run 25) but its detailed route did not finish in the session, and it did
+  not repair the setup miss,
 - the gate-level runs: from random register values they now pass, since the
   testbench holds the design's assertions off during the power-up reset; from
   all-ones registers every run fails at cycles 12 to 17 with `reg_ack` rising
@@ -76,6 +77,7 @@ Open, each listed in `signoff/pending` with its figure:
   and the partition is routed again,
 - the top's detailed route, GDS and sign-off run; its clock tree needed
   11,080 hold buffers, mostly where the top captures from the quadrants at FF,
+  and a first detailed-route iteration left 11,736 markers (run 24),
 - the 53.14 um gap below the shorter issue partition (review row S6),
 - the quadrant's slices, of which up to 19% of the cells lie outside their
   bank's channel,
