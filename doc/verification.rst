@@ -94,10 +94,14 @@ the model and the transfers counted at the pins. A counter read in mid-traffic
 must lie between the counts at the rise of ``reg_req`` and at the rise of
 ``reg_ack``.
 
-The design's own assertions are held off (``$assertoff``) until the power-up
-reset has been low for 12 cycles. A gate-level run starts from random register
-values, and the issue partition's protocol assertions would otherwise fire
-before its reset has arrived.
+A gate-level run starts from random or all-ones register values, so the
+power-up sequence is written for it. Both resets start high and fall just
+after time zero, since the synchronizers' asynchronous clear acts on that
+edge, and each is held for at least four cycles of its own clock, as the
+interface requires (12 ``clk`` cycles, then five ``reg_clk`` edges). The
+design's own assertions are held off (``$assertoff``) until then, since the
+issue partition's protocol assertions would otherwise fire before its reset
+has arrived.
 
 A run that stops moving fails: 3,000 cycles without a transfer on any port
 while work is outstanding, a register access without an answer for 2,000

@@ -115,7 +115,14 @@ reset::
   fail synth/test=regport: fails from ones: BENCH FAIL cycle 12: reg_ack rose
     with no request
 
-This is not diagnosed yet. A stage on the routed database (``flow/lib/eco.tcl``)
+The bench held ``reg_rst_n`` low for 12 ``clk`` cycles at power-up, 2.4
+``reg_clk`` cycles against the interface's four, and both resets started low
+at time zero, so the synchronizers' asynchronous clear never saw an edge and
+all-ones registers stayed out of reset. The bench now raises both resets at
+time zero, drops them 1 ps later and holds ``reg_rst_n`` for five ``reg_clk``
+edges. The RTL bench passes all 12 runs, and from all-ones registers every run
+passes too. The quadrant's gate-level runs then passed, 24 of 24
+(``--only gatesim``). A stage on the routed database (``flow/lib/eco.tcl``)
 repairs slew, setup and hold with extracted parasitics at both corners and
 routes only the touched nets again; it has not run yet.
 

@@ -16,8 +16,8 @@ module tmem_tb;
 
   logic clk = 0;
   logic reg_clk = 0;
-  logic rst_n = 0;
-  logic reg_rst_n = 0;
+  logic rst_n = 1;
+  logic reg_rst_n = 1;
 
   // PINS
   logic desc_valid = 0;
@@ -2174,6 +2174,11 @@ module tmem_tb;
     // power-up reset has reached every register.
     $assertoff(0, dut);
 
+    // Both resets fall just after time zero. The synchronizers clear on that edge, as they would at power-up.
+    #1ps;
+    rst_n = 0;
+    reg_rst_n = 0;
+
     fork
       forever begin
         #(period_ns * 0.5ns);
@@ -2193,8 +2198,9 @@ module tmem_tb;
       end
     join_none
 
-    // power-up reset, both domains
+    // power-up reset, both domains, each held for at least four cycles of its own clock
     cycles(12);
+    repeat (5) @(posedge reg_clk);
     $asserton(0, dut);
     #(random_phase() * 1ns);
     reg_rst_n = 1;

@@ -16,8 +16,9 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 The design is **not signed off**. The quadrant is routed to GDS with no
 router violation, and its whole sign-off run (run 21) fails on three items
 only: setup by 3.1 ps, hold by 4.3 ps and 40 slew misses, all left to a
-repair on the routed database, plus the gate-level runs, which fail from
-all-ones registers as the register port leaves reset. The issue
+repair on the routed database. Its gate-level runs, which first failed, pass
+since the testbench's power-up sequence was fixed (24 of 24, `--only
+gatesim`). The issue
 partition is being routed again with its pins clear of the supply straps, and
 the top has its clock tree and global route but no detailed route yet. Figures name their
 run in `runs/runs.csv`; layouts come from RTL commit `815aea8` (RTL freeze)
@@ -68,10 +69,6 @@ Open, each listed in `signoff/pending` with its figure:
   routed database (`flow/lib/eco.tcl`, `make LEVEL-eco`) ran its repairs once
   (run 25) but its detailed route did not finish in the session, and it did
   not repair the setup miss,
-- the gate-level runs: from random register values they now pass, since the
-  testbench holds the design's assertions off during the power-up reset; from
-  all-ones registers every run fails at cycles 12 to 17 with `reg_ack` rising
-  with no request as the register port leaves reset, not yet diagnosed,
 - the issue partition's detailed route: its first one kept 8 spacing markers
   between north pins and M5 straps, so pins now keep two tracks from a strap
   and the partition is routed again,
