@@ -23,7 +23,7 @@ partition is being routed again with its pins clear of the supply straps, and
 the top has its clock tree and global route but no detailed route yet. Figures name their
 run in `runs/runs.csv`; layouts come from RTL commit `815aea8` (RTL freeze)
 with the flow of commit `1f792c8`. `make ci` passed on a clean clone of commit
-`f64364f` with an empty HOME (8 passed, 0 failed, 19 minutes).
+`1060bdb` with an empty HOME (8 passed, 0 failed, 24 minutes).
 
 ## Targets and results
 
