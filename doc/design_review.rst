@@ -228,13 +228,17 @@ script that must show it, and results are recorded in ``runs/``.
        across 53.14 um for 73.44 um of height, against the 12 um channel
        limit.
      - high
-     - None yet. The next outline goes back to full height with the plan's
-       fall-back (broadcast and done pins at the north ends of the side
-       edges), and must first route globally. The channel rule of the
-       floorplan check missed this gap, since it took the nearest neighbour
-       over a macro's whole height. It now measures each side band by band
-       and fails on this floorplan.
-     - Open: ``check_floorplan.tmem.channels`` in ``signoff/pending``.
+     - The issue partition is now as tall as a quadrant at the same width,
+       40.176 x 187.92 um, so no channel below it remains, and ``bar_``
+       leaves its south edge into the south strip as the plan has it. Its
+       north pins stay where they were (27% of the edge's tracks), so the
+       plan's fall-back of side pins is not needed. Its utilization falls to
+       30.6% against 54%, which stands in ``signoff/pending``. The channel
+       rule of the floorplan check missed the gap at first, since it took
+       the nearest neighbour over a macro's whole height; it now measures
+       each side band by band.
+     - Floorplan check of the top (``make tmem-check``), channel rule;
+       ``check_floorplan.tmem_issue.utilization`` in ``signoff/pending``.
    * - S7
      - The north strip is 12.15 um tall, over 12 um.
      - low

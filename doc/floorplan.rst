@@ -4,9 +4,9 @@ Floorplan
 The block is a row of five hardened partitions under one top. Each quadrant
 holds eight accumulator banks in two tiers, each bank with its column
 buffers (its slice) in a channel on its pin side, and sends all of its ports
-north. The issue partition is shorter than the quadrants and stacks its three
+north. The issue partition is as tall as the quadrants and stacks its three
 register files under its north edge. The top places the partitions side by
-side with their north edges on one line, keeps its port registers in a strip
+side between a south and a north strip, keeps its port registers in the strip
 above them and its register port and scan in channels at the sides. The
 outline was set at RTL freeze and is fixed from then on. The scripts are
 under ``flow/``, one folder per level.
@@ -112,22 +112,32 @@ pin side.
    * - item
      - value
    * - die
-     - 40.176 x 114.48 um, core from y = 0.27 to 114.21 um
+     - 40.176 x 187.92 um, core from y = 0.27 to 187.65 um
    * - register files
-     - x = 31.806 um, word w at y = 78.192 - 28.032 w um, top edge 8.02 um
+     - x = 31.806 um, word w at y = 151.632 - 28.032 w um, top edge 8.02 um
        below the core top
    * - free area
-     - 3,785 um2 (core 40.176 x 113.94 = 4,578, less 702 of macros and 91 of
+     - 6,735 um2 (core 40.176 x 187.38 = 7,528, less 702 of macros and 91 of
        keep-outs)
 
 The partition routes on M1 to M5, so its nets run north and south on M3 and
-M5 alone. A quadrant-tall outline of the same area (24.624 x 187.92 um) was
-placed and globally routed first. Global placement estimated 15.4% of the
-routing tiles over capacity, and global routing was still removing overflow
-in its 20th of 30 extra iterations when we stopped it: a block 24.6 um wide
-whose nets run 187 um north-south has too few vertical tracks. The partition
-is therefore shorter and wider. Global routing of the 40.176 um outline has no
-overflow, with M3 at 66%.
+M5 alone. It has had three outlines:
+
+- 24.624 x 187.92 um, quadrant-tall at 54%. Global placement estimated 15.4%
+  of the routing tiles over capacity, and global routing was still removing
+  overflow in its 20th of 30 extra iterations when we stopped it: a block
+  24.6 um wide whose nets run 187 um north-south has too few vertical
+  tracks.
+- 40.176 x 114.48 um, at 54% (53.9% placed), set at RTL freeze. It routed
+  globally without overflow, but it left 53.14 um between ``u_quadrant1``
+  and ``u_quadrant2`` below it, against the 12 um channel limit (review
+  row S6).
+- 40.176 x 187.92 um, the present one: as tall as a quadrant, as the plan
+  has it, and as wide as the second. No channel beside or below it exceeds
+  12 um, and ``bar_`` leaves its south edge in the south strip. Its
+  utilization at placement is 30.6% against 54%, a listed miss: of the three
+  limits on this outline (54%, full height, channels of 12 um), the routable
+  outlines meet two. Global routing has no overflow (M3 at 38%).
 
 North edge, west to east: broadcast, credits and done reports (69 pins);
 descriptors and commands bit by bit (``desc_data[b]``, ``tc_cmd_data[b]``),
@@ -148,8 +158,7 @@ Top
      - derivation
    * - partitions
      - u_quadrant0, u_quadrant1, u_issue, u_quadrant2, u_quadrant3 at
-       x = 10.8, 130.464, 250.128, 296.784, 416.448 um; quadrants at
-       y = 6.48 um, u_issue at y = 79.92 um
+       x = 10.8, 130.464, 250.128, 296.784, 416.448 um, all at y = 6.48 um
      - origins on a 0.432 um grid, where the M3 and M5 tracks and the sites
        of both levels coincide, so the partitions' north pins lie on the
        top's tracks; every north edge at y = 194.4 um
@@ -160,9 +169,6 @@ Top
    * - strips
      - south 6.21 um, north 11.88 um (port registers)
      -
-   * - under u_issue
-     - 40.176 x 73.44 um
-     - room for top cells between the south strip and the issue partition
    * - die
      - 536.112 x 206.55 um, aspect 2.596
      - 10.8 + 4 x 113.184 + 40.176 + 5 x 6.48 wide; 0.27 + 6.21 + 187.92 +
@@ -329,11 +335,13 @@ width grows: four columns of 28.296 um, each an 11.576 um channel (below the
 measures 52.4%, within its 2 points of 52%.
 
 The issue partition placed 2,058 um2, 39% of the first outline against 54%.
-Its new outline, 40.176 x 114.48 um, has 3,785 um2 of free area, so
-2,058 um2 is 54.4%, and the floorplan check measures 53.9% on the globally
-placed database of the freeze RTL. Its north edge lines up with the
-quadrants' north edges, so it stands at y = 79.92 um in the top and leaves
-73.44 um below it for top cells.
+The outline set at freeze, 40.176 x 114.48 um, had 3,785 um2 of free area,
+so 2,058 um2 was 54.4%, and the floorplan check measured 53.9% on the
+globally placed database of the freeze RTL. It stood at y = 79.92 um in the
+top and left a 53.14 um gap between its neighbours below it (review row
+S6). The outline was then made quadrant-tall at the same width,
+40.176 x 187.92 um: the floorplan check measures 30.6% on its placed
+database (run 27), a miss that stands in ``signoff/pending``.
 
 With the first channels of 8.64 um the top would be 546.9 um wide, 2.65:1.
 The channels between partitions and the east channel were narrowed to

@@ -479,8 +479,8 @@ The partitions stand in one row from west to east: ``u_quadrant0``,
 partition sits in the middle to shorten the broadcast. All five north edges
 lie on one line under an 11.88 um strip along the die's north edge, which
 holds the port registers above the partition that each serves. The issue
-partition is shorter than the quadrants, so ``bar_`` leaves its south edge
-and crosses the top's area below it to the south pins. The south strip is
+partition is as tall as the quadrants, so ``bar_`` leaves its south edge
+straight into the south strip and its pins. The south strip is
 6.21 um, the west channel holds the register port, and the channels between
 partitions carry the broadcast, the clock trunk and scan. No channel, inside
 a partition or between them, is wider than 12 um.
@@ -566,8 +566,13 @@ The partition routes on M1 to M5. A quadrant-tall outline of the needed area
 estimated 15.4% of the routing tiles over capacity, and global routing was
 still removing overflow in its 20th of 30 extra iterations when it was
 stopped, because M1 to M5 leave too few vertical tracks in a block 24.6 um
-wide whose nets run 187 um north-south. The partition is therefore
-40.176 x 114.48 um, and its global routing has no overflow (M3 at 66%).
+wide whose nets run 187 um north-south. The outline set at freeze was
+therefore 40.176 x 114.48 um at 54%, which routed globally without overflow
+(M3 at 66%) but left a 53.14 um gap between ``u_quadrant1`` and
+``u_quadrant2`` below it, against the 12 um channel limit. The partition is
+now 40.176 x 187.92 um, as tall as a quadrant and as wide as the freeze
+outline. Its global routing has no overflow (M3 at 38%), and its
+utilization is below 54%:
 
 .. list-table::
    :header-rows: 1
@@ -576,8 +581,8 @@ wide whose nets run 187 um north-south. The partition is therefore
      - derivation
      - um2
    * - core
-     - 40.176 x 113.94
-     - 4,578
+     - 40.176 x 187.38
+     - 7,528
    * - macros
      - 3 x 8.36 x 28
      - 702
@@ -585,17 +590,20 @@ wide whose nets run 187 um north-south. The partition is therefore
      - 3 x 1.08 x 28
      - 91
    * - free
-     - 4,578 - 702 - 91
-     - 3,785
+     - 7,528 - 702 - 91
+     - 6,735
    * - cells at 54%
-     - 0.54 x 3,785
-     - 2,044
+     - 0.54 x 6,735
+     - 3,637
    * - cells placed, RTL before the freeze (run 13), taps included
-     - 54.4% of 3,785
+     - 30.6% of 6,735
      - 2,058
 
-The floorplan check measures 53.9% on the globally placed database of the
-freeze RTL, which places 2,009.4 um2 of cells.
+The floorplan check measures 30.6% on the placed database of this outline
+(run 27). Of the outline's three limits (54%, full height, channels of at
+most 12 um), each routable outline so far meets two: the 54% outlines are
+either too narrow to route or too short for the channel limit. The miss
+stands in ``signoff/pending``.
 
 Die
 ~~~
@@ -631,9 +639,9 @@ Die
      - 536.112
 
 The height is 0.27 + 6.21 + 187.92 + 11.88 + 0.27 = 206.55 um, so the die is
-536.112 x 206.55 um, 2.60:1 and 0.111 mm2. Of this, 21,056 um2 lies outside
-the partitions for the top's cells, including 40.176 x 73.44 um under the
-issue partition, whose north edge stands at y = 194.4 um like the quadrants'.
+536.112 x 206.55 um, 2.60:1 and 0.111 mm2. Of this, 18,106 um2 lies outside
+the partitions for the top's cells. Every partition stands at y = 6.48 um,
+and every north edge at y = 194.4 um.
 
 Resizing at freeze changes mostly widths, since the two tiers of banks fix
 the quadrants' height. The limit of 2.4:1 to 2.6:1 allows 495.7 to 537.0 um

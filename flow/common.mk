@@ -57,11 +57,21 @@ export PRE_CTS_TCL = flow/lib/pre_cts.tcl
 export POST_CTS_TCL = flow/lib/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Flat timing reads hold inside a block a few picoseconds worse than the block alone, so hold is repaired to 5 ps.
+# Margins for the repairs from the tree on. The flow's parasitics are estimates until the last stage, and the
+# quadrant's first routed run (run 21) missed sign-off by 3.1 ps of setup, 4.3 ps of hold and 33 ps of slew on
+# clock-gate enables that the flow had passed. Flat timing also reads hold inside a block a few picoseconds worse
+# than the block alone. A hold margin of 15 ps everywhere took the quadrant's hold repair past its buffer limit
+# (7,429 buffers, 7,558 endpoints, mostly scan links between split clock gates), so the margin stays 5 ps and the
+# quadrant's SDC adds the rest at its bank clock pins in the flow alone.
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 5
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # ROUTING
 
 # FINISHING
+# The final extraction, whose SPEF the reports and the partitions' views read, gives each cut its resistance.
+export PRE_FINAL_REPORT_TCL = flow/lib/cut_resistance.tcl
 # The macros have no layout of their own in the kit.
 export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*

@@ -1,12 +1,16 @@
 # REPAIR ON THE ROUTED DATABASE
-# Timing and slew are read from the routed wires, at both corners, and the last misses are repaired with the
-# router's own incremental mode: only nets whose pins changed or moved lose their wires and are routed again.
+# Timing and slew are read from the routed wires, at both corners. Where a level sets ECO_REPAIR = 1, the last
+# misses are repaired with the router's own incremental mode: only nets whose pins changed or moved lose their
+# wires and are routed again. On the quadrant (run 25) that detailed route reported 461,277 markers a third of the
+# way into its first iteration, on nets that the repair had not touched, so no level sets it yet and the stage
+# only reports.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS OF THE ROUTED WIRES
+source flow/lib/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -15,6 +19,13 @@ foreach corner {slow fast} {
 }
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) != 1} {
+  utl::info FLW 991 "ECO: no repair on this level"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  return
+}
 
 # REPAIR
 # Filler cells leave. After the repair every cell that kept its master and place is locked, so that only new

@@ -82,7 +82,13 @@ if {[info exists ::env(CLOCK_TCL)]} {
 # Port budgets follow the tree, so the SDC is read again once the tree is built, then setup and hold are repaired.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::env(CLOCK_MARGIN_TCL)]} {
+  source $::env(CLOCK_MARGIN_TCL)
+}
 estimate_parasitics -placement
+
+# The split clock gates share their enable and test-enable nets, which nothing has buffered since the split.
+repair_design_helper
 if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
   repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 } else {

@@ -2,9 +2,10 @@
 # The partitions' clock pins are taken off the tree before it is built. Each gets a chain of its own from a
 # buffer at the clk port, north through the channel beside the issue partition and along the north strip, so
 # that it is clocked earlier than the top's registers by its own insertion delay (the middle of the views'
-# min_clock_tree_path and max_clock_tree_path). The top's register tree is then held back by a delay chain at its root, so that the top's
-# port registers and the partitions' registers are clocked together. Latencies are measured at the slow corner
-# with placement parasitics.
+# min_clock_tree_path and max_clock_tree_path). The top's register tree is then held back by a delay chain at its
+# root, so that the top's port registers and the partitions' registers are clocked together. Latencies are
+# measured with placement parasitics at the slow and the fast corner, and each chain's length is chosen for the
+# smaller of the two corners' skews, since the top captures from the partitions at the fast corner.
 set block [ord::get_db_block]
 set repeater [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -24,11 +25,11 @@ proc add_buffer {block master input x y} {
   return $output
 }
 
-# Clock arrival at a partition's registers behind its pin, from its slow view: the middle of the view's
-# shortest and longest clock tree paths, since its port registers lie near the middle of its spread.
-proc insertion_delay {master} {
-  foreach lib $::env(MACRO_SLOW_LIBS) {
-    if {[file tail $lib] ne "${master}_slow.lib"} {
+# Clock arrival at a partition's registers behind its pin, from its view at one corner (slow or fast): the middle
+# of the view's shortest and longest clock tree paths, since its port registers lie near the middle of its spread.
+proc insertion_delay {master {corner slow}} {
+  foreach lib $::env(MACRO_[string toupper $corner]_LIBS) {
+    if {[file tail $lib] ne "${master}_${corner}.lib"} {
       continue
     }
     set text [read [set channel [open $lib]]]
@@ -47,18 +48,18 @@ proc insertion_delay {master} {
   utl::error FLW 970 "No clock tree paths for $master"
 }
 
-proc slow_arrival {pin} {
+proc arrival {pin {corner slow}} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  return [expr {[dict get $times clk slow] * 1e12}]
+  return [expr {[dict get $times clk $corner] * 1e12}]
 }
 
-proc register_mean {} {
+proc register_mean {{corner slow}} {
   set latencies [::clock_arrival::latencies {tmem_quadrant tmem_issue}]
   set sum 0.0
   set count 0
   dict for {pin corners} [dict get $latencies clk] {
-    set sum [expr {$sum + [dict get $corners slow]}]
+    set sum [expr {$sum + [dict get $corners $corner]}]
     incr count
   }
   return [expr {$sum / $count * 1e12}]
@@ -213,37 +214,57 @@ if {[info exists ::regional_taps]} {
 }
 
 # BALANCE
-# Each partition's registers are clocked at its pin's arrival plus its insertion delay. The earlier ones get a
-# delay chain ahead of their head buffer, and the register tree is held back to the latest.
-set latest 0.0
-foreach entry $partitions {
+# Each partition's registers are clocked at its pin's arrival plus its insertion delay, at each corner. A delay
+# stage adds about 22 ps at the slow corner and the top tree's fast-to-slow ratio of that at the fast corner. For
+# each partition the difference k between its own chain and the register tree's is the whole number of stages that
+# makes the larger of its two corners' skews against the top's registers smallest. The register tree's chain is
+# then as long as the most negative k needs.
+proc partition_skews {block entry} {
   lassign $entry inst_name pin first insertion
-  set at [expr {[slow_arrival "$inst_name/[[$pin getMTerm] getName]"] + $insertion}]
-  dict set reach $inst_name $at
-  set latest [expr {max($latest, $at)}]
+  set master [[[$block findInst $inst_name] getMaster] getName]
+  set pin_name "$inst_name/[[$pin getMTerm] getName]"
+  return [list [expr {[arrival $pin_name slow] + $insertion - [register_mean slow]}] \
+    [expr {[arrival $pin_name fast] + [insertion_delay $master fast] - [register_mean fast]}]]
 }
-set stage_delay 22.0
+
+set stage_slow 22.0
+set stage_fast [expr {$stage_slow * [register_mean fast] / [register_mean slow]}]
+set offsets {}
+foreach entry $partitions {
+  set inst_name [lindex $entry 0]
+  lassign [partition_skews $block $entry] skew_slow skew_fast
+  set best 0
+  set best_cost 1e9
+  for {set k -40} {$k <= 40} {incr k} {
+    set cost [expr {max(abs($skew_slow + $k * $stage_slow), abs($skew_fast + $k * $stage_fast))}]
+    if {$cost < $best_cost} {
+      set best $k
+      set best_cost $cost
+    }
+  }
+  dict set offsets $inst_name $best
+  utl::info FLW 972 "$inst_name: registers [format %+.0f $skew_slow] ps (slow) and [format %+.0f $skew_fast] ps\
+    (fast) from the top's, $best stages against the register tree"
+}
+set tree_count [expr {max(0, -[tcl::mathfunc::min 0 {*}[dict values $offsets]])}]
 foreach entry $partitions {
   lassign $entry inst_name pin first insertion
-  set count [expr {int(round(($latest - [dict get $reach $inst_name]) / $stage_delay))}]
+  set count [expr {[dict get $offsets $inst_name] + $tree_count}]
   if {$count > 0} {
     set input [[$first findITerm A] getNet]
     [$first findITerm A] disconnect
     [$first findITerm A] connect [delay_chain $block $delay_cell $input $count $port_x $port_y]
   }
-  utl::info FLW 972 "$inst_name: registers at [format %.0f [dict get $reach $inst_name]] ps, $count delay stages"
 }
-set registers [register_mean]
-set count [expr {int(round(($latest - $registers) / $stage_delay))}]
-if {$count > 0} {
+if {$tree_count > 0} {
   $tree_root disconnect
-  $tree_root connect [delay_chain $block $delay_cell $port_net $count $port_x $port_y]
+  $tree_root connect [delay_chain $block $delay_cell $port_net $tree_count $port_x $port_y]
 }
-utl::info FLW 973 "Top registers at [format %.0f $registers] ps against partitions at [format %.0f $latest] ps, $count delay stages"
+utl::info FLW 973 "Register tree held back by $tree_count delay stages"
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 974 "Top registers at [format %.0f [register_mean]] ps after the delay"
 foreach entry $partitions {
-  lassign $entry inst_name pin first insertion
-  utl::info FLW 975 "$inst_name: registers at [format %.0f [expr {[slow_arrival $inst_name/[[$pin getMTerm] getName]] + $insertion}]] ps"
+  lassign [partition_skews $block $entry] skew_slow skew_fast
+  utl::info FLW 975 "[lindex $entry 0]: registers [format %+.0f $skew_slow] ps (slow) and [format %+.0f $skew_fast] ps\
+    (fast) from the top's after the delay"
 }

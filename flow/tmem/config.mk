@@ -16,8 +16,8 @@ export SCAN_EXCLUDE = *hold_stage* *_sync/stage*
 
 # FLOORPLAN
 # One row of partitions between a 6.48 um south strip and an 11.88 um north strip, with 6.48 um channels between
-# them, a 10.8 um west channel for the register port and a 6.48 um east channel for scan. The issue partition is
-# shorter than the quadrants and leaves room for top cells below it.
+# them, a 10.8 um west channel for the register port and a 6.48 um east channel for scan. Every partition is as
+# tall as a quadrant.
 export DIE_AREA = 0 0 536.112 206.55
 export CORE_AREA = 0 0.27 536.112 206.28
 export FOOTPRINT_TCL = flow/tmem/floorplan.tcl

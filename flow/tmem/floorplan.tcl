@@ -6,9 +6,9 @@ set core_x0 [dbu_to_um [$core xMin]]
 
 # PARTITIONS
 # One row from west to east, the issue partition in the middle to shorten the broadcast. Every partition's north
-# edge lies on one line under the north strip, so the shorter issue partition leaves room below it. Origins sit on
-# a 0.432 um grid in x, where the M3 and M5 tracks and the sites of both levels line up, so the partitions' north
-# pins fall on the top's tracks, and on a 2.16 um grid in y.
+# edge lies on one line under the north strip, and a partition shorter than a quadrant would leave room below
+# it. Origins sit on a 0.432 um grid in x, where the M3 and M5 tracks and the sites of both levels line up, so the
+# partitions' north pins fall on the top's tracks, and on a 2.16 um grid in y.
 set south_strip 6.48
 set west_channel 10.8
 set channel 6.48

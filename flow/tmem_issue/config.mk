@@ -7,10 +7,11 @@ include flow/common.mk
 
 # FLOORPLAN
 # An 8 um pin band under the north edge and the descriptor queue's three register files stacked against the east
-# edge. The outline is set for 54% utilization at RTL freeze (doc/floorplan.rst). The partition is shorter than a
-# quadrant and wider, because a quadrant-tall outline of that area left too few vertical tracks.
-export DIE_AREA = 0 0 40.176 114.48
-export CORE_AREA = 0 0.27 40.176 114.21
+# edge. The partition is as tall as a quadrant, so that no channel beside or below it exceeds 12 um, and as wide as
+# its north pins need (doc/floorplan.rst). It is therefore below the 54% utilization that the outline was to
+# follow.
+export DIE_AREA = 0 0 40.176 187.92
+export CORE_AREA = 0 0.27 40.176 187.65
 export FOOTPRINT_TCL = flow/tmem_issue/floorplan.tcl
 export PDN_TCL = flow/tmem_issue/pdn.tcl
 export POST_PDN_TCL = flow/tmem_issue/pins.tcl

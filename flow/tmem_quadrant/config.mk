@@ -21,3 +21,5 @@ export PLACE_DENSITY = 0.70
 
 # CLOCK TREE
 export MACRO_CLOCK_PINS = fakeram_256x128/clk
+# The bank clock pins carry more hold uncertainty in the tree stage's repair than in the SDC.
+export CLOCK_MARGIN_TCL = flow/tmem_quadrant/clock_margin.tcl
