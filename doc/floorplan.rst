@@ -253,17 +253,34 @@ through a ``BUFx4_ASAP7_75t_L`` of its own beside the pin, driven from the
 nearest leaf that clocks clock gates. The buffer's delay is about the gate's,
 so a macro is clocked with the gated registers that write it. The SDC is then
 read again, so that port budgets count from the mean clock arrival at the
-registers, and setup and hold are repaired. Hold is repaired to 5 ps at both
-corners, because flat timing reads hold inside a partition a few picoseconds
-worse than the partition alone.
+registers, and setup and hold are repaired. Slew and capacitance are
+repaired first, since the split gates share their enable nets. Setup is
+repaired to 15 ps and hold to 5 ps at both corners, slew to 20% under the
+limit and capacitance to 10%; in the quadrant the bank clock pins carry 15 ps
+more hold uncertainty in this repair alone
+(``flow/tmem_quadrant/clock_margin.tcl``). These margins follow the first
+routed quadrant (run 21), which missed sign-off by 3.1 ps of setup, 4.3 ps of
+hold at bank inputs and up to 33 ps of slew at split gates' enables. A hold
+margin of 15 ps everywhere took the quadrant's repair past its buffer limit.
 
-At the top, the partitions' clock pins stay on the tree. The tree builder
-balances them with the insertion delay that the partitions' views give
-(``max_clock_tree_path`` at SS from the globally routed views: 365 ps for the
-quadrant, 246 ps for the issue partition), so the top's port registers are
-clocked with the partitions' registers behind them. ``clk`` enters on the
-south edge in the channel west of the issue partition. The run record *Clock
-tree: clock gates and macro clock pins* compares the trees that were tried.
+The top builds its own trunk and spine (``flow/tmem/clock_spine.tcl``):
+``clk`` enters on the south edge in the channel west of the issue partition,
+a trunk runs north to the north strip, and a three-level spine along the
+strip feeds eight taps; registers away from the strip hang on four regional
+taps, each behind a delay chain that matches the strip. The tree builder
+builds only the local trees below the taps and the ``reg_clk`` tree. After
+the tree (``flow/tmem/clock.tcl``), each partition's clock pin gets a chain
+of its own from the port, so that the partition's registers, clocked at its
+pin's arrival plus the insertion delay that its view gives, meet the top's
+port registers. Each chain's length is chosen for the smaller of the skews
+at the slow and the fast corner, and the top's register tree is held back
+by a delay chain at its root. On the placed top of run 29 the partitions'
+registers then stand within 16 ps of the top's at the slow corner and 6 ps
+at the fast corner. Every clock net and every clock buffer is then marked
+do-not-touch, since the setup repair of run 28 had cloned a regional tap's
+buffer and hung registers on the clone ahead of the tap's delay chain. The
+run record *Clock tree: clock gates and macro clock pins* compares the trees
+that were tried on the quadrant.
 
 Placement of the first outline
 ------------------------------

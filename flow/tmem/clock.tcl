@@ -125,6 +125,34 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLONED SPINE BUFFERS
+# The tree builder's clock-net repair may clone a spine buffer and hang part of its loads on the clone, which
+# stays on the buffer's input net. A regional tap's delay chain, added below ahead of the buffer, would then miss
+# those loads (run 28: clone_1_clkbuf_spine_19, 230 ps early). Each clone's loads go back to its original.
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(clkbuf_spine_[0-9]+)$} [$inst getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    utl::error FLW 978 "No original $original_name for [$inst getName]"
+  }
+  set target [[$original findITerm Y] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set moved 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+  }
+  utl::info FLW 979 "[$inst getName]: $moved loads back on $original_name"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+estimate_parasitics -placement
+
 # REGIONAL TAPS
 # The registers away from the strip hang on regional taps fed from the trunk, fewer levels from the root than
 # the strip's, and each tap gets a delay chain ahead of it to match the strip.
@@ -268,3 +296,47 @@ foreach entry $partitions {
   utl::info FLW 975 "[lindex $entry 0]: registers [format %+.0f $skew_slow] ps (slow) and [format %+.0f $skew_fast] ps\
     (fast) from the top's after the delay"
 }
+
+# THE TREE STAYS AS BUILT
+# The repairs after the tree must not change it. Without this, the setup repair of run 28 cloned the regional
+# tap buffer clkbuf_spine_19 and hung part of its registers on the clone, ahead of the tap's delay chain, so they
+# were clocked 230 ps early and their scan links needed 17 hold buffers each; and the slew repair put a buffer
+# into the spine. Every net from a clock port through buffers and clock gates to the registers, and every buffer
+# or inverter that drives one, is marked do-not-touch, which the database keeps for the later stages. The clock
+# gates stay free: the slew repair must buffer their enable nets, which it cannot do before untouchable loads.
+set untouched 0
+set pending {}
+foreach port {clk reg_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+set seen {}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  $net setDoNotTouch 1
+  incr untouched
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      if {[regexp {^(BUF|INV)} $master]} {
+        $inst setDoNotTouch 1
+      }
+      continue
+    }
+    set output ""
+    if {[regexp {^(BUF|INV)} $master]} {
+      set output [$inst findITerm Y]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output ne "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend pending [$output getNet]
+    }
+  }
+}
+utl::info FLW 977 "$untouched clock nets and their drivers marked do-not-touch"

@@ -7,8 +7,10 @@ module tmem_scanshift_tb;
   localparam int REPORT_LIMIT = 4;    // wrong bits printed per chain
 
   // SHIFT CLOCK
-  // 100 MHz. The register-port clock of the top runs in phase with it, as in shift mode.
-  logic clk = 1'b0;
+  // 100 MHz. The register-port clock of the top runs in phase with it, as in shift mode. The clock starts high and
+  // falls first, so every cell model sees a known level before the first rising edge; a clock that starts low
+  // gives no event at time zero, and the flop models then take the first rise for an edge from X.
+  logic clk = 1'b1;
 
   always #5 clk = ~clk;
 
@@ -75,6 +77,7 @@ module tmem_scanshift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = pattern(chain, 0);
     end
+    @(negedge clk);
 
     for (int edges = 1; edges <= longest + EXTRA_BITS; edges++) begin
       @(negedge clk);
