@@ -2,8 +2,9 @@
 # Timing and slew are read from the routed wires, at both corners. Where a level sets ECO_REPAIR = 1, the last
 # misses are repaired with the router's own incremental mode: only nets whose pins changed or moved lose their
 # wires and are routed again. On the quadrant (run 25) that detailed route reported 461,277 markers a third of the
-# way into its first iteration, on nets that the repair had not touched, so no level sets it yet and the stage
-# only reports.
+# way into its first iteration, on nets that the repair had not touched: the extraction before it had rewritten
+# the routed wires (below). The repair branch still extracts in the same session, so no level sets it yet and
+# the stage only reports.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -23,9 +24,12 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
+# Extraction rewrites the routed wires in memory and drops the router's patches (run 26 read 7,511 M2 minimum-area
+# misses in sign-off after a database written here), so a level without repair passes the routed database on
+# as it was written by the router, and this session writes no database.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) != 1} {
   utl::info FLW 991 "ECO: no repair on this level"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
 } else {
   # REPAIR
   # Filler cells leave. After the repair every cell that kept its master and place is locked, so that only new
