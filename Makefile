@@ -74,7 +74,7 @@ $(call stamps,$(1))/grt.sha $(call stamps,$(1))/route.sha: FORCE
 	$$(call write_hash,$(wildcard flow/$(1)/route.tcl),$$(call settings_upto,$(1),FINISHING),$(DONT_USE))
 
 $(call stamps,$(1))/eco.sha: FORCE
-	$$(call write_hash,flow/lib/eco.tcl flow/lib/cut_resistance.tcl,$$(call settings_upto,$(1),FINISHING),$(DONT_USE))
+	$$(call write_hash,flow/lib/eco_extract.tcl flow/lib/eco.tcl flow/lib/cut_resistance.tcl,$$(call settings_upto,$(1),FINISHING),$(DONT_USE))
 
 $(call stamps,$(1))/final.sha: FORCE
 	$$(call write_hash,flow/lib/cut_resistance.tcl,cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))
@@ -109,8 +109,10 @@ $(call stamps,$(1))/route.done: $(call stamps,$(1))/route.sha $(call stamps,$(1)
 	$$(call orfs_late,$(1),1) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
-# The last misses are repaired on the routed database, and the finishing stages read its result.
+# The last misses are repaired on the routed database, and the finishing stages read its result. The routed
+# timing is read in a session of its own, since extraction spoils the wires of the database in memory.
 $(call stamps,$(1))/eco.done: $(call stamps,$(1))/eco.sha $(call stamps,$(1))/route.done
+	$$(call orfs_late,$(1),1) run RUN_SCRIPT=flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$$(call orfs_late,$(1),1) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb
 	touch $$@

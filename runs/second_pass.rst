@@ -129,3 +129,77 @@ in gate order after the split would remove most of these; it is not done
 yet. The others serve the ports' hold budgets of 0 ps.
 
 Global routing has no overflow (M3 at 26.7%).
+
+Quadrant after routing (run 26)
+-------------------------------
+
+Detailed routing took 2 h 57 min at 8 threads, beside the other levels'
+runs, and ended with no marker (10,109 after the first iteration, 1,138,
+725, 3, 0). The flow's report-only repair stage then read, from its own
+extraction with cut resistance::
+
+  worst slack max 6.19
+  worst slack min -7.62
+
+and no slew or capacitance miss. The first sign-off run on this database
+failed routing and LVS::
+
+  fail rules/Min_Area/M2: 7511 in .../routing/violations.txt
+  fail rules/Corner_Spacing/M3: 1927 in .../routing/violations.txt
+  fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS
+
+although the router had ended clean. The repair stage had extracted and then
+written the database, and extraction rewrites the routed wires in memory and
+drops the router's patches (the stock final report writes its database before
+it extracts). The stage now copies the router's database when it repairs
+nothing, and reads routed timing in a session of its own
+(``flow/lib/eco_extract.tcl``) that writes no database. The same rewrite is
+the likely cause of run 25's 461,277 markers, since that repair extracted and
+then routed in one session; it has not been shown by a run.
+
+On the router's own database, sign-off passes every check but hold
+(figures from its report)::
+
+  setup_slack_func_SS_ns 0.011594      hold_slack_func_SS_ns 0.012361
+  setup_slack_shift_SS_ns 7.488311     hold_slack_func_FF_ns -0.009135
+  fail hold/func/FF: -0.009135 ns (at least 0), tc_wb_data[195] to
+       u_slice6/g_entry[0].g_beat[2].write_lanes[3]$_DFF_P_/D; 4 of 16238 endpoints miss
+  power_mw 82.49   ir_drop_pct 0.63   port_skew_ns 0.043   clock_skew_ns 0.082
+  PASS drc, lvs, routing, gatesim (24 of 24), equiv, crossings, electrical, ir, power
+
+The four endpoints capture ``tc_wb_data`` through two hold buffers and an
+input buffer, with a hold budget of 0 ps at the port, and their registers
+are clocked 49 ps after the mean of the registers' clock arrival. The setup
+miss of run 21 (-3.1 ps) and its 40 slew misses are gone. The quadrant's
+pending row for slew was removed, and the first run's electrical check
+failed only on that stale row.
+
+The project's own clock report on the routed quadrant::
+
+  registers           7359    309.2    358.6    390.9     81.7
+  port registers      2713    315.5    362.5    390.9     75.4
+  PASS port registers within 50.0 ps of their mean: 47.0 ps at worst
+
+Issue partition routing (run 27)
+--------------------------------
+
+Detailed routing at 6 threads went from 6,518 markers to 1,314, 1,098, 97,
+24, 12, 10 and 10, and to 1 after the first iteration on stubborn tiles,
+which alone took 42 minutes and 14.9 GB. The markers were metal spacing on
+M3 and short circuits on M4 in the north band, where placement at a density
+of 0.70 packs the cells near the pins on an outline that is 30.6% used.
+
+Top detailed routing (run 29)
+-----------------------------
+
+At 8 threads, beside the two partitions' routers and a sign-off run, the
+top's router went from 11,857 markers to 2,108, 1,769, 272, 145, 111, 103, 99
+and 99 in 1 h 55 min (memory 10.6 to 12.9 GB). In its tenth iteration, the
+first on stubborn tiles, it grew to 24 GB and the kernel stopped it::
+
+  Out of memory: Killed process 5200 (openroad.bin) total-vm:25189748kB, anon-rss:24042952kB
+
+The 99 markers were metal spacing on M3, M5, M6 and M7, cut spacing on V3
+and shorts on M3 and M4. Run 30 routes the top again with nine iterations
+(``DETAILED_ROUTE_END_ITERATION``), so that it ends where run 29 stood
+before the tenth.

@@ -40,3 +40,7 @@ export CLOCK_PRE_TCL = flow/tmem/clock_spine.tcl
 # The top's hold repair after the tree needs more buffers than the default fifth of its cells: its port slices
 # capture from the partitions and its scan links cross between gated and free registers.
 export HOLD_BUFFER_PERCENT = 60
+# ROUTING
+# Detailed routing ends after its first nine iterations. In run 29 the ninth left 99 markers, and the tenth
+# (the first on stubborn tiles) grew to 24 GB before the machine stopped it.
+export DETAILED_ROUTE_END_ITERATION = 9

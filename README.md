@@ -14,38 +14,37 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 ![Quadrant after routing](runs/tmem_quadrant_routed.png)
 
 The design is **not signed off**. The quadrant is routed to GDS with no
-router violation, and its whole sign-off run (run 21) fails on three items
-only: setup by 3.1 ps, hold by 4.3 ps and 40 slew misses, all left to a
-repair on the routed database. Its gate-level runs, which first failed, pass
-since the testbench's power-up sequence was fixed (24 of 24, `--only
-gatesim`). The issue
-partition is being routed again with its pins clear of the supply straps, and
-the top has its clock tree and global route but no detailed route yet. Figures name their
-run in `runs/runs.csv`; layouts come from RTL commit `815aea8` (RTL freeze)
-with the flow of commit `1f792c8`. `make ci` passed on a clean clone of commit
-`1060bdb` with an empty HOME (8 passed, 0 failed, 24 minutes).
+router violation, and its whole sign-off run (run 26) fails on one item: hold
+at FF by 9.1 ps on four endpoints behind the `tc_wb_data` input ports, whose
+hold budget is 0 ps. Setup, slew, DRC and LVS pass there. The issue
+partition, now as tall as a quadrant so that no channel exceeds 12 um, is in
+detailed routing (10 markers left), and the top is in detailed routing on the
+quadrant's run-21 views and the issue partition's early views. Figures name
+their run in `runs/runs.csv`; layouts come from RTL commit `815aea8` (RTL
+freeze) with the flow of commit `b01d4ad`. `make ci` passed on a clean clone
+of commit `b01d4ad` with an empty HOME (8 passed, 0 failed).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant -3.1 ps (one split clock gate's enable) | quadrant sign-off run, run 21 |
-| hold at SS and FF, routed | slack at least 0 | quadrant -4.3 ps at FF (four bank data inputs), +14.1 ps at SS | run 21 |
-| scan shift, 100 MHz | met | quadrant +7.48 ns setup, -4.3 ps hold (same paths as func) | run 21 |
+| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +11.6 ps | quadrant sign-off run, run 26 |
+| hold at SS and FF, routed | slack at least 0 | quadrant **-9.1 ps at FF** (four endpoints behind `tc_wb_data`, whose hold budget is 0 ps), +12.4 ps at SS | run 26 |
+| scan shift, 100 MHz | met | quadrant +7.49 ns setup, -9.1 ps hold (same paths as func); the top's 24 chains shift clean through the placed netlists of all three levels | run 26; `make scanshift SCAN_FROM=place` |
 | accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
 | column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload` |
-| load overlap check and hold decision | one cycle | one cycle; the issue partition met setup at global route (+0.2 ps) | run 22 |
-| cells as placed | about 113,000 (plan) | 4 x 29,657 + 14,056 + 20,270 = 152,954 at placement, RTL `815aea8`; plan corrected | runs 21 to 23 |
+| load overlap check and hold decision | one cycle | one cycle; the issue partition met setup at global route (+15.5 ps in the flow) | run 27 |
+| cells as placed | about 113,000 (plan) | 4 x 29,657 + 14,030 + 20,395 = 153,053 at placement, RTL `815aea8`; plan corrected | runs 21, 27, 29 |
 | macros | 35 | 35 (32 x `fakeram_256x128`, 3 x `fakeregfile_64x64`) | |
-| utilization at placement | 52% quadrant, 54% issue | 52.4% quadrant, 53.9% issue (60.6% in the routed quadrant, with the tree and hold buffers) | floorplan check |
+| utilization at placement | 52% quadrant, 54% issue | 52.4% quadrant; **issue 30.6%** on its quadrant-tall outline (open) | floorplan check, runs 21 and 27 |
 | die aspect | 2.4:1 to 2.6:1 | 536.112 x 206.55 um, 2.596:1 | top floorplan |
-| channels | at most 12 um | 11.58 um in the quadrant; **53.14 um below the issue partition (open)** | floorplan check |
+| channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 21 and 29 |
 | north-edge pin tracks | at most 45% | quadrant 15.6%, issue about 27% | floorplan check |
-| SLVT share per level | at most 35% | quadrant 1.2% routed | `count_vt`, run 21 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.62% | run 21 |
-| port-register skew | within 5% of the period of the mean | quadrant 44 ps at worst (sign-off), 46.4 ps SS and 26.6 ps FF (own clock report) | run 21 |
-| DRC, LVS, routing | clean | quadrant clean (0 router markers; DRC and LVS pass) | run 21 |
-| power, quadrant workload | no limit | 82.4 mW, of which 71.0 mW in the banks | run 21 |
+| SLVT share per level | at most 35% | quadrant 1.3% routed | `count_vt`, run 26 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% | run 26 |
+| port-register skew | within 5% of the period of the mean | quadrant 43 ps at worst (sign-off), 47.0 ps at SS (own clock report) | run 26 |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers; DRC and LVS pass) | run 26 |
+| power, quadrant workload | no limit | 82.5 mW, of which 71.0 mW in the banks | run 26 |
 | mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
 | ordering models | no error, every broken variant fails | 4 runs clean, 42 of 42 variants fail | `make model` |
@@ -60,26 +59,35 @@ Closed: the specification and interface (`doc/`), the review table with a
 covering run for every finding, both Murphi models, the reference model, the
 RTL at every level (frozen at `815aea8`, see below), the testbench, the
 constraints by mode, the floorplans and outline derived at RTL freeze, scan
-chains stitched by location, the clock trees of every level, and the quadrant
-from synthesis to GDS.
+chains stitched by location, the clock trees of every level, the quadrant
+from synthesis to GDS (every sign-off check but hold), and the review's
+channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the quadrant's last setup, hold and slew misses; the repair stage on the
-  routed database (`flow/lib/eco.tcl`, `make LEVEL-eco`) ran its repairs once
-  (run 25) but its detailed route did not finish in the session, and it did
-  not repair the setup miss,
-- the issue partition's detailed route: its first one kept 8 spacing markers
-  between north pins and M5 straps, so pins now keep two tracks from a strap
-  and the partition is routed again,
-- the top's detailed route, GDS and sign-off run; its clock tree needed
-  11,080 hold buffers, mostly where the top captures from the quadrants at FF,
-  and a first detailed-route iteration left 11,736 markers (run 24),
-- the 53.14 um gap below the shorter issue partition (review row S6),
+- the quadrant's hold miss at FF (-9.1 ps, four `tc_wb_data` endpoints). The
+  repair stage on the routed database (`make LEVEL-eco`) only reports for
+  now: its first repair (run 25) extracted and routed in one session, and
+  extraction rewrites the routed wires in memory, which broke both the route
+  and a database written after it. The repair now reads its parasitics from
+  a session of its own and is being tried on the quadrant,
+- the issue partition's detailed route, GDS and sign-off run: on its
+  quadrant-tall outline the router was down to one marker after nine
+  iterations (run 27),
+- the top's detailed route, GDS and sign-off run: its first route on this
+  outline reached 99 markers after nine iterations and was stopped by the
+  machine's out-of-memory killer in the tenth (24 GB, run 29), while the
+  issue partition's router ran beside it; it runs again with nine iterations
+  (run 30),
+- the issue partition's utilization, 30.6% against 54%: at 54% an outline
+  is either too narrow to route (24.624 um) or too short for the channel
+  limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
+  wide (review row S6 is closed by it),
 - the quadrant's slices, of which up to 19% of the cells lie outside their
   bank's channel,
-- flat timing, the IR split and the scan shift simulation need every level
-  routed; the clock report passes on the quadrant.
+- flat timing and the IR split need every level's sign-off run, and the
+  scan shift on the final netlists needs the top's; the clock report passes
+  on the quadrant.
 
 RTL freeze is declared at commit `815aea8`, and the RTL has not changed
 since.
@@ -107,7 +115,8 @@ on the machine, and Debian's `rumur` for `make model`.
 
 `build/` holds every result and is never committed. A stage reruns when the
 content of its inputs changes. Detailed routing is the longest step: about
-2.5 hours for a quadrant at 8 threads.
+2.5 to 3 hours for a quadrant at 8 threads, and the top's router peaked at
+24 GB. Run the top's detailed route with no other router beside it.
 
 ## Layout of the repository
 
