@@ -25,6 +25,17 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
 
+# NETLIST FACTS
+[[allow]]
+what = "unread_input"
+names = ["done_tag*"]
+reason = "A quadrant reports its MMA ranges and its loads done in the order in which it received them, so the in-flight table retires the head of that quadrant's queue of the reported kind. The tag is read only by the table's assertions, which check that it names that head; synthesis keeps no logic for it."
+
+[[allow]]
+what = "constant_output"
+names = ["status_inflight_count[5]"]
+reason = "The count is six bits wide for the largest in-flight table of the specification (48 entries). With INFLIGHT_DEPTH of 16 it never exceeds 16, so its top bit stays 0."
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -14,15 +14,16 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 ![Quadrant after routing](runs/tmem_quadrant_routed.png)
 
 The design is **not signed off**. The quadrant is routed to GDS with no
-router violation, and its whole sign-off run (run 26) fails on one item: hold
-at FF by 9.1 ps on four endpoints behind the `tc_wb_data` input ports, whose
-hold budget is 0 ps. Setup, slew, DRC and LVS pass there. The issue
-partition, now as tall as a quadrant so that no channel exceeds 12 um, is in
-detailed routing (10 markers left), and the top is in detailed routing on the
-quadrant's run-21 views and the issue partition's early views. Figures name
-their run in `runs/runs.csv`; layouts come from RTL commit `815aea8` (RTL
-freeze) with the flow of commit `b01d4ad`. `make ci` passed on a clean clone
-of commit `b01d4ad` with an empty HOME (8 passed, 0 failed).
+router violation, and its whole sign-off run (run 26, SIGNOFF OPEN, 26
+checks passed) misses only hold at FF, by 9.1 ps on four endpoints behind
+the `tc_wb_data` input ports, whose hold budget is 0 ps. The issue
+partition, now as tall as a quadrant so that no channel exceeds 12 um, is
+routed to GDS (run 27); its sign-off run fails mainly because its register
+files' supply straps are not joined to its grid, and it misses setup by
+14.5 ps. The top is in detailed routing. Figures name their run in
+`runs/runs.csv`; layouts come from RTL commit `815aea8` (RTL freeze) with the
+flow of commit `e3d3a2a`. `make ci` passed on a clean clone of commit
+`b01d4ad` with an empty HOME (8 passed, 0 failed).
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ of commit `b01d4ad` with an empty HOME (8 passed, 0 failed).
 | scan shift, 100 MHz | met | quadrant +7.49 ns setup, -9.1 ps hold (same paths as func); the top's 24 chains shift clean through the placed netlists of all three levels | run 26; `make scanshift SCAN_FROM=place` |
 | accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
 | column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload` |
-| load overlap check and hold decision | one cycle | one cycle; the issue partition met setup at global route (+15.5 ps in the flow) | run 27 |
+| load overlap check and hold decision | one cycle | one cycle in the RTL; the routed issue partition misses setup by 14.5 ps at SS, on a descriptor pin to a clock gate's enable | run 27 |
 | cells as placed | about 113,000 (plan) | 4 x 29,657 + 14,030 + 20,395 = 153,053 at placement, RTL `815aea8`; plan corrected | runs 21, 27, 29 |
 | macros | 35 | 35 (32 x `fakeram_256x128`, 3 x `fakeregfile_64x64`) | |
 | utilization at placement | 52% quadrant, 54% issue | 52.4% quadrant; **issue 30.6%** on its quadrant-tall outline (open) | floorplan check, runs 21 and 27 |
@@ -71,9 +72,12 @@ Open, each listed in `signoff/pending` with its figure:
   extraction rewrites the routed wires in memory, which broke both the route
   and a database written after it. The repair now reads its parasitics from
   a session of its own and is being tried on the quadrant,
-- the issue partition's detailed route, GDS and sign-off run: on its
-  quadrant-tall outline the router was down to one marker after nine
-  iterations (run 27),
+- the issue partition's sign-off misses (run 27): the register files' M5
+  straps are not joined to the partition's grid (grid, macros, LVS and IR
+  fail on it), setup -14.5 ps at SS from `desc_data` to a split clock gate's
+  enable, hold -0.9 ps at FF, two scan ports without a buffer, and 62
+  registers whose next state the sign-off's comparison finds different from
+  the RTL, not yet examined,
 - the top's detailed route, GDS and sign-off run: its first route on this
   outline reached 99 markers after nine iterations and was stopped by the
   machine's out-of-memory killer in the tenth (24 GB, run 29), while the
