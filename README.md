@@ -20,7 +20,8 @@ the `tc_wb_data` input ports, whose hold budget is 0 ps. The issue
 partition, now as tall as a quadrant so that no channel exceeds 12 um, is
 routed to GDS (run 27); its sign-off run fails mainly because its register
 files' supply straps are not joined to its grid, and it misses setup by
-14.5 ps. The top is in detailed routing. Figures name their run in
+14.5 ps. The top's detailed route (run 30) had not finished when the
+session ended, so the top has no GDS and no sign-off run. Figures name their run in
 `runs/runs.csv`; layouts come from RTL commit `815aea8` (RTL freeze) with the
 flow of commit `e3d3a2a`. `make ci` passed on a clean clone of commit
 `b01d4ad` with an empty HOME (8 passed, 0 failed).
@@ -81,8 +82,8 @@ Open, each listed in `signoff/pending` with its figure:
 - the top's detailed route, GDS and sign-off run: its first route on this
   outline reached 99 markers after nine iterations and was stopped by the
   machine's out-of-memory killer in the tenth (24 GB, run 29), while the
-  issue partition's router ran beside it; it runs again with nine iterations
-  (run 30),
+  issue partition's router ran beside it; the second (run 30, nine
+  iterations) was in its third iteration when the session ended,
 - the issue partition's utilization, 30.6% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
