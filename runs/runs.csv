@@ -25,7 +25,7 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 24,tmem,"detailed routing on the partitions' early views stopped after its first iteration (11,736 markers in 37 minutes); superseded by the issue partition's new pins",16564,,,,1.0,0.0,5.0,0.00,11736,first_full_pass.rst
 25,tmem_quadrant,"repair on the routed database: 7 buffers on 4 slew nets, setup not repaired (-6.7 ps flow mode), 193 hold buffers, 385 nets to route again; detailed routing not finished in the session",29285,,,,-6.7,-6.7,4.5,,,first_full_pass.rst
 26,tmem_quadrant,"routed to GDS from the clock tree with repair margins, 0 router violations; sign-off: every check but hold passes (-9.1 ps at FF, four tc_wb_data endpoints)",29277,29657,5612.3,52.4,11.6,0.0,-9.1,0.00,0,second_pass.rst
-27,tmem_issue,"quadrant-tall outline 40.176 x 187.92 um, routed to GDS (1 router marker after 20 iterations); sign-off FAIL: register files' supply not joined to the grid, setup -14.5 ps at SS, hold -0.9 ps at FF, 62 registers against the RTL",13397,14030,2365.8,30.6,-14.5,,-0.9,0.00,1,second_pass.rst
+27,tmem_issue,"quadrant-tall outline 40.176 x 187.92 um, routed to GDS (1 router marker after 20 iterations); sign-off OPEN, 20 passed: register files' supply not joined to the grid, setup -14.5 ps at SS, hold -0.9 ps at FF, 62 registers against the RTL",13397,14030,2365.8,30.6,-14.5,,-0.9,0.00,1,second_pass.rst
 28,tmem,"placed on the issue partition's old abstract (widest channel 53.14 um), placed again after synthesis (10.80 um); clock tree stopped on a cloned tap buffer",16564,20395,3465.1,,,,,,,second_pass.rst
 29,tmem,"clock tree with two-corner partition chains and an untouched tree (10,445 hold buffers), global route 0 overflow (setup +16.9 ps, hold +5.0 ps, 2,698 more hold buffers); detailed route stopped by the out-of-memory killer in its 10th iteration (99 markers after the 9th)",16564,20395,3465.1,,16.9,0.0,5.0,0.00,99,second_pass.rst
 30,tmem,"detailed route again from run 29's global route, ending after nine iterations; 11,857 markers after the first and 2,108 after the second when the session ended, beside the issue partition's sign-off runs",16564,20395,3465.1,,,,,,2108,second_pass.rst

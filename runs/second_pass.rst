@@ -223,7 +223,9 @@ this level (``PWR_NETS_VOLTAGES`` empty) until the grid joins the register
 files, and the partition went on to GDS and views.
 
 Its first whole sign-off run found, beside checks whose only failure was a
-pending row left from before the run::
+pending row left from before the run (the recorded run that followed, with
+the pending rows set to the figures below, reads SIGNOFF OPEN with 20 checks
+passed)::
 
   fail connected/VDD: 66 pins and shapes are cut off: u_queue/g_word[2].u_regfile/u_macro/VDD, ...
   fail opens: 2 of 17073 nets open: VDD (...), VSS (...)
@@ -239,8 +241,12 @@ Routing, DRC, equivalence, crossings, gate-level runs (24 of 24), bench,
 coverage and mutants pass; 25.6 mW. The unread ``done_tag`` (read only by
 assertions, since done reports come back in order) and the constant top bit
 of ``status_inflight_count`` (sized for 48 entries) are now listed under
-``[[allow]]`` with their reasons. The register mismatch against the RTL has
-not been examined yet. The other misses stand in ``signoff/pending``.
+``[[allow]]`` with their reasons. Of the 62 registers against the RTL, the
+check's list (``rtl/points.txt``) has 16 that differ, all of them
+``u_table.waits_for[1][0..15]``, 46 unmatched (``held``, ``release_first``,
+``release_index`` and others), and 20 more are undecided. That only one table entry
+differs suggests a pairing of names rather than logic, but this has not been
+examined. The other misses stand in ``signoff/pending``.
 
 Repair on the routed quadrant, second try
 -----------------------------------------

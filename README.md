@@ -18,9 +18,9 @@ router violation, and its whole sign-off run (run 26, SIGNOFF OPEN, 26
 checks passed) misses only hold at FF, by 9.1 ps on four endpoints behind
 the `tc_wb_data` input ports, whose hold budget is 0 ps. The issue
 partition, now as tall as a quadrant so that no channel exceeds 12 um, is
-routed to GDS (run 27); its sign-off run fails mainly because its register
-files' supply straps are not joined to its grid, and it misses setup by
-14.5 ps. The top's detailed route (run 30) had not finished when the
+routed to GDS (run 27); its sign-off run (SIGNOFF OPEN, 20 checks passed,
+recorded) misses mainly because its register files' supply straps are not
+joined to its grid, and it misses setup by 14.5 ps. The top's detailed route (run 30) had not finished when the
 session ended, so the top has no GDS and no sign-off run. Figures name their run in
 `runs/runs.csv`; layouts come from RTL commit `815aea8` (RTL freeze) with the
 flow of commit `e3d3a2a`. `make ci` passed on a clean clone of commit
