@@ -248,6 +248,13 @@ check's list (``rtl/points.txt``) has 16 that differ, all of them
 differs suggests a pairing of names rather than logic, but this has not been
 examined. The other misses stand in ``signoff/pending``.
 
+The project's own clock report on the routed issue partition::
+
+  registers           2709    276.1    308.9    326.3     50.3
+  port registers      1978    276.1    308.0    326.3     50.3
+  PASS port registers within 50.0 ps of their mean: 32.0 ps at worst
+  (FF: 18.2 ps at worst)
+
 Repair on the routed quadrant, second try
 -----------------------------------------
 

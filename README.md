@@ -30,8 +30,8 @@ flow of commit `e3d3a2a`. `make ci` passed on a clean clone of commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +11.6 ps | quadrant sign-off run, run 26 |
-| hold at SS and FF, routed | slack at least 0 | quadrant **-9.1 ps at FF** (four endpoints behind `tc_wb_data`, whose hold budget is 0 ps), +12.4 ps at SS | run 26 |
+| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +11.6 ps; **issue partition -14.5 ps** (descriptor pin to a clock gate's enable) | sign-off runs 26 and 27 |
+| hold at SS and FF, routed | slack at least 0 | quadrant **-9.1 ps at FF** (four endpoints behind `tc_wb_data`, whose hold budget is 0 ps), +12.4 ps at SS; issue partition **-0.9 ps at FF** (one scan link) | runs 26 and 27 |
 | scan shift, 100 MHz | met | quadrant +7.49 ns setup, -9.1 ps hold (same paths as func); the top's 24 chains shift clean through the placed netlists of all three levels | run 26; `make scanshift SCAN_FROM=place` |
 | accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
 | column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload` |
@@ -42,11 +42,11 @@ flow of commit `e3d3a2a`. `make ci` passed on a clean clone of commit
 | die aspect | 2.4:1 to 2.6:1 | 536.112 x 206.55 um, 2.596:1 | top floorplan |
 | channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 21 and 29 |
 | north-edge pin tracks | at most 45% | quadrant 15.6%, issue about 27% | floorplan check |
-| SLVT share per level | at most 35% | quadrant 1.3% routed | `count_vt`, run 26 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% | run 26 |
-| port-register skew | within 5% of the period of the mean | quadrant 43 ps at worst (sign-off), 47.0 ps at SS (own clock report) | run 26 |
-| DRC, LVS, routing | clean | quadrant clean (0 router markers; DRC and LVS pass) | run 26 |
-| power, quadrant workload | no limit | 82.5 mW, of which 71.0 mW in the banks | run 26 |
+| SLVT share per level | at most 35% | quadrant 1.3%, issue partition 2.5%, routed | `count_vt`, runs 26 and 27 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63%; issue partition not measured (its register files are cut off from its grid) | runs 26, 27 |
+| port-register skew | within 5% of the period of the mean | quadrant 43 ps at worst (sign-off), 47.0 ps at SS (own clock report); issue partition 32.0 ps at SS, 18.2 ps at FF (own clock report) | runs 26, 27 |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers; DRC and LVS pass); issue partition DRC and routing pass, LVS open at the register files' supply | runs 26, 27 |
+| power, workload | no limit | quadrant 82.5 mW, of which 71.0 mW in the banks; issue partition 25.6 mW | runs 26 and 27 |
 | mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
 | ordering models | no error, every broken variant fails | 4 runs clean, 42 of 42 variants fail | `make model` |
@@ -92,7 +92,8 @@ Open, each listed in `signoff/pending` with its figure:
   bank's channel,
 - flat timing and the IR split need every level's sign-off run, and the
   scan shift on the final netlists needs the top's; the clock report passes
-  on the quadrant.
+  on both partitions (port registers within 47.0 ps of their mean at SS in
+  the quadrant, 32.0 ps in the issue partition).
 
 RTL freeze is declared at commit `815aea8`, and the RTL has not changed
 since.
