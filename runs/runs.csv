@@ -28,4 +28,4 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 27,tmem_issue,"quadrant-tall outline 40.176 x 187.92 um, routed to GDS (1 router marker after 20 iterations); sign-off OPEN, 20 passed: register files' supply not joined to the grid, setup -14.5 ps at SS, hold -0.9 ps at FF, 62 registers against the RTL",13397,14030,2365.8,30.6,-14.5,,-0.9,0.00,1,second_pass.rst
 28,tmem,"placed on the issue partition's old abstract (widest channel 53.14 um), placed again after synthesis (10.80 um); clock tree stopped on a cloned tap buffer",16564,20395,3465.1,,,,,,,second_pass.rst
 29,tmem,"clock tree with two-corner partition chains and an untouched tree (10,445 hold buffers), global route 0 overflow (setup +16.9 ps, hold +5.0 ps, 2,698 more hold buffers); detailed route stopped by the out-of-memory killer in its 10th iteration (99 markers after the 9th)",16564,20395,3465.1,,16.9,0.0,5.0,0.00,99,second_pass.rst
-30,tmem,"detailed route again from run 29's global route, ending after nine iterations; 11,857 markers after the first and 2,108 after the second when the session ended, beside the issue partition's sign-off runs",16564,20395,3465.1,,,,,,2108,second_pass.rst
+30,tmem,"detailed route again from run 29's global route: 11,857, 2,108, 1,769, 272, 145 ... 99 markers after iteration 8, as in run 29; the setting of 9 names the last iteration, so it entered the 10th (stubborn tiles) and had not finished when the session ended",16564,20395,3465.1,,,,,,99,second_pass.rst

@@ -271,9 +271,10 @@ and stopped after ten minutes on a pin that the repair had not touched::
 Clearing the wires of such nets as well and routing again is the next step;
 the repair stage stays report-only until it routes clean.
 
-Run 30 routes the top again from run 29's global route, ending after nine
-iterations. Beside the issue partition's two sign-off runs and the repair
-trial, its first two iterations took 70 minutes (11,857 and 2,108 markers),
-and it had not finished when the session ended. Routed alone at 8 threads,
-the nine iterations should take about 1 h 20 min, which the next session
-starts with.
+Run 30 routed the top again from run 29's global route with
+``DETAILED_ROUTE_END_ITERATION`` at 9. Beside the issue partition's two
+sign-off runs and the repair trial, it reached the same 99 markers after
+iteration 8 in 1 h 45 min. The setting names the last iteration rather than
+the count, so the router went on into iteration 9, the first on stubborn
+tiles (15.8 GB at 10% of it), and it had not finished when the session
+ended. The setting is now 8.

@@ -41,6 +41,7 @@ export CLOCK_PRE_TCL = flow/tmem/clock_spine.tcl
 # capture from the partitions and its scan links cross between gated and free registers.
 export HOLD_BUFFER_PERCENT = 60
 # ROUTING
-# Detailed routing ends after its first nine iterations. In run 29 the ninth left 99 markers, and the tenth
-# (the first on stubborn tiles) grew to 24 GB before the machine stopped it.
-export DETAILED_ROUTE_END_ITERATION = 9
+# Detailed routing ends after its ninth iteration (iterations 0 to 8; the router counts the last one named).
+# In run 29 the ninth left 99 markers, and the tenth (the first on stubborn tiles) grew to 24 GB before the
+# machine stopped it. Run 30 set 9 here and so entered the tenth as well.
+export DETAILED_ROUTE_END_ITERATION = 8

@@ -20,11 +20,13 @@ the `tc_wb_data` input ports, whose hold budget is 0 ps. The issue
 partition, now as tall as a quadrant so that no channel exceeds 12 um, is
 routed to GDS (run 27); its sign-off run (SIGNOFF OPEN, 20 checks passed,
 recorded) misses mainly because its register files' supply straps are not
-joined to its grid, and it misses setup by 14.5 ps. The top's detailed route (run 30) had not finished when the
-session ended, so the top has no GDS and no sign-off run. Figures name their run in
-`runs/runs.csv`; layouts come from RTL commit `815aea8` (RTL freeze) with the
-flow of commit `e3d3a2a`. `make ci` passed on a clean clone of commit
-`b01d4ad` with an empty HOME (8 passed, 0 failed).
+joined to its grid, and it misses setup by 14.5 ps. The top's detailed
+route (run 30) had not finished when the session ended, so the top has no
+GDS and no sign-off run. Figures name their run in `runs/runs.csv`. Layouts
+come from RTL commit `815aea8` (RTL freeze) with the flow of commit
+`e3d3a2a`; the later commits change the top's routing setting, records and
+documents only. `make ci` passed on a clean clone of commit
+`c89de74` with an empty HOME (8 passed, 0 failed).
 
 ## Targets and results
 
@@ -82,8 +84,9 @@ Open, each listed in `signoff/pending` with its figure:
 - the top's detailed route, GDS and sign-off run: its first route on this
   outline reached 99 markers after nine iterations and was stopped by the
   machine's out-of-memory killer in the tenth (24 GB, run 29), while the
-  issue partition's router ran beside it; the second (run 30, nine
-  iterations) was in its third iteration when the session ended,
+  issue partition's router ran beside it; the second (run 30) reached the
+  same 99 markers and, since the iteration setting names the last
+  iteration, went on into the tenth and did not finish in the session,
 - the issue partition's utilization, 30.6% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
