@@ -79,8 +79,10 @@ Open, each listed in `signoff/pending` with its figure:
   straps are not joined to the partition's grid (grid, macros, LVS and IR
   fail on it), setup -14.5 ps at SS from `desc_data` to a split clock gate's
   enable, hold -0.9 ps at FF, two scan ports without a buffer, and 62
-  registers whose next state the sign-off's comparison finds different from
-  the RTL, not yet examined,
+  registers that the comparison against the RTL does not match: the
+  netlist holds the in-flight table's `waits_for` as one flat vector, so
+  entry 1's bits are paired with other flops; whether any logic differs is
+  not known (gate-level runs pass 24 of 24),
 - the top's detailed route, GDS and sign-off run: its first route on this
   outline reached 99 markers after nine iterations and was stopped by the
   machine's out-of-memory killer in the tenth (24 GB, run 29), while the
