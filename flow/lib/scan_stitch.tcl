@@ -81,9 +81,26 @@ proc output_net {block inst} {
   return $net
 }
 
+# PORT BUFFERS
+# The RTL reads no scan_in and ties every scan_out, so the flow's port buffering passes the scan ports by, and a
+# chain's end would meet its port directly (run 27: scan_in[3] and scan_out[0]). Each scan port gets a buffer of its
+# own, placed by the port inside the core for legalization to settle, and kept from removal by timing repair.
+proc port_buffer {block bterm} {
+  set name [string map {[ _ ] {}} [$bterm getName]]_buffer
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # STITCHING
-# scan_in[i] feeds the first flop of chain i, each QN feeds the next SI, and the last QN drives scan_out[i]
-# in place of the constant that the RTL ties it to.
+# scan_in[i] feeds the first flop of chain i through its port buffer, each QN feeds the next SI, and the last QN
+# drives scan_out[i] through its port buffer, in place of the constant that the RTL ties it to.
+set port_buffers {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set chain_flops [lindex $members $chain]
   if {[llength $chain_flops] == 0} {
@@ -92,11 +109,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set chain_flops [ends_free $chain_flops]
 
   set input [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$input getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $input connect $previous
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $port_net
   }
+  set buffer [port_buffer $block $input]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "[$buffer getName]_y"]
+  [$buffer findITerm Y] connect $previous
+  lappend port_buffers $buffer
   foreach entry $chain_flops {
     set inst [lindex $entry 3]
     set scan_input [$inst findITerm SI]
@@ -119,6 +141,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $output connect $previous
+  set buffer [port_buffer $block $output]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "[$buffer getName]_y"]
+  [$buffer findITerm Y] connect $port_net
+  $output connect $port_net
+  lappend port_buffers $buffer
   utl::info FLW 931 "Scan chain $chain: [llength $chain_flops] flops"
+}
+global_connect
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
 }

@@ -23,6 +23,9 @@ export CORE_AREA = 0 0.27 536.112 206.28
 export FOOTPRINT_TCL = flow/tmem/floorplan.tcl
 export PDN_TCL = flow/tmem/pdn.tcl
 export POST_PDN_TCL = flow/tmem/pins.tcl
+# Pins keep two tracks clear of the straps and via pads on their layer: at one track the wide-metal spacing of the
+# 0.544 um M7 straps (0.072 um) was broken (run 30).
+export PIN_STRAP_CLEARANCE = 2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 

@@ -1,5 +1,88 @@
 source flow/lib/pins.tcl
 
+# SUPPLY VIAS AT THE EDGES
+# The top's M7 straps meet its M2 rails in via stacks whose landing pads sit on every layer between them, and the
+# rails and straps run to the core's edge. A pin beside a pad near the die's edge left a spacing marker that
+# detailed routing never cleared (run 30: 49 of its 99 markers, on M5 to M7 at the north and east edges). So the
+# top's pins also keep clear of pads on their layer that lie within reach of the edge, by the same clearance as
+# from a strap.
+rename free_tracks free_tracks_of_straps
+proc free_tracks {layer_name edge from to} {
+  set free {}
+  set blocked [edge_via_spans $layer_name $edge]
+  foreach position [free_tracks_of_straps $layer_name $edge $from $to] {
+    set clear 1
+    foreach span $blocked {
+      if {$position > [lindex $span 0] && $position < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $position
+    }
+  }
+  return $free
+}
+
+# Spans along one edge blocked by supply via pads on a layer, found once for each layer and edge
+proc edge_via_spans {layer_name edge} {
+  global edge_via_spans_found
+  if {[info exists edge_via_spans_found($layer_name,$edge)]} {
+    return $edge_via_spans_found($layer_name,$edge)
+  }
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set vertical [expr {$edge in {north south}}]
+  set die [$block getDieArea]
+  set reach [ord::microns_to_dbu 0.6]
+  set clearance [expr {[info exists ::env(PIN_STRAP_CLEARANCE)] ? $::env(PIN_STRAP_CLEARANCE) : 1}]
+  set pitch [expr {[$layer getPitch] * $clearance}]
+  set blocked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+          continue
+        }
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        lassign [$wire getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $layer} {
+            continue
+          }
+          set x0 [expr {$x + [$box xMin]}]
+          set x1 [expr {$x + [$box xMax]}]
+          set y0 [expr {$y + [$box yMin]}]
+          set y1 [expr {$y + [$box yMax]}]
+          set near [switch $edge {
+            north {expr {$y1 > [$die yMax] - $reach}}
+            south {expr {$y0 < [$die yMin] + $reach}}
+            east {expr {$x1 > [$die xMax] - $reach}}
+            west {expr {$x0 < [$die xMin] + $reach}}
+          }]
+          if {!$near} {
+            continue
+          }
+          if {$vertical} {
+            lappend blocked [list [expr {$x0 - $pitch}] [expr {$x1 + $pitch}]]
+          } else {
+            lappend blocked [list [expr {$y0 - $pitch}] [expr {$y1 + $pitch}]]
+          }
+        }
+      }
+    }
+  }
+  set edge_via_spans_found($layer_name,$edge) $blocked
+  return $blocked
+}
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 

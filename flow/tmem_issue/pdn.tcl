@@ -14,7 +14,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # REGISTER FILES
-# Their M4 supply bars meet the M5 straps that cross them.
+# Their M4 supply bars meet the core grid's M5 straps, which cross them. The files' grid has no straps of its own:
+# straps placed from each file's corner missed the core's by 0.594 um and stopped at the file's edge, so that
+# nothing joined them to the partition's grid (run 27).
 define_pdn_grid -name words -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid words -layer M5 -width 0.12 -spacing 0.072 -pitch 3.24 -offset 0.9
 add_pdn_connect -grid words -layers {M4 M5}
