@@ -21,8 +21,11 @@ report_worst_slack -min
 
 # REPAIR
 # Only misses are repaired here: setup, slew and capacitance without the margins of the earlier stages, which
-# would otherwise move cells that already pass sign-off. Hold keeps its margin.
+# would otherwise move cells that already pass sign-off. Hold keeps 2 ps, which covers the 1.5 ps by which
+# sign-off read the quadrant's worst hold below this session (run 26: -9.1 against -7.6 ps). The earlier stages'
+# 5 ps took 123 buffers there, most of them added one by one to a scan input that stayed at 2.25 ps.
 set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) 2
 set ::env(SLEW_MARGIN) 0
 set ::env(CAP_MARGIN) 0
 # Filler cells leave. After the repair every cell that kept its master and place is locked, so that only new
@@ -74,8 +77,38 @@ global_route -end_incremental
 utl::info FLW 990 "ECO: [dict size $touched] nets routed again"
 
 # ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 20 -verbose 1
+# The router's incremental mode finds pin access again over the whole block, and can stop with DRT-1231 on a pin
+# beside a new cell whose net kept its wires (seen on the quadrant). Such a net loses its wires as well and the
+# route starts again, at most five times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+      -droute_end_iter 20 -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {$pins eq {} || $attempt == 5} {
+    error "ECO: detailed routing failed on attempt $attempt: $message"
+  }
+  global_route -start_incremental
+  foreach {- pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    utl::info FLW 992 "ECO: attempt $attempt stopped at $pin, whose net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

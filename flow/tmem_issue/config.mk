@@ -30,8 +30,5 @@ export MACRO_CLOCK_PINS = fakeregfile_64x64/wclk fakeregfile_64x64/rclk
 # Detailed routing ends after 20 iterations rather than searching on markers that it cannot remove.
 export DETAILED_ROUTE_END_ITERATION = 20
 # FINISHING
-# The register files' M5 straps are not joined to the partition's own grid, so the flow's drop analysis stops on
-# them (run 27, PSM-0069: the three register files' VDD unconnected). It is left out here until the grid joins
-# them; sign-off's grid and IR checks still judge the partition.
-export PWR_NETS_VOLTAGES =
-export GND_NETS_VOLTAGES =
+# The last misses (run 27: setup -14.5 ps at SS, hold -0.9 ps at FF) are repaired on the routed database.
+export ECO_REPAIR = 1

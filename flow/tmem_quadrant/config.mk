@@ -23,3 +23,6 @@ export PLACE_DENSITY = 0.70
 export MACRO_CLOCK_PINS = fakeram_256x128/clk
 # The bank clock pins carry more hold uncertainty in the tree stage's repair than in the SDC.
 export CLOCK_MARGIN_TCL = flow/tmem_quadrant/clock_margin.tcl
+# FINISHING
+# The last hold misses (run 26: -9.1 ps at FF, four tc_wb_data endpoints) are repaired on the routed database.
+export ECO_REPAIR = 1
