@@ -84,7 +84,7 @@ proc output_net {block inst} {
 # PORT BUFFERS
 # The RTL reads no scan_in and ties every scan_out, so the flow's port buffering passes the scan ports by, and a
 # chain's end would meet its port directly (run 27: scan_in[3] and scan_out[0]). Each scan port gets a buffer of its
-# own, placed by the port inside the core for legalization to settle, and kept from removal by timing repair.
+# own, placed by the port inside the core for legalization to settle.
 proc port_buffer {block bterm} {
   set name [string map {[ _ ] {}} [$bterm getName]]_buffer
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
@@ -100,7 +100,6 @@ proc port_buffer {block bterm} {
 # STITCHING
 # scan_in[i] feeds the first flop of chain i through its port buffer, each QN feeds the next SI, and the last QN
 # drives scan_out[i] through its port buffer, in place of the constant that the RTL ties it to.
-set port_buffers {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set chain_flops [lindex $members $chain]
   if {[llength $chain_flops] == 0} {
@@ -118,7 +117,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$buffer findITerm A] connect $port_net
   set previous [odb::dbNet_create $block "[$buffer getName]_y"]
   [$buffer findITerm Y] connect $previous
-  lappend port_buffers $buffer
   foreach entry $chain_flops {
     set inst [lindex $entry 3]
     set scan_input [$inst findITerm SI]
@@ -146,10 +144,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set port_net [odb::dbNet_create $block "[$buffer getName]_y"]
   [$buffer findITerm Y] connect $port_net
   $output connect $port_net
-  lappend port_buffers $buffer
   utl::info FLW 931 "Scan chain $chain: [llength $chain_flops] flops"
 }
 global_connect
-foreach buffer $port_buffers {
-  $buffer setDoNotTouch 1
-}
