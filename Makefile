@@ -163,6 +163,16 @@ $(call stamps,$(1))/views.done: $(call stamps,$(1))/views.sha $(call stamps,$(1)
 			VIEW_CORNER=$$$$corner; \
 	done
 	touch $$@
+
+# Early views from the globally routed database, so that the top can be placed and its tree built while the
+# partition is still in detailed routing. They leave no stamp: the top is then started with
+# 'make -o build/flow/PARTITION/stamps/views.done ...', and the routed views replace them.
+.PHONY: $(1)-views-grt
+$(1)-views-grt: $(call stamps,$(1))/grt.done
+	for corner in slow typical fast; do \
+		$$(call orfs,$(1),$(DONT_USE)) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_views_grt_$$$$corner \
+			VIEW_CORNER=$$$$corner VIEW_STAGE=grt; \
+	done
 endef
 
 $(eval $(call level_rules,tmem_quadrant,,))

@@ -56,12 +56,15 @@ module tmem_issue_table
   logic [ENTRIES-1:0]         issued;       // broadcast, waiting for done reports
   logic [ENTRIES-1:0]         load_entry;   // a load, else an MMA
   logic [QUADRANTS-1:0]       quadrants [ENTRIES];
-  logic [QUADRANTS-1:0]       pending [ENTRIES];
+  // pending and waits_for are packed, so that synthesis keeps them as registers named by entry: as unpacked
+  // arrays they became memories, which synthesis widened into two 128-bit words, and the register comparison
+  // against the RTL could no longer pair their bits.
+  logic [ENTRIES-1:0][QUADRANTS-1:0] pending;
   logic [7:0]                 first [ENTRIES];
   logic [7:0]                 last [ENTRIES];
   logic [TAG_WIDTH-1:0]       tag [ENTRIES];
   logic [EPOCH_WIDTH-1:0]     epoch [ENTRIES];
-  logic [ENTRIES-1:0]         waits_for [ENTRIES];
+  logic [ENTRIES-1:0][ENTRIES-1:0] waits_for;
 
   logic                       overlap;
   logic                       allocate;
