@@ -29,3 +29,6 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 28,tmem,"placed on the issue partition's old abstract (widest channel 53.14 um), placed again after synthesis (10.80 um); clock tree stopped on a cloned tap buffer",16564,20395,3465.1,,,,,,,second_pass.rst
 29,tmem,"clock tree with two-corner partition chains and an untouched tree (10,445 hold buffers), global route 0 overflow (setup +16.9 ps, hold +5.0 ps, 2,698 more hold buffers); detailed route stopped by the out-of-memory killer in its 10th iteration (99 markers after the 9th)",16564,20395,3465.1,,16.9,0.0,5.0,0.00,99,second_pass.rst
 30,tmem,"detailed route again from run 29's global route: 11,857, 2,108, 1,769, 272, 145 ... 99 markers after iteration 8, as in run 29; the setting of 9 names the last iteration, so it entered the 10th (stubborn tiles) and had not finished when the session ended",16564,20395,3465.1,,,,,,99,second_pass.rst
+31,tmem,"synthesis to the clock tree with the pin and scan-port changes; stopped in the clock tree when the machine was shut down, no result kept",,,,,,,,,,third_pass.rst
+32,tmem_issue,"register files joined to the grid; stopped in global placement when the machine was shut down, no result kept",,,,,,,,,,third_pass.rst
+33,tmem_quadrant,"repair on run 26's routed database (11 hold buffers, 22 nets cleared); stopped in detailed routing when the machine was shut down, no result kept",,,,,,,,,,third_pass.rst

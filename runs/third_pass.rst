@@ -1,0 +1,104 @@
+Third pass: every level rebuilt from the committed files
+========================================================
+
+Runs 31 to 36 of ``runs/runs.csv``. The machine that held ``build/`` was
+replaced after runs 31 to 33 had started, so no earlier database was left,
+and every level was built again from synthesis by ``make``: the quadrant
+(run 34) and the issue partition (run 35) at 5 threads each, side by side,
+and the top (run 36) at 5 threads on the partitions' early views (below).
+Figures after routing are the sign-off command's where a sign-off run is
+named; the others are the flow's.
+
+Runs stopped by the machine's shutdown
+--------------------------------------
+
+- Run 31 (top): synthesis to the clock tree with the pin and scan-port
+  changes below; stopped in the clock tree.
+- Run 32 (issue partition): the register files joined to the grid; stopped
+  in global placement.
+- Run 33 (quadrant): the repair on run 26's routed database with a 2 ps
+  hold margin found 13 hold endpoints, inserted 11 buffers and cleared the
+  wires of 22 nets; its detailed route was in its first iteration.
+
+None left a result.
+
+Changes since run 30
+--------------------
+
+- RTL (after freeze, from the register comparison of sign-off run 27):
+  the in-flight table's ``pending`` and ``waits_for`` are packed arrays.
+  As unpacked arrays, synthesis made memories of them and widened
+  ``waits_for`` into two 128-bit words (word 0 holding entries 0 to 7,
+  word 1 entries 8 to 15, bit 16 x (entry mod 8) + i), so the comparison
+  paired the RTL's ``waits_for[e][i]`` with the wrong flops: 16 differed,
+  46 were unmatched and 20 undecided. The earlier record's reading, one
+  flat vector of 256 bits, was wrong. Lock, design, bench (15 of 15),
+  coverage and mutants pass on the change; it adds 49 cells at synthesis
+  (13,449 against 13,400).
+- The top's pins keep clear of the supply via pads at the die edge (run
+  30's 49 pin-to-strap markers on M5 to M7), two tracks from each strap.
+- The issue partition's register files have no M5 straps of their own: the
+  core's M5 straps cross them and join their VDD bars (162 VIA45), which
+  was run 27's grid, macros, LVS and IR miss.
+- Every scan port of every level has a buffer (run 27's port-buffer miss
+  on ``scan_in[3]`` and ``scan_out[0]``). The buffers are left free for
+  repair: marked do-not-touch, they stopped the issue partition's repair
+  (RSZ-3006).
+- The repair on the routed database (``flow/lib/eco.tcl``) keeps a 2 ps
+  hold margin, and where the router stops on a pin without an access
+  point (DRT-1231) it clears that net's wires and routes again, up to five
+  times.
+
+Placement (runs 34 to 36)
+-------------------------
+
+The floorplan check on each placed database::
+
+  tmem_quadrant
+  ok   utilization    utilization (%)                              52.4           52 +/- 2
+  ok   channels       widest channel (um)                          11.58          <= 12
+  open slices         slice cells beside their bank, worst (%)     83.1           >= 95
+  ok   chains         scan chain faults                            0              0
+  tmem_issue
+  open utilization    utilization (%)                              30.7           54 +/- 2
+  ok   tracks         north edge pin tracks (%), 504 pins          27.2           <= 45
+  tmem
+  ok   channels       widest channel (um)                          10.80          <= 12
+  ok   aspect         die aspect ratio                             2.596          2.4 to 2.6
+  ok   tracks         north edge pin tracks (%), 3520 pins         11.3           <= 45
+
+Standard cells as placed, without taps: 29,688 (4,695.5 um2) in the
+quadrant, 14,128 (2,016.1 um2) in the issue partition and 20,361
+(3,463.6 um2) in the top. The scan shift simulation on the three placed
+netlists (``make SCAN_FROM=place scanshift``) passes: 24 chains, 0 wrong
+bits, the longest 2,054 flops. The four-state RTL run passes (16,326
+checks, 0 unknown).
+
+Clock tree and global route
+---------------------------
+
+======================  ==============  ==============  ================
+                        quadrant (34)   issue (35)      top (36)
+======================  ==============  ==============  ================
+hold buffers, tree      5,552           203             9,362
+hold buffers, route     253             143             1
+overflow                0               0               0
+setup, flow (ps)        -4.6            +0.1            +31.2
+======================  ==============  ==============  ================
+
+Setup is the flow's closing figure (FLW-0009) in the partitions and the
+last line of the setup repair in the top, whose two clocks the closing
+figure skips. The quadrant's worst setup endpoint after global routing is a split clock
+gate's enable (``u_slice5/g_entry[1].g_beat[1].u_write_gate``); the issue
+partition's is again the front register's clock gate
+(``u_queue/g_front[1].u_gate``), whose enable comes from ``desc_data``
+through the one-cycle overlap check.
+
+The top was placed and its tree built on views that the partitions wrote
+from their globally routed databases (``make PARTITION-views-grt``), so
+that it could start while they were routed. Its tree balances the
+partitions' clock pins to the insertion delays of those views, which will
+differ from the routed views'. The top's tree must be built
+again on the routed views before its sign-off run. Its detailed route was
+started and then stopped in its first iteration (3,264 markers at half of
+it), to leave the cores to the partitions' routers.
