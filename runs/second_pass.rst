@@ -245,9 +245,11 @@ of ``status_inflight_count`` (sized for 48 entries) are now listed under
 check's list (``rtl/points.txt``) has 16 that differ, all of them
 ``u_table.waits_for[1][0..15]``, 46 unmatched (``held``, ``release_first``,
 ``release_index`` and others), and 20 more are undecided. The synthesized netlist names
-the table's 256 ``waits_for`` flops ``waits_for[1][0]`` to
-``waits_for[1][255]``, one flat vector, so the comparison pairs entry 1's
-RTL bits with flops of other entries; whether any logic differs is not known.
+the table's 256 ``waits_for`` flops ``waits_for[0][0..127]`` and
+``waits_for[1][0..127]``: synthesis made a memory of the unpacked array and
+widened it into two words of eight entries each, so the comparison paired
+the RTL's bits with the wrong flops. (This record first read it as one flat
+vector; the cause was found later, see ``third_pass.rst``.)
 The gate-level runs on the routed netlist pass 24 of 24. The other misses stand in ``signoff/pending``.
 
 The project's own clock report on the routed issue partition::

@@ -13,20 +13,23 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 
 ![Quadrant after routing](runs/tmem_quadrant_routed.png)
 
-The design is **not signed off**. The quadrant is routed to GDS with no
-router violation, and its whole sign-off run (run 26, SIGNOFF OPEN, 26
-checks passed) misses only hold at FF, by 9.1 ps on four endpoints behind
-the `tc_wb_data` input ports, whose hold budget is 0 ps. The issue
-partition, now as tall as a quadrant so that no channel exceeds 12 um, is
-routed to GDS (run 27); its sign-off run (SIGNOFF OPEN, 20 checks passed,
-recorded) misses mainly because its register files' supply straps are not
-joined to its grid, and it misses setup by 14.5 ps. The top's detailed
-route (run 30) had not finished when the session ended, so the top has no
-GDS and no sign-off run. Figures name their run in `runs/runs.csv`. Layouts
-come from RTL commit `815aea8` (RTL freeze) with the flow of commit
-`e3d3a2a`; the later commits change the top's routing setting, records and
-documents only. `make ci` passed on a clean clone of commit
-`c89de74` with an empty HOME (8 passed, 0 failed).
+The design is **not signed off**. The figures below come from runs 26 to 30
+(RTL `815aea8`, flow of commit `e3d3a2a`): the quadrant routed to GDS with
+no router violation, its whole sign-off run (run 26, SIGNOFF OPEN, 26
+checks passed) missing only hold at FF, by 9.1 ps on four endpoints behind
+the `tc_wb_data` input ports; the issue partition routed to GDS (run 27),
+its sign-off run (SIGNOFF OPEN, 20 checks passed) missing mainly because its
+register files' supply straps were not joined to its grid, and setup by
+14.5 ps; the top routed to 99 markers but not finished (run 30). Those
+databases were lost when the machine was replaced, and every level is
+being built again from the committed files (runs 34 to 36, commit
+`fb2caf6` and later, `runs/third_pass.rst`) with the fixes for those
+misses: the register files joined to the issue partition's grid, a buffer
+on every scan port, the top's pins clear of the supply pads, the repair on
+the routed database with a 2 ps hold margin, and one RTL change after
+freeze (below). Figures name their run in `runs/runs.csv`. `make ci`
+passed on a clean clone of commit `c89de74` with an empty HOME (8 passed,
+0 failed).
 
 ## Targets and results
 
@@ -61,7 +64,7 @@ so those figures are estimates.
 
 Closed: the specification and interface (`doc/`), the review table with a
 covering run for every finding, both Murphi models, the reference model, the
-RTL at every level (frozen at `815aea8`, see below), the testbench, the
+RTL at every level (frozen at `815aea8`, one change since, see below), the testbench, the
 constraints by mode, the floorplans and outline derived at RTL freeze, scan
 chains stitched by location, the clock trees of every level, the quadrant
 from synthesis to GDS (every sign-off check but hold), and the review's
@@ -69,26 +72,24 @@ channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the quadrant's hold miss at FF (-9.1 ps, four `tc_wb_data` endpoints). The
-  repair stage on the routed database (`make LEVEL-eco`) only reports for
-  now: its first repair (run 25) extracted and routed in one session, and
-  extraction rewrites the routed wires in memory, which broke both the route
-  and a database written after it. The repair now reads its parasitics from
-  a session of its own and is being tried on the quadrant,
-- the issue partition's sign-off misses (run 27): the register files' M5
-  straps are not joined to the partition's grid (grid, macros, LVS and IR
-  fail on it), setup -14.5 ps at SS from `desc_data` to a split clock gate's
-  enable, hold -0.9 ps at FF, two scan ports without a buffer, and 62
-  registers that the comparison against the RTL does not match: the
-  netlist holds the in-flight table's `waits_for` as one flat vector, so
-  entry 1's bits are paired with other flops; whether any logic differs is
-  not known (gate-level runs pass 24 of 24),
-- the top's detailed route, GDS and sign-off run: its first route on this
-  outline reached 99 markers after nine iterations and was stopped by the
-  machine's out-of-memory killer in the tenth (24 GB, run 29), while the
-  issue partition's router ran beside it; the second (run 30) reached the
-  same 99 markers and, since the iteration setting names the last
-  iteration, went on into the tenth and did not finish in the session,
+- a sign-off run on the rebuilt levels: every level is being routed again
+  (runs 34 to 36), and until their sign-off runs land, the figures of runs
+  26 and 27 stand in `signoff/pending`,
+- the quadrant's hold miss at FF (-9.1 ps in run 26, four `tc_wb_data`
+  endpoints), which the repair on the routed database (`make LEVEL-eco`)
+  now handles; it has not yet run to the end on a quadrant,
+- the issue partition's sign-off misses of run 27: the register files'
+  supply (now joined to the grid, not yet signed off), setup -14.5 ps at SS
+  from `desc_data` through the one-cycle overlap check to a front
+  register's clock gate, which the tree clocks about 150 ps before the
+  registers' mean, hold -0.9 ps at FF, two scan ports without a buffer (now
+  buffered), and 62 registers that the comparison against the RTL did not
+  pair (RTL change `fb2caf6`, not yet signed off),
+- the top's detailed route, GDS and sign-off run. Run 36 placed it and
+  built its tree on the partitions' early views (from their globally routed
+  databases), so its tree must be built again on the routed views before
+  its sign-off run; its detailed route was stopped to leave the cores to
+  the partitions' routers,
 - the issue partition's utilization, 30.6% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
@@ -100,8 +101,12 @@ Open, each listed in `signoff/pending` with its figure:
   on both partitions (port registers within 47.0 ps of their mean at SS in
   the quadrant, 32.0 ps in the issue partition).
 
-RTL freeze is declared at commit `815aea8`, and the RTL has not changed
-since.
+RTL freeze is declared at commit `815aea8`. One change followed, with its
+reason from a report: commit `fb2caf6` packs the issue partition's
+in-flight table arrays `pending` and `waits_for`, which synthesis had made
+into memories and widened into two 128-bit words, so that sign-off's
+register comparison against the RTL paired their bits wrongly (run 27: 62
+registers). The bench, coverage and mutants pass on it; it adds 49 cells.
 
 ## Tools
 
