@@ -68,6 +68,31 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Signal nets in the markers that detailed routing left lose their wires as well, so that the router lays them
+# again beside the repaired ones (run 35: 10 M3 spacing markers between signal wires and supply via pads).
+set markers $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $markers]} {
+  error "ECO: no marker report from detailed routing: $markers"
+}
+set channel [open $markers]
+set marked 0
+foreach name [regexp -all -inline {net:\S+} [read $channel]] {
+  set name [string range $name 4 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set name [string map {\\ {}} $name]
+    set net [$block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    error "ECO: net $name of a routing marker is not in the block"
+  }
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr marked
+  }
+}
+close $channel
+utl::info FLW 993 "ECO: $marked nets of routing markers routed again"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
