@@ -105,11 +105,16 @@ utl::info FLW 990 "ECO: [dict size $touched] nets routed again"
 # The router's incremental mode finds pin access again over the whole block, and can stop with DRT-1231 on a pin
 # beside a new cell whose net kept its wires (seen on the quadrant). Such a net loses its wires as well and the
 # route starts again, at most five times.
+# It ends at the level's own last iteration where one is set, since iterations on stubborn tiles can take hours.
+set end_iteration 20
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-      -droute_end_iter 20 -verbose 1
+      -droute_end_iter $end_iteration -verbose 1
   } message]
   set output [utl::teeStringEnd]
   if {!$failed} {

@@ -27,8 +27,10 @@ export PLACE_DENSITY = 0.70
 export MACRO_CLOCK_PINS = fakeregfile_64x64/wclk fakeregfile_64x64/rclk
 
 # ROUTING
-# Detailed routing ends after 20 iterations rather than searching on markers that it cannot remove.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing ends after its sixth iteration (iterations 0 to 5; the router counts the last one named). In
+# run 35 the markers fell to 10 after iteration 5 and stayed there, and each iteration on stubborn tiles after it
+# took about an hour; the repair on the routed database routes the nets of the remaining markers again.
+export DETAILED_ROUTE_END_ITERATION = 5
 # FINISHING
 # The last misses (run 27: setup -14.5 ps at SS, hold -0.9 ps at FF) are repaired on the routed database.
 export ECO_REPAIR = 1
