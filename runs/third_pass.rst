@@ -102,3 +102,27 @@ differ from the routed views'. The top's tree must be built
 again on the routed views before its sign-off run. Its detailed route was
 started and then stopped in its first iteration (3,264 markers at half of
 it), to leave the cores to the partitions' routers.
+
+Detailed routing of the issue partition (runs 35 and 37)
+--------------------------------------------------------
+
+Run 35's detailed route, at 5 threads beside the quadrant's and, for half
+an hour, the top's::
+
+  iteration      0     1     2     3     4     5     6
+  markers     5969  1192   894    34    12    10    10
+
+The ten markers left are M3 spacing between signal or clock wires and the
+supply's via pads (nine) and one end-of-line keep-out, for example::
+
+  violation type: Metal Spacing
+    srcs: net:VSS net:net2587
+    bbox = (26.8200, 176.3270) - (26.8380, 176.3410) on Layer M3
+
+Iteration 7, the first on stubborn tiles, had reached 20% after 12.5
+minutes, so that the 13 iterations to the setting of 20 would have taken
+many hours. It was stopped, and the partition routed again from global
+routing (run 37, 8 threads) with the last iteration at 5. The repair on the
+routed database now clears the wires of every signal net named in the
+router's remaining markers, beside the nets it repairs, and routes them
+again; its router also ends at the level's last iteration.
