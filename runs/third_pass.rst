@@ -126,3 +126,28 @@ routing (run 37, 8 threads) with the last iteration at 5. The repair on the
 routed database now clears the wires of every signal net named in the
 router's remaining markers, beside the nets it repairs, and routes them
 again; its router also ends at the level's last iteration.
+
+Detailed routing of the quadrant (run 34)
+-----------------------------------------
+
+At 5 threads, beside the issue partition's router throughout, in 4 h 14 min
+(peak 13.3 GB)::
+
+  iteration      0     1     2     3     4     5     6
+  markers     9711  1125   738    15     4     4     0
+
+The timing read from the routed wires in the repair's own extraction
+session (flow/lib/eco_extract.tcl, both corners)::
+
+  worst slack max 0.37
+  worst slack min -3.50
+
+The worst setup path runs from ``tc_wb_valid`` to a split write gate's
+enable (``u_slice3/g_entry[0].g_beat[3].u_write_gate/u_cell_split1``), the
+worst hold path is a scan link between two slices
+(``u_slice1/g_entry[0].read_word[14]`` to ``u_slice3/g_entry[0].load_word[32]``),
+and no pin misses slew or capacitance. The repair then found 6 hold
+endpoints, inserted 6 buffers and cleared the wires of 12 nets. Its detailed
+route checks the whole block again, and its first iteration took over an
+hour; it had not finished when this record was written, so the quadrant
+has no final database, GDS or sign-off run from this rebuild yet.
