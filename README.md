@@ -27,7 +27,12 @@ being built again from the committed files (runs 34 to 36, commit
 misses: the register files joined to the issue partition's grid, a buffer
 on every scan port, the top's pins clear of the supply pads, the repair on
 the routed database with a 2 ps hold margin, and one RTL change after
-freeze (below). Figures name their run in `runs/runs.csv`. `make ci`
+freeze (below). At the time of writing, the rebuilt quadrant is routed with
+0 router markers (run 34: setup +0.4 ps and hold -3.5 ps on its extracted
+wires before repair) and its repair on the routed database is in its
+detailed route; the issue partition is in detailed routing again (run 37);
+the top is placed with its tree and global route (run 36) on the
+partitions' early views. No level of the rebuild has a sign-off run yet. Figures name their run in `runs/runs.csv`. `make ci`
 passed on a clean clone of commit `c89de74` with an empty HOME (8 passed,
 0 failed).
 
@@ -131,8 +136,14 @@ on the machine, and Debian's `rumur` for `make model`.
 
 `build/` holds every result and is never committed. A stage reruns when the
 content of its inputs changes. Detailed routing is the longest step: about
-2.5 to 3 hours for a quadrant at 8 threads, and the top's router peaked at
-24 GB. Run the top's detailed route with no other router beside it.
+2.5 to 3 hours for a quadrant at 8 threads, 4 h 14 min at 5 threads beside
+another router (run 34), and the top's router peaked at 24 GB. Run the top's
+detailed route with no other router beside it. The repair on the routed
+database checks the whole block again in its detailed route, which took
+over an hour on the quadrant. `make PARTITION-views-grt` writes a
+partition's views from its globally routed database, so that the top can
+be placed early with `make -o build/flow/PARTITION/stamps/views.done
+tmem-grt`; its tree must then be built again on the routed views.
 
 ## Layout of the repository
 
