@@ -32,7 +32,7 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 31,tmem,"synthesis to the clock tree with the pin and scan-port changes; stopped in the clock tree when the machine was shut down, no result kept",,,,,,,,,,third_pass.rst
 32,tmem_issue,"register files joined to the grid; stopped in global placement when the machine was shut down, no result kept",,,,,,,,,,third_pass.rst
 33,tmem_quadrant,"repair on run 26's routed database (11 hold buffers, 22 nets cleared); stopped in detailed routing when the machine was shut down, no result kept",,,,,,,,,,third_pass.rst
-34,tmem_quadrant,"rebuilt from synthesis at 5 threads; detailed route 0 markers after iteration 6 (4 h 14 min); extracted in the flow: setup +0.4 ps, hold -3.5 ps; repair on the routed database (6 hold buffers, 12 nets routed again) in its detailed route at the session's end",29285,29688,4695.5,52.4,0.4,,-3.5,0.00,0,third_pass.rst
+34,tmem_quadrant,"rebuilt from synthesis at 5 threads; detailed route 0 markers after iteration 6 (4 h 14 min); final and GDS by hand from the routed database without the repair, whose detailed route (6 hold buffers, 2,075 markers after its first iteration) had not finished; sign-off OPEN, 27 passed, only hold at FF (-3.5 ps, one scan link)",29285,29688,4695.5,52.4,6.8,0.0,-3.5,0.00,0,third_pass.rst
 35,tmem_issue,"rebuilt from synthesis at 5 threads (packed table arrays); detailed route stopped in iteration 7 (stubborn tiles, about an hour each) with 10 markers at supply via pads",13449,14128,2016.1,30.7,0.1,,,0.00,10,third_pass.rst
 36,tmem,"rebuilt from synthesis at 5 threads on the partitions' early views; tree (9,362 hold buffers) and global route with 0 overflow (setup +31.2 ps, hold +4.8 ps, flow); detailed route stopped in iteration 0 to leave the cores to the partitions",16564,20361,3463.6,,31.2,,4.8,0.00,,third_pass.rst
-37,tmem_issue,"routed again from global route at 8 threads with the last detailed-route iteration at 5; in detailed routing at the session's end",13449,14128,2016.1,30.7,,,,0.00,,third_pass.rst
+37,tmem_issue,"routed again from global route at 8 threads with the last detailed-route iteration at 5 (iteration 0: 5,969 markers, as in run 35); stopped in iteration 2, since it could not reach GDS in the session, to leave the cores to the quadrant's sign-off run",13449,14128,2016.1,30.7,,,,0.00,,third_pass.rst

@@ -147,7 +147,57 @@ enable (``u_slice3/g_entry[0].g_beat[3].u_write_gate/u_cell_split1``), the
 worst hold path is a scan link between two slices
 (``u_slice1/g_entry[0].read_word[14]`` to ``u_slice3/g_entry[0].load_word[32]``),
 and no pin misses slew or capacitance. The repair then found 6 hold
-endpoints, inserted 6 buffers and cleared the wires of 12 nets. Its detailed
-route checks the whole block again, and its first iteration took over an
-hour; it had not finished when this record was written, so the quadrant
-has no final database, GDS or sign-off run from this rebuild yet.
+endpoints, inserted 6 buffers and cleared the wires of 12 nets. Its
+detailed route assigned tracks to every net of the block again and read
+2,075 markers after its first iteration (over an hour, at 5 threads), so
+that it amounts to a whole new route; it had not finished when the session
+ended.
+
+Sign-off of the quadrant (run 34, without the repair)
+-----------------------------------------------------
+
+So that the rebuilt quadrant has a sign-off run, the finishing stages (fill,
+final report, GDS and picture: the ``final.done`` recipe of the Makefile)
+were run by hand on the routed database without the repair, in a flow
+variant of its own (``FLOW_VARIANT=preeco``), and its final database and
+GDS copied to ``build/tmem_quadrant/`` with the synthesized netlist.
+``signoff run signoff/tmem_quadrant.toml -j 8`` (20 minutes; passing lines
+shortened to a selection, and the pending reason that the tool prints after
+each miss left out)::
+
+  PASS  grid         7 of 7 items passed, 42 s
+  PASS  macros       7 of 7 items passed, 53 s
+  PASS  electrical   13 of 13 items passed, 153 s
+  OPEN  slack        34 of 36 items passed, 159 s
+        fail hold/func/FF: -0.003497 ns (at least 0), u_slice1/g_entry[0].read_word[14]$_DFF_P_/QN to u_slice3/g_entry[0].load_word[32]$_DFF_P_/SI; 1 of 16238 endpoints miss, by 0.003497 ns in all
+        fail hold/shift/FF: -0.003497 ns (at least 0), u_slice1/g_entry[0].read_word[14]$_DFF_P_/QN to u_slice3/g_entry[0].load_word[32]$_DFF_P_/SI; 1 of 16238 endpoints miss, by 0.003497 ns in all
+  PASS  lvs          7 of 7 items passed, 227 s
+  PASS  rtl          6 of 6 items passed, 325 s
+  PASS  routing      6 of 6 items passed, 801 s
+  PASS  gatesim      24 of 24 items passed, 1075 s
+  PASS  ir           2 of 2 items passed, 1101 s
+  PASS  drc          3 of 3 items passed, 1188 s
+  PASS  mutants      2 of 2 items passed, 1235 s
+  SIGNOFF OPEN tmem_quadrant (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures: setup +6.8 ps at SS (func), hold -3.5 ps at FF (func and
+shift), +8.2 ps at SS; 82.4 mW; IR drop 0.63%; 5,580.8 um2 of cells. The
+sign-off's hold figure equals the flow's own extraction session's to the
+0.01 ps, where run 26 read it 1.5 ps apart. The run-26 miss behind
+``tc_wb_data`` is gone: the worst hold endpoint is now a scan link between
+two slices.
+
+The project's own clock report on the same database (6_final.odb and
+6_final.spef of the variant)::
+
+  SS  registers           7359    320.0    343.8    375.3     55.3
+  SS  port registers      2713    321.6    347.0    375.3     53.7
+  PASS port registers within 50.0 ps of their mean: 28.3 ps at worst
+  FF  port registers      2713    182.1    197.8    219.2     37.1
+  PASS port registers within 50.0 ps of their mean: 21.4 ps at worst
+
+and the SLVT count (``scripts/count_vt.tcl``)::
+
+  cells 37707: LVT 18407, RVT 18793, SLVT 507 (1.3%)
+
+The layout picture ``runs/tmem_quadrant_routed.png`` is this database's.

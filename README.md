@@ -13,50 +13,47 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 
 ![Quadrant after routing](runs/tmem_quadrant_routed.png)
 
-The design is **not signed off**. The figures below come from runs 26 to 30
-(RTL `815aea8`, flow of commit `e3d3a2a`): the quadrant routed to GDS with
-no router violation, its whole sign-off run (run 26, SIGNOFF OPEN, 26
-checks passed) missing only hold at FF, by 9.1 ps on four endpoints behind
-the `tc_wb_data` input ports; the issue partition routed to GDS (run 27),
-its sign-off run (SIGNOFF OPEN, 20 checks passed) missing mainly because its
-register files' supply straps were not joined to its grid, and setup by
-14.5 ps; the top routed to 99 markers but not finished (run 30). Those
-databases were lost when the machine was replaced, and every level is
-being built again from the committed files (runs 34 to 36, commit
-`fb2caf6` and later, `runs/third_pass.rst`) with the fixes for those
-misses: the register files joined to the issue partition's grid, a buffer
-on every scan port, the top's pins clear of the supply pads, the repair on
-the routed database with a 2 ps hold margin, and one RTL change after
-freeze (below). At the time of writing, the rebuilt quadrant is routed with
-0 router markers (run 34: setup +0.4 ps and hold -3.5 ps on its extracted
-wires before repair) and its repair on the routed database is in its
-detailed route; the issue partition is in detailed routing again (run 37);
-the top is placed with its tree and global route (run 36) on the
-partitions' early views. No level of the rebuild has a sign-off run yet. Figures name their run in `runs/runs.csv`. `make ci`
-passed on a clean clone of commit `c89de74` with an empty HOME (8 passed,
-0 failed).
+The design is **not signed off**. The machine that held the build was
+replaced, and every level was built again from the committed files (runs 34
+to 37, RTL and flow of commit `fb2caf6`, `runs/third_pass.rst`), with the
+fixes for the misses of the earlier sign-off runs 26 and 27: the issue
+partition's register files joined to its grid, a buffer on every scan port,
+the top's pins clear of the supply pads, and one RTL change after freeze
+(below). The rebuilt quadrant is routed with 0 router markers, and its
+whole sign-off run (run 34, SIGNOFF OPEN, 27 checks passed) misses only
+hold at FF, by 3.5 ps on one scan link; its GDS was finished by hand from
+the routed database without the repair stage, whose detailed route routes
+the whole block again and had not finished. The rebuilt issue partition
+and top have no routed database yet: the issue partition's router was
+stopped twice (run 35 in hour-long iterations on stubborn tiles with 10
+markers left, run 37 for lack of time), and the top is placed with its tree
+and global route (run 36) on the partitions' early views. The issue
+partition's last sign-off run is run 27 (SIGNOFF OPEN, 20 passed, on the
+earlier build). Figures name their run in `runs/runs.csv`. `make ci` passed
+on a clean clone of commit `c89de74` with an empty HOME (8 passed, 0
+failed); it has not been run in full since.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +11.6 ps; **issue partition -14.5 ps** (descriptor pin to a clock gate's enable) | sign-off runs 26 and 27 |
-| hold at SS and FF, routed | slack at least 0 | quadrant **-9.1 ps at FF** (four endpoints behind `tc_wb_data`, whose hold budget is 0 ps), +12.4 ps at SS; issue partition **-0.9 ps at FF** (one scan link) | runs 26 and 27 |
-| scan shift, 100 MHz | met | quadrant +7.49 ns setup, -9.1 ps hold (same paths as func); the top's 24 chains shift clean through the placed netlists of all three levels | run 26; `make scanshift SCAN_FROM=place` |
+| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +6.8 ps; **issue partition -14.5 ps** (descriptor pin to a clock gate's enable, earlier build) | sign-off runs 34 and 27 |
+| hold at SS and FF, routed | slack at least 0 | quadrant **-3.5 ps at FF** (one scan link between two slices, without the repair stage), +8.2 ps at SS; issue partition **-0.9 ps at FF** (one scan link, earlier build) | runs 34 and 27 |
+| scan shift, 100 MHz | met | quadrant +7.51 ns setup, -3.5 ps hold (same path as func); the top's 24 chains shift clean through the placed netlists of all three levels of the rebuild | run 34; `make scanshift SCAN_FROM=place` on runs 34 to 36 |
 | accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
 | column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload` |
 | load overlap check and hold decision | one cycle | one cycle in the RTL; the routed issue partition misses setup by 14.5 ps at SS, on a descriptor pin to a clock gate's enable | run 27 |
-| cells as placed | about 113,000 (plan) | 4 x 29,657 + 14,030 + 20,395 = 153,053 at placement, RTL `815aea8`; plan corrected | runs 21, 27, 29 |
+| cells as placed | about 113,000 (plan) | 4 x 29,688 + 14,128 + 20,361 = 153,241 standard cells at placement without taps, RTL `fb2caf6`; plan corrected | runs 34 to 36 |
 | macros | 35 | 35 (32 x `fakeram_256x128`, 3 x `fakeregfile_64x64`) | |
-| utilization at placement | 52% quadrant, 54% issue | 52.4% quadrant; **issue 30.6%** on its quadrant-tall outline (open) | floorplan check, runs 21 and 27 |
+| utilization at placement | 52% quadrant, 54% issue | 52.4% quadrant; **issue 30.7%** on its quadrant-tall outline (open) | floorplan check, runs 34 and 35 |
 | die aspect | 2.4:1 to 2.6:1 | 536.112 x 206.55 um, 2.596:1 | top floorplan |
-| channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 21 and 29 |
-| north-edge pin tracks | at most 45% | quadrant 15.6%, issue about 27% | floorplan check |
-| SLVT share per level | at most 35% | quadrant 1.3%, issue partition 2.5%, routed | `count_vt`, runs 26 and 27 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63%; issue partition not measured (its register files are cut off from its grid) | runs 26, 27 |
-| port-register skew | within 5% of the period of the mean | quadrant 43 ps at worst (sign-off), 47.0 ps at SS (own clock report); issue partition 32.0 ps at SS, 18.2 ps at FF (own clock report) | runs 26, 27 |
-| DRC, LVS, routing | clean | quadrant clean (0 router markers; DRC and LVS pass); issue partition DRC and routing pass, LVS open at the register files' supply | runs 26, 27 |
-| power, workload | no limit | quadrant 82.5 mW, of which 71.0 mW in the banks; issue partition 25.6 mW | runs 26 and 27 |
+| channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 34 and 36 |
+| north-edge pin tracks | at most 45% | quadrant 15.6%, issue 27.2%, top 11.3% | floorplan check, runs 34 to 36 |
+| SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 2.5% (earlier build), routed | `count_vt`, runs 34 and 27 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63%; issue partition not measured (in run 27 its register files were cut off from its grid) | runs 34, 27 |
+| port-register skew | within 5% of the period of the mean | quadrant 31.5 ps (sign-off), 28.3 ps at SS and 21.4 ps at FF (own clock report); issue partition 32.0 ps at SS, 18.2 ps at FF (own clock report, earlier build) | runs 34, 27 |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers; DRC and LVS pass); issue partition DRC and routing pass, LVS open at the register files' supply (earlier build) | runs 34, 27 |
+| power, workload | no limit | quadrant 82.4 mW, of which 71.0 mW in the banks; issue partition 25.6 mW | runs 34 and 27 |
 | mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
 | ordering models | no error, every broken variant fails | 4 runs clean, 42 of 42 variants fail | `make model` |
@@ -72,17 +69,21 @@ covering run for every finding, both Murphi models, the reference model, the
 RTL at every level (frozen at `815aea8`, one change since, see below), the testbench, the
 constraints by mode, the floorplans and outline derived at RTL freeze, scan
 chains stitched by location, the clock trees of every level, the quadrant
-from synthesis to GDS (every sign-off check but hold), and the review's
+from synthesis to GDS (every sign-off check but hold, run 34), and the review's
 channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- a sign-off run on the rebuilt levels: every level is being routed again
-  (runs 34 to 36), and until their sign-off runs land, the figures of runs
-  26 and 27 stand in `signoff/pending`,
-- the quadrant's hold miss at FF (-9.1 ps in run 26, four `tc_wb_data`
-  endpoints), which the repair on the routed database (`make LEVEL-eco`)
-  now handles; it has not yet run to the end on a quadrant,
+- the quadrant's hold miss at FF: -3.5 ps on one scan link in run 34,
+  whose GDS was finished without the repair stage. The repair on the
+  routed database (`make LEVEL-eco`) inserted its 6 hold buffers, but its
+  detailed route assigns every net again and is as long as a whole route
+  (2,075 markers after its first iteration); it has not yet run to the end
+  on a quadrant, and a repair that routes only the touched nets is still
+  to be found,
+- the issue partition's routed database in the rebuild (runs 35 and 37
+  stopped; the last setting ends its router after iteration 5, and the
+  repair stage reroutes the nets of the markers left),
 - the issue partition's sign-off misses of run 27: the register files'
   supply (now joined to the grid, not yet signed off), setup -14.5 ps at SS
   from `desc_data` through the one-cycle overlap check to a front
@@ -95,16 +96,16 @@ Open, each listed in `signoff/pending` with its figure:
   databases), so its tree must be built again on the routed views before
   its sign-off run; its detailed route was stopped to leave the cores to
   the partitions' routers,
-- the issue partition's utilization, 30.6% against 54%: at 54% an outline
+- the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
   wide (review row S6 is closed by it),
-- the quadrant's slices, of which up to 19% of the cells lie outside their
-  bank's channel,
+- the quadrant's slices, of which up to 17% of the cells lie outside their
+  bank's channel (run 34: 83.1% beside their bank at worst),
 - flat timing and the IR split need every level's sign-off run, and the
   scan shift on the final netlists needs the top's; the clock report passes
-  on both partitions (port registers within 47.0 ps of their mean at SS in
-  the quadrant, 32.0 ps in the issue partition).
+  on both partitions (port registers within 28.3 ps of their mean at SS in
+  the quadrant, run 34; 32.0 ps in the issue partition, run 27).
 
 RTL freeze is declared at commit `815aea8`. One change followed, with its
 reason from a report: commit `fb2caf6` packs the issue partition's
