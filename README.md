@@ -30,8 +30,8 @@ markers left, run 37 for lack of time), and the top is placed with its tree
 and global route (run 36) on the partitions' early views. The issue
 partition's last sign-off run is run 27 (SIGNOFF OPEN, 20 passed, on the
 earlier build). Figures name their run in `runs/runs.csv`. `make ci` passed
-on a clean clone of commit `c89de74` with an empty HOME (8 passed, 0
-failed); it has not been run in full since.
+on a clean clone of commit `53bfeab` with an empty HOME (8 passed, 0
+failed).
 
 ## Targets and results
 
