@@ -148,10 +148,13 @@ worst hold path is a scan link between two slices
 (``u_slice1/g_entry[0].read_word[14]`` to ``u_slice3/g_entry[0].load_word[32]``),
 and no pin misses slew or capacitance. The repair then found 6 hold
 endpoints, inserted 6 buffers and cleared the wires of 12 nets. Its
-detailed route assigned tracks to every net of the block again and read
-2,075 markers after its first iteration (over an hour, at 5 threads), so
-that it amounts to a whole new route; it had not finished when the session
-ended.
+detailed route read guides for every net and assigned tracks to all of
+them (154,974 vertical wires, against 154,954 in the first route), and it
+read 2,075 markers after its first iteration (over an hour, at 5 threads):
+the router does not keep the routed wires, so the repair costs a whole new
+route. It was stopped. A repair before detailed routing, with the hold
+margin raised by what routing took away (from +5.0 ps after global routing
+to -3.5 ps at sign-off), is the next thing to try.
 
 Sign-off of the quadrant (run 34, without the repair)
 -----------------------------------------------------
