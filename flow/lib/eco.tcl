@@ -1,8 +1,11 @@
 # REPAIR ON THE ROUTED DATABASE
 # Where a level sets ECO_REPAIR = 1, the last misses are repaired on the parasitics that flow/lib/eco_extract.tcl
-# wrote from the routed wires, in a session that has not extracted, and routed with the router's own incremental
-# mode: only nets whose pins changed or moved lose their wires and are routed again. A level without repair
-# passes the routed database on as the router wrote it.
+# wrote from the routed wires, in a session that has not extracted. Threshold swaps come first (flow/lib/vt_swap.tcl):
+# they keep every wire, so the routed database needs no new route. Only a miss that the swaps leave (setup or
+# hold below zero, or a slew or capacitance limit broken) brings buffers and a new route, and that route is a whole
+# one: the router's incremental mode read guides for every net and routed them all again on the quadrant (run 34:
+# 2,075 markers after its first iteration, over an hour). A level without repair passes the routed database on as
+# the router wrote it.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) != 1} {
   utl::info FLW 991 "ECO: no repair on this level"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
@@ -19,7 +22,27 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
-# REPAIR
+# THRESHOLD SWAPS
+# The swaps aim at 1 ps of setup and 2 ps of hold: sign-off read the quadrant's hold 1.5 ps below this session in
+# run 26 and equal to it in run 34 (-3.497 against -3.50 ps).
+source flow/lib/vt_swap.tcl
+vt_swap_repair 1 2 400
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+utl::info FLW 994 [format "ECO: after the swaps setup %.2f ps, hold %.2f ps, %d slew and %d capacitance misses" \
+  $setup $hold $slew_misses $cap_misses]
+set route_markers [expr {[info exists ::env(ECO_ROUTE_MARKERS)] && $::env(ECO_ROUTE_MARKERS) == 1}]
+if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0 && !$route_markers} {
+  utl::info FLW 995 "ECO: no miss is left after the swaps, and the routed wires stay"
+  report_checks -path_delay max -group_path_count 3 -digits 1
+  report_checks -path_delay min -group_path_count 3 -digits 1
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# BUFFERS AND A NEW ROUTE
 # Only misses are repaired here: setup, slew and capacitance without the margins of the earlier stages, which
 # would otherwise move cells that already pass sign-off. Hold keeps 2 ps, which covers the 1.5 ps by which
 # sign-off read the quadrant's worst hold below this session (run 26: -9.1 against -7.6 ps). The earlier stages'
@@ -69,7 +92,8 @@ foreach inst [$block getInsts] {
   }
 }
 # Signal nets in the markers that detailed routing left lose their wires as well, so that the router lays them
-# again beside the repaired ones (run 35: 10 M3 spacing markers between signal wires and supply via pads).
+# again beside the repaired ones (run 35: 10 M3 spacing markers between signal wires and supply via pads). Markers
+# alone bring a new route only where the level sets ECO_ROUTE_MARKERS = 1.
 set markers $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $markers]} {
   error "ECO: no marker report from detailed routing: $markers"
