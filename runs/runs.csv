@@ -36,3 +36,4 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 35,tmem_issue,"rebuilt from synthesis at 5 threads (packed table arrays); detailed route stopped in iteration 7 (stubborn tiles, about an hour each) with 10 markers at supply via pads",13449,14128,2016.1,30.7,0.1,,,0.00,10,third_pass.rst
 36,tmem,"rebuilt from synthesis at 5 threads on the partitions' early views; tree (9,362 hold buffers) and global route with 0 overflow (setup +31.2 ps, hold +4.8 ps, flow); detailed route stopped in iteration 0 to leave the cores to the partitions",16564,20361,3463.6,,31.2,,4.8,0.00,,third_pass.rst
 37,tmem_issue,"routed again from global route at 8 threads with the last detailed-route iteration at 5 (iteration 0: 5,969 markers, as in run 35); stopped in iteration 2, since it could not reach GDS in the session, to leave the cores to the quadrant's sign-off run",13449,14128,2016.1,30.7,,,,0.00,,third_pass.rst
+39,tmem_quadrant,"repair on run 34's routed database by threshold swaps alone (7 swaps, no new route: flow hold -3.50 -> +2.07 ps, setup +0.37 -> +0.67 ps), final, GDS and views by make; sign-off PASS, 28 passed (setup +7.1 ps SS, hold +2.1 ps FF)",29285,29688,4695.5,52.4,7.1,0.0,2.1,0.00,0,fourth_pass.rst

@@ -1,0 +1,99 @@
+Fourth pass: repair by threshold swaps, and the routed levels
+=============================================================
+
+Runs 38 onwards of ``runs/runs.csv``. ``build/`` kept the databases of runs
+34 to 37, so each level restarted from the stage that changed. Figures after
+routing are the sign-off command's where a sign-off run is named; the
+others are the flow's.
+
+Change: the repair on the routed database swaps thresholds first
+-----------------------------------------------------------------
+
+The repair stage (``flow/lib/eco.tcl``) inserted hold buffers and then had
+to route again, and the router's incremental mode routed the whole
+quadrant again (run 34: 2,075 markers after its first iteration, over an
+hour, about four hours in all). The kit's three flavours of each cell
+(``_L``, ``_R``, ``_SL``) share one footprint: with the suffixes and the
+threshold implant layer names taken out, the three cell LEFs describe all
+212 cells alike (read by script from the kit's LEFs in this pass). A swap
+between flavours therefore keeps every pin, wire and via.
+
+``flow/lib/vt_swap.tcl`` now runs first in the repair stage, on the
+parasitics extracted from the routed wires:
+
+- hold: the launching flop and the cells of the data path go to a slower
+  flavour (SL, L, R), and the clock gate that clocks the capturing flop to
+  a faster one;
+- setup: the cells of the data path, the capturing flop or clock gate and
+  the launching flop's clock gate go to a faster flavour;
+- a swap stays only if its path gains, and the worst slack of the other
+  kind over the whole block, at both corners, stays at or above the lower
+  of its target and its value before the swap; otherwise it is undone and
+  logged (FLW-0982).
+
+The targets are 1 ps of setup and 2 ps of hold. Buffers and a new route
+follow only if a miss is left after the swaps (setup or hold below zero,
+or a slew or capacitance limit broken), or where a level asks for its
+router's markers to be routed again (``ECO_ROUTE_MARKERS = 1``).
+
+Run 39: the quadrant, signed off
+--------------------------------
+
+``make build/flow/tmem_quadrant/stamps/views.done`` from run 34's routed
+database (the repair stage's script had changed, so extraction, repair,
+finishing and views ran again; 4 threads). The repair's own lines::
+
+  worst slack max 0.37
+  worst slack min -3.50
+  [INFO FLW-0980] VT: u_slice1/g_entry\[0\].read_word\[14\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, hold at u_slice3/g_entry[0].load_word[32]$_DFF_P_/SI -3.50 -> 4.80 ps
+  [INFO FLW-0980] VT: u_slice0/g_entry\[1\].load_word\[11\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, hold at u_slice0/g_entry[0].load_word[52]$_DFF_P_/SI 0.99 -> 8.77 ps
+  [INFO FLW-0980] VT: u_slice2/g_entry\[1\].g_beat\[2\].write_lanes\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, hold at u_slice2/g_entry[0].g_beat[2].write_lanes[1]$_DFF_P_/SI 1.54 -> 8.49 ps
+  [INFO FLW-0980] VT: u_slice2/g_entry\[1\].g_beat\[2\].write_lanes\[7\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, hold at u_slice2/g_entry[0].g_beat[2].write_lanes[7]$_DFF_P_/SI 1.69 -> 8.84 ps
+  [INFO FLW-0980] VT: u_slice5/g_entry\[0\].g_beat\[0\].write_lanes\[3\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, hold at u_slice5/g_entry[1].g_beat[1].write_lanes[3]$_DFF_P_/SI 1.74 -> 9.40 ps
+  [INFO FLW-0980] VT: u_slice3/g_entry\[1\].g_beat\[0\].write_lanes\[20\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, hold at u_slice3/g_entry[1].g_beat[1].write_lanes[8]$_DFF_P_/SI 2.00 -> 9.82 ps
+  [INFO FLW-0980] VT: u_slice3/g_entry\[0\].g_beat\[3\].u_write_gate/u_cell_split1 ICGx1_ASAP7_75t_R -> ICGx1_ASAP7_75t_L, setup at u_slice3/g_entry[0].g_beat[3].u_write_gate/u_cell_split1/ENA 0.37 -> 25.06 ps
+  [INFO FLW-0982] VT: u_slice5/g_entry\[1\].g_beat\[0\].u_write_gate/u_cell ICGx1_ASAP7_75t_R -> ICGx1_ASAP7_75t_L undone: setup 0.67 -> 21.12 ps, worst setup 3.46, hold 1.66 ps
+  [INFO FLW-0981] VT: 7 swaps kept; setup 0.67 ps, hold 2.07 ps
+  [INFO FLW-0994] ECO: after the swaps setup 0.67 ps, hold 2.07 ps, 0 slew and 0 capacitance misses
+  [INFO FLW-0995] ECO: no miss is left after the swaps, and the routed wires stay
+
+Every hold path that it mended is a scan link from one flop's QN straight
+to the next flop's SI: the slower flop adds about 8 ps of clock-to-output
+at FF.
+
+Sign-off (``make signoff-tmem_quadrant NUM_CORES=5``). The first run, with
+the quadrant's slack row still in ``signoff/pending``, read every check
+clean but failed slack on that stale row ("nothing fails under the pending
+row tmem_quadrant:slack: remove the row"); the row was removed and the
+whole run repeated::
+
+  PASS  slack        36 of 36 items passed, 240 s
+  PASS  ir           2 of 2 items passed, 1097 s
+  PASS  gatesim      24 of 24 items passed, 1220 s
+  PASS  drc          3 of 3 items passed, 1530 s
+  PASS  mutants      2 of 2 items passed, 1594 s
+  figures: ... cell_area_um2=5580.8 wire_length_um=2.6875e+05 power_mw=82.384 period_ns=1 setup_slack_ns=0.007064 hold_slack_ns=0.002068 timed_endpoints=33556 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS tmem_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Worst paths (sign-off, func mode):
+
+- setup at SS +7.1 ps: ``tc_wb_valid`` to the write gate
+  ``u_slice5/g_entry[1].g_beat[0].u_write_gate/u_cell/ENA``;
+- hold at FF +2.1 ps: the scan link
+  ``u_slice0/g_entry[0].load_word[127]`` QN to
+  ``u_slice2/g_entry[1].load_word[104]`` SI;
+- shift mode: setup +7.51 ns at SS, hold as in func.
+
+Static IR drop 0.63% on VDD and 0.61% on VSS (limit 1.0% for a
+partition); power 82.4 mW. Own checks on the final database:
+
+- clock report (``scripts/clock_report.tcl``): PASS at SS, port registers
+  within 33.0 ps of their mean (window 50 ps; 7,359 registers from 314.0
+  to 375.3 ps); PASS at FF, 21.5 ps;
+- SLVT count (``scripts/count_vt.tcl``): 37,707 cells, LVT 18,402, RVT
+  18,798, SLVT 507 (1.3%), passed.
+
+Layout picture: ``runs/tmem_quadrant_routed.png`` (run 39, 6_final).
+
+Not checked in this run: the quadrant's flat timing inside the top, which
+needs the top's sign-off run.

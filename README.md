@@ -13,33 +13,26 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 
 ![Quadrant after routing](runs/tmem_quadrant_routed.png)
 
-The design is **not signed off**. The machine that held the build was
-replaced, and every level was built again from the committed files (runs 34
-to 37, RTL and flow of commit `fb2caf6`, `runs/third_pass.rst`), with the
-fixes for the misses of the earlier sign-off runs 26 and 27: the issue
-partition's register files joined to its grid, a buffer on every scan port,
-the top's pins clear of the supply pads, and one RTL change after freeze
-(below). The rebuilt quadrant is routed with 0 router markers, and its
-whole sign-off run (run 34, SIGNOFF OPEN, 27 checks passed) misses only
-hold at FF, by 3.5 ps on one scan link; its GDS was finished by hand from
-the routed database without the repair stage, whose detailed route routes
-the whole block again and had not finished. The rebuilt issue partition
-and top have no routed database yet: the issue partition's router was
-stopped twice (run 35 in hour-long iterations on stubborn tiles with 10
-markers left, run 37 for lack of time), and the top is placed with its tree
-and global route (run 36) on the partitions' early views. The issue
-partition's last sign-off run is run 27 (SIGNOFF OPEN, 20 passed, on the
-earlier build). Figures name their run in `runs/runs.csv`. `make ci` passed
-on a clean clone of commit `53bfeab` with an empty HOME (8 passed, 0
-failed).
+The design is **not signed off** as a whole. The quadrant is: its whole
+sign-off run on the rebuilt database (run 39, commit `d74885e` flow, RTL
+`fb2caf6`) reads **SIGNOFF PASS, 28 checks passed**, after a repair on the
+routed database by threshold swaps alone (7 swaps, no new route;
+`runs/fourth_pass.rst`). The issue partition and the top are being routed
+again in this pass (runs 38 and 40); the issue partition's last sign-off
+run is run 27 (SIGNOFF OPEN, 20 passed, on the earlier build) and the top
+has none. Every level was built again from the committed files after the
+machine that held the build was replaced (runs 34 to 37,
+`runs/third_pass.rst`). Figures name their run in `runs/runs.csv`. `make
+ci` passed on a clean clone of commit `53bfeab` with an empty HOME (8
+passed, 0 failed).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +6.8 ps; **issue partition -14.5 ps** (descriptor pin to a clock gate's enable, earlier build) | sign-off runs 34 and 27 |
-| hold at SS and FF, routed | slack at least 0 | quadrant **-3.5 ps at FF** (one scan link between two slices, without the repair stage), +8.2 ps at SS; issue partition **-0.9 ps at FF** (one scan link, earlier build) | runs 34 and 27 |
-| scan shift, 100 MHz | met | quadrant +7.51 ns setup, -3.5 ps hold (same path as func); the top's 24 chains shift clean through the placed netlists of all three levels of the rebuild | run 34; `make scanshift SCAN_FROM=place` on runs 34 to 36 |
+| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +7.1 ps; **issue partition -14.5 ps** (descriptor pin to a clock gate's enable, earlier build) | sign-off runs 39 and 27 |
+| hold at SS and FF, routed | slack at least 0 | quadrant +2.1 ps at FF, +9.7 ps at SS; issue partition **-0.9 ps at FF** (one scan link, earlier build) | runs 39 and 27 |
+| scan shift, 100 MHz | met | quadrant +7.51 ns setup, +2.1 ps hold (same path as func); the top's 24 chains shift clean through the placed netlists of all three levels of the rebuild | run 39; `make scanshift SCAN_FROM=place` on runs 34 to 36 |
 | accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
 | column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload` |
 | load overlap check and hold decision | one cycle | one cycle in the RTL; the routed issue partition misses setup by 14.5 ps at SS, on a descriptor pin to a clock gate's enable | run 27 |
@@ -49,11 +42,11 @@ failed).
 | die aspect | 2.4:1 to 2.6:1 | 536.112 x 206.55 um, 2.596:1 | top floorplan |
 | channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 34 and 36 |
 | north-edge pin tracks | at most 45% | quadrant 15.6%, issue 27.2%, top 11.3% | floorplan check, runs 34 to 36 |
-| SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 2.5% (earlier build), routed | `count_vt`, runs 34 and 27 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63%; issue partition not measured (in run 27 its register files were cut off from its grid) | runs 34, 27 |
-| port-register skew | within 5% of the period of the mean | quadrant 31.5 ps (sign-off), 28.3 ps at SS and 21.4 ps at FF (own clock report); issue partition 32.0 ps at SS, 18.2 ps at FF (own clock report, earlier build) | runs 34, 27 |
-| DRC, LVS, routing | clean | quadrant clean (0 router markers; DRC and LVS pass); issue partition DRC and routing pass, LVS open at the register files' supply (earlier build) | runs 34, 27 |
-| power, workload | no limit | quadrant 82.4 mW, of which 71.0 mW in the banks; issue partition 25.6 mW | runs 34 and 27 |
+| SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 2.5% (earlier build), routed | `count_vt`, runs 39 and 27 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition not measured (in run 27 its register files were cut off from its grid) | runs 39, 27 |
+| port-register skew | within 5% of the period of the mean | quadrant 33.0 ps at SS and 21.5 ps at FF (own clock report; window 50 ps); issue partition 32.0 ps at SS, 18.2 ps at FF (own clock report, earlier build) | runs 39, 27 |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers; DRC and LVS pass); issue partition DRC and routing pass, LVS open at the register files' supply (earlier build) | runs 39, 27 |
+| power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW | runs 39 and 27 |
 | mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
 | ordering models | no error, every broken variant fails | 4 runs clean, 42 of 42 variants fail | `make model` |
@@ -69,18 +62,11 @@ covering run for every finding, both Murphi models, the reference model, the
 RTL at every level (frozen at `815aea8`, one change since, see below), the testbench, the
 constraints by mode, the floorplans and outline derived at RTL freeze, scan
 chains stitched by location, the clock trees of every level, the quadrant
-from synthesis to GDS (every sign-off check but hold, run 34), and the review's
+from synthesis to GDS with SIGNOFF PASS (run 39), and the review's
 channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the quadrant's hold miss at FF: -3.5 ps on one scan link in run 34,
-  whose GDS was finished without the repair stage. The repair on the
-  routed database (`make LEVEL-eco`) inserted its 6 hold buffers, but its
-  detailed route assigns every net again and is as long as a whole route
-  (2,075 markers after its first iteration); it has not yet run to the end
-  on a quadrant, and a repair that routes only the touched nets is still
-  to be found,
 - the issue partition's routed database in the rebuild (runs 35 and 37
   stopped; the last setting ends its router after iteration 5, and the
   repair stage reroutes the nets of the markers left),
