@@ -74,7 +74,7 @@ $(call stamps,$(1))/grt.sha $(call stamps,$(1))/route.sha: FORCE
 	$$(call write_hash,$(wildcard flow/$(1)/route.tcl),$$(call settings_upto,$(1),FINISHING),$(DONT_USE))
 
 $(call stamps,$(1))/eco.sha: FORCE
-	$$(call write_hash,flow/lib/eco_extract.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/cut_resistance.tcl,cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))
+	$$(call write_hash,flow/lib/eco_extract.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/supply_vias.tcl flow/lib/cut_resistance.tcl,cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))
 
 $(call stamps,$(1))/final.sha: FORCE
 	$$(call write_hash,flow/lib/cut_resistance.tcl,cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))

@@ -22,6 +22,14 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
+# SUPPLY VIAS
+# Where a level sets ECO_SUPPLY_VIAS = 1, the supply via stacks that break spacing with a signal wire in the
+# router's last markers are taken out (flow/lib/supply_vias.tcl).
+if {[info exists ::env(ECO_SUPPLY_VIAS)] && $::env(ECO_SUPPLY_VIAS) == 1} {
+  source flow/lib/supply_vias.tcl
+  supply_via_repair $::env(REPORTS_DIR)/5_route_drc.rpt
+}
+
 # THRESHOLD SWAPS
 # The swaps aim at 1 ps of setup and 2 ps of hold: sign-off read the quadrant's hold 1.5 ps below this session in
 # run 26 and equal to it in run 34 (-3.497 against -3.50 ps).

@@ -32,5 +32,10 @@ export MACRO_CLOCK_PINS = fakeregfile_64x64/wclk fakeregfile_64x64/rclk
 # took about an hour; the repair on the routed database routes the nets of the remaining markers again.
 export DETAILED_ROUTE_END_ITERATION = 5
 # FINISHING
-# The last misses (run 27: setup -14.5 ps at SS, hold -0.9 ps at FF) are repaired on the routed database.
+# The last misses (run 27: setup -14.5 ps at SS, hold -0.9 ps at FF) are repaired on the routed database. The
+# routing note above is out of date and stays as it is, since the route's stage hash reads it: the repair no
+# longer routes the markers' nets again, because that route is a whole one (about 4 hours on the quadrant). Run
+# 35's ten markers all lay on M3 between a signal wire and the enclosure of a supply via stack (M2 rail to M5
+# strap), so those stacks are taken out instead: seven of the thousands that join the rails to the straps.
 export ECO_REPAIR = 1
+export ECO_SUPPLY_VIAS = 1

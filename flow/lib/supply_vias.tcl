@@ -1,0 +1,121 @@
+# SUPPLY VIAS AT THE ROUTER'S LAST MARKERS
+# The same repair as the flow's REPAIR_PDN_VIA_LAYER, on the routed database and without a new route: where a
+# marker that detailed routing left lies between a supply net and a signal net, the supply's via stack whose
+# enclosure on the marker's layer meets the marker is taken out, every cut of it above the M1-M2 rail vias. The
+# rails and straps that it joined stay joined through the other stacks, and sign-off's IR and LVS checks judge
+# the grid that is left.
+#
+# supply_via_repair MARKER_REPORT returns the number of stacks removed. A supply marker on which no via
+# enclosure is found stops the stage, since its cause is then another.
+
+proc supply_via_markers {report} {
+  if {![file exists $report]} {
+    error "supply vias: no marker report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  set pattern {violation type: ([^\n]+)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  set count [regexp -all {violation type:} $text]
+  set parsed 0
+  foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+    incr parsed
+    set nets {}
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      lappend nets [string range $source 4 end]
+    }
+    lappend markers [list $type $nets $x1 $y1 $x2 $y2 $layer]
+  }
+  if {$parsed != $count} {
+    error "supply vias: $count markers in $report, $parsed read"
+  }
+  return $markers
+}
+
+proc supply_via_repair {report} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set reach [ord::microns_to_dbu 0.002]
+  set removed 0
+  set stacks {}
+  foreach marker [supply_via_markers $report] {
+    lassign $marker type nets x1 y1 x2 y2 layer_name
+    set supplies {}
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+        lappend supplies $net
+      }
+    }
+    if {[llength $supplies] != 1 || [llength $nets] != 2} {
+      continue
+    }
+    set net [lindex $supplies 0]
+    set layer [$tech findLayer $layer_name]
+    set box [list [expr {[ord::microns_to_dbu $x1] - $reach}] [expr {[ord::microns_to_dbu $y1] - $reach}] \
+      [expr {[ord::microns_to_dbu $x2] + $reach}] [expr {[ord::microns_to_dbu $y2] + $reach}]]
+    set found 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] vx vy
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] ne $layer} {
+            continue
+          }
+          set sx1 [expr {[$shape xMin] + $vx}]
+          set sy1 [expr {[$shape yMin] + $vy}]
+          set sx2 [expr {[$shape xMax] + $vx}]
+          set sy2 [expr {[$shape yMax] + $vy}]
+          if {$sx1 <= [lindex $box 2] && $sx2 >= [lindex $box 0] && $sy1 <= [lindex $box 3] && $sy2 >= [lindex $box 1]} {
+            dict set stacks "[$net getName] $vx $vy" [list $net $vx $vy]
+            set found 1
+          }
+        }
+      }
+    }
+    if {!$found} {
+      error "supply vias: no via of [$net getName] on $layer_name meets the marker ($type) at $x1 $y1 $x2 $y2"
+    }
+  }
+  # Each stack loses every cut at its place whose lower layer lies above M1.
+  set m1 [[$tech findLayer M1] getRoutingLevel]
+  dict for {key stack} $stacks {
+    lassign $stack net vx vy
+    set gone {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        if {$x != $vx || $y != $vy} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        if {$bottom > $m1} {
+          lappend gone $sbox
+        }
+      }
+    }
+    foreach sbox $gone {
+      odb::dbSBox_destroy $sbox
+    }
+    utl::info FLW 970 [format "supply vias: %s stack at (%.3f, %.3f) removed, %d cuts" [$net getName] \
+      [ord::dbu_to_microns $vx] [ord::dbu_to_microns $vy] [llength $gone]]
+    incr removed
+  }
+  utl::info FLW 971 "supply vias: $removed stacks removed"
+  return $removed
+}
