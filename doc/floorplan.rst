@@ -395,9 +395,12 @@ file dates reuses ``build/`` as it is.
      - does
    * - ``make LEVEL-synth``, ``-floorplan``, ``-globalplace``, ``-place``,
        ``-cts``, ``-grt``, ``-route``, ``-eco``, ``-final``
-     - the flow up to that stage; ``-eco`` repairs slew, setup and hold on
-       the routed database (``flow/lib/eco.tcl``) and routes the touched
-       nets again, and ``-final`` fills, extracts and writes the GDS
+     - the flow up to that stage; ``-eco`` repairs the routed database
+       (``flow/lib/eco.tcl``): threshold swaps first, which keep every wire
+       (``flow/lib/vt_swap.tcl``), the supply via stacks in the router's
+       last markers where a level asks (``flow/lib/supply_vias.tcl``), and
+       buffers with a new, whole route only for a miss that the swaps
+       leave; ``-final`` fills, extracts and writes the GDS
    * - ``make place``, ``make final``
      - every level through placement, or to its final database and GDS
    * - ``make LEVEL-flow-check``
