@@ -48,3 +48,6 @@ export HOLD_BUFFER_PERCENT = 60
 # In run 29 the ninth left 99 markers, and the tenth (the first on stubborn tiles) grew to 24 GB before the
 # machine stopped it. Run 30 set 9 here and so entered the tenth as well.
 export DETAILED_ROUTE_END_ITERATION = 8
+# FINISHING
+# The last misses are repaired on the routed database, by threshold swaps where they suffice.
+export ECO_REPAIR = 1
