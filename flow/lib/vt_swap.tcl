@@ -9,8 +9,9 @@
 #          that clocks the capturing flop to a faster one (R -> L -> SL), which clocks it earlier;
 #   setup: the data path's cells, the capturing flop or clock gate and the launching flop's clock gate to a
 #          faster flavour.
-# A swap stays only if the path's slack rises and the worst slack of the other kind, over the whole block and
-# both corners, stays at or above the lower of its target and its value before the swap. Otherwise it is undone.
+# A swap stays only if the path's slack rises and the worst slack of each kind, over the whole block and both
+# corners, stays at or above the lower of its value before the swap and a floor: the target for the kind being
+# repaired, 0 ps of setup or 1 ps of hold for the other. Otherwise it is undone.
 # The procedure returns the number of swaps kept.
 
 proc vt_flavour {master_name} {
@@ -77,6 +78,67 @@ proc vt_path_slack {kind endpoint} {
   return [get_property [lindex $ends 0] slack]
 }
 
+# The instances on a path end, its endpoint pin first; path ends do not outlive a change of the netlist, so
+# they are read before any swap.
+proc vt_path_insts {end} {
+  set insts {}
+  foreach point [get_property $end points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq {}} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && $inst ni $insts} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Hold paths that a setup swap pushed below the hold floor are mended by slower launching flops and data cells,
+# while setup stays at its floor. Returns the swaps made, as {instance old_master} pairs.
+proc vt_hold_fix {hold_floor setup_floor} {
+  set made {}
+  for {set round 0} {$round < 10} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 50 -endpoint_path_count 1]
+    if {$ends eq {}} {
+      break
+    }
+    set work {}
+    foreach end $ends {
+      set insts [vt_path_insts $end]
+      if {[llength $insts] > 1} {
+        lappend work [get_property $end endpoint] [lrange $insts 0 end-1]
+      }
+    }
+    set progress 0
+    foreach {endpoint data} $work {
+      foreach inst $data {
+        if {[vt_path_slack hold $endpoint] >= $hold_floor} {
+          break
+        }
+        set old [$inst getMaster]
+        set master [vt_next [$old getName] slower]
+        if {$master eq {}} {
+          continue
+        }
+        set before [vt_path_slack hold $endpoint]
+        $inst swapMaster $master
+        if {[vt_path_slack hold $endpoint] > $before + 0.01 && [worst_slack -max] >= $setup_floor} {
+          lappend made $inst $old
+          set progress 1
+        } else {
+          $inst swapMaster $old
+        }
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  return $made
+}
+
 proc vt_try {inst master kind endpoint limits} {
   lassign $limits setup_floor hold_floor
   set old [$inst getMaster]
@@ -85,10 +147,27 @@ proc vt_try {inst master kind endpoint limits} {
   set after [vt_path_slack $kind $endpoint]
   set setup [worst_slack -max]
   set hold [worst_slack -min]
+  set made {}
+  # A faster clock gate clocks its registers earlier, which can push their hold paths below the floor: those
+  # are mended by slower flops before the swap is judged.
+  if {$kind eq "setup" && $after > $before + 0.01 && $setup >= $setup_floor && $hold < $hold_floor} {
+    set made [vt_hold_fix $hold_floor $setup_floor]
+    set after [vt_path_slack $kind $endpoint]
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+  }
   if {$after > $before + 0.01 && $setup >= $setup_floor && $hold >= $hold_floor} {
-    utl::info FLW 980 [format "VT: %s %s -> %s, %s at %s %.2f -> %.2f ps" [$inst getName] [$old getName] \
-      [$master getName] $kind [get_full_name $endpoint] $before $after]
-    return 1
+    utl::info FLW 980 [format "VT: %s %s -> %s, %s at %s %.2f -> %.2f ps%s" [$inst getName] [$old getName] \
+      [$master getName] $kind [get_full_name $endpoint] $before $after \
+      [expr {$made eq {} ? "" : ", with [expr {[llength $made] / 2}] slower flops or cells for hold"}]]
+    foreach {held held_old} $made {
+      utl::info FLW 983 "VT:   [$held getName] [$held_old getName] -> [[$held getMaster] getName] for hold"
+    }
+    return [expr {1 + [llength $made] / 2}]
+  }
+  # Undone in reverse order; the reversed list holds each pair as {old_master instance}.
+  foreach {master_back inst_back} [lreverse $made] {
+    $inst_back swapMaster $master_back
   }
   $inst swapMaster $old
   utl::info FLW 982 [format "VT: %s %s -> %s undone: %s %.2f -> %.2f ps, worst setup %.2f, hold %.2f ps" \
@@ -113,17 +192,7 @@ proc vt_swap_repair {target_setup target_hold max_swaps} {
       # before the first swap.
       set work {}
       foreach end $ends {
-        set insts {}
-        foreach point [get_property $end points] {
-          set cell [get_cells -quiet -of_objects [get_property $point pin]]
-          if {$cell eq {}} {
-            continue
-          }
-          set inst [sta::sta_to_db_inst $cell]
-          if {$inst ne "NULL" && $inst ni $insts} {
-            lappend insts $inst
-          }
-        }
+        set insts [vt_path_insts $end]
         if {$insts ne {}} {
           lappend work [get_property $end endpoint] $insts
         }
@@ -161,7 +230,14 @@ proc vt_swap_repair {target_setup target_hold max_swaps} {
         }
         set setup_now [worst_slack -max]
         set hold_now [worst_slack -min]
-        set limits [list [expr {min($setup_now, $target_setup)}] [expr {min($hold_now, $target_hold)}]]
+        # The kind being repaired may not fall below the lower of its worst slack and its target; the other kind
+        # may not fall below the lower of its worst slack and a floor of 0 ps of setup or 1 ps of hold, which
+        # keeps most of the hold target's margin over sign-off.
+        if {$kind eq "hold"} {
+          set limits [list [expr {min($setup_now, 0.0)}] [expr {min($hold_now, $target_hold)}]]
+        } else {
+          set limits [list [expr {min($setup_now, $target_setup)}] [expr {min($hold_now, 1.0)}]]
+        }
         foreach {inst direction} $moves {
           set key "[$inst getName] [[$inst getMaster] getName] $direction"
           if {[dict exists $tried $key]} {
@@ -172,8 +248,9 @@ proc vt_swap_repair {target_setup target_hold max_swaps} {
           if {$master eq {}} {
             continue
           }
-          if {[vt_try $inst $master $kind $endpoint $limits]} {
-            incr kept
+          set count [vt_try $inst $master $kind $endpoint $limits]
+          if {$count > 0} {
+            incr kept $count
             set progress 1
             if {[vt_path_slack $kind $endpoint] >= $target} {
               break
