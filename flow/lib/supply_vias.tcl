@@ -109,11 +109,48 @@ proc supply_via_repair {report} {
         }
       }
     }
+    # Shapes of the net on the layers between the stack's lowest and highest cut, within its outline, are its
+    # landing pads (pdngen adds some); they would float once the cuts are gone.
+    set low 1000
+    set high 0
+    set outline {}
     foreach sbox $gone {
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      set low [expr {min($low, [[$via getBottomLayer] getRoutingLevel])}]
+      set high [expr {max($high, [[$via getTopLayer] getRoutingLevel])}]
+      set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      if {$outline eq {}} {
+        set outline $box
+      } else {
+        set outline [list [expr {min([lindex $outline 0], [lindex $box 0])}] \
+          [expr {min([lindex $outline 1], [lindex $box 1])}] [expr {max([lindex $outline 2], [lindex $box 2])}] \
+          [expr {max([lindex $outline 3], [lindex $box 3])}]]
+      }
+    }
+    set pads {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set level [[$sbox getTechLayer] getRoutingLevel]
+        if {$level <= $low || $level >= $high} {
+          continue
+        }
+        if {[$sbox xMin] >= [lindex $outline 0] && [$sbox xMax] <= [lindex $outline 2]
+            && [$sbox yMin] >= [lindex $outline 1] && [$sbox yMax] <= [lindex $outline 3]} {
+          lappend pads $sbox
+        }
+      }
+    }
+    foreach sbox [concat $gone $pads] {
       odb::dbSBox_destroy $sbox
     }
-    utl::info FLW 970 [format "supply vias: %s stack at (%.3f, %.3f) removed, %d cuts" [$net getName] \
-      [ord::dbu_to_microns $vx] [ord::dbu_to_microns $vy] [llength $gone]]
+    utl::info FLW 970 [format "supply vias: %s stack at (%.3f, %.3f) removed, %d cuts and %d pads" \
+      [$net getName] [ord::dbu_to_microns $vx] [ord::dbu_to_microns $vy] [llength $gone] [llength $pads]]
     incr removed
   }
   utl::info FLW 971 "supply vias: $removed stacks removed"
