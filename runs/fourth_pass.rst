@@ -97,3 +97,86 @@ Layout picture: ``runs/tmem_quadrant_routed.png`` (run 39, 6_final).
 
 Not checked in this run: the quadrant's flat timing inside the top, which
 needs the top's sign-off run.
+
+Run 38: the issue partition routed
+----------------------------------
+
+``make tmem_issue-route NUM_CORES=8`` from run 37's global route (same
+settings). The router's markers per iteration were those of run 35 at 5
+threads, iteration for iteration: 5,969, 1,192, 894, 34, 12 and 10, in
+2 h 06 min (iterations of 25, 38, 32, 24, 6 and 2 minutes, the first three
+beside the top's global route and router). All ten markers left lie on M3
+between a signal wire and the enclosure of a supply via stack (nine metal
+spacing, one end-of-line keep-out), as in run 35.
+
+The repair stage now takes those stacks out (``flow/lib/supply_vias.tcl``,
+``ECO_SUPPLY_VIAS = 1`` on this level) in place of routing the markers'
+nets again, which would be a whole route. It reads the router's marker
+report, finds the supply's via whose enclosure on the marker's layer meets
+the marker, and removes every cut of that stack above the M1-M2 rail vias
+(V2 to V4) with its landing pad. Seen to fail on two bad reports (a marker
+moved off every via: "no via of VSS on M3 meets the marker"; a marker line
+left unread: "3 markers in ..., 2 read"); since the top's run it logs an
+unmatched supply marker (FLW-0972) and leaves it to sign-off's DRC instead
+of stopping. Its own lines on run 38::
+
+  [INFO FLW-0970] supply vias: VSS stack at (26.820, 176.310) removed, 3 cuts and 1 pads
+  [INFO FLW-0970] supply vias: VSS stack at (10.620, 145.530) removed, 3 cuts and 1 pads
+  [INFO FLW-0970] supply vias: VDD stack at (10.812, 111.780) removed, 3 cuts and 1 pads
+  [INFO FLW-0970] supply vias: VSS stack at (23.580, 128.250) removed, 3 cuts and 1 pads
+  [INFO FLW-0970] supply vias: VSS stack at (23.580, 127.710) removed, 3 cuts and 1 pads
+  [INFO FLW-0970] supply vias: VSS stack at (0.900, 156.330) removed, 3 cuts and 1 pads
+  [INFO FLW-0970] supply vias: VDD stack at (23.772, 140.940) removed, 3 cuts and 1 pads
+  [INFO FLW-0971] supply vias: 7 stacks removed
+
+The first try removed the cuts only, and the final report stopped on the
+pads they left (PSM-0069, "Unconnected shape on net VDD ... layer: M3");
+with the pads removed too, ``check_power_grid`` finds every VDD and VSS
+shape connected.
+
+Timing on the routed wires (flow extraction) was setup -10.34 ps and hold
+-0.73 ps. The first swap pass left setup at -6.53 ps, since the swap of the
+front registers' clock gate (``u_queue/g_front[1].u_gate``, RVT to LVT:
+its enable's setup time is about 17 ps shorter) took hold to 1.22 ps, under
+the 2 ps floor then used for both kinds, and the buffer repair that
+followed stopped with RSZ-0074 ("Failed to build tree from global routes").
+With the other kind's floor at 1 ps of hold and a clock gate's new hold
+misses mended by slower flops before the swap is judged::
+
+  [INFO FLW-0980] VT: u_queue/g_front\[1\].u_gate/u_cell ICGx1_ASAP7_75t_R -> ICGx1_ASAP7_75t_L, setup at u_queue/g_front[1].u_gate/u_cell/ENA -10.08 -> 3.95 ps
+  [INFO FLW-0980] VT: u_queue/g_front\[2\].u_gate/u_cell ICGx1_ASAP7_75t_R -> ICGx1_ASAP7_75t_L, setup at u_queue/g_front[2].u_gate/u_cell/ENA -3.17 -> 15.50 ps, with 2 slower flops or cells for hold
+  [INFO FLW-0981] VT: 15 swaps kept; setup 3.57 ps, hold 2.93 ps
+  [INFO FLW-0995] ECO: no miss is left after the swaps, and the routed wires stay
+
+Of the 15 swaps, 12 are scan flops from LVT to RVT for hold (scan links in
+the front registers), two are the front registers' clock gates and one an
+AO21 on the overlap check's path to SLVT. This is the path that sign-off
+run 27 read at -14.5 ps.
+
+Run 41: the quadrant again, with the later swap rules
+-----------------------------------------------------
+
+The swap rules changed after run 39 (floors above), so the quadrant's
+repair ran again on run 34's routed database: 9 swaps, setup +3.46 ps and
+hold +2.07 ps in the flow; the clock gate
+``u_slice5/g_entry[1].g_beat[0].u_write_gate`` that run 39 left in RVT is
+now LVT, with one more slower flop for hold.
+
+Runs 40 and 42: the top
+-----------------------
+
+Run 40 built the top's tree again from its run-36 placement, on the
+quadrant's routed views (run 39) and the issue partition's early views
+(run 37's global route): the partitions' registers came out within 26 ps
+(slow) and 8 ps (fast) of the top's after the delay chain; 9,917 hold
+buffers after the tree and 2,250 at global route (setup +11.3 ps with 5
+endpoints inside the 15 ps margin, hold +5.0 ps, 0 overflow, 35 minutes).
+Its router left 1,885, 1,588, 234, 87, 58, 56 and 56 markers after
+iterations 1 to 7, 54 of the 58 after iteration 5 on M3 between a signal
+and a supply via stack in the north strip. Iteration 8, the first on
+stubborn tiles, grew past 39 GB in 13 minutes with 2 GB of the machine's
+memory left, and was stopped; no routed database was written.
+
+Run 42 routes the top again from run 40's global route, with the last
+iteration at 7, and the repair stage takes out the supply via stacks of the
+remaining markers.

@@ -6,7 +6,8 @@
 # the grid that is left.
 #
 # supply_via_repair MARKER_REPORT returns the number of stacks removed. A supply marker on which no via
-# enclosure is found stops the stage, since its cause is then another.
+# enclosure is found is logged (FLW-0972) and counted, and left for sign-off's DRC. A marker report that is
+# missing or not read in full stops the stage.
 
 proc supply_via_markers {report} {
   if {![file exists $report]} {
@@ -38,6 +39,7 @@ proc supply_via_repair {report} {
   set tech [ord::get_db_tech]
   set reach [ord::microns_to_dbu 0.002]
   set removed 0
+  set ::supply_via_unmatched 0
   set stacks {}
   foreach marker [supply_via_markers $report] {
     lassign $marker type nets x1 y1 x2 y2 layer_name
@@ -82,7 +84,8 @@ proc supply_via_repair {report} {
       }
     }
     if {!$found} {
-      error "supply vias: no via of [$net getName] on $layer_name meets the marker ($type) at $x1 $y1 $x2 $y2"
+      utl::warn FLW 972 "supply vias: no via of [$net getName] on $layer_name meets the marker ($type) at $x1 $y1 $x2 $y2; it is left for sign-off's DRC"
+      incr ::supply_via_unmatched
     }
   }
   # Each stack loses every cut at its place whose lower layer lies above M1.
@@ -153,6 +156,6 @@ proc supply_via_repair {report} {
       [$net getName] [ord::dbu_to_microns $vx] [ord::dbu_to_microns $vy] [llength $gone] [llength $pads]]
     incr removed
   }
-  utl::info FLW 971 "supply vias: $removed stacks removed"
+  utl::info FLW 971 "supply vias: $removed stacks removed, $::supply_via_unmatched supply markers without a via"
   return $removed
 }

@@ -44,10 +44,14 @@ export CLOCK_PRE_TCL = flow/tmem/clock_spine.tcl
 # capture from the partitions and its scan links cross between gated and free registers.
 export HOLD_BUFFER_PERCENT = 60
 # ROUTING
-# Detailed routing ends after its ninth iteration (iterations 0 to 8; the router counts the last one named).
+# Detailed routing ends after its eighth iteration (iterations 0 to 7; the router counts the last one named).
 # In run 29 the ninth left 99 markers, and the tenth (the first on stubborn tiles) grew to 24 GB before the
-# machine stopped it. Run 30 set 9 here and so entered the tenth as well.
-export DETAILED_ROUTE_END_ITERATION = 8
+# machine stopped it. In run 40 iteration 8 was the first on stubborn tiles: it grew past 39 GB in 13 minutes
+# and was stopped before it took the machine's memory; iterations 6 and 7 had left 56 markers each.
+export DETAILED_ROUTE_END_ITERATION = 7
 # FINISHING
 # The last misses are repaired on the routed database, by threshold swaps where they suffice.
 export ECO_REPAIR = 1
+# The router's last markers lay mostly on M3 between a signal wire and a supply via stack's enclosure in the
+# north strip (run 40: 54 of 58 after iteration 5), and those stacks are taken out on the routed database.
+export ECO_SUPPLY_VIAS = 1
