@@ -162,6 +162,54 @@ hold +2.07 ps in the flow; the clock gate
 ``u_slice5/g_entry[1].g_beat[0].u_write_gate`` that run 39 left in RVT is
 now LVT, with one more slower flop for hold.
 
+Sign-off (``make signoff-tmem_quadrant NUM_CORES=5``)::
+
+  PASS  slack        36 of 36 items passed
+  figures: ... power_mw=82.384 period_ns=1 setup_slack_ns=0.010451 hold_slack_ns=0.001256 timed_endpoints=33556 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS tmem_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Worst paths: setup at SS +10.5 ps, ``tc_wb_valid`` to the write gate
+``u_slice1/g_entry[0].g_beat[1].u_write_gate/u_cell/ENA``; hold at FF
++1.3 ps, ``tc_wb_data[222]`` to
+``u_slice6/g_entry[1].g_beat[3].write_lanes[30]`` D (0.8 ps below the
+flow's worst hold of +2.07 ps); shift mode setup +7.51 ns. IR drop 0.63%
+(VDD) and 0.61% (VSS). Run 41 replaces run 39 as the quadrant's record in
+``runs/signoff.csv`` and its picture (``runs/tmem_quadrant_routed.png``).
+
+Sign-off of run 38 (``make signoff-tmem_issue NUM_CORES=4``, with the
+issue partition's rows taken out of ``signoff/pending`` first)::
+
+  FAIL  slack        35 of 36 items passed, 289 s
+        fail output_setup/func/SS: -0.003043 ns (at least 0), u_alloc/alloc_map[6]$_SDFF_PP0_/QN to status_alloc_map[6]; 2 of 321 endpoints miss, by 0.004956 ns in all
+  PASS  ir           2 of 2 items passed, 600 s
+  PASS  drc          3 of 3 items passed, 1222 s
+  figures: ... synth_cells=13446 die_area_um2=7549.9 core_area_um2=7528.2 cell_area_um2=2370.3 wire_length_um=1.1248e+05 power_mw=25.591 period_ns=1 setup_slack_ns=-0.003043 hold_slack_ns=0.002929 timed_endpoints=12352 exceptions=2 excepted_endpoints=0
+  SIGNOFF FAIL tmem_issue (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every miss of run 27 is closed in it: grid, macros, LVS and IR (the
+register files joined to the grid; IR drop 0.49% VDD, 0.44% VSS), the
+scan ports' buffers (electrical), the register comparison against the RTL
+(rtl, packed table arrays), DRC with the seven via stacks taken out, hold
+(+2.9 ps at FF) and the front clock gate's enable (+4.1 ps at SS). Only two
+output paths missed: ``status_alloc_map[6]`` and ``[7]`` at -3.0 and -1.9
+ps. Their arrival equals the flow's; the required time is 6.6 ps earlier in
+sign-off, whose output delay counts from the clock arrival at a reference
+register (``u_table/waits_for[159]``, 301.6 ps at SS). The repair's setup
+target on this level is therefore 10 ps (``ECO_SETUP_TARGET``).
+
+Run 43 (repair again, 25 swaps: flow setup +10.23 ps, hold +2.26 ps) passed
+slack in sign-off (36 of 36) but failed clocks::
+
+  FAIL  clocks       9 of 10 items passed, 370 s
+        fail port_skew/func/SS/clk: 0.054346 ns (at most 0.05), u_queue/g_front[1].stored[136]$_DFF_P_/CLK at 0.2282, mean 0.2826; 12 of 1977 port registers over
+
+The swap had taken the front registers' clock gate on to SLVT, which clocks
+its registers earlier than the tree's balance. The own clock report agreed
+(54.0 ps at SS against 50). That sign-off run was stopped after the
+failure; clock gates now go no further than LVT, the flavour of the tree's
+buffers, which kept the window in run 38. Run 44 repairs again with that
+rule.
+
 Runs 40 and 42: the top
 -----------------------
 

@@ -37,6 +37,7 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 36,tmem,"rebuilt from synthesis at 5 threads on the partitions' early views; tree (9,362 hold buffers) and global route with 0 overflow (setup +31.2 ps, hold +4.8 ps, flow); detailed route stopped in iteration 0 to leave the cores to the partitions",16564,20361,3463.6,,31.2,,4.8,0.00,,third_pass.rst
 37,tmem_issue,"routed again from global route at 8 threads with the last detailed-route iteration at 5 (iteration 0: 5,969 markers, as in run 35); stopped in iteration 2, since it could not reach GDS in the session, to leave the cores to the quadrant's sign-off run",13449,14128,2016.1,30.7,,,,0.00,,third_pass.rst
 39,tmem_quadrant,"repair on run 34's routed database by threshold swaps alone (7 swaps, no new route: flow hold -3.50 -> +2.07 ps, setup +0.37 -> +0.67 ps), final, GDS and views by make; sign-off PASS, 28 passed (setup +7.1 ps SS, hold +2.1 ps FF)",29285,29688,4695.5,52.4,7.1,0.0,2.1,0.00,0,fourth_pass.rst
-38,tmem_issue,"routed from run 37's global route at 8 threads (markers 5969, 1192, 894, 34, 12, 10 as in run 35; 2 h 06 min); repair on the routed database: 7 supply via stacks at the ten M3 markers taken out, 15 threshold swaps (flow setup -10.34 -> +3.57 ps, hold -0.73 -> +2.93 ps), no new route; final, GDS and views",13449,14128,2016.1,30.7,3.6,0.0,2.9,0.00,0,fourth_pass.rst
+38,tmem_issue,"routed from run 37's global route at 8 threads (markers 5969, 1192, 894, 34, 12, 10 as in run 35; 2 h 06 min); repair on the routed database: 7 supply via stacks at the ten M3 markers taken out, 15 threshold swaps (flow setup -10.34 -> +3.57 ps, hold -0.73 -> +2.93 ps), no new route; final, GDS and views; sign-off FAIL, 27 passed, only output setup -3.0 ps at SS (status_alloc_map[6], 2 endpoints)",13449,14128,2016.1,30.7,-3.0,-5.0,2.9,0.00,0,fourth_pass.rst
 40,tmem,"tree rebuilt on the quadrant's routed views and the issue partition's early views (9,917 hold buffers), global route 0 overflow (setup +11.3 ps, hold +5.0 ps, flow); detailed route 56 markers after iteration 7, iteration 8 (stubborn tiles) stopped at 39 GB before it ran out of memory; no routed database",16564,20361,3463.6,,11.3,,5.0,0.00,56,fourth_pass.rst
-41,tmem_quadrant,"repair of run 34's routed database again with the later swap rules: 9 swaps (flow setup +3.46 ps, hold +2.07 ps), no new route; final, GDS and views",29285,29688,4695.5,52.4,3.5,0.0,2.1,0.00,0,fourth_pass.rst
+41,tmem_quadrant,"repair of run 34's routed database again with the later swap rules: 9 swaps (flow setup +3.46 ps, hold +2.07 ps), no new route; final, GDS and views; sign-off PASS, 28 passed (setup +10.5 ps SS, hold +1.3 ps FF)",29285,29688,4695.5,52.4,10.5,0.0,1.3,0.00,0,fourth_pass.rst
+43,tmem_issue,"repair of run 38's routed database with a 10 ps setup target: 25 swaps (flow setup +10.23 ps, hold +2.26 ps); sign-off slack 36 of 36, clocks failed (port-register skew 54.3 ps at SS against 50, front clock gate swapped to SLVT); sign-off stopped",13449,14128,2016.1,30.7,10.2,0.0,2.3,0.00,0,fourth_pass.rst

@@ -24,10 +24,10 @@ tmem_quadrant,core_area_um2,21208
 tmem_quadrant,die_area_um2,21270
 tmem_quadrant,excepted_endpoints,0
 tmem_quadrant,exceptions,2
-tmem_quadrant,hold_slack_ns,0.002068
+tmem_quadrant,hold_slack_ns,0.001256
 tmem_quadrant,period_ns,1
 tmem_quadrant,power_mw,82.384
-tmem_quadrant,setup_slack_ns,0.007064
+tmem_quadrant,setup_slack_ns,0.010451
 tmem_quadrant,synth_cells,29277
 tmem_quadrant,timed_endpoints,33556
 tmem_quadrant,wire_length_um,2.6875e+05

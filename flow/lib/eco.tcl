@@ -32,9 +32,11 @@ if {[info exists ::env(ECO_SUPPLY_VIAS)] && $::env(ECO_SUPPLY_VIAS) == 1} {
 
 # THRESHOLD SWAPS
 # The swaps aim at 1 ps of setup and 2 ps of hold: sign-off read the quadrant's hold 1.5 ps below this session in
-# run 26 and equal to it in run 34 (-3.497 against -3.50 ps).
+# run 26 and equal to it in run 34 (-3.497 against -3.50 ps). A level can ask for more setup with
+# ECO_SETUP_TARGET (ps).
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 1}]
 source flow/lib/vt_swap.tcl
-vt_swap_repair 1 2 400
+vt_swap_repair $setup_target 2 400
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 set setup [worst_slack -max]

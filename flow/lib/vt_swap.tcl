@@ -32,7 +32,14 @@ proc vt_next {master_name direction} {
   if {$index < 0 || $index == [llength $order] - 1} {
     return {}
   }
-  set master [[ord::get_db] findMaster "${base}_ASAP7_75t_[lindex $order [expr {$index + 1}]]"]
+  set next [lindex $order [expr {$index + 1}]]
+  # A clock gate's flavour sets the insertion delay of its branch, which the tree balanced with the RVT gate.
+  # LVT, the tree buffers' flavour, kept the issue partition's port registers within the skew window (run 38);
+  # an SLVT gate clocked twelve of them 54 ps before the mean, against a window of 50 ps (run 43).
+  if {[string match ICG* $base] && $next eq "SL"} {
+    return {}
+  }
+  set master [[ord::get_db] findMaster "${base}_ASAP7_75t_$next"]
   if {$master eq "NULL"} {
     return {}
   }

@@ -39,3 +39,7 @@ export DETAILED_ROUTE_END_ITERATION = 5
 # strap), so those stacks are taken out instead: seven of the thousands that join the rails to the straps.
 export ECO_REPAIR = 1
 export ECO_SUPPLY_VIAS = 1
+# Sign-off read the output paths 6.6 ps worse than the repair's session (run 38: status_alloc_map[6] at +3.6 ps
+# there and -3.0 ps at SS in sign-off, with the same arrival and an earlier required time), so the swaps here aim
+# at 10 ps of setup.
+export ECO_SETUP_TARGET = 10

@@ -122,15 +122,19 @@ on the machine, and Debian's `rumur` for `make model`.
 | `make fourstate`, `make scanshift`, `make flat-timing`, `make clock-report`, `make ir-split` | the project's own checks, one at a time |
 
 `build/` holds every result and is never committed. A stage reruns when the
-content of its inputs changes. Detailed routing is the longest step: about
-2.5 to 3 hours for a quadrant at 8 threads, 4 h 14 min at 5 threads beside
-another router (run 34), and the top's router peaked at 24 GB. Run the top's
-detailed route with no other router beside it. The repair on the routed
-database checks the whole block again in its detailed route, which took
-over an hour on the quadrant. `make PARTITION-views-grt` writes a
-partition's views from its globally routed database, so that the top can
-be placed early with `make -o build/flow/PARTITION/stamps/views.done
-tmem-grt`; its tree must then be built again on the routed views.
+content of its inputs changes. Detailed routing is the longest step: 2 h 06
+min for the issue partition at 8 threads (run 38), 4 h 14 min for a
+quadrant at 5 threads beside another router (run 34). The top's router
+grows past 39 GB in its first iteration on stubborn tiles (run 40), so it
+ends after iteration 7; run it with no other router beside it. The repair
+on the routed database (`make LEVEL-eco`) swaps cells between threshold
+flavours, which share one footprint, so it keeps every wire; it takes out
+the supply via stacks in the router's last markers where a level sets
+`ECO_SUPPLY_VIAS`, and only a miss that the swaps leave brings buffers and a
+new, whole route. `make PARTITION-views-grt` writes a partition's views
+from its globally routed database, so that the top can be placed early with
+`make -o build/flow/PARTITION/stamps/views.done tmem-grt`; its tree must
+then be built again on the routed views.
 
 ## Layout of the repository
 
