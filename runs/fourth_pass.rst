@@ -210,6 +210,36 @@ failure; clock gates now go no further than LVT, the flavour of the tree's
 buffers, which kept the window in run 38. Run 44 repairs again with that
 rule.
 
+Run 44: the issue partition, signed off
+---------------------------------------
+
+The repair of run 38's routed database once more, with clock gates kept to
+LVT: 24 swaps, flow setup +8.94 ps and hold +2.93 ps, no new route.
+Sign-off (``make signoff-tmem_issue NUM_CORES=6``)::
+
+  PASS  slack        36 of 36 items passed, 98 s
+  PASS  clocks       10 of 10 items passed, 407 s
+  PASS  ir           2 of 2 items passed, 640 s
+  PASS  gatesim      24 of 24 items passed, 809 s
+  figures: ... synth_cells=13446 die_area_um2=7549.9 core_area_um2=7528.2 cell_area_um2=2370.3 wire_length_um=1.1248e+05 power_mw=25.592 period_ns=1 setup_slack_ns=0.003611 hold_slack_ns=0.002929 timed_endpoints=12352 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS tmem_issue: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Worst paths: output setup at SS +3.6 ps (``u_alloc/alloc_map[7]`` to
+``status_alloc_map[7]``, still 6.4 ps under the flow's reading); register
+setup at SS +12.3 ps (``u_table/busy[9]`` to
+``u_table/release_first[2]``); hold at FF +2.9 ps on a scan link in the
+in-flight table; shift setup +7.17 ns. Port-register skew at SS 49.5 ps
+against 50 (``u_queue/g_front[1].stored[136]``, behind the LVT front clock
+gate): closed, with half a picosecond to spare. IR drop 0.49% (VDD) and
+0.44% (VSS); power 25.6 mW.
+
+Own checks on the final database: clock report PASS at SS (49.1 ps of 50)
+and FF (26.6 ps); SLVT count 672 of 16,826 cells (4.0%), passed; floorplan
+check on the placed database passed, with utilization 30.7% listed as open
+in ``signoff/pending``.
+
+Layout picture: ``runs/tmem_issue_routed.png`` (run 44, 6_final).
+
 Runs 40 and 42: the top
 -----------------------
 

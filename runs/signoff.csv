@@ -1,20 +1,4 @@
 name,figure,value
-tmem_issue,bench_cycles,1724
-tmem_issue,bench_read_latency_cycles,7
-tmem_issue,bench_stream_columns,128
-tmem_issue,bench_stream_cycles,512
-tmem_issue,cell_area_um2,2365.75
-tmem_issue,core_area_um2,7528.18
-tmem_issue,die_area_um2,7549.87
-tmem_issue,excepted_endpoints,0
-tmem_issue,exceptions,2
-tmem_issue,hold_slack_ns,-0.000941
-tmem_issue,period_ns,1
-tmem_issue,power_mw,25.6145
-tmem_issue,setup_slack_ns,-0.014453
-tmem_issue,synth_cells,13397
-tmem_issue,timed_endpoints,12352
-tmem_issue,wire_length_um,111386
 tmem_quadrant,bench_cycles,1724
 tmem_quadrant,bench_read_latency_cycles,7
 tmem_quadrant,bench_stream_columns,128
@@ -31,3 +15,19 @@ tmem_quadrant,setup_slack_ns,0.010451
 tmem_quadrant,synth_cells,29277
 tmem_quadrant,timed_endpoints,33556
 tmem_quadrant,wire_length_um,2.6875e+05
+tmem_issue,bench_cycles,1724
+tmem_issue,bench_read_latency_cycles,7
+tmem_issue,bench_stream_columns,128
+tmem_issue,bench_stream_cycles,512
+tmem_issue,cell_area_um2,2370.3
+tmem_issue,core_area_um2,7528.2
+tmem_issue,die_area_um2,7549.9
+tmem_issue,excepted_endpoints,0
+tmem_issue,exceptions,2
+tmem_issue,hold_slack_ns,0.002929
+tmem_issue,period_ns,1
+tmem_issue,power_mw,25.592
+tmem_issue,setup_slack_ns,0.003611
+tmem_issue,synth_cells,13446
+tmem_issue,timed_endpoints,12352
+tmem_issue,wire_length_um,1.1248e+05

@@ -13,40 +13,41 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 
 ![Quadrant after routing](runs/tmem_quadrant_routed.png)
 
-The design is **not signed off** as a whole. The quadrant is: its whole
-sign-off run on the rebuilt database (run 39, commit `d74885e` flow, RTL
-`fb2caf6`) reads **SIGNOFF PASS, 28 checks passed**, after a repair on the
-routed database by threshold swaps alone (7 swaps, no new route;
-`runs/fourth_pass.rst`). The issue partition and the top are being routed
-again in this pass (runs 38 and 40); the issue partition's last sign-off
-run is run 27 (SIGNOFF OPEN, 20 passed, on the earlier build) and the top
-has none. Every level was built again from the committed files after the
-machine that held the build was replaced (runs 34 to 37,
-`runs/third_pass.rst`). Figures name their run in `runs/runs.csv`. `make
-ci` passed on a clean clone of commit `53bfeab` with an empty HOME (8
-passed, 0 failed).
+The design is **not signed off** as a whole: both partitions are, the top
+is not yet. The quadrant's whole sign-off run reads **SIGNOFF PASS, 28
+checks passed** (run 41), and so does the issue partition's (run 44), each
+on its rebuilt, routed database after a repair on that database by
+threshold swaps alone, with no new route (`runs/fourth_pass.rst`). Run 41
+used the flow of commit `e0d8159` and run 44 that of `d1e6bb8`, both with
+RTL `fb2caf6`; the one rule added between them (clock gates go no further
+than LVT) changes no swap that run 41 kept. The top is being routed again (run 42);
+it has no GDS and no sign-off run yet. Every level was built again from the
+committed files after the machine that held the build was replaced (runs 34
+to 37, `runs/third_pass.rst`). Figures name their run in `runs/runs.csv`.
+`make ci` passed on a clean clone of commit `53bfeab` with an empty HOME (8
+passed, 0 failed); it has not been run again since.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +7.1 ps; **issue partition -14.5 ps** (descriptor pin to a clock gate's enable, earlier build) | sign-off runs 39 and 27 |
-| hold at SS and FF, routed | slack at least 0 | quadrant +2.1 ps at FF, +9.7 ps at SS; issue partition **-0.9 ps at FF** (one scan link, earlier build) | runs 39 and 27 |
-| scan shift, 100 MHz | met | quadrant +7.51 ns setup, +2.1 ps hold (same path as func); the top's 24 chains shift clean through the placed netlists of all three levels of the rebuild | run 39; `make scanshift SCAN_FROM=place` on runs 34 to 36 |
+| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +10.5 ps; issue partition +3.6 ps (an output), +12.3 ps between registers; top not routed | sign-off runs 41 and 44 |
+| hold at SS and FF, routed | slack at least 0 | quadrant +1.3 ps at FF; issue partition +2.9 ps at FF | runs 41 and 44 |
+| scan shift, 100 MHz | met | quadrant +7.51 ns setup, issue partition +7.17 ns, hold as in func; the top's 24 chains shift clean through the placed netlists of all three levels of the rebuild | runs 41 and 44; `make scanshift SCAN_FROM=place` on runs 34 to 36 |
 | accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
 | column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload` |
-| load overlap check and hold decision | one cycle | one cycle in the RTL; the routed issue partition misses setup by 14.5 ps at SS, on a descriptor pin to a clock gate's enable | run 27 |
+| load overlap check and hold decision | one cycle | one cycle; the path from a descriptor pin through the check to the front register's clock gate meets setup at SS (+7.8 ps in the flow, LVT clock gate) | run 44 |
 | cells as placed | about 113,000 (plan) | 4 x 29,688 + 14,128 + 20,361 = 153,241 standard cells at placement without taps, RTL `fb2caf6`; plan corrected | runs 34 to 36 |
 | macros | 35 | 35 (32 x `fakeram_256x128`, 3 x `fakeregfile_64x64`) | |
 | utilization at placement | 52% quadrant, 54% issue | 52.4% quadrant; **issue 30.7%** on its quadrant-tall outline (open) | floorplan check, runs 34 and 35 |
 | die aspect | 2.4:1 to 2.6:1 | 536.112 x 206.55 um, 2.596:1 | top floorplan |
 | channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 34 and 36 |
 | north-edge pin tracks | at most 45% | quadrant 15.6%, issue 27.2%, top 11.3% | floorplan check, runs 34 to 36 |
-| SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 2.5% (earlier build), routed | `count_vt`, runs 39 and 27 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition not measured (in run 27 its register files were cut off from its grid) | runs 39, 27 |
-| port-register skew | within 5% of the period of the mean | quadrant 33.0 ps at SS and 21.5 ps at FF (own clock report; window 50 ps); issue partition 32.0 ps at SS, 18.2 ps at FF (own clock report, earlier build) | runs 39, 27 |
-| DRC, LVS, routing | clean | quadrant clean (0 router markers; DRC and LVS pass); issue partition DRC and routing pass, LVS open at the register files' supply (earlier build) | runs 39, 27 |
-| power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW | runs 39 and 27 |
+| SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 4.0% (672 of 16,826), routed | `count_vt`, runs 41 and 44 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; top not yet | runs 41, 44 |
+| port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report) | runs 41, 44 |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers | runs 41, 44 |
+| power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW | runs 41 and 44 |
 | mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
 | ordering models | no error, every broken variant fails | 4 runs clean, 42 of 42 variants fail | `make model` |
@@ -61,37 +62,31 @@ Closed: the specification and interface (`doc/`), the review table with a
 covering run for every finding, both Murphi models, the reference model, the
 RTL at every level (frozen at `815aea8`, one change since, see below), the testbench, the
 constraints by mode, the floorplans and outline derived at RTL freeze, scan
-chains stitched by location, the clock trees of every level, the quadrant
-from synthesis to GDS with SIGNOFF PASS (run 39), and the review's
-channel finding (S6).
+chains stitched by location, the clock trees of every level, both partitions
+from synthesis to GDS with SIGNOFF PASS (quadrant run 41, issue partition
+run 44), and the review's channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the issue partition's routed database in the rebuild (runs 35 and 37
-  stopped; the last setting ends its router after iteration 5, and the
-  repair stage reroutes the nets of the markers left),
-- the issue partition's sign-off misses of run 27: the register files'
-  supply (now joined to the grid, not yet signed off), setup -14.5 ps at SS
-  from `desc_data` through the one-cycle overlap check to a front
-  register's clock gate, which the tree clocks about 150 ps before the
-  registers' mean, hold -0.9 ps at FF, two scan ports without a buffer (now
-  buffered), and 62 registers that the comparison against the RTL did not
-  pair (RTL change `fb2caf6`, not yet signed off),
-- the top's detailed route, GDS and sign-off run. Run 36 placed it and
-  built its tree on the partitions' early views (from their globally routed
-  databases), so its tree must be built again on the routed views before
-  its sign-off run; its detailed route was stopped to leave the cores to
-  the partitions' routers,
+- the top's detailed route, GDS and sign-off run. Run 40 built its tree
+  again on the quadrant's routed views and the issue partition's early
+  views; its router was stopped in its first iteration on stubborn tiles
+  (39 GB), and run 42 routes it again to iteration 7 from the same global
+  route,
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
   wide (review row S6 is closed by it),
 - the quadrant's slices, of which up to 17% of the cells lie outside their
   bank's channel (run 34: 83.1% beside their bank at worst),
-- flat timing and the IR split need every level's sign-off run, and the
-  scan shift on the final netlists needs the top's; the clock report passes
-  on both partitions (port registers within 28.3 ps of their mean at SS in
-  the quadrant, run 34; 32.0 ps in the issue partition, run 27).
+- flat timing and the IR split need the top's sign-off run, and the scan
+  shift on the final netlists the top's GDS; the clock report passes on
+  both partitions (runs 41 and 44).
+
+Weaknesses found and left: the issue partition's port-register skew passes
+by 0.5 ps (its front registers' clock gate is LVT to meet setup), and
+sign-off reads its outputs' required time about 6.6 ps earlier than the
+flow does, so the repair there aims at 10 ps of setup.
 
 RTL freeze is declared at commit `815aea8`. One change followed, with its
 reason from a report: commit `fb2caf6` packs the issue partition's
