@@ -24,8 +24,8 @@ than LVT) changes no swap that run 41 kept. The top is being routed again (run 4
 it has no GDS and no sign-off run yet. Every level was built again from the
 committed files after the machine that held the build was replaced (runs 34
 to 37, `runs/third_pass.rst`). Figures name their run in `runs/runs.csv`.
-`make ci` passed on a clean clone of commit `53bfeab` with an empty HOME (8
-passed, 0 failed); it has not been run again since.
+`.ci/run` (which calls `make ci`) passed on a clean clone of commit
+`bf5af2e` with an empty HOME: 8 passed, 0 failed.
 
 ## Targets and results
 
