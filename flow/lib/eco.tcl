@@ -44,10 +44,22 @@ set hold [worst_slack -min]
 utl::info FLW 994 [format "ECO: after the swaps setup %.2f ps, hold %.2f ps, %d slew and %d capacitance misses" \
   $setup $hold $slew_misses $cap_misses]
 set route_markers [expr {[info exists ::env(ECO_ROUTE_MARKERS)] && $::env(ECO_ROUTE_MARKERS) == 1}]
-if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0 && !$route_markers} {
-  utl::info FLW 995 "ECO: no miss is left after the swaps, and the routed wires stay"
+# A level that sets ECO_NEW_ROUTE = 0 takes no new route: the misses that the swaps leave stay, for sign-off
+# to list.
+set new_route [expr {![info exists ::env(ECO_NEW_ROUTE)] || $::env(ECO_NEW_ROUTE) != 0}]
+set missed [expr {$setup < 0 || $hold < 0 || $slew_misses > 0 || $cap_misses > 0}]
+if {!$new_route && $missed} {
+  utl::warn FLW 996 "ECO: misses are left after the swaps, and this level takes no new route"
+}
+if {(!$missed || !$new_route) && !$route_markers} {
+  if {!$missed} {
+    utl::info FLW 995 "ECO: no miss is left after the swaps, and the routed wires stay"
+  }
   report_checks -path_delay max -group_path_count 3 -digits 1
   report_checks -path_delay min -group_path_count 3 -digits 1
+  if {$slew_misses > 0 || $cap_misses > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+  }
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }

@@ -55,3 +55,7 @@ export ECO_REPAIR = 1
 # The router's last markers lay mostly on M3 between a signal wire and a supply via stack's enclosure in the
 # north strip (run 40: 54 of 58 after iteration 5), and those stacks are taken out on the routed database.
 export ECO_SUPPLY_VIAS = 1
+# The top takes no new route in the repair: its router runs about 1 h 45 min at 7 threads and grows past the
+# machine's memory beyond iteration 7 (run 40), and the misses that the swaps leave stay listed (run 42: hold
+# -20.2 ps at partition inputs after 400 swaps).
+export ECO_NEW_ROUTE = 0
