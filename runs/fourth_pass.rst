@@ -255,6 +255,35 @@ and a supply via stack in the north strip. Iteration 8, the first on
 stubborn tiles, grew past 39 GB in 13 minutes with 2 GB of the machine's
 memory left, and was stopped; no routed database was written.
 
-Run 42 routes the top again from run 40's global route, with the last
-iteration at 7, and the repair stage takes out the supply via stacks of the
-remaining markers.
+Run 42 routed the top again from run 40's global route, with the last
+iteration at 7: the same markers per iteration as run 40 (10,719 after
+iteration 0, then 1,885, 1,588, 234, 87, 58, 56, 56), in about 1 h 40 min
+at 7 threads. Of the 56 markers left, 52 lie between a signal wire and a
+supply shape (51 M3 spacing, one short); the others are a cut spacing on V4
+between ``rd_data[615]`` and ``wb_data[615]`` and three "Recheck" markers
+on ``net5943``.
+
+On the routed wires (flow extraction) the top read setup +29.8 ps and hold
+-29.1 ps at the fast corner. The worst hold paths run from the top's
+tensor-core write-back port registers into the quadrants'
+``tc_wb_data`` pins, for example::
+
+  343.8  343.8   clock network delay (propagated)
+   32.0  375.9 ^ u_tc_wb_q2/inner_data[87]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    8.3  384.1 v u_tc_wb_q2/_429_/Y (INVx2_ASAP7_75t_L)
+    0.9  385.0 v u_quadrant2/tc_wb_data[87] (tmem_quadrant)
+  259.4  259.4   clock network delay (propagated)
+    8.0  267.4   clock uncertainty
+  146.6  414.0   library hold time
+        -29.1   slack (VIOLATED)
+
+The quadrant's view asks for the data 146.6 ps after its clock pin, and
+the top clocks its port register 84.4 ps after that pin. At global route
+the flow read hold +5.0 ps on the same tree with estimated parasitics, so
+routing moved the balance between the partitions' clock feed and the top's
+register tree by about 34 ps; the cause is not yet traced. The first repair
+(400 swaps, the cap) brought most of these endpoints from about -10 ps to
+-1.5 ps with slower port registers and inverters, left hold at -20.2 ps and
+83 slew misses, and then began a new route of 970 nets; it was stopped,
+since that route is a whole one. The top now sets ``ECO_NEW_ROUTE = 0``: the
+repair keeps its wires and the misses that the swaps leave go to sign-off.

@@ -20,8 +20,10 @@ on its rebuilt, routed database after a repair on that database by
 threshold swaps alone, with no new route (`runs/fourth_pass.rst`). Run 41
 used the flow of commit `e0d8159` and run 44 that of `d1e6bb8`, both with
 RTL `fb2caf6`; the one rule added between them (clock gates go no further
-than LVT) changes no swap that run 41 kept. The top is being routed again (run 42);
-it has no GDS and no sign-off run yet. Every level was built again from the
+than LVT) changes no swap that run 41 kept. The top is routed (run 42, 56 router
+markers, 52 of them at supply shapes) and reads hold -29 ps at the
+partitions' write-back inputs on its routed wires; its repair, GDS and
+sign-off run are in progress, and it has no sign-off run yet. Every level was built again from the
 committed files after the machine that held the build was replaced (runs 34
 to 37, `runs/third_pass.rst`). Figures name their run in `runs/runs.csv`.
 `.ci/run` (which calls `make ci`) passed on a clean clone of commit
@@ -68,11 +70,13 @@ run 44), and the review's channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's detailed route, GDS and sign-off run. Run 40 built its tree
-  again on the quadrant's routed views and the issue partition's early
-  views; its router was stopped in its first iteration on stubborn tiles
-  (39 GB), and run 42 routes it again to iteration 7 from the same global
-  route,
+- the top's GDS and sign-off run. Run 40 built its tree again on the
+  quadrant's routed views and the issue partition's early views; run 42
+  routed it to iteration 7 (56 markers). On its routed wires hold is
+  -29.1 ps at FF from the write-back port registers into the quadrants'
+  `tc_wb_data` pins (flow: +5.0 ps at global route); threshold swaps alone
+  leave about -20 ps, and a new route is a whole one (about 1 h 45 min),
+  so the repair keeps the wires and the misses go to sign-off,
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
