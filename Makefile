@@ -77,7 +77,7 @@ $(call stamps,$(1))/eco.sha: FORCE
 	$$(call write_hash,flow/lib/eco_extract.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/supply_vias.tcl flow/lib/cut_resistance.tcl,cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))
 
 $(call stamps,$(1))/final.sha: FORCE
-	$$(call write_hash,flow/lib/cut_resistance.tcl,cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))
+	$$(call write_hash,flow/lib/cut_resistance.tcl $(wildcard flow/$(1)/final*.tcl),cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))
 
 $(call stamps,$(1))/synth.done: $(call stamps,$(1))/synth.sha $(3)
 	$$(call orfs,$(1),$(SYNTH_DONT_USE)) VERILOG_FILES="$(RTL_$(1))" do-yosys-canonicalize do-yosys do-1_synth

@@ -59,3 +59,4 @@ export ECO_SUPPLY_VIAS = 1
 # machine's memory beyond iteration 7 (run 40), and the misses that the swaps leave stay listed (run 42: hold
 # -20.2 ps at partition inputs after 400 swaps).
 export ECO_NEW_ROUTE = 0
+export PRE_FINAL_REPORT_TCL = flow/tmem/final_rc.tcl
