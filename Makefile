@@ -62,7 +62,7 @@ $(call stamps,$(1))/synth.sha: FORCE
 	$$(call write_hash,$(RTL_$(1)) constraints/$(1).sdc $(2),$$(call settings_upto,$(1),FLOORPLAN),$(SYNTH_DONT_USE))
 
 $(call stamps,$(1))/floorplan.sha: FORCE
-	$$(call write_hash,$(filter-out flow/$(1)/clock%.tcl flow/$(1)/route.tcl,$(wildcard flow/$(1)/*.tcl)) $(FLOW_LIB_FLOORPLAN),$$(call settings_upto,$(1),PLACEMENT),$(DONT_USE))
+	$$(call write_hash,$(filter-out flow/$(1)/clock%.tcl flow/$(1)/route.tcl flow/$(1)/final%.tcl,$(wildcard flow/$(1)/*.tcl)) $(FLOW_LIB_FLOORPLAN),$$(call settings_upto,$(1),PLACEMENT),$(DONT_USE))
 
 $(call stamps,$(1))/globalplace.sha $(call stamps,$(1))/place.sha: FORCE
 	$$(call write_hash,$(FLOW_LIB_PLACE),$$(call settings_upto,$(1),CLOCK TREE),$(DONT_USE))
