@@ -287,3 +287,86 @@ register tree by about 34 ps; the cause is not yet traced. The first repair
 83 slew misses, and then began a new route of 970 nets; it was stopped,
 since that route is a whole one. The top now sets ``ECO_NEW_ROUTE = 0``: the
 repair keeps its wires and the misses that the swaps leave go to sign-off.
+
+Run 45: the top's GDS and its first whole sign-off run (run 42's route)
+-----------------------------------------------------------------------
+
+The repair kept the routed wires (``ECO_NEW_ROUTE = 0``): it took out 50
+supply via stacks at the router's markers (two supply markers had no via
+and were left), and made 400 threshold swaps (the cap), which left setup
++29.8 ps, hold -20.2 ps and 83 slew misses in the flow::
+
+  [INFO FLW-0971] supply vias: 50 stacks removed, 2 supply markers without a via
+  [INFO FLW-0981] VT: 400 swaps kept; setup 29.77 ps, hold -20.21 ps
+  [INFO FLW-0994] ECO: after the swaps setup 29.77 ps, hold -20.21 ps, 83 slew and 0 capacitance misses
+  [WARNING FLW-0996] ECO: misses are left after the swaps, and this level takes no new route
+
+The final report first stopped on the grid's M8 and M9, which the platform
+gives no resistance (PSM-0021); ``flow/tmem/final_rc.tcl`` gives them the
+extraction rules' resistance. A first version of that file was also read
+by the floorplan stage's hash and restarted the top's floorplan; it was
+stopped at once, and the level's ``final*.tcl`` files now stay out of that
+hash (only ``2_1_floorplan.odb`` was rewritten, which no later stage
+reads). The GDS merges both partitions' final GDS. Layout picture:
+``runs/tmem_routed.png``.
+
+Sign-off (``signoff run signoff/tmem.toml -j 12 --out build/signoff/tmem``,
+with the top's rows taken out of ``signoff/pending``): lock, placement,
+size, structure, design, equiv, parasitics, bench (16 of 16), coverage,
+corners, rtl, gatesim (24 of 24), power, exceptions, sdc and mutants pass.
+The misses, each now a row of ``signoff/pending``::
+
+  FAIL  grid         6 of 7 items passed, 68 s
+        fail pins: 952 supply pins are on no net of their kind (global_connect ties cells that were added late): clkbuf_leaf_3_clkbuf_spine_15_out/VDD, ...
+  FAIL  crossings    7 of 8 items passed, 113 s
+        fail unlisted/func: 21 crossings with no [[crossing]] entry: scan_in[23] (asynchronous) to u_quadrant3.scan_in[3] (clk), u_issue.status_inflight_count[5] (asynchronous) to u_regport.status_inflight_count_q[5] (clk). ...
+  FAIL  electrical   7 of 13 items passed, 136 s
+        fail slew/func/SS: 62 pins over; worst u_regport/reg_wdata_q[3]$_DFF_P_/CLK 0.5642 ns (at most 0.32), ...
+  FAIL  slack        30 of 36 items passed, 139 s
+        fail hold/func/FF: -0.020212 ns (at least 0), u_tc_wb_q2/inner_data[212]$_DFF_P_/QN to u_quadrant2/tc_wb_data[212]; 402 of 14243 endpoints miss, by 2.623 ns in all
+        fail hold/shift/SS: -0.46118 ns (at least 0), u_regport/reg_req_q$_SDFF_PN0_/QN to u_regport/u_request_sync/stage[0]$_SDFF_PN0_/D; 69 of 14243 endpoints miss, by 18.47 ns in all
+  FAIL  macros       10 of 11 items passed, 182 s
+        fail lef/tmem_quadrant: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on SLVTN and 7 more
+  FAIL  routing      5 of 7 items passed, 996 s
+        fail rules/Lef58CutSpacingTable/V4: 1 ...: rd_data[615] and wb_data[615] at 341.268 194.532 um
+        fail rules/Metal_Spacing/M5: 2 ...: VSS and ld_data[399] at 195.324 194.611 um, VSS and rd_data[615] at 341.292 194.611 um
+  FAIL  clocks       12 of 16 items passed, 1033 s
+        fail port_skew/func/SS/clk: 0.056387 ns (at most 0.05), u_regport/bar_transfer_q$_SDFF_PN0_/CLK at 0.5786, mean 0.635; 119 of 3590 port registers over
+        fail slew/func/TT: 558.74 ps (at most 60), u_regport/reg_wdata_q[3]$_DFF_P_/CLK; 3656 of 6253 pins over
+  FAIL  constrained  17 of 19 items passed, 1034 s
+        fail endpoints/func: 1 endpoints are unconstrained: u_regport/status_inflight_count_q[5]$_DFF_P_/D
+
+Violation classes and their causes, as read from the reports:
+
+- Top-to-partition hold (402 endpoints at FF). The own clock report on the
+  final top reads the quadrants' clock pins at 357 to 387 ps and the top's
+  port registers at a mean of 628 ps at SS; a quadrant's registers sit
+  about 310 ps behind its pin without the port driver, so they are clocked
+  about 50 to 80 ps after the top's. The tree stage aimed at balance, taking
+  each quadrant's insertion as the middle of its view's shortest and
+  longest clock path (245 and 325 ps at SS, so 285 ps), below its
+  registers' mean. A tree aimed at the registers' mean is the next step.
+- Shift-mode hold at the register port's synchronizers (69 endpoints at
+  SS): the flow repairs hold in func mode only, where these crossings carry
+  no hold check; in shift the two clocks are timed in phase.
+- Clock slew on the register port's gated reg_clk nets (up to 564 ps): each
+  split gate drives its registers without a tree.
+- Port-register skew 56.4 ps at SS against 50 (119 registers, the register
+  port's ``bar_transfer_q`` 56 ps early).
+- Supply pins of do-not-touch tree buffers left unconnected (grid): fixed in
+  ``flow/tmem/final_rc.tcl`` since (commit ``00f3f4a``), not yet signed off.
+- Two crossings of static signals: listed in ``signoff/tmem.toml`` since,
+  not yet signed off; the unconstrained endpoint is the register that
+  captures the constant one.
+- The quadrant abstract inside the top's database is that of its floorplan
+  stage; the routed one differs only in the threshold implant layers'
+  obstructions.
+- Three routing markers (a V4 cut spacing, two M5 spacings at VSS), of the
+  56 that the router left; the supply via repair mended the others.
+
+Own checks on the final top: the scan shift through the final netlists of
+all three levels passes (``make scanshift``: 24 chains, 1,839 or 1,840
+flops each, 343 bits judged per chain, 0 wrong); the clock report passes
+(port registers within 49.6 ps of their mean at SS and 46.1 ps at FF on
+its own measure, reg_clk 136.2 of 250 ps); SLVT 125 of 33,708 cells
+(0.4%).

@@ -113,21 +113,25 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 set_propagated_clock [all_clocks]
 
 # ANNOTATION
-# A top input that drives nothing has no net in the SPEF and is not counted.
+# A top input that drives nothing, and a cell output on no net or on a net with no other pin or port (the clock
+# tree's dummy loads, clkload*), have no net in the SPEF and are not counted.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing {}
+set unloaded 0
 foreach line [split $annotation "\n"] {
   if {![regexp {^ +(\S+)$} $line -> name]} {
     continue
   }
   set pin [get_pins -quiet $name]
   set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-  if {$pin eq "" && [llength [get_pins -quiet -of_objects $net]] == 0} {
-    puts "not loaded: $name"
+  set pins [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+  if {($pin eq "" && $pins == 0) || ($pin ne "" && $pins <= 1)} {
+    incr unloaded
     continue
   }
   lappend missing $name
 }
+puts "unannotated drivers that load nothing: $unloaded"
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   fail "report_parasitic_annotation gave no count"
 }
