@@ -14,28 +14,32 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 ![Quadrant after routing](runs/tmem_quadrant_routed.png)
 
 The design is **not signed off** as a whole: both partitions are, the top
-is not yet. The quadrant's whole sign-off run reads **SIGNOFF PASS, 28
-checks passed** (run 41), and so does the issue partition's (run 44), each
-on its rebuilt, routed database after a repair on that database by
-threshold swaps alone, with no new route (`runs/fourth_pass.rst`). Run 41
-used the flow of commit `e0d8159` and run 44 that of `d1e6bb8`, both with
-RTL `fb2caf6`; the one rule added between them (clock gates go no further
-than LVT) changes no swap that run 41 kept. The top is routed (run 42, 56 router
-markers, 52 of them at supply shapes) and reads hold -29 ps at the
-partitions' write-back inputs on its routed wires; its repair, GDS and
-sign-off run are in progress, and it has no sign-off run yet. Every level was built again from the
-committed files after the machine that held the build was replaced (runs 34
-to 37, `runs/third_pass.rst`). Figures name their run in `runs/runs.csv`.
-`.ci/run` (which calls `make ci`) passed on a clean clone of commit
-`bf5af2e` with an empty HOME: 8 passed, 0 failed.
+is not. The quadrant's whole sign-off run reads **SIGNOFF PASS, 28 checks
+passed** (run 41), and so does the issue partition's (run 44), each on its
+rebuilt, routed database after a repair on that database by threshold
+swaps alone, with no new route (`runs/fourth_pass.rst`). Run 41 used the
+flow of commit `e0d8159` and run 44 that of `d1e6bb8`, both with RTL
+`fb2caf6`; the one rule added between them (clock gates go no further than
+LVT) changes no swap that run 41 kept. The top is routed, has its GDS and
+its first whole sign-off run (run 45 on run 42's route, flow of commit
+`00f3f4a` less the final report's supply fix): it fails, chiefly on hold
+from its write-back port registers into the quadrants (-20.2 ps at FF, 402
+endpoints), shift-mode hold at the register port's synchronizers, clock
+slew on the register port's gated clocks, and port-register skew; every
+miss is a row of `signoff/pending` with its figure and cause. The scan
+shift through the final netlists of all three levels passes. Every level
+was built again from the committed files after the machine that held the
+build was replaced (runs 34 to 37, `runs/third_pass.rst`). Figures name
+their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`) passed on
+a clean clone of commit `bf5af2e` with an empty HOME: 8 passed, 0 failed.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +10.5 ps; issue partition +3.6 ps (an output), +12.3 ps between registers; top not routed | sign-off runs 41 and 44 |
-| hold at SS and FF, routed | slack at least 0 | quadrant +1.3 ps at FF; issue partition +2.9 ps at FF | runs 41 and 44 |
-| scan shift, 100 MHz | met | quadrant +7.51 ns setup, issue partition +7.17 ns, hold as in func; the top's 24 chains shift clean through the placed netlists of all three levels of the rebuild | runs 41 and 44; `make scanshift SCAN_FROM=place` on runs 34 to 36 |
+| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +10.5 ps; issue partition +3.6 ps (an output), +12.3 ps between registers; top met at SS | sign-off runs 41, 44 and 45 |
+| hold at SS and FF, routed | slack at least 0 | quadrant +1.3 ps at FF; issue partition +2.9 ps at FF; **top -20.2 ps at FF** (402 endpoints into the quadrants' write-back inputs) and -9.2 ps at SS | runs 41, 44 and 45 |
+| scan shift, 100 MHz | met | quadrant +7.51 ns setup, issue partition +7.17 ns, hold as in func; **top shift-mode hold -461 ps at SS** at the register port's synchronizers; the top's 24 chains shift clean through the final netlists of all three levels | runs 41, 44 and 45; `make scanshift` |
 | accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
 | column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload` |
 | load overlap check and hold decision | one cycle | one cycle; the path from a descriptor pin through the check to the front register's clock gate meets setup at SS (+7.8 ps in the flow, LVT clock gate) | run 44 |
@@ -45,10 +49,10 @@ to 37, `runs/third_pass.rst`). Figures name their run in `runs/runs.csv`.
 | die aspect | 2.4:1 to 2.6:1 | 536.112 x 206.55 um, 2.596:1 | top floorplan |
 | channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 34 and 36 |
 | north-edge pin tracks | at most 45% | quadrant 15.6%, issue 27.2%, top 11.3% | floorplan check, runs 34 to 36 |
-| SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 4.0% (672 of 16,826), routed | `count_vt`, runs 41 and 44 |
+| SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 4.0% (672 of 16,826), top 0.4% (125 of 33,708), routed | `count_vt`, runs 41, 44, 45 |
 | static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; top not yet | runs 41, 44 |
-| port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report) | runs 41, 44 |
-| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers | runs 41, 44 |
+| port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report); **top 56.4 ps at SS in sign-off** (49.6 ps on the own report's measure) | runs 41, 44, 45 |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; **top: 3 routing markers** of the router's 56 (the repair took out 50 supply via stacks) | runs 41, 44, 45 |
 | power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW | runs 41 and 44 |
 | mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
@@ -70,27 +74,34 @@ run 44), and the review's channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the top's GDS and sign-off run. Run 40 built its tree again on the
-  quadrant's routed views and the issue partition's early views; run 42
-  routed it to iteration 7 (56 markers). On its routed wires hold is
-  -29.1 ps at FF from the write-back port registers into the quadrants'
-  `tc_wb_data` pins (flow: +5.0 ps at global route); threshold swaps alone
-  leave about -20 ps, and a new route is a whole one (about 1 h 45 min),
-  so the repair keeps the wires and the misses go to sign-off,
+- the top's sign-off misses of run 45: hold from the write-back port
+  registers into the quadrants (-20.2 ps at FF, 402 endpoints; the tree
+  aimed each quadrant's insertion at the middle of its view's shortest and
+  longest clock path, below its registers' mean, so the partitions'
+  registers sit 50 to 80 ps after the top's), shift-mode hold at the
+  register port's synchronizers (-461 ps at SS; the flow repairs hold in
+  func mode only), clock slew up to 564 ps on the register port's gated
+  reg_clk nets (no tree below the split gates), port-register skew 56.4 ps
+  against 50, three routing markers, the quadrant abstract inside the top's
+  database (older threshold implant obstructions), the unconstrained
+  register of a constant partition output, and two fixes made after the run
+  and not yet signed off (supply pins of do-not-touch tree buffers; two
+  static crossings listed),
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
   wide (review row S6 is closed by it),
 - the quadrant's slices, of which up to 17% of the cells lie outside their
   bank's channel (run 34: 83.1% beside their bank at worst),
-- flat timing and the IR split need the top's sign-off run, and the scan
-  shift on the final netlists the top's GDS; the clock report passes on
-  both partitions (runs 41 and 44).
+- flat timing across the levels and the IR split (see
+  `runs/fourth_pass.rst` for what has run).
 
 Weaknesses found and left: the issue partition's port-register skew passes
 by 0.5 ps (its front registers' clock gate is LVT to meet setup), and
 sign-off reads its outputs' required time about 6.6 ps earlier than the
-flow does, so the repair there aims at 10 ps of setup.
+flow does, so the repair there aims at 10 ps of setup. The routed
+partitions' abstracts change with every threshold swap (their implant
+obstructions), so a top built earlier carries an older abstract.
 
 RTL freeze is declared at commit `815aea8`. One change followed, with its
 reason from a report: commit `fb2caf6` packs the issue partition's
