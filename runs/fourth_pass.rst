@@ -370,3 +370,21 @@ flops each, 343 bits judged per chain, 0 wrong); the clock report passes
 (port registers within 49.6 ps of their mean at SS and 46.1 ps at FF on
 its own measure, reg_clk 136.2 of 250 ps); SLVT 125 of 33,708 cells
 (0.4%).
+
+Flat timing across the levels (``make flat-timing``, run 45's top with the
+quadrant of run 41 and the issue partition of run 44, each with its
+sign-off SPEF, 201,397 leaves)::
+
+  FIGURE func SS setup_ps 13.5 setup_tns_ps 0.0 hold_ps -22.0 hold_tns_ps -557.6 boundary_setup_ps 79.7 boundary_hold_ps -22.0 clk_mean_all_ps 655.6 clk_mean_top_ps 635.0 leaves 201397
+  FIGURE func FF setup_ps 206.6 setup_tns_ps 0.0 hold_ps -29.5 hold_tns_ps -27851.5 boundary_setup_ps 411.8 boundary_hold_ps -29.5 clk_mean_all_ps 408.0 clk_mean_top_ps 385.7 leaves 201397
+  FIGURE shift SS setup_ps 295.3 setup_tns_ps 0.0 hold_ps -461.2 hold_tns_ps -18976.6 boundary_setup_ps 6977.7 boundary_hold_ps -22.0 clk_mean_all_ps 655.6 clk_mean_top_ps 635.0 leaves 201397
+  FIGURE shift FF setup_ps 563.7 setup_tns_ps 0.0 hold_ps -306.5 hold_tns_ps -40210.9 boundary_setup_ps 7255.8 boundary_hold_ps -29.5 clk_mean_all_ps 408.0 clk_mean_top_ps 385.7 leaves 201397
+  FLAT TIMING FAIL
+
+The func misses are the top-to-partition hold paths above; flat timing
+reads them 9.3 ps worse at FF than the top's sign-off on the partitions'
+views. The mean clock arrival over all registers is 20.6 ps (SS) and 22.3
+ps (FF) later than over the top's alone. The first session stopped on
+1,682 "drivers without parasitics": the outputs of the tree's dummy loads
+(``clkload*``), which drive no net. The script now counts a driver only if
+its net reaches another pin or a port, and prints how many it left out.
