@@ -388,3 +388,8 @@ ps (FF) later than over the top's alone. The first session stopped on
 1,682 "drivers without parasitics": the outputs of the tree's dummy loads
 (``clkload*``), which drive no net. The script now counts a driver only if
 its net reaches another pin or a port, and prints how many it left out.
+
+With that change, ``make flat-timing-fault`` still fails both bad inputs
+(the quadrant's SPEF missing: "FAIL missing ...SS.spef"; the issue
+partition's SPEF in the quadrant's place: "FAIL 196548 drivers without
+parasitics") and prints ``FLAT TIMING FAULT DETECTED``.

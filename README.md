@@ -93,8 +93,9 @@ Open, each listed in `signoff/pending` with its figure:
   wide (review row S6 is closed by it),
 - the quadrant's slices, of which up to 17% of the cells lie outside their
   bank's channel (run 34: 83.1% beside their bank at worst),
-- flat timing across the levels and the IR split (see
-  `runs/fourth_pass.rst` for what has run).
+- flat timing across the levels, which ran and fails on hold (func -29.5
+  ps at FF at the top-to-partition boundary, shift -461 ps at SS; setup
+  passes), and the IR split, which waits for the top's IR drop.
 
 Weaknesses found and left: the issue partition's port-register skew passes
 by 0.5 ps (its front registers' clock gate is LVT to meet setup), and
