@@ -393,3 +393,10 @@ With that change, ``make flat-timing-fault`` still fails both bad inputs
 (the quadrant's SPEF missing: "FAIL missing ...SS.spef"; the issue
 partition's SPEF in the quadrant's place: "FAIL 196548 drivers without
 parasitics") and prints ``FLAT TIMING FAULT DETECTED``.
+
+The two crossing entries, run alone on the same netlist (``signoff run
+signoff/tmem.toml --only crossings --out build/signoff/tmem_only_crossings``):
+every crossing item passes, and the only failure was the stale pending
+row ("nothing fails under the pending row tmem:crossings: remove the
+row"), which is removed. The two static entries are "listed with a reason,
+and not verified", in the tool's words.
