@@ -400,3 +400,12 @@ every crossing item passes, and the only failure was the stale pending
 row ("nothing fails under the pending row tmem:crossings: remove the
 row"), which is removed. The two static entries are "listed with a reason,
 and not verified", in the tool's words.
+
+The supply fix, checked alone: with ``flow/tmem/final_rc.tcl`` releasing
+the do-not-touch marks, the top's final stage was run again (run 45's
+repaired database, so the same swaps and wires), and sign-off's grid check
+on that final database passes (``--only grid`` on a scratch copy of
+``signoff/tmem.toml`` whose database and GDS paths name the flow's new
+results; the copy was not kept): "PASS grid 7 of 7 items passed". The
+pending row is removed. The whole run 45 above read the database from
+before the fix.

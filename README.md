@@ -84,9 +84,9 @@ Open, each listed in `signoff/pending` with its figure:
   reg_clk nets (no tree below the split gates), port-register skew 56.4 ps
   against 50, three routing markers, the quadrant abstract inside the top's
   database (older threshold implant obstructions), the unconstrained
-  register of a constant partition output, and the supply pins of do-not-touch
-  tree buffers, fixed after the run and not yet signed off (the two static
-  crossings listed after it pass in a run of that check alone),
+  register of a constant partition output, while the supply pins of do-not-touch
+  tree buffers and two static crossings, fixed after the run, pass in runs
+  of those checks alone,
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
