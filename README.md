@@ -83,10 +83,11 @@ Open, each listed in `signoff/pending` with its figure:
   func mode only), clock slew up to 564 ps on the register port's gated
   reg_clk nets (no tree below the split gates), port-register skew 56.4 ps
   against 50, three routing markers, the quadrant abstract inside the top's
-  database (older threshold implant obstructions), the unconstrained
-  register of a constant partition output, while the supply pins of do-not-touch
-  tree buffers and two static crossings, fixed after the run, pass in runs
-  of those checks alone,
+  database (older threshold implant obstructions) and the unconstrained
+  register of a constant partition output; its DRC and IR drop had not
+  ended when this was written. Two misses of that run are fixed since and
+  pass in runs of their checks alone: the supply pins of do-not-touch tree
+  buffers (grid) and two static crossings,
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
