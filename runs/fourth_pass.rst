@@ -409,3 +409,26 @@ on that final database passes (``--only grid`` on a scratch copy of
 results; the copy was not kept): "PASS grid 7 of 7 items passed". The
 pending row is removed. The whole run 45 above read the database from
 before the fix.
+
+The whole run 45 ended after 4,383 s (its DRC ran on all 227 windows of
+the die)::
+
+  ERROR ir           0 of 1 items passed, 760 s
+        error run: the current of clkbuf_leaf_3_clkbuf_spine_15_out, clkbuf_leaf_2_clkbuf_spine_15_out, clkbuf_leaf_1_clkbuf_spine_15_out and 473 more cannot be counted, since their supply pins are on no supply net
+  PASS  lvs          7 of 7 items passed, 1832 s
+  FAIL  drc          3 of 4 items passed, 4383 s
+        fail rule/V6.S.1-2-3: 41205 of 'Min. spacing between V6 : 45nm' at (282.86, 200.88) in tmem, (282.86, 203.58) in tmem, (282.86, 202.50) in tmem and 41202 more; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for tmem: run once with --record, and commit it
+  figures: bench_read_latency_cycles=7 bench_stream_cycles=512 bench_stream_columns=128 bench_cycles=1724 synth_cells=16559 die_area_um2=1.1073e+05 core_area_um2=1.1044e+05 cell_area_um2=4610.6 wire_length_um=1.982e+05 power_mw=373.25 period_ns=1 setup_slack_ns=0.037361 hold_slack_ns=-0.46118 timed_endpoints=33268 exceptions=15 excepted_endpoints=260 max_delays_ns=5.4 cycles_per_column=4
+  SIGNOFF FAIL tmem (not signed off): 19 passed; failed: crossings, macros, grid, routing, ir, drc, slack, clocks, electrical, constrained, record; not applicable: frozen, antenna, rebuilt, faults
+
+- DRC: 41,205 V6 spacing markers, all in the top grid's M6-M7 via arrays,
+  whose cuts pdngen sets 34 nm apart against the deck's 45 nm. The top's
+  ``add_pdn_connect`` for M6 and M7 needs a wider cut pitch; that is a new
+  floorplan, tree and route of the top, not done here.
+- IR: not counted, since the do-not-touch tree buffers' supply pins were on
+  no net (the grid miss above, fixed since).
+- Record: the top had no row in ``runs/signoff.csv``; its rows are now
+  the figures line of this run.
+- Levels and goals pass (2 of 2 each); power 373.3 mW for the whole die.

@@ -43,4 +43,4 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 43,tmem_issue,"repair of run 38's routed database with a 10 ps setup target: 25 swaps (flow setup +10.23 ps, hold +2.26 ps); sign-off slack 36 of 36, clocks failed (port-register skew 54.3 ps at SS against 50, front clock gate swapped to SLVT); sign-off stopped",13449,14128,2016.1,30.7,10.2,0.0,2.3,0.00,0,fourth_pass.rst
 44,tmem_issue,"repair of run 38's routed database again, clock gates no further than LVT: 24 swaps (flow setup +8.94 ps, hold +2.93 ps), no new route; final, GDS and views; sign-off PASS, 28 passed (setup +3.6 ps SS on an output, hold +2.9 ps FF, port-register skew 49.5 ps against 50)",13449,14128,2016.1,30.7,3.6,0.0,2.9,0.00,0,fourth_pass.rst
 42,tmem,"detailed route again from run 40's global route to iteration 7 (56 markers, 52 at supply shapes; about 1 h 40 min at 7 threads); flow extraction setup +29.8 ps, hold -29.1 ps at partition inputs; repair by 400 swaps left hold -20.2 ps and began a whole new route, stopped; repair again without a new route",16564,20361,3463.6,,29.8,,-20.2,0.00,56,fourth_pass.rst
-45,tmem,"run 42 finished: final and GDS without a new route (50 supply via stacks out, 400 swaps, flow hold -20.2 ps); whole sign-off run: FAIL (grid, crossings, electrical, slack, macros, routing, clocks, constrained; drc, lvs and ir below); scan shift on the final netlists passes",16564,20361,3463.6,,29.8,,-20.2,0.00,3,fourth_pass.rst
+45,tmem,"run 42 finished: final and GDS without a new route (50 supply via stacks out, 400 swaps, flow hold -20.2 ps); whole sign-off run: FAIL, 19 passed (crossings, macros, grid, routing, ir, drc with 41,205 V6 grid-via spacings, slack, clocks, electrical, constrained, record failed; LVS passes); scan shift on the final netlists passes",16564,20361,3463.6,,29.8,,-20.2,0.00,3,fourth_pass.rst

@@ -31,3 +31,21 @@ tmem_issue,setup_slack_ns,0.003611
 tmem_issue,synth_cells,13446
 tmem_issue,timed_endpoints,12352
 tmem_issue,wire_length_um,1.1248e+05
+tmem,bench_cycles,1724
+tmem,bench_read_latency_cycles,7
+tmem,bench_stream_columns,128
+tmem,bench_stream_cycles,512
+tmem,cell_area_um2,4610.6
+tmem,core_area_um2,1.1044e+05
+tmem,cycles_per_column,4
+tmem,die_area_um2,1.1073e+05
+tmem,excepted_endpoints,260
+tmem,exceptions,15
+tmem,hold_slack_ns,-0.46118
+tmem,max_delays_ns,5.4
+tmem,period_ns,1
+tmem,power_mw,373.25
+tmem,setup_slack_ns,0.037361
+tmem,synth_cells,16559
+tmem,timed_endpoints,33268
+tmem,wire_length_um,1.982e+05

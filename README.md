@@ -22,10 +22,11 @@ flow of commit `e0d8159` and run 44 that of `d1e6bb8`, both with RTL
 `fb2caf6`; the one rule added between them (clock gates go no further than
 LVT) changes no swap that run 41 kept. The top is routed, has its GDS and
 its first whole sign-off run (run 45 on run 42's route, flow of commit
-`00f3f4a` less the final report's supply fix): it fails, chiefly on hold
+`00f3f4a` less the final report's supply fix): SIGNOFF FAIL, 19 checks
+passed, LVS among them; it fails chiefly on hold
 from its write-back port registers into the quadrants (-20.2 ps at FF, 402
 endpoints), shift-mode hold at the register port's synchronizers, clock
-slew on the register port's gated clocks, and port-register skew; every
+slew on the register port's gated clocks, and port-register skew, and V6 spacing in its grid's via arrays; every
 miss is a row of `signoff/pending` with its figure and cause. The scan
 shift through the final netlists of all three levels passes. Every level
 was built again from the committed files after the machine that held the
@@ -84,8 +85,10 @@ Open, each listed in `signoff/pending` with its figure:
   reg_clk nets (no tree below the split gates), port-register skew 56.4 ps
   against 50, three routing markers, the quadrant abstract inside the top's
   database (older threshold implant obstructions) and the unconstrained
-  register of a constant partition output; its DRC and IR drop had not
-  ended when this was written. Two misses of that run are fixed since and
+  register of a constant partition output, 41,205 V6 spacing markers in
+  the top grid's M6-M7 via arrays (their cut pitch must widen: a new
+  floorplan and route of the top), and its IR drop, which the unconnected
+  supply pins kept from being counted. Two misses of that run are fixed since and
   pass in runs of their checks alone: the supply pins of do-not-touch tree
   buffers (grid) and two static crossings,
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
