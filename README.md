@@ -26,7 +26,7 @@ its first whole sign-off run (run 45 on run 42's route, flow of commit
 passed, LVS among them; it fails chiefly on hold
 from its write-back port registers into the quadrants (-20.2 ps at FF, 402
 endpoints), shift-mode hold at the register port's synchronizers, clock
-slew on the register port's gated clocks, and port-register skew, and V6 spacing in its grid's via arrays; every
+slew on the register port's gated clocks, port-register skew and V6 spacing in its grid's via arrays; every
 miss is a row of `signoff/pending` with its figure and cause. The scan
 shift through the final netlists of all three levels passes. Every level
 was built again from the committed files after the machine that held the
@@ -51,10 +51,10 @@ a clean clone of commit `bf5af2e` with an empty HOME: 8 passed, 0 failed.
 | channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 34 and 36 |
 | north-edge pin tracks | at most 45% | quadrant 15.6%, issue 27.2%, top 11.3% | floorplan check, runs 34 to 36 |
 | SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 4.0% (672 of 16,826), top 0.4% (125 of 33,708), routed | `count_vt`, runs 41, 44, 45 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; top not yet | runs 41, 44 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; **top not counted** in run 45 (tree buffers' supply pins on no net, fixed since) | runs 41, 44, 45 |
 | port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report); **top 56.4 ps at SS in sign-off** (49.6 ps on the own report's measure) | runs 41, 44, 45 |
-| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; **top: 3 routing markers** of the router's 56 (the repair took out 50 supply via stacks) | runs 41, 44, 45 |
-| power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW | runs 41 and 44 |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; **top: 3 routing markers** of the router's 56 (the repair took out 50 supply via stacks), **41,205 V6 spacing markers** in its grid's M6-M7 via arrays, LVS passes | runs 41, 44, 45 |
+| power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW; whole die 373.3 mW | runs 41, 44 and 45 |
 | mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
 | ordering models | no error, every broken variant fails | 4 runs clean, 42 of 42 variants fail | `make model` |
