@@ -432,3 +432,24 @@ the die)::
 - Record: the top had no row in ``runs/signoff.csv``; its rows are now
   the figures line of this run.
 - Levels and goals pass (2 of 2 each); power 373.3 mW for the whole die.
+
+IR drop, checked alone on the final database with the supply fix (``--only
+ir`` on a scratch copy of ``signoff/tmem.toml`` naming the flow's new
+final database and GDS; the copy was not kept)::
+
+  FAIL  ir           0 of 2 items passed, 494 s
+        fail drop/VDD: 4.9724 % (at most 2), 34.8 mV at u_issue (264.421, 87.804)
+        fail drop/VSS: 5.1613 % (at most 2), 36.1 mV at u_issue (264.44, 87.928)
+        note: static, with ideal supplies: VDD at the 270 points of power.sources; VSS at the 270 points of power.sources
+
+The worst drop lies over the issue partition. The IR split
+(``make ir-split`` with the top's report from that run and the partitions'
+from runs 41 and 44)::
+
+  rail             tmem  tmem_quadrant     tmem_issue   top + worst   limit
+  VDD             4.972          0.635          0.495         5.607     3.0  FAIL
+  VSS             5.161          0.610          0.437         5.772     3.0  FAIL
+
+Not traced in this session: why the drop peaks over the issue partition
+(its feed from the top's M8 and M9 straps through the partition's M5 pins
+is the first suspect).

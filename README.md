@@ -51,7 +51,7 @@ a clean clone of commit `bf5af2e` with an empty HOME: 8 passed, 0 failed.
 | channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 34 and 36 |
 | north-edge pin tracks | at most 45% | quadrant 15.6%, issue 27.2%, top 11.3% | floorplan check, runs 34 to 36 |
 | SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 4.0% (672 of 16,826), top 0.4% (125 of 33,708), routed | `count_vt`, runs 41, 44, 45 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; **top not counted** in run 45 (tree buffers' supply pins on no net, fixed since) | runs 41, 44, 45 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; **top 4.97% VDD, 5.16% VSS** (IR check alone on run 45's final database with the supply fix; worst over the issue partition); IR split top plus worst partition **5.61% / 5.77% against 3%** | runs 41, 44, 45 |
 | port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report); **top 56.4 ps at SS in sign-off** (49.6 ps on the own report's measure) | runs 41, 44, 45 |
 | DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; **top: 3 routing markers** of the router's 56 (the repair took out 50 supply via stacks), **41,205 V6 spacing markers** in its grid's M6-M7 via arrays, LVS passes | runs 41, 44, 45 |
 | power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW; whole die 373.3 mW | runs 41, 44 and 45 |
@@ -87,8 +87,9 @@ Open, each listed in `signoff/pending` with its figure:
   database (older threshold implant obstructions) and the unconstrained
   register of a constant partition output, 41,205 V6 spacing markers in
   the top grid's M6-M7 via arrays (their cut pitch must widen: a new
-  floorplan and route of the top), and its IR drop, which the unconnected
-  supply pins kept from being counted. Two misses of that run are fixed since and
+  floorplan and route of the top), and IR drop: not counted in the whole
+  run (unconnected supply pins), 4.97% VDD and 5.16% VSS against 2% when
+  checked alone after the supply fix, worst over the issue partition. Two misses of that run are fixed since and
   pass in runs of their checks alone: the supply pins of do-not-touch tree
   buffers (grid) and two static crossings,
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
@@ -99,7 +100,8 @@ Open, each listed in `signoff/pending` with its figure:
   bank's channel (run 34: 83.1% beside their bank at worst),
 - flat timing across the levels, which ran and fails on hold (func -29.5
   ps at FF at the top-to-partition boundary, shift -461 ps at SS; setup
-  passes), and the IR split, which waits for the top's IR drop.
+  passes), and the IR split, which ran and fails (5.61% VDD, 5.77% VSS,
+  top plus worst partition, against 3%).
 
 Weaknesses found and left: the issue partition's port-register skew passes
 by 0.5 ps (its front registers' clock gate is LVT to meet setup), and
