@@ -71,7 +71,9 @@ RTL at every level (frozen at `815aea8`, one change since, see below), the testb
 constraints by mode, the floorplans and outline derived at RTL freeze, scan
 chains stitched by location, the clock trees of every level, both partitions
 from synthesis to GDS with SIGNOFF PASS (quadrant run 41, issue partition
-run 44), and the review's channel finding (S6).
+run 44), the top to GDS with its first whole sign-off run (run 45, misses
+below), flat timing, the IR split and the scan shift on the final
+netlists, and the review's channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure:
 
