@@ -156,32 +156,28 @@ set_max_delay 3000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # REGISTER PORT CROSSINGS
-# Func and the flow bound these crossings. In shift the two clocks are one tester clock, and every path is
-# timed in phase.
-if {$mode ne "shift"} {
-    # reg_req_q is captured by the request synchronizer and ack by the acknowledge synchronizer. Each is
-    # bounded to one clk period from launch to the first stage.
-    # The patterns avoid brackets, which sta keeps escaped in a netlist's names and openroad does not.
-    set request_sync [get_pins {*u_request_sync*stage*0*]*/D}]
-    set ack_sync [get_pins {*u_ack_sync*stage*0*]*/D}]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ack_sync
+# reg_req_q is captured by the request synchronizer and ack by the acknowledge synchronizer. Each is bounded to
+# one clk period from launch to the first stage.
+# The patterns avoid brackets, which sta keeps escaped in a netlist's names and openroad does not.
+set request_sync [get_pins {*u_request_sync*stage*0*]*/D}]
+set ack_sync [get_pins {*u_ack_sync*stage*0*]*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ack_sync
 
-    # Write, address and write data stay in their reg_clk registers from before reg_req rises until reg_ack,
-    # and read_data holds from the access until the next request. Each is sampled only after its qualifier
-    # has passed a synchronizer, two cycles of the receiving clock later. One clk period keeps the skew
-    # between bits well inside that.
-    set request_data [get_cells {*regport*reg_write_q* *regport*reg_addr_q* *regport*reg_wdata_q*}]
-    set read_data [get_cells *regport*read_data*]
-    set_max_delay 1000 -ignore_clock_latency -from $request_data -to [get_clocks clk]
-    set_max_delay 1000 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
-}
+# Write, address and write data stay in their reg_clk registers from before reg_req rises until reg_ack, and
+# read_data holds from the access until the next request. Each is sampled only after its qualifier has passed a
+# synchronizer, two cycles of the receiving clock later. One clk period keeps the skew between bits well inside
+# that.
+set request_data [get_cells {*regport*reg_write_q* *regport*reg_addr_q* *regport*reg_wdata_q*}]
+set read_data [get_cells *regport*read_data*]
+set_max_delay 1000 -ignore_clock_latency -from $request_data -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
 
-# The same crossings carry no hold check, since the two clocks have no phase relation outside shift. No scan
-# chain changes clock (the reg_clk flops form a chain of their own), so no scan input crosses either.
-if {$mode ne "shift"} {
-    set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
-    set_false_path -hold -from [get_clocks clk] -to $ack_sync
-    set_false_path -hold -from $request_data -to [get_clocks clk]
-    set_false_path -hold -from $read_data -to [get_clocks reg_clk]
-}
+# The same crossings carry no hold check, since the two clocks have no phase relation in func mode. Shift drives
+# both from one tester clock, but no scan chain changes clock (the reg_clk flops form chain 3 alone) and no
+# synchronizer's first stage is in a chain, so a shift never captures a value across the two clocks. The
+# crossings therefore keep the same bound in every mode.
+set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
+set_false_path -hold -from [get_clocks clk] -to $ack_sync
+set_false_path -hold -from $request_data -to [get_clocks clk]
+set_false_path -hold -from $read_data -to [get_clocks reg_clk]

@@ -20,7 +20,9 @@ module tmem_regport
   // CONTROL AND STATUS
   output logic                                         pause,
   input  logic [6:0]                                   status_queue_count,
-  input  logic [5:0]                                   status_inflight_count,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [5:0]                                   status_inflight_count,  // upper bits constant
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [GRANULES-1:0]                          status_alloc_map,
   input  logic                                         status_idle,
 
@@ -126,13 +128,17 @@ module tmem_regport
     end
   end
 
+  // The in-flight count never exceeds INFLIGHT_DEPTH, so the bits above it
+  // are tied low in the issue partition and are not sampled here.
+  localparam int INFLIGHT_BITS = $clog2(INFLIGHT_DEPTH + 1);
+
   // READ
   // The address is taken into clk at the access, and the word is selected in
   // the next cycle from clk registers only. The status and error inputs come
   // from across the die, so they are sampled every cycle first and their wire
   // stays out of both the crossing and the select.
   logic [6:0]                                status_queue_count_q;
-  logic [5:0]                                status_inflight_count_q;
+  logic [INFLIGHT_BITS-1:0]                  status_inflight_count_q;
   logic [GRANULES-1:0]                       status_alloc_map_q;
   logic                                      status_idle_q;
   logic [ISSUE_ERRORS-1:0]                   issue_error_flags_q;
@@ -140,7 +146,7 @@ module tmem_regport
 
   always_ff @(posedge clk) begin
     status_queue_count_q <= status_queue_count;
-    status_inflight_count_q <= status_inflight_count;
+    status_inflight_count_q <= status_inflight_count[INFLIGHT_BITS-1:0];
     status_alloc_map_q <= status_alloc_map;
     status_idle_q <= status_idle;
     issue_error_flags_q <= issue_error_flags;
@@ -165,7 +171,7 @@ module tmem_regport
     case (read_address)
       REG_ID:         read_value = ID_VALUE;
       REG_CONTROL:    read_value = {31'b0, pause};
-      REG_STATUS:     read_value = {7'b0, status_idle_q, status_alloc_map_q, 2'b0, status_inflight_count_q, 1'b0, status_queue_count_q};
+      REG_STATUS:     read_value = {7'b0, status_idle_q, status_alloc_map_q, 2'b0, 6'(status_inflight_count_q), 1'b0, status_queue_count_q};
       REG_ERROR:      read_value = error_value;
       REG_DESC_COUNT: read_value = desc_count;
       REG_CMD_COUNT:  read_value = cmd_count;

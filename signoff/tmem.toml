@@ -40,11 +40,6 @@ reason = "Scan flops and the top's four chains are added in the flow after synth
 # CROSSINGS
 [[crossing]]
 scheme = "static"
-from = ["u_issue.status_inflight_count[5]"]
-reason = "The in-flight count's top bit is tied low inside the issue partition (its sign-off allows it as a constant output: with 16 in-flight entries the count never reaches 32), so its view has no timing arc and the top sees it as an asynchronous source."
-
-[[crossing]]
-scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "The scan inputs reach only the first scan flops' SI pins, inside the partitions and at the top, which capture them only with scan_en high; in func mode scan_en is held low by case analysis."
