@@ -216,20 +216,103 @@ Power grid
      - cell supply, joined to M7 by stacked vias
    * - top
      - M6
-     - 0.288 um pairs at 5.4 um over the issue partition only
+     - 0.288 um pairs at 1.35 um over the issue partition only
      - meets its M5 pins
    * - top
      - M7
      - 0.544 um pairs at 5.4 um, a pair in every channel
      - meets the quadrants' M6 pins and the issue's M6 straps
    * - top
-     - M8, M9
-     - 1.6 um pairs at 20 um
-     - M9 straps are the block's supply pins, fed by the chip on every strap
+     - M8
+     - 1.6 um pairs at 5 um
+     - spreads each feed point's current to the M7 straps
+   * - top
+     - M9
+     - 2.0 um pairs at 20 um
+     - the block's supply pins, fed by the chip every 20 um along each strap
 
-The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, and those
-between M8 and M9 0.114 um, to keep the cuts at the deck's spacing. Static IR
-drop has not been analysed yet.
+Every via array between M6 and M7 uses a cut pitch of 0.08 um, the stacked
+vias from the rails to M7 included, since pdngen's default leaves 34 nm
+between V6 cuts and the deck wants 45 nm. The arrays between M8 and M9 use
+0.114 um for the same reason.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The top's grid is sized for the workload's power as sign-off measured it
+on run 45, at 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current per rail
+   * - quadrant, each (8 x 6 mW of banks)
+     - 82.4 mW
+     - 118 mA
+   * - issue partition (3 x 2 mW of register files)
+     - 25.6 mW
+     - 37 mA
+   * - top's own cells
+     - 18.1 mW
+     - 26 mA
+   * - die
+     - 373 mW
+     - 533 mA
+
+That is 3.4 W/mm2 over the die. The top's share of the drop is 2% (14 mV)
+from the chip's feed points to the partitions' supply pins and the top's
+own cells. Sign-off's extraction gives M7 to M9 0.4 ohm per square and a V6
+cut 8.2 ohm, so the upper layers are far more resistive than their thickness
+suggests. M8 and M9 carry no signals at the top, so they are made as wide as
+the deck allows (2.0 um) where it pays. The feed points are fixed at 20 um
+along every M9 strap, so M9 keeps its 20 um pitch.
+
+- M9 at 2.0 um (0.2 ohm/um) carries each feed point's 2 mA to the M8
+  straps below it.
+- M8 at a 5 um pitch leaves at most 2.5 um of M7 between an M8 strap and
+  any M6 pin of a quadrant. At a 20 um pitch each M7 strap carried up to
+  3 mA over 10 um (7 ohm), which set most of the quadrants' drop.
+- The V6 arrays at a 0.08 um pitch hold 18 cuts at a 0.288 by 0.544 um
+  crossing, against 6 at the old 0.34 um pitch.
+
+The drop analysis joins a hard block's supply pin to the grid at the middle
+of each of its pin rectangles and ties those points together. The issue
+partition's pins are thirteen 0.12 um M5 straps per rail, so its whole 37 mA
+enters the top at the middle of its height, through one V5 cut column per
+strap. With M6 straps at 5.4 um the nearest crossing was up to 2.7 um of
+0.12 um M5 away (10 ohm). The M6 straps over it stand at a 1.35 um pitch,
+with the VDD and the VSS strap of one pair either side of that middle line,
+0.19 um from it. The quadrants' M6 pins are met by every M7 strap, and
+their middles lie within 0.7 um of one.
+
+We solved the grid as sign-off does (same resistances, feed points and
+per-instance power) on run 45's routed top with each grid rebuilt in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - issue, VDD / VSS
+     - quadrants, worst
+     - top's cells, worst
+   * - run 45 grid
+     - 4.97% / 5.16%
+     - 2.22%
+     - 2.11%
+   * - M8 at 5 um, M9 at 2.0 um, V6 at 0.08 um
+     - 2.2%
+     - 0.59%
+     - 0.62%
+   * - as built (M6 over the issue at 1.35 um)
+     - 1.47% / 1.55%
+     - 0.59%
+     - 0.73% / 0.59%
+
+Each partition adds its own drop (quadrant 0.63%, issue partition 0.49% in
+its sign-off), so the path from a feed point to any cell stays under 2.3%
+against the 3% of the split.
 
 Clock tree
 ----------
