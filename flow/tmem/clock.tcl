@@ -1,8 +1,8 @@
 # PARTITION CLOCK FEED
 # The partitions' clock pins are taken off the tree before it is built. Each gets a chain of its own from a
 # buffer at the clk port, north through the channel beside the issue partition and along the north strip, so
-# that it is clocked earlier than the top's registers by its own insertion delay (the middle of the views'
-# min_clock_tree_path and max_clock_tree_path). The top's register tree is then held back by a delay chain at its
+# that it is clocked earlier than the top's registers by its own insertion delay (the mean clock latency of its
+# port registers, measured on the routed partition). The top's register tree is then held back by a delay chain at its
 # root, so that the top's port registers and the partitions' registers are clocked together. Latencies are
 # measured with placement parasitics at the slow and the fast corner, and each chain's length is chosen for the
 # smaller of the two corners' skews, since the top captures from the partitions at the fast corner.
@@ -25,27 +25,23 @@ proc add_buffer {block master input x y} {
   return $output
 }
 
-# Clock arrival at a partition's registers behind its pin, from its view at one corner (slow or fast): the middle
-# of the view's shortest and longest clock tree paths, since its port registers lie near the middle of its spread.
+# Clock arrival at a partition's port registers behind its pin, at one corner (slow or fast): the mean that the
+# view stage measured on the routed partition and wrote beside its Liberty file.
 proc insertion_delay {master {corner slow}} {
   foreach lib $::env(MACRO_[string toupper $corner]_LIBS) {
     if {[file tail $lib] ne "${master}_${corner}.lib"} {
       continue
     }
-    set text [read [set channel [open $lib]]]
+    set path [file rootname $lib].insertion
+    if {![file exists $path]} {
+      utl::error FLW 970 "No insertion for $master at $corner: $path is missing"
+    }
+    set channel [open $path]
+    set value [string trim [read $channel]]
     close $channel
-    set values {}
-    foreach kind {min max} {
-      set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $kind]
-      if {[regexp -- $pattern $text -> value]} {
-        lappend values $value
-      }
-    }
-    if {[llength $values] == 2} {
-      return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-    }
+    return [expr {$value * 1000.0}]
   }
-  utl::error FLW 970 "No clock tree paths for $master"
+  utl::error FLW 969 "No $corner view of $master"
 }
 
 proc arrival {pin {corner slow}} {
@@ -211,6 +207,7 @@ proc tap_means {block tap} {
 }
 
 # Each chain is added in two steps, the second from a new measurement, since a stage's delay depends on its load.
+# The first step stops short and the second rounds, which leaves each tap within half a stage of the strip.
 if {[info exists ::regional_taps]} {
   foreach tap $::regional_taps {
     set tap_driver ""
@@ -221,12 +218,12 @@ if {[info exists ::regional_taps]} {
     }
     lassign [$tap_driver getLocation] tap_x tap_y
     set total 0
-    foreach stage_delay {35.0 25.0} {
+    foreach {stage_delay rounding} {35.0 floor 25.0 round} {
       lassign [tap_means $block $tap] tap_mean strip_mean tap_count
       if {$tap_count == 0} {
         break
       }
-      set count [expr {int(floor(($strip_mean - $tap_mean) / $stage_delay))}]
+      set count [expr {int([tcl::mathfunc::$rounding [expr {($strip_mean - $tap_mean) / $stage_delay}]])}]
       if {$count > 0} {
         set input [[$tap_driver findITerm A] getNet]
         [$tap_driver findITerm A] disconnect

@@ -24,6 +24,26 @@ proc spine_buffer {block master input x y} {
   return $output
 }
 
+# Port that a clock net comes from, through buffers, inverters and clock gates
+proc clock_source_port {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    foreach pin {A CLK} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [clock_source_port [$input getNet]]
+      }
+    }
+  }
+  return ""
+}
+
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -162,9 +182,33 @@ dict for {index members} $groups {
   lappend ::regional_taps [$net getName]
 }
 lappend taps [[[$block findBTerm reg_clk] getNet] getName]
+
+# CLOCK GATES
+# Each split gate clocks at most 16 registers nearby and drives them itself, so a strip gate gets no tree of its
+# own, which would clock its registers a buffer later than the free ones on the same tap. The synthesized x1
+# gates left their registers' clock slew at up to 560 ps (run 45), so each gate is sized by its load. The
+# register port's gated reg_clk nets span the west channel and get a tree below their gates as well.
+set sized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICGx1_ASAP7_75t_(.+)$} $master -> flavour]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set loads [expr {[llength [$output getITerms]] - 1}]
+  set size [expr {$loads <= 4 ? 2 : ($loads <= 8 ? 3 : 5)}]
+  $inst swapMaster [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_$flavour]
+  incr sized
+  if {[clock_source_port [[$inst findITerm CLK] getNet]] eq "reg_clk"} {
+    lappend taps [$output getName]
+  }
+}
+utl::info FLW 981 "$sized clock gates sized by their load"
 detailed_placement
 
-# The tree builder builds local trees below the taps, and the register port's reg_clk tree, only. Gated nets are left out: each split gate clocks at
-# most 16 registers nearby and drives them itself.
+# The tree builder builds local trees below the taps, below the register port's gates and the reg_clk tree only.
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets {$taps}"
 utl::info FLW 980 "Clock spine: [llength $strip_sinks] strip sinks on 8 taps, [llength $other_sinks] on [llength $::regional_taps] regional taps"

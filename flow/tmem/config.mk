@@ -43,7 +43,13 @@ export CLOCK_PRE_TCL = flow/tmem/clock_spine.tcl
 # The top's hold repair after the tree needs more buffers than the default fifth of its cells: its port slices
 # capture from the partitions and its scan links cross between gated and free registers.
 export HOLD_BUFFER_PERCENT = 60
+
+# Flat timing read the partition boundary 9.3 ps worse at FF than the top's sign-off on the partitions' views
+# (run 45), so the top's hold repair keeps 10 ps more than the partitions'.
+export HOLD_SLACK_MARGIN = 15
+
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = flow/tmem/route.tcl
 # Detailed routing ends after its eighth iteration (iterations 0 to 7; the router counts the last one named).
 # In run 29 the ninth left 99 markers, and the tenth (the first on stubborn tiles) grew to 24 GB before the
 # machine stopped it. In run 40 iteration 8 was the first on stubborn tiles: it grew past 39 GB in 13 minutes
