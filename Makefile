@@ -44,16 +44,22 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 orfs_late = $(call orfs,$(1),$(DONT_USE)) CORNERS="slow fast" CLOCK_TREE_BUILT=$(2)
 
 results = build/flow/$(1)/results/asap7/$(1)/base
+
+# The top's pictures draw each partition's own cells from its routed DEF.
+IMAGE_PARTITIONS_tmem = $(foreach partition,$(PARTITIONS),--partition $(partition)=$(call results,$(partition))/6_final.def)
 stamps = build/flow/$(1)/stamps
 
 # STAGE HASHES
 # A stage reruns when the content of what it reads changes, never on file dates alone, because build/ outlives
-# checkouts. The hash file is rewritten only when its content changes, so make sees its date move only then.
+# checkouts. Whole-line comments and blank lines are left out of the hash, so that a comment edit reruns
+# nothing. The hash file is rewritten only when its content changes, so make sees its date move only then.
 settings_upto = awk 'FNR == 1 {keep = 1} /^\# $(2)$$/ {keep = 0} keep' flow/common.mk flow/$(1)/config.mk
+uncommented = sed -E '/^[[:space:]]*(\#|\/\/)/d; /^[[:space:]]*$$/d'
 
 define write_hash
 	@mkdir -p $(dir $@)
-	@{ for file in $(1); do echo "== $$file"; cat $$file; done; $(2); echo '$(3)'; } | sha256sum > $@.new
+	@{ for file in $(1); do echo "== $$file"; $(uncommented) $$file; done; $(2) | $(uncommented); echo '$(3)'; } \
+		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
@@ -94,7 +100,7 @@ $(call stamps,$(1))/globalplace.done: $(call stamps,$(1))/globalplace.sha $(call
 $(call stamps,$(1))/place.done: $(call stamps,$(1))/place.sha $(call stamps,$(1))/globalplace.done
 	$$(call orfs,$(1),$(DONT_USE)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$$(PYTHON_EXE) flow/lib/image.py $(call results,$(1))/3_5_place_dp.def $(call results,$(1))/3_place.png \
-		$(LEFS) $(wildcard build/flow/*/results/asap7/*/base/*.lef)
+		$(LEFS) $$(wildcard build/flow/*/results/asap7/*/base/*.lef) $(IMAGE_PARTITIONS_$(1))
 	touch $$@
 
 $(call stamps,$(1))/cts.done: $(call stamps,$(1))/cts.sha $(call stamps,$(1))/place.done
@@ -121,7 +127,7 @@ $(call stamps,$(1))/final.done: $(call stamps,$(1))/final.sha $(call stamps,$(1)
 	$$(call orfs_late,$(1),1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$$(call orfs_late,$(1),1) do-gds
 	$$(PYTHON_EXE) flow/lib/image.py $(call results,$(1))/6_final.def $(call results,$(1))/6_final.png \
-		$(LEFS) $(wildcard build/flow/*/results/asap7/*/base/*.lef)
+		$(LEFS) $$(wildcard build/flow/*/results/asap7/*/base/*.lef) $(IMAGE_PARTITIONS_$(1))
 	touch $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-check $(1)-flow-check
