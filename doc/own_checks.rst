@@ -120,6 +120,31 @@ of the two partitions' drops, and fails when the sum is over 3%. A level
 without the figure, or without a rail, fails the check, because a missing
 figure is never a zero.
 
+Scan chain clocks
+-----------------
+
+The top's shift constraints keep the ``reg_clk`` and ``clk`` crossing bounds
+without hold checks, which is safe only while no scan chain changes clock and
+no synchronizer first stage is on a chain. Since this change,
+``scripts/sim/scan_chains.py`` checks both in every ``make scanshift``. It
+traces the CLK pin of every flop on a chain back through buffers, inverters,
+clock gates (CLK to GCLK) and the partitions' ``clk`` pins to ``clk`` or
+``reg_clk``. It prints ``SCAN CHAIN FAIL`` when a chain holds flops of two
+clocks (an inverted clock counts as another), when a trace ends anywhere else,
+or when a chain holds a ``stage[0]`` of ``tmem_sync`` or a ``sync_stage[0]``
+of ``tmem_reset_sync``. The top must contain five such first stages and each
+partition none, so that a renamed synchronizer cannot pass unseen. On the
+current final netlists the top's 24 chains, which run through the partitions,
+hold 38,382 flops. Chain 3 alone (75 flops) is on ``reg_clk`` and the other 23
+(38,307 flops) are on ``clk``. The quadrant's four chains (7,359 flops) and the
+issue partition's four (2,709 flops) are all on ``clk``, and none of the five
+first stages is on a chain. ``make scanchain-fault`` runs the script on a
+small good netlist in ``tests/cases/scan_chains/`` and on three bad copies of
+it, in which the issue partition is clocked from ``reg_clk``, the first stage
+of ``u_ack_sync`` is stitched into chain 1, or a flop is clocked through a
+NAND gate. It passes only when the good netlist passes and each copy fails
+with its own message.
+
 Bad inputs
 ----------
 

@@ -97,6 +97,9 @@ SCAN_LEVELS_tmem_issue := tmem_issue
 SCAN_CHAINS_tmem := 24
 SCAN_CHAINS_tmem_quadrant := 4
 SCAN_CHAINS_tmem_issue := 4
+SCAN_SYNCHRONIZERS_tmem := 5
+SCAN_SYNCHRONIZERS_tmem_quadrant := 0
+SCAN_SYNCHRONIZERS_tmem_issue := 0
 
 # $(1) is the level and $(2) the run's folder. $(3) plants a stuck flop in chain 0 of the level's own netlist.
 define scanshift_steps
@@ -106,7 +109,8 @@ define scanshift_steps
 	rm -rf $(2)
 	mkdir -p $(2)
 	$(foreach level,$(SCAN_LEVELS_$(1)),$(call to_rvt,$(SCAN_NETLIST_$(level)),$(2)/$(level).v) &&) true
-	python3 scripts/sim/scan_chains.py --top $(1) --chains $(SCAN_CHAINS_$(1)) --table $(2)/chains.memh \
+	python3 scripts/sim/scan_chains.py --top $(1) --chains $(SCAN_CHAINS_$(1)) \
+		--synchronizers $(SCAN_SYNCHRONIZERS_$(1)) --table $(2)/chains.memh \
 		--report $(2)/chains.txt $(if $(3),--stuck $(2)/$(1).v $(2)/$(1)_stuck.v) $(call scan_netlists,$(1),$(2))
 	$(if $(3),mv $(2)/$(1)_stuck.v $(2)/$(1).v)
 	$(call sim_run,$(2),$(call scan_sources,$(1),$(2)),SCANSHIFT,$(call scan_options,$(1),$(2)),$(SCANSHIFT_TIMEOUT))
@@ -135,6 +139,30 @@ scanshift-fault: scanshift-$(SCANSHIFT_FAULT_LEVEL)
 .PHONY: scanshift-fault-run
 scanshift-fault-run:
 	$(call scanshift_steps,$(SCANSHIFT_FAULT_LEVEL),$(SIM_DIR)/scanshift-fault,stuck)
+
+# SCAN CHAIN FAULT
+# The tracer must pass the small good netlist and reject each bad copy with its own message.
+SCANCHAIN_CASES := tests/cases/scan_chains
+SCANCHAIN_FAULT_DIR := $(SIM_DIR)/scanchain-fault
+scanchain_trace = python3 scripts/sim/scan_chains.py --top tmem --chains 2 --synchronizers 2 \
+	--table $(SCANCHAIN_FAULT_DIR)/$(1).memh --report $(SCANCHAIN_FAULT_DIR)/$(1).txt $(SCANCHAIN_CASES)/$(1).v \
+	| tee $(SCANCHAIN_FAULT_DIR)/$(1).log
+
+.PHONY: scanchain-fault
+scanchain-fault:
+	rm -rf $(SCANCHAIN_FAULT_DIR)
+	mkdir -p $(SCANCHAIN_FAULT_DIR)
+	$(call scanchain_trace,good)
+	! $(call scanchain_trace,clock_change)
+	grep -q '^SCAN CHAIN FAIL: chain 0 holds flops of more than one clock (2 on clk, 1 on reg_clk), such as u_issue/' \
+		$(SCANCHAIN_FAULT_DIR)/clock_change.log
+	! $(call scanchain_trace,sync_stage)
+	grep -q '^SCAN CHAIN FAIL: chain 1 holds the synchronizer first stage u_regport/u_ack_sync/stage\[0\]' \
+		$(SCANCHAIN_FAULT_DIR)/sync_stage.log
+	! $(call scanchain_trace,clock_untraced)
+	grep -q '^SCAN CHAIN FAIL: chain 0: the clock of u_bar/tail_q\[0\].* cannot be traced, .*NAND2x1' \
+		$(SCANCHAIN_FAULT_DIR)/clock_untraced.log
+	@echo "scanchain-fault: the three planted faults were caught"
 
 # PLACED NETLISTS
 # With SCAN_FROM=place the chains are read from each level's placed database, written out as Verilog, so the
