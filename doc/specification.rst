@@ -809,25 +809,645 @@ At most 35% of the cells at each level are SLVT, counted by our own script.
 Late change, designed in
 ------------------------
 
-After closure, a register load of a column that still sits in the write-back
-buffer is served from that buffer instead of being held. The change adds a
-column tag match on the write-back buffer and a path from it into the
-register-load entries of each slice. A load is served from the buffer only
-when all four beats of that column are there. A load of a column whose beats
-are still arriving waits for the write as before.
+After closure, a register load of a column that still sits complete in the
+write-back buffer is served from that buffer instead of waiting for the bank
+write. The change goes in as an ECO on the closed database of the quadrant,
+so all four instances take it. The frozen RTL and scripts stay as they are.
+The RTL and test changes are a patch in ``eco/`` that the build applies to a
+copy, and the ECO has its own sign-off configuration with the same limits
+and a frozen outline, pin set and budgets. Everywhere else this
+specification describes the frozen design.
 
-The change is about 1,200 cells per quadrant (about 85 um2, 11 um2 per slice),
-placed beside the banks. The slices are placed under a density screen that
-keeps at least twice that free in each slice channel after closure. The tests
-for the late case are written with the first testbench. In the frozen design
-they expect the hold, and the ECO's patch to the testbench expects service
-from the buffer.
+Function
+~~~~~~~~
 
-The change goes in as an ECO on the closed database of the quadrant, so all
-four instances take it. The frozen RTL and scripts stay as they are. The RTL
-and test changes are a patch in ``eco/`` that the build applies to a copy, and
-the ECO has its own sign-off configuration with the same limits and a frozen
-outline, pin set and budgets.
+A load of column c is served from write-back entry i when, in the cycle in
+which the register-load sequencer presents c, the exact pending bit of c is
+set and entry i holds c with all four beats and has been passed by the read
+walk. Each slice then copies its 128 bits of entry i into the register-load
+entry that a bank read of c would have filled, at the edge at which the bank
+read would have landed. The bank stores ``write_buffer[write_entry]``
+unchanged, so the copy is bit for bit the word that the entry's write will
+store. The column leaves on ``rf_ld`` in its place in the load's column
+order, with the same tag, ``last`` and data as a bank read after the write.
+Only the load's latency changes.
+
+The copy replaces a wait and nothing else. A load whose pending bit is clear
+reads the bank as before. The entry is still written to the banks in its
+turn, and that write still clears the pending bit. A copy counts as the
+load's read of that column, so a copy of the last column finishes the load,
+reports its done and returns its credit as a bank read does. No port,
+credit, ordering rule or interface outcome changes.
+
+A load is not served from the buffer in these cases:
+
+- The column's beats are still arriving. No entry holds it complete, and the
+  load waits for the bank write as before.
+- The column was dropped by an early ``last`` inside it. Its beats never
+  complete an entry, so they are never copied, and the load is handled as
+  in the frozen design.
+- The entry was written to the banks in the cycle before. Its pending bit is
+  then clear in the lookahead, and the load reads the bank in the same cycle
+  in which it would have copied.
+- The load is in its first cycle at an idle sequencer, where only the
+  granule bit is known. It is checked exactly in the next cycle, as in the
+  frozen design, and is served from then on.
+
+Reachability at the frozen latencies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load can meet its column complete in a write-back entry only if it reaches
+the quadrant before that entry's bank write. A LOAD that overlaps an
+in-flight MMA is held in the table until the MMA is done, and a later
+overlapping MMA stalls behind an earlier LOAD, so every load of c comes
+after the done of the MMA whose write of c it waits for. We worked the race
+through the RTL. Cycle d is the cycle in which ``done_fire`` of the MMA
+queue is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - load of c
+     - write of the MMA's columns
+   * - d
+     - done decided
+     - The entry with the last accepted column (X) is full by edge d. The
+       other entry (Y), if it holds a column, is full, passed and asking
+       for its slot.
+   * - d+1
+     - ``done_valid_q``
+     - X passed (``entry_passed`` at edge d+1), since ``check_passed`` reads
+       ``entry_walked``
+   * - d+2
+     - issue input register ``done_valid_in``. A LOAD decoded now is held.
+     - Y granted at the latest
+   * - d+3
+     - table entry free (``busy``, ``waits_for``). An unheld LOAD is decoded,
+       a held one is picked for release.
+     -
+   * - d+4
+     - broadcast register (unheld). ``release_valid``, ``release_fire``
+       (held).
+     -
+   * - d+5
+     - broadcast input register ``bcast_valid_q`` (unheld). An idle
+       sequencer checks the granule bit.
+     - X granted at the latest, its clear forwarded into the load lookahead
+   * - d+6
+     - unheld LOAD presented from the lookahead register. Held LOAD in the
+       broadcast input register.
+     - X written, pending bit clear
+   * - d+7
+     - held LOAD presented from the lookahead register
+     -
+
+The slot arbiter is round robin over three requesters, so a waiting request
+is granted within two further cycles. Y asks from cycle d at the latest and
+is granted by d+2. X asks once ``write_entry`` points to it and is granted by
+d+5. That worst case needs load grants in cycle d or d+1 and again in d+3,
+which leave the register-load entry that the next load fills busy until
+edge d+6 at least, so an idle sequencer cannot ask for a slot in d+5
+whatever the granule bit shows.
+
+No load meets its column complete in a write-back entry at the frozen
+latencies. The first load that the lookahead presents after a done comes in
+cycle d+6, and the last write of that MMA's columns reaches the lookahead as
+a forwarded clear in d+5 at the latest. The margin is zero cycles. One more
+cycle of arbitration on the write, or one less on the way from the done to
+the quadrant, would make the case reachable.
+
+We counted this on the frozen RTL with a monitor bound into each quadrant,
+over every run of the bench at ``+period_ns=1``. A held cycle is one in
+which the load sequencer has a column and a free entry but a pending bit
+(the exact bit or the granule bit) stops it. The last column shows the
+longest time from a done to the write grant of its last entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - held cycles, four quadrants
+     - of these, column complete in an entry
+     - done to last write grant, cycles
+   * - ``+test=workload``
+     - 0
+     - 0
+     - 1
+   * - ``+test=latency``
+     - 0
+     - 0
+     - 1
+   * - ``+test=hazards``
+     - 76
+     - 0
+     - 2
+   * - ``+test=allocator``
+     - 0
+     - 0
+     - 1
+   * - ``+test=barriers``
+     - 48
+     - 0
+     - 1
+   * - ``+test=backpressure``
+     - 51
+     - 0
+     - 2
+   * - ``+test=errors``
+     - 8
+     - 0
+     - 1
+   * - ``+test=reset_main``
+     - 11
+     - 0
+     - 2
+   * - ``+test=reset_reg``
+     - 19
+     - 0
+     - 2
+   * - ``+test=regport``
+     - 60
+     - 0
+     - 2
+   * - ``+test=random +seed=1``
+     - 53
+     - 0
+     - 3
+   * - ``+test=random +seed=2``
+     - 69
+     - 0
+     - 3
+
+Every held cycle was the first cycle of a load at an idle sequencer whose
+granule was busy. The exact pending bit held no load in any run, and no
+write of a done MMA's column was granted later than three cycles after the
+done, against the bound of five.
+
+Three checks settle reachability for the change:
+
+- The pipeline model reports a load held on a pending bit while its column
+  is complete and passed in an entry as an error. The design run at the
+  stated latencies must stay clean. A variant whose environment may refuse
+  the write slot reaches the case and runs with the copy (see Verification
+  of the change).
+- The monitor above runs over all twelve runs on the frozen RTL and on the
+  patched copy. The check fails if any run without a force shows a held
+  cycle with the column complete, or on the patched copy a single copy.
+- Directed cases make the case arise by withholding a write-back entry's
+  bank write from the bench, and show the hold on the frozen RTL and the
+  copy on the patched one.
+
+The directed cases force ``write_request`` of the write-back sequencer
+(``dut.u_quadrant<q>.u_writeback.write_request``, the AND of ``entry_full``
+and ``entry_passed`` at ``write_entry``) to 0. This variable is read by the
+slot arbiter (as ``request[SLOT_WRITE]``) and by the admission logic (as the
+choice between 12 and 8 ``beats_allowed``). The admission then
+counts the withheld entry as occupied, and no beat lands in it. Forcing the
+arbiter's ``request[1]`` alone would leave the admission counting on a write
+within two cycles, and the next column would overwrite the entry. A force
+is applied only after ``write_request`` has been low for six cycles, so that
+no beat admitted on the strength of a coming write is still on its way. It
+is lifted after a fixed number of cycles, since on the frozen RTL the load
+waits for that write.
+
+The name does not survive in a netlist. Synthesis keeps the hierarchy, so
+the synthesized netlist still has ``write_request`` as an output port of the
+write-back sequencer's module, but the quadrant's net there is named
+``request[1]``, merged with ``request[SLOT_WRITE]``. The routed netlist is
+flat, and the same net is ``\request[1]`` with 16 sinks, the two admission
+gates and a placement buffer among them. A later build may rename or split
+it. The forced cases therefore run on RTL only, the frozen RTL and the
+patched copy. Sign-off's bench may not reach inside the design, so they are
+not among its runs. They run as one of our own checks, from the same bench
+with one bound module, and the netlists are covered by the unforced runs
+and by equivalence.
+
+To try the force point, we applied it to quadrant 0 for 40 cycles each time
+its write request had been low for six cycles, with 60 cycles between
+windows. The frozen RTL still passed the hazards and barriers runs, and
+loads of quadrant 0 were held for 292 and 235 cycles with their column
+complete in an entry, 164 of them (hazards) on the entry that
+``write_entry`` did not point to.
+
+Logic
+~~~~~
+
+The write-back sequencer already keeps what the match needs. Each entry
+has its column tag (``entry_column``, seen at the quadrant as
+``check_column``), written at the edge after its beat 3 is accepted, and
+``entry_full``, set at that same edge, which is the complete bit. A column
+dropped inside itself by an early ``last`` never sets ``entry_full``, and the
+tag of an entry that is refilled stays on its old column until the new
+beat 3. The match therefore takes ``entry_full`` and ``entry_passed``
+together with the tag, and never the tag alone.
+
+The register-load lookahead gains a hit register beside the pending-bit
+register ``walk_pending[1]``. In every cycle the three columns that the
+walk can present next (the same column, the one after it and
+``load_next_first``) are compared with both entries. For candidate k and
+entry i the match is ``entry_full[i] & entry_passed[i] & (check_column[i] ==
+candidate k)``. The hit is either match, and the index is the match of
+entry 1. The walk's jump, step or hold picks one candidate at the edge, as
+for the pending bit. The index names the matching entry, not the entry at
+``write_entry``. The slice's existing 128-bit select follows
+``write_entry`` for the bank write, so it cannot serve the copy, and a load
+of column 5 while entry ``write_entry`` holds column 4 would otherwise take
+column 4's lanes. Both entries cannot match one column. The walk of the
+later MMA on that column cannot pass it until the earlier entry's write
+clears its pending bit, and that write also clears ``entry_full``.
+
+The copy is decided in the cycle in which the column is presented, from
+registers only. It needs the sequencer loaded, the pending bit and the hit
+set, a free register-load entry, and the entry named by the index still
+full. That last term is the qualification in the copy's own cycle. An entry
+written in the cycle before has lost ``entry_full``, and its clear has
+reached ``walk_pending[1]`` at the same edge, so the load asks for a bank
+slot instead. Either term alone stops that copy. We keep both, because the
+pending bit stops it only as long as the entry's write is the one that
+clears the bit. An entry written in the copy cycle itself is still copied.
+Its next beat lands at edge t+2 at the earliest, the edge at which
+``load_word`` takes the copy, so the copy still sees the old lanes. A copy
+takes no bank slot. It needs the pending bit and a slot request needs it
+clear, so the two do not meet in one cycle.
+
+.. list-table:: Registers and signals that the change adds or reads
+   :header-rows: 1
+   :widths: 22 18 7 53
+
+   * - name
+     - where
+     - bits
+     - value
+   * - ``entry_full``
+     - ``u_writeback``, new output port
+     - 2
+     - existing register, set at the edge after beat 3 of a column is
+       accepted, cleared at the edge after the entry's write grant
+   * - ``entry_passed``
+     - ``u_writeback``, new output port
+     - 2
+     - existing register, set at the edge after ``check_passed``, cleared
+       with ``entry_full``
+   * - ``check_column``
+     - ``u_writeback``
+     - 2 x 8
+     - existing ``entry_column``, written with ``entry_full``
+   * - ``load_loaded``
+     - ``u_load_queue``, new output port
+     - 1
+     - existing register
+   * - ``load_hit``
+     - ``u_bypass``, new
+     - 1
+     - register, written at every edge from the candidate that the walk's
+       jump (``load_finish``), step (``load_advance``) or hold picks
+   * - ``load_hit_entry``
+     - ``u_bypass``, new
+     - 1
+     - register, written with ``load_hit``, the matching entry
+   * - ``load_copy``
+     - ``u_bypass``, new
+     - 1
+     - ``load_loaded & load_pending & load_hit & entry_full[load_hit_entry]
+       & load_entry_free``, in cycle t
+   * - ``load_advance``
+     - ``tmem_quadrant``, new
+     - 1
+     - ``grant[SLOT_LOAD] | load_copy``, in cycle t, to the ``load_grant``
+       port of ``u_load_queue``, the ``load_step`` port of ``u_pending``
+       and the ``read_grant`` port of ``u_load_stream``. The bank enable and
+       address keep ``grant[SLOT_LOAD]``.
+   * - ``copy_valid``, ``copy_entry``
+     - each slice, new input ports
+     - 1, 1
+     - ``load_copy`` and ``load_hit_entry``
+   * - ``copy_from``
+     - each slice, new
+     - 2
+     - register, one hot, written at every edge, bit i set at edge t+1 when
+       cycle t copies entry i
+   * - ``load_source``
+     - each slice, new
+     - 128
+     - ``write_buffer[i]`` while ``copy_from[i]`` is set, else
+       ``bank_read_data``, at the D pins of both ``load_word`` registers
+
+``u_bypass`` is a new module, ``tmem_quadrant_bypass``, placed in the
+control strip beside the pending bits. The new registers need no reset.
+``load_copy`` is low while ``load_loaded`` is reset, and ``copy_from`` only
+matters at a capture edge.
+
+A copy lands at the same edges as a bank read granted in the same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - bank read granted in cycle t
+     - copy in cycle t
+   * - t
+     - ``load_pending`` clear
+     - ``load_pending``, ``load_hit``, ``load_hit_entry`` set from the
+       lookahead of cycle t-1
+   * - t+1
+     - macro takes address and enable. ``capture``, ``entry_busy``,
+       ``entry_final``, ``entry_tag`` and ``fill_entry`` of the load stream.
+       Walk stepped.
+     - no macro access. The same stream registers, through
+       ``load_advance``. ``copy_from`` set. Walk stepped.
+   * - t+2
+     - ``load_word`` takes the macro's read data
+     - ``load_word`` takes ``write_buffer[i]``
+   * - t+3
+     - beat 0 in the quadrant output register
+     - the same
+   * - t+4
+     - beat 0 in the top's ``rf_ld`` head register
+     - the same
+
+A bank read in cycle t-1 and a copy in cycle t fill the two load entries at
+edges t+1 and t+2 through the same ``load_source``, which ``copy_from``
+switches between the two edges.
+
+ECO shape
+~~~~~~~~~
+
+The patch adds cells and moves pins, and changes no cell of the frozen
+database. Synthesis keeps the module boundaries, and every change to a
+frozen register's next state enters through an existing module port. In
+the routed quadrant, ``grant[2]`` reaches 31 sink pins through its
+buffers: 10 in ``u_load_queue``, 2 in ``u_pending``, 10 in ``u_load_stream``
+and 9 at the quadrant level (the bank address and enable gates). The 22 sinks
+inside the three modules move to the new OR's output, and the 9 stay. Each
+``load_word`` D pin (2,048 in the quadrant) moves from the macro's read data
+net to its slice's new multiplexer. The patched RTL is written to allow
+this. The OR sits in ``tmem_quadrant`` in front of the three ports, the match
+and copy are a new module, the write-back sequencer and the load queue gain
+only output ports on registers that they already have, and each slice gains
+its multiplexer and two flops.
+
+.. list-table:: Frozen registers whose next state changes
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - register
+     - bits
+     - change
+   * - ``u_pending`` ``walk_pending[1]`` (``load_pending`` in the netlist)
+     - 1
+     - picks the step candidate on a copy as on a grant (``load_step``)
+   * - ``u_load_queue`` ``load_position``
+     - 8
+     - steps or jumps on a copy
+   * - ``u_load_queue`` ``load_pointer``, ``load_loaded``
+     - 3, 1
+     - move on when a copy finishes the load (``load_finish``)
+   * - ``load_done_q``
+     - 1
+     - set when a copy finishes the load, which also drives the done report
+       and ``credit_load``
+   * - ``u_load_stream`` ``capture``, ``entry_busy``, ``fill_entry``,
+       ``entry_final``, ``entry_tag``
+     - 2, 2, 1, 2, 12
+     - take a copy as a grant (``read_grant``)
+   * - ``load_word`` of every slice
+     - 2,048
+     - D from ``load_source`` instead of the macro's read data
+
+None of these cells is replaced when the pins are moved. If the ECO stage
+has to bring in re-synthesized cones instead, the cells of these cones are
+replaced, and each replaced start cell goes under ``except`` in the
+``[frozen]`` table with the reason above. The arbiter, the pending bits, the
+write-back sequencer's logic, the read side and the top are untouched.
+
+The 18 new registers are scan flops. The ECO joins them to the ends of the
+quadrant's chains, which then differ in length by a few flops, and clocks
+them from the nearest leaves of the existing tree. No clock gate is added,
+and the tree is not rebuilt. The outline, pins, pin order and budgets stay.
+
+.. list-table:: Cells added
+   :header-rows: 1
+
+   * - item
+     - cells
+     - um2
+   * - ``AO222x2`` per bit at the ``load_word`` D pins, per slice
+     - 128
+     - 22.4
+   * - ``copy_from`` flops (``SDFHx1``), per slice
+     - 2
+     - 0.7
+   * - bank select gate and select buffers, per slice
+     - about 13
+     - 1.3
+   * - slice
+     - about 143
+     - 24.4
+   * - control strip (three 8-bit compares with both entries, incrementer,
+       hit registers, copy gate, OR and its buffers)
+     - about 100
+     - about 10
+   * - quadrant
+     - about 1,250
+     - about 205
+
+If synthesis maps the select as two levels of ``AO22x1`` (256 cells and
+33.6 um2 per slice), the quadrant takes about 2,270 cells and 295 um2, which
+we keep as the bound. The block then grows by about 5,000 cells, 9,000 at
+the bound. *Cells* above counts the frozen design.
+
+The density screen kept a fifth of each slice channel free at global
+placement, 172 um2 of its 862 um2 of rows (176 of 880 in column 0). After
+closure the channels have more free area than the screen kept. We measured
+the closed database with taps counted as used and fill and decap cells as
+free. The control strip's share is its 10 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel of
+     - free um2
+     - taken, 24.4 um2 a slice
+     - taken at the bound, 35.6 um2
+   * - ``u_bank0``
+     - 326.8
+     - 7%
+     - 11%
+   * - ``u_bank1``
+     - 334.0
+     - 7%
+     - 11%
+   * - ``u_bank2``
+     - 283.2
+     - 9%
+     - 13%
+   * - ``u_bank3``
+     - 294.9
+     - 8%
+     - 12%
+   * - ``u_bank4``
+     - 275.6
+     - 9%
+     - 13%
+   * - ``u_bank5``
+     - 314.6
+     - 8%
+     - 11%
+   * - ``u_bank6``
+     - 337.7
+     - 7%
+     - 11%
+   * - ``u_bank7``
+     - 315.2
+     - 8%
+     - 11%
+   * - control strip
+     - 845.0
+     - 1%
+     - 1%
+
+The ECO removes fill and decap cells where the new cells go and fills
+again afterwards.
+
+On the closed database at SS, with the constraints' derates and propagated
+clocks, the endpoints whose cones gain a gate have this setup slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - slack, ps
+     - added
+   * - ``walk_pending[1]``, worst path (through ``load_next_first``)
+     - 42.9
+     - the compare's load on ``load_next_first``
+   * - ``walk_pending[1]``, through ``grant[2]``
+     - 100.4
+     - the OR
+   * - ``load_position``
+     - 122.5
+     - the OR
+   * - ``load_pointer``, ``load_loaded``
+     - 172.1
+     - the OR
+   * - load stream state
+     - 142.4
+     - the OR
+   * - ``load_word``
+     - 649.9
+     - the ``AO222`` after the macro's read data
+   * - bank address pins
+     - 50.7
+     - nothing
+
+The quadrant's worst path (``tc_wb_valid`` to a write-back clock gate's
+enable, 10.5 ps) gains nothing. The new compare starts from
+``load_next_first``, which arrives about 500 ps before the setup edge, and
+takes four levels. The copy decision crosses the 170 um to the far slices
+in its own cycle, as the bank address does, but from registers only. The
+new path from ``write_lanes`` through the ``AO222`` into ``load_word`` is
+short and local, so hold at FF is the check to watch there. The routed
+nets change in every slice, so the ECO needs a whole detailed route of the
+quadrant (about four hours) and repairs by threshold swaps only, and the
+top's sign-off runs again on the new views with flat timing.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the frozen latencies the copy does not fire, so the change moves no
+transfer by a cycle. Sign-off's bench on the patched RTL and on the ECO
+netlists must pass every run with the same cycle count as the frozen RTL.
+The hazards run's loads of a column whose write-back may still be in the
+buffer cannot tell a hold from a copy, which look the same at the pins.
+
+Our own check builds the same bench with the monitor and the force module
+bound into it, on the frozen RTL and on the patched copy. It runs the twelve
+runs without a force, with the conditions given above, and these directed
+cases, each on every quadrant:
+
+- Late load. An accumulating MMA on one column, a LOAD of that column held
+  behind it, and the force from before the write-back until 40 cycles after
+  its last beat crosses the pins. The frozen RTL holds the load until the
+  write, and the patched RTL serves it with the same data. The same case
+  also runs without the force.
+- Hit on the entry not at the write pointer. An MMA on columns 4 and 5, both
+  entries withheld, and a LOAD of column 5. The lanes differ by column, so a
+  copy of ``write_entry``'s entry fails the data check.
+- Stale tag. Column c is written normally, then a second MMA on c is
+  withheld in the other entry and a LOAD of c waits behind it. The tensor
+  cores send two beats of a later MMA on another column into the entry that
+  still carries tag c. The copy must come from the complete entry.
+- Two sources in a row. An MMA on columns c-1 and c with a pause between its
+  columns, the force applied in the pause, and a LOAD of both. Column c-1
+  comes from the bank and c from the entry in the next cycle.
+
+The late load prints ``FIGURE late_load_cycles``, the edges from the one at
+which the MMA's last write-back beat crosses ``tc_wb`` to the one at which
+the LOAD's ``rf_ld_valid`` is first seen high, counted as
+``read_latency_cycles`` is. From the latencies above it is 12 on the frozen
+RTL without a force, about 46 on the frozen RTL with the force, and 13 on
+the patched RTL with the force. The copy comes one cycle later than an
+unforced bank read because the load first spends a cycle on the busy
+granule bit. The ECO's goal is ``late_load_cycles`` of at most 13. It is a
+figure of our own check, and a miss stands in ``signoff/pending`` under a
+key without a colon.
+
+The ordering models get the copy before the patch's RTL is written:
+
+- The pipeline model reports a load held with its column complete in the
+  buffer as an error, and its design run must stay clean. A variant
+  (``pipeline-withheld``) lets the environment refuse the write slot for a
+  bounded number of cycles in a run, with the copy in place. It keeps the
+  two entries as slots, as the RTL does, each with its tag, beat count and
+  full flag, the tag kept after the write, and it keeps the registered hit
+  and index. A copied column carries its source's column as well as its
+  version, so a copy of another column of the same MMA is caught.
+- The message model gets a beat count per write-back entry and an early
+  ``last`` inside a column, with the copy, in the ``messages-columns``
+  setting.
+
+Each broken variant must fail with "load returned the wrong version":
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - change
+   * - ``pipeline-bypass-write-pointer``
+     - copy of the entry at the write pointer instead of the matching one
+   * - ``pipeline-bypass-candidate``
+     - the hit register always takes the column presented now, not the
+       candidate that the walk moves to, so after a step the previous
+       column's entry is copied
+   * - ``messages-bypass-incomplete``
+     - the match ignores the complete bit, so an entry whose tag is left
+       from its last write and whose beats are still arriving is copied
+
+A copy before beat 3 can only come from such a stale tag. The table holds
+every LOAD until all write-back beats of the MMAs before it are accepted,
+so a load never meets its own column half gathered. The stale tag needs
+four descriptors (a written column c, a withheld MMA on c, the LOAD and a
+later MMA on another column), which is why that variant runs in the
+message model. A variant without the qualification in the copy cycle is
+expected to run clean, for the reason given under Logic, and is run to show
+it. Each counterexample becomes a forced bench case. A run that takes
+longer than five minutes is cut down, and *Ordering models* records what it
+leaves out.
+
+Mutants drawn in the new logic change nothing that sign-off's bench can
+see, since the copy does not fire there. Each such survivor is rerun in the
+forced cases and listed with the result, and one that they miss too is
+listed with the reason. For the same reason the copy's branches are covered
+by the forced cases only, and sign-off's coverage of the quadrant drops by
+those branches.
+
+So far we have run the reachability count on the frozen RTL and tried the
+force point, with the results above. The patch, the model variants, the
+monitor and force module as a check of their own, and the forced cases are
+not written yet.
 
 Verification and sign-off
 -------------------------
