@@ -349,21 +349,38 @@ margin of 15 ps everywhere took the quadrant's repair past its buffer limit.
 The top builds its own trunk and spine (``flow/tmem/clock_spine.tcl``):
 ``clk`` enters on the south edge in the channel west of the issue partition,
 a trunk runs north to the north strip, and a three-level spine along the
-strip feeds eight taps; registers away from the strip hang on four regional
-taps, each behind a delay chain that matches the strip. The tree builder
-builds only the local trees below the taps and the ``reg_clk`` tree. After
-the tree (``flow/tmem/clock.tcl``), each partition's clock pin gets a chain
-of its own from the port, so that the partition's registers, clocked at its
-pin's arrival plus the insertion delay that its view gives, meet the top's
-port registers. Each chain's length is chosen for the smaller of the skews
-at the slow and the fast corner, and the top's register tree is held back
-by a delay chain at its root. On the placed top of run 29 the partitions'
-registers then stand within 16 ps of the top's at the slow corner and 6 ps
-at the fast corner. Every clock net and every clock buffer is then marked
-do-not-touch, since the setup repair of run 28 had cloned a regional tap's
-buffer and hung registers on the clone ahead of the tap's delay chain. The
-run record *Clock tree: clock gates and macro clock pins* compares the trees
-that were tried on the quadrant.
+strip feeds eight taps. Registers away from the strip hang on four regional
+taps, each behind a delay chain that matches the strip to within half a
+stage. The tree builder builds only the local trees below the taps and the
+``reg_clk`` tree, with the register port's gated ``reg_clk`` nets below
+their gates. The split gates at the top are sized by their load (``ICGx2``
+up to 4 registers, ``ICGx3`` up to 8, ``ICGx5`` above), since the
+synthesized x1 gates left their registers' clock slew at up to 560 ps
+(run 45) and a tree below a strip gate would clock its registers a buffer
+later than the free ones on the same tap.
+
+After the tree (``flow/tmem/clock.tcl``), each partition's clock pin gets a
+chain of its own from the port, so that the partition's port registers,
+clocked at its pin's arrival plus their mean latency, meet the top's
+registers. That latency is measured on the routed partition, in a session
+per corner, and written beside each view (``flow/lib/abstract.tcl``): 290 ps
+at SS and 179 ps at FF in the quadrant, 229 ps and 140 ps in the issue
+partition. Each chain's length is chosen for the smaller of the skews at the
+slow and the fast corner, and the top's register tree is held back by a
+delay chain at its root. On the placed top of run 46 the partitions'
+registers then stand within 25 ps of the top's at the slow corner and 5 ps
+at the fast corner. Clock nets are routed on M5 to M7 only, because the
+router had taken short clock wires down to M2, which put the partitions'
+clock pins 14 to 44 ps later than aimed (run 45). Every clock net and every
+clock buffer is then marked do-not-touch, since the setup repair of run 28
+had cloned a regional tap's buffer and hung registers on the clone ahead of
+the tap's delay chain. The top's hold repair keeps 15 ps, 10 ps more than the
+partitions', because flat timing read the partition boundary 9.3 ps worse
+than the top's sign-off on views (run 45). The flow times scan_en free at
+the func clock, so this repair covers the shift paths too, and the only
+paths that shift times differently, the register port's crossings, keep
+their func bound in shift. The run record *Clock tree: clock gates and
+macro clock pins* compares the trees that were tried on the quadrant.
 
 Placement of the first outline
 ------------------------------
@@ -462,14 +479,26 @@ its SPEF): an abstract LEF and one Liberty file each for slow, typical and
 fast, each corner in a session of its own and from the SDC without its
 driving cells. ``VIEW_STAGE=grt`` writes early views from the globally routed
 database instead, so that the top can start before its partitions are
-routed.
+routed. Beside each Liberty file goes the mean clock latency of the
+partition's port registers at that corner, which the top's clock feed aims
+at.
+
+The abstract keeps obstructions on routing and cut layers only. The
+threshold implant layers change with every threshold swap on the routed
+partition, and a top built on an earlier abstract then differed from the
+final one in those layers alone (run 42). With them left out, the abstract
+that the top reads no longer depends on the swaps, so a repair or an ECO
+that only swaps thresholds in a partition leaves the top's database
+current. A change of the partition's wires or pins still needs the top to
+read the new abstract.
 
 Each level runs the flow's stages under ``build/flow/LEVEL/`` and keeps the
 database of every stage. A stage is redone when the content of what it reads
 changes: its RTL, the SDC, its scripts, or the settings of its own and the
 earlier sections of ``flow/common.mk`` and the level's ``config.mk``. A hash
 of that content is kept beside each stage's stamp, so a new checkout with new
-file dates reuses ``build/`` as it is.
+file dates reuses ``build/`` as it is. Whole-line comments and blank lines
+are left out of the hash, so a comment edit reruns nothing.
 
 .. list-table::
    :header-rows: 1
