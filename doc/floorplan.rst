@@ -287,8 +287,11 @@ with the VDD and the VSS strap of one pair either side of that middle line,
 0.19 um from it. The quadrants' M6 pins are met by every M7 strap, and
 their middles lie within 0.7 um of one.
 
-We solved the grid as sign-off does (same resistances, feed points and
-per-instance power) on run 45's routed top with each grid rebuilt in place.
+To choose the grid we ran OpenROAD's ``analyze_power_grid`` on run 45's
+routed top, with each candidate grid rebuilt in place and sign-off's layer
+resistances, feed points and per-instance power of run 45. These were
+scratch runs whose scripts were not kept, so the figures below guided the
+design and sign-off's ``ir`` check on the rebuilt top is the measure.
 
 .. list-table::
    :header-rows: 1
