@@ -38,7 +38,7 @@ What the models check
      - column written by a write-back it does not own
    * - data
      - A LOAD returns, on each column, the version of the last earlier MMA
-       that covers it in that quadrant.
+       that covers it in that quadrant, taken from that column.
      - load returned the wrong version
    * - data
      - An accumulating MMA reads the previous MMA's write-back.
@@ -68,6 +68,11 @@ What the models check
    * - deadlock
      - Some step is possible until all work is done.
      - deadlock
+   * - timing
+     - Without the late change, no load waits on a pending bit while its
+       column is complete and passed in a write-back entry (pipeline model
+       only).
+     - an invariant
 
 An early ``last`` leaves the rest of an MMA's range unwritten. The checker then
 moves every expectation that names that MMA on those columns back to the
@@ -133,9 +138,11 @@ only after the arrivals of all its earlier COMMITs. This is the dependency
 behind design review R4. An ALLOC that still waits for granules that no FREE
 returns is allowed at the end.
 
-The model is run in three settings. All use a table of three entries, MMA and
+The model is run in four settings. All use a table of three entries, MMA and
 load queues of two, two write-back entries, an answer queue of two, an
-allocator of two granules and a request FIFO of one entry.
+allocator of two granules and a request FIFO of one entry. A write-back column
+is one message, except in ``messages-bypass``, which sends it as two beats and
+has the late change (see Late change).
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +175,13 @@ allocator of two granules and a request FIFO of one entry.
      - 1
      - no
      - yes
+   * - ``messages-bypass``
+     - 1
+     - 2
+     - 4
+     - 2
+     - one per run, also inside a column
+     - no
 
 The quadrants form a scalarset, so rumur merges states that differ only by
 which quadrant is which. Every rule consumes work, so the state graph has no
@@ -177,7 +191,7 @@ finds it.
 
 Left out of the message model:
 
-- beats (a column is one message), ready and valid timing, and the reserve
+- beats outside ``messages-bypass``, ready and valid timing, and the reserve
   behind ``tc_wb_ready``,
 - two quadrants with three columns, which ran past the time limit (over 16
   million states after five minutes). The two-quadrant run uses two columns,
@@ -224,6 +238,31 @@ and credit input registers and the answer queue of two. The quadrant has the
 MMA and load queues of two, the read, write-back and load sequencers, the
 pending bits, the round-robin slot arbiter with an immediate grant, two read
 entries, two load entries and two write-back entries of four beats.
+
+The write-back entries and the load walk follow the RTL closely, because the
+late change depends on their exact cycles:
+
+- The two write-back entries are slots with a write pointer and a gather
+  pointer. An entry takes its tag (MMA and column) and its full flag when
+  beat 3 lands. Its passed flag is registered as ``entry_passed`` is, and
+  is set at the edge after a cycle in which the entry is full and the read
+  walk has passed its column. The write asks for its slot only with both
+  flags.
+- The load sequencer presents the first column of a newly arrived load
+  straight from the broadcast, and is loaded from the next cycle. After a
+  load's last column it moves to the next queued load at once, and the done
+  report follows on its own.
+- The walk keeps the registered hit and index of the late change, picked at
+  every edge from the jump, step or hold candidate. In the design run they
+  only serve the timing check.
+
+The timing check is an invariant. A loaded sequencer with a free load entry
+must never find its column pending while its hit register is set and the
+entry that it names is still full. The hit register was set from the
+entries of the previous cycle, so the column has been complete and passed
+since then. This leaves out the holds that the late change does not serve
+(the first cycle at an idle sequencer, no free load entry, and the cycle in
+which the passed flag is new).
 
 The tensor cores see ``tc_cmd`` in the cycle after decode. A read beat leaves
 the read entry at the pin, without the quadrant output register and the top's
@@ -281,9 +320,14 @@ Left out of the pipeline model:
 - a second quadrant, so quadrant masks and done masks are checked only in the
   message model,
 - FREE and allocation grants (only answers given at once), late ``last``,
-  stray beats, ``tc_cmd`` back-pressure, resets and the register port,
+  an early ``last`` inside a column, stray beats, ``tc_cmd`` back-pressure,
+  resets and the register port,
 - a fourth descriptor, which ran past the time limit (over six million
-  states after five minutes).
+  states after five minutes),
+- the granule bit of an idle sequencer (the model checks the exact bit in a
+  load's first cycle, and the granule bit can only hold a load longer),
+- the cycle that a released LOAD spends in the RTL's release register, so
+  the model broadcasts it one cycle earlier than the RTL.
 
 Decisions
 ---------
@@ -352,11 +396,11 @@ testbench should time the tensor cores' actions from the beats they see.
 1. MMA, column 0, count 3, accumulate. The tensor cores take the four read
    beats of column 0 in cycles 6 to 9 and then hold ``tc_rd_ready`` low. They
    write back column 0 in cycles 10 to 13 with ``last`` on beat 3.
-2. MMA, column 0, count 1, no accumulate, at the pins in cycle 12. The tensor
-   cores write back both columns in cycles 14 to 21.
-3. LOAD, column 1, count 0, at the pins in cycle 25.
+2. MMA, column 0, count 1, no accumulate, at the pins in cycle 13. The tensor
+   cores write back both columns in cycles 15 to 22.
+3. LOAD, column 1, count 0, at the pins in cycle 26.
 
-The LOAD must return the second MMA's column 1 (the model fails in cycle 31
+The LOAD must return the second MMA's column 1 (the model fails in cycle 32
 with the old value). ``tc_rd_ready`` is then raised, the rest of the first
 MMA is read with ``last`` on column 3, and the early-last flag is set.
 
@@ -433,13 +477,14 @@ Pending checks that the timing already covers
 
 In the pipeline model, removing the load's pending check (design review R1),
 or using either earlier early-``last`` rule instead of decisions 2 and 3,
-gives no failure. Each of these runs reaches 1,617,619 states, the same as the
+gives no failure. Each of these runs reaches 2,045,262 states, the same as the
 design, so the pending check never stops a load there. With decision 1, the
-buffered columns become writable in the cycle in which done is decided, and
-the slot arbiter writes them before a LOAD decoded after that done can reach
-the banks, five cycles after the decision. The message model, in which any
-step can be late, fails in all three cases. We keep the three rules because
-their margin is one or two cycles of arbitration.
+last buffered column becomes writable in the cycle after done is decided, and
+the slot arbiter writes it before a LOAD decoded after that done can reach
+the banks. The message model, in which any step can be late, fails in all
+three cases. We keep the three rules because the margin is small (zero
+cycles in the worst case of *TMEM specification*, Reachability at the frozen
+latencies).
 
 Broken variants
 ---------------
@@ -447,7 +492,8 @@ Broken variants
 Each row changes one rule of the model by a sed edit at run time. The
 ``messages-columns`` and ``messages-allocator`` rows start from those
 settings, and the rows with one descriptor show the idle invariants before a
-later descriptor turns the fault into a deadlock.
+later descriptor turns the fault into a deadlock. The late change's variants
+are listed under Late change.
 
 .. list-table::
    :header-rows: 1
@@ -583,6 +629,177 @@ later descriptor turns the fault into a deadlock.
      - bank write dropped
      - every column holds its last MMA's write-back when idle
 
+Late change
+-----------
+
+The late change serves a held load from the write-back entry that holds its
+column complete and passed (*TMEM specification*, Late change, designed in).
+Both models have it behind the constant ``BYPASS``, which is off in every
+run above.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+With ``BYPASS`` set, a loaded sequencer copies in exactly the cycle in which
+the timing check would fail: its column pending, a free load entry, the hit
+register set and the entry that it names still full. The copy steps the walk
+as a grant does and takes no slot. It reads the entry's lanes in the next
+cycle, so a beat that has landed in the entry by then is seen, and the column
+reaches the load entry at the edge of a bank read granted in the same cycle.
+A copied column carries the column of its lanes as well as their version,
+and the register-file check compares both.
+
+The timing check holds at the frozen latencies (``pipeline`` above), so
+there the copy never fires. In ``pipeline-withheld`` the environment may
+refuse the write slot in one window per run, as the bench's force on
+``write_request`` does. The window opens in a cycle in which an entry asks
+for the slot and lasts as long as the environment chooses, which covers
+every fixed window of the forced cases. The admission counts every full
+entry as occupied, so a refused entry takes no beat, as under the force.
+The run draws from menu entries 1 to 6, without an early ``last``, to stay
+near a minute.
+
+Message model
+~~~~~~~~~~~~~
+
+``messages-bypass`` sends a write-back column as two beats. The lanes of an
+entry change with every beat that lands, and its tag (MMA and column) is
+written with the last beat and kept after the bank write. An early ``last``
+inside a column drops that column, leaves its lanes in the entry under the
+old tag, and closes the MMA after the columns before it. A load whose column is pending copies
+an entry that is full, passed by the read walk and tagged with that column.
+If both entries match, the copy takes entry 1, as the RTL does. Lanes that
+hold part of a column are a wrong version.
+
+We made the copy an error in a scratch run of this setting to see that it
+fires. The first copy that the search meets comes after an MMA closed by a
+``last`` inside its first column.
+
+Runs
+~~~~
+
+The design runs used two threads and each broken variant one, for which the
+states are those explored up to the error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 8 16
+
+   * - run
+     - change
+     - states
+     - seconds
+     - result
+   * - ``pipeline-withheld``
+     - copy, one window of refused write slots
+     - 1,023,185
+     - 54
+     - no error
+   * - ``pipeline-withheld-unqualified``
+     - the copy does not check that the entry is still full
+     - 1,023,185
+     - 50
+     - no error
+   * - ``pipeline-withheld-frozen``
+     - the window without the copy
+     - 103,346
+     - 8
+     - invariant "no load held with its column complete in an entry"
+       failed
+   * - ``pipeline-bypass-write-pointer``
+     - copy of the entry at the write pointer
+     - 206,885
+     - 17
+     - load returned the wrong version
+   * - ``pipeline-bypass-candidate``
+     - the hit register takes ``load_position`` instead of the candidate
+     - 207,487
+     - 17
+     - load returned the wrong version
+   * - ``pipeline-bypass-candidate-step``
+     - the hit register takes the column presented now, at a loaded
+       sequencer only
+     - 945,292
+     - 92
+     - load returned the wrong version
+   * - ``messages-bypass``
+     - copy, two beats a column
+     - 2,728,817
+     - 33
+     - no error
+   * - ``messages-bypass-incomplete``
+     - the match takes the tag alone
+     - 2,159,068
+     - 48
+     - load returned the wrong version
+
+``pipeline-withheld-unqualified`` reaches exactly the states of
+``pipeline-withheld``. The entry that a copy names is never written in the
+cycle before it, because the pending bit of its column would then be clear.
+``pipeline-withheld-frozen`` shows that the window makes the case reachable.
+A match that drops only the full flag is the design itself, because the
+passed flag is set only on a full entry, so the message model's variant
+drops both.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+In the pipeline traces, cycle 0 is the first descriptor at the pins and the
+cycles are the model's, as under Findings. Each trace is a forced bench case
+in *TMEM specification*, Verification of the change.
+
+Late load (``pipeline-withheld-frozen``):
+
+1. MMA, column 0, count 1, no accumulate, in cycle 0. The tensor cores send
+   both columns back to back from cycle 2.
+2. Column 0 is written in cycle 9. The MMA's done is decided in cycle 11 and
+   the write of column 1 is refused from cycle 13.
+3. LOAD, column 1, count 0, at the pins in cycle 13. It is not held.
+
+The LOAD reaches the idle sequencer in cycle 16 and waits on the pending
+bit. In cycle 17 it is loaded, with column 1 complete and passed in entry 1
+since cycle 12. The frozen design holds it there until the window ends.
+
+Hit off the write pointer (``pipeline-bypass-write-pointer``): the same
+sequence, with the window opened at column 0's first request in cycle 9.
+Column 0 waits in entry 0, at the write pointer, and column 1 in entry 1.
+The LOAD of column 1 is copied in cycle 17 from entry 0, and returns column
+0's lanes. Both columns carry the same MMA's version, so only the column
+check sees it.
+
+Idle sequencer (``pipeline-bypass-candidate``): the same sequence and
+window. In cycle 16 the LOAD is at the idle sequencer and the hit register
+takes ``load_position``, which still shows column 0. The model leaves it at
+column 0 when the sequencer goes idle. In the RTL it follows the broadcast
+input register, which here last held the MMA's column 0. The copy in cycle
+17 returns column 0.
+
+Two copies in one load (``pipeline-bypass-candidate-step``):
+
+1. MMA, column 0, count 3, accumulate, in cycle 0. The tensor cores take the
+   reads as they come and write back at full rate from cycle 10.
+2. Columns 0 and 1 are written in cycles 17 and 21. The window opens at
+   column 2's first request in cycle 26, so columns 2 and 3 wait in entries
+   0 and 1. The done is decided in cycle 28.
+3. LOAD, column 2, count 1, at the pins in cycle 30.
+
+Column 2 is copied in cycle 34 and column 3 in cycle 35. For column 3 the
+broken hit names column 2's entry, which is still full in cycle 35, so
+column 3 returns column 2's lanes.
+
+Stale tag (``messages-bypass-incomplete``), in one quadrant:
+
+1. MMA, columns 0 and 1, no accumulate. Both columns are written, through
+   entries 0 and 1.
+2. MMA, column 1, no accumulate. Its column lands in entry 0, is passed and
+   waits, and its done is reported.
+3. LOAD, column 1, not held, with column 1 still pending.
+
+Entry 1 still carries tag 1 with the first MMA's lanes. On the tag alone
+both entries match, the copy takes entry 1 and returns the first MMA's
+version. The bench's stale-tag case, with beats of a dropped column under the
+old tag, fails the same match, but its trace is longer.
+
 Results
 -------
 
@@ -608,9 +825,11 @@ Runs of the design, with two threads each:
      - 19
      - no error
    * - ``pipeline``
-     - 1,617,619
-     - 84
+     - 2,045,262
+     - 118
      - no error
 
-All 42 broken variants failed with the expected error. A full ``make model``
-took 20 minutes on two threads, most of it compiling the 46 verifiers.
+The runs of the late change are listed under Late change. All 47 broken
+variants failed with the expected error. A full ``make model`` took 34
+minutes with two threads on a machine shared with other jobs. The slowest
+single run was ``pipeline-done-at-acceptance``, 218 s on one thread.

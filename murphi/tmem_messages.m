@@ -13,11 +13,15 @@ const
   LONGEST: 2;             -- longest MMA or LOAD range, in columns
   ALLOCATOR: false;       -- descriptors include ALLOC and FREE
   TC_FAULTS: 0;           -- early or late last per run
+  BEATS: 1;               -- beats of a write-back column
+  BYPASS: false;          -- late change: a held load is copied from its write-back entry
 
 type
   Quadrant: scalarset(QUADRANTS);
   Column: 0..COLUMNS-1;
   Offset: 0..COLUMNS;
+  Beat: 0..BEATS-1;
+  WbPosition: 0..WB_ENTRIES-1;
   Seq: 1..DESCRIPTORS;
   Version: 0..DESCRIPTORS;     -- 0 is the value before any MMA
   Granule: 0..GRANULES-1;
@@ -71,7 +75,7 @@ type
     last: Column;
     accumulate: boolean;
     closed: boolean;           -- by an early last
-    close_col: Column;         -- column that carried the early last
+    close_end: Offset;         -- first column that the write-back did not deliver
     owed: boolean;             -- write-back complete, done not yet reported
   end;
 
@@ -82,10 +86,14 @@ type
     expect: Values;            -- checker only
   end;
 
+  -- Tag (MMA and column) is written with the last beat of a column and kept
+  -- after the bank write. The lanes change with every beat that lands.
   WbEntry: record
     seq: Seq;
     col: Column;
     value: Version;
+    source: Column;            -- column of the lanes
+    beats: 1..BEATS;           -- beats of that column in the lanes
   end;
 
   DoneReport: record
@@ -106,8 +114,10 @@ type
     load_offset: 0..COLUMNS-1;
     pending: array [Column] of boolean;
     store: Values;
-    wb_buffer: array [0..WB_ENTRIES-1] of WbEntry;
-    wb_count: 0..WB_ENTRIES;
+    wb_buffer: array [WbPosition] of WbEntry;    -- in write order, then the empty ones
+    wb_count: 0..WB_ENTRIES;                     -- entries full or gathering
+    wb_beat: Beat;                               -- beats of the column being gathered
+    wb_first: WbPosition;                        -- entry at the write pointer
     done: array [0..DONE_DEPTH-1] of DoneReport;
     done_count: 0..DONE_DEPTH;
   end;
@@ -121,9 +131,10 @@ type
     prev: Values;              -- checker only
     reads: Offset;
     writes: Offset;
+    write_beat: Beat;
     late: boolean;             -- final column sent without last
     closed: boolean;           -- early last sent
-    close_col: Column;
+    close_end: Offset;
   end;
 
   TcQuadrant: record
@@ -279,10 +290,37 @@ begin
   return true;
 end;
 
+-- An MMA closed inside its first column waits for the walk to pass that
+-- column, as any other MMA does for the columns that it delivered.
 function done_column(entry: MmaEntry): Column;
 begin
-  if entry.closed then return entry.close_col; end;
+  if entry.closed & entry.close_end > entry.first then return entry.close_end - 1; end;
+  if entry.closed then return entry.first; end;
   return entry.last;
+end;
+
+function wb_full(q: Quadrant; position: WbPosition): boolean;
+begin
+  return position + (quadrants[q].wb_beat > 0 ? 1 : 0) < quadrants[q].wb_count;
+end;
+
+-- The copy's source is the match of the highest entry, as in the RTL.
+function copy_entry(q: Quadrant; c: Column): 0..WB_ENTRIES;
+var found: 0..WB_ENTRIES;
+begin
+  found := WB_ENTRIES;
+  alias quad: quadrants[q] do
+    for slot := 0 to WB_ENTRIES-1 do
+      for i := 0 to WB_ENTRIES-1 do
+        if (quad.wb_first + i) % WB_ENTRIES = slot then
+          if wb_full(q, i) & read_passed(q, quad.wb_buffer[i].seq, quad.wb_buffer[i].col) & quad.wb_buffer[i].col = c then
+            found := i;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return found;
 end;
 
 -- An MMA queue entry and its credit are released once both sequencers have
@@ -296,7 +334,7 @@ begin
     while quad.mma_count > 0 & quad.read_index > 0 & quad.wb_index > 0 do
       busy := quad.mma[0].owed;
       for i := 0 to WB_ENTRIES-1 do
-        if i < quad.wb_count then
+        if wb_full(q, i) then
           if quad.wb_buffer[i].seq = quad.mma[0].seq then busy := true; end;
         end;
       end;
@@ -510,6 +548,7 @@ begin
       end;
       if desc.accumulate then work.reads := 0; else work.reads := desc.count + 1; end;
       work.writes := 0;
+      work.write_beat := 0;
       work.late := false;
       work.closed := false;
       tensor_cores[q].work[tensor_cores[q].count] := work;
@@ -746,7 +785,7 @@ begin
   return TABLE_ENTRIES;
 end;
 
-function tc_can_write(q: Quadrant; style: 0..2): boolean;
+function tc_can_write(q: Quadrant; style: 0..3): boolean;
 var slot: 0..TABLE_ENTRIES;
 begin
   slot := tc_write_slot(q);
@@ -756,8 +795,9 @@ begin
     if work.reads <= work.writes then return false; end;
     switch style
     case 0: return true;
-    case 1: return tc_faults > 0 & work.first + work.writes < work.last;
-    else return tc_faults > 0 & work.first + work.writes = work.last;
+    case 1: return tc_faults > 0 & work.write_beat = BEATS-1 & work.first + work.writes < work.last;
+    case 2: return tc_faults > 0 & work.write_beat = BEATS-1 & work.first + work.writes = work.last;
+    else return tc_faults > 0 & work.write_beat < BEATS-1;
     end;
   end;
 end;
@@ -773,7 +813,7 @@ begin
     if seq != work.seq | col != work.first + work.reads | last != (col = work.last) then
       error "read out of order";
     end;
-    if value != work.prev[col] & !(work.closed & col > work.close_col) then
+    if value != work.prev[col] & !(work.closed & col >= work.close_end) then
       error "read returned a stale accumulator";
     end;
     work.reads := work.reads + 1;
@@ -782,12 +822,13 @@ begin
 end;
 
 -- REGISTER-FILE SLICE
-procedure rf_take_column(q: Quadrant; seq: Seq; col: Column; value: Version; expect: Version; last: boolean);
+procedure rf_take_column(q: Quadrant; seq: Seq; col: Column; value: Version; source: Column;
+                         expect: Version; last: boolean);
 begin
   if rf[q].busy & (seq != rf[q].seq | col != rf[q].next) then
     error "load column out of order";
   end;
-  if value != expect then
+  if value != expect | source != col then
     error "load returned the wrong version";
   end;
   if last then
@@ -801,6 +842,24 @@ begin
 end;
 
 -- QUADRANT
+procedure load_step(q: Quadrant; c: Column);
+begin
+  alias quad: quadrants[q] do
+    alias entry: quad.load[0] do
+      if c = entry.last then
+        push_done(quad, KIND_LOAD, entry.seq);
+        quad.load_offset := 0;
+        for i := 0 to QUEUE_DEPTH-2 do quad.load[i] := quad.load[i+1]; end;
+        undefine quad.load[QUEUE_DEPTH-1];
+        quad.load_count := quad.load_count - 1;
+        load_credits[q] := load_credits[q] + 1;
+      else
+        quad.load_offset := quad.load_offset + 1;
+      end;
+    end;
+  end;
+end;
+
 ruleset q: Quadrant do
   alias quad: quadrants[q] do
 
@@ -815,7 +874,7 @@ ruleset q: Quadrant do
     alias entry: quad.mma[index] do
       c := entry.first + quad.read_offset;
       if entry.accumulate then tc_take_read(q, entry.seq, c, quad.store[c], c = entry.last); end;
-      if !entry.closed | c <= entry.close_col then
+      if !entry.closed | c < entry.close_end then
         quad.pending[c] := true;
       end;
       if c = entry.last then
@@ -845,7 +904,7 @@ ruleset q: Quadrant do
   end;
 
   rule "write column to banks"
-    quad.wb_count > 0
+    wb_full(q, 0)
     & read_passed(q, quad.wb_buffer[0].seq, quad.wb_buffer[0].col)
   ==>
   var head: WbEntry;
@@ -861,8 +920,15 @@ ruleset q: Quadrant do
     end;
     quad.store[head.col] := head.value;
     quad.pending[head.col] := false;
+
+    -- the written entry goes behind the others, and keeps its tag and lanes
     for i := 0 to WB_ENTRIES-2 do quad.wb_buffer[i] := quad.wb_buffer[i+1]; end;
-    undefine quad.wb_buffer[WB_ENTRIES-1];
+    quad.wb_buffer[WB_ENTRIES-1] := head;
+    if BYPASS then
+      quad.wb_first := (quad.wb_first + 1) % WB_ENTRIES;
+    else
+      undefine quad.wb_buffer[WB_ENTRIES-1];
+    end;
     quad.wb_count := quad.wb_count - 1;
     release_mma_entries(q);
   end;
@@ -875,31 +941,47 @@ ruleset q: Quadrant do
   begin
     alias entry: quad.load[0] do
       c := entry.first + quad.load_offset;
-      rf_take_column(q, entry.seq, c, quad.store[c], entry.expect[c], c = entry.last);
-      if c = entry.last then
-        push_done(quad, KIND_LOAD, entry.seq);
-        quad.load_offset := 0;
-        for i := 0 to QUEUE_DEPTH-2 do quad.load[i] := quad.load[i+1]; end;
-        undefine quad.load[QUEUE_DEPTH-1];
-        quad.load_count := quad.load_count - 1;
-        load_credits[q] := load_credits[q] + 1;
-      else
-        quad.load_offset := quad.load_offset + 1;
-      end;
+      rf_take_column(q, entry.seq, c, quad.store[c], c, entry.expect[c], c = entry.last);
+      load_step(q, c);
     end;
   end;
 
-  -- Style 0 is a correct beat, 1 an early last, 2 a final column without
-  -- last that an extra beat closes later.
-  ruleset style: 0..2 do
-    rule "write-back column"
-      (quad.dropping | quad.wb_count < WB_ENTRIES) & tc_can_write(q, style)
+  -- A held load of a column that is complete and passed in a write-back
+  -- entry takes that entry's lanes instead of waiting for the bank write.
+  rule "load copy"
+    BYPASS & quad.load_count > 0
+    & quad.pending[quad.load[0].first + quad.load_offset]
+    & copy_entry(q, quad.load[0].first + quad.load_offset) < WB_ENTRIES
+  ==>
+  var c: Column;
+  begin
+    alias entry: quad.load[0] do
+      c := entry.first + quad.load_offset;
+      alias source: quad.wb_buffer[copy_entry(q, c)] do
+        -- lanes of two columns are never a right answer
+        if source.beats < BEATS then
+          error "load returned the wrong version";
+        end;
+        rf_take_column(q, entry.seq, c, source.value, source.source, entry.expect[c], c = entry.last);
+      end;
+      load_step(q, c);
+    end;
+  end;
+
+  -- Style 0 is a correct beat, 1 an early last on the final beat of a
+  -- column, 2 a final column without last that an extra beat closes later,
+  -- and 3 an early last inside a column, which drops that column.
+  ruleset style: 0..3 do
+    rule "write-back beat"
+      (quad.dropping | quad.wb_beat > 0 | quad.wb_count < WB_ENTRIES) & tc_can_write(q, style)
     ==>
     var slot: 0..TABLE_ENTRIES-1;
     var seq: Seq;
     var c: Column;
     var last: boolean;
+    var final: boolean;
     var index: 0..QUEUE_DEPTH-1;
+    var position: WbPosition;
     begin
       -- tensor cores
       slot := tc_write_slot(q);
@@ -915,16 +997,30 @@ ruleset q: Quadrant do
             tc_faults := tc_faults - 1;
             forget_version(q, work.seq, c + 1, work.last, work.prev);
             work.closed := true;
-            work.close_col := c;
+            work.close_end := c + 1;
             work.writes := work.last - work.first + 1;
+            work.write_beat := 0;
           elsif style = 2 then
             last := false;
             tc_faults := tc_faults - 1;
             work.writes := work.writes + 1;
+            work.write_beat := 0;
             work.late := true;
-          else
+          elsif style = 3 then
+            last := true;
+            tc_faults := tc_faults - 1;
+            forget_version(q, work.seq, c, work.last, work.prev);
+            work.closed := true;
+            work.close_end := c;
+            work.writes := work.last - work.first + 1;
+            work.write_beat := 0;
+          elsif work.write_beat = BEATS-1 then
             last := c = work.last;
             work.writes := work.writes + 1;
+            work.write_beat := 0;
+          else
+            last := false;
+            work.write_beat := work.write_beat + 1;
           end;
         end;
       end;
@@ -939,29 +1035,49 @@ ruleset q: Quadrant do
         index := quad.wb_index;
         alias entry: quad.mma[index] do
           c := entry.first + quad.wb_offset;
-          quad.wb_buffer[quad.wb_count].seq := entry.seq;
-          quad.wb_buffer[quad.wb_count].col := c;
-          quad.wb_buffer[quad.wb_count].value := seq;
-          quad.wb_count := quad.wb_count + 1;
+          final := quad.wb_beat = BEATS-1;
+          if quad.wb_beat = 0 then
+            position := quad.wb_count;
+            quad.wb_buffer[position].value := seq;
+            quad.wb_buffer[position].source := c;
+            quad.wb_buffer[position].beats := 1;
+            quad.wb_count := quad.wb_count + 1;
+          else
+            position := quad.wb_count - 1;
+            quad.wb_buffer[position].beats := quad.wb_buffer[position].beats + 1;
+          end;
 
-          if last & c < entry.last then
+          if final then
+            quad.wb_buffer[position].seq := entry.seq;
+            quad.wb_buffer[position].col := c;
+            quad.wb_beat := 0;
+          elsif last then
+            -- the partial column is dropped and its lanes stay in the entry
+            quad.wb_count := quad.wb_count - 1;
+            quad.wb_beat := 0;
+            if !BYPASS then undefine quad.wb_buffer[position]; end;
+          else
+            quad.wb_beat := quad.wb_beat + 1;
+          end;
+
+          if last & (!final | c < entry.last) then
             entry.closed := true;
-            entry.close_col := c;
+            entry.close_end := final ? c + 1 : c;
             -- only bits set by this MMA's read
             for d: Column do
-              if d > c & d <= entry.last & read_passed(q, entry.seq, d) then
+              if d >= entry.close_end & d <= entry.last & read_passed(q, entry.seq, d) then
                 quad.pending[d] := false;
               end;
             end;
-          elsif c = entry.last & !last then
+          elsif final & c = entry.last & !last then
             quad.dropping := true;
           end;
 
-          if last | c = entry.last then
+          if last | (final & c = entry.last) then
             entry.owed := true;
             quad.wb_index := quad.wb_index + 1;
             quad.wb_offset := 0;
-          else
+          elsif final then
             quad.wb_offset := quad.wb_offset + 1;
           end;
         end;
@@ -1040,6 +1156,8 @@ begin
     quadrants[q].load_count := 0;
     quadrants[q].load_offset := 0;
     quadrants[q].wb_count := 0;
+    quadrants[q].wb_beat := 0;
+    quadrants[q].wb_first := 0;
     quadrants[q].done_count := 0;
     for c: Column do
       quadrants[q].pending[c] := false;

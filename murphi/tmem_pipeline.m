@@ -14,15 +14,18 @@ const
   DESCRIPTORS: 3;
   TC_FAULTS: 1;           -- early last per run
   MENU: 10;
+  BYPASS: false;          -- late change: a held load is copied from its write-back entry
+  WITHHOLD: 0;            -- windows per run in which the write slot is refused
 
 type
   Column: 0..COLUMNS-1;
   Offset: 0..COLUMNS;
   Beat: 0..BEATS-1;
-  BeatCount: 0..BEATS;
   Seq: 1..DESCRIPTORS;
   Version: 0..DESCRIPTORS;
   Choice: 1..MENU;
+  WbSlot: 0..WB_ENTRIES-1;
+  WbMatch: 0..WB_ENTRIES;      -- WB_ENTRIES for no match
 
   Op: enum { OP_MMA, OP_LOAD, OP_ALLOC, OP_COMMIT };
   Kind: enum { KIND_MMA, KIND_LOAD, KIND_COMMIT };
@@ -84,7 +87,6 @@ type
     first: Column;
     last: Column;
     expect: Values;            -- checker only
-    owed: boolean;             -- every column read, done not yet reported
   end;
 
   ColumnBuffer: record         -- read or load entry of the slices
@@ -95,14 +97,21 @@ type
     last: boolean;
     wait: 0..BANK_LATENCY;
     beat: Beat;
+    source: Column;            -- column whose data the entry holds
+    copy_from: WbMatch;        -- copy read from this entry in the next cycle
   end;
 
+  -- Tag and MMA are written when beat 3 lands and kept after the bank write.
+  -- The data changes as soon as the first beat of the next column lands.
   WbEntry: record
+    full: boolean;
+    passed: boolean;           -- registered, full and passed by the read walk
     seq: Seq;
     col: Column;
-    beats: BeatCount;
     value: Version;
+    source: Column;
   end;
+  WbEntries: array [WbSlot] of WbEntry;
 
   WbBeat: record
     valid: boolean;
@@ -154,7 +163,11 @@ var
   wb_offset: 0..COLUMNS-1;
   load: array [0..QUEUE_DEPTH-1] of LoadEntry;
   load_count: 0..QUEUE_DEPTH;
-  load_offset: 0..COLUMNS-1;
+  load_index: 0..QUEUE_DEPTH;  -- load being walked, the ones before it owe their done
+  load_loaded: boolean;
+  load_position: Column;       -- column presented by a loaded sequencer
+  load_hit: boolean;           -- registered match of the column presented now
+  load_hit_entry: WbSlot;
   pending: array [Column] of boolean;
   store: Values;
   last_grant: Requester;       -- round-robin state of the slot arbiter
@@ -162,8 +175,10 @@ var
   read_count: 0..READ_ENTRIES;
   load_buffer: array [0..LOAD_ENTRIES-1] of ColumnBuffer;
   load_buffer_count: 0..LOAD_ENTRIES;
-  wb_buffer: array [0..WB_ENTRIES-1] of WbEntry;
-  wb_count: 0..WB_ENTRIES;
+  wb: WbEntries;
+  wb_gather: WbSlot;
+  wb_write: WbSlot;
+  wb_beat: 0..BEATS-1;         -- beats of the column being gathered
   wb_top: WbBeat;              -- top's tc_wb port register
   wb_input: WbBeat;            -- quadrant input register
   wb_ready: boolean;           -- quadrant's registered tc_wb_ready
@@ -176,6 +191,8 @@ var
   tc: array [0..TABLE_ENTRIES-1] of TcEntry;
   tc_count: 0..TABLE_ENTRIES;
   tc_faults: 0..TC_FAULTS;
+  withholding: boolean;
+  windows_left: 0..WITHHOLD;
   rf_busy: boolean;
   rf_seq: Seq;
   rf_col: Column;
@@ -309,11 +326,49 @@ end;
 function wb_beats_held(): 0..WB_ENTRIES*BEATS;
 var beats: 0..WB_ENTRIES*BEATS;
 begin
-  beats := 0;
-  for i := 0 to WB_ENTRIES-1 do
-    if i < wb_count then beats := beats + wb_buffer[i].beats; end;
+  beats := wb_beat;
+  for i: WbSlot do
+    if wb[i].full then beats := beats + BEATS; end;
   end;
   return beats;
+end;
+
+function wb_empty(): boolean;
+begin
+  return wb_beat = 0 & forall i: WbSlot do !wb[i].full end;
+end;
+
+function write_requested(): boolean;
+begin
+  return wb[wb_write].full & wb[wb_write].passed;
+end;
+
+-- BYPASS
+-- The index is the match of the highest entry, as in the RTL.
+function entry_match(entries: WbEntries; col: Column): WbMatch;
+var found: WbMatch;
+begin
+  found := WB_ENTRIES;
+  for i: WbSlot do
+    if entries[i].full & entries[i].passed & entries[i].col = col then found := i; end;
+  end;
+  return found;
+end;
+
+-- An idle sequencer presents the first column of the load that has just
+-- arrived, straight from the broadcast.
+function load_column(): Column;
+begin
+  if load_loaded then return load_position; end;
+  return load[load_index].first;
+end;
+
+-- A loaded sequencer with a free load entry, whose column is pending and
+-- has been complete and passed in an entry since the previous cycle.
+function copy_ready(): boolean;
+begin
+  if !load_loaded | !load_hit then return false; end;
+  return pending[load_position] & wb[load_hit_entry].full & load_buffer_count < LOAD_ENTRIES;
 end;
 
 -- CHECKER
@@ -365,7 +420,7 @@ begin
   return sent = DESCRIPTORS & !port_valid & queue_count = 0 & table_count = 0
        & !bcast.valid & !done_in.valid & answer_count = 0
        & mma_count = 0 & load_count = 0 & read_count = 0 & load_buffer_count = 0
-       & wb_count = 0 & !wb_top.valid & !wb_input.valid & !done_out.valid & tc_count = 0
+       & wb_empty() & !wb_top.valid & !wb_input.valid & !done_out.valid & tc_count = 0
        & mma_credits = QUEUE_DEPTH & load_credits = QUEUE_DEPTH
        & !credit_mma_in & !credit_load_in & !credit_mma_out & !credit_load_out;
 end;
@@ -442,15 +497,20 @@ begin
 end;
 
 -- CLOCK
+-- The environment may refuse the write slot in one window of cycles, as the
+-- bench's force on write_request does. A window opens when an entry asks for
+-- the slot and lasts as long as the environment chooses. The admission
+-- counts every full entry as occupied, so a refused entry takes no beat.
 ruleset send: 0..MENU; tc_rd_ready: boolean; rf_ld_ready: boolean; bar_ready: boolean;
-        wb_action: 0..2 do
+        wb_action: 0..2; withhold: boolean do
 rule "clock"
-  !all_done()
+  (!withhold | withholding | (windows_left > 0 & write_requested()))
+  & (!bar_ready | answer_count > 0)
   & (send = 0 | (sent < DESCRIPTORS & queue_count + (port_valid ? 1 : 0) < DESC_DEPTH))
   & ready_choice(tc_rd_ready, read_beat_ready(), read_buffer[0].beat)
   & ready_choice(rf_ld_ready, load_beat_ready(), load_buffer[0].beat)
-  & (!bar_ready | answer_count > 0)
   & tc_can_write(wb_action)
+  & !all_done()
 ==>
 var head: Descriptor;
 var from_port: boolean;
@@ -478,7 +538,20 @@ var next_done: DoneReport;
 var next_credit_mma: boolean;
 var next_credit_load: boolean;
 var free_beats: 0..WB_ENTRIES*BEATS;
+var walk_valid: boolean;
+var copy: boolean;
+var advance: boolean;
+var load_col: Column;
+var candidate: Column;
+var has_candidate: boolean;
+var hit: WbMatch;
+var entries: WbEntries;
+var write_entry: WbSlot;
+var passed_now: array [WbSlot] of boolean;
 begin
+  -- The copy is decided from registers, the load entry's included.
+  copy := BYPASS & copy_ready();
+
   -- REGISTER-FILE SLICE TAKES A LOAD BEAT
   if rf_ld_ready then
     alias entry: load_buffer[0] do
@@ -486,7 +559,7 @@ begin
         if rf_busy & (entry.seq != rf_seq | entry.col != rf_col + 1) then
           error "load column out of order";
         end;
-        if entry.value != entry.expect then
+        if entry.value != entry.expect | entry.source != entry.col then
           error "load returned the wrong version";
         end;
       end;
@@ -567,8 +640,21 @@ begin
   end;
   for i := 0 to LOAD_ENTRIES-1 do
     if i < load_buffer_count then
+      -- a copy takes the entry's lanes in the cycle after its decision
+      if load_buffer[i].copy_from < WB_ENTRIES then
+        load_buffer[i].value := wb[load_buffer[i].copy_from].value;
+        load_buffer[i].source := wb[load_buffer[i].copy_from].source;
+        load_buffer[i].copy_from := WB_ENTRIES;
+      end;
       if load_buffer[i].wait > 0 then load_buffer[i].wait := load_buffer[i].wait - 1; end;
     end;
+  end;
+
+  -- ENTRY STATE AT THE START OF THE CYCLE
+  entries := wb;
+  write_entry := wb_write;
+  for i: WbSlot do
+    passed_now[i] := wb[i].full & read_passed(wb[i].seq, wb[i].col);
   end;
 
   -- SLOT REQUESTS
@@ -585,15 +671,17 @@ begin
       end;
     end;
   end;
-  want_write := false;
-  if wb_count > 0 then
-    want_write := wb_buffer[0].beats = BEATS & read_passed(wb_buffer[0].seq, wb_buffer[0].col);
+  want_write := wb[write_entry].full & wb[write_entry].passed;
+  if withhold then
+    if !withholding then windows_left := windows_left - 1; end;
+    want_write := false;
   end;
+  withholding := withhold;
+  walk_valid := load_index < load_count;
   want_load := false;
-  if load_count > 0 then
-    if !load[0].owed then
-      want_load := !pending[load[0].first + load_offset] & load_buffer_count < LOAD_ENTRIES;
-    end;
+  if walk_valid then
+    load_col := load_column();
+    want_load := !pending[load_col] & load_buffer_count < LOAD_ENTRIES;
   end;
 
   -- SLOT ARBITER
@@ -641,7 +729,7 @@ begin
 
   -- BANK WRITE
   if granted & grant = 1 then
-    alias entry: wb_buffer[0] do
+    alias entry: wb[write_entry] do
       for i := 0 to QUEUE_DEPTH-1 do
         if i < mma_count then
           if mma[i].seq = entry.seq
@@ -652,55 +740,93 @@ begin
       end;
       store[entry.col] := entry.value;
       pending[entry.col] := false;
+      entry.full := false;
+      entry.passed := false;
+      -- without the copy nothing reads an empty entry
+      if !BYPASS then
+        undefine entry.seq;
+        undefine entry.col;
+        undefine entry.value;
+        undefine entry.source;
+      end;
     end;
-    for i := 0 to WB_ENTRIES-2 do wb_buffer[i] := wb_buffer[i+1]; end;
-    undefine wb_buffer[WB_ENTRIES-1];
-    wb_count := wb_count - 1;
+    wb_write := (write_entry + 1) % WB_ENTRIES;
   end;
 
   -- LOAD SEQUENCER
-  if granted & grant = 2 then
-    alias entry: load[0] do
-      c := entry.first + load_offset;
-      undefine buffer;
-      buffer.seq := entry.seq;
-      buffer.col := c;
-      buffer.value := store[c];
-      buffer.expect := entry.expect[c];
-      buffer.last := entry.last = c;
-      buffer.wait := BANK_LATENCY;
-      buffer.beat := 0;
-      load_buffer[load_buffer_count] := buffer;
-      load_buffer_count := load_buffer_count + 1;
-      if c = entry.last then
-        entry.owed := true;
-        load_offset := 0;
+  -- A copy steps the walk as a grant does and takes no bank slot.
+  advance := (granted & grant = 2) | copy;
+  has_candidate := false;
+  if walk_valid then
+    alias entry: load[load_index] do
+      c := load_col;
+      if advance then
+        undefine buffer;
+        buffer.seq := entry.seq;
+        buffer.col := c;
+        if copy then
+          buffer.copy_from := load_hit_entry;
+        else
+          buffer.value := store[c];
+          buffer.source := c;
+          buffer.copy_from := WB_ENTRIES;
+        end;
+        buffer.expect := entry.expect[c];
+        buffer.last := entry.last = c;
+        buffer.wait := BANK_LATENCY;
+        buffer.beat := 0;
+        load_buffer[load_buffer_count] := buffer;
+        load_buffer_count := load_buffer_count + 1;
+      end;
+
+      -- the hit register follows the walk's jump, step or hold
+      if advance & c = entry.last then
+        if load_index + 1 < load_count then
+          has_candidate := true;
+          candidate := load[load_index + 1].first;
+        else
+          load_loaded := false;
+        end;
+        load_index := load_index + 1;
+      elsif advance then
+        has_candidate := true;
+        candidate := c + 1;
+        load_loaded := true;
       else
-        load_offset := load_offset + 1;
+        has_candidate := true;
+        candidate := c;
+        load_loaded := true;
       end;
     end;
   end;
+  hit := WB_ENTRIES;
+  if has_candidate then hit := entry_match(entries, candidate); end;
+  load_hit := hit < WB_ENTRIES;
+  if load_hit then load_hit_entry := hit; else undefine load_hit_entry; end;
+  if has_candidate then load_position := candidate; else load_position := 0; end;
 
   -- WRITE-BACK SEQUENCER
   if wb_input.valid then
     beat := wb_input;
-    if wb_count = 0 | wb_buffer[wb_count-1].beats = BEATS then
-      if wb_count = WB_ENTRIES then
+    if wb_beat = 0 then
+      if wb[wb_gather].full then
         error "write-back beat with no buffer space";
       end;
       if wb_index = mma_count then
         error "write-back with no MMA outstanding";
       end;
-      wb_buffer[wb_count].seq := mma[wb_index].seq;
-      wb_buffer[wb_count].col := mma[wb_index].first + wb_offset;
-      wb_buffer[wb_count].beats := 1;
-      wb_buffer[wb_count].value := beat.value;
-      wb_count := wb_count + 1;
-    else
-      wb_buffer[wb_count-1].beats := wb_buffer[wb_count-1].beats + 1;
+      wb[wb_gather].value := beat.value;
+      wb[wb_gather].source := mma[wb_index].first + wb_offset;
     end;
 
-    if wb_buffer[wb_count-1].beats = BEATS then
+    if wb_beat < BEATS-1 then
+      wb_beat := wb_beat + 1;
+    else
+      wb[wb_gather].seq := mma[wb_index].seq;
+      wb[wb_gather].col := mma[wb_index].first + wb_offset;
+      wb[wb_gather].full := true;
+      wb_gather := (wb_gather + 1) % WB_ENTRIES;
+      wb_beat := 0;
       alias entry: mma[wb_index] do
         c := entry.first + wb_offset;
         if beat.last & c < entry.last then
@@ -723,6 +849,11 @@ begin
     end;
   end;
 
+  -- ENTRY PASSED
+  for i: WbSlot do
+    if passed_now[i] & wb[i].full then wb[i].passed := true; end;
+  end;
+
   -- DONE REPORT
   -- MMA reports go first, and a LOAD report waits a cycle behind one.
   undefine next_done;
@@ -739,21 +870,20 @@ begin
       end;
     end;
   end;
-  if !next_done.valid & load_count > 0 then
-    if load[0].owed then
-      next_done.valid := true;
-      next_done.kind := KIND_LOAD;
-      next_done.tag := load[0].seq;
-      for i := 0 to QUEUE_DEPTH-2 do load[i] := load[i+1]; end;
-      undefine load[QUEUE_DEPTH-1];
-      load_count := load_count - 1;
-      next_credit_load := true;
-    end;
+  if !next_done.valid & load_index > 0 then
+    next_done.valid := true;
+    next_done.kind := KIND_LOAD;
+    next_done.tag := load[0].seq;
+    for i := 0 to QUEUE_DEPTH-2 do load[i] := load[i+1]; end;
+    undefine load[QUEUE_DEPTH-1];
+    load_count := load_count - 1;
+    load_index := load_index - 1;
+    next_credit_load := true;
   end;
 
   -- MMA QUEUE RELEASE
   if mma_count > 0 & read_index > 0 & wb_index > 0 then
-    if !mma[0].owed & !(exists i: 0..WB_ENTRIES-1 do i < wb_count & wb_buffer[i].seq = mma[0].seq end) then
+    if !mma[0].owed & !(exists i: WbSlot do wb[i].full & wb[i].seq = mma[0].seq end) then
       for i := 0 to QUEUE_DEPTH-2 do mma[i] := mma[i+1]; end;
       undefine mma[QUEUE_DEPTH-1];
       mma_count := mma_count - 1;
@@ -816,7 +946,6 @@ begin
       load[load_count].first := bcast.col;
       load[load_count].last := bcast.col + bcast.count - 1;
       load[load_count].expect := bcast.expect;
-      load[load_count].owed := false;
       load_count := load_count + 1;
     else
       assert mma_count < QUEUE_DEPTH "MMA queue overflow";
@@ -1057,7 +1186,11 @@ begin
   wb_offset := 0;
   undefine load;
   load_count := 0;
-  load_offset := 0;
+  load_index := 0;
+  load_loaded := false;
+  load_position := 0;
+  load_hit := false;
+  undefine load_hit_entry;
   for c: Column do
     pending[c] := false;
     store[c] := 0;
@@ -1068,8 +1201,14 @@ begin
   read_count := 0;
   undefine load_buffer;
   load_buffer_count := 0;
-  undefine wb_buffer;
-  wb_count := 0;
+  undefine wb;
+  for i: WbSlot do
+    wb[i].full := false;
+    wb[i].passed := false;
+  end;
+  wb_gather := 0;
+  wb_write := 0;
+  wb_beat := 0;
   undefine wb_top;
   wb_top.valid := false;
   undefine wb_input;
@@ -1084,6 +1223,8 @@ begin
   undefine tc;
   tc_count := 0;
   tc_faults := TC_FAULTS;
+  withholding := false;
+  windows_left := WITHHOLD;
   rf_busy := false;
   undefine rf_seq;
   undefine rf_col;
@@ -1097,3 +1238,8 @@ invariant "every column holds its last MMA's write-back when idle"
 
 invariant "no pending bit when idle"
   all_done() -> forall c: Column do !pending[c] end;
+
+-- Without the copy, a load must never wait for a write-back entry that it
+-- could have been served from.
+invariant "no load held with its column complete in an entry"
+  BYPASS | !copy_ready();
