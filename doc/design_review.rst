@@ -6,9 +6,11 @@ by reviewers who had no part in it. They worked concrete cases through it and
 recomputed its budgets, and reported only faults that they could show with a
 failing case. Rows R1 to R15 are that review. Rows S1 to S5 come from a second
 review of the fixed plan, and rows S6 to S8 from a review of the outline set
-at RTL freeze, which changed the issue partition's shape. The specification
-carries every fix. The last column names the bench run (``+test=...``), model or
-script that must show it, and results are recorded in ``runs/``.
+at RTL freeze, which changed the issue partition's shape. Rows E1 to E5 come
+from the review of the late change as first planned, before it was designed
+in. The specification carries every fix. The last column names the bench run
+(``+test=...``), model or script that must show it, and results are recorded
+in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +255,74 @@ script that must show it, and results are recorded in ``runs/``.
        strips and channels, joined to M7 by stacked vias
        (``flow/tmem/pdn.tcl``).
      - The flow checks (unconnected supplies) and the grid check of sign-off.
+   * - E1
+     - MMA M is done in cycle d with its last column c in write-back entry
+       B. Both entries are written by d+5, and the clear reaches the load
+       lookahead in d+5, while an unheld LOAD of c is presented in d+6 and
+       a held one in d+7. No load ever meets its column complete in the
+       buffer, so the copy never fires and ``rf_ld`` shows the frozen
+       cycles.
+     - high
+     - Reachability is worked out cycle by cycle in the specification (zero
+       margin) and counted in every run. The change stays in the quadrant,
+       and directed cases withhold a write-back entry's bank write so that
+       the case arises. The frozen design holds the load, and the patched
+       one serves it with the same data, earlier.
+     - ``complete_wait_cycles`` of the late-change check in the twelve runs
+       (``make late-frozen``, ``make eco-late``), which fails under
+       ``make late-fault``. ``+test=late`` on the frozen and patched RTL,
+       with ``late_load_cycles`` 47 and 13 against the goal of 13. The
+       pipeline model's ``pipeline-withheld`` variant, planned.
+   * - E2
+     - A wrong copy (of the entry at the write pointer, or of an entry
+       before its beat 3) runs clean in the pipeline model, which never
+       reaches a hold on a pending bit, and passes the bench, which cannot
+       tell a copy from a hold.
+     - high
+     - Message model with a beat count per entry and an early ``last``
+       inside a column, pipeline model with a withheld write slot, and
+       broken variants that must fail. Each counterexample is a forced
+       bench case, and broken versions of the RTL copy must fail the forced
+       cases.
+     - ``make eco-faults`` (write pointer, candidate at an idle sequencer,
+       step and jump candidates, tag alone, ``copy_from`` held), each
+       failing ``+test=late``. ``pipeline-bypass-write-pointer``,
+       ``pipeline-bypass-candidate`` and ``messages-bypass-incomplete``,
+       planned. Mutants of the patched modules, planned.
+   * - E3
+     - Entry A holds column 4 and B column 5, and a LOAD of 5 hits B. The
+       slice's only 128-bit select of a write-back entry follows the write
+       pointer, so column 4's lanes leave as column 5. A copy in the cycle
+       after a bank read also needs a second path into the load entries.
+     - medium
+     - The hit names the matching entry, and each slice selects it for
+       ``load_word`` through a register (``copy_from``), so that the copy
+       lands at a bank read's edge. About 1,250 cells a quadrant, 2,270 at
+       the bound, within the free area of the slice channels.
+     - ``+test=late``: hit off the write pointer with the pointer on each
+       entry, bank read then copy, copy then bank read. The ECO run record
+       of cells added against free area, planned.
+   * - E4
+     - The ECO rewires the load data nets of every slice, and a detailed
+       route on a routed quadrant with any touched nets re-routes every net
+       (run 34's repair: 2,075 markers after its first iteration). The
+       closed slack and the top's views do not carry over.
+     - medium
+     - One whole detailed route of the placed ECO database (about four
+       hours), repair by threshold swaps for setup and by hold buffers on
+       the new paths into ``load_word``, and the top's whole sign-off again
+       on the new views, with flat timing.
+     - The ECO run record, the top's sign-off and flat timing on the ECO
+       database, all planned and not yet run.
+   * - E5
+     - A copy must step the load walk as a grant does, which changes the
+       next state of the load sequencer's registers. Bringing in the
+       re-synthesized cones deletes their old cells, and the frozen
+       placement check fails on the first removed start cell.
+     - medium
+     - The patch adds cells where it can: an OR in front of the existing
+       ports, a new module, and output ports on existing registers. Every
+       removed or replaced start cell is listed under ``except`` with its
+       reason.
+     - The ``frozen`` check of the ECO's sign-off configuration, planned.
+       That configuration is not written yet.

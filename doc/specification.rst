@@ -830,28 +830,37 @@ read would have landed. The bank stores ``write_buffer[write_entry]``
 unchanged, so the copy is bit for bit the word that the entry's write will
 store. The column leaves on ``rf_ld`` in its place in the load's column
 order, with the same tag, ``last`` and data as a bank read after the write.
-Only the load's latency changes.
 
 The copy replaces a wait and nothing else. A load whose pending bit is clear
 reads the bank as before. The entry is still written to the banks in its
 turn, and that write still clears the pending bit. A copy counts as the
 load's read of that column, so a copy of the last column finishes the load,
 reports its done and returns its credit as a bank read does. No port,
-credit, ordering rule or interface outcome changes.
+credit, ordering rule or interface outcome changes. Only timing changes.
+The load's beats, its done and its credit come earlier, and so does any
+MMA that stalled at issue behind that load, with its ``tc_cmd`` and
+``tc_rd`` beats.
 
 A load is not served from the buffer in these cases:
 
 - The column's beats are still arriving. No entry holds it complete, and the
   load waits for the bank write as before.
+- The entry is complete but not passed, because the read walk of its MMA
+  waits for an earlier MMA's write of the same column. The load waits for
+  the bank writes as before.
 - The column was dropped by an early ``last`` inside it. Its beats never
   complete an entry, so they are never copied, and the load is handled as
   in the frozen design.
 - The entry was written to the banks in the cycle before. Its pending bit is
-  then clear in the lookahead, and the load reads the bank in the same cycle
-  in which it would have copied.
+  then clear in the lookahead, and the load asks for a bank slot in the
+  cycle in which it would have copied.
 - The load is in its first cycle at an idle sequencer, where only the
   granule bit is known. It is checked exactly in the next cycle, as in the
   frozen design, and is served from then on.
+- The entry became complete or passed in the cycle before. The hit register
+  sees it one cycle late, and the copy comes in the next cycle.
+- No register-load entry is free. The load waits for one, as a bank read
+  does.
 
 Reachability at the frozen latencies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -918,11 +927,12 @@ a forwarded clear in d+5 at the latest. The margin is zero cycles. One more
 cycle of arbitration on the write, or one less on the way from the done to
 the quadrant, would make the case reachable.
 
-We counted this on the frozen RTL with a monitor bound into each quadrant,
-over every run of the bench at ``+period_ns=1``. A held cycle is one in
-which the load sequencer has a column and a free entry but a pending bit
-(the exact bit or the granule bit) stops it. The last column shows the
-longest time from a done to the write grant of its last entry.
+The monitor of our late-change check (see Verification of the change) counts
+this on the frozen RTL in every run of the bench at ``+period_ns=1``. A held
+cycle is one in which the load sequencer has a column and a free entry but a
+pending bit (the exact bit or the granule bit) stops it. The last column is
+the longest time from a done to the write grant of a column of that MMA
+still in an entry.
 
 .. list-table::
    :header-rows: 1
@@ -930,7 +940,7 @@ longest time from a done to the write grant of its last entry.
    * - run
      - held cycles, four quadrants
      - of these, column complete in an entry
-     - done to last write grant, cycles
+     - done to write grant, cycles
    * - ``+test=workload``
      - 0
      - 0
@@ -940,7 +950,7 @@ longest time from a done to the write grant of its last entry.
      - 0
      - 1
    * - ``+test=hazards``
-     - 76
+     - 80
      - 0
      - 2
    * - ``+test=allocator``
@@ -950,9 +960,9 @@ longest time from a done to the write grant of its last entry.
    * - ``+test=barriers``
      - 48
      - 0
-     - 1
+     - 2
    * - ``+test=backpressure``
-     - 51
+     - 32
      - 0
      - 2
    * - ``+test=errors``
@@ -960,11 +970,11 @@ longest time from a done to the write grant of its last entry.
      - 0
      - 1
    * - ``+test=reset_main``
-     - 11
+     - 7
      - 0
      - 2
    * - ``+test=reset_reg``
-     - 19
+     - 25
      - 0
      - 2
    * - ``+test=regport``
@@ -972,18 +982,18 @@ longest time from a done to the write grant of its last entry.
      - 0
      - 2
    * - ``+test=random +seed=1``
-     - 53
+     - 47
      - 0
      - 3
    * - ``+test=random +seed=2``
-     - 69
+     - 94
      - 0
      - 3
 
 Every held cycle was the first cycle of a load at an idle sequencer whose
-granule was busy. The exact pending bit held no load in any run, and no
-write of a done MMA's column was granted later than three cycles after the
-done, against the bound of five.
+granule was busy (``exact_wait_cycles`` is 0 in every run), and no write of
+a done MMA's column was granted later than three cycles after the done,
+against the bound of five.
 
 Three checks settle reachability for the change:
 
@@ -992,25 +1002,69 @@ Three checks settle reachability for the change:
   stated latencies must stay clean. A variant whose environment may refuse
   the write slot reaches the case and runs with the copy (see Verification
   of the change).
-- The monitor above runs over all twelve runs on the frozen RTL and on the
-  patched copy. The check fails if any run without a force shows a held
-  cycle with the column complete, or on the patched copy a single copy.
+- The monitor runs over all twelve runs on the frozen RTL and on the
+  patched copy. A run without a force fails if a load waits a cycle with
+  its column complete in an entry, or if a single load is served from an
+  entry.
 - Directed cases make the case arise by withholding a write-back entry's
-  bank write from the bench, and show the hold on the frozen RTL and the
-  copy on the patched one.
+  bank write, and show the hold on the frozen RTL and the copy on the
+  patched one.
+
+Withheld write
+~~~~~~~~~~~~~~
 
 The directed cases force ``write_request`` of the write-back sequencer
 (``dut.u_quadrant<q>.u_writeback.write_request``, the AND of ``entry_full``
 and ``entry_passed`` at ``write_entry``) to 0. This variable is read by the
 slot arbiter (as ``request[SLOT_WRITE]``) and by the admission logic (as the
-choice between 12 and 8 ``beats_allowed``). The admission then
-counts the withheld entry as occupied, and no beat lands in it. Forcing the
-arbiter's ``request[1]`` alone would leave the admission counting on a write
-within two cycles, and the next column would overwrite the entry. A force
-is applied only after ``write_request`` has been low for six cycles, so that
-no beat admitted on the strength of a coming write is still on its way. It
-is lifted after a fixed number of cycles, since on the frozen RTL the load
-waits for that write.
+choice between 12 and 8 ``beats_allowed``). The admission then counts the
+withheld entry as occupied, and no beat lands in it. Forcing the arbiter's
+``request[1]`` alone would leave the admission counting on a write within
+two cycles, and the next column would overwrite the entry.
+
+A beat is admitted by the ready decision of cycle e and lands four edges
+later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - admission of one beat
+   * - e
+     - ``beats_held`` compared with ``beats_allowed``, 12 while
+       ``write_request`` is high and 8 otherwise
+   * - e+1
+     - quadrant's ``tc_wb_ready`` register
+   * - e+2
+     - top's ``ready_q``, so the pin shows ready
+   * - e+3
+     - top's ``valid_q`` and ``data_q`` take the beat, and the quadrant
+       accepts it (``gather_enable``)
+   * - e+4
+     - ``write_lanes`` of the gather entry take the beat
+
+A beat admitted against 8 always finds a free place. One admitted against
+12 counts on the write of the entry at ``write_entry``, which the arbiter
+grants in cycle e, e+1 or e+2, since a waiting request is granted within
+two further cycles. That entry is free from edge e+3 at the latest, one edge
+before the beat lands. Seen from the write, an entry granted in cycle t
+takes its next beat at edge t+2 at the earliest, and with zero margin when
+the write waited the full two cycles. The monitor asserts that no beat is
+ever accepted into an entry that is full in that cycle, the grant cycle
+included.
+
+``write_request`` falls only at a write grant, so a force that begins after a
+single low cycle strands no beat, since every write that an admitted beat
+counts on has then been granted. After four low cycles every beat admitted
+while the request was last high has also landed. The monitor waits six, which
+keeps two cycles in hand. It samples and forces at the falling clock edge, so
+that the force holds the request low for whole cycles as the registers see
+them. It lifts the force when the case asks, or, for one case, in the cycle in
+which the load of the withheld column is presented. With the wait cut to one
+cycle under the planted late write below, the hazards, backpressure, errors
+and first random runs on the frozen RTL showed no data error and no beat
+landing in a full entry.
 
 The name does not survive in a netlist. Synthesis keeps the hierarchy, so
 the synthesized netlist still has ``write_request`` as an output port of the
@@ -1021,15 +1075,17 @@ gates and a placement buffer among them. A later build may rename or split
 it. The forced cases therefore run on RTL only, the frozen RTL and the
 patched copy. Sign-off's bench may not reach inside the design, so they are
 not among its runs. They run as one of our own checks, from the same bench
-with one bound module, and the netlists are covered by the unforced runs
-and by equivalence.
+with the monitor bound into every quadrant, and the netlists are covered by
+the unforced runs and by equivalence. A bench built without the monitor, a
+netlist's included, fails ``+test=late`` at once with a line that names the
+force it could not apply, so the cases are never skipped silently.
 
-To try the force point, we applied it to quadrant 0 for 40 cycles each time
-its write request had been low for six cycles, with 60 cycles between
-windows. The frozen RTL still passed the hazards and barriers runs, and
-loads of quadrant 0 were held for 292 and 235 cycles with their column
-complete in an entry, 164 of them (hazards) on the entry that
-``write_entry`` did not point to.
+The check itself was seen to fail. With ``+late_fault`` the monitor
+withholds quadrant 0's write for 40 cycles each time its request has been
+low for six, with 60 cycles between windows, and does not tell the bench,
+which stands for a slower write arbitration. On the frozen RTL the hazards
+run then still meets every data check, and fails the complete-column check
+with 179 such cycles.
 
 Logic
 ~~~~~
@@ -1040,37 +1096,41 @@ has its column tag (``entry_column``, seen at the quadrant as
 ``entry_full``, set at that same edge, which is the complete bit. A column
 dropped inside itself by an early ``last`` never sets ``entry_full``, and the
 tag of an entry that is refilled stays on its old column until the new
-beat 3. The match therefore takes ``entry_full`` and ``entry_passed``
-together with the tag, and never the tag alone.
+beat 3. ``entry_passed`` is set only on a full entry and is cleared with
+``entry_full`` at the write grant, so it alone marks an entry that is
+complete and passed. The match takes it together with the tag, never the
+tag alone.
 
 The register-load lookahead gains a hit register beside the pending-bit
-register ``walk_pending[1]``. In every cycle the three columns that the
-walk can present next (the same column, the one after it and
-``load_next_first``) are compared with both entries. For candidate k and
-entry i the match is ``entry_full[i] & entry_passed[i] & (check_column[i] ==
-candidate k)``. The hit is either match, and the index is the match of
-entry 1. The walk's jump, step or hold picks one candidate at the edge, as
-for the pending bit. The index names the matching entry, not the entry at
-``write_entry``. The slice's existing 128-bit select follows
-``write_entry`` for the bank write, so it cannot serve the copy, and a load
-of column 5 while entry ``write_entry`` holds column 4 would otherwise take
-column 4's lanes. Both entries cannot match one column. The walk of the
-later MMA on that column cannot pass it until the earlier entry's write
-clears its pending bit, and that write also clears ``entry_full``.
+register ``walk_pending[1]``. In every cycle the three candidates of
+``walk_pending[1]`` are compared with both entries: ``load_column``,
+``load_column + 1`` and ``load_next_first``. At an idle sequencer
+``load_column`` is the broadcast column, not ``load_position``, which still
+holds an older column there. For candidate k and entry i the match is
+``entry_passed[i] & (check_column[i] == candidate k)``. The hit is either
+match, and the index is the match of entry 1. The walk's jump, step or hold
+picks one candidate at the edge, as for the pending bit. The index names
+the matching entry, not the entry at ``write_entry``. The slice's existing
+128-bit select follows ``write_entry`` for the bank write, so it cannot
+serve the copy, and a load of column 5 while entry ``write_entry`` holds
+column 4 would otherwise take column 4's lanes. Both entries cannot match
+one column. The walk of the later MMA on that column cannot pass it until
+the earlier entry's write clears its pending bit, and that write also
+clears ``entry_passed``.
 
 The copy is decided in the cycle in which the column is presented, from
 registers only. It needs the sequencer loaded, the pending bit and the hit
 set, a free register-load entry, and the entry named by the index still
-full. That last term is the qualification in the copy's own cycle. An entry
-written in the cycle before has lost ``entry_full``, and its clear has
-reached ``walk_pending[1]`` at the same edge, so the load asks for a bank
-slot instead. Either term alone stops that copy. We keep both, because the
-pending bit stops it only as long as the entry's write is the one that
-clears the bit. An entry written in the copy cycle itself is still copied.
-Its next beat lands at edge t+2 at the earliest, the edge at which
-``load_word`` takes the copy, so the copy still sees the old lanes. A copy
-takes no bank slot. It needs the pending bit and a slot request needs it
-clear, so the two do not meet in one cycle.
+passed. That last term is the qualification in the copy's own cycle. An
+entry written in the cycle before has lost ``entry_passed``, and its clear
+has reached ``walk_pending[1]`` at the same edge, so the load asks for a
+bank slot instead. Either term alone stops that copy. We keep both, because
+the pending bit stops it only as long as the entry's write is the one that
+clears the bit. An entry granted in the copy cycle t is still copied. Its
+next beat lands at edge t+2 at the earliest (Withheld write), and
+``load_word`` takes the copy at that edge from the lanes of cycle t+1. A
+copy takes no bank slot. It needs the pending bit and a slot request needs
+it clear, so the two do not meet in one cycle.
 
 .. list-table:: Registers and signals that the change adds or reads
    :header-rows: 1
@@ -1080,16 +1140,12 @@ clear, so the two do not meet in one cycle.
      - where
      - bits
      - value
-   * - ``entry_full``
-     - ``u_writeback``, new output port
-     - 2
-     - existing register, set at the edge after beat 3 of a column is
-       accepted, cleared at the edge after the entry's write grant
    * - ``entry_passed``
      - ``u_writeback``, new output port
      - 2
-     - existing register, set at the edge after ``check_passed``, cleared
-       with ``entry_full``
+     - existing register, set on a full entry at the edge after
+       ``check_passed``, cleared with ``entry_full`` at the edge after the
+       entry's write grant
    * - ``check_column``
      - ``u_writeback``
      - 2 x 8
@@ -1110,8 +1166,8 @@ clear, so the two do not meet in one cycle.
    * - ``load_copy``
      - ``u_bypass``, new
      - 1
-     - ``load_loaded & load_pending & load_hit & entry_full[load_hit_entry]
-       & load_entry_free``, in cycle t
+     - ``load_loaded & load_pending & load_hit
+       & entry_passed[load_hit_entry] & load_entry_free``, in cycle t
    * - ``load_advance``
      - ``tmem_quadrant``, new
      - 1
@@ -1219,8 +1275,10 @@ its multiplexer and two flops.
 None of these cells is replaced when the pins are moved. If the ECO stage
 has to bring in re-synthesized cones instead, the cells of these cones are
 replaced, and each replaced start cell goes under ``except`` in the
-``[frozen]`` table with the reason above. The arbiter, the pending bits, the
-write-back sequencer's logic, the read side and the top are untouched.
+``[frozen]`` table with the reason above. The arbiter, the 256 pending bits
+and the granule bits, the write-back sequencer's logic, the read side and
+the top are untouched. Of the lookahead, only ``walk_pending[1]`` changes,
+through its step input.
 
 The 18 new registers are scan flops. The ECO joins them to the ends of the
 quadrant's chains, which then differ in length by a few flops, and clocks
@@ -1338,6 +1396,10 @@ clocks, the endpoints whose cones gain a gate have this setup slack:
    * - ``load_word``
      - 649.9
      - the ``AO222`` after the macro's read data
+   * - ``load_hit``, ``load_hit_entry`` (new)
+     - about 70, estimated
+     - the select through the OR and ``load_finish``, the path of
+       ``walk_pending[1]`` through ``grant[2]`` with the OR added
    * - bank address pins
      - 50.7
      - nothing
@@ -1347,47 +1409,122 @@ enable, 10.5 ps) gains nothing. The new compare starts from
 ``load_next_first``, which arrives about 500 ps before the setup edge, and
 takes four levels. The copy decision crosses the 170 um to the far slices
 in its own cycle, as the bank address does, but from registers only. The
-new path from ``write_lanes`` through the ``AO222`` into ``load_word`` is
-short and local, so hold at FF is the check to watch there. The routed
-nets change in every slice, so the ECO needs a whole detailed route of the
-quadrant (about four hours) and repairs by threshold swaps only, and the
-top's sign-off runs again on the new views with flat timing.
+new paths from ``write_lanes`` through the ``AO222`` into ``load_word``
+(2,048 in the quadrant) are short and local, so hold at FF is the check to
+watch there. Threshold swaps cannot mend hold on them without slowing the
+frozen flops at both ends, so the ECO's repair uses threshold swaps for
+setup and hold buffers for hold. Should every one
+of these paths need a ``BUFx2`` (0.073 um2), a slice takes 18.7 um2 more,
+and its channel at most 20% at the bound (``u_bank4``). The hit registers'
+slack is estimated and will be read on the ECO database. The routed nets
+change in every slice, so the ECO needs a whole detailed route of the
+quadrant (about four hours), and the top's sign-off runs again on the new
+views with flat timing.
 
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the frozen latencies the copy does not fire, so the change moves no
-transfer by a cycle. Sign-off's bench on the patched RTL and on the ECO
-netlists must pass every run with the same cycle count as the frozen RTL.
-The hazards run's loads of a column whose write-back may still be in the
-buffer cannot tell a hold from a copy, which look the same at the pins.
+At the frozen latencies the copy does not fire, so sign-off's bench on the
+patched RTL and on the ECO netlists must pass every run with the same cycle
+count as the frozen RTL. None of its runs reaches a copy, so it cannot tell
+the change from the frozen design. A copy differs from a hold only in
+latency at the pins.
 
-Our own check builds the same bench with the monitor and the force module
-bound into it, on the frozen RTL and on the patched copy. It runs the twelve
-runs without a force, with the conditions given above, and these directed
-cases, each on every quadrant:
+Our own check builds the same bench with a monitor bound into every
+quadrant (``make late-frozen`` on the frozen RTL, ``make eco-late`` on the
+patched copy). The monitor counts the held cycles above, applies and lifts
+the force, and asserts in every cycle that:
 
-- Late load. An accumulating MMA on one column, a LOAD of that column held
-  behind it, and the force from before the write-back until 40 cycles after
-  its last beat crosses the pins. The frozen RTL holds the load until the
-  write, and the patched RTL serves it with the same data. The same case
-  also runs without the force.
-- Hit on the entry not at the write pointer. An MMA on columns 4 and 5, both
-  entries withheld, and a LOAD of column 5. The lanes differ by column, so a
-  copy of ``write_entry``'s entry fails the data check.
-- Stale tag. Column c is written normally, then a second MMA on c is
-  withheld in the other entry and a LOAD of c waits behind it. The tensor
-  cores send two beats of a later MMA on another column into the entry that
-  still carries tag c. The copy must come from the complete entry.
-- Two sources in a row. An MMA on columns c-1 and c with a pause between its
-  columns, the force applied in the pause, and a LOAD of both. Column c-1
-  comes from the bank and c from the entry in the next cycle.
+- ``entry_passed`` is set only on a full entry,
+- no write-back beat is accepted into an entry that is full in that cycle,
+  which also keeps a copied entry's lanes from its copy cycle t until
+  ``load_word`` takes them at edge t+2,
+- no two passed entries hold one column,
+- every copy has a passed entry with the presented column.
+
+The check runs the twelve runs without a force and ``+test=late``, whose
+cases run on every quadrant. Each withholds the write from before the
+write-back and lifts it 40 cycles after the write-back that the case waits
+for has crossed the pins, unless stated. The frozen RTL must finish the
+case's last load after the lift, and the patched copy before it, with the
+given number of copies. A case without copies expects the hold on both. The
+model checks every beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 8 18
+
+   * - case
+     - sequence
+     - copies
+     - fails on
+   * - late load
+     - An accumulating MMA on column 40 and a LOAD of it, held in the table,
+       once without a force and once with it
+     - 1
+     - any fault of the copy
+   * - hit off the write pointer
+     - An MMA on columns 44 and 45, both kept in the entries, and a LOAD of
+       45, with the write pointer on each entry in turn
+     - 1
+     - copy of ``write_entry``'s entry
+   * - stale tag
+     - Column 48 written, then an MMA on 48 to 50 whose write-back ends with
+       a ``last`` on beat 1 of column 49, so that column 48 waits complete
+       in one entry and two beats of 49 sit in the entry whose tag is still
+       48, then a LOAD of 48. The stale entry is placed at index 0 and at
+       index 1.
+     - 1
+     - match on the tag alone
+   * - bank read then copy
+     - Column 53 written, then a withheld MMA on 54 and a LOAD of 53 and 54
+     - 1
+     - ``copy_from`` not written at every edge
+   * - copy then bank read
+     - Column 57 written, then a withheld MMA on 56 and a LOAD of 56 and 57
+     - 1
+     - the same
+   * - two copies in one load
+     - An MMA on columns 60 and 61, both kept in the entries, and a LOAD
+       of both
+     - 2
+     - a step that takes the presented column
+   * - idle sequencer
+     - MMAs on columns 68 and 73, both kept in the entries, then a LOAD of
+       68 that is not held, at an idle sequencer whose position still
+       shows 73
+     - 1
+     - a candidate from ``load_position``
+   * - jump after a copy
+     - MMAs on columns 76 and 81, both kept in the entries, then LOADs of
+       76 and 81 broadcast in consecutive cycles
+     - 2
+     - a jump that takes the presented column
+   * - jump after a bank read
+     - MMAs on columns 77 and 81, both kept in the entries, then LOADs of
+       76, read from the bank, and 81 in consecutive cycles
+     - 1
+     - a jump that takes the next column
+   * - second MMA on the column
+     - A withheld accumulating MMA on column 88, a non-accumulating MMA on
+       88 whose column waits complete but not passed in the other entry,
+       and a LOAD of 88 behind both
+     - 0
+     - an entry passed before its walk
+   * - lift at the load
+     - A withheld MMA on column 84, a LOAD of it, and an MMA on columns 96
+       to 103 whose write-back queues behind. The force is lifted in the
+       cycle in which the load is presented, so that the write grant and
+       the copy fall in the same cycle.
+     - 1
+     - a beat landing at edge t+1
 
 The late load prints ``FIGURE late_load_cycles``, the edges from the one at
 which the MMA's last write-back beat crosses ``tc_wb`` to the one at which
 the LOAD's ``rf_ld_valid`` is first seen high, counted as
-``read_latency_cycles`` is. From the latencies above it is 12 on the frozen
-RTL without a force, about 46 on the frozen RTL with the force, and 13 on
+``read_latency_cycles`` is, and the worst of the four quadrants. From the
+latencies above it is 12 on the frozen RTL without a force, 47 on the frozen
+RTL with the force (the lift, then the write and a bank read), and 13 on
 the patched RTL with the force. The copy comes one cycle later than an
 unforced bank read because the load first spends a cycle on the busy
 granule bit. The ECO's goal is ``late_load_cycles`` of at most 13. It is a
@@ -1405,10 +1542,11 @@ The ordering models get the copy before the patch's RTL is written:
   and index. A copied column carries its source's column as well as its
   version, so a copy of another column of the same MMA is caught.
 - The message model gets a beat count per write-back entry and an early
-  ``last`` inside a column, with the copy, in the ``messages-columns``
+  ``last`` inside a column, with the copy, in the ``messages-bypass``
   setting.
 
-Each broken variant must fail with "load returned the wrong version":
+Each broken variant must fail with "load returned the wrong version", which
+also covers a load served with another column than its own:
 
 .. list-table::
    :header-rows: 1
@@ -1419,35 +1557,40 @@ Each broken variant must fail with "load returned the wrong version":
    * - ``pipeline-bypass-write-pointer``
      - copy of the entry at the write pointer instead of the matching one
    * - ``pipeline-bypass-candidate``
-     - the hit register always takes the column presented now, not the
-       candidate that the walk moves to, so after a step the previous
-       column's entry is copied
+     - the hit register takes ``load_position`` instead of the candidate
+       that the walk moves to, so after a step or a jump, or at an idle
+       sequencer, another column's entry is copied
+   * - ``pipeline-bypass-candidate-step``
+     - the same at a loaded sequencer only, where ``load_position`` is the
+       column presented now
    * - ``messages-bypass-incomplete``
-     - the match ignores the complete bit, so an entry whose tag is left
-       from its last write and whose beats are still arriving is copied
+     - the match takes the tag alone, so an entry whose tag is left from
+       its last write and whose beats are still arriving is copied
 
-A copy before beat 3 can only come from such a stale tag. The table holds
-every LOAD until all write-back beats of the MMAs before it are accepted,
-so a load never meets its own column half gathered. The stale tag needs
-four descriptors (a written column c, a withheld MMA on c, the LOAD and a
-later MMA on another column), which is why that variant runs in the
-message model. A variant without the qualification in the copy cycle is
+A match that drops only ``entry_full`` is the design itself, since
+``entry_passed`` is set only on a full entry. A copy before beat 3 can only
+come from a stale tag. The table holds every LOAD until all write-back
+beats of the MMAs before it are accepted, so a load never meets its own
+column half gathered. The stale tag needs four descriptors (a written
+column c, a withheld MMA on c, the LOAD and a later MMA on another column),
+which is why that variant runs in the message model. A variant without the
+qualification in the copy cycle (``pipeline-withheld-unqualified``) is
 expected to run clean, for the reason given under Logic, and is run to show
-it. Each counterexample becomes a forced bench case. A run that takes
-longer than five minutes is cut down, and *Ordering models* records what it
-leaves out.
+it. Each counterexample becomes a
+forced bench case. A run that takes longer than five minutes is cut down,
+and *Ordering models* records what it leaves out.
 
 Mutants drawn in the new logic change nothing that sign-off's bench can
 see, since the copy does not fire there. Each such survivor is rerun in the
 forced cases and listed with the result, and one that they miss too is
-listed with the reason. For the same reason the copy's branches are covered
-by the forced cases only, and sign-off's coverage of the quadrant drops by
-those branches.
+listed with the reason. Line and branch coverage does not show the gap.
+The new logic has no branch that only a copy takes, and ``make
+eco-coverage`` reads 100% of the quadrant's lines and branches on the
+patched copy with the twelve runs alone as well as with the forced cases.
+The monitor's ``load_copies`` count shows it instead, 0 in the twelve runs.
 
-So far we have run the reachability count on the frozen RTL and tried the
-force point, with the results above. The patch, the model variants, the
-monitor and force module as a check of their own, and the forced cases are
-not written yet.
+The results of these checks, and of broken versions of the copy that the
+forced cases must catch, are in *Verification*, Late change.
 
 Verification and sign-off
 -------------------------
@@ -1494,7 +1637,9 @@ own scripts. Our scripts cover:
 - flat timing across the levels on extracted parasitics,
 - the floorplan check (utilization, keep-outs, channel widths, aspect, pin
   sides and order, pin-track use, macro orientation, routing layers),
-- the SLVT share and the IR split.
+- the SLVT share and the IR split,
+- the late-change check on the frozen RTL and on the patched copy, with
+  ``late_load_cycles`` against its goal (Late change, designed in).
 
 A miss stands in ``signoff/pending`` with its figure until it is fixed. Runs
 are recorded in ``runs/``.

@@ -25,6 +25,9 @@ Bench structure
      - tensor-core write-back driver of one quadrant
    * - ``tb/tmem_tb.sv``
      - ``tmem_tb``: clocks, resets, the DUT, drivers, monitors and the runs
+   * - ``tb/tmem_tb_late.sv``
+     - the late-change monitor, bound into every quadrant by our own check
+       only (Late change below), never by sign-off
 
 The model is a sequential interpreter of descriptors in the order they cross
 the ``desc_`` pins. It keeps the 128-lane by 256-column store as bits, with a
@@ -258,10 +261,12 @@ COMMIT waiting for its own MMA only. Padding COMMITs set the epoch. Over 32
 layouts every entry holds MMAs of all eight epochs and of all four quadrants,
 and every entry but the first holds a held LOAD.
 
-The late change is tested in the hazards run as the frozen design expects it:
-a LOAD of a column whose write-back may still sit in the quadrant's buffer
-returns the written value. A hold and a service from the buffer look the same
-at the pins, so the test does not tell them apart.
+The hazards run tests a LOAD of a column whose write-back may still sit in
+the quadrant's buffer as the frozen design expects it: the LOAD returns the
+written value. A hold and a service from the buffer differ only in latency,
+which this run does not check, and at the frozen latencies no load meets its
+column complete in the buffer. The late change is tested by the forced cases
+of our own check (Late change below).
 
 Ordering model cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -714,3 +719,210 @@ These survivors remain. None is a fault of the RTL.
   that entry 11 takes when it settles. It needs a LOAD settling in entry 11 in
   the very cycle an overlapping MMA in entry 1 reports done. The hazards run
   meets that cycle only with the MMA and the LOAD in the lowest entries.
+
+Late change
+-----------
+
+The late change (*TMEM specification*, Late change, designed in) is tested
+by a check of our own, which builds the same bench with
+``tb/tmem_tb_late.sv`` bound into every quadrant. That file holds the
+monitor that counts held cycles, withholds a quadrant's bank write and
+asserts the rules of the write-back entries. It reaches inside the design,
+so it runs on RTL only and never in sign-off's runs. Without it, the bench
+prints nothing new, and ``+test=late`` fails at once with a line that names
+the force it could not apply. The patches in ``eco/`` turn the forced
+cases' expectation from the hold into the copy (``LATE_COPY`` in
+``tmem_tb_pkg``), and the model needs no change, since a copy returns the
+value that a bank read after the write would.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - runs
+   * - ``make late-frozen``
+     - the frozen RTL with the monitor: the twelve runs and ``+test=late``,
+       which expects every load to wait for its withheld write
+   * - ``make late-faults``
+     - the hazards run with ``+late_fault``, and three faults planted in
+       copies of the frozen RTL, each of which must fail one of the
+       monitor's rules
+   * - ``make eco-src``
+     - the patches applied to a copy of the RTL, model, testbench and
+       specification under ``build/eco/src``
+   * - ``make eco-bench``
+     - the twelve runs on the patched copy, as sign-off runs them
+   * - ``make eco-late``
+     - the patched copy with the monitor: the twelve runs, each of which
+       must take the frozen RTL's cycles, and ``+test=late``, which expects
+       the copies and ``late_load_cycles`` of at most 13
+   * - ``make eco-coverage``
+     - line and branch coverage of the quadrant's RTL on the patched copy,
+       from Verilator's counters, with a goal of 90%
+   * - ``make eco-faults``
+     - six broken versions of the copy, each of which must fail
+       ``+test=late``
+
+Each run of the check prints these figures before its verdict. A run
+without a force fails if ``complete_wait_cycles`` or ``load_copies`` is
+above 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - figure
+     - meaning
+   * - ``pending_wait_cycles``
+     - cycles, summed over the quadrants, in which the load sequencer has a
+       column and a free entry but a pending bit stops it
+   * - ``exact_wait_cycles``
+     - those of them in which the exact bit stops a loaded sequencer
+   * - ``complete_wait_cycles``
+     - those of them with the column complete in a write-back entry
+   * - ``load_copies``
+     - columns served from a write-back entry
+   * - ``done_to_write_cycles``
+     - the longest time from an MMA's done to the write grant of its column
+       that still waits in an entry
+   * - ``late_load_unforced_cycles``, ``late_load_cycles``
+     - the late load's latency without and with the force, as the
+       specification defines it (``+test=late`` only)
+
+Results
+~~~~~~~
+
+We ran every target above with Verilator 5.046 at ``+period_ns=1``. All
+passed. The twelve runs took the same cycles on the frozen RTL with the
+monitor, on the patched copy with it, and on the patched copy without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+   * - ``+test=workload``
+     - 1,724
+   * - ``+test=latency``
+     - 4,656
+   * - ``+test=hazards``
+     - 22,977
+   * - ``+test=allocator``
+     - 3,666
+   * - ``+test=barriers``
+     - 8,754
+   * - ``+test=backpressure``
+     - 16,528
+   * - ``+test=errors``
+     - 15,605
+   * - ``+test=reset_main``
+     - 5,840
+   * - ``+test=reset_reg``
+     - 4,735
+   * - ``+test=regport``
+     - 10,161
+   * - ``+test=random +seed=1``
+     - 18,507
+   * - ``+test=random +seed=2``
+     - 19,038
+
+In all twelve, ``complete_wait_cycles``, ``exact_wait_cycles`` and
+``load_copies`` were 0, and ``done_to_write_cycles`` at most 3. The
+held cycles of each run are listed in the specification.
+
+.. list-table:: ``+test=late``
+   :header-rows: 1
+
+   * - RTL
+     - cycles
+     - ``late_load_unforced_cycles``
+     - ``late_load_cycles``
+     - ``load_copies``
+   * - frozen
+     - 8,576
+     - 12
+     - 47
+     - 0
+   * - patched
+     - 8,184
+     - 12
+     - 13
+     - 56
+
+The 56 copies are 14 in each quadrant, as the cases expect. The workload
+figures stayed at 512 cycles for 128 columns and a read latency of 7 on
+both.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each fault below was seen to fail its run, with the message given, while
+the unchanged RTL passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - fault
+     - change
+     - failure
+   * - late write
+     - ``+late_fault`` on the frozen RTL, hazards run
+     - the complete-column check, 179 cycles. Every data check passed.
+   * - ``admission``
+     - ``beats_allowed`` always 12
+     - a beat lands in the full, withheld entry (``+test=late``)
+   * - ``passed_kept``
+     - ``entry_passed`` not cleared at the write grant
+     - an entry passed but not full (hazards run)
+   * - ``passed_early``
+     - ``check_passed`` always set
+     - both entries hold column 88, in the case of a second MMA on the
+       withheld column (``+test=late``). The hazards run passes with this
+       fault.
+   * - ``write_pointer``
+     - the slices copy the entry at ``write_entry``
+     - data of column 45, the hit off the write pointer
+   * - ``idle_candidate``
+     - the hit's first candidate is ``load_position``
+     - data of column 68 at the idle sequencer
+   * - ``step_candidate``
+     - the step and the jump take the presented column
+     - data of column 61, two copies in one load
+   * - ``jump_candidate``
+     - the jump takes the next column
+     - data of column 81, jump after a bank read
+   * - ``tag_alone``
+     - the match and the copy's own check take the tag alone
+     - data of column 48 with the stale tag at index 1. With it at index 0
+       the case passes, which is why both placements run.
+   * - ``copy_from_held``
+     - ``copy_from`` written only on a copy
+     - data of column 53, bank read then copy
+
+A jump that takes the next column after a copy only delays the second
+load's copy by a cycle, which the serializer hides. Only the case after a
+bank read, with that next column in the other entry, shows it.
+
+Coverage
+~~~~~~~~
+
+``make eco-coverage`` read 100% of the quadrant's lines (310) and branches
+(138) on the patched copy, with the thirteen runs and with the twelve alone.
+The new logic has no branch that only a copy takes, so line and branch
+coverage cannot show that the twelve runs never copy. ``load_copies`` shows
+it.
+
+Not run
+~~~~~~~
+
+- Sign-off's mutant and coverage checks on the patched RTL, and the bench on
+  the ECO netlists, since the ECO has no sign-off configuration or database
+  yet. Mutants drawn in the new logic will survive the twelve runs and are
+  to be rerun in the forced cases.
+- The forced cases on any netlist. The monitor's names exist in the RTL
+  only.
+- The ordering models' variants of the copy, which are being added to the
+  models.
+- The four-state and scan shift simulations of the patched design.

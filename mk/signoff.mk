@@ -26,7 +26,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_inputs,$(level))))
 # others still run, and so do the project's own checks. The target fails at the end if anything did.
 signoff-tmem: signoff-tmem_quadrant signoff-tmem_issue
 
-OWN_SIGNOFF_CHECKS := flat-timing clock-report ir-split fourstate scanshift check
+OWN_SIGNOFF_CHECKS := flat-timing clock-report ir-split fourstate scanshift check eco-late
 
 .PHONY: signoff
 signoff: signoff-tmem

@@ -588,6 +588,7 @@ module tmem_tb;
   endtask
 
   task automatic finish_run();
+    bench::late_report();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -2151,6 +2152,246 @@ module tmem_tb;
     end
   endtask
 
+  // LATE CHANGE
+  // Each case withholds one quadrant's bank write through the monitor that the late-change check binds into the
+  // quadrant, so that a load meets its column complete in a write-back entry. The frozen design holds the load
+  // until the write, and the late change serves it from the entry. Either way the model checks its data.
+  int late_copies_before = 0;
+  int late_load_worst = 0;
+  int late_load_unforced = 0;
+
+  task automatic withhold(int q, bit lift_on_load = 0);
+    int waited = 0;
+    withhold_lift_on_load[q] = lift_on_load;
+    withhold_wanted[q] = 1;
+    while (!withhold_active[q]) begin
+      cycles(1);
+      if (++waited > 200)
+        fatal($sformatf("the bank write of quadrant %0d was never withheld", q));
+    end
+  endtask
+
+  task automatic lift(int q);
+    int waited = 0;
+    withhold_wanted[q] = 0;
+    while (withhold_active[q]) begin
+      cycles(1);
+      if (++waited > 20)
+        fatal($sformatf("the withheld write of quadrant %0d was not let go", q));
+    end
+  endtask
+
+  // The next complete column of quadrant q goes to write-back entry `entry`.
+  task automatic late_gather(int q, bit entry);
+    if (gather_next[q] != entry) begin
+      send(bench::make_mma(4'(1 << q), 250, 1, 0));
+      wait_quiet();
+    end
+    if (gather_next[q] != entry)
+      fatal($sformatf("quadrant %0d gathers into entry %0d, not %0d", q, gather_next[q], entry));
+  endtask
+
+  // Arms the probe for the first rf_ld beat after the next descriptor, which must be the case's first LOAD.
+  task automatic late_probe(int q);
+    probe_desc_cycle = 0;
+    probe_ld_cycle[q] = 0;
+    probe_armed = 1;
+  endtask
+
+  task automatic late_begin(int q, string name, bit lift_on_load = 0);
+    bench::note($sformatf("late case: %s, quadrant %0d", name, q));
+    late_copies_before = int'(load_copies[q]);
+    withhold(q, lift_on_load);
+  endtask
+
+  // The force is lifted 40 cycles after the last write-back beat of MMA `id`. The case's last load must finish
+  // before that if it expects copies and the late change is in, and after it otherwise.
+  task automatic late_end(int q, string name, int id, int copies);
+    int load = tmem_model::next_load - 1;
+    bit held;
+    int copied;
+    if (!withhold_lift_on_load[q]) begin
+      wait_until_done(id);
+      cycles(40);
+      lift(q);
+    end
+    wait_quiet();
+    held = !tmem_model::load_finish.exists(load) || tmem_model::load_finish[load] > withhold_lifted[q];
+    copied = int'(load_copies[q]) - late_copies_before;
+    if (copied != (LATE_COPY ? copies : 0))
+      bench::fail($sformatf("%s, quadrant %0d: %0d loads served from the write-back entry, expected %0d", name, q,
+                            copied, LATE_COPY ? copies : 0));
+    if (!withhold_lift_on_load[q] && held == (LATE_COPY && copies > 0))
+      bench::fail($sformatf("%s, quadrant %0d: the load %s the withheld write", name, q,
+                            held ? "waited for" : "did not wait for"));
+  endtask
+
+  task automatic late_cases(int q);
+    logic [3:0] mask = 4'(1 << q);
+    int id;
+    int figure;
+
+    // late load, first without a force
+    bench::note($sformatf("late case: late load without a force, quadrant %0d", q));
+    send(bench::make_mma(mask, 40, 1, 1));
+    late_probe(q);
+    load_range(mask, 40, 1);
+    wait_quiet();
+    id = tmem_model::last_mma();
+    figure = int'(probe_ld_cycle[q] - tmem_model::mmas[id].done_cycle[q]);
+    if (figure > late_load_unforced)
+      late_load_unforced = figure;
+
+    // late load, held in the in-flight table
+    late_begin(q, "late load");
+    send(bench::make_mma(mask, 40, 1, 1));
+    late_probe(q);
+    load_range(mask, 40, 1);
+    wait_sent();
+    id = tmem_model::last_mma();
+    late_end(q, "late load", id, 1);
+    figure = int'(probe_ld_cycle[q] - tmem_model::mmas[id].done_cycle[q]);
+    if (figure > late_load_worst)
+      late_load_worst = figure;
+
+    // both entries full, the load hits the one not at the write pointer
+    for (int entry = 0; entry < 2; entry++) begin
+      late_gather(q, entry);
+      late_begin(q, $sformatf("hit on entry %0d, write pointer on entry %0d", 1 - entry, entry));
+      send(bench::make_mma(mask, 44, 2, 1));
+      late_probe(q);
+      load_range(mask, 45, 1);
+      wait_sent();
+      late_end(q, "hit off the write pointer", tmem_model::last_mma(), 1);
+    end
+
+    // stale tag: the entry of an earlier write of column 48 takes two beats of a column cut short by an early last
+    for (int entry = 0; entry < 2; entry++) begin
+      late_gather(q, entry);
+      send(bench::make_mma(mask, 48, 1, 0));
+      wait_quiet();
+      late_begin(q, $sformatf("stale tag in entry %0d", entry));
+      fault_early_beats = 2;
+      send_early_last(bench::make_mma(mask, 48, 3, 1), 1);
+      id = tmem_model::last_mma();
+      late_probe(q);
+      load_range(mask, 48, 1);
+      wait_sent();
+      late_end(q, "stale tag", id, 1);
+      expect_errors(32'(1) << (8 + 4 * q + ERR_EARLY_LAST));
+    end
+
+    // bank read of column 53, then a copy of 54 in the next cycle
+    send(bench::make_mma(mask, 53, 1, 0));
+    wait_quiet();
+    late_begin(q, "bank read then copy");
+    send(bench::make_mma(mask, 54, 1, 1));
+    late_probe(q);
+    load_range(mask, 53, 2);
+    wait_sent();
+    late_end(q, "bank read then copy", tmem_model::last_mma(), 1);
+
+    // copy of column 56, then a bank read of 57 in the next cycle
+    send(bench::make_mma(mask, 57, 1, 0));
+    wait_quiet();
+    late_begin(q, "copy then bank read");
+    send(bench::make_mma(mask, 56, 1, 1));
+    late_probe(q);
+    load_range(mask, 56, 2);
+    wait_sent();
+    late_end(q, "copy then bank read", tmem_model::last_mma(), 1);
+
+    // two copies back to back within one load
+    late_begin(q, "two copies in one load");
+    send(bench::make_mma(mask, 60, 2, 1));
+    late_probe(q);
+    load_range(mask, 60, 2);
+    wait_sent();
+    late_end(q, "two copies in one load", tmem_model::last_mma(), 2);
+
+    // A LOAD that is not held reaches an idle sequencer whose position still holds the last broadcast, column 73.
+    late_begin(q, "idle sequencer");
+    send(bench::make_mma(mask, 68, 1, 1));
+    send(bench::make_mma(mask, 73, 1, 1));
+    wait_sent();
+    id = tmem_model::last_mma();
+    wait_until_done(id);
+    cycles(30);
+    late_probe(q);
+    load_range(mask, 68, 1);
+    wait_sent();
+    late_end(q, "idle sequencer", id, 1);
+
+    // Two LOADs broadcast in consecutive cycles: the second starts from the first's jump, which follows a copy.
+    late_begin(q, "jump after a copy");
+    send(bench::make_mma(mask, 76, 1, 1));
+    send(bench::make_mma(mask, 81, 1, 1));
+    wait_sent();
+    id = tmem_model::last_mma();
+    wait_until_done(id);
+    cycles(30);
+    late_probe(q);
+    load_range(mask, 76, 1);
+    load_range(mask, 81, 1);
+    wait_sent();
+    late_end(q, "jump after a copy", id, 2);
+
+    // The same after a bank read of column 76, while 77, the column after it, waits in the other entry.
+    late_begin(q, "jump after a bank read");
+    send(bench::make_mma(mask, 77, 1, 1));
+    send(bench::make_mma(mask, 81, 1, 1));
+    wait_sent();
+    id = tmem_model::last_mma();
+    wait_until_done(id);
+    cycles(30);
+    late_probe(q);
+    load_range(mask, 76, 1);
+    load_range(mask, 81, 1);
+    wait_sent();
+    late_end(q, "jump after a bank read", id, 1);
+
+    // A second MMA on the withheld column waits complete in the other entry, but its walk cannot pass the column
+    // before the first write. The load behind it is never served from either entry.
+    late_begin(q, "second MMA on the column");
+    send(bench::make_mma(mask, 88, 1, 1));
+    send(bench::make_mma(mask, 88, 1, 0));
+    wait_sent();
+    id = tmem_model::last_mma();
+    late_probe(q);
+    load_range(mask, 88, 1);
+    wait_sent();
+    late_end(q, "second MMA on the column", id - 1, 0);
+
+    // The force is lifted in the cycle in which the load is presented, while write-back beats queue behind it.
+    late_begin(q, "lift at the load", 1);
+    send(bench::make_mma(mask, 84, 1, 1));
+    late_probe(q);
+    load_range(mask, 84, 1);
+    send(bench::make_mma(mask, 96, 8, 0));
+    wait_sent();
+    late_end(q, "lift at the load", tmem_model::last_mma(), 1);
+  endtask
+
+  task automatic test_late();
+    bit skipped = 0;
+    for (int q = 0; q < QUADRANTS; q++)
+      if (!late_bound[q]) begin
+        bench::fail($sformatf({"forced cases skipped in quadrant %0d: the late-change monitor is not bound, ",
+                               "and it can force the write-back sequencer's write_request only in the RTL"}, q));
+        skipped = 1;
+      end
+    if (skipped) begin
+      finish_run();
+      return;
+    end
+    fill(0, 128);
+    for (int q = 0; q < QUADRANTS; q++)
+      late_cases(q);
+    $display("FIGURE late_load_unforced_cycles %0d", late_load_unforced);
+    $display("FIGURE late_load_cycles %0d", late_load_worst);
+    check_registers();
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -2222,6 +2463,7 @@ module tmem_tb;
       "reset_reg": test_reset_reg();
       "regport": test_regport();
       "random": test_random();
+      "late": test_late();
       default: bench::fail({"unknown test ", test});
     endcase
 

@@ -38,6 +38,23 @@ package tmem_tb_pkg;
   int fault_early_beats = 0;                // beats of one more column sent before that last
   int fault_late_columns = 0;               // columns sent past the range
 
+  // LATE CHANGE
+  // Written by the monitor that the late-change check binds into each quadrant. The bench never reaches inside
+  // the design, and without the monitor these stay at their initial values.
+  localparam bit LATE_COPY = 0;             // the forced cases expect the load served from the write-back entry
+  bit late_bound [QUADRANTS] = '{default: 0};
+  bit late_forced = 0;                      // a case withheld a bank write in this run
+  bit withhold_wanted [QUADRANTS] = '{default: 0};
+  bit withhold_lift_on_load [QUADRANTS] = '{default: 0};
+  bit withhold_active [QUADRANTS] = '{default: 0};
+  longint unsigned withhold_lifted [QUADRANTS] = '{default: 0};
+  bit gather_next [QUADRANTS] = '{default: 0};
+  longint unsigned pending_wait_cycles = 0;
+  longint unsigned exact_wait_cycles = 0;   // of these, on the exact bit rather than the granule bit
+  longint unsigned complete_wait_cycles = 0;
+  int done_to_write_cycles = 0;
+  longint unsigned load_copies [QUADRANTS] = '{default: 0};
+
   // Static methods, so that Verilator builds each once instead of inlining it at every call.
   class bench;
 
@@ -53,6 +70,25 @@ package tmem_tb_pkg;
 
     static function void note(string message);
       $display("cycle %0d: %s", cycle, message);
+    endfunction
+
+    // Only a run with the late-change monitor bound prints these, so sign-off's runs read as before.
+    static function void late_report();
+      longint unsigned copies = 0;
+      if (!late_bound[0])
+        return;
+      for (int q = 0; q < QUADRANTS; q++)
+        copies += load_copies[q];
+      $display("FIGURE pending_wait_cycles %0d", pending_wait_cycles);
+      $display("FIGURE exact_wait_cycles %0d", exact_wait_cycles);
+      $display("FIGURE complete_wait_cycles %0d", complete_wait_cycles);
+      $display("FIGURE load_copies %0d", copies);
+      $display("FIGURE done_to_write_cycles %0d", done_to_write_cycles);
+      if (!late_forced && complete_wait_cycles > 0)
+        fail($sformatf("a load waited %0d cycles on a pending bit with its column complete in a write-back entry",
+                       complete_wait_cycles));
+      if (!late_forced && copies > 0)
+        fail($sformatf("%0d loads were served from a write-back entry without a withheld write", copies));
     endfunction
 
     // RANDOM NUMBERS

@@ -1,0 +1,176 @@
+# LATE CHANGE
+# The late change is a set of patches in eco/ on a copy of the frozen RTL, model, testbench and specification
+# under build/eco/src. The frozen files are never touched. Every target here simulates RTL only, because the
+# late-change monitor reads and forces names that synthesis does not keep.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_LATE_LOAD_GOAL := 13
+ECO_JOBS ?= 3
+LATE_MONITOR := tb/tmem_tb_late.sv
+LATE_RUNS = $(BENCH_RUNS) test=late
+
+# BUILD AND RUN
+# $(1) is the folder, $(2) the root of the sources, $(3) more files and $(4) more Verilator options.
+define late_build
+	@mkdir -p $(1)
+	@rm -rf $(1)/obj
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(ECO_JOBS) \
+		--top-module $(BENCH_TOP) -Mdir $(1)/obj -o $(BENCH_TOP) $(4) \
+		$(2)/rtl/tmem_pkg.sv $$(LC_ALL=C ls $(2)/rtl/*.sv | grep -v '/tmem_pkg\.sv$$') \
+		macros/fakeram_256x128.v macros/fakeregfile_64x64.v $(BENCH_CELLS) \
+		$(addprefix $(2)/,$(BENCH_FILES)) $(3) > $(1)/build.log 2>&1 \
+		|| { tail -40 $(1)/build.log; exit 1; }
+endef
+
+# $(1) is the folder and $(2) the runs, as in BENCH_RUNS. $(3) is added to every run's plusargs.
+define late_runs
+	@failed=0; \
+	for run in $(2); do \
+		log=$(1)/$$run.log; \
+		$(1)/obj/$(BENCH_TOP) +$${run//,/ +} $(3) +period_ns=1 > $$log 2>&1 || true; \
+		result=$$(grep -v '^- ' $$log | tail -1 || true); \
+		echo "$$run: $$result $$(grep '^FIGURE' $$log | grep -v '^FIGURE cycles' | cut -d' ' -f2- | paste -sd' ' || true)"; \
+		[ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+endef
+
+figure_of = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3 }' $(1))
+
+# FROZEN RTL
+# The twelve runs with the monitor bound, each failing if a load waits with its column complete in a write-back
+# entry, and the forced cases of +test=late, which expect the hold.
+.PHONY: late-frozen late-fault
+late-frozen:
+	$(call late_build,$(ECO_DIR)/frozen,.,$(LATE_MONITOR))
+	$(call late_runs,$(ECO_DIR)/frozen,$(LATE_RUNS))
+
+# With +late_fault the monitor withholds quadrant 0's write in windows the bench does not know of, which stands
+# for a slower write arbitration. The hazards run must then fail on the complete-column check.
+late-fault: late-frozen
+	$(ECO_DIR)/frozen/obj/$(BENCH_TOP) +test=hazards +late_fault +period_ns=1 \
+		> $(ECO_DIR)/frozen/fault.log 2>&1 || true
+	! grep -q '^BENCH PASS' $(ECO_DIR)/frozen/fault.log
+	grep -q 'with its column complete in a write-back entry' $(ECO_DIR)/frozen/fault.log
+	@grep '^FIGURE' $(ECO_DIR)/frozen/fault.log
+	@echo "late-fault: the planted late write was caught"
+
+# PATCHED COPY
+.PHONY: eco eco-src eco-bench eco-late eco-coverage
+eco: eco-bench eco-late eco-coverage
+
+eco-src:
+	@test -n "$(ECO_PATCHES)" || { echo "ECO FAIL: no patch in eco/"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/doc
+	cp -r rtl tb model $(ECO_SRC)/
+	cp doc/specification.rst $(ECO_SRC)/doc/
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
+			|| { echo "ECO FAIL: $$patch does not apply"; exit 1; }; \
+	done
+	@! find $(ECO_SRC) -name '*.rej' | grep -q .
+
+# The bench's twelve runs as sign-off runs them, without the monitor.
+eco-bench: eco-src
+	$(call late_build,$(ECO_DIR)/bench,$(ECO_SRC))
+	$(call late_runs,$(ECO_DIR)/bench,$(BENCH_RUNS))
+
+# With the monitor: the twelve runs must take exactly the cycles that they take on the frozen RTL, since the
+# copy never fires there, and the forced cases expect the copy within the goal.
+eco-late: eco-src late-frozen
+	$(call late_build,$(ECO_DIR)/late,$(ECO_SRC),$(ECO_SRC)/$(LATE_MONITOR))
+	$(call late_runs,$(ECO_DIR)/late,$(LATE_RUNS))
+	@for run in $(BENCH_RUNS); do \
+		frozen=$(call figure_of,$(ECO_DIR)/frozen/$$run.log,cycles); \
+		patched=$(call figure_of,$(ECO_DIR)/late/$$run.log,cycles); \
+		[ -n "$$frozen" ] && [ "$$frozen" = "$$patched" ] \
+			|| { echo "ECO FAIL: $$run takes $$patched cycles against $$frozen on the frozen RTL"; exit 1; }; \
+	done
+	@echo "eco-late: the twelve runs take the frozen RTL's cycles"
+	@late=$(call figure_of,$(ECO_DIR)/late/test=late.log,late_load_cycles); \
+	[ -n "$$late" ] && [ "$$late" -le $(ECO_LATE_LOAD_GOAL) ] \
+		|| { echo "ECO FAIL: late_load_cycles $$late against at most $(ECO_LATE_LOAD_GOAL)"; exit 1; }; \
+	echo "eco-late: late_load_cycles $$late, goal at most $(ECO_LATE_LOAD_GOAL)"
+
+# Line and branch coverage of the quadrant's RTL from Verilator's own counters. The goal holds for the thirteen
+# runs. The twelve alone are what sign-off's bench reaches, since no run of it makes a copy, and are only shown.
+ECO_COVERAGE_GOAL := 90
+
+eco-coverage: eco-src
+	$(call late_build,$(ECO_DIR)/coverage,$(ECO_SRC),$(ECO_SRC)/$(LATE_MONITOR),--coverage-line)
+	@rm -f $(ECO_DIR)/coverage/*.dat
+	@for run in $(LATE_RUNS); do \
+		$(ECO_DIR)/coverage/obj/$(BENCH_TOP) +$${run//,/ +} +verilator+coverage+file+$(ECO_DIR)/coverage/$$run.dat \
+			+period_ns=1 > $(ECO_DIR)/coverage/$$run.log 2>&1 || true; \
+		[ "$$(grep -v '^- ' $(ECO_DIR)/coverage/$$run.log | tail -1 || true)" = "BENCH PASS" ] \
+			|| { echo "ECO FAIL: $$run did not pass with coverage"; exit 1; }; \
+	done
+	verilator_coverage --write-info $(ECO_DIR)/coverage/bench.info \
+		$(filter-out %/test=late.dat,$(LATE_RUNS:%=$(ECO_DIR)/coverage/%.dat))
+	python3 scripts/eco_coverage.py --goal 0 --info $(ECO_DIR)/coverage/bench.info $(ECO_SRC)/rtl/tmem_quadrant*.sv \
+		> $(ECO_DIR)/coverage/bench.txt
+	@grep '^FIGURE' $(ECO_DIR)/coverage/bench.txt | sed 's/^/twelve runs: /'
+	verilator_coverage --write-info $(ECO_DIR)/coverage/all.info $(LATE_RUNS:%=$(ECO_DIR)/coverage/%.dat)
+	python3 scripts/eco_coverage.py --goal $(ECO_COVERAGE_GOAL) --info $(ECO_DIR)/coverage/all.info \
+		$(ECO_SRC)/rtl/tmem_quadrant*.sv > $(ECO_DIR)/coverage/all.txt || { cat $(ECO_DIR)/coverage/all.txt; exit 1; }
+	@cat $(ECO_DIR)/coverage/all.txt
+
+# PLANTED FAULTS
+# Each fault copies the sources, changes one file in one place, runs one test and must fail with its message.
+# The first three are faults of the frozen RTL that the monitor's rules must catch, the rest broken versions of
+# the copy that the forced cases must catch.
+LATE_FAULTS := admission passed_kept passed_early
+ECO_FAULTS := write_pointer idle_candidate step_candidate jump_candidate tag_alone copy_from_held
+
+fault_file_admission := tmem_quadrant_writeback.sv
+fault_sed_admission := s/write_request [?] (4.d12) : 4.d8/\1/
+fault_test_admission := late
+fault_says_admission := lands in full entry
+
+fault_file_passed_kept := tmem_quadrant_writeback.sv
+fault_sed_passed_kept := /entry_passed\[write_entry\] <= 1.b0;/d
+fault_test_passed_kept := hazards
+fault_says_passed_kept := passed but not full
+
+fault_file_passed_early := tmem_quadrant_mma_queue.sv
+fault_sed_passed_early := s/(check_passed\[slot\] = )entry_walked/\11 || entry_walked/
+fault_test_passed_early := late
+fault_says_passed_early := both write-back entries hold column
+
+fault_file_write_pointer := tmem_quadrant.sv
+fault_sed_write_pointer := s/\.copy_entry      \(load_hit_entry\)/.copy_entry      (write_entry)/
+fault_file_idle_candidate := tmem_quadrant_bypass.sv
+fault_sed_idle_candidate := s/candidate\[0\] = load_column;/candidate[0] = u_load_queue.load_position;/
+fault_file_step_candidate := tmem_quadrant_bypass.sv
+fault_sed_step_candidate := s/candidate_(hit|entry)\[[12]\]/candidate_\1[0]/
+fault_file_jump_candidate := tmem_quadrant_bypass.sv
+fault_sed_jump_candidate := s/candidate_(hit|entry)\[2\]/candidate_\1[1]/
+fault_file_tag_alone := tmem_quadrant_bypass.sv
+fault_sed_tag_alone := s/entry_passed\[[01]\] && entry_column/entry_column/; s/ && entry_passed\[load_hit_entry\]//
+fault_file_copy_from_held := tmem_quadrant_slice.sv
+fault_sed_copy_from_held := s/copy_from\[([01])\] <= copy_valid && (!?copy_entry);/if (copy_valid) copy_from[\1] <= \2;/
+$(foreach fault,$(ECO_FAULTS),$(eval fault_test_$(fault) := late)$(eval fault_says_$(fault) := BENCH FAIL cycle))
+
+# $(1) is the fault and $(2) the root of the sources it changes.
+define fault_steps
+	rm -rf $(ECO_DIR)/fault/$(1)
+	mkdir -p $(ECO_DIR)/fault/$(1)
+	cp -r $(2)/rtl $(2)/tb $(2)/model $(ECO_DIR)/fault/$(1)/
+	sed -i -E '$(fault_sed_$(1))' $(ECO_DIR)/fault/$(1)/rtl/$(fault_file_$(1))
+	! cmp -s $(2)/rtl/$(fault_file_$(1)) $(ECO_DIR)/fault/$(1)/rtl/$(fault_file_$(1))
+	$(call late_build,$(ECO_DIR)/fault/$(1),$(ECO_DIR)/fault/$(1),$(ECO_DIR)/fault/$(1)/$(LATE_MONITOR))
+	$(ECO_DIR)/fault/$(1)/obj/$(BENCH_TOP) +test=$(fault_test_$(1)) +period_ns=1 \
+		> $(ECO_DIR)/fault/$(1)/run.log 2>&1 || true
+	! grep -q '^BENCH PASS' $(ECO_DIR)/fault/$(1)/run.log
+	grep -m 2 '$(fault_says_$(1))' $(ECO_DIR)/fault/$(1)/run.log
+	@echo "fault $(1): caught"
+endef
+
+.PHONY: late-faults eco-faults
+late-faults: late-fault $(LATE_FAULTS:%=late-fault-%)
+eco-faults: $(ECO_FAULTS:%=eco-fault-%)
+
+$(foreach fault,$(LATE_FAULTS),$(eval late-fault-$(fault): ; $$(call fault_steps,$(fault),.)))
+$(foreach fault,$(ECO_FAULTS),$(eval eco-fault-$(fault): eco-src ; $$(call fault_steps,$(fault),$(ECO_SRC))))
