@@ -272,7 +272,9 @@ in ``runs/``.
        (``make late-frozen``, ``make eco-late``), which fails under
        ``make late-fault``. ``+test=late`` on the frozen and patched RTL,
        with ``late_load_cycles`` 47 and 13 against the goal of 13. The
-       pipeline model's ``pipeline-withheld`` variant, planned.
+       pipeline model's ``pipeline`` run (no load held with its column
+       complete) and its ``pipeline-withheld`` variant (clean with the copy,
+       failing as ``pipeline-withheld-frozen`` without it), ``make model``.
    * - E2
      - A wrong copy (of the entry at the write pointer, or of an entry
        before its beat 3) runs clean in the pipeline model, which never
@@ -287,8 +289,9 @@ in ``runs/``.
      - ``make eco-faults`` (write pointer, candidate at an idle sequencer,
        step and jump candidates, tag alone, ``copy_from`` held), each
        failing ``+test=late``. ``pipeline-bypass-write-pointer``,
-       ``pipeline-bypass-candidate`` and ``messages-bypass-incomplete``,
-       planned. Mutants of the patched modules, planned.
+       ``pipeline-bypass-candidate``, ``pipeline-bypass-candidate-step`` and
+       ``messages-bypass-incomplete`` fail in ``make model``. Mutants of the
+       patched modules, planned.
    * - E3
      - Entry A holds column 4 and B column 5, and a LOAD of 5 hits B. The
        slice's only 128-bit select of a write-back entry follows the write

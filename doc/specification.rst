@@ -1535,8 +1535,8 @@ The ordering models get the copy before the patch's RTL is written:
 
 - The pipeline model reports a load held with its column complete in the
   buffer as an error, and its design run must stay clean. A variant
-  (``pipeline-withheld``) lets the environment refuse the write slot for a
-  bounded number of cycles in a run, with the copy in place. It keeps the
+  (``pipeline-withheld``) lets the environment refuse the write slot once
+  in a run, for any number of cycles, with the copy in place. It keeps the
   two entries as slots, as the RTL does, each with its tag, beat count and
   full flag, the tag kept after the write, and it keeps the registered hit
   and index. A copied column carries its source's column as well as its
