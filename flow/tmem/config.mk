@@ -49,7 +49,6 @@ export HOLD_BUFFER_PERCENT = 60
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = flow/tmem/route.tcl
 # Detailed routing ends after its eighth iteration (iterations 0 to 7; the router counts the last one named).
 # In run 29 the ninth left 99 markers, and the tenth (the first on stubborn tiles) grew to 24 GB before the
 # machine stopped it. In run 40 iteration 8 was the first on stubborn tiles: it grew past 39 GB in 13 minutes
