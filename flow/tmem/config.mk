@@ -49,6 +49,12 @@ export HOLD_BUFFER_PERCENT = 60
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = flow/tmem/route.tcl
+# Global route ends without the flow's repair. Its incremental route after the timing repair took over 55
+# minutes (run 46, stopped), while the repair had only 59 cells to resize and 7 hold buffers to add. The
+# misses that it would mend (setup -27 ps with the 15 ps margin, at the partition inputs) are left to the
+# repair on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing ends after its eighth iteration (iterations 0 to 7; the router counts the last one named).
 # In run 29 the ninth left 99 markers, and the tenth (the first on stubborn tiles) grew to 24 GB before the
 # machine stopped it. In run 40 iteration 8 was the first on stubborn tiles: it grew past 39 GB in 13 minutes
