@@ -44,3 +44,10 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 44,tmem_issue,"repair of run 38's routed database again, clock gates no further than LVT: 24 swaps (flow setup +8.94 ps, hold +2.93 ps), no new route; final, GDS and views; sign-off PASS, 28 passed (setup +3.6 ps SS on an output, hold +2.9 ps FF, port-register skew 49.5 ps against 50)",13449,14128,2016.1,30.7,3.6,0.0,2.9,0.00,0,fourth_pass.rst
 42,tmem,"detailed route again from run 40's global route to iteration 7 (56 markers, 52 at supply shapes; about 1 h 40 min at 7 threads); flow extraction setup +29.8 ps, hold -29.1 ps at partition inputs; repair by 400 swaps left hold -20.2 ps and began a whole new route, stopped; repair again without a new route",16564,20361,3463.6,,29.8,,-20.2,0.00,56,fourth_pass.rst
 45,tmem,"run 42 finished: final and GDS without a new route (50 supply via stacks out, 400 swaps, flow hold -20.2 ps); whole sign-off run: FAIL, 19 passed (crossings, macros, grid, routing, ir, drc with 41,205 V6 grid-via spacings, slack, clocks, electrical, constrained, record failed; LVS passes); scan shift on the final netlists passes",16564,20361,3463.6,,29.8,,-20.2,0.00,3,fourth_pass.rst
+46,tmem,"rebuilt from synthesis on the partitions' views of runs 41 and 44 written again (new abstracts without implant obstructions, insertion from the routed partitions), new grid and clocking; tree 14,903 hold buffers (flow setup +22 ps, hold +13 ps after the tree's repair); global route with repair: incremental route after the repair did not finish in 55 minutes, stopped; no result kept",,,,,22,,13,,,fifth_pass.rst
+47,tmem,"global route again from run 46's tree with clock nets on M4 and above: hold -66 ps in the global route's parasitics at the strip's registers, repair not converging; stopped; no result kept",,,,,,,-66,,,fifth_pass.rst
+48,tmem,"global route again with clock nets left free: hold -69 ps in the global route's parasitics; stopped; no result kept",,,,,,,-69,,,fifth_pass.rst
+49,tmem,"global route with clock nets on M5 and above and no repair: setup -97.6 ps, hold -57.6 ps in the global route's parasitics (own scratch timing, paths not read); detailed route started and lost when the machine was shut down; no result kept",,,,,-97.6,,-57.6,,,fifth_pass.rst
+50,tmem_quadrant,"rebuilt from synthesis to views at 8 threads on a new machine (detailed route 0 markers, 51 min); repair by threshold swaps as in run 41 (setup +3.46 ps, hold +2.07 ps, flow), no new route; sign-off PASS, 29 passed (setup +10.5 ps SS, hold +1.3 ps FF): run 41 repeated",29277,,5580.8,,10.5,0.0,1.3,,0,fifth_pass.rst
+51,tmem_issue,"rebuilt from synthesis to views at 8 threads on a new machine (detailed route 10 markers, 42 min, taken out with their supply via stacks); repair by threshold swaps as in run 44 (setup +8.94 ps, hold +2.93 ps, flow), no new route; sign-off PASS, 29 passed (setup +3.6 ps SS, hold +2.9 ps FF): run 44 repeated",13446,,2370.3,30.7,3.6,0.0,2.9,,0,fifth_pass.rst
+52,tmem,"rebuilt from synthesis on runs 50 and 51's views to global route at 8 threads: tree 14,903 hold buffers as in run 46, global route without repair finished (283 s); timing at global route not yet read; no detailed route",,,,,,,,,,fifth_pass.rst

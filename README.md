@@ -14,31 +14,26 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 ![Quadrant after routing](runs/tmem_quadrant_routed.png)
 
 The design is **not signed off** as a whole: both partitions are, the top
-is not. The quadrant's whole sign-off run reads **SIGNOFF PASS, 28 checks
-passed** (run 41), and so does the issue partition's (run 44), each on its
-rebuilt, routed database after a repair on that database by threshold
-swaps alone, with no new route (`runs/fourth_pass.rst`). Run 41 used the
-flow of commit `e0d8159` and run 44 that of `d1e6bb8`, both with RTL
-`fb2caf6`; the one rule added between them (clock gates go no further than
-LVT) changes no swap that run 41 kept. The top is routed, has its GDS and
-its first whole sign-off run (run 45 on run 42's route, flow of commit
-`00f3f4a` less the final report's supply fix): SIGNOFF FAIL, 19 checks
-passed, LVS among them; it fails chiefly on hold
-from its write-back port registers into the quadrants (-20.2 ps at FF, 402
-endpoints), shift-mode hold at the register port's synchronizers, clock
-slew on the register port's gated clocks, port-register skew and V6 spacing in its grid's via arrays; every
-miss is a row of `signoff/pending` with its figure and cause. The scan
-shift through the final netlists of all three levels passes. Every level
-was built again from the committed files after the machine that held the
-build was replaced (runs 34 to 37, `runs/third_pass.rst`). Figures name
-their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`) passed on
-a clean clone of commit `bf5af2e` with an empty HOME: 8 passed, 0 failed.
+is not. Every level was rebuilt from the committed files on a new machine
+(`runs/fifth_pass.rst`). The quadrant's whole sign-off run reads **SIGNOFF
+PASS, 29 checks passed** (run 50), and so does the issue partition's (run
+51). Both repeat their earlier signed-off runs 41 and 44 exactly (the same
+swaps, slacks and figures), with the flow of commit `fd8128b`. The top's
+new grid, clocking and constraints are built to global route (run 52) and
+not yet routed. Its last whole sign-off run is still run 45 (on run 42's
+route, flow of commit `00f3f4a`): SIGNOFF FAIL, 19 checks passed, LVS
+among them. The top's figures in the table below are from that run. Every
+miss of it is a row of `signoff/pending` with its figure and cause, and
+the new top answers each one by design (grid, tree, shift constraints)
+but has not been measured. Figures name their run in `runs/runs.csv`.
+`.ci/run` (which calls `make ci`) passed on a clean clone of commit
+`bf5af2e` with an empty HOME: 8 passed, 0 failed.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +10.5 ps; issue partition +3.6 ps (an output), +12.3 ps between registers; top met at SS | sign-off runs 41, 44 and 45 |
+| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +10.5 ps; issue partition +3.6 ps (an output), +12.3 ps between registers; top met at SS | sign-off runs 41 (50), 44 (51) and 45 |
 | hold at SS and FF, routed | slack at least 0 | quadrant +1.3 ps at FF; issue partition +2.9 ps at FF; **top -20.2 ps at FF** (402 endpoints into the quadrants' write-back inputs) and -9.2 ps at SS | runs 41, 44 and 45 |
 | scan shift, 100 MHz | met | quadrant +7.51 ns setup, issue partition +7.17 ns, hold as in func; **top shift-mode hold -461 ps at SS** at the register port's synchronizers; the top's 24 chains shift clean through the final netlists of all three levels | runs 41, 44 and 45; `make scanshift` |
 | accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
