@@ -90,8 +90,39 @@ This also settles the repair stamps that were out of date against the later
 
 The top (run 52) was rebuilt to global route on those views. Its tree
 repeats run 46 (14,903 hold buffers), and global route without repair
-finished in 283 s. Its timing at global route has not yet been read, and
-no detailed route was started.
+finished in 283 s. Our own timing on its global route's parasitics (both
+corners, flow SDC) reads what run 49 read, and this time the paths were
+read::
+
+  worst slack max -97.59
+  worst slack min -57.65
+  tns max -6775.54
+
+- Setup. Every path below zero starts at ``scan_en`` and ends at the
+  write-back port registers (``u_tc_wb_q2/inner_data[99]``). The flow's SDC
+  leaves the scan enable free at 1 GHz, so that shift paths get hold
+  repair, and gives it the whole cycle, which its buffer tree to every scan
+  flop overruns in the global route's parasitics. Sign-off holds it at 0 in func mode and times it at 100 MHz in
+  shift, so this miss exists only in the flow, but the flow's setup repair
+  spends its effort there.
+- Hold. The worst paths run from ``u_tc_wb_q2`` into ``u_quadrant2``'s
+  ``tc_wb_data`` pins at FF. The quadrant's clock pin arrives late because
+  one buffer of its feed chain, ``clkbuf_feed_20``, takes 108.3 ps against
+  about 27 ps for its neighbours. The net into it, from ``clkbuf_feed_19``
+  at (248.2, 182.5) um in the channel to ``clkbuf_feed_20`` at
+  (308.4, 196.3) um in the north strip, is 74 um apart but has about
+  280 um of guides (M5 117, M6 65, M7 96 um). Clock nets are held to M5 and
+  above, the quadrants block M1 to M6, so the only horizontal layer left is
+  M6 in the north strip, which the partitions' pin wires crowd, and the
+  router detours.
+
+Fix for the next run: the feed chain turns the corner at a buffer placed
+at the channel's mouth, so that each hop runs on one layer direction (M5
+up the channel, M6 along the strip), and the flow's SDC gives
+``scan_en`` two cycles in the flow (it changes only between shifts at
+100 MHz, which shift mode times), with its reason, so that setup repair
+at global route works on real paths. Neither was built in this
+session.
 
 Not run yet: the top's detailed route, repair, final stage and sign-off,
 flat timing, the IR split and the clock report on the new top.

@@ -50,4 +50,4 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 49,tmem,"global route with clock nets on M5 and above and no repair: setup -97.6 ps, hold -57.6 ps in the global route's parasitics (own scratch timing, paths not read); detailed route started and lost when the machine was shut down; no result kept",,,,,-97.6,,-57.6,,,fifth_pass.rst
 50,tmem_quadrant,"rebuilt from synthesis to views at 8 threads on a new machine (detailed route 0 markers, 51 min); repair by threshold swaps as in run 41 (setup +3.46 ps, hold +2.07 ps, flow), no new route; sign-off PASS, 29 passed (setup +10.5 ps SS, hold +1.3 ps FF): run 41 repeated",29277,,5580.8,,10.5,0.0,1.3,,0,fifth_pass.rst
 51,tmem_issue,"rebuilt from synthesis to views at 8 threads on a new machine (detailed route 10 markers, 42 min, taken out with their supply via stacks); repair by threshold swaps as in run 44 (setup +8.94 ps, hold +2.93 ps, flow), no new route; sign-off PASS, 29 passed (setup +3.6 ps SS, hold +2.9 ps FF): run 44 repeated",13446,,2370.3,30.7,3.6,0.0,2.9,,0,fifth_pass.rst
-52,tmem,"rebuilt from synthesis on runs 50 and 51's views to global route at 8 threads: tree 14,903 hold buffers as in run 46, global route without repair finished (283 s); timing at global route not yet read; no detailed route",,,,,,,,,,fifth_pass.rst
+52,tmem,"rebuilt from synthesis on runs 50 and 51's views to global route at 8 threads: tree 14,903 hold buffers as in run 46, global route without repair finished (283 s); own timing on its parasitics setup -97.6 ps (scan_en, flow only), hold -57.6 ps (feed chain detour to u_quadrant2's clock pin); no detailed route",,,,,-97.6,-6775.5,-57.6,,,fifth_pass.rst
