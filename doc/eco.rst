@@ -1,0 +1,207 @@
+Late change on the routed quadrant
+==================================
+
+The late change (see the specification, Late change, designed in) is applied
+to the closed quadrant as an ECO on its routed database. The database is
+never rebuilt. The frozen RTL, scripts and database stay as they are, and
+the ECO writes only under ``build/flow/tmem_quadrant_eco``. The four quadrant
+instances at the top take the result through one new abstract and one
+Liberty view per corner.
+
+Starting database
+-----------------
+
+We start from ``6_final.odb`` of the closed quadrant rather than
+``5_route.odb``. It is the database that the quadrant's sign-off judged and
+the one its GDS and views were written from, so the ``[frozen]`` comparison
+counts added and removed cells against exactly what was signed off. The two
+differ only by the final report's ``global_connect``. The ASAP7 platform has
+no metal fill, so no fill shapes have to be taken out. The standard-cell
+fillers are removed before placement and placed again at the end.
+
+Steps
+-----
+
+Each step is a make target. Its stamp is rewritten when the content of its
+scripts, settings or frozen inputs changes, as in the frozen levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - target
+     - database
+     - work
+   * - ``eco-synth``
+     - ``1_synth.odb``
+     - The patched copy of the quadrant's RTL (``make eco-src``) is
+       synthesized by ORFS with the frozen quadrant's settings and cell
+       selection.
+   * - ``eco-netlist``
+     - ``1_netlist.odb``
+     - The patched netlist is compared with the frozen synthesis register by
+       register. Changed cones and new registers are built into the closed
+       database, and the cells of the old cones that drive nothing afterwards
+       are removed.
+   * - ``eco-place``
+     - ``2_place.odb``
+     - Fillers are removed, every frozen cell is locked, the new cells are
+       legalized into free sites, the new nets are buffered, and the locks
+       are released.
+   * - ``eco-grt``
+     - ``3_grt.odb``
+     - Every signal net loses its wires and is routed globally. Overflow
+       stops the step, and timing on global-route parasitics is recorded.
+   * - ``eco-route``
+     - ``4_route.odb``
+     - A whole detailed route on the kept global route, with antenna repair.
+   * - ``eco-repair``
+     - ``5_repair.odb``
+     - Routed parasitics are extracted in a session of their own, then the
+       misses are repaired by threshold swaps only.
+   * - ``eco-final``
+     - ``6_final.odb``
+     - Fillers, supply connections, DEF, netlist, SPEF, final timing, GDS and
+       a picture.
+   * - ``eco-views``
+     - views
+     - The abstract LEF and one Liberty file per corner, each corner in a
+       session of its own and without driving cells.
+
+``make eco-report`` prints the comparison, the cells, the free area and the
+timing of every step. ``make eco-except`` writes the ``[frozen]`` table of
+the ECO's sign-off configuration from the lists of added and removed cells,
+and ``make eco-signoff`` runs that configuration.
+
+Comparison and edits
+--------------------
+
+Register names match between the two netlists, and gate and net names do
+not. Every endpoint (an input of a register, clock gate or macro, or an
+output port) is given a structural signature: the cell and pin that drive
+its net over the signatures of that cell's inputs, down to ports and
+registers. Synthesis maps a changed module anew, so many cones that the
+patch leaves alone come out with another structure. Those are also
+simulated on 4,096 random patterns with the cells' Liberty functions, and an
+endpoint whose values agree is left alone. The equivalence check of the
+ECO's sign-off then proves every endpoint.
+
+A changed cone is built from the patched netlist. Its leaves are found in
+the database by name: ports, registers and macro pins. A gate of the cone
+whose signature exists in the frozen synthesis is reused when the database
+still holds that gate with its function, since resizing and threshold swaps
+keep the function. Every other gate is created under the name
+``eco_<patched name>``. The changed pins are then rewired, together with the
+copies of a clock gate that the frozen flow split (``*_splitN``).
+
+New registers become the scan flop of their drive and threshold (SDFH, as
+in the frozen scan swap), keep their RTL names and get ``scan_en``. Each
+takes the clock net of the nearest frozen register that had the same clock
+source in the frozen synthesis, and enters that register's scan chain just
+ahead of it. No chain changes clock or length by more than its new flops.
+
+The stage stops with an error if the patch removes a register, changes an
+output port or the clock of a frozen register, since none of these is
+needed by the late change and none is handled.
+
+Result of the comparison and placement
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - registers, frozen and patched synthesis
+     - 7,483 and 7,501
+   * - changed endpoints
+     - 2,078 (2,048 ``load_word`` bits, load sequencer, pending lookahead and
+       register-load stream)
+   * - endpoints of other structure with equal values
+     - 2,143
+   * - new registers
+     - 18 (``copy_from`` in each slice, ``load_hit`` and ``load_hit_entry``)
+   * - cells added
+     - 4,598, 498.8 um2, with 7 buffers on new nets
+   * - frozen gates reused in new cones
+     - 1,349
+   * - cells removed
+     - 1,411
+   * - free area of the core after removal
+     - 4,393.5 um2 (20.7%)
+   * - new area against the free area
+     - 11.4%
+   * - largest move from the estimated place
+     - 10.5 um
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - parasitics
+     - setup WNS
+     - hold WNS
+   * - closed quadrant
+     - extracted
+     - +3.5 ps
+     - +2.1 ps
+   * - ECO placed
+     - placement estimate
+     - -137.7 ps (TNS -489.6 ps)
+     - -7.6 ps (TNS -74.9 ps)
+
+The placement figures rest on estimated wires for every net, including the
+frozen ones, so they are not comparable with the extracted start. The
+global-route and routed figures are written to ``eco_timing.rpt`` by their
+steps.
+
+The first global route of the ECO did not converge. The frozen quadrant's
+global route removed its overflow in 20 seconds. The ECO's ran three rounds
+of 30 extra iterations, each after the router gave up the non-default rule
+of one more clock net (``clk``, ``clknet_0_clk_regs`` and
+``clknet_0_u_load_stream/data_clock_split11``), and still held overflow
+after 51 minutes, when it was stopped. No global-route timing, detailed
+route, repair, final database or view of the ECO exists yet.
+
+The likely cause is local. Each slice gains 256 three-input selects beside
+its ``load_word`` registers, fed from the write-back registers of both
+entries, in a slice channel that the frozen route already filled, while the
+core as a whole has 20.7% free. The next attempts are to spread the new
+cells with cell padding in the legalization, and to rip up only the nets of
+new and touched cells with an incremental global route instead of every
+net.
+
+Weaknesses
+----------
+
+- An endpoint taken as unchanged on the strength of the random patterns is
+  proved only by the sign-off's equivalence check.
+- The whole route takes about 50 minutes at 8 threads and peaked at 14.7 GB
+  in the frozen route.
+- Repair is by threshold swaps alone. A setup miss that the swaps leave
+  needs a buffer and a new route.
+
+Top after the ECO
+-----------------
+
+The top's ECO takes the ECO quadrant's abstract and views in all four
+placements, with no new floorplan or grid. Its step must:
+
+- read the closed top's ``6_final.odb`` and replace the master of the four
+  quadrant instances by the ECO abstract, which has the same outline and
+  pins, so every placement, orientation and top wire stays,
+- check that the abstract's pins and obstructions still clear the top's
+  wires over the quadrants,
+- read the ECO quadrant's Liberty per corner with the routed parasitics of
+  the top, and repair the boundary's hold by threshold swaps and, only
+  where swaps fall short, by buffers outside the quadrants with an
+  incremental route of the touched nets,
+- write the top's final database, GDS (with the ECO quadrant's GDS), SPEF
+  and netlist under ``build/tmem_eco``.
+
+Its sign-off configuration reads the ECO quadrant's views and GDS, keeps the
+closed top's ports, pins, pin order, outline and placement, and includes the
+same locked limits and power sources.

@@ -1,0 +1,109 @@
+source flow/tmem_quadrant_eco/load.tcl
+eco_load $::env(RESULTS_DIR)/1_netlist.odb
+set block [ord::get_db_block]
+remove_fillers
+
+# FREE AREA
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] / 1e3 * [$core dy] / 1e3}]
+set added {}
+set channel [open $::env(RESULTS_DIR)/eco_added.txt]
+foreach name [split [string trim [read $channel]] \n] {
+  dict set added $name 1
+}
+close $channel
+set used 0.0
+set new_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] / 1e3 * [$master getHeight] / 1e3}]
+  if {[dict exists $added [$inst getName]]} {
+    set new_area [expr {$new_area + $area}]
+  } else {
+    set used [expr {$used + $area}]
+  }
+}
+set free [expr {$core_area - $used}]
+
+# LEGALIZATION
+# Every frozen cell is locked, so that only the new cells move into free sites.
+proc lock_frozen {} {
+  global block added
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+set locked [lock_frozen]
+set before {}
+foreach name [dict keys $added] {
+  dict set before $name [[$block findInst $name] getLocation]
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# NEW NETS
+# Synthesis leaves the copy selects with a fanout of 256 in each slice. Only the new nets are buffered and only
+# new cells resized: every frozen cell and net is held with dont_touch for the repair.
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {![dict exists $added [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![string match eco_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+set count_before [llength [$block getInsts]]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  } elseif {![dict exists $added [$inst getName]]} {
+    dict set added [$inst getName] 1
+    set master [$inst getMaster]
+    set new_area [expr {$new_area + [$master getWidth] / 1e3 * [$master getHeight] / 1e3}]
+  }
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set locked [lock_frozen]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# REPORT
+set moved 0
+set distance 0.0
+dict for {name location} $before {
+  lassign $location x y
+  lassign [[$block findInst $name] getLocation] nx ny
+  set d [expr {(abs($nx - $x) + abs($ny - $y)) / 1e3}]
+  set distance [expr {max($distance, $d)}]
+}
+set channel [open $::env(REPORTS_DIR)/eco_place.rpt w]
+puts $channel [format "core %.1f um2, frozen cells %.1f um2, free %.1f um2 (%.1f%% of the core)" $core_area $used \
+  $free [expr {100 * $free / $core_area}]]
+puts $channel [format "new cells %d, %.1f um2, %.1f%% of the free area (%d buffers from the repair of new nets)" \
+  [dict size $added] $new_area [expr {100 * $new_area / $free}] [expr {[llength [$block getInsts]] - $count_before}]]
+puts $channel [format "largest move from the estimated place %.1f um" $distance]
+puts $channel [format "utilization %.1f%% -> %.1f%%" [expr {100 * $used / $core_area}] \
+  [expr {100 * ($used + $new_area) / $core_area}]]
+close $channel
+set channel [open $::env(RESULTS_DIR)/eco_added.txt w]
+puts $channel [join [lsort [dict keys $added]] \n]
+close $channel
+eco_timing "placed, placement parasitics"
+orfs_write_db $::env(RESULTS_DIR)/2_place.odb

@@ -1,0 +1,184 @@
+# ECO ON THE CLOSED QUADRANT
+ECO_FLOW := tmem_quadrant_eco
+ECO_WORK := build/flow/$(ECO_FLOW)
+ECO_RESULTS := $(ECO_WORK)/results/asap7/tmem_quadrant/base
+ECO_STAMPS := $(ECO_WORK)/stamps
+ECO_FROZEN := $(call results,tmem_quadrant)
+ECO_QUADRANT_RTL := $(sort $(RTL_tmem_quadrant:rtl/%=$(ECO_SRC)/rtl/%) \
+	$(addprefix $(ECO_SRC)/,$(shell sed -n 's|^+++ b/\(rtl/tmem_quadrant[^[:space:]]*\.sv\).*|\1|p' eco/quadrant.patch)))
+
+orfs_eco = $(call orfs,$(ECO_FLOW),$(1)) CORNERS="slow fast" CLOCK_TREE_BUILT=1
+eco_run = $(call orfs_eco,$(DONT_USE)) run RUN_SCRIPT=flow/$(ECO_FLOW)/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+# SYNTHESIS
+$(ECO_STAMPS)/synth.sha: FORCE
+	$(call write_hash,$(RTL_tmem_quadrant) eco/quadrant.patch constraints/tmem_quadrant.sdc,$(call settings_upto,tmem_quadrant,FLOORPLAN),$(SYNTH_DONT_USE))
+
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sha
+	$(MAKE) --no-print-directory eco-src
+	$(call orfs,$(ECO_FLOW),$(SYNTH_DONT_USE)) VERILOG_FILES="$(ECO_QUADRANT_RTL)" \
+		do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+.PHONY: eco-synth
+eco-synth: $(ECO_STAMPS)/synth.done
+
+# NETLIST EDITS
+# The frozen database and the netlist it was built from are read, never written. Their content is hashed, since
+# build/ outlives checkouts and other runs may rebuild them.
+ECO_FROZEN_FILES := $(ECO_FROZEN)/6_final.odb $(ECO_FROZEN)/6_final.spef $(ECO_FROZEN)/1_synth.odb
+ECO_SETTINGS := cat flow/common.mk flow/tmem_quadrant/config.mk flow/$(ECO_FLOW)/config.mk
+
+$(ECO_STAMPS)/netlist.sha: FORCE
+	$(call write_hash,flow/$(ECO_FLOW)/netlist.tcl,$(ECO_SETTINGS); sha256sum $(ECO_FROZEN_FILES),$(DONT_USE))
+
+$(ECO_STAMPS)/netlist.done: $(ECO_STAMPS)/netlist.sha $(ECO_STAMPS)/synth.done
+	$(call eco_run,netlist,1_netlist) ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_START_SPEF=$(ECO_FROZEN)/6_final.spef \
+		ECO_PATCHED_SYNTH=$(ECO_RESULTS)/1_synth.odb
+	touch $@
+
+.PHONY: eco-netlist
+eco-netlist: $(ECO_STAMPS)/netlist.done
+
+# PLACEMENT
+$(ECO_STAMPS)/place.sha: FORCE
+	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/place.tcl,$(ECO_SETTINGS),$(DONT_USE))
+
+$(ECO_STAMPS)/place.done: $(ECO_STAMPS)/place.sha $(ECO_STAMPS)/netlist.done
+	$(call eco_run,place,2_place)
+	touch $@
+
+# GLOBAL ROUTE
+$(ECO_STAMPS)/grt.sha: FORCE
+	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/grt.tcl,$(ECO_SETTINGS),$(DONT_USE))
+
+$(ECO_STAMPS)/grt.done: $(ECO_STAMPS)/grt.sha $(ECO_STAMPS)/place.done
+	$(call eco_run,grt,3_grt)
+	touch $@
+
+.PHONY: eco-place eco-grt
+eco-place: $(ECO_STAMPS)/place.done
+eco-grt: $(ECO_STAMPS)/grt.done
+
+# DETAILED ROUTE
+# A whole route on the global route's guides. 3_grt.odb is kept, so 'make eco-route' restarts the route alone.
+$(ECO_STAMPS)/route.sha: FORCE
+	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/route.tcl,$(ECO_SETTINGS),$(DONT_USE))
+
+$(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sha $(ECO_STAMPS)/grt.done
+	$(call eco_run,route,4_route)
+	touch $@
+
+# THRESHOLD SWAPS
+# The routed timing is read in a session of its own, since extraction spoils the wires of the database in memory.
+$(ECO_STAMPS)/repair.sha: FORCE
+	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/extract.tcl flow/$(ECO_FLOW)/repair.tcl \
+		flow/lib/vt_swap.tcl flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
+
+$(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.sha $(ECO_STAMPS)/route.done
+	$(call eco_run,extract,4_extract)
+	$(call eco_run,repair,5_repair)
+	touch $@
+
+# FILL, REPORT AND GDS
+$(ECO_STAMPS)/final.sha: FORCE
+	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/final.tcl flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
+
+$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.sha $(ECO_STAMPS)/repair.done
+	$(call eco_run,final,6_final)
+	$(call orfs_eco,$(DONT_USE)) do-gds
+	$(PYTHON_EXE) flow/lib/image.py $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.png $(LEFS)
+	touch $@
+
+# VIEWS
+# One corner a session and no driving cell, as for the frozen views.
+$(ECO_STAMPS)/views.sha: FORCE
+	$(call write_hash,flow/lib/abstract.tcl constraints/tmem_quadrant.sdc,true,)
+
+$(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.sha $(ECO_STAMPS)/final.done
+	for corner in slow typical fast; do \
+		$(call orfs,$(ECO_FLOW),$(DONT_USE)) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+			VIEW_CORNER=$$corner; \
+	done
+	touch $@
+
+.PHONY: eco-route eco-repair eco-final eco-views eco-report
+eco-route: $(ECO_STAMPS)/route.done
+eco-repair: $(ECO_STAMPS)/repair.done
+eco-final: $(ECO_STAMPS)/final.done
+eco-views: $(ECO_STAMPS)/views.done
+
+# REPORT
+ECO_REPORTS := $(ECO_WORK)/reports/asap7/tmem_quadrant/base
+
+eco-report:
+	@test -s $(ECO_REPORTS)/eco_compare.rpt || { echo "ECO FAIL: no comparison report, run make eco-netlist"; exit 1; }
+	@head -6 $(ECO_REPORTS)/eco_compare.rpt
+	@head -5 $(ECO_REPORTS)/eco_cells.rpt
+	@cat $(ECO_REPORTS)/eco_place.rpt $(ECO_REPORTS)/eco_grt.rpt $(ECO_REPORTS)/eco_timing.rpt 2>/dev/null || true
+
+# FROZEN EXCEPTIONS
+# The [frozen] table of the ECO's sign-off configuration ends the file, and is written from the ECO's lists of
+# added and removed cells. Cells the ECO adds are named eco_*, except the new registers, which keep their RTL names.
+ECO_CONFIG := signoff/tmem_quadrant_eco.toml
+
+.PHONY: eco-except
+eco-except: $(ECO_STAMPS)/place.done
+	@test -s $(ECO_RESULTS)/eco_added.txt || { echo "ECO FAIL: no list of added cells"; exit 1; }
+	@test -e $(ECO_RESULTS)/eco_removed.txt || { echo "ECO FAIL: no list of removed cells"; exit 1; }
+	awk '{print} /make eco-except/ {exit}' $(ECO_CONFIG) > $(ECO_CONFIG).new
+	{ echo '[frozen]'; \
+	  echo 'start = "$(ECO_FROZEN)/6_final.odb"'; \
+	  echo 'keep = ["ports", "pins", "pin_order", "outline", "placement"]'; \
+	  echo 'reason = "Added: the patched input cones of the changed registers (eco_*), the new registers under their RTL names with their scan links, and the buffers of the new nets. Removed: gates and buffers of the old input cones, hold buffers among them, which drive nothing once the patched cones are connected."'; \
+	  echo 'except = ['; \
+	  echo '  "eco_*",'; \
+	  { grep -v '^eco_' $(ECO_RESULTS)/eco_added.txt || true; cut -f1 $(ECO_RESULTS)/eco_removed.txt; } \
+		| LC_ALL=C sort -u | sed 's/\\/\\\\/g; s/.*/  "&",/'; \
+	  echo ']'; } >> $(ECO_CONFIG).new
+	mv $(ECO_CONFIG).new $(ECO_CONFIG)
+	signoff validate $(ECO_CONFIG)
+
+# SIGN-OFF INPUTS
+build/tmem_quadrant_eco/synth.v: $(ECO_STAMPS)/synth.done
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/1_2_yosys.v $@
+
+build/tmem_quadrant_eco/final.odb build/tmem_quadrant_eco/final.gds: $(ECO_STAMPS)/final.done
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.odb build/tmem_quadrant_eco/final.odb
+	cp $(ECO_RESULTS)/6_final.gds build/tmem_quadrant_eco/final.gds
+
+.PHONY: eco-signoff
+eco-signoff: build/tmem_quadrant_eco/synth.v build/tmem_quadrant_eco/final.odb build/tmem_quadrant_eco/final.gds \
+		$(ECO_STAMPS)/views.done
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out build/signoff/tmem_quadrant_eco
+
+# FAULTS OF THE ECO STAGE
+# Each bad input in tests/cases/eco_flow must make its step fail with its message.
+ECO_FAULT_DIR := build/flow/$(ECO_FLOW)_fault
+
+# The frozen netlist given as the patched one: the comparison must find nothing to change.
+.PHONY: eco-flow-faults eco-flow-fault-unchanged eco-flow-fault-except
+eco-flow-faults: eco-flow-fault-unchanged eco-flow-fault-except
+
+eco-flow-fault-unchanged: $(ECO_STAMPS)/synth.done
+	rm -rf $(ECO_FAULT_DIR)
+	$(call orfs,$(ECO_FLOW),$(DONT_USE)) WORK_HOME=$(ECO_FAULT_DIR) CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+		run RUN_SCRIPT=flow/$(ECO_FLOW)/netlist.tcl RUN_LOG_NAME_STEM=1_netlist ECO_START_ODB=$(ECO_FROZEN)/6_final.odb \
+		ECO_START_SPEF=$(ECO_FROZEN)/6_final.spef $$(cat tests/cases/eco_flow/unchanged.env) \
+		> $(ECO_FAULT_DIR).log 2>&1 || true
+	! test -e $(ECO_FAULT_DIR)/results/asap7/tmem_quadrant/base/1_netlist.odb
+	grep 'FLW-0941.*does not differ' $(ECO_FAULT_DIR).log
+	@echo "eco-flow-fault-unchanged: caught"
+
+# An empty list of added cells: the exceptions must not be written.
+eco-flow-fault-except:
+	mkdir -p $(dir $(ECO_FAULT_DIR))
+	cp $(ECO_CONFIG) $(ECO_FAULT_DIR).toml
+	$(MAKE) --no-print-directory -o $(ECO_STAMPS)/place.done eco-except \
+		ECO_RESULTS=tests/cases/eco_flow/no_added_cells ECO_CONFIG=$(ECO_FAULT_DIR).toml > $(ECO_FAULT_DIR)_except.log 2>&1 || true
+	grep 'ECO FAIL: no list of added cells' $(ECO_FAULT_DIR)_except.log
+	cmp $(ECO_CONFIG) $(ECO_FAULT_DIR).toml
+	@echo "eco-flow-fault-except: caught"
