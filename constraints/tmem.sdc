@@ -77,6 +77,17 @@ if {$mode eq "shift"} {
         set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
     }
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    if {$mode eq "flow"} {
+        # scan_en spreads to every scan flop and clock gate of the die, a tree that takes about 1.1 ns at SS
+        # (run 52: -97.6 ps at 1 GHz with no input delay). It changes only between the modes: it rises a shift
+        # period (10 ns) ahead of the first shift edge, and it falls while both resets are asserted, from four
+        # cycles before to two cycles after (TMEM interface, Scan). A flop that sees the fall one cycle late takes
+        # SI where it would have taken its reset value, and takes its reset value in the cycle after, so two cycles
+        # suffice. Both sign-off modes hold scan_en constant, so this exception relaxes no path that sign-off
+        # times; it keeps the flow's setup repair off a tree that no mode times at speed. Hold stays at zero cycles.
+        set_multicycle_path 2 -setup -from [get_ports scan_en]
+        set_multicycle_path 1 -hold -from [get_ports scan_en]
+    }
 
     # The top's chain 3 holds only reg_clk flops, so its ports count from reg_clk.
     set clk_scan_in {}

@@ -201,8 +201,10 @@ the budget (0.4 ns for ``rst_n`` and 2.0 ns for ``reg_rst_n`` in func).
 Exceptions
 ----------
 
-Every exception sits in the SDC with its reason next to it. There is no
-multicycle path and no false path inside one clock.
+Every exception sits in the SDC with its reason next to it. Sign-off's modes
+have no multicycle path and no false path inside one clock. The flow's mode
+has three, none of which relaxes a path that a sign-off mode times; their
+proofs follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +229,26 @@ multicycle path and no false path inside one clock.
    * - ``set_false_path -hold`` on the same crossings
      - func
      - unrelated clocks have no hold relation
+   * - ``set_false_path -setup`` from ``scan_in`` and to ``scan_out``
+       (top)
+     - flow
+     - the tester drives and samples them only in shift, at 10 ns
+   * - ``set_multicycle_path 2 -setup`` (and ``1 -hold``) from ``scan_en``
+       (top)
+     - flow
+     - a mode pin whose tree spans the die, about 1.1 ns at SS (run 52)
+
+Proofs of the flow's exceptions inside one clock. Both sign-off modes hold
+``scan_en`` by case analysis, so no path from ``scan_en`` is timed there, and
+with ``scan_en`` at 0 (func) the scan inputs are not observed while with it at
+1 (shift) the clock is 10 ns. For ``scan_en`` itself, *TMEM interface*, Scan,
+fixes its two changes: it rises at least one shift period before the first
+shift edge, and it falls while ``rst_n`` and ``reg_rst_n`` are asserted, from
+four cycles before to two cycles after. A flop that sees the fall one cycle
+late takes its scan input where it would have taken its reset value, and takes
+the reset value one cycle later, while the resets still hold, so two cycles
+bound the tree without changing any state that leaves reset. Hold on all three
+stays at zero cycles.
 
 In the flow the crossings keep their hold check. With ``scan_en`` free, the
 held registers of one clock also feed scan inputs of the other, and those

@@ -413,4 +413,5 @@ with ``scan_en`` high. Chains 0 to 3 are the top's own, 4 to 7
 ``u_quadrant2`` and 20 to 23 ``u_quadrant3``. ``rst_n`` and ``reg_rst_n``
 must be asserted at least four cycles of their clocks before ``scan_en``
 falls and stay asserted for at least two cycles after it, so that no shifted
-state reaches a port in func mode. ``scan_en`` is low in func mode.
+state reaches a port in func mode. ``scan_en`` rises at least one shift
+period (10 ns) before the first shift edge. ``scan_en`` is low in func mode.

@@ -72,6 +72,14 @@ proc feed_chain {block master root_net from_x from_y pin} {
     set y [expr {$y + $::spacing}]
     set net [add_buffer $block $master $net $x $y]
   }
+  # A corner buffer at the channel's mouth, so that no hop turns: the last hop up the channel and the first along
+  # the strip each run in one direction. Without it the hop from the channel's last repeater to the strip's first
+  # ran 60 um east and 14 um north, and its route took a 280 um detour over M5 to M7 (run 52, 108 ps at FF
+  # against about 27 for a straight hop).
+  if {$y != $strip_y && abs($to_x - $x) > $::spacing} {
+    set y $strip_y
+    set net [add_buffer $block $master $net $x $y]
+  }
   set step [expr {$to_x > $x ? $::spacing : -$::spacing}]
   while {abs($to_x - $x) > $::spacing} {
     set x [expr {$x + $step}]
