@@ -134,6 +134,10 @@ on the machine, and Debian's `rumur` for `make model`.
 | `make final`, `make check` | every level to GDS, then the floorplan and SLVT checks |
 | `make signoff` | every level's whole sign-off run, then flat timing, the clock report, the IR split, the four-state and scan shift simulations and the checks; it fails if any of them fails |
 | `make fourstate`, `make scanshift`, `make flat-timing`, `make clock-report`, `make ir-split` | the project's own checks, one at a time |
+| `make eco-src`, `make eco-bench`, `make eco-late` | the late change's patched copy of RTL and testbench, its bench runs and the late-load case |
+| `make eco-synth`, `-netlist`, `-place`, `-grt`, `-route`, `-repair`, `-final`, `-views` | the late change as an ECO on the closed quadrant's routed database, stage by stage (`doc/eco.rst`) |
+| `make eco-except`, `make eco-signoff` | the ECO's `[frozen]` exceptions from its lists of added and removed cells, and its sign-off run |
+| `make handoff`, `make handoff-eco` | the hand-off views of every level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/handoff/`, for the closed and the ECO databases (`doc/integration.rst`) |
 
 `build/` holds every result and is never committed. A stage reruns when the
 content of its inputs changes. Detailed routing is the longest step: 2 h 06
