@@ -184,6 +184,102 @@ Weaknesses
 - Repair is by threshold swaps alone. A setup miss that the swaps leave
   needs a buffer and a new route.
 
+Checks of the patched copy
+--------------------------
+
+On 2026-12-22 we ran the front-end checks of the ECO's sign-off
+configuration on the patched copy, at three threads:
+
+.. code-block:: sh
+
+   make eco-src
+   signoff run signoff/tmem_quadrant_eco.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/eco-front-copy
+
+The first run (``--out build/signoff/eco-front``) had the late-change monitor
+as its extra bench. Lock, design, bench and coverage passed, and mutants
+failed before any mutant ran::
+
+   ERROR mutants      0 of 1 items passed, 106 s
+           error run: the bench does not build: %Error: build/eco/src/tb/tmem_tb_late.sv:69:17: Can't find definition of scope/variable: 'u_writeback'
+
+The mutants check builds every bench against a flattened netlist of the
+quadrant without internal names, so a monitor that forces
+``u_writeback.write_request`` cannot be bound there. The twelve runs of the
+main bench never make a copy, because the case is not reachable from the
+block's pins at the frozen latencies. We therefore added a quadrant bench
+(``tmem_quadrant_copy_tb``, in the testbench patch) and made it the extra
+bench. It drives the quadrant's own pins, where a LOAD can reach the
+quadrant before the bank write of its column and the write can lose its
+slot to a read. It checks every ``rf_ld`` beat, the outputs during a reset
+and ``done_kind`` and ``done_tag`` between dones. Its 1,040 cases make 62
+copies, and the sum of the load times after the last write-back beat must
+be exactly 12,059 cycles. Without the copy it is 12,094.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first run
+     - with the quadrant bench
+   * - lock, design
+     - pass
+     - pass
+   * - bench, twelve runs
+     - pass
+     - pass
+   * - coverage, lines and branches
+     - 100% and 100% (310 and 146)
+     - 100% and 100%
+   * - mutants, all
+     - error, bench does not build
+     - 29 of 30 (96.7%)
+   * - mutants, control
+     - error
+     - 19 of 20 (95%)
+
+The main bench alone catches 90% in both draws. The bench figures are
+unchanged: ``bench_cycles`` 1,724, ``bench_max_cycles`` 22,977,
+``read_latency_cycles`` 7, and 512 cycles for 128 columns on the slowest
+stream.
+
+Three mutants in the changed modules are caught by the quadrant bench
+alone. Mutant 8 was caught from its first version. Mutants 24 and 102
+survived that version, which had no reset cases or done checks, and are
+caught now:
+
+- 8, ``candidate_hit[0]`` inverted in ``tmem_quadrant_bypass``, by the data
+  and load-time checks,
+- 24, ``reset_n`` stuck at 1 in the gating of ``credit_mma``, by the reset
+  cases, which meet an MMA done in the first cycle of reset,
+- 102, ``mma_done`` stuck at 1 in the ``done_kind`` update, by the check that
+  ``done_kind`` and ``done_tag`` hold between dones.
+
+Two survivors remain, and both draws pass with them:
+
+- 26, the reset value of ``entry_owned[1]`` inverted in
+  ``tmem_quadrant_writeback``. It cannot be caught. ``entry_owned`` is
+  written in the cycle in which its entry is passed, and it is read only
+  with a write grant, which needs that entry passed.
+- 103, ``head_finished`` stuck at 1 in the flush clear of
+  ``tmem_quadrant_mma_queue``, which the patch does not change. No test was
+  written for it.
+
+The late-change monitor's forced cases are no longer in the configuration.
+They run in ``make eco-late``, which was not run for this note. In the
+first run's coverage build they passed with ``late_load_cycles`` 13.
+
+The goal ``bench_max_late_load_cycles`` (at most 13) is accepted by
+``signoff validate`` but never evaluated. The bench check runs the twelve
+main runs only, and no figure is taken from an extra bench. A run with
+``--only bench,goals --out build/signoff/eco-front-goals`` reported::
+
+   ERROR goals        0 of 2 items passed, 0 s
+           error bench_max_late_load_cycles: this run measured no figure bench_max_late_load_cycles
+
+The other item, ``die_area_um2``, has no figure without a layout. The goal
+is left in the configuration, so the ECO's full sign-off run will fail on it
+until it is moved to a check of our own with a row in the pending list.
+
 Top after the ECO
 -----------------
 

@@ -106,13 +106,14 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # LATE LOAD
-# The forced cases of the late-change monitor, which withholds a bank write so that a load meets its column
-# complete in a write-back entry. The monitor forces names inside the quadrant, so it runs on RTL alone.
+# Loads that meet their column complete in a write-back entry, driven at the quadrant's own pins, where the
+# bank write can lose its slot to a read. The forced cases of the late-change monitor are not listed here
+# because the monitor forces names inside the quadrant that the mutated netlist does not have. They run in
+# make eco-late, which also holds late_load_cycles to its goal.
 [[extra_bench]]
-top = "tmem_tb"
-files = ["build/eco/src/rtl/tmem_issue_fifo.sv", "build/eco/src/rtl/tmem_issue_alloc.sv", "build/eco/src/rtl/tmem_issue_barrier.sv", "build/eco/src/rtl/tmem_issue_credit.sv", "build/eco/src/rtl/tmem_regfile.sv", "build/eco/src/rtl/tmem_issue_queue.sv", "build/eco/src/rtl/tmem_issue_table.sv", "build/eco/src/rtl/tmem_issue.sv", "build/eco/src/rtl/tmem_port_in.sv", "build/eco/src/rtl/tmem_port_out.sv", "build/eco/src/rtl/tmem_sync.sv", "build/eco/src/rtl/tmem_regport.sv", "build/eco/src/rtl/tmem_reset_sync.sv", "build/eco/src/rtl/tmem.sv", "build/eco/src/tb/tmem_tb_pkg.sv", "build/eco/src/model/tmem_model.sv", "build/eco/src/tb/tmem_tc_writeback.sv", "build/eco/src/tb/tmem_tb.sv", "build/eco/src/tb/tmem_tb_late.sv"]
-inc = ["build/eco/src/tb"]
-plusargs = ["+test=late"]
+top = "tmem_quadrant_copy_tb"
+files = ["build/eco/src/tb/tmem_quadrant_copy_tb.sv"]
+plusargs = ["+test=copy"]
 
 # The ECO's goal: a load that meets its column complete in a write-back entry is served within 13 cycles.
 [[goal]]
