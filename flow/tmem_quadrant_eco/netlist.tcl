@@ -530,6 +530,9 @@ while {$queue ne {}} {
     }
   }
   lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+  foreach name $inputs {
+    dict set old_nets $name 1
+  }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   lappend queue {*}$inputs
@@ -570,6 +573,15 @@ close $channel
 set channel [open $::env(RESULTS_DIR)/eco_added.txt w]
 foreach inst $new_insts {
   puts $channel [$inst getName]
+}
+close $channel
+
+# Frozen nets that lost a pin keep wires to where it was, so the route takes them up again.
+set channel [open $::env(RESULTS_DIR)/eco_touched.txt w]
+foreach name [lsort [dict keys $old_nets]] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $channel $name
+  }
 }
 close $channel
 
