@@ -2,7 +2,7 @@
 # The top's registers lie mostly in the north strip, a line 536 um long. A tree over the whole die clocked them
 # 190 ps apart, so the top gets a trunk and a spine of its own: from a buffer at the clk port north through the
 # channel beside the issue partition to the die's centre line in the north strip, then a binary tree along the
-# strip with three levels of equal wires, which ends in eight taps 67 um apart. Every register and clock gate
+# strip with three levels of equal, repeated wires, which ends in eight taps 67 um apart. Every register and clock gate
 # of the strip joins the nearest tap, and the tree builder then builds only the local trees below the taps.
 # Registers away from the strip (register port, barrier slice, reset synchronizers) join regional taps fed from
 # the trunk. The partitions' pins are off this net here and are fed by flow/tmem/clock.tcl after the tree.
@@ -84,9 +84,17 @@ foreach level {1 2 3} {
   set next {}
   foreach entry $level_nets {
     lassign $entry input x
+    # Repeaters split each branch into hops of at most 60 um. The level-one branches ran 134 um unbuffered, and
+    # at global route the east one took 85 ps at FF against 60 with placement parasitics (run 53).
+    set hops [expr {int(ceil(double($half) / $step))}]
     foreach side {-1 1} {
+      set branch_net $input
+      for {set hop 1} {$hop < $hops} {incr hop} {
+        set hop_x [expr {$x + $side * $half * $hop / $hops}]
+        set branch_net [spine_buffer $block $repeater $branch_net $hop_x $strip_y]
+      }
       set branch_x [expr {$x + $side * $half}]
-      lappend next [list [spine_buffer $block $repeater $input $branch_x $strip_y] $branch_x]
+      lappend next [list [spine_buffer $block $repeater $branch_net $branch_x $strip_y] $branch_x]
     }
   }
   set level_nets $next

@@ -3,9 +3,7 @@ eco_load $::env(RESULTS_DIR)/2_place.odb
 set block [ord::get_db_block]
 
 # NETS TO ROUTE
-# The nets on new cells and the frozen nets that lost a pin. Every other net keeps its wires and its frozen
-# guides, which the global router loads as used capacity. A whole global route from scratch did not converge
-# in 51 minutes.
+# The nets on new cells and the frozen nets that lost a pin.
 set reroute {}
 set channel [open $::env(RESULTS_DIR)/eco_added.txt]
 foreach name [split [string trim [read $channel]] \n] {
@@ -25,14 +23,9 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-source $::env(FASTROUTE_TCL)
-if {![grt::have_routes]} {
-  utl::error FLW 963 "ECO: the frozen database holds no guides"
-}
-
-# INCREMENTAL ROUTE
-# Disconnecting and connecting a pin marks its net for the incremental route.
-global_route -start_incremental
+# WIRES
+# Nets that are routed again lose their wires. Every other net keeps the frozen wiring, which the detailed route
+# takes as it is.
 set wires 0
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]
@@ -40,16 +33,20 @@ foreach name [dict keys $reroute] {
     odb::dbWire_destroy [$net getWire]
     incr wires
   }
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
 }
 utl::info FLW 961 "ECO: [dict size $reroute] nets routed again, $wires of them lose their wires"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# GLOBAL ROUTE
+# Guides for every net, with the overflow that remains left to the detailed route. The global router's
+# incremental mode does not start from a database's guides here (new nets kept their stand-in guides), and a
+# whole route that must end without overflow did not converge in 51 minutes, where the new selects crowd the
+# slice channels.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # JUDGEMENT
-# The route is kept for the detailed route only without overflow. Timing at global route is recorded, and its
-# misses are left to the threshold swaps after the detailed route, whose parasitics decide.
+# Timing at global route is recorded, and its misses are left to the threshold swaps after the detailed route,
+# whose parasitics decide.
 estimate_parasitics -global_routing
 eco_timing "global route, global-route parasitics"
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/eco_grt_setup.rpt
