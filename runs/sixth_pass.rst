@@ -1,0 +1,68 @@
+Sixth pass: the top's clock feed and spine at global route
+==========================================================
+
+Runs 53 onwards of ``runs/runs.csv``. The build folder was empty again, so
+both partitions were rebuilt from the committed files at 8 threads (runs 55
+and 56). They repeat runs 50 and 51 exactly: the same insertions (quadrant
+290.3, 219.6 and 178.8 ps at SS, TT and FF, issue partition 228.6, 172.0 and
+139.6 ps), and the issue partition's whole sign-off again reads SIGNOFF PASS
+with 29 checks passed (setup +3.6 ps at SS, hold +2.9 ps at FF). The top was
+then rebuilt on their views from synthesis.
+
+Timing at global route is read in a scratch session on ``5_1_grt.odb`` with
+both corners, the committed SDC and ``estimate_parasitics -global_routing``.
+
+Run 52's two misses
+-------------------
+
+- Setup, -97.6 ps, every path from ``scan_en``. The flow's mode leaves
+  ``scan_en`` free with no input delay at 1 GHz, and its tree reaches every
+  scan flop and clock gate of the die. Neither sign-off mode times it (both
+  hold it by case analysis). The flow's mode now gives it two cycles for
+  setup, with the proof from the scan protocol in *Budgets*, Exceptions,
+  and the rise rule added to *TMEM interface*, Scan.
+- Hold, -57.6 ps at FF into ``u_quadrant2``. The feed chain's last hop up
+  the channel and its first hop along the north strip were one net that
+  ran 60 um east and 14 um north, and its route took a 280 um detour over
+  M5 to M7 (108 ps at FF against about 27). Each feed chain now has a
+  corner buffer at the channel's mouth, so every hop runs in one direction.
+
+Run 53
+------
+
+Both fixes held: setup +10.6 ps at SS, and the feed chains' delay at global
+route is within 4 ps of placement's. Hold was -13.5 ps at FF (TNS -5,072
+ps), on paths from ``u_quadrant2`` and ``u_quadrant3`` into the top's port
+registers. The partitions' clock pins were where the tree aimed them, but
+the top's own registers in the east half of the strip were clocked 26 to 34
+ps later than with placement parasitics::
+
+  parasitics      corner  u_quadrant3/clk  u_rf_ld_q3 register  hold slack
+  placement       FF      213.4            429.0                +15.2
+  global route    FF      210.8            455.0                -13.5
+
+The whole difference sat in one stage of the spine. The level-one branch
+from the strip's centre ran 134 um to each side unbuffered (49 fF), and at
+global route the east branch took 84.6 ps at FF against 60.1 ps with
+placement parasitics, while the west branch took about 10 ps more. Each
+spine branch is now split by repeaters into hops of at most 60 um, as the
+feed chains are.
+
+Run 54
+------
+
+With the repeated spine, the tree balanced the partitions' registers to
+within 26 ps of the top's at SS and 10 ps at FF (flow's measure, placement
+parasitics), holding the register tree back by 5 delay stages. Global
+route ended without overflow in 88 s. Timing at global route::
+
+  corner  setup (ps)  TNS (ps)  hold (ps)  hold TNS (ps)
+  SS      +6.9        0         +6.8       0
+  FF      +182.5      0         +8.2       0
+
+  run 53  SS setup +10.6, FF hold -13.5 (TNS -5,072.6)
+  run 54  SS setup  +6.9, FF hold  +8.2 (TNS 0)
+
+The quadrant boundary read at global route (hold at FF, paths from each
+quadrant's ``rf_ld_data[190]``): +24.7, +16.2, +17.4 and +17.7 ps for
+quadrants 0 to 3. The detailed route started from this database.
