@@ -49,3 +49,12 @@ power_sources = tclsh signoff/power_sources.tcl $(top_core_area) $(top_m9_straps
 .PHONY: power-sources
 power-sources:
 	$(power_sources) > signoff/tmem_sources.toml
+
+# FIGURES
+# runs/signoff.csv is written from the levels' last whole sign-off runs, and says so in the README.
+SIGNOFF_REPORTS := $(foreach level,$(LEVELS),build/signoff/$(level)/report.json)
+
+.PHONY: signoff-figures
+signoff-figures:
+	$(PYTHON_EXE) scripts/signoff_figures.py $(SIGNOFF_REPORTS) > runs/signoff.csv.new
+	mv runs/signoff.csv.new runs/signoff.csv
