@@ -66,8 +66,11 @@ export ECO_REPAIR = 1
 # The router's last markers lay mostly on M3 between a signal wire and a supply via stack's enclosure in the
 # north strip (run 40: 54 of 58 after iteration 5), and those stacks are taken out on the routed database.
 export ECO_SUPPLY_VIAS = 1
-# The top takes no new route in the repair: its router runs about 1 h 45 min at 7 threads and grows past the
-# machine's memory beyond iteration 7 (run 40), and the misses that the swaps leave stay listed (run 42: hold
-# -20.2 ps at partition inputs after 400 swaps).
-export ECO_NEW_ROUTE = 0
+# The router's last markers are routed again in the repair, with the nets of any buffer it adds. Run 54 left 177
+# markers after iteration 7, 148 of them M3 shorts and spacings between signal wires and supply via stacks in the
+# north strip, which the supply via repair takes out, and 29 between signals or at pins. The route took 50 minutes
+# at 8 threads and 15 GB, so a second one fits. Run 40's growth past 39 GB came in iteration 8, which neither
+# route reaches.
+export ECO_NEW_ROUTE = 1
+export ECO_ROUTE_MARKERS = 1
 export PRE_FINAL_REPORT_TCL = flow/tmem/final_rc.tcl
