@@ -352,7 +352,10 @@ margin of 15 ps everywhere took the quadrant's repair past its buffer limit.
 The top builds its own trunk and spine (``flow/tmem/clock_spine.tcl``):
 ``clk`` enters on the south edge in the channel west of the issue partition,
 a trunk runs north to the north strip, and a three-level spine along the
-strip feeds eight taps. Registers away from the strip hang on four regional
+strip feeds eight taps. Every spine branch is split by repeaters into hops
+of at most 60 um, since the unbuffered 134 um branch of the first level took
+85 ps at FF at global route against 60 ps with placement parasitics and put
+the east half of the strip 26 ps late (run 53). Registers away from the strip hang on four regional
 taps, each behind a delay chain that matches the strip to within half a
 stage. The tree builder builds only the local trees below the taps and the
 ``reg_clk`` tree, with the register port's gated ``reg_clk`` nets below
@@ -363,16 +366,18 @@ synthesized x1 gates left their registers' clock slew at up to 560 ps
 later than the free ones on the same tap.
 
 After the tree (``flow/tmem/clock.tcl``), each partition's clock pin gets a
-chain of its own from the port, so that the partition's port registers,
+chain of its own from the port, north through the channel, round a corner
+buffer at the channel's mouth and along the strip, so that the partition's port registers,
 clocked at its pin's arrival plus their mean latency, meet the top's
 registers. That latency is measured on the routed partition, in a session
 per corner, and written beside each view (``flow/lib/abstract.tcl``): 290 ps
 at SS and 179 ps at FF in the quadrant, 229 ps and 140 ps in the issue
 partition. Each chain's length is chosen for the smaller of the skews at the
 slow and the fast corner, and the top's register tree is held back by a
-delay chain at its root. On the placed top of run 46 the partitions'
-registers then stand within 25 ps of the top's at the slow corner and 5 ps
-at the fast corner. Clock nets are routed on M5 to M7 only, because the
+delay chain at its root. On the placed top of run 54 the partitions'
+registers then stand within 26 ps of the top's at the slow corner and 10 ps
+at the fast corner. The corner buffer keeps every hop in one direction, since
+a hop that turned was routed with a 280 um detour (run 52). Clock nets are routed on M5 to M7 only, because the
 router had taken short clock wires down to M2, which put the partitions'
 clock pins 14 to 44 ps later than aimed (run 45). Every clock net and every
 clock buffer is then marked do-not-touch, since the setup repair of run 28
