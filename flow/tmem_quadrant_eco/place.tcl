@@ -7,20 +7,16 @@ remove_fillers
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] / 1e3 * [$core dy] / 1e3}]
 set added {}
-set channel [open $::env(RESULTS_DIR)/eco_added.txt]
+set channel [open $::env(RESULTS_DIR)/eco_netlist_added.txt]
 foreach name [split [string trim [read $channel]] \n] {
   dict set added $name 1
 }
 close $channel
 set used 0.0
-set new_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] / 1e3 * [$master getHeight] / 1e3}]
-  if {[dict exists $added [$inst getName]]} {
-    set new_area [expr {$new_area + $area}]
-  } else {
-    set used [expr {$used + $area}]
+  if {![dict exists $added [$inst getName]]} {
+    set used [expr {$used + [$master getWidth] / 1e3 * [$master getHeight] / 1e3}]
   }
 }
 set free [expr {$core_area - $used}]
@@ -48,29 +44,45 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# NEW NETS
-# Synthesis leaves the copy selects with a fanout of 256 in each slice. Only the new nets are buffered and only
-# new cells resized: every frozen cell and net is held with dont_touch for the repair.
+# REPAIR OF NEW CELLS
+# Synthesis leaves the patched cones unsized and the copy selects with a fanout of 256 in each slice. Every frozen
+# cell is held with dont_touch, and so is every net that reaches no new cell, so that the repairs size only new
+# cells and put buffers only on nets that the ECO changed. A frozen register whose output now drives new cells
+# (u_load_queue/load_pointer, 12 loads and 206 ps of slew) can then be buffered without being touched.
 estimate_parasitics -placement
+eco_timing "placed, placement parasitics, before repair"
 foreach inst [$block getInsts] {
   if {![dict exists $added [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
 foreach net [$block getNets] {
-  if {![string match eco_* [$net getName]]} {
+  set changed 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $added [[$iterm getInst] getName]]} {
+      set changed 1
+      break
+    }
+  }
+  if {!$changed} {
     $net setDoNotTouch 1
   }
 }
 set count_before [llength [$block getInsts]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set count_design [llength [$block getInsts]]
+# The load-splitting move is left out of the setup repair. On a frozen net that gained a new load
+# (u_load_queue/load_pointer[0]) it stopped the step with RSZ-3006, since it cannot buffer dont_touch loads.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -sequence unbuffer,vt_swap,sizeup,swap,buffer,clone
+set count_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set count_hold [llength [$block getInsts]]
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
   } elseif {![dict exists $added [$inst getName]]} {
     dict set added [$inst getName] 1
-    set master [$inst getMaster]
-    set new_area [expr {$new_area + [$master getWidth] / 1e3 * [$master getHeight] / 1e3}]
   }
 }
 foreach net [$block getNets] {
@@ -85,6 +97,11 @@ check_placement -verbose
 global_connect
 
 # REPORT
+set new_area 0.0
+dict for {name flag} $added {
+  set master [[$block findInst $name] getMaster]
+  set new_area [expr {$new_area + [$master getWidth] / 1e3 * [$master getHeight] / 1e3}]
+}
 set moved 0
 set distance 0.0
 dict for {name location} $before {
@@ -96,8 +113,10 @@ dict for {name location} $before {
 set channel [open $::env(REPORTS_DIR)/eco_place.rpt w]
 puts $channel [format "core %.1f um2, frozen cells %.1f um2, free %.1f um2 (%.1f%% of the core)" $core_area $used \
   $free [expr {100 * $free / $core_area}]]
-puts $channel [format "new cells %d, %.1f um2, %.1f%% of the free area (%d buffers from the repair of new nets)" \
-  [dict size $added] $new_area [expr {100 * $new_area / $free}] [expr {[llength [$block getInsts]] - $count_before}]]
+puts $channel [format "new cells %d, %.1f um2, %.1f%% of the free area" [dict size $added] $new_area \
+  [expr {100 * $new_area / $free}]]
+puts $channel [format "cells added by the repairs: %d for slew and capacitance, %d for setup, %d for hold" \
+  [expr {$count_design - $count_before}] [expr {$count_setup - $count_design}] [expr {$count_hold - $count_setup}]]
 puts $channel [format "largest move from the estimated place %.1f um" $distance]
 puts $channel [format "utilization %.1f%% -> %.1f%%" [expr {100 * $used / $core_area}] \
   [expr {100 * ($used + $new_area) / $core_area}]]
@@ -105,5 +124,5 @@ close $channel
 set channel [open $::env(RESULTS_DIR)/eco_added.txt w]
 puts $channel [join [lsort [dict keys $added]] \n]
 close $channel
-eco_timing "placed, placement parasitics"
+eco_timing "placed and repaired, placement parasitics"
 orfs_write_db $::env(RESULTS_DIR)/2_place.odb
