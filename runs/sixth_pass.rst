@@ -66,3 +66,30 @@ route ended without overflow in 88 s. Timing at global route::
 The quadrant boundary read at global route (hold at FF, paths from each
 quadrant's ``rf_ld_data[190]``): +24.7, +16.2, +17.4 and +17.7 ps for
 quadrants 0 to 3. The detailed route started from this database.
+
+Run 54's detailed route and run 57's repair
+-------------------------------------------
+
+The detailed route of run 54 took 50 minutes at 8 threads and 15 GB, and
+left 177 markers after iteration 7: 148 M3 shorts and spacings between
+signal wires and supply via stacks in the north strip, 17 unfinished
+(recheck) areas and 12 between signals or at pins. Extracted, its timing
+read setup -57.4 ps on three register-port read data endpoints (x1 gates
+driving long wires, 355 ps of slew) and hold -15.9 ps, with 135 slew
+misses::
+
+  ECO: after the swaps setup -57.36 ps, hold -8.57 ps, 135 slew and 0 capacitance misses
+  Inserted 43 buffers in 84 nets.
+  Inserted 236 hold buffers.
+  ECO: 124 nets of routing markers routed again
+  ECO: 685 nets routed again
+
+Run 57 is the repair on that database with the markers routed again
+(``ECO_ROUTE_MARKERS``). Its route stalled: 15,419 markers after iteration
+0, 2,015 after iteration 5 and 1,957 after iteration 7, most of them shorts
+and end-of-line keep-outs on M2 to M6 in the north strip. The incremental
+global route had started from the database's guides alone, and, as the
+quadrant's late change had already shown, the router then counts no use by
+the other nets and saves guides that the detailed route cannot follow. The
+repair now runs a whole global route with the level's own hook (88 s at the
+top) before its incremental one.
