@@ -54,6 +54,7 @@ $(ECO_STAMPS)/grt.sha: FORCE
 
 $(ECO_STAMPS)/grt.done: $(ECO_STAMPS)/grt.sha $(ECO_STAMPS)/place.done
 	$(call eco_run,grt,3_grt)
+	rm -f "global_route -start_incremental"
 	touch $@
 
 .PHONY: eco-place eco-grt
@@ -122,9 +123,12 @@ eco-report:
 # added and removed cells. Cells the ECO adds are named eco_*, except the new registers, which keep their RTL names.
 ECO_CONFIG := signoff/tmem_quadrant_eco.toml
 
+# The global route's repair adds cells too, so its list (eco_grt_added.txt) is the whole one where it exists.
+ECO_ADDED = $(firstword $(wildcard $(ECO_RESULTS)/eco_grt_added.txt) $(ECO_RESULTS)/eco_added.txt)
+
 .PHONY: eco-except
-eco-except: $(ECO_STAMPS)/place.done
-	@test -s $(ECO_RESULTS)/eco_added.txt || { echo "ECO FAIL: no list of added cells"; exit 1; }
+eco-except: $(ECO_STAMPS)/grt.done
+	@test -s $(ECO_ADDED) || { echo "ECO FAIL: no list of added cells"; exit 1; }
 	@test -e $(ECO_RESULTS)/eco_removed.txt || { echo "ECO FAIL: no list of removed cells"; exit 1; }
 	awk '{print} /make eco-except/ {exit}' $(ECO_CONFIG) > $(ECO_CONFIG).new
 	{ echo '[frozen]'; \
@@ -133,7 +137,7 @@ eco-except: $(ECO_STAMPS)/place.done
 	  echo 'reason = "Added: the patched input cones of the changed registers (eco_*), the new registers under their RTL names with their scan links, and the buffers of the new nets. Removed: gates and buffers of the old input cones, hold buffers among them, which drive nothing once the patched cones are connected."'; \
 	  echo 'except = ['; \
 	  echo '  "eco_*",'; \
-	  { grep -v '^eco_' $(ECO_RESULTS)/eco_added.txt || true; cut -f1 $(ECO_RESULTS)/eco_removed.txt; } \
+	  { grep -v '^eco_' $(ECO_ADDED) || true; cut -f1 $(ECO_RESULTS)/eco_removed.txt; } \
 		| LC_ALL=C sort -u | sed 's/\\/\\\\/g; s/.*/  "&",/'; \
 	  echo ']'; } >> $(ECO_CONFIG).new
 	mv $(ECO_CONFIG).new $(ECO_CONFIG)
@@ -177,7 +181,7 @@ eco-flow-fault-unchanged: $(ECO_STAMPS)/synth.done
 eco-flow-fault-except:
 	mkdir -p $(dir $(ECO_FAULT_DIR))
 	cp $(ECO_CONFIG) $(ECO_FAULT_DIR).toml
-	$(MAKE) --no-print-directory -o $(ECO_STAMPS)/place.done eco-except \
+	$(MAKE) --no-print-directory -o $(ECO_STAMPS)/grt.done eco-except \
 		ECO_RESULTS=tests/cases/eco_flow/no_added_cells ECO_CONFIG=$(ECO_FAULT_DIR).toml > $(ECO_FAULT_DIR)_except.log 2>&1 || true
 	grep 'ECO FAIL: no list of added cells' $(ECO_FAULT_DIR)_except.log
 	cmp $(ECO_CONFIG) $(ECO_FAULT_DIR).toml

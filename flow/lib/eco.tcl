@@ -80,12 +80,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-# A whole global route comes first, with the level's own hook, so that the router holds every net's route and
-# the incremental route after the repair counts their use. Started from the database's guides alone, the
-# incremental route counted none and saved guides on which the top's detailed route stalled (run 57: 1,957
-# markers after iteration 7, where the first route had left 177).
-source_step_tcl PRE GLOBAL_ROUTE
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup

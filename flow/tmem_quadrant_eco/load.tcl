@@ -25,3 +25,65 @@ proc eco_timing {stage} {
   puts $channel $line
   close $channel
 }
+
+# FROZEN CELLS HELD FOR REPAIR
+# Every frozen cell is held with dont_touch, so that the repairs size only new cells.
+proc eco_hold_frozen {added} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $added [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# A net that reaches no new cell is held too. A frozen register whose output now drives new cells
+# (u_load_queue/load_pointer, 12 loads and 206 ps of slew) can then be buffered by the timing repairs. With
+# held_loads 1, a net that reaches a frozen input is held as well. repair_design needs this: it cannot put a
+# buffer ahead of a dont_touch load and stops (ODB-1211 and RSZ-3006 on eco_u_slice4/load_source[85], run 64),
+# while the hold repair needs those nets open. Cells that a repair added count as new, since they are not held.
+proc eco_hold_nets {held_loads} {
+  foreach net [[ord::get_db_block] getNets] {
+    set new_pin 0
+    set frozen_input 0
+    foreach iterm [$net getITerms] {
+      if {![[$iterm getInst] isDoNotTouch]} {
+        set new_pin 1
+      } elseif {[$iterm isInputSignal]} {
+        set frozen_input 1
+      }
+    }
+    $net setDoNotTouch [expr {!$new_pin || ($held_loads && $frozen_input)}]
+  }
+}
+
+# The holds are released, and the cells that the repairs made join the list of added cells, which is returned.
+proc eco_release_frozen {added} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+    } elseif {![dict exists $added [$inst getName]]} {
+      dict set added [$inst getName] 1
+    }
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  return $added
+}
+
+# Legalization moves only new cells: the frozen ones are locked around it.
+proc eco_legalize {added} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -22,54 +22,21 @@ foreach inst [$block getInsts] {
 set free [expr {$core_area - $used}]
 
 # LEGALIZATION
-# Every frozen cell is locked, so that only the new cells move into free sites.
-proc lock_frozen {} {
-  global block added
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-set locked [lock_frozen]
 set before {}
 foreach name [dict keys $added] {
   dict set before $name [[$block findInst $name] getLocation]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize $added
 
 # REPAIR OF NEW CELLS
-# Synthesis leaves the patched cones unsized and the copy selects with a fanout of 256 in each slice. Every frozen
-# cell is held with dont_touch, and so is every net that reaches no new cell, so that the repairs size only new
-# cells and put buffers only on nets that the ECO changed. A frozen register whose output now drives new cells
-# (u_load_queue/load_pointer, 12 loads and 206 ps of slew) can then be buffered without being touched.
+# Synthesis leaves the patched cones unsized and the copy selects with a fanout of 256 in each slice.
 estimate_parasitics -placement
 eco_timing "placed, placement parasitics, before repair"
-foreach inst [$block getInsts] {
-  if {![dict exists $added [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  set changed 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $added [[$iterm getInst] getName]]} {
-      set changed 1
-      break
-    }
-  }
-  if {!$changed} {
-    $net setDoNotTouch 1
-  }
-}
 set count_before [llength [$block getInsts]]
+eco_hold_frozen $added
+eco_hold_nets 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+eco_hold_nets 0
 set count_design [llength [$block getInsts]]
 # The load-splitting move is left out of the setup repair. On a frozen net that gained a new load
 # (u_load_queue/load_pointer[0]) it stopped the step with RSZ-3006, since it cannot buffer dont_touch loads.
@@ -78,21 +45,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 set count_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set count_hold [llength [$block getInsts]]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-  } elseif {![dict exists $added [$inst getName]]} {
-    dict set added [$inst getName] 1
-  }
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-set locked [lock_frozen]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set added [eco_release_frozen $added]
+eco_legalize $added
 check_placement -verbose
 global_connect
 
