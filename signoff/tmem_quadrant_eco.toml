@@ -131,6 +131,16 @@ reason = "Added: the patched input cones of the changed registers (eco_*), the n
 except = [
   "eco_*",
   "_370_",
+  "hold10491",
+  "load_slew10482",
+  "load_slew10484",
+  "load_slew10495",
+  "load_slew10506",
+  "load_slew10511",
+  "load_slew10520",
+  "load_slew10522",
+  "load_slew10523",
+  "load_slew10524",
   "place3366",
   "place3373",
   "place3374",
@@ -139,6 +149,8 @@ except = [
   "place3380",
   "place3381",
   "place3951",
+  "rebuffer10489",
+  "rebuffer10490",
   "u_bypass/load_hit$_DFF_P_",
   "u_bypass/load_hit_entry$_DFF_P_",
   "u_load_queue/_0879_",
@@ -1562,8 +1574,41 @@ except = [
   "wire10479",
   "wire10480",
   "wire10481",
-  "wire10482",
   "wire10483",
-  "wire10484",
   "wire10485",
+  "wire10486",
+  "wire10487",
+  "wire10488",
+  "wire10492",
+  "wire10493",
+  "wire10494",
+  "wire10496",
+  "wire10497",
+  "wire10498",
+  "wire10499",
+  "wire10500",
+  "wire10501",
+  "wire10502",
+  "wire10503",
+  "wire10504",
+  "wire10505",
+  "wire10507",
+  "wire10508",
+  "wire10509",
+  "wire10510",
+  "wire10512",
+  "wire10513",
+  "wire10514",
+  "wire10515",
+  "wire10516",
+  "wire10517",
+  "wire10518",
+  "wire10519",
+  "wire10521",
+  "wire10525",
+  "wire10526",
+  "wire10527",
+  "wire10528",
+  "wire10529",
+  "wire10530",
 ]
