@@ -88,8 +88,13 @@ Run 57 is the repair on that database with the markers routed again
 (``ECO_ROUTE_MARKERS``). Its route stalled: 15,419 markers after iteration
 0, 2,015 after iteration 5 and 1,957 after iteration 7, most of them shorts
 and end-of-line keep-outs on M2 to M6 in the north strip. The incremental
-global route had started from the database's guides alone, and, as the
-quadrant's late change had already shown, the router then counts no use by
-the other nets and saves guides that the detailed route cannot follow. The
-repair now runs a whole global route with the level's own hook (88 s at the
-top) before its incremental one.
+global route had started from the database's guides alone. A whole global
+route ahead of it, tried next, routed no net at all ("Routed nets: 0",
+wirelength 0): the global router skips every net that has wires, so it
+counts no use by them, and the rerouted nets' guides ignore the strip's
+congestion. That try was stopped and the change taken back.
+
+The top therefore takes no new route in the repair (``ECO_NEW_ROUTE = 0``).
+Run 58 is run 54's route with the supply via repair and the threshold swaps
+alone, so that its whole sign-off measures the new grid, tree and
+constraints.

@@ -66,11 +66,9 @@ export ECO_REPAIR = 1
 # The router's last markers lay mostly on M3 between a signal wire and a supply via stack's enclosure in the
 # north strip (run 40: 54 of 58 after iteration 5), and those stacks are taken out on the routed database.
 export ECO_SUPPLY_VIAS = 1
-# The router's last markers are routed again in the repair, with the nets of any buffer it adds. Run 54 left 177
-# markers after iteration 7, 148 of them M3 shorts and spacings between signal wires and supply via stacks in the
-# north strip, which the supply via repair takes out, and 29 between signals or at pins. The route took 50 minutes
-# at 8 threads and 15 GB, so a second one fits. Run 40's growth past 39 GB came in iteration 8, which neither
-# route reaches.
-export ECO_NEW_ROUTE = 1
-export ECO_ROUTE_MARKERS = 1
+# The top takes no new route in the repair. Run 54's route left 177 markers after iteration 7, 148 of them at
+# supply via stacks in the north strip, which the supply via repair takes out. Routing the rest again with the
+# repair's buffers stalled at 1,957 markers (run 57): the global router skips every net that has wires, so it
+# counted no use by them and gave the rerouted nets guides that the detailed route could not follow.
+export ECO_NEW_ROUTE = 0
 export PRE_FINAL_REPORT_TCL = flow/tmem/final_rc.tcl
