@@ -46,12 +46,17 @@ scripts, settings or frozen inputs changes, as in the frozen levels.
    * - ``eco-place``
      - ``2_place.odb``
      - Fillers are removed, every frozen cell is locked, the new cells are
-       legalized into free sites, the new nets are buffered, and the locks
-       are released.
+       legalized into free sites, and the new cells are sized and buffered
+       for slew, setup and hold with every frozen cell held. The locks are
+       released.
    * - ``eco-grt``
      - ``3_grt.odb``
-     - Every signal net loses its wires and is routed globally. Overflow
-       stops the step, and timing on global-route parasitics is recorded.
+     - The nets on new cells, the frozen nets that lost a pin and the frozen
+       nets that lie wholly in the control strip lose their wires. Every
+       other net keeps its frozen wiring. The global route ends with the
+       overflow that remains, slew and capacitance are repaired on new nets
+       with an incremental route, and timing on global-route parasitics is
+       recorded.
    * - ``eco-route``
      - ``4_route.odb``
      - A whole detailed route on the kept global route, with antenna repair.
@@ -70,8 +75,9 @@ scripts, settings or frozen inputs changes, as in the frozen levels.
 
 ``make eco-report`` prints the comparison, the cells, the free area and the
 timing of every step. ``make eco-except`` writes the ``[frozen]`` table of
-the ECO's sign-off configuration from the lists of added and removed cells,
-and ``make eco-signoff`` runs that configuration.
+the ECO's sign-off configuration from the lists of added and removed cells
+(the added cells as the global route's repair leaves them), and
+``make eco-signoff`` runs that configuration.
 
 Comparison and edits
 --------------------
@@ -121,8 +127,13 @@ Result of the comparison and placement
      - 2,143
    * - new registers
      - 18 (``copy_from`` in each slice, ``load_hit`` and ``load_hit_entry``)
-   * - cells added
-     - 4,598, 498.8 um2, with 7 buffers on new nets
+   * - cells added by the netlist edits
+     - 4,591, 498.0 um2
+   * - cells added by the placement's repair
+     - 13 (10 for slew, 2 for setup, 1 for hold), with 104 threshold swaps
+       and 12 upsized new cells
+   * - cells added by the global route's repair
+     - 39 buffers on 19 new nets, for slew and capacitance
    * - frozen gates reused in new cones
      - 1,349
    * - cells removed
@@ -130,9 +141,14 @@ Result of the comparison and placement
    * - free area of the core after removal
      - 4,393.5 um2 (20.7%)
    * - new area against the free area
-     - 11.4%
+     - 11.4% (499.8 um2 after placement)
+   * - utilization of the core
+     - 79.3% frozen, 81.6% with the ECO
    * - largest move from the estimated place
-     - 10.5 um
+     - 10.8 um
+   * - nets routed again
+     - 16,014 (11,409 of them lose frozen wires, 7,515 of those lie
+       wholly in the control strip)
 
 Timing
 ------
@@ -148,31 +164,96 @@ Timing
      - extracted
      - +3.5 ps
      - +2.1 ps
-   * - ECO placed
+   * - ECO placed, before repair
      - placement estimate
-     - -137.7 ps (TNS -489.6 ps)
-     - -7.6 ps (TNS -74.9 ps)
+     - -150.7 ps (TNS -464.8 ps)
+     - -13.3 ps (TNS -218.4 ps)
+   * - ECO placed and repaired
+     - placement estimate
+     - -13.4 ps (TNS -174.0 ps), 9 slew misses
+     - +3.1 ps
+   * - ECO global route, before repair
+     - global-route estimate
+     - -359.8 ps (TNS -1,343.8 ps), 176 slew misses
+     - not judged
+   * - ECO global route, repaired
+     - global-route estimate
+     - -262.2 ps (TNS -1,247.4 ps), 91 slew and 2 capacitance misses
+     - not judged
 
-The placement figures rest on estimated wires for every net, including the
-frozen ones, so they are not comparable with the extracted start. The
-global-route and routed figures are written to ``eco_timing.rpt`` by their
-steps.
+The figures are those of run 66, made on 2026-12-22 by
+``make NUM_CORES=4 eco-grt`` (run record *Late change on the closed
+quadrant: placement and global route*). The placement figures rest on
+estimated wires for every net, including the frozen ones, so they are not
+comparable with the extracted start. The worst placed endpoint is a frozen
+path into a clock gate enable in ``u_slice5``, which passes on the closed
+database's extraction. The hold that the global-route step reads (about
+-56 ps on scan links into ``u_pending``) is not seen when its database is
+read again in a new session (-1.3 ps), so hold is not judged there.
 
-The first global route of the ECO did not converge. The frozen quadrant's
-global route removed its overflow in 20 seconds. The ECO's ran three rounds
-of 30 extra iterations, each after the router gave up the non-default rule
-of one more clock net (``clk``, ``clknet_0_clk_regs`` and
-``clknet_0_u_load_stream/data_clock_split11``), and still held overflow
-after 51 minutes, when it was stopped. No global-route timing, detailed
-route, repair, final database or view of the ECO exists yet.
+Placement and global route
+--------------------------
 
-The likely cause is local. Each slice gains 256 three-input selects beside
-its ``load_word`` registers, fed from the write-back registers of both
-entries, in a slice channel that the frozen route already filled, while the
-core as a whole has 20.7% free. The next attempts are to spread the new
-cells with cell padding in the legalization, and to rip up only the nets of
-new and touched cells with an incremental global route instead of every
-net.
+New cells start at the median of the boxes of their nets, computed over the
+other pins, which is where the sum of the nets' lengths is least. The copy
+selects of each slice sit between the write-back registers at the top of
+its channel and the ``load_word`` registers lower down. Started at the
+centre of their pins, each landed halfway, so that its inputs and its output
+all crossed the channel and the new nets measured 143 mm before
+legalization, against 122 mm from the medians.
+
+The placement's repairs size only new cells and buffer only nets that reach
+a new cell, because every frozen cell is held with ``dont_touch``. For
+``repair_design`` a net that reaches a frozen input is held as well, since
+the resizer cannot insert a buffer ahead of a held load. The load-splitting
+move of ``repair_timing`` is left out for the same reason.
+
+A first global route of every net, which had to end without overflow, had
+not converged after 51 minutes, so the step now ends with the overflow that
+remains and keeps the frozen wiring of untouched nets. Where the kept
+wires left 3 or 4 tracks in a global cell, the first ECO routes overflowed
+by about 10,000, nearly all of it above y = 110 um. It lay in the control
+strip over the pending lookahead's new cone, and in the north tier's slice
+channels at y = 120 to 150 um, which also carry the south tier's traffic to
+the north edge. The frozen nets that lie wholly in the control strip are
+therefore routed again with the ECO's nets. Releasing every frozen net
+with a pin in the north tier as well left more overflow in the channels
+(4,356 against 3,345), and long frozen nets then detoured and missed by up
+to 181 ps, which a repair that holds frozen cells cannot mend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - nets routed again
+     - overflow
+     - setup WNS
+   * - centres, frozen wires kept
+     - 8,495
+     - 10,210
+     - -787.1 ps
+   * - medians, frozen wires kept (run 63)
+     - 8,503
+     - 5,689
+     - -450.1 ps
+   * - medians, strip rerouted and repaired (run 66)
+     - 16,014
+     - 3,372
+     - -262.2 ps
+
+A detailed route needs far less overflow than this and setup within some
+tens of picoseconds, which threshold swaps can then mend. Neither is met,
+so no detailed route, repair, final database or view of the ECO exists
+yet. The worst miss lies in the pending lookahead's new cone
+(``u_load_queue/load_pointer[0]`` to ``u_pending/load_pending``, -262.2 ps),
+and ``repair_timing`` on global-route parasitics crashed with signal 11 in
+its first pass. The next three misses (-194.5 to -170.3 ps, into
+``u_pending/granule_pending``, ``u_pending/read_pending`` and the output
+``rf_ld_data[183]``) are frozen paths whose strip nets were routed again and
+now detour, behind frozen x1 cells that the repair may not size. Releasing
+the strip's frozen nets thus trades overflow for misses on frozen paths.
+The remaining overflow is the copy data's vertical wiring in the north
+channels, which placement of the new cells alone does not remove.
 
 Weaknesses
 ----------
@@ -180,9 +261,12 @@ Weaknesses
 - An endpoint taken as unchanged on the strength of the random patterns is
   proved only by the sign-off's equivalence check.
 - The whole route takes about 50 minutes at 8 threads and peaked at 14.7 GB
-  in the frozen route.
-- Repair is by threshold swaps alone. A setup miss that the swaps leave
-  needs a buffer and a new route.
+  in the frozen route. Rerouting the control strip's frozen nets as well
+  makes the ECO's detailed route about half of a whole one.
+- Repair after the detailed route is by threshold swaps alone. A setup miss
+  that the swaps leave needs a buffer and a new route.
+- The frozen nets are timed on estimates until the ECO is extracted, because
+  reading the closed database's parasitics replaces every estimate.
 
 Checks of the patched copy
 --------------------------

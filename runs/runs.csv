@@ -56,3 +56,10 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 55,tmem_quadrant,"rebuilt from synthesis to views at 8 threads beside run 56: repeats run 50 (insertion 290.3/219.6/178.8 ps SS/TT/FF)",29277,,,,,,,,0,sixth_pass.rst
 56,tmem_issue,"rebuilt from synthesis to views at 8 threads beside run 55: repeats run 51 (insertion 228.6/172.0/139.6 ps); sign-off PASS, 29 passed (setup +3.6 ps SS, hold +2.9 ps FF)",13446,,2370.3,30.7,3.6,0.0,2.9,,0,sixth_pass.rst
 57,tmem,"run 54 routed (50 min, 177 markers after iteration 7, 148 at supply via stacks; extracted setup -57.4 ps on 3 register-port endpoints, hold -15.9 ps, 135 slew misses), then the repair: supply via stacks out, swaps (setup -57.36, hold -8.57), 43 slew and 236 hold buffers, 685 nets routed again from an incremental global route on the database's guides: the detailed route stalled at 1,957 markers after iteration 7; no sign-off",,,,,-57.4,,-15.9,,1957,sixth_pass.rst
+60,tmem_quadrant_eco,"global route: new cells padded by two sites and repaired at placement (setup -13.4 ps on placement estimates, the worst a frozen path), frozen wires kept; overflow 10,815 (M5 5,207), setup -607.2 ps on a detoured net of the pending lookahead; padding did not help",,,,81.7,-607.2,-1258.4,,8.88,,eco_quadrant.rst
+61,tmem_quadrant_eco,"global route: run 60 with the 16,875 frozen signal nets that have a pin in the north tier routed again; overflow 9,690, setup -307.5 ps",,,,81.7,-307.5,-5345.4,,8.93,,eco_quadrant.rst
+62,tmem_quadrant_eco,"global route: new cells started at the median of their nets' boxes, no padding, north tier routed again; overflow 4,356, setup -186.2 ps, a long frozen bank write enable detoured (-181.2 ps)",,,,81.6,-186.2,-6265.9,,5.50,,eco_quadrant.rst
+63,tmem_quadrant_eco,"global route: medians with every frozen wire kept; overflow 5,689 (3,500 in the control strip), setup -450.1 ps on one endpoint (u_pending/load_pending)",,,,81.6,-450.1,-450.1,,4.85,,eco_quadrant.rst
+64,tmem_quadrant_eco,"global route: medians with the 7,515 frozen nets wholly in the control strip routed again; overflow 3,345, setup -352.1 ps; repair at global route stopped (RSZ-3006, buffer ahead of a dont_touch frozen load)",,,,81.6,-352.1,-1150.1,,4.12,,eco_quadrant.rst
+65,tmem_quadrant_eco,"global route as run 64 with repair_design holding nets into frozen inputs; overflow 3,372, setup -359.8 ps before repair; repair_timing on global-route parasitics crashed (signal 11)",,,,81.6,-359.8,-1343.8,,4.17,,eco_quadrant.rst
+66,tmem_quadrant_eco,"global route with slew repair only (39 buffers) and an incremental route; overflow 3,372, setup -262.2 ps (pending lookahead cone), frozen strip paths -194.5 ps after their nets detoured; 91 slew misses; no detailed route",,,,81.6,-262.2,-1247.4,,4.17,,eco_quadrant.rst

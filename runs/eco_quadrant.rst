@@ -1,0 +1,193 @@
+Late change on the closed quadrant: placement and global route
+==============================================================
+
+Runs 60 to 66 of ``runs/runs.csv``, all on 2026-12-22 at four threads. The
+ECO's netlist stage was unchanged in function throughout (4,591 cells added,
+498 um2, 1,411 removed), and every run was judged at global route. No
+detailed route was started.
+
+Starting point
+--------------
+
+The ECO's global route kept the frozen wires of untouched nets, rerouted the
+8,495 nets on new cells or frozen nets that lost a pin, and ended with
+congestion allowed::
+
+  [INFO GRT-0096] Final congestion report:
+  M3              145494         90825           62.43%             1 / 10 / 2374
+  M5              280682        123784           44.10%             1 /  6 / 4614
+  Total          1111964        391102           35.17%            25 / 19 / 10210
+
+Its worst path ran from ``u_load_queue/load_pointer[1]`` into
+``u_pending/load_pending`` through unsized x1 cells of the pending
+lookahead's new cone, with three of them on detoured nets (419 ps on one
+OAI21x1). Setup read -787.1 ps on global-route parasitics, -137.7 ps at
+placement.
+
+Cause
+-----
+
+Two things were wrong, and only one was the one we expected.
+
+- The patched cones came from synthesis unsized, and placement only
+  buffered new nets. Sizing and buffering the new cells at placement, with
+  every frozen cell held, takes the placed setup of the new paths to 0. The
+  worst placed endpoint left (-13.4 ps) is a frozen path into a clock gate
+  enable in ``u_slice5`` that passes on the closed database's extracted
+  parasitics.
+- The overflow is not caused by packed cells. Padding the new cells by two
+  sites spread them (largest move 21.9 um) and the overflow rose from
+  10,210 to 10,815 (run 60). Every overflowed global cell lay above
+  y = 110 um, in the north tier's slice channels and in the control strip,
+  with only 3 or 4 tracks left by the kept frozen wires. The new cells had
+  been started at the centre of their pins, which put each of the 1,024
+  copy selects of the north tier halfway between the write-back registers
+  at the top of its channel and its ``load_word`` registers lower down, so
+  that both its inputs and its output crossed the channel. Started at the
+  median of their nets' boxes, the new nets are 122 mm long before
+  legalization instead of 143 mm, and the overflow with frozen wires kept
+  fell to 5,689 (run 63).
+
+With the frozen wires kept, the rest of the overflow sat in the control
+strip over the pending lookahead's new cone (about 3,500) and in the north
+channels' band at y = 120 to 150 um (about 1,500). Rerouting every frozen
+signal net with a pin in the north tier (16,875 nets) cleared the strip but
+let long frozen nets detour: a bank write enable (``place3274`` to
+``u_bank5/u_ram/we_in``) took 266 ps and missed by 181 ps (run 62), which a
+repair that holds frozen cells cannot mend. Run 64 therefore reroutes only
+the frozen nets that lie wholly in the control strip (7,515 nets).
+
+Repair at global route stopped in run 64 with::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_slice4/g_entry\[0\].load_word\[85\]$_DFF_P_/D' is dont_touch. Cannot insert a buffer.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net eco_u_slice4/load_source\[85\]
+
+``repair_design`` now runs with every net that reaches a frozen input held
+as well, and the timing repairs run with those nets open again, since hold
+buffers must go ahead of frozen registers. In run 65 ``repair_timing`` then
+crashed in its first pass on global-route parasitics::
+
+  0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -247.565 |    -5601.6 |    -1231.6 |     36 | u_pending/load_pending$_DFF_P_/D
+  Signal 11 received
+
+Run 66 repairs only slew and capacitance at global route (39 buffers on 19
+new nets) and routes the changed nets again incrementally in the same
+session. Its worst path is still the pending lookahead's cone
+(``u_load_queue/load_pointer[0]`` to ``u_pending/load_pending``,
+-262.2 ps). The next three (-194.5 to -170.3 ps) are frozen paths in the
+control strip whose rerouted nets now detour behind frozen x1 cells
+(``u_pending/_8182_``, NOR2x1, 231 ps; ``u_load_stream/_476_``, INVx1,
+268 ps), which the repair may not size. Releasing the strip's frozen nets
+thus trades overflow for misses on frozen paths.
+
+What is left
+------------
+
+Placement of the new cells alone does not remove the overflow in the north
+channels. It is the copy data's vertical wiring, 128 bits in each slice
+from the write-back registers to the ``load_word`` registers. Rerouting
+frozen nets makes room for it but costs frozen paths that the repair may
+not touch. The setup miss of the pending lookahead's cone is left without a
+working repair at global route. Both need a decision on what the ECO may
+change in frozen cells (threshold swaps keep the footprint) before the next
+run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow (M5, M3)
+     - setup at global route
+     - slew misses
+   * - start
+     - frozen wires kept, centres
+     - 10,210 (4,614, 2,374)
+     - -787.1 ps (TNS -1,386.5)
+     - 230
+   * - 60
+     - two-site padding, repair at placement
+     - 10,815 (5,207, 2,298)
+     - -607.2 ps (TNS -1,258.4)
+     - 143
+   * - 61
+     - run 60 and north-tier frozen nets rerouted
+     - 9,690 (5,996, 1,940)
+     - -307.5 ps (TNS -5,345.4)
+     - 337
+   * - 62
+     - medians, no padding, north tier rerouted
+     - 4,356 (3,306, 776)
+     - -186.2 ps (TNS -6,265.9)
+     - 236
+   * - 63
+     - medians, frozen wires kept
+     - 5,689 (2,596, 1,336)
+     - -450.1 ps (TNS -450.1, one endpoint)
+     - 166
+   * - 64
+     - medians, control strip rerouted
+     - 3,345 (1,926, 724)
+     - -352.1 ps (TNS -1,150.1)
+     - 191
+   * - 65
+     - run 64 and repair at global route
+     - 3,372 (1,988, 704)
+     - -359.8 ps before repair, then a crash
+     - 176
+   * - 66
+     - run 65 without ``repair_timing``
+     - 3,372 (1,988, 704)
+     - -262.2 ps (TNS -1,247.4)
+     - 91
+
+Placement itself, before and after the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - setup before repair
+     - setup and hold after repair
+     - cells added by the repairs
+   * - start (centres, new nets buffered only)
+     - -137.7 ps
+     - no repair (hold -7.6 ps)
+     - 7
+   * - run 60 (padding)
+     - -383.8 ps
+     - -13.4 ps, +3.1 ps
+     - 41 and 334 threshold swaps
+   * - runs 62 to 64 (medians)
+     - -150.7 ps
+     - -13.4 ps, +3.1 ps
+     - 17 and 104 threshold swaps
+   * - runs 65 and 66 (frozen loads held for ``repair_design``)
+     - -150.7 ps
+     - -13.4 ps, +3.1 ps, 9 slew misses
+     - 13 and 104 threshold swaps
+
+The runs were made with ``make NUM_CORES=4 eco-grt``, which reran the
+netlist and placement stages when their scripts changed. Global route took
+8 to 16 minutes, the longest with the north tier rerouted.
+
+What went unchecked
+-------------------
+
+- The hold figure that the global-route stage records (-55.8 to -60.1 ps,
+  TNS down to -11,180 ps, on scan links into ``u_pending``) is not seen when
+  ``3_grt.odb`` is read in a new session and its global-route parasitics
+  estimated again (-1.3 ps in runs 60 and 63). The two sessions also give
+  the clock tree different latencies (290 against 400 ps at the launching
+  register). We did not find the cause, and hold at global route is not
+  judged.
+- ``read_spef`` of the closed database's parasitics replaces every estimate,
+  so the frozen nets could not be timed on their own extraction next to the
+  ECO's estimated nets.
+- No detailed route, repair, final database, views or sign-off of the ECO
+  ran, because no global route came near the bar set for one: little and
+  local overflow, setup within some tens of picoseconds, no slew or
+  capacitance miss.
