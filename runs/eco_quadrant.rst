@@ -27,23 +27,22 @@ placement.
 Cause
 -----
 
-Two things were wrong, and only one was the one we expected.
+We found two causes.
 
 - The patched cones came from synthesis unsized, and placement only
   buffered new nets. Sizing and buffering the new cells at placement, with
-  every frozen cell held, takes the placed setup of the new paths to 0. The
-  worst placed endpoint left (-13.4 ps) is a frozen path into a clock gate
-  enable in ``u_slice5`` that passes on the closed database's extracted
-  parasitics.
+  every frozen cell held, took placed setup from -150.7 to -13.4 ps. The
+  worst placed endpoint left is a frozen path into a clock gate enable in
+  ``u_slice5`` that passes on the closed database's extracted parasitics.
 - The overflow is not caused by packed cells. Padding the new cells by two
   sites spread them (largest move 21.9 um) and the overflow rose from
-  10,210 to 10,815 (run 60). Every overflowed global cell lay above
+  10,210 to 10,815 (run 60). Nearly every overflowed global cell lay above
   y = 110 um, in the north tier's slice channels and in the control strip,
   with only 3 or 4 tracks left by the kept frozen wires. The new cells had
-  been started at the centre of their pins, which put each of the 1,024
-  copy selects of the north tier halfway between the write-back registers
-  at the top of its channel and its ``load_word`` registers lower down, so
-  that both its inputs and its output crossed the channel. Started at the
+  been started at the centre of their pins, which put each copy select of
+  the north tier halfway between the write-back registers at the top of
+  its channel and its ``load_word`` registers lower down, so that both its
+  inputs and its output crossed the channel. Started at the
   median of their nets' boxes, the new nets are 122 mm long before
   legalization instead of 143 mm, and the overflow with frozen wires kept
   fell to 5,689 (run 63).
