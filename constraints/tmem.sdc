@@ -43,18 +43,22 @@ set outside [at_mean_arrival clk]
 set outside_reg [at_mean_arrival reg_clk]
 
 # SCAN SHIFT
-# Every port but the register port and the resets counts against clk, which the tester drives in phase
-# with reg_clk.
+# Every port but the register port, the resets and chain 3 counts against clk, which the tester drives in phase
+# with reg_clk. Chain 3 holds only reg_clk flops, so its ports count from reg_clk as in func mode. Counted from
+# clk, scan_out[3] fell under the register port's crossing bound (run 58: -2.2 ns at SS).
 if {$mode eq "shift"} {
+    set chain_3_ports {scan_in[3] scan_out[3]}
     set shift_inputs {}
     foreach port [all_inputs -no_clocks] {
-        if {![string match reg_* [get_full_name $port]] && [get_full_name $port] ne "rst_n"} {
+        set name [get_full_name $port]
+        if {![string match reg_* $name] && $name ne "rst_n" && $name ni $chain_3_ports} {
             lappend shift_inputs $port
         }
     }
     set shift_outputs {}
     foreach port [all_outputs] {
-        if {![string match reg_* [get_full_name $port]]} {
+        set name [get_full_name $port]
+        if {![string match reg_* $name] && $name ni $chain_3_ports} {
             lappend shift_outputs $port
         }
     }
@@ -62,6 +66,10 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -min 0 $shift_inputs
     set_output_delay {*}$outside -max 2000 $shift_outputs
     set_output_delay {*}$outside -min 0 $shift_outputs
+    set_input_delay {*}$outside_reg -max 2000 [get_ports {scan_in[3]}]
+    set_input_delay {*}$outside_reg -min 0 [get_ports {scan_in[3]}]
+    set_output_delay {*}$outside_reg -max 2000 [get_ports {scan_out[3]}]
+    set_output_delay {*}$outside_reg -min 0 [get_ports {scan_out[3]}]
 } else {
     # SCAN
     # The flow times scan_en free at the func clock. It changes only between shifts at 100 MHz, so there its tree

@@ -129,7 +129,10 @@ output is buffered beside its register.
      - 470
      - chain wiring
 
-In shift every partition port has 2.0 ns of its 10 ns cycle. The same
+In shift every partition port has 2.0 ns of its 10 ns cycle. At the top
+every port counts against ``clk`` in shift except the register port, the
+resets and chain 3 (``scan_in[3]``, ``scan_out[3]``), which holds only
+``reg_clk`` flops and counts against ``reg_clk`` as in func mode. The same
 budgets stand as ``[[timing.port]]`` entries in the partitions' sign-off
 configurations, which hold each partition's SDC to them.
 

@@ -63,3 +63,4 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 64,tmem_quadrant_eco,"global route: medians with the 7,515 frozen nets wholly in the control strip routed again; overflow 3,345, setup -352.1 ps; repair at global route stopped (RSZ-3006, buffer ahead of a dont_touch frozen load)",,,,81.6,-352.1,-1150.1,,4.12,,eco_quadrant.rst
 65,tmem_quadrant_eco,"global route as run 64 with repair_design holding nets into frozen inputs; overflow 3,372, setup -359.8 ps before repair; repair_timing on global-route parasitics crashed (signal 11)",,,,81.6,-359.8,-1343.8,,4.17,,eco_quadrant.rst
 66,tmem_quadrant_eco,"global route with slew repair only (39 buffers) and an incremental route; overflow 3,372, setup -262.2 ps (pending lookahead cone), frozen strip paths -194.5 ps after their nets detoured; 91 slew misses; no detailed route",,,,81.6,-262.2,-1247.4,,4.17,,eco_quadrant.rst
+58,tmem,"run 54's route with the supply via repair (91 stacks) and threshold swaps, no new route; sign-off FAIL: setup -57.4 ps (3), hold -8.6 ps FF (170), 135 slew pins, clock slew 204 ps TT (6 pins), 12 routing markers with 2 shorts (LVS); IR 1.47%/1.54%, skew, macros, constrained pass; drc not judged in this record",,,,,-57.4,-117.5,-8.6,,12,sixth_pass.rst

@@ -98,3 +98,54 @@ The top therefore takes no new route in the repair (``ECO_NEW_ROUTE = 0``).
 Run 58 is run 54's route with the supply via repair and the threshold swaps
 alone, so that its whole sign-off measures the new grid, tree and
 constraints.
+
+Run 58: whole sign-off of the top
+---------------------------------
+
+Run 54's route with the supply via repair (91 stacks out) and the threshold
+swaps (``ECO: after the swaps setup -57.36 ps, hold -8.57 ps, 135 slew and
+0 capacitance misses``), then ``signoff run signoff/tmem.toml -j 8``. Lines
+of the run::
+
+  PASS  grid         7 of 7 items passed
+  OPEN  electrical   7 of 13 items passed
+  OPEN  slack        30 of 36 items passed
+  OPEN  clocks       14 of 16 items passed
+  FAIL  constrained  19 of 20 items passed  (nothing fails under its pending row)
+  FAIL  macros       11 of 12 items passed  (nothing fails under its pending row)
+  OPEN  routing      4 of 12 items passed
+  FAIL  ir           2 of 3 items passed    (nothing fails under its pending row)
+  FAIL  lvs          6 of 7 items passed    (2 shorts)
+  PASS  mutants      2 of 2 items passed
+
+Static drop is 1.47% on VDD and 1.54% on VSS against 2% (4.97% and 5.16% in
+run 45), so the grid's redesign holds. Port-register skew passes at every
+corner, the register port's reg_clk tree leaves 6 clock pins over the
+clocks check's 60 ps at TT (3,656 in run 45), the in-flight count bit is
+constrained and the partitions' abstracts match the top's database.
+
+::
+
+  item                      run 45                 run 58
+  setup at SS               met                    -57.4 ps, 3 endpoints
+  hold at FF                -20.2 ps, 402          -8.6 ps, 170
+  slew (electrical)         clock pins, 564 ps     135 pins, 858 ps
+  clock slew at TT          559 ps, 3,656 pins     204 ps, 6 pins
+  port-register skew        56.4 ps at SS          passes
+  static drop VDD / VSS     4.97% / 5.16%          1.47% / 1.54%
+  routing markers           3                      12, 2 of them shorts
+  macros, constrained       fail                   pass
+
+The shift mode's output setup on ``scan_out[3]`` read -2.2 ns: in shift
+the SDC counted every port but the register port's from ``clk``, so chain
+3's output, launched by a ``reg_clk`` flop, fell under the register port's
+one-period crossing bound. Chain 3's ports now count from ``reg_clk`` in
+shift too, and ``signoff run signoff/tmem.toml --only slack`` on the same
+database no longer reports it. The scan shift (``make scanshift``) and the
+four-state run (``make fourstate``) pass on the final netlists, after the
+simulation models gained the top's sized split gates (``ICGx3``,
+``ICGx5``), without which neither compiled.
+
+Not judged in this record: the drc check was still running when it was
+written, and the IR split, the clock report and ``make check`` were not run
+on run 58.

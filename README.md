@@ -11,31 +11,39 @@ holds the port registers, the register port and the range broadcast. It is
 laid out hierarchically: `tmem_quadrant` (placed four times from one
 abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 
-![Quadrant after routing](runs/tmem_quadrant_routed.png)
+![The top after routing, run 58, with its partitions' cells coloured by unit](runs/tmem_routed.png)
 
 The design is **not signed off** as a whole: both partitions are, the top
-is not. Every level was rebuilt from the committed files on a new machine
-(`runs/fifth_pass.rst`). The quadrant's whole sign-off run reads **SIGNOFF
-PASS, 29 checks passed** (run 50), and so does the issue partition's (run
-51). Both repeat their earlier signed-off runs 41 and 44 exactly (the same
-swaps, slacks and figures), with the flow of commit `fd8128b`. The top's
-new grid, clocking and constraints are built to global route (run 52) and
-not yet routed. Its last whole sign-off run is still run 45 (on run 42's
-route, flow of commit `00f3f4a`): SIGNOFF FAIL, 19 checks passed, LVS
-among them. The top's figures in the table below are from that run. Every
-miss of it is a row of `signoff/pending` with its figure and cause, and
-the new top answers each one by design (grid, tree, shift constraints)
-but has not been measured. Figures name their run in `runs/runs.csv`.
-`.ci/run` (which calls `make ci`) passed on a clean clone of commit
-`bf5af2e` with an empty HOME: 8 passed, 0 failed.
+is not. In the session of 2026-12-22 (runs 53 to 58, `runs/sixth_pass.rst`)
+both partitions were rebuilt from the committed files once more and repeat
+their signed-off runs exactly: the quadrant's whole sign-off reads **SIGNOFF
+PASS, 29 checks passed** (run 55, as runs 41 and 50), and so does the issue
+partition's (run 56, as runs 44 and 51). The top was rebuilt on their views
+with a corner buffer in each partition's clock feed, a repeated spine and
+`scan_en` at two cycles in the flow (global route of run 54: setup +6.9 ps,
+hold +8.2 ps at FF, no overflow), routed (177 markers after iteration 7) and
+repaired on the routed database by supply via repair and threshold swaps
+alone. Its whole sign-off run 58 (flow of commit `320ad0f`) answers five of
+run 45's misses: static IR drop 1.47% VDD and 1.54% VSS against 2%, port-
+register skew, the register port's `reg_clk` slew, the unconstrained
+in-flight count bit and the partitions' abstracts all pass. It still misses
+setup (-57.4 ps, 3 endpoints), hold (-8.6 ps at FF, 170 endpoints), slew
+after routing (135 pins), clock slew on 6 pins, 12 routing markers with 2
+shorts (LVS), and a shift-mode output constraint that was fixed after the
+run. Every miss is a row of `signoff/pending` with its figure and cause.
+The late change's ECO on the quadrant reached global route only (`doc/eco.rst`,
+runs 60 to 66), so no ECO database is routed or signed off, and `v1.0` is
+not tagged. Figures name their run in `runs/runs.csv`. `.ci/run` (which
+calls `make ci`) passed on a clean clone of commit `2b45a40` with an empty
+HOME: 8 passed, 0 failed.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +10.5 ps; issue partition +3.6 ps (an output), +12.3 ps between registers; top met at SS | sign-off runs 41 (50), 44 (51) and 45 |
-| hold at SS and FF, routed | slack at least 0 | quadrant +1.3 ps at FF; issue partition +2.9 ps at FF; **top -20.2 ps at FF** (402 endpoints into the quadrants' write-back inputs) and -9.2 ps at SS | runs 41, 44 and 45 |
-| scan shift, 100 MHz | met | quadrant +7.51 ns setup, issue partition +7.17 ns, hold as in func; **top shift-mode hold -461 ps at SS** at the register port's synchronizers; the top's 24 chains shift clean through the final netlists of all three levels | runs 41, 44 and 45; `make scanshift` |
+| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +10.5 ps; issue partition +3.6 ps (an output), +12.3 ps between registers; **top -57.4 ps** on 3 register-port endpoints (+6.9 ps at global route) | sign-off runs 55, 56 and 58 |
+| hold at SS and FF, routed | slack at least 0 | quadrant +1.3 ps at FF; issue partition +2.9 ps at FF; **top -8.6 ps at FF** (170 endpoints into the quadrants' write-back inputs), met at SS | runs 55, 56 and 58 |
+| scan shift, 100 MHz | met | quadrant +7.51 ns setup, issue partition +7.17 ns, hold as in func; top: hold met in shift, and the `scan_out[3]` output (-2.2 ns in run 58, counted from the wrong clock) passes with the fixed constraints (`--only slack`); the top's 24 chains shift clean through the final netlists of all three levels | runs 55, 56 and 58; `make scanshift` |
 | accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
 | column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload` |
 | load overlap check and hold decision | one cycle | one cycle; the path from a descriptor pin through the check to the front register's clock gate meets setup at SS (+7.8 ps in the flow, LVT clock gate) | run 44 |
@@ -46,9 +54,9 @@ but has not been measured. Figures name their run in `runs/runs.csv`.
 | channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 34 and 36 |
 | north-edge pin tracks | at most 45% | quadrant 15.6%, issue 27.2%, top 11.3% | floorplan check, runs 34 to 36 |
 | SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 4.0% (672 of 16,826), top 0.4% (125 of 33,708), routed | `count_vt`, runs 41, 44, 45 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; **top 4.97% VDD, 5.16% VSS** (IR check alone on run 45's final database with the supply fix; worst over the issue partition); IR split top plus worst partition **5.61% / 5.77% against 3%** | runs 41, 44, 45 |
-| port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report); **top 56.4 ps at SS in sign-off** (49.6 ps on the own report's measure) | runs 41, 44, 45 |
-| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; **top: 3 routing markers** of the router's 56 (the repair took out 50 supply via stacks), **41,205 V6 spacing markers** in its grid's M6-M7 via arrays, LVS passes | runs 41, 44, 45 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; top 1.47% VDD, 1.54% VSS (sign-off `ir` passes); IR split not yet run on run 58 | runs 55, 56, 58 |
+| port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report); top passes sign-off's `clocks` skew items at every corner | runs 55, 56, 58 |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; **top: 12 routing markers** (the router left 177, the repair took out 91 supply via stacks), **LVS 2 shorts** among them; top DRC not yet judged on run 58 | runs 55, 56, 58 |
 | power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW; whole die 373.3 mW | runs 41, 44 and 45 |
 | mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
@@ -62,50 +70,51 @@ so those figures are estimates.
 
 Closed: the specification and interface (`doc/`), the review table with a
 covering run for every finding, both Murphi models, the reference model, the
-RTL at every level (frozen at `815aea8`, one change since, see below), the testbench, the
-constraints by mode, the floorplans and outline derived at RTL freeze, scan
-chains stitched by location, the clock trees of every level, both partitions
-from synthesis to GDS with SIGNOFF PASS (quadrant run 41, issue partition
-run 44), the top to GDS with its first whole sign-off run (run 45, misses
-below), flat timing, the IR split and the scan shift on the final
-netlists, and the review's channel finding (S6).
+RTL at every level (frozen at `815aea8`, one change since, see below), the
+testbench, the constraints by mode, the floorplans and outline derived at
+RTL freeze, scan chains stitched by location, the clock trees of every
+level, both partitions from synthesis to GDS with SIGNOFF PASS (quadrant
+runs 41, 50 and 55, issue partition runs 44, 51 and 56), the top's grid
+(static drop within 2% in sign-off), its clock feed, spine and port-register
+skew, the top to GDS with whole sign-off runs (run 58 the latest), the scan
+shift and four-state simulations on the final netlists, the late change's
+models, patch, bench, coverage and mutants on the patched copy, the
+hand-off target (`make handoff`), and the review's channel finding (S6).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure and cause:
 
-- the top's sign-off misses of run 45: hold from the write-back port
-  registers into the quadrants (-20.2 ps at FF, 402 endpoints; the tree
-  aimed each quadrant's insertion at the middle of its view's shortest and
-  longest clock path, below its registers' mean, so the partitions'
-  registers sit 50 to 80 ps after the top's), shift-mode hold at the
-  register port's synchronizers (-461 ps at SS; the flow repairs hold in
-  func mode only), clock slew up to 564 ps on the register port's gated
-  reg_clk nets (no tree below the split gates), port-register skew 56.4 ps
-  against 50, three routing markers, the quadrant abstract inside the top's
-  database (older threshold implant obstructions) and the unconstrained
-  register of a constant partition output, 41,205 V6 spacing markers in
-  the top grid's M6-M7 via arrays (their cut pitch must widen: a new
-  floorplan and route of the top), and IR drop: not counted in the whole
-  run (unconnected supply pins), 4.97% VDD and 5.16% VSS against 2% when
-  checked alone after the supply fix, worst over the issue partition. Two misses of that run are fixed since and
-  pass in runs of their checks alone: the supply pins of do-not-touch tree
-  buffers (grid) and two static crossings,
+- the top's sign-off misses of run 58: setup -57.4 ps on three register-port
+  read-data endpoints and slew over the limit on 135 pins, both from wires
+  that the detailed route made longer than global route had (slew was clean
+  and setup +6.9 ps there); hold -8.6 ps at FF on 170 write-back inputs of
+  the quadrants; clock slew 204 ps at TT on six register-port clock pins;
+  12 routing markers, two of them shorts that LVS reports too. The repair
+  on the routed database takes no new route, since a new route of the
+  markers and repair buffers stalled at 1,957 markers (run 57). The top's
+  DRC on run 58 was still running when this was written,
+- flat timing, which fails on run 58 (func SS setup -57.4 ps as sign-off,
+  hold -589 ps at the register port's request synchronizer, whose hold
+  exception the flat session does not apply, under investigation; func FF
+  hold -17.9 ps; shift SS passes), and the IR split, not yet run on run 58,
+- the late change's ECO on the quadrant, which reached global route only
+  (best: 3,372 overflow, setup -262 ps; the copy data's wiring crosses the
+  north channels, and making room breaks frozen paths that the ECO may not
+  resize), so no ECO database, ECO sign-off or top ECO database exists, and
+  the ECO's late-load goal, which sign-off cannot measure (a `tool:` row),
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
   wide (review row S6 is closed by it),
 - the quadrant's slices, of which up to 17% of the cells lie outside their
   bank's channel (run 34: 83.1% beside their bank at worst),
-- flat timing across the levels, which ran and fails on hold (func -29.5
-  ps at FF at the top-to-partition boundary, shift -461 ps at SS; setup
-  passes), and the IR split, which ran and fails (5.61% VDD, 5.77% VSS,
-  top plus worst partition, against 3%).
+- the clean-clone `make signoff` and the release tag `v1.0`.
 
 Weaknesses found and left: the issue partition's port-register skew passes
 by 0.5 ps (its front registers' clock gate is LVT to meet setup), and
 sign-off reads its outputs' required time about 6.6 ps earlier than the
-flow does, so the repair there aims at 10 ps of setup. The routed
-partitions' abstracts change with every threshold swap (their implant
-obstructions), so a top built earlier carries an older abstract.
+flow does, so the repair there aims at 10 ps of setup. The global router
+skips every net that already has wires, so an incremental route on a routed
+database counts no use by the other nets (runs 57 and 63).
 
 RTL freeze is declared at commit `815aea8`. One change followed, with its
 reason from a report: commit `fb2caf6` packs the issue partition's
