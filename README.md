@@ -94,8 +94,10 @@ Open, each listed in `signoff/pending` with its figure and cause:
   DRC on run 58 was still running when this was written,
 - flat timing, which fails on run 58 (func SS setup -57.4 ps as sign-off,
   hold -589 ps at the register port's request synchronizer, whose hold
-  exception the flat session does not apply, under investigation; func FF
-  hold -17.9 ps; shift SS passes), and the IR split, not yet run on run 58,
+  exception holds in sign-off and in a restricted flat query but not in the
+  flat session's own report, not yet understood; func and shift FF hold
+  -17.9 ps at the top-to-partition boundary; shift SS passes), and the IR
+  split, not yet run on run 58. The clock report passes at every level,
 - the late change's ECO on the quadrant, which reached global route only
   (best: 3,372 overflow, setup -262 ps; the copy data's wiring crosses the
   north channels, and making room breaks frozen paths that the ECO may not
