@@ -149,3 +149,21 @@ simulation models gained the top's sized split gates (``ICGx3``,
 Not judged in this record: the drc check was still running when it was
 written, and the IR split, the clock report and ``make check`` were not run
 on run 58.
+
+Flat timing and the clock report on run 58
+------------------------------------------
+
+``make flat-timing`` on run 58 with runs 55 and 56 (203,764 leaves)::
+
+  FIGURE func SS setup_ps -57.4 setup_tns_ps -117.5 hold_ps 7.9 hold_tns_ps 0.0 boundary_setup_ps 40.3 boundary_hold_ps 7.9
+  FIGURE func FF setup_ps 175.6 setup_tns_ps 0.0 hold_ps -17.9 hold_tns_ps -10146.9 boundary_setup_ps 405.6 boundary_hold_ps -17.9
+  FIGURE shift SS setup_ps 250.5 hold_ps 7.9
+  FIGURE shift FF setup_ps 535.9 hold_ps -17.9
+
+The first func SS session read the SDC while it was being edited (the
+chain 3 fix) and lost its last lines, the crossings' hold exceptions among
+them: it read hold -589 ps at the request synchronizer. The session was run
+again alone on the finished SDC, and that run's lines stand above. The flat
+boundary hold at FF (-17.9 ps) is 9.3 ps below sign-off's on views (-8.6
+ps), the same gap as in run 45. ``make clock-report`` passes at every level
+and both corners.

@@ -93,10 +93,8 @@ Open, each listed in `signoff/pending` with its figure and cause:
   markers and repair buffers stalled at 1,957 markers (run 57). The top's
   DRC on run 58 was still running when this was written,
 - flat timing, which fails on run 58 (func SS setup -57.4 ps as sign-off,
-  hold -589 ps at the register port's request synchronizer, whose hold
-  exception holds in sign-off and in a restricted flat query but not in the
-  flat session's own report, not yet understood; func and shift FF hold
-  -17.9 ps at the top-to-partition boundary; shift SS passes), and the IR
+  hold +7.9 ps; func and shift FF hold -17.9 ps at the top-to-partition
+  boundary, 9.3 ps below sign-off on views; shift SS passes), and the IR
   split, not yet run on run 58. The clock report passes at every level,
 - the late change's ECO on the quadrant, which reached global route only
   (best: 3,372 overflow, setup -262 ps; the copy data's wiring crosses the
