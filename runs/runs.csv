@@ -53,7 +53,7 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 52,tmem,"rebuilt from synthesis on runs 50 and 51's views to global route at 8 threads: tree 14,903 hold buffers as in run 46, global route without repair finished (283 s); own timing on its parasitics setup -97.6 ps (scan_en, flow only), hold -57.6 ps (feed chain detour to u_quadrant2's clock pin); no detailed route",,,,,-97.6,-6775.5,-57.6,,,fifth_pass.rst
 53,tmem,"rebuilt from synthesis on runs 55 and 56's views to global route, with the feed chains' corner buffers and scan_en at two cycles in the flow: global route 82 s, no overflow; own timing at global route setup +10.6 ps SS, hold -13.5 ps FF (TNS -5,072.6) from quadrants 2 and 3 into the top's port registers, whose spine's 134 um east branch took 85 ps at FF against 60 with placement parasitics",,,,,10.6,0.0,-13.5,0,,sixth_pass.rst
 54,tmem,"run 53 with every spine branch split into hops of at most 60 um: tree holds the register tree back 5 stages, partitions within 26 ps (SS) and 10 ps (FF) of the top's registers; global route 88 s, no overflow; own timing at global route setup +6.9 ps SS, hold +6.8 ps SS and +8.2 ps FF, TNS 0; detailed route started",,,,,6.9,0.0,6.8,0,,sixth_pass.rst
-55,tmem_quadrant,"rebuilt from synthesis to views at 8 threads beside run 56: repeats run 50 (insertion 290.3/219.6/178.8 ps SS/TT/FF)",29277,,,,,,,,0,sixth_pass.rst
+55,tmem_quadrant,"rebuilt from synthesis to views at 8 threads beside run 56: repeats run 50 (insertion 290.3/219.6/178.8 ps SS/TT/FF); sign-off PASS, 29 passed (setup +10.5 ps SS, hold +1.3 ps FF)",29277,,5580.8,,10.5,0.0,1.3,,0,sixth_pass.rst
 56,tmem_issue,"rebuilt from synthesis to views at 8 threads beside run 55: repeats run 51 (insertion 228.6/172.0/139.6 ps); sign-off PASS, 29 passed (setup +3.6 ps SS, hold +2.9 ps FF)",13446,,2370.3,30.7,3.6,0.0,2.9,,0,sixth_pass.rst
 57,tmem,"run 54 routed (50 min, 177 markers after iteration 7, 148 at supply via stacks; extracted setup -57.4 ps on 3 register-port endpoints, hold -15.9 ps, 135 slew misses), then the repair: supply via stacks out, swaps (setup -57.36, hold -8.57), 43 slew and 236 hold buffers, 685 nets routed again from an incremental global route on the database's guides: the detailed route stalled at 1,957 markers after iteration 7; no sign-off",,,,,-57.4,,-15.9,,1957,sixth_pass.rst
 60,tmem_quadrant_eco,"global route: new cells padded by two sites and repaired at placement (setup -13.4 ps on placement estimates, the worst a frozen path), frozen wires kept; overflow 10,815 (M5 5,207), setup -607.2 ps on a detoured net of the pending lookahead; padding did not help",,,,81.7,-607.2,-1258.4,,8.88,,eco_quadrant.rst

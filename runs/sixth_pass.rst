@@ -5,8 +5,9 @@ Runs 53 onwards of ``runs/runs.csv``. The build folder was empty again, so
 both partitions were rebuilt from the committed files at 8 threads (runs 55
 and 56). They repeat runs 50 and 51 exactly: the same insertions (quadrant
 290.3, 219.6 and 178.8 ps at SS, TT and FF, issue partition 228.6, 172.0 and
-139.6 ps), and the issue partition's whole sign-off again reads SIGNOFF PASS
-with 29 checks passed (setup +3.6 ps at SS, hold +2.9 ps at FF). The top was
+139.6 ps), and both whole sign-off runs again read SIGNOFF PASS with 29
+checks passed (quadrant setup +10.5 ps at SS and hold +1.3 ps at FF, issue
+partition +3.6 ps and +2.9 ps). The top was
 then rebuilt on their views from synthesis.
 
 Timing at global route is read in a scratch session on ``5_1_grt.odb`` with

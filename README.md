@@ -79,7 +79,8 @@ runs 41, 50 and 55, issue partition runs 44, 51 and 56), the top's grid
 skew, the top to GDS with whole sign-off runs (run 58 the latest), the scan
 shift and four-state simulations on the final netlists, the late change's
 models, patch, bench, coverage and mutants on the patched copy, the
-hand-off target (`make handoff`), and the review's channel finding (S6).
+hand-off views of the three closed databases (`make handoff`, built on runs
+55, 56 and 58), and the review's channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
