@@ -14,7 +14,6 @@ def main():
             sys.exit(f"error: {path} has no name or figures")
         for figure, value in report["figures"].items():
             writer.writerow([report["name"], figure, f"{value:.6g}" if isinstance(value, float) else value])
-        writer.writerow([report["name"], "verdict", report["verdict"]])
 
 
 if __name__ == "__main__":

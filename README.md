@@ -23,14 +23,19 @@ with a corner buffer in each partition's clock feed, a repeated spine and
 `scan_en` at two cycles in the flow (global route of run 54: setup +6.9 ps,
 hold +8.2 ps at FF, no overflow), routed (177 markers after iteration 7) and
 repaired on the routed database by supply via repair and threshold swaps
-alone. Its whole sign-off run 58 (flow of commit `320ad0f`) answers five of
-run 45's misses: static IR drop 1.47% VDD and 1.54% VSS against 2%, port-
-register skew, the register port's `reg_clk` slew, the unconstrained
-in-flight count bit and the partitions' abstracts all pass. It still misses
-setup (-57.4 ps, 3 endpoints), hold (-8.6 ps at FF, 170 endpoints), slew
-after routing (135 pins), clock slew on 6 pins, 12 routing markers with 2
-shorts (LVS), and a shift-mode output constraint that was fixed after the
-run. Every miss is a row of `signoff/pending` with its figure and cause.
+alone. Its whole sign-off run 58 (flow of commit `320ad0f`) reads SIGNOFF
+FAIL with 20 checks passed, and answers most of run 45's misses: DRC (no
+rule beyond a stock block's), static IR drop (1.47% VDD, 1.54% VSS against
+2%), port-register skew, the unconstrained in-flight count bit and the
+partitions' abstracts pass, and so does the IR split (top plus worst
+partition 2.10% VDD, 2.15% VSS against 3%). It still misses setup (-57.4
+ps, 3 endpoints), hold (-8.6 ps at FF, 170 endpoints), slew after routing
+(135 pins), clock slew on 6 of the register port's 6,252 clock pins (3,656
+in run 45), 12 routing markers with 2 shorts (LVS), and a shift-mode output
+constraint that was fixed after the run. Its `record` check failed against
+run 45's figures, and `runs/signoff.csv` now holds runs 55, 56 and 58's
+(`make signoff-figures`). Every miss is a row of `signoff/pending` with its
+figure and cause.
 The late change's ECO on the quadrant reached global route only (`doc/eco.rst`,
 runs 60 to 66), so no ECO database is routed or signed off, and `v1.0` is
 not tagged. Figures name their run in `runs/runs.csv`. `.ci/run` (which
@@ -54,9 +59,9 @@ HOME: 8 passed, 0 failed.
 | channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 34 and 36 |
 | north-edge pin tracks | at most 45% | quadrant 15.6%, issue 27.2%, top 11.3% | floorplan check, runs 34 to 36 |
 | SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 4.0% (672 of 16,826), top 0.4% (125 of 33,708), routed | `count_vt`, runs 41, 44, 45 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; top 1.47% VDD, 1.54% VSS (sign-off `ir` passes); IR split not yet run on run 58 | runs 55, 56, 58 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; top 1.47% VDD, 1.54% VSS (sign-off `ir` passes); IR split top plus worst partition 2.10% VDD, 2.15% VSS against 3%, passes | runs 55, 56, 58; `make ir-split` |
 | port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report); top passes sign-off's `clocks` skew items at every corner | runs 55, 56, 58 |
-| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; **top: 12 routing markers** (the router left 177, the repair took out 91 supply via stacks), **LVS 2 shorts** among them; top DRC not yet judged on run 58 | runs 55, 56, 58 |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; **top: 12 routing markers** (the router left 177, the repair took out 91 supply via stacks), **LVS 2 shorts** among them; top DRC passes (no rule beyond a stock block's, 227 of 1,134 windows; run 45's 41,205 V6 markers are gone) | runs 55, 56, 58 |
 | power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW; whole die 373.3 mW | runs 41, 44 and 45 |
 | mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
@@ -91,12 +96,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
   the quadrants; clock slew 204 ps at TT on six register-port clock pins;
   12 routing markers, two of them shorts that LVS reports too. The repair
   on the routed database takes no new route, since a new route of the
-  markers and repair buffers stalled at 1,957 markers (run 57). The top's
-  DRC on run 58 was still running when this was written,
+  markers and repair buffers stalled at 1,957 markers (run 57),
 - flat timing, which fails on run 58 (func SS setup -57.4 ps as sign-off,
   hold +7.9 ps; func and shift FF hold -17.9 ps at the top-to-partition
-  boundary, 9.3 ps below sign-off on views; shift SS passes), and the IR
-  split, not yet run on run 58. The clock report passes at every level,
+  boundary, 9.3 ps below sign-off on views; shift SS passes). The IR split
+  (2.10% and 2.15% against 3%) and the clock report pass,
 - the late change's ECO on the quadrant, which reached global route only
   (best: 3,372 overflow, setup -262 ps; the copy data's wiring crosses the
   north channels, and making room breaks frozen paths that the ECO may not
