@@ -185,3 +185,15 @@ on VDD and 2.15% on VSS against 3%). The record check compared against run
 ``make signoff-figures`` after the run. Its top setup figure (-2.1997 ns)
 is the shift-mode output fault, so the next run with the fixed SDC will read
 -0.0574 ns there.
+
+Slew after routing
+------------------
+
+The four worst slew pins of run 58 (858, 796, 681 and 629 ps at SS) are the
+input buffers ``input267`` to ``input270`` of ``scan_in[20]`` to
+``scan_in[23]``. Their ports lie on the east edge at x = 535.8 um, and
+placement put the buffers at x = 415.9 um, west of ``u_quadrant3``, beside
+the quadrant's scan inputs. The port's driver therefore sees the whole
+crossing of the quadrant, which blocks M1 to M6, on M7. The next attempt
+places those buffers at their ports, so that a BUFx4 drives the crossing.
+This was read from the final database and not yet tried.
