@@ -154,16 +154,18 @@ on the machine, and Debian's `rumur` for `make model`.
 | `make handoff`, `make handoff-eco` | the hand-off views of every level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/handoff/`, for the closed and the ECO databases (`doc/integration.rst`) |
 
 `build/` holds every result and is never committed. A stage reruns when the
-content of its inputs changes. Detailed routing is the longest step: 2 h 06
-min for the issue partition at 8 threads (run 38), 4 h 14 min for a
-quadrant at 5 threads beside another router (run 34). The top's router
-grows past 39 GB in its first iteration on stubborn tiles (run 40), so it
-ends after iteration 7; run it with no other router beside it. The repair
-on the routed database (`make LEVEL-eco`) swaps cells between threshold
-flavours, which share one footprint, so it keeps every wire; it takes out
-the supply via stacks in the router's last markers where a level sets
-`ECO_SUPPLY_VIAS`, and only a miss that the swaps leave brings buffers and a
-new, whole route. `make PARTITION-views-grt` writes a partition's views
+content of its inputs changes. Detailed routing is the longest step: on the
+present machine about 55 minutes for a quadrant and 50 for the issue
+partition at 8 threads each, side by side (runs 55 and 56), and 50 minutes
+for the top at 8 threads (run 54, 15 GB). The top's router ends after
+iteration 7, since on an earlier machine iteration 8 grew past 39 GB on
+stubborn tiles (run 40). The repair on the routed database
+(`make LEVEL-eco`) swaps cells between threshold flavours, which share one
+footprint, so it keeps every wire; it takes out the supply via stacks in the
+router's last markers where a level sets `ECO_SUPPLY_VIAS`, and only a miss
+that the swaps leave brings buffers and a new, whole route, which the top
+does not take (run 57). A whole sign-off run of the top takes about 35
+minutes at 8 threads, most of it in DRC (run 58). `make PARTITION-views-grt` writes a partition's views
 from its globally routed database, so that the top can be placed early with
 `make -o build/flow/PARTITION/stamps/views.done tmem-grt`; its tree must
 then be built again on the routed views.
