@@ -197,3 +197,15 @@ the quadrant's scan inputs. The port's driver therefore sees the whole
 crossing of the quadrant, which blocks M1 to M6, on M7. The next attempt
 places those buffers at their ports, so that a BUFx4 drives the crossing.
 This was read from the final database and not yet tried.
+
+Clock slew at TT
+----------------
+
+The six clock pins over the clocks check's 60 ps at TT (worst 204 ps, on
+``u_regport/status_alloc_map_q[5]``) belong to register-port flops at y =
+187 um in the channel west of ``u_issue``. They lie just below the strip's
+lower bound (190.55 um), so they joined a regional tap, and the grouping put
+them with the registers below the issue partition: ``clkbuf_spine_28`` at
+y = 5.7 um drives nine pins from y = 4 to 190 um. The next attempt groups
+regional sinks by their own area, so that these flops join the strip or a
+channel tap. Read from the final database, not yet tried.
