@@ -39,7 +39,7 @@ figure and cause.
 The late change's ECO on the quadrant reached global route only (`doc/eco.rst`,
 runs 60 to 66), so no ECO database is routed or signed off, and `v1.0` is
 not tagged. Figures name their run in `runs/runs.csv`. `.ci/run` (which
-calls `make ci`) passed on a clean clone of commit `2b45a40` with an empty
+calls `make ci`) passed on a clean clone of commit `edf6403` with an empty
 HOME: 8 passed, 0 failed.
 
 ## Targets and results
