@@ -543,22 +543,20 @@ The block is not signed off. Each miss stands in ``signoff/pending`` with
 its figure and cause, and the README gives the state of every target. For
 integration these matter most:
 
-- The top failed its first whole sign-off run (run 45) on hold from its
-  write-back port registers into the quadrants (-20.2 ps at FF, 402
-  endpoints), on shift-mode hold at the register port's synchronizers
-  (-461 ps at SS), on clock slew of the register port's gated ``reg_clk``
-  nets (up to 564 ps), on port-register skew (56.4 ps against 50), on three
-  routing markers and on 41,205 V6 spacing markers in its grid. The top is
-  being rebuilt with a new grid and clocking for these (run 52 reached
-  global route), and its views are not final until it has passed.
-- Static IR drop at the top was 4.97% on VDD and 5.16% on VSS against 2%
-  on run 45, worst over the issue partition, so the split of the 3% (top
-  plus worst partition) failed at 5.61% and 5.77%. Solved on run 45's routed
-  top, the redesigned grid keeps the whole path under 2.3%, an estimate
-  that sign-off has not yet confirmed.
-- Flat timing across the levels failed on hold (func -29.5 ps at FF at the
-  top-to-partition boundary, shift -461.2 ps at SS) on runs 41, 44 and 45.
-  Setup passed.
+- The top's latest whole sign-off run (run 58) fails on setup (-57.4 ps
+  on three register-port endpoints), hold at FF (-8.6 ps on 170 write-back
+  inputs of the quadrants), slew after routing (135 pins, the worst at the
+  ``scan_in[20]`` to ``scan_in[23]`` input buffers), clock slew at TT on six
+  register-port clock pins, and 12 routing markers with two shorts. Its
+  DRC, static IR drop (1.47% on VDD, 1.54% on VSS against 2%), skew and
+  abstracts pass, and the top's views are not final until it has passed.
+- The split of the 3% of static drop passes on runs 55, 56 and 58: top plus
+  worst partition 2.10% on VDD and 2.15% on VSS.
+- Flat timing across the levels fails on run 58 with runs 55 and 56: setup
+  -57.4 ps at SS as in sign-off, and hold -17.9 ps at FF at the
+  top-to-partition boundary, 9.3 ps below sign-off on views.
+- The late change's ECO has no routed database yet, so ``make handoff-eco``
+  has nothing to hand over.
 - The issue partition's utilization is 30.7% against 54% (run 35), and up to
   17% of a quadrant slice's cells lie outside its bank's channel (run 34).
   Neither changes the outline, the pins or the budgets.
