@@ -64,3 +64,4 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 65,tmem_quadrant_eco,"global route as run 64 with repair_design holding nets into frozen inputs; overflow 3,372, setup -359.8 ps before repair; repair_timing on global-route parasitics crashed (signal 11)",,,,81.6,-359.8,-1343.8,,4.17,,eco_quadrant.rst
 66,tmem_quadrant_eco,"global route with slew repair only (39 buffers) and an incremental route; overflow 3,372, setup -262.2 ps (pending lookahead cone), frozen strip paths -194.5 ps after their nets detoured; 91 slew misses; no detailed route",,,,81.6,-262.2,-1247.4,,4.17,,eco_quadrant.rst
 58,tmem,"run 54's route with the supply via repair (91 stacks) and threshold swaps, no new route; sign-off FAIL: setup -57.4 ps (3), hold -8.6 ps FF (170), 135 slew pins, clock slew 204 ps TT (6 pins), 12 routing markers with 2 shorts (LVS); IR 1.47%/1.54%, skew, macros, constrained pass; drc not judged in this record",,,,,-57.4,-117.5,-8.6,,12,sixth_pass.rst
+59,tmem,"run 54's flow with the strip's bound 24 um below the die's edge and the chain 3 shift constraints, rebuilt from synthesis to global route: 1,672 strip sinks and 187 regional (1,657 and 202), no overflow; own timing at global route setup +8.4 ps SS, hold +5.6 ps SS and +9.1 ps FF, 85 slew misses (not read on run 54); not routed",,,,,8.4,0.0,5.6,0,,sixth_pass.rst

@@ -209,3 +209,21 @@ them with the registers below the issue partition: ``clkbuf_spine_28`` at
 y = 5.7 um drives nine pins from y = 4 to 190 um. The next attempt groups
 regional sinks by their own area, so that these flops join the strip or a
 channel tap. Read from the final database, not yet tried.
+
+Run 59: the strip's bound lowered
+---------------------------------
+
+The strip's lower bound moved from 16 to 24 um below the die's edge, so that
+registers in the channels' north ends join the strip's taps. The top was
+rebuilt from synthesis (the SDC's chain 3 fix changed synthesis's inputs)
+to global route. The tree took 1,672 strip sinks on 8 taps and 187 on 4
+regional taps (1,657 and 202 before), and ``u_regport/status_alloc_map_q[5]``
+now hangs on a strip leaf (``clknet_4_8__leaf_clkbuf_spine_22_out_regs``).
+Global route ended without overflow. Timing at global route::
+
+  corner  setup (ps)  hold (ps)
+  SS      +8.4        +5.6
+  FF      +200.0      +9.1
+
+The session counted 85 slew misses on global-route parasitics, a figure not
+read on run 54, so it has no before. Run 59 was not routed.

@@ -48,7 +48,9 @@ set port_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set strip_y [expr {[$die yMax] - [ord::microns_to_dbu 6.0]}]
-set strip_low [expr {[$die yMax] - [ord::microns_to_dbu 16.0]}]
+# Registers in the channels' north ends join the strip too. With the bound 16 um below the die's edge, six
+# register-port flops at y = 187 um joined a regional tap 186 um south of them (run 58: 204 ps of clock slew).
+set strip_low [expr {[$die yMax] - [ord::microns_to_dbu 24.0]}]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set step [ord::microns_to_dbu 60.0]
 
