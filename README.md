@@ -35,7 +35,9 @@ in run 45), 12 routing markers with 2 shorts (LVS), and a shift-mode output
 constraint that was fixed after the run. Its `record` check failed against
 run 45's figures, and `runs/signoff.csv` now holds runs 55, 56 and 58's
 (`make signoff-figures`). Every miss is a row of `signoff/pending` with its
-figure and cause.
+figure and cause. Since run 58 the flow puts the channels' northernmost
+registers on the strip's taps (run 59, judged at global route only: setup
++8.4 ps, hold +5.6 ps, no overflow), so `make` now builds run 59's top.
 The late change's ECO on the quadrant reached global route only (`doc/eco.rst`,
 runs 60 to 66), so no ECO database is routed or signed off, and `v1.0` is
 not tagged. Figures name their run in `runs/runs.csv`. `.ci/run` (which
