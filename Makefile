@@ -68,7 +68,7 @@ $(call stamps,$(1))/synth.sha: FORCE
 	$$(call write_hash,$(RTL_$(1)) constraints/$(1).sdc $(2),$$(call settings_upto,$(1),FLOORPLAN),$(SYNTH_DONT_USE))
 
 $(call stamps,$(1))/floorplan.sha: FORCE
-	$$(call write_hash,$(filter-out flow/$(1)/clock%.tcl flow/$(1)/route.tcl flow/$(1)/final%.tcl,$(wildcard flow/$(1)/*.tcl)) $(FLOW_LIB_FLOORPLAN),$$(call settings_upto,$(1),PLACEMENT),$(DONT_USE))
+	$$(call write_hash,$(filter-out flow/$(1)/clock%.tcl flow/$(1)/route%.tcl flow/$(1)/final%.tcl,$(wildcard flow/$(1)/*.tcl)) $(FLOW_LIB_FLOORPLAN),$$(call settings_upto,$(1),PLACEMENT),$(DONT_USE))
 
 $(call stamps,$(1))/globalplace.sha $(call stamps,$(1))/place.sha: FORCE
 	$$(call write_hash,$(FLOW_LIB_PLACE),$$(call settings_upto,$(1),CLOCK TREE),$(DONT_USE))
@@ -77,7 +77,7 @@ $(call stamps,$(1))/cts.sha: FORCE
 	$$(call write_hash,$(FLOW_LIB_CTS) $(wildcard flow/$(1)/clock*.tcl),$$(call settings_upto,$(1),ROUTING),$(DONT_USE))
 
 $(call stamps,$(1))/grt.sha $(call stamps,$(1))/route.sha: FORCE
-	$$(call write_hash,$(wildcard flow/$(1)/route.tcl),$$(call settings_upto,$(1),FINISHING),$(DONT_USE))
+	$$(call write_hash,$(wildcard flow/$(1)/route*.tcl),$$(call settings_upto,$(1),FINISHING),$(DONT_USE))
 
 $(call stamps,$(1))/eco.sha: FORCE
 	$$(call write_hash,flow/lib/eco_extract.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/supply_vias.tcl flow/lib/cut_resistance.tcl,cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))
@@ -109,6 +109,8 @@ $(call stamps,$(1))/cts.done: $(call stamps,$(1))/cts.sha $(call stamps,$(1))/pl
 
 $(call stamps,$(1))/grt.done: $(call stamps,$(1))/grt.sha $(call stamps,$(1))/cts.done
 	$$(call orfs_late,$(1),1) do-5_1_grt
+	$(if $(wildcard flow/$(1)/route_repair.tcl),$$(call orfs_late,$(1),1) run RUN_SCRIPT=flow/$(1)/route_repair.tcl \
+		RUN_LOG_NAME_STEM=5_1_repair)
 	touch $$@
 
 $(call stamps,$(1))/route.done: $(call stamps,$(1))/route.sha $(call stamps,$(1))/grt.done

@@ -21,6 +21,12 @@ create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 
+# The flow repairs hold into the quadrants with 25 ps more. Once routed, hold at their inputs fell 17 ps below
+# the global route's, and flat timing read it 9.3 ps below the partitions' views (run 58: -8.6 and -17.9 ps at FF).
+if {$mode eq "flow"} {
+    set_clock_uncertainty -hold 33 [get_pins u_quadrant*/clk]
+}
+
 # Hold scan_en at its mode's value. The flow leaves it free.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]

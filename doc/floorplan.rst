@@ -183,6 +183,36 @@ The barrier port lies on the south edge under the issue partition, and
 where the clock trunk runs north. The register port is on the west edge and
 scan on the east edge, both on M4 and M6.
 
+The partitions block M1 to M6, and the top's highest signal layer, M7,
+runs north and south. A net that crosses a partition from east to west
+therefore runs through the north or the south strip, and its routed length
+is the run to the strip and back plus its span. Placement sees such a net
+as a straight line over the partition. Three steps of the flow follow from
+this:
+
+- The register port stays in the west channel. Global placement had put 720
+  of its cells in the channel east of ``u_quadrant0``, halfway to the
+  descriptor and barrier logic, and its read multiplexer then crossed the
+  quadrant twice through the north strip (run 58: setup -57.4 ps once
+  routed). After global placement every register port cell outside the
+  west channel is moved into it at its own height
+  (``flow/tmem/global_place.tcl``).
+- After the first global route, every net that crosses a partition with
+  both ends inside the partitions' height gets ``BUFx4f`` repeaters along
+  its path through the nearer strip, at most 80 um apart, and the top is
+  routed again (``flow/tmem/route_detour.tcl``). On run 59's tree this took
+  the slew misses at global route from 85 to 57 and setup from +8.4 to
+  +40.0 ps. Slew and timing are then repaired on the global route's
+  parasitics and the top is routed a third time
+  (``flow/tmem/route_repair.tcl``). A whole global route takes about two
+  minutes here, against more than 55 for the incremental one (run 46).
+- Global placement keeps the north strip over the issue partition and its
+  channels at 35% density (``flow/tmem/screen.tcl``). The command and
+  descriptor port registers sit there over the partition's 504 north pins,
+  and their hold buffers went in beside them: a 20 um stretch was 83% full
+  (866 hold buffers), the global route overflowed there (run 67, first
+  attempt: 147) and run 58's two shorts lay there.
+
 Power grid
 ----------
 
@@ -359,7 +389,13 @@ the east half of the strip 26 ps late (run 53). Registers away from the strip ha
 taps, each behind a delay chain that matches the strip to within half a
 stage. The tree builder builds only the local trees below the taps and the
 ``reg_clk`` tree, with the register port's gated ``reg_clk`` nets below
-their gates. The split gates at the top are sized by their load (``ICGx2``
+their gates. A regional tap in another channel than the trunk is fed up the
+trunk, along the north strip and down its own channel, with repeaters every
+60 um. Fed straight across at the trunk node's height, the register port's
+tap had its repeaters moved by legalization into the channels and strips,
+and at global route its registers were clocked 163 ps later at FF than the
+placement estimate had them (run 67: hold -205 ps). The split gates at the
+top are sized by their load (``ICGx2``
 up to 4 registers, ``ICGx3`` up to 8, ``ICGx5`` above), since the
 synthesized x1 gates left their registers' clock slew at up to 560 ps
 (run 45) and a tree below a strip gate would clock its registers a buffer
@@ -384,7 +420,12 @@ clock buffer is then marked do-not-touch, since the setup repair of run 28
 had cloned a regional tap's buffer and hung registers on the clone ahead of
 the tap's delay chain. The top's hold repair keeps 15 ps, 10 ps more than the
 partitions', because flat timing read the partition boundary 9.3 ps worse
-than the top's sign-off on views (run 45). The flow times scan_en free at
+than the top's sign-off on views (run 45). The flow's SDC adds 25 ps of hold
+uncertainty at the quadrants' clock pins, because routed hold at their
+inputs fell 17 ps below the global route's and flat timing read it 9.3 ps
+below the views (run 58: -8.6 ps on views, -17.9 ps flat, at FF). The issue
+partition's inputs keep the plain margin, since they passed and their hold
+buffers stand in the densest part of the north strip. The flow times scan_en free at
 the func clock, so this repair covers the shift paths too, and the only
 paths that shift times differently, the register port's crossings, keep
 their func bound in shift. The run record *Clock tree: clock gates and

@@ -176,12 +176,36 @@ dict for {index members} $groups {
       set source $node
     }
   }
-  lassign $source net x
+  lassign $source net y
   set x $port_x
-  set y [lindex $source 1]
+  # A feed to another channel runs through the north strip and down that channel, since no wire crosses a
+  # partition east to west. Fed across at the trunk node's height, the register port's tap took its repeaters
+  # from legalization into the channels and strips and its registers' clock came 163 ps later at FF on the
+  # global route than at placement (run 67: hold -205 ps).
+  set crossing 0
+  foreach box $partitions {
+    if {[$box xMin] >= min($x, $tap_x) && [$box xMax] <= max($x, $tap_x)} {
+      set crossing 1
+    }
+  }
+  if {$crossing} {
+    lassign [lindex $trunk_nodes end] net y
+    while {$strip_y - $y > $step} {
+      set y [expr {$y + $step}]
+      set net [spine_buffer $block $repeater $net $x $y]
+    }
+    set y $strip_y
+    set net [spine_buffer $block $repeater $net $x $y]
+  }
   set direction [expr {$tap_x > $x ? 1 : -1}]
   while {abs($tap_x - $x) > $step} {
     set x [expr {$x + $direction * $step}]
+    set net [spine_buffer $block $repeater $net $x $y]
+  }
+  set x $tap_x
+  set direction [expr {$tap_y > $y ? 1 : -1}]
+  while {abs($tap_y - $y) > $step} {
+    set y [expr {$y + $direction * $step}]
     set net [spine_buffer $block $repeater $net $x $y]
   }
   set net [spine_buffer $block $repeater $net $tap_x $tap_y]

@@ -23,6 +23,7 @@ export CORE_AREA = 0 0.27 536.112 206.28
 export FOOTPRINT_TCL = flow/tmem/floorplan.tcl
 export PDN_TCL = flow/tmem/pdn.tcl
 export POST_PDN_TCL = flow/tmem/pins.tcl
+export POST_MACRO_PLACE_TCL = flow/tmem/screen.tcl
 # Pins keep two tracks clear of the straps and via pads on their layer: at one track the wide-metal spacing of the
 # 0.544 um M7 straps (0.072 um) was broken (run 30).
 export PIN_STRAP_CLEARANCE = 2
@@ -32,6 +33,7 @@ export PLACE_DENSITY = 0.60
 # PLACEMENT
 # The register port's reg_clk flops form scan chain 3, so no chain changes clock.
 export SCAN_OWN_CHAIN = reg_clk
+export POST_GLOBAL_PLACE_TCL = flow/tmem/global_place.tcl
 
 # CLOCK TREE
 # The partitions' clock pins are fed by chains of their own, ahead of the top's register tree by their insertion
@@ -45,11 +47,13 @@ export CLOCK_PRE_TCL = flow/tmem/clock_spine.tcl
 export HOLD_BUFFER_PERCENT = 60
 
 # Flat timing read the partition boundary 9.3 ps worse at FF than the top's sign-off on the partitions' views
-# (run 45), so the top's hold repair keeps 10 ps more than the partitions'.
+# (run 45), so the top's hold repair keeps 10 ps more than the partitions'. The flow's SDC adds 25 ps more at the
+# partitions' clock pins.
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/tmem/route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/tmem/route_detour.tcl
 # Global route ends without the flow's repair. Its incremental route after the timing repair took over 55
 # minutes (run 46, stopped), while the repair had only 59 cells to resize and 7 hold buffers to add. The
 # misses that it would mend (setup -27 ps with the 15 ps margin, at the partition inputs) are left to the
