@@ -50,11 +50,11 @@ $(ECO_STAMPS)/place.done: $(ECO_STAMPS)/place.sha $(ECO_STAMPS)/netlist.done
 
 # GLOBAL ROUTE
 $(ECO_STAMPS)/grt.sha: FORCE
-	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/grt.tcl,$(ECO_SETTINGS),$(DONT_USE))
+	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/grt.tcl flow/$(ECO_FLOW)/fastroute.tcl flow/lib/vt_swap.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
 $(ECO_STAMPS)/grt.done: $(ECO_STAMPS)/grt.sha $(ECO_STAMPS)/place.done
 	$(call eco_run,grt,3_grt)
-	rm -f "global_route -start_incremental"
+	rm -f "global_route -start_incremental" "global_route -start_incremental"$$'\n'
 	touch $@
 
 .PHONY: eco-place eco-grt

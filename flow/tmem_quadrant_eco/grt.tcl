@@ -1,124 +1,136 @@
 source flow/tmem_quadrant_eco/load.tcl
 eco_load $::env(RESULTS_DIR)/2_place.odb
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 
-# NETS TO ROUTE
-# The nets on new cells and the frozen nets that lost a pin.
-set reroute {}
-set channel [open $::env(RESULTS_DIR)/eco_added.txt]
-foreach name [split [string trim [read $channel]] \n] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set reroute [$net getName] 1
-    }
-  }
-}
-close $channel
-set channel [open $::env(RESULTS_DIR)/eco_touched.txt]
-foreach name [split [string trim [read $channel]] \n] {
-  if {$name ne ""} {
-    dict set reroute $name 1
-  }
-}
-close $channel
-
-# FROZEN NETS OF THE CONTROL STRIP
-# With the frozen wires kept, 3,500 of the 5,689 overflow lay in the control strip over x 60 to 90 um, where the
-# pending lookahead's new cone sits (run 63). Routed again with every north-tier net, the strip cleared to about
-# 500, but long frozen nets then detoured (bank write enables, 266 ps on place3274, run 62). Only the frozen
-# signal nets that lie wholly in the strip, above the banks, are routed again with the ECO's nets.
-set strip 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set strip [expr {max($strip, [[$inst getBBox] yMax])}]
-  }
-}
-set frozen_strip 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [dict exists $reroute [$net getName]]} {
-    continue
-  }
-  set inside 1
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getBBox] yMin] < $strip} {
-      set inside 0
-      break
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[[$bterm getBBox] yMin] < $strip} {
-      set inside 0
-    }
-  }
-  if {$inside} {
-    dict set reroute [$net getName] 1
-    incr frozen_strip
-  }
-}
-utl::info FLW 963 "ECO: $frozen_strip frozen signal nets of the control strip are routed again"
-
-# WIRES
-# Nets that are routed again lose their wires. Every other net keeps the frozen wiring, which the detailed route
-# takes as it is.
-set wires 0
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
-  }
-}
-utl::info FLW 961 "ECO: [dict size $reroute] nets routed again, $wires of them lose their wires"
-
-# GLOBAL ROUTE
-# Guides for every net, with the overflow that remains left to the detailed route. The global router's
-# incremental mode does not start from a database's guides here (new nets kept their stand-in guides), and a
-# whole route that must end without overflow did not converge in 51 minutes, where the new selects crowd the
-# slice channels.
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-eco_timing "global route, global-route parasitics, before repair"
-
-# REPAIR ON GLOBAL-ROUTE PARASITICS
-# Slew and capacitance on new nets are repaired as at placement (run 63: 166 slew misses, and one endpoint at
-# -450 ps behind a NOR2x1 with 326 ps on a detoured net), and the changed nets are routed again in the same
-# session, where the incremental mode starts from this route. repair_timing crashed here with signal 11 in its
-# first pass (run 65), so setup at global route is only recorded. Hold is left alone too: the misses that this
-# session reads (-60 ps on scan links into u_pending) are not seen when 3_grt.odb is read in a new session
-# (-1.3 ps).
 set added {}
 set channel [open $::env(RESULTS_DIR)/eco_added.txt]
 foreach name [split [string trim [read $channel]] \n] {
   dict set added $name 1
 }
 close $channel
-set count_before [llength [$block getInsts]]
+
+# WIRES
+# Every net is routed again, as in a whole route. With the frozen wires kept, the copy data of the north tier and
+# the pending lookahead's cone found 3 or 4 tracks in a global cell and detoured (run 66: 3,372 overflow, setup
+# -262 ps). Clock nets are routed again too. Where they kept the closed tree's wires, the global-route estimate
+# gave them next to no wire (launch at 290 ps against 368 ps extracted), so that setup and hold at global route
+# were wrong by up to 100 ps of false skew (run 72).
+set wires 0
+set rules 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+  # The tree's double-spacing rule is taken off its nets. With it, the global router ended each round of 30
+  # iterations by dropping the rule from one more clock net (GRT-0273) and starting again (runs 70 and 71).
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
+}
+utl::info FLW 961 "ECO: $wires nets lose their wires, $rules lose their non-default rule"
+
+# GLOBAL ROUTE
+source flow/tmem_quadrant_eco/fastroute.tcl
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+eco_timing "global route, global-route parasitics, before repair"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/eco_grt_setup_before.rpt
+
+# REPAIR OF NEW CELLS
+# New cells are sized and buffered freely, with every frozen cell held. The buffering move of repair_timing is
+# left out, since it crashed with signal 11 in its first pass here (run 65), deep in a recursion. Cloning is left
+# to the second repair, since a clone takes loads from its driver and stopped on a held frozen load (ODB-0370 on
+# u_load_stream/_749_, run 72).
 global_route -start_incremental
+set count_before [llength [$block getInsts]]
 eco_hold_frozen $added
 eco_hold_nets 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+eco_hold_nets 0
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -sequence unbuffer,vt_swap,sizeup,swap -skip_last_gasp
 set added [eco_release_frozen $added]
+set count_new [llength [$block getInsts]]
+
+# REPAIR OF FROZEN PATHS
+# Frozen cells may change threshold but never size or place, and new buffers may go on any net. The kit's
+# Liberty has no cell footprints, so -match_cell_footprint restricts nothing here (a test resized 15 frozen
+# cells, among them INVx1 to INVx2). The setup repair is therefore given threshold swaps, pin swaps and clones
+# only, and any frozen cell that repair_design resizes goes back to its own size in the flavour chosen.
+set frozen {}
+foreach inst [$block getInsts] {
+  if {![dict exists $added [$inst getName]]} {
+    dict set frozen [$inst getName] [[$inst getMaster] getName]
+  }
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -sequence vt_swap,swap,clone -skip_last_gasp -skip_buffer_removal -skip_size_down
+# Hold buffers go ahead of frozen loads too. They are capped at 1% of the cells, since the hold that earlier
+# sessions read here came from clock nets left without a global route (runs 64 to 73).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1
+
+source flow/lib/vt_swap.tcl
+set swaps 0
+set resized 0
+set removed {}
+dict for {name start} $frozen {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed $name
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master getName] eq $start} {
+    continue
+  }
+  set start_master [[ord::get_db] findMaster $start]
+  if {[$master getWidth] != [$start_master getWidth]} {
+    set base [lindex [vt_flavour $start] 0]
+    set vt [lindex [vt_flavour [$master getName]] 1]
+    set same [[ord::get_db] findMaster "${base}_ASAP7_75t_$vt"]
+    $inst swapMaster [expr {$same eq "NULL" ? $start_master : $same}]
+    incr resized
+  }
+  if {[[$inst getMaster] getName] ne $start} {
+    incr swaps
+  }
+}
+if {$removed ne {}} {
+  utl::error FLW 964 "ECO: the repair removed [llength $removed] frozen cells, first [lindex $removed 0]"
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen [$inst getName]]} {
+    dict set added [$inst getName] 1
+  }
+}
+set count_frozen [expr {[llength [$block getInsts]] - $count_new}]
+utl::info FLW 965 "ECO: $swaps frozen cells swapped in threshold, $resized sizes taken back, $count_frozen buffers and clones on frozen paths"
+
 eco_legalize $added
 # This OpenROAD writes the incremental route's congestion report to a file named "global_route
-# -start_incremental" in the working folder, whatever file is given here (run 66). make removes it.
+# -start_incremental", with a line feed at the end of the name, in the working folder, whatever file is given
+# here (runs 66 and 73). make removes it.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
-set buffers [expr {[llength [$block getInsts]] - $count_before}]
 
 # JUDGEMENT
-# Timing at global route is recorded, and its misses are left to the threshold swaps after the detailed route,
-# whose parasitics decide.
 estimate_parasitics -global_routing
 eco_timing "global route, global-route parasitics, after repair"
-report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/eco_grt_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/eco_grt_hold.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/eco_grt_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $::env(REPORTS_DIR)/eco_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_grt_electrical.rpt
 set channel [open $::env(REPORTS_DIR)/eco_grt.rpt w]
-puts $channel "nets routed again: [dict size $reroute] ($wires with frozen wires, $frozen_strip frozen nets of the control strip)"
-puts $channel "cells added by the repair at global route: $buffers"
-close $channel
-set channel [open $::env(RESULTS_DIR)/eco_rerouted.txt w]
-puts $channel [join [lsort [dict keys $reroute]] \n]
+puts $channel "nets routed again: every net ($wires with wires), $rules non-default rules taken off"
+puts $channel "cells added by the repair at global route: [expr {$count_new - $count_before}] on new paths, $count_frozen on frozen paths"
+puts $channel "frozen cells swapped in threshold: $swaps ($resized sizes taken back)"
 close $channel
 set channel [open $::env(RESULTS_DIR)/eco_grt_added.txt w]
 puts $channel [join [lsort [dict keys $added]] \n]
