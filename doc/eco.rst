@@ -51,15 +51,15 @@ scripts, settings or frozen inputs changes, as in the frozen levels.
        released.
    * - ``eco-grt``
      - ``3_grt.odb``
-     - The nets on new cells, the frozen nets that lost a pin and the frozen
-       nets that lie wholly in the control strip lose their wires. Every
-       other net keeps its frozen wiring. The global route ends with the
-       overflow that remains, slew and capacitance are repaired on new nets
-       with an incremental route, and timing on global-route parasitics is
-       recorded.
+     - Every net loses its wires, clock nets too, and is routed again from
+       scratch. The new cells are repaired with every frozen cell held, and
+       then the frozen paths with threshold swaps, pin swaps, clones and
+       buffers. An incremental route takes the changed nets, and timing on
+       global-route parasitics is recorded.
    * - ``eco-route``
      - ``4_route.odb``
-     - A whole detailed route on the kept global route, with antenna repair.
+     - A whole detailed route of every net on the global route's guides,
+       with antenna repair.
    * - ``eco-repair``
      - ``5_repair.odb``
      - Routed parasitics are extracted in a session of their own, then the
@@ -208,18 +208,40 @@ a new cell, because every frozen cell is held with ``dont_touch``. For
 the resizer cannot insert a buffer ahead of a held load. The load-splitting
 move of ``repair_timing`` is left out for the same reason.
 
-A first global route of every net, which had to end without overflow, had
-not converged after 51 minutes, so the step now ends with the overflow that
-remains and keeps the frozen wiring of untouched nets. Where the kept
-wires left 3 or 4 tracks in a global cell, the first ECO routes overflowed
-by about 10,000, nearly all of it above y = 110 um. It lay in the control
-strip over the pending lookahead's new cone, and in the north tier's slice
-channels at y = 120 to 150 um, which also carry the south tier's traffic to
-the north edge. The frozen nets that lie wholly in the control strip are
-therefore routed again with the ECO's nets. Releasing every frozen net
-with a pin in the north tier as well left more overflow in the channels
-(4,356 against 3,345), and long frozen nets then detoured and missed by up
-to 181 ps, which a repair that holds frozen cells cannot mend.
+The first ECO routes kept the frozen wiring of untouched nets. Where the
+kept wires left 3 or 4 tracks in a global cell they overflowed by about
+10,000, nearly all of it above y = 110 um, and rerouting only some frozen
+nets traded overflow for detours on frozen paths that a repair holding
+frozen cells could not mend (3,372 overflow and -262.2 ps in run 66).
+
+The global route is now a whole one. Every net loses its wires and is
+routed again, clock nets included, as the detailed route after it will be.
+The copy data of each north slice runs from the write-back registers near
+the north edge to the ``load_word`` registers lower down, across the band
+that also carries the south tier to the pins, and there the demand stood
+about 3% over the vertical capacity (3,323 cells over in run 70). M5 and M6
+carry no cell or bank pin, so the ECO's copy of the platform's global-route
+settings keeps 5% of M5 and 10% of M6 for the detailed router instead of
+25%. Over a bank the global router counts only 3 or 4 of M5's 12 tracks in a
+0.57 um cell, so the figures there understate the real room.
+
+The tree's double-spacing rule is taken off the 845 clock nets that carry
+it. With the rule, each round of 30 iterations that ended with overflow
+dropped it from one more net and started again (GRT-0273, runs 70 and 71).
+Keeping the closed tree's wires instead left those nets without a global
+route, and the estimate then gave them next to no wire, so that timing at
+global route was wrong by up to 100 ps of false skew (run 72).
+
+Frozen cells may take a threshold swap, which keeps their footprint and
+place, and new buffers may go on frozen nets. The repair at global route
+therefore runs twice. The first sizes and buffers new cells with every
+frozen cell held. The second releases them and runs ``repair_design``, a
+setup repair limited to threshold swaps, pin swaps and clones, and a hold
+repair. The kit's Liberty has no cell footprints, so
+``-match_cell_footprint`` restricts nothing, and a frozen cell that
+``repair_design`` resizes is set back to its own size in the flavour chosen.
+The buffering move of ``repair_timing`` is left out of both, since it crashed
+with signal 11 on global-route parasitics (run 65).
 
 .. list-table::
    :header-rows: 1
@@ -227,46 +249,39 @@ to 181 ps, which a repair that holds frozen cells cannot mend.
    * - global route
      - nets routed again
      - overflow
-     - setup WNS
+     - setup WNS after repair
    * - centres, frozen wires kept
      - 8,495
      - 10,210
      - -787.1 ps
-   * - medians, frozen wires kept (run 63)
-     - 8,503
-     - 5,689
-     - -450.1 ps
-   * - medians, strip rerouted and repaired (run 66)
+   * - medians, strip rerouted (run 66)
      - 16,014
      - 3,372
      - -262.2 ps
-
-A detailed route needs far less overflow than this and setup within some
-tens of picoseconds, which threshold swaps can then mend. Neither is met,
-so no detailed route, repair, final database or view of the ECO exists
-yet. The worst miss lies in the pending lookahead's new cone
-(``u_load_queue/load_pointer[0]`` to ``u_pending/load_pending``, -262.2 ps),
-and ``repair_timing`` on global-route parasitics crashed with signal 11 in
-its first pass. The next three misses (-194.5 to -170.3 ps, into
-``u_pending/granule_pending``, ``u_pending/read_pending`` and the output
-``rf_ld_data[183]``) are frozen paths whose strip nets were routed again and
-now detour, behind frozen x1 cells that the repair may not size. Releasing
-the strip's frozen nets thus trades overflow for misses on frozen paths.
-The remaining overflow is the copy data's vertical wiring in the north
-channels, which placement of the new cells alone does not remove.
+   * - whole, 25% on every layer (run 70)
+     - 41,863
+     - 3,936 (stopped)
+     - not read
+   * - whole, M5 5% and M6 10% (run 74)
+     - 41,863
+     - 26
+     - -36.5 ps
 
 Weaknesses
 ----------
 
 - An endpoint taken as unchanged on the strength of the random patterns is
   proved only by the sign-off's equivalence check.
-- The whole route takes about 50 minutes at 8 threads and peaked at 14.7 GB
-  in the frozen route. Rerouting the control strip's frozen nets as well
-  makes the ECO's detailed route about half of a whole one.
-- Repair after the detailed route is by threshold swaps alone. A setup miss
-  that the swaps leave needs a buffer and a new route.
-- The frozen nets are timed on estimates until the ECO is extracted, because
-  reading the closed database's parasitics replaces every estimate.
+- The whole global route reroutes the frozen paths too, so the closed
+  database's slack does not carry over. Before repair, the worst paths at
+  global route were frozen ones (bank write enables from ``bcast_col_q``,
+  -77.9 ps in run 74).
+- The clock tree is routed again without its double-spacing rule, so its
+  latency, skew and slew differ from the closed tree's and must be read
+  again at sign-off and in the top's views.
+- Repair after the detailed route is by threshold swaps alone. A setup,
+  slew or capacitance miss that the swaps leave needs a buffer and a new
+  route.
 
 Checks of the patched copy
 --------------------------

@@ -134,7 +134,7 @@ eco-except: $(ECO_STAMPS)/grt.done
 	{ echo '[frozen]'; \
 	  echo 'start = "$(ECO_FROZEN)/6_final.odb"'; \
 	  echo 'keep = ["ports", "pins", "pin_order", "outline", "placement"]'; \
-	  echo 'reason = "Added: the patched input cones of the changed registers (eco_*), the new registers under their RTL names with their scan links, and the buffers of the new nets. Removed: gates and buffers of the old input cones, hold buffers among them, which drive nothing once the patched cones are connected."'; \
+	  echo 'reason = "Added: the patched input cones of the changed registers (eco_*), the new registers under their RTL names with their scan links, and the buffers, hold buffers and clones of the repairs, on new and frozen nets. Removed: gates and buffers of the old input cones, hold buffers among them, which drive nothing once the patched cones are connected. Frozen cells keep their places and sizes and may differ in threshold flavour only."'; \
 	  echo 'except = ['; \
 	  echo '  "eco_*",'; \
 	  { grep -v '^eco_' $(ECO_ADDED) || true; cut -f1 $(ECO_RESULTS)/eco_removed.txt; } \

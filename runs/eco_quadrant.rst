@@ -190,3 +190,103 @@ What went unchecked
   ran, because no global route came near the bar set for one: little and
   local overflow, setup within some tens of picoseconds, no slew or
   capacitance miss.
+
+Whole global route and detailed route
+=====================================
+
+Runs 70 to 74 of ``runs/runs.csv``, on 2026-12-23 at four threads, from run
+66's placement. The ECO may now give frozen cells threshold swaps (same
+footprint, same place) and put new buffers on frozen nets, since the
+``[frozen]`` placement check fails only a start cell that moved or was
+removed. Frozen cells still never move, change size or leave.
+
+Whole global route
+------------------
+
+Run 70 dropped every wire, clock nets included, and routed all 41,863 nets
+from scratch. The overflow did not fall below about 3,300 global cells, and
+every one of them lay in the north tier's vertical resources::
+
+  eco_congestion-25.rpt: 3,323 global cells over, 3,936 overflow
+  Vertical north, over the banks:  1,760 cells   (capacity 3 or 4)
+  Vertical north, slice channels:  1,401 cells   (capacity 20 or 21)
+
+A global cell is 0.57 um square. In a channel its vertical capacity of 21 is
+M3 and M5 at the platform's 25% adjustment. Over a bank only M5 runs
+vertically, and the global router counts 3 or 4 tracks there where the
+layer has 12, of which the supply straps take about 7%. The copy
+data of each north slice runs from the write-back registers near the north
+edge (``write_lanes``, median y = 171 um in ``u_slice6``) to the copy
+multiplexers and down to the ``load_word`` registers (median y = 113 um),
+across the band that also carries the south tier to the pins. The global
+route's wire grew from 331 mm in the closed quadrant to 494 mm. The demand
+was about 3% over the vertical capacity of that band.
+
+M5 and M6 carry no cell or bank pin, so the ECO's own copy of the
+platform's global-route settings gives them less of the reserve for the
+detailed router: M5 10% in run 71, then M5 5% and M6 10%. Run 71 left 697
+cells, 60 of them horizontal in the control strip at x = 75 to 80 um, over
+the pending lookahead's new cone, which M6 serves.
+
+Each of runs 70 and 71 then started a further round of 30 iterations after
+taking the tree's double-spacing rule off one clock net::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_read_stream\/data_clock_split11
+
+Both were stopped in those rounds. Runs 72 and 73 kept the closed tree's
+clock wires and routed every signal net. The overflow fell to 20, all
+local. Their timing was wrong, however. The kept clock nets had no global
+route, and the estimate gave them next to no wire::
+
+  u_read_stream/out_data[233]   launch   capture   slack
+  closed database, extracted    368 ps   1330 ps   +208 ps
+  run 72, global-route estimate 290 ps   1191 ps   -91.9 ps
+
+Run 74 therefore routes the clock nets again too, with the double-spacing
+rule taken off their 845 nets so that the router ends in one round. Its
+global route ended with 26 overflow, none above 1 in a cell.
+
+Repair at global route
+----------------------
+
+The repair runs twice. The first sizes and buffers new cells with every
+frozen cell held. Cloning is left out there, since a clone takes loads from
+its driver and stopped on a held frozen load (run 72)::
+
+  [ERROR ODB-0370] Attempt to disconnect term B of dont_touch instance u_load_stream/_749_
+
+The second releases the frozen cells. It runs ``repair_design``, then
+``repair_timing`` with threshold swaps, pin swaps and clones only, then a
+hold repair. The kit's Liberty has no cell footprints, so
+``-match_cell_footprint`` restricts nothing: a test on the placed database
+resized 15 frozen cells with it, among them ``u_pending/_5611_`` from INVx1
+to INVx2. Any frozen cell that ``repair_design`` resizes is therefore set
+back to its own size in the flavour chosen (3 in run 74), and the step stops
+if a frozen cell is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 74, global-route estimate
+     - setup WNS
+     - hold WNS
+     - slew misses
+   * - before repair
+     - -77.9 ps (TNS -3,357.8), ``u_bank7/u_ram`` write enable
+     - -70.2 ps (TNS -9,922)
+     - 96
+   * - after repair
+     - -36.5 ps (TNS -740.9), ``u_pending/load_pending``
+     - -12.3 ps (TNS -36.1)
+     - 13
+
+The second repair swapped 254 frozen cells in threshold and added 114
+buffers for slew, 5 clones and 1,147 hold buffers. SLVT stands at 2.1% of
+the cells. The worst paths before repair were frozen ones whose nets the
+whole route lengthened: bank write enables from ``bcast_col_q`` and the
+input ``tc_wb_valid`` into ``u_mma_queue``. The worst slew misses left are
+a frozen x1 flop whose output gained a copy load (``eco_u_slice6/_4304_/B``,
+472 ps) and two nets driven from ports (``input190/A``, 457 ps, and the
+tree's root input ``clkbuf_0_clk/A``, 373 ps), which ``repair_design`` did
+not buffer.
