@@ -210,8 +210,7 @@ this:
   channels at 35% density (``flow/tmem/screen.tcl``). The command and
   descriptor port registers sit there over the partition's 504 north pins,
   and their hold buffers went in beside them: a 20 um stretch was 83% full
-  (866 hold buffers), the global route overflowed there (run 67, first
-  attempt: 147) and run 58's two shorts lay there.
+  (866 hold buffers), the global route overflowed there (run 67: 147) and run 58's two shorts lay there.
 
 Power grid
 ----------
@@ -394,7 +393,7 @@ trunk, along the north strip and down its own channel, with repeaters every
 60 um. Fed straight across at the trunk node's height, the register port's
 tap had its repeaters moved by legalization into the channels and strips,
 and at global route its registers were clocked 163 ps later at FF than the
-placement estimate had them (run 67: hold -205 ps). The split gates at the
+placement estimate had them (run 68: hold -205 ps). The split gates at the
 top are sized by their load (``ICGx2``
 up to 4 registers, ``ICGx3`` up to 8, ``ICGx5`` above), since the
 synthesized x1 gates left their registers' clock slew at up to 560 ps

@@ -88,10 +88,52 @@ proc supply_via_repair {report} {
       incr ::supply_via_unmatched
     }
   }
-  # Each stack loses every cut at its place whose lower layer lies above M1.
+  # Each stack loses every cut at its place whose lower layer lies above M1. A stack that is the last joint of its
+  # M2 rail stays, with its marker: a rail in a channel between two partitions meets a single strap, and taking
+  # its stack out left the rail's cells on no supply (run 69, PSM-0069 in the final report).
   set m1 [[$tech findLayer M1] getRoutingLevel]
+  set m2 [$tech findLayer M2]
+  set ::supply_via_kept 0
+  set gone_places {}
   dict for {key stack} $stacks {
     lassign $stack net vx vy
+    set joints 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $m2} {
+          continue
+        }
+        if {$vx < [$sbox xMin] || $vx > [$sbox xMax] || $vy < [$sbox yMin] || $vy > [$sbox yMax]} {
+          continue
+        }
+        foreach other [$net getSWires] {
+          foreach cut [$other getWires] {
+            if {![$cut isVia]} {
+              continue
+            }
+            set via [$cut getBlockVia]
+            if {$via eq "NULL"} {
+              set via [$cut getTechVia]
+            }
+            if {[$via getBottomLayer] ne $m2} {
+              continue
+            }
+            lassign [$cut getViaXY] x y
+            if {$x >= [$sbox xMin] && $x <= [$sbox xMax] && $y >= [$sbox yMin] && $y <= [$sbox yMax]
+                && !($x == $vx && $y == $vy) && "[$net getName] $x $y" ni $gone_places} {
+              incr joints
+            }
+          }
+        }
+      }
+    }
+    if {$joints == 0} {
+      utl::warn FLW 973 [format "supply vias: %s stack at (%.3f, %.3f) kept, the last joint of its rail" \
+        [$net getName] [ord::dbu_to_microns $vx] [ord::dbu_to_microns $vy]]
+      incr ::supply_via_kept
+      continue
+    }
+    lappend gone_places "[$net getName] $vx $vy"
     set gone {}
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
@@ -156,6 +198,7 @@ proc supply_via_repair {report} {
       [$net getName] [ord::dbu_to_microns $vx] [ord::dbu_to_microns $vy] [llength $gone] [llength $pads]]
     incr removed
   }
-  utl::info FLW 971 "supply vias: $removed stacks removed, $::supply_via_unmatched supply markers without a via"
+  utl::info FLW 971 "supply vias: $removed stacks removed, $::supply_via_kept kept, $::supply_via_unmatched supply\
+    markers without a via"
   return $removed
 }

@@ -181,7 +181,7 @@ dict for {index members} $groups {
   # A feed to another channel runs through the north strip and down that channel, since no wire crosses a
   # partition east to west. Fed across at the trunk node's height, the register port's tap took its repeaters
   # from legalization into the channels and strips and its registers' clock came 163 ps later at FF on the
-  # global route than at placement (run 67: hold -205 ps).
+  # global route than at placement (run 68: hold -205 ps).
   set crossing 0
   foreach box $partitions {
     if {[$box xMin] >= min($x, $tap_x) && [$box xMax] <= max($x, $tap_x)} {
