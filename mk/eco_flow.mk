@@ -119,8 +119,9 @@ eco-report:
 	@cat $(ECO_REPORTS)/eco_place.rpt $(ECO_REPORTS)/eco_grt.rpt $(ECO_REPORTS)/eco_timing.rpt 2>/dev/null || true
 
 # FROZEN EXCEPTIONS
-# The [frozen] table of the ECO's sign-off configuration ends the file, and is written from the ECO's lists of
-# added and removed cells. Cells the ECO adds are named eco_*, except the new registers, which keep their RTL names.
+# The [frozen] table of the ECO's sign-off configuration ends the file, and is written from the ECO's list of
+# removed cells. Added cells are not listed: the placement check judges only start cells, and sign-off fails an
+# except name that matches no change (1,298 of them when the added cells were listed, run 74).
 ECO_CONFIG := signoff/tmem_quadrant_eco.toml
 
 # The global route's repair adds cells too, so its list (eco_grt_added.txt) is the whole one where it exists.
@@ -134,11 +135,9 @@ eco-except: $(ECO_STAMPS)/grt.done
 	{ echo '[frozen]'; \
 	  echo 'start = "$(ECO_FROZEN)/6_final.odb"'; \
 	  echo 'keep = ["ports", "pins", "pin_order", "outline", "placement"]'; \
-	  echo 'reason = "Added: the patched input cones of the changed registers (eco_*), the new registers under their RTL names with their scan links, and the buffers, hold buffers and clones of the repairs, on new and frozen nets. Removed: gates and buffers of the old input cones, hold buffers among them, which drive nothing once the patched cones are connected. Frozen cells keep their places and sizes and may differ in threshold flavour only."'; \
+	  echo 'reason = "Removed: gates and buffers of the old input cones of the changed registers, hold buffers among them, which drive nothing once the patched cones are connected. Every other start cell keeps its place and size, and may differ in threshold flavour only."'; \
 	  echo 'except = ['; \
-	  echo '  "eco_*",'; \
-	  { grep -v '^eco_' $(ECO_ADDED) || true; cut -f1 $(ECO_RESULTS)/eco_removed.txt; } \
-		| LC_ALL=C sort -u | sed 's/\\/\\\\/g; s/.*/  "&",/'; \
+	  cut -f1 $(ECO_RESULTS)/eco_removed.txt | LC_ALL=C sort -u | sed 's/\\/\\\\/g; s/.*/  "&",/'; \
 	  echo ']'; } >> $(ECO_CONFIG).new
 	mv $(ECO_CONFIG).new $(ECO_CONFIG)
 	signoff validate $(ECO_CONFIG)

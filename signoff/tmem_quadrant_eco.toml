@@ -127,20 +127,9 @@ max = 13
 [frozen]
 start = "build/flow/tmem_quadrant/results/asap7/tmem_quadrant/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "Added: the patched input cones of the changed registers (eco_*), the new registers under their RTL names with their scan links, and the buffers of the new nets. Removed: gates and buffers of the old input cones, hold buffers among them, which drive nothing once the patched cones are connected."
+reason = "Removed: gates and buffers of the old input cones of the changed registers, hold buffers among them, which drive nothing once the patched cones are connected. Every other start cell keeps its place and size, and may differ in threshold flavour only."
 except = [
-  "eco_*",
   "_370_",
-  "hold10491",
-  "load_slew10482",
-  "load_slew10484",
-  "load_slew10495",
-  "load_slew10506",
-  "load_slew10511",
-  "load_slew10520",
-  "load_slew10522",
-  "load_slew10523",
-  "load_slew10524",
   "place3366",
   "place3373",
   "place3374",
@@ -149,10 +138,6 @@ except = [
   "place3380",
   "place3381",
   "place3951",
-  "rebuffer10489",
-  "rebuffer10490",
-  "u_bypass/load_hit$_DFF_P_",
-  "u_bypass/load_hit_entry$_DFF_P_",
   "u_load_queue/_0879_",
   "u_load_queue/_0884_",
   "u_load_queue/_0887_",
@@ -1555,60 +1540,4 @@ except = [
   "u_pending/place3820",
   "u_pending/place3949",
   "u_pending/place3950",
-  "u_slice0/copy_from\\[0\\]$_DFF_P_",
-  "u_slice0/copy_from\\[1\\]$_DFF_P_",
-  "u_slice1/copy_from\\[0\\]$_DFF_P_",
-  "u_slice1/copy_from\\[1\\]$_DFF_P_",
-  "u_slice2/copy_from\\[0\\]$_DFF_P_",
-  "u_slice2/copy_from\\[1\\]$_DFF_P_",
-  "u_slice3/copy_from\\[0\\]$_DFF_P_",
-  "u_slice3/copy_from\\[1\\]$_DFF_P_",
-  "u_slice4/copy_from\\[0\\]$_DFF_P_",
-  "u_slice4/copy_from\\[1\\]$_DFF_P_",
-  "u_slice5/copy_from\\[0\\]$_DFF_P_",
-  "u_slice5/copy_from\\[1\\]$_DFF_P_",
-  "u_slice6/copy_from\\[0\\]$_DFF_P_",
-  "u_slice6/copy_from\\[1\\]$_DFF_P_",
-  "u_slice7/copy_from\\[0\\]$_DFF_P_",
-  "u_slice7/copy_from\\[1\\]$_DFF_P_",
-  "wire10479",
-  "wire10480",
-  "wire10481",
-  "wire10483",
-  "wire10485",
-  "wire10486",
-  "wire10487",
-  "wire10488",
-  "wire10492",
-  "wire10493",
-  "wire10494",
-  "wire10496",
-  "wire10497",
-  "wire10498",
-  "wire10499",
-  "wire10500",
-  "wire10501",
-  "wire10502",
-  "wire10503",
-  "wire10504",
-  "wire10505",
-  "wire10507",
-  "wire10508",
-  "wire10509",
-  "wire10510",
-  "wire10512",
-  "wire10513",
-  "wire10514",
-  "wire10515",
-  "wire10516",
-  "wire10517",
-  "wire10518",
-  "wire10519",
-  "wire10521",
-  "wire10525",
-  "wire10526",
-  "wire10527",
-  "wire10528",
-  "wire10529",
-  "wire10530",
 ]
