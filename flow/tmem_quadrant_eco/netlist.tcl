@@ -171,17 +171,57 @@ proc value {side net} {
   return [set values($name) [expr "([cell_expression [[$inst getMaster] getName] $pin]) & \$mask"]]
 }
 
+# SUPPORTS
+# The ports and registers that a cone reads. Random patterns missed the copy's step of the load walk, which reads
+# the new load_hit register: u_load_queue/load_pointer[1] and [2] and load_loaded were taken as equal and kept
+# their frozen cones, and sign-off's equivalence check failed on them (runs 66 to 74). An endpoint whose cone
+# reads other ports or registers than before is therefore changed, whatever the simulation gives.
+proc support {side net} {
+  upvar #0 support_$side memo
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set name [$net getName]
+  if {[info exists memo($name)]} {
+    return $memo($name)
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [set memo($name) [list "port [$bterm getName]"]]
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return [set memo($name) {}]
+  }
+  set inst [$driver getInst]
+  if {[is_register $inst]} {
+    return [set memo($name) [list "register [$inst getName]"]]
+  }
+  set leaves {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend leaves {*}[support $side [$iterm getNet]]
+    }
+  }
+  return [set memo($name) [lsort -unique $leaves]]
+}
+
+proc pin_net {block pin} {
+  set bterm [$block findBTerm $pin]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  return [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+}
+
 set frozen_ends [endpoints frozen $frozen]
 set patched_ends [endpoints patched $patched]
 
 # COMPARISON
 # Endpoints whose register the frozen flow took out as dead logic stay out of the ECO.
 proc pin_value {side block pin} {
-  set bterm [$block findBTerm $pin]
-  if {$bterm ne "NULL"} {
-    return [value $side [$bterm getNet]]
-  }
-  return [value $side [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]]
+  return [value $side [pin_net $block $pin]]
 }
 set simulated {}
 set dead {}
@@ -192,7 +232,8 @@ dict for {pin id} $patched_ends {
   if {![dict exists $frozen_ends $pin]} {
     lappend added_registers [file dirname $pin]
   } elseif {[dict get $frozen_ends $pin] != $id} {
-    if {[pin_value patched $patched $pin] == [pin_value frozen $frozen $pin]} {
+    set same_support [expr {[support patched [pin_net $patched $pin]] eq [support frozen [pin_net $frozen $pin]]}]
+    if {$same_support && [pin_value patched $patched $pin] == [pin_value frozen $frozen $pin]} {
       lappend simulated $pin
     } elseif {[$block findInst [file dirname $pin]] eq "NULL"} {
       lappend dead $pin
