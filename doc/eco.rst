@@ -75,9 +75,10 @@ scripts, settings or frozen inputs changes, as in the frozen levels.
 
 ``make eco-report`` prints the comparison, the cells, the free area and the
 timing of every step. ``make eco-except`` writes the ``[frozen]`` table of
-the ECO's sign-off configuration from the lists of added and removed cells
-(the added cells as the global route's repair leaves them), and
-``make eco-signoff`` runs that configuration.
+the ECO's sign-off configuration from the list of removed cells, and
+``make eco-signoff`` runs that configuration. Added cells are not listed,
+since the placement check judges start cells only and fails an except name
+that matches no change.
 
 Comparison and edits
 --------------------
@@ -89,8 +90,15 @@ its net over the signatures of that cell's inputs, down to ports and
 registers. Synthesis maps a changed module anew, so many cones that the
 patch leaves alone come out with another structure. Those are also
 simulated on 4,096 random patterns with the cells' Liberty functions, and an
-endpoint whose values agree is left alone. The equivalence check of the
-ECO's sign-off then proves every endpoint.
+endpoint whose values agree and whose cone reads the same ports and
+registers is left alone. The equivalence check of the ECO's sign-off then
+proves every endpoint.
+
+The second condition was added after the patterns had missed the copy's
+step of the load walk. ``u_load_queue/load_pointer[1]``, ``[2]`` and
+``load_loaded`` read the new ``load_hit`` register in the patched netlist,
+agreed on every pattern and kept their frozen cones, and sign-off's
+equivalence check failed on them in every ECO database up to run 74.
 
 A changed cone is built from the patched netlist. Its leaves are found in
 the database by name: ports, registers and macro pins. A gate of the cone
@@ -121,34 +129,33 @@ Result of the comparison and placement
    * - registers, frozen and patched synthesis
      - 7,483 and 7,501
    * - changed endpoints
-     - 2,078 (2,048 ``load_word`` bits, load sequencer, pending lookahead and
-       register-load stream)
-   * - endpoints of other structure with equal values
-     - 2,143
+     - 2,083 (2,048 ``load_word`` bits, load sequencer, pending lookahead,
+       register-load stream and write-back beat count)
+   * - endpoints of other structure with equal values and supports
+     - 2,138
    * - new registers
      - 18 (``copy_from`` in each slice, ``load_hit`` and ``load_hit_entry``)
    * - cells added by the netlist edits
-     - 4,591, 498.0 um2
+     - 4,688, 507.7 um2
    * - cells added by the placement's repair
-     - 13 (10 for slew, 2 for setup, 1 for hold), with 104 threshold swaps
-       and 12 upsized new cells
+     - 14 (10 for slew, 3 for setup, 1 for hold)
    * - cells added by the global route's repair
-     - 39 buffers on 19 new nets, for slew and capacitance
+     - 833 (711 hold and 110 slew buffers, 12 clones), with 294 frozen
+       cells swapped in threshold
    * - frozen gates reused in new cones
-     - 1,349
+     - 1,388
    * - cells removed
-     - 1,411
+     - 1,582
    * - free area of the core after removal
-     - 4,393.5 um2 (20.7%)
+     - 4,411.0 um2 (20.8%)
    * - new area against the free area
-     - 11.4% (499.8 um2 after placement)
+     - 11.5% (509.5 um2 after placement)
    * - utilization of the core
-     - 79.3% frozen, 81.6% with the ECO
+     - 79.2% frozen, 81.6% with the ECO after placement
    * - largest move from the estimated place
-     - 10.8 um
+     - 10.9 um
    * - nets routed again
-     - 16,014 (11,409 of them lose frozen wires, 7,515 of those lie
-       wholly in the control strip)
+     - every net, clock nets included
 
 Timing
 ------
@@ -166,30 +173,29 @@ Timing
      - +2.1 ps
    * - ECO placed, before repair
      - placement estimate
-     - -150.7 ps (TNS -464.8 ps)
-     - -13.3 ps (TNS -218.4 ps)
+     - -109.1 ps (TNS -498.9 ps)
+     - -15.8 ps (TNS -265.8 ps)
    * - ECO placed and repaired
      - placement estimate
-     - -13.4 ps (TNS -174.0 ps), 9 slew misses
+     - -14.6 ps (TNS -182.1 ps), 9 slew misses
      - +3.1 ps
    * - ECO global route, before repair
      - global-route estimate
-     - -359.8 ps (TNS -1,343.8 ps), 176 slew misses
-     - not judged
+     - -94.1 ps (TNS -4,546.5 ps), 122 slew misses
+     - -70.9 ps (TNS -5,551.1 ps)
    * - ECO global route, repaired
      - global-route estimate
-     - -262.2 ps (TNS -1,247.4 ps), 91 slew and 2 capacitance misses
-     - not judged
+     - -46.1 ps (TNS -1,600.7 ps), 6 slew misses
+     - -64.2 ps (TNS -107.8 ps)
 
-The figures are those of run 66, made on 2026-12-22 by
+The figures are those of run 75, made on 2026-12-23 by
 ``make NUM_CORES=4 eco-grt`` (run record *Late change on the closed
-quadrant: placement and global route*). The placement figures rest on
-estimated wires for every net, including the frozen ones, so they are not
-comparable with the extracted start. The worst placed endpoint is a frozen
-path into a clock gate enable in ``u_slice5``, which passes on the closed
-database's extraction. The hold that the global-route step reads (about
--56 ps on scan links into ``u_pending``) is not seen when its database is
-read again in a new session (-1.3 ps), so hold is not judged there.
+quadrant*, section *Whole global route and detailed route*). The placement
+figures rest on estimated wires for every net, including the frozen ones,
+so they are not comparable with the extracted start. At global route the
+worst setup paths run from the input ``tc_wb_valid`` into the write-back
+clock gates' enables, and the worst hold path is one scan link into
+``u_slice6`` (``u_pending/pending[181]``).
 
 Placement and global route
 --------------------------
@@ -266,12 +272,31 @@ with signal 11 on global-route parasitics (run 65).
      - 41,863
      - 26
      - -36.5 ps
+   * - run 74 with the corrected netlist (run 75)
+     - 41,790
+     - 12
+     - -46.1 ps
+
+Detailed route
+--------------
+
+The whole detailed route of run 74's global route did not converge. It held
+35,925 markers after its first iteration and 15,707 after its fourth, where
+the closed quadrant's own route was down to 15, and we stopped it in its
+fifth. The markers were shorts and end-of-line keep-outs on every layer from
+M2 to M5, so the reserves that let the global route fit in the north tier
+are not there for the detailed router. The repair at global route also puts
+most of its hold buffers into the north channels and the control strip (711
+in run 75, against 253 in the closed quadrant's global route). No routed,
+repaired or final database of the ECO exists yet, and the run record lists
+what has to change before the next whole route.
 
 Weaknesses
 ----------
 
-- An endpoint taken as unchanged on the strength of the random patterns is
-  proved only by the sign-off's equivalence check.
+- An endpoint taken as unchanged on the strength of the random patterns and
+  its cone's support is proved only by the sign-off's equivalence check,
+  which passes on run 75's database.
 - The whole global route reroutes the frozen paths too, so the closed
   database's slack does not carry over. Before repair, the worst paths at
   global route were frozen ones (bank write enables from ``bcast_col_q``,

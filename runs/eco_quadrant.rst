@@ -290,3 +290,152 @@ a frozen x1 flop whose output gained a copy load (``eco_u_slice6/_4304_/B``,
 472 ps) and two nets driven from ports (``input190/A``, 457 ps, and the
 tree's root input ``clkbuf_0_clk/A``, 373 ps), which ``repair_design`` did
 not buffer.
+
+Detailed route of run 74
+------------------------
+
+The whole detailed route of run 74's global route was started with the
+platform's 64 iterations and stopped by us in its fifth iteration, 92
+minutes in, since it was not converging. The closed quadrant's own route,
+for comparison, went from 9,711 markers to 15 in four iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers, run 74
+     - markers, closed quadrant
+   * - 0
+     - 35,925
+     - 9,711
+   * - 1
+     - 19,734
+     - 1,125
+   * - 2
+     - 20,791
+     - 738
+   * - 3
+     - 15,707
+     - 15
+   * - 4
+     - 15,028 at 70%, stopped
+     - 4
+
+After iteration 3 the markers were spread over every layer from M2 to M5,
+mostly shorts (4,464) and end-of-line keep-outs (7,025)::
+
+  Viol/Layer     M2     V2     M3     V3     M4     V4     M5
+  Short        1424    155   1297     23    945     38    464
+  eolKeepOut   1452      0   1868      0   2379      0   1116
+
+The global route's 5% and 10% reserves on M5 and M6 let it fit the north
+tier's demand, but the detailed router could not realise it, and the
+markers on M2 to M4 show that the pin layers there are short of room as
+well. The repair at global route had also put most of its 1,147 hold
+buffers into the same places (about 580 in the north channels and 540 in the
+control strip, against 25 in the south tier). We did not locate the
+markers, since the router writes its first report after iteration 5.
+
+Equivalence and the frozen table
+--------------------------------
+
+While the route ran, we checked the global-routed database with sign-off's
+``frozen``, ``equiv`` and ``structure`` checks, each with an ``--out`` of its
+own (``tmem_quadrant_eco-grt74`` and after). Two faults came out.
+
+- ``equiv`` failed on three registers::
+
+    fail registers: 3 of 7377 registers' next states differ from the synthesised netlist: u_load_queue.load_loaded, u_load_queue.load_pointer[1], u_load_queue.load_pointer[2]
+
+  The netlist stage's own database (``1_netlist.odb``) fails the same way,
+  so every ECO database since run 66 carries it. The comparison had taken
+  the three endpoints as equal on its 4,096 random patterns and kept their
+  frozen cones, although the patched cones read the new ``load_hit``
+  register: a copy steps the load walk as a grant does (design review E5).
+  The netlist stage now counts an endpoint as changed when its cone reads
+  other ports or registers than the frozen one. With that rule 2,083
+  endpoints change (five more, with ``u_writeback/beat[0]`` and ``[1]``),
+  and ``equiv`` and ``structure`` pass on the new ``1_netlist.odb``.
+- ``frozen`` failed because the except list named the added cells as well::
+
+    fail listed: 1298 frozen.except names that match no change: eco_*, clone10606, clone10607, clone10608, clone10609 and 1293 more
+
+  The placement check judges start cells only, so ``make eco-except`` now
+  lists the removed cells alone. With those 1,411 names the check passes on
+  run 74's database, with its 254 frozen cells swapped in threshold and its
+  buffers on frozen nets.
+
+Run 75: the corrected netlist at global route
+---------------------------------------------
+
+Run 75 repeats run 74's flow from the netlist stage. The database it leaves
+(``3_grt.odb``) passes sign-off's ``frozen``, ``equiv`` and ``structure``
+checks and the early run, and it is the one to route next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 74
+     - run 75
+   * - cells added, removed by the netlist stage
+     - 4,591, 1,411
+     - 4,688, 1,582
+   * - placed setup and hold, after repair
+     - -13.4 ps, +3.1 ps
+     - -14.6 ps, +3.1 ps
+   * - global-route overflow
+     - 26
+     - 12
+   * - setup before and after repair
+     - -77.9 ps, -36.5 ps (TNS -740.9)
+     - -94.1 ps, -46.1 ps (TNS -1,600.7)
+   * - hold before and after repair
+     - -70.2 ps, -12.3 ps
+     - -70.9 ps, -64.2 ps (TNS -107.8)
+   * - frozen cells swapped, buffers and clones added
+     - 254, 1,266
+     - 294, 833
+   * - slew misses after repair
+     - 13
+     - 6
+   * - sign-off ``frozen``, ``equiv``, ``structure``
+     - pass, fail, pass
+     - pass, pass, pass
+
+The worst setup paths after repair run from the input ``tc_wb_valid`` into
+the write-back clock gates' enables (``u_slice5`` ``u_write_gate``,
+-46.1 ps), frozen paths that the repair could reach only by threshold swaps
+and clones. The worst hold path is one scan link,
+``u_pending/pending[181]`` into ``u_slice6`` ``write_lanes[14]`` (-64.2 ps),
+which the hold repair left (RSZ-0064). The slew misses include a new x1 copy
+multiplexer that drives two ``load_word`` registers
+(``eco_u_slice2/_4461_``, 434 ps at the registers) and the tree's root input
+``clkbuf_0_clk/A`` (387 ps). Run 75 was not routed, since run 74's route
+showed that these settings do not route.
+
+What is left
+------------
+
+- The detailed route does not converge. The global route fits only with
+  reserves on M5 and M6 that the detailed router cannot use, and markers
+  appear on M2 to M4 as well. The demand in the north tier and the control
+  strip has to come down before another whole route. The repair's hold
+  buffers are one part of it (711 in run 75, against 253 in the closed
+  quadrant's own global route), and the copy data's vertical wiring is the
+  rest.
+- Setup at global route misses by 46 ps on frozen input paths, hold by
+  64 ps on one scan link, and six pins miss slew. Threshold swaps after the
+  route will not mend all of them.
+- No routed database, final database, views or sign-off run of the ECO
+  exist, so the layout checks are open in the pending list.
+
+What went unchecked
+-------------------
+
+- No marker of run 74's route was located, since the route was stopped
+  before the router's first report.
+- Timing at global route is an estimate, and the clock tree now runs without
+  its double-spacing rule, so its slew and port skew were not read.
+- The bench, coverage, mutants and gate-level simulation were not run on
+  run 75's netlist. Sign-off's equivalence check passes on it.

@@ -130,6 +130,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "Removed: gates and buffers of the old input cones of the changed registers, hold buffers among them, which drive nothing once the patched cones are connected. Every other start cell keeps its place and size, and may differ in threshold flavour only."
 except = [
   "_370_",
+  "place3278",
   "place3366",
   "place3373",
   "place3374",
@@ -138,10 +139,143 @@ except = [
   "place3380",
   "place3381",
   "place3951",
+  "place4212",
+  "place4213",
+  "place4217",
+  "u_load_queue/_0691_",
+  "u_load_queue/_0694_",
+  "u_load_queue/_0697_",
+  "u_load_queue/_0700_",
+  "u_load_queue/_0701_",
+  "u_load_queue/_0706_",
+  "u_load_queue/_0710_",
+  "u_load_queue/_0711_",
+  "u_load_queue/_0715_",
+  "u_load_queue/_0716_",
+  "u_load_queue/_0719_",
+  "u_load_queue/_0721_",
+  "u_load_queue/_0722_",
+  "u_load_queue/_0724_",
+  "u_load_queue/_0726_",
+  "u_load_queue/_0727_",
+  "u_load_queue/_0730_",
+  "u_load_queue/_0731_",
+  "u_load_queue/_0733_",
+  "u_load_queue/_0735_",
+  "u_load_queue/_0737_",
+  "u_load_queue/_0740_",
+  "u_load_queue/_0741_",
+  "u_load_queue/_0742_",
+  "u_load_queue/_0743_",
+  "u_load_queue/_0745_",
+  "u_load_queue/_0748_",
+  "u_load_queue/_0749_",
+  "u_load_queue/_0752_",
+  "u_load_queue/_0753_",
+  "u_load_queue/_0754_",
+  "u_load_queue/_0756_",
+  "u_load_queue/_0757_",
+  "u_load_queue/_0758_",
+  "u_load_queue/_0759_",
+  "u_load_queue/_0760_",
+  "u_load_queue/_0761_",
+  "u_load_queue/_0762_",
+  "u_load_queue/_0764_",
+  "u_load_queue/_0766_",
+  "u_load_queue/_0767_",
+  "u_load_queue/_0769_",
+  "u_load_queue/_0771_",
+  "u_load_queue/_0772_",
+  "u_load_queue/_0776_",
+  "u_load_queue/_0777_",
+  "u_load_queue/_0778_",
+  "u_load_queue/_0780_",
+  "u_load_queue/_0781_",
+  "u_load_queue/_0782_",
+  "u_load_queue/_0783_",
+  "u_load_queue/_0786_",
+  "u_load_queue/_0789_",
+  "u_load_queue/_0790_",
+  "u_load_queue/_0793_",
+  "u_load_queue/_0794_",
+  "u_load_queue/_0795_",
+  "u_load_queue/_0796_",
+  "u_load_queue/_0797_",
+  "u_load_queue/_0799_",
+  "u_load_queue/_0800_",
+  "u_load_queue/_0801_",
+  "u_load_queue/_0802_",
+  "u_load_queue/_0803_",
+  "u_load_queue/_0804_",
+  "u_load_queue/_0807_",
+  "u_load_queue/_0808_",
+  "u_load_queue/_0809_",
+  "u_load_queue/_0810_",
+  "u_load_queue/_0811_",
+  "u_load_queue/_0812_",
+  "u_load_queue/_0813_",
+  "u_load_queue/_0814_",
+  "u_load_queue/_0818_",
+  "u_load_queue/_0819_",
+  "u_load_queue/_0821_",
+  "u_load_queue/_0822_",
+  "u_load_queue/_0823_",
+  "u_load_queue/_0825_",
+  "u_load_queue/_0826_",
+  "u_load_queue/_0827_",
+  "u_load_queue/_0828_",
+  "u_load_queue/_0829_",
+  "u_load_queue/_0830_",
+  "u_load_queue/_0832_",
+  "u_load_queue/_0833_",
+  "u_load_queue/_0834_",
+  "u_load_queue/_0835_",
+  "u_load_queue/_0836_",
+  "u_load_queue/_0837_",
+  "u_load_queue/_0838_",
+  "u_load_queue/_0839_",
+  "u_load_queue/_0842_",
+  "u_load_queue/_0843_",
+  "u_load_queue/_0845_",
+  "u_load_queue/_0846_",
+  "u_load_queue/_0847_",
+  "u_load_queue/_0849_",
+  "u_load_queue/_0850_",
+  "u_load_queue/_0851_",
+  "u_load_queue/_0852_",
+  "u_load_queue/_0853_",
+  "u_load_queue/_0854_",
+  "u_load_queue/_0856_",
+  "u_load_queue/_0857_",
+  "u_load_queue/_0858_",
+  "u_load_queue/_0859_",
+  "u_load_queue/_0860_",
+  "u_load_queue/_0861_",
+  "u_load_queue/_0862_",
+  "u_load_queue/_0863_",
+  "u_load_queue/_0866_",
+  "u_load_queue/_0867_",
+  "u_load_queue/_0869_",
+  "u_load_queue/_0870_",
+  "u_load_queue/_0871_",
+  "u_load_queue/_0872_",
+  "u_load_queue/_0873_",
+  "u_load_queue/_0874_",
+  "u_load_queue/_0875_",
+  "u_load_queue/_0876_",
+  "u_load_queue/_0877_",
+  "u_load_queue/_0878_",
   "u_load_queue/_0879_",
   "u_load_queue/_0884_",
   "u_load_queue/_0887_",
   "u_load_queue/_0888_",
+  "u_load_queue/_0890_",
+  "u_load_queue/_0891_",
+  "u_load_queue/_0893_",
+  "u_load_queue/_0894_",
+  "u_load_queue/_0895_",
+  "u_load_queue/_0896_",
+  "u_load_queue/_0897_",
   "u_load_queue/_0901_",
   "u_load_queue/_0902_",
   "u_load_queue/_0904_",
@@ -174,12 +308,29 @@ except = [
   "u_load_queue/_0954_",
   "u_load_queue/_0956_",
   "u_load_queue/_0957_",
+  "u_load_queue/_0999_",
   "u_load_queue/_1000_",
   "u_load_queue/_1001_",
   "u_load_queue/_1002_",
   "u_load_queue/_1003_",
   "u_load_queue/_1004_",
   "u_load_queue/_1005_",
+  "u_load_queue/_1006_",
+  "u_load_queue/_1007_",
+  "u_load_queue/_1008_",
+  "u_load_queue/_1009_",
+  "u_load_queue/_1010_",
+  "u_load_queue/_1011_",
+  "u_load_queue/_1012_",
+  "u_load_queue/_1013_",
+  "u_load_queue/_1014_",
+  "u_load_queue/_1015_",
+  "u_load_queue/_1016_",
+  "u_load_queue/_1017_",
+  "u_load_queue/_1018_",
+  "u_load_queue/_1019_",
+  "u_load_queue/_1020_",
+  "u_load_queue/_1021_",
   "u_load_queue/_1022_",
   "u_load_queue/_1023_",
   "u_load_queue/_1024_",
@@ -208,6 +359,11 @@ except = [
   "u_load_queue/_1047_",
   "u_load_queue/_1048_",
   "u_load_queue/_1049_",
+  "u_load_queue/_1232_",
+  "u_load_queue/_1233_",
+  "u_load_queue/_1234_",
+  "u_load_queue/_1235_",
+  "u_load_queue/_1236_",
   "u_load_queue/_1237_",
   "u_load_queue/_1238_",
   "u_load_queue/_1239_",
@@ -216,6 +372,12 @@ except = [
   "u_load_queue/_1257_",
   "u_load_queue/_1259_",
   "u_load_queue/_1260_",
+  "u_load_queue/_1288_",
+  "u_load_queue/_1289_",
+  "u_load_queue/_1290_",
+  "u_load_queue/_1291_",
+  "u_load_queue/_1292_",
+  "u_load_queue/_1293_",
   "u_load_queue/_1294_",
   "u_load_queue/_1295_",
   "u_load_queue/_1296_",
@@ -225,6 +387,9 @@ except = [
   "u_load_queue/_1300_",
   "u_load_queue/_1301_",
   "u_load_queue/_1302_",
+  "u_load_queue/place3673",
+  "u_load_queue/place4179",
+  "u_load_queue/place4214",
   "u_load_stream/_671_",
   "u_load_stream/_672_",
   "u_load_stream/_682_",
@@ -1540,4 +1705,10 @@ except = [
   "u_pending/place3820",
   "u_pending/place3949",
   "u_pending/place3950",
+  "u_writeback/_544_",
+  "u_writeback/_545_",
+  "u_writeback/_546_",
+  "u_writeback/_648_",
+  "u_writeback/_649_",
+  "u_writeback/_650_",
 ]
