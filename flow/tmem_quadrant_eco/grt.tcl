@@ -73,8 +73,8 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -sequence vt_swap,swap,clone -skip_last_gasp -skip_buffer_removal -skip_size_down
-# Hold buffers go ahead of frozen loads too. They are capped at 1% of the cells, since the hold that earlier
-# sessions read here came from clock nets left without a global route (runs 64 to 73).
+# Hold buffers go ahead of frozen loads too. The cap did not hold them to 1% of the cells: the repair added 1,147
+# in run 74 and 711 in run 75, most of them in the north channels and the control strip.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1
 
 source flow/lib/vt_swap.tcl
