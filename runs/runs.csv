@@ -67,7 +67,7 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 59,tmem,"run 54's flow with the strip's bound 24 um below the die's edge and the chain 3 shift constraints, rebuilt from synthesis to global route: 1,672 strip sinks and 187 regional (1,657 and 202), no overflow; own timing at global route setup +8.4 ps SS, hold +5.6 ps SS and +9.1 ps FF, 85 slew misses (not read on run 54); not routed",,,,,8.4,0.0,5.6,0,,sixth_pass.rst
 67,tmem,"run 59's flow with the register port kept in the west channel, detour repeaters after global route, 25 ps more flow hold margin at every partition's clock pin: the first global route overflowed (147, all at x = 280 to 290 um in the north strip over the issue partition, 83% full with 866 hold buffers)",,,,,,,,0.01,,seventh_pass.rst
 68,tmem,"run 67 with a 35% density screen over the issue partition's strip and the margin at the quadrants alone: the regional tap of the west channel, fed across two partitions, clocked the register port 163 ps late at global route (hold -146.9 ps at FF before repeaters, -205.1 after); repair_design stopped with EST-0104 in the repeaters' session",,,,,-54.0,,-205.1,0,,seventh_pass.rst
-69,tmem,"run 68 with regional feeds up the trunk and along the north strip, and the repair on the global route in a session of its own: no overflow, setup +25.2 ps SS, hold +20.8 ps SS and +14.2 ps FF, no slew or capacitance miss (80 nets repeated by 228 buffers, 10 slew and 308 hold buffers at global route)",,,,,25.2,0.0,14.2,0,,seventh_pass.rst
+69,tmem,"run 68 with regional feeds up the trunk and along the north strip, and the repair on the global route in a session of its own: no overflow, setup +25.2 ps SS, hold +20.8 ps SS and +14.2 ps FF, no slew or capacitance miss (80 nets repeated by 228 buffers, 10 slew and 308 hold buffers at global route); routed in 48 min to 49 markers after iteration 7 (run 54: 177), all signal against supply on M3; 47 supply via stacks out, 1 kept as its rail's last joint, 52 threshold swaps; sign-off FAIL, 21 passed: setup +30.9 ps SS, hold -14.0 ps FF (18, command port registers), slew 2 pins at 324 ps, port skew 72.6 ps SS, 1 routing marker, LVS and DRC pass; structure, equiv and rtl fail on loops at scan_out[12..15] from the detour repeaters; flat timing does not run",,,,4873,,30.9,0.0,-14.0,0,1,seventh_pass.rst
 70,tmem_quadrant_eco,"global route of every net from scratch (frozen wires and clock wires dropped) on run 66's placement: overflow stayed near 3,300 global cells (5.1% of tiles, 3,936 overflow after iteration 25), all in the north tier's vertical resources, then the router began a second round of 30 iterations after dropping the clock root's non-default rule (GRT-0273); stopped, no timing",,,,81.6,,,,5.06,,eco_quadrant.rst
 71,tmem_quadrant_eco,"run 70 with M5 at 10% layer adjustment in place of 25%: overflow 697 global cells (757 after iteration 25), 60 of them across the control strip over the pending lookahead; a second and third round began on two more clock nets' rules; stopped, no timing",,,,81.6,,,,1.06,,eco_quadrant.rst
 72,tmem_quadrant_eco,"M5 at 5%, M6 at 10%, clock nets keep the closed tree's wires: overflow 20 (local), setup -91.9 ps before repair with the kept clock nets given next to no wire by the estimate (launch 290 ps, capture 191 ps, against 368 and 330 ps extracted); the repair of new cells stopped on a clone (ODB-0370, held frozen load)",,,,81.6,-91.9,-3099.6,-55.8,0.03,,eco_quadrant.rst

@@ -126,3 +126,77 @@ No overflow in any of the three routes. Read in a scratch session:
 The worst hold into the quadrants' ``tc_wb_data`` pins reads +15.0 ps at FF
 with the flow's 33 ps of uncertainty there, so about +40 ps against
 sign-off's 8 ps.
+
+Run 69: route and sign-off
+--------------------------
+
+Detailed routing took 48 minutes at 8 threads and left 49 markers after
+iteration 7 (run 54: 177), every one between a signal and a supply net on
+M3. The supply via repair took out 47 stacks. The one at (292.6, 184.95) um
+was the only joint of a rail in the channel between ``u_issue`` and
+``u_quadrant2``, and taking it out left that rail's cells on no supply::
+
+  [WARNING PSM-0039] Unconnected instance detour_78/VSS at location (296.244um, 184.950um).
+  [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The repair now keeps a stack that is the last joint of its rail, with its
+marker. The threshold swaps then took hold from -31.5 to -14.0 ps (52
+swaps). Sign-off of the run::
+
+  SIGNOFF FAIL tmem (not signed off): 21 passed; failed: equiv, rtl, structure, lvs, record;
+  open: routing, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 58
+     - run 69
+   * - setup at SS
+     - -57.4 ps (3 endpoints)
+     - +30.9 ps
+   * - hold at FF
+     - -8.6 ps (170, into the quadrants)
+     - -14.0 ps (18, inside the command port registers)
+   * - slew
+     - 135 pins, up to 858 ps
+     - 2 pins, 324.2 and 322.9 ps
+   * - clock slew at TT
+     - 204 ps on 6 pins
+     - passes
+   * - port-register skew
+     - passes
+     - 72.6 ps at SS (11 of 3,590)
+   * - routing markers
+     - 12, 2 shorts
+     - 1, the kept stack
+   * - LVS
+     - 2 shorts
+     - passes
+   * - DRC, IR
+     - pass
+     - pass
+
+``lvs`` failed only because its pending row had nothing left to list, and
+``record`` against the figures of run 58. ``structure``, ``equiv`` and
+``rtl`` failed on a fault of the detour repeaters: on the four nets that
+drive ``scan_out[12]`` to ``scan_out[15]`` the repeaters moved the port to the
+chain's last net, while the net of the port's name kept its first driver. A
+netlist joins a net to the port of its name, so each chain became a loop
+with two drivers::
+
+  fail loop: 4 combinational loops not listed under [[allow]] what = "loop": (detour_53, detour_54, detour_55), ...
+  fail drivers: 4 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[12], ...
+
+Flat timing could not run for the same reason (20 drivers without
+parasitics). The repeaters now keep an output port on its net and move the
+driver to the chain's first net instead, and a scratch run showed each of
+the four ports with one driver, the chain's last repeater.
+
+The hold misses lie inside the command port registers, between registers
+behind a split gate on the regional tap ``clkbuf_spine_27`` and registers
+behind a strip tap's gate. The skew between them came out 65 ps once routed
+against 25 ps at global route, and nothing but swaps may mend it without a
+new route. The port skew miss is the barrier slice's head registers, on
+another regional tap, clocked 73 ps ahead of the port registers' mean at SS.
+Neither was traced further.

@@ -145,27 +145,42 @@ foreach candidate $candidates {
     }
   }
   set stages [expr {int(ceil(double($length) / $spacing))}]
+  # A net that drives an output port keeps its name and the port, since a netlist would join a net of the port's
+  # name to the port. Its driver moves to the chain's first net instead, and the last repeater drives the net.
   set input $net
+  set last ""
+  if {[llength $ports] > 0} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set input [odb::dbNet_create $block "detour_${count}_in"]
+    $driver disconnect
+    $driver connect $input
+    set last $net
+  }
   for {set stage 1} {$stage < $stages} {incr stage} {
     lassign [path_point $driver_x $driver_y $sink_x $sink_y $strip [expr {$length * $stage / $stages}]] x y
     set name "detour_$count"
     incr count
     set buffer [odb::dbInst_create $block $repeater $name]
     [$buffer findITerm A] connect $input
-    set output [odb::dbNet_create $block "${name}_out"]
+    if {$stage == $stages - 1 && $last ne ""} {
+      set output $last
+    } else {
+      set output [odb::dbNet_create $block "${name}_out"]
+    }
     [$buffer findITerm Y] connect $output
     $buffer setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$repeater getWidth]))}] \
       [expr {max([$core yMin], min($y, [$core yMax] - [$repeater getHeight]))}]
     $buffer setPlacementStatus PLACED
     set input $output
   }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  foreach bterm $ports {
-    $bterm disconnect
-    $bterm connect $input
+  if {$last eq ""} {
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $input
+    }
   }
 }
 utl::info FLW 972 "$count detour repeaters added"
