@@ -283,13 +283,14 @@ Detailed route
 The whole detailed route of run 74's global route did not converge. It held
 35,925 markers after its first iteration and 15,707 after its fourth, where
 the closed quadrant's own route was down to 15, and we stopped it in its
-fifth. The markers were shorts and end-of-line keep-outs on every layer from
-M2 to M5, so the reserves that let the global route fit in the north tier
-are not there for the detailed router. The repair at global route also puts
-most of its hold buffers into the north channels and the control strip (711
-in run 75, against 253 in the closed quadrant's global route). No routed,
-repaired or final database of the ECO exists yet, and the run record lists
-what has to change before the next whole route.
+fifth. Two iterations on run 75's database place three quarters of the
+markers (13,786 of 19,345) in the control strip between x = 60 and 90 um,
+where the pending lookahead's new cone sits among the frozen ``u_pending``
+cells, mostly on M2 to M4. The global route saw little or no overflow there.
+The repair at global route also puts most of its hold buffers into the
+control strip (495 of 711 in run 75). No routed, repaired or final database
+of the ECO exists yet. The cone has to be given more room before the next
+whole route.
 
 Weaknesses
 ----------

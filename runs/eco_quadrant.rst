@@ -328,10 +328,9 @@ mostly shorts (4,464) and end-of-line keep-outs (7,025)::
   Short        1424    155   1297     23    945     38    464
   eolKeepOut   1452      0   1868      0   2379      0   1116
 
-The global route's 5% and 10% reserves on M5 and M6 let it fit the north
-tier's demand, but the detailed router could not realise it, and the
-markers on M2 to M4 show that the pin layers there are short of room as
-well. The repair at global route had also put most of its 1,147 hold
+The global route fitted with 5% and 10% reserves on M5 and M6, but the
+detailed router could not realise it, and most markers lay on the pin
+layers M2 to M4. Where they lay is shown below for run 75. The repair at global route had also put most of its 1,147 hold
 buffers into the same places (about 580 in the north channels and 540 in the
 control strip, against 25 in the south tier). We did not locate the
 markers, since the router writes its first report after iteration 5.
@@ -414,16 +413,46 @@ multiplexer that drives two ``load_word`` registers
 ``clkbuf_0_clk/A`` (387 ps). Run 75 was not routed, since run 74's route
 showed that these settings do not route.
 
+Where the route fails
+---------------------
+
+To find the markers, we ran the detailed route of run 75's database for two
+iterations alone (scratch session, 45 minutes), which ends with the router's
+report. It held 33,922 markers after the first iteration and 19,345 after
+the second, as run 74 did. Three quarters of them lie in one place, the
+control strip between x = 60 and 90 um, where the pending lookahead's new
+cone (``eco_u_pending``) sits among the frozen ``u_pending`` cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - markers after iteration 1
+   * - control strip, x = 60 to 90 um
+     - 13,786
+   * - control strip, elsewhere
+     - 713
+   * - north tier's slice channels
+     - 3,522
+   * - south tier's slice channels
+     - 1,312
+   * - over the banks
+     - 12
+
+By layer they are M3 5,542, M2 5,117, M4 4,441 and M5 2,226. The global
+route had reported only 60 overflowed cells there in run 71 and none left
+after run 74's settings, so the global router's view of that area is far
+more generous than the detailed router's. This is also where the repair
+puts most of its hold buffers (495 of run 75's 711 in the control strip).
+
 What is left
 ------------
 
-- The detailed route does not converge. The global route fits only with
-  reserves on M5 and M6 that the detailed router cannot use, and markers
-  appear on M2 to M4 as well. The demand in the north tier and the control
-  strip has to come down before another whole route. The repair's hold
-  buffers are one part of it (711 in run 75, against 253 in the closed
-  quadrant's own global route), and the copy data's vertical wiring is the
-  rest.
+- The detailed route does not converge, because of the control strip at
+  x = 60 to 90 um. The pending lookahead's cone has to be spread over more
+  of the strip (or given a placement blockage's worth of room), and the
+  hold buffers kept out of that area, before another whole route. The
+  north channels carry most of the remaining markers.
 - Setup at global route misses by 46 ps on frozen input paths, hold by
   64 ps on one scan link, and six pins miss slew. Threshold swaps after the
   route will not mend all of them.
@@ -433,8 +462,9 @@ What is left
 What went unchecked
 -------------------
 
-- No marker of run 74's route was located, since the route was stopped
-  before the router's first report.
+- Run 74's own markers were not located, since its route was stopped before
+  the router's first report. The markers above are those of run 75's
+  database after two iterations.
 - Timing at global route is an estimate, and the clock tree now runs without
   its double-spacing rule, so its slew and port skew were not read.
 - The bench, coverage, mutants and gate-level simulation were not run on
