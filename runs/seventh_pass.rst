@@ -200,3 +200,45 @@ against 25 ps at global route, and nothing but swaps may mend it without a
 new route. The port skew miss is the barrier slice's head registers, on
 another regional tap, clocked 73 ps ahead of the port registers' mean at SS.
 Neither was traced further.
+
+Run 90: the detour repeaters fixed
+----------------------------------
+
+Run 69's flow from global route with the repeaters' port fix (run numbers
+70 to 75 belong to the quadrant's late change). Global route repeated run
+69's figures. The route left 62 markers, 60 of them signal against supply
+on M3 and two shorts between ``rd_data[889]`` and ``u_quadrant3``'s
+obstruction at its north pin. The supply via repair took out 58 stacks and
+kept one, and 60 threshold swaps took hold from -33.1 to -15.2 ps::
+
+  SIGNOFF FAIL tmem (not signed off): 22 passed; failed: equiv, rtl, structure, record;
+  open: routing, slack, clocks, electrical
+
+``structure``, ``equiv`` and ``rtl`` found nothing on the netlist and failed
+only on their pending rows from run 69, which are now removed. The project's
+own checks on the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func and shift, SS
+     - pass: setup +13.5 ps (func), hold +0.9 ps, boundary hold +6.4 ps
+   * - flat timing, func and shift, FF
+     - fail: hold -15.1 ps (TNS -158.3 ps), boundary hold -4.5 ps
+   * - IR split
+     - pass: 2.10% VDD, 2.15% VSS against 3%
+   * - scan shift, every chain through the final netlists
+     - pass
+   * - four-state simulation, RTL and netlist
+     - pass
+
+Flat timing reads the boundary 4.5 ps short at FF where sign-off on the
+partitions' views passes it, against 17.9 ps short in run 58, so the 25 ps
+added at the quadrants' clock pins covered most but not all of the gap. Its
+worst hold and sign-off's are the same command port registers.
+
+What went unchecked: the clock report was run after the sign-off and its
+result is in the README; the partitions' flows were not rebuilt after the
+supply via repair changed (their sign-off stands on runs 55 and 56).

@@ -195,7 +195,7 @@ tmem,bench_max_stream_columns,128
 tmem,bench_cycles,1724
 tmem,bench_min_cycles,1724
 tmem,bench_max_cycles,22977
-tmem,rtl_simulation_s,4.612
+tmem,rtl_simulation_s,4.378
 tmem,lines_percent,100
 tmem,branches_percent,100
 tmem,mutants_percent,93.3333
@@ -210,77 +210,77 @@ tmem,die_height_um,206.55
 tmem,core_area_um2,110444
 tmem,core_width_um,536.112
 tmem,core_height_um,206.01
-tmem,placed_cells,36075
-tmem,cell_area_um2,4765.84
+tmem,placed_cells,37192
+tmem,cell_area_um2,4873.03
 tmem,macro_area_um2,92628
-tmem,utilisation_pct,88.4273
-tmem,wire_length_um,204231
-tmem,vias,307736
+tmem,utilisation_pct,88.5243
+tmem,wire_length_um,195688
+tmem,vias,305661
 tmem,wire_length_M1_um,0
-tmem,wire_length_M2_um,29804.3
-tmem,wire_length_M3_um,76592
-tmem,wire_length_M4_um,48410.8
-tmem,wire_length_M5_um,22602
-tmem,wire_length_M6_um,24118.9
-tmem,wire_length_M7_um,2702.69
+tmem,wire_length_M2_um,31450.8
+tmem,wire_length_M3_um,74405.3
+tmem,wire_length_M4_um,48161.7
+tmem,wire_length_M5_um,17832.9
+tmem,wire_length_M6_um,21552.3
+tmem,wire_length_M7_um,2285.15
 tmem,wire_length_M8_um,0
 tmem,wire_length_M9_um,0
 tmem,wire_length_Pad_um,0
-tmem,router_violations,12
-tmem,power_mw,373.633
-tmem,internal_power_mw,11.8642
-tmem,switching_power_mw,6.6136
-tmem,leakage_power_mw,0.0290239
-tmem,clock_power_mw,5.68007
-tmem,sequential_power_mw,6.92665
-tmem,combinational_power_mw,5.90006
+tmem,router_violations,3
+tmem,power_mw,373.679
+tmem,internal_power_mw,11.8649
+tmem,switching_power_mw,6.65831
+tmem,leakage_power_mw,0.0293372
+tmem,clock_power_mw,5.55598
+tmem,sequential_power_mw,6.88327
+tmem,combinational_power_mw,6.11333
 tmem,macro_power_mw,355.126
 tmem,pad_power_mw,0
 tmem,workload_ns,1723.5
-tmem,workload_energy_nj,643.957
-tmem,ir_drop_pct,1.53929
-tmem,ir_drop_mv,10.775
+tmem,workload_energy_nj,644.036
+tmem,ir_drop_pct,1.53943
+tmem,ir_drop_mv,10.776
 tmem,drc_violations,0
-tmem,drc_stock_markers,455393
-tmem,wire_capacitance_SS_pf,35.6061
-tmem,wire_capacitance_TT_pf,35.6061
-tmem,wire_capacitance_FF_pf,35.6061
-tmem,setup_slack_func_SS_ns,-0.057359
-tmem,hold_slack_func_SS_ns,0.019739
-tmem,setup_slack_func_TT_ns,0.133775
-tmem,hold_slack_func_TT_ns,0.008102
-tmem,setup_slack_func_FF_ns,0.1975
-tmem,hold_slack_func_FF_ns,-0.00859
-tmem,setup_slack_shift_SS_ns,-2.19974
-tmem,hold_slack_shift_SS_ns,0.019739
-tmem,setup_slack_shift_TT_ns,-2.0235
-tmem,hold_slack_shift_TT_ns,0.008102
-tmem,setup_slack_shift_FF_ns,-1.91182
-tmem,hold_slack_shift_FF_ns,-0.00859
+tmem,drc_stock_markers,457407
+tmem,wire_capacitance_SS_pf,33.309
+tmem,wire_capacitance_TT_pf,33.309
+tmem,wire_capacitance_FF_pf,33.309
+tmem,setup_slack_func_SS_ns,0.03446
+tmem,hold_slack_func_SS_ns,0.000903
+tmem,setup_slack_func_TT_ns,0.166107
+tmem,hold_slack_func_TT_ns,-0.008692
+tmem,setup_slack_func_FF_ns,0.221702
+tmem,hold_slack_func_FF_ns,-0.015145
+tmem,setup_slack_shift_SS_ns,0.261254
+tmem,hold_slack_shift_SS_ns,0.000903
+tmem,setup_slack_shift_TT_ns,0.444671
+tmem,hold_slack_shift_TT_ns,-0.008692
+tmem,setup_slack_shift_FF_ns,0.550895
+tmem,hold_slack_shift_FF_ns,-0.015145
 tmem,period_ns,1
 tmem,period_clk_ns,1
 tmem,period_reg_clk_ns,5
-tmem,setup_slack_ns,-2.19974
-tmem,hold_slack_ns,-0.00859
-tmem,clock_arrival_clk_func_SS_ns,0.686207
-tmem,clock_arrival_reg_clk_func_SS_ns,0.104057
-tmem,clock_arrival_clk_func_TT_ns,0.514189
-tmem,clock_arrival_reg_clk_func_TT_ns,0.0746208
-tmem,clock_arrival_clk_func_FF_ns,0.414637
-tmem,clock_arrival_reg_clk_func_FF_ns,0.0580322
-tmem,clock_arrival_clk_shift_SS_ns,0.686207
-tmem,clock_arrival_reg_clk_shift_SS_ns,0.104057
-tmem,clock_arrival_clk_shift_TT_ns,0.514189
-tmem,clock_arrival_reg_clk_shift_TT_ns,0.0746208
-tmem,clock_arrival_clk_shift_FF_ns,0.414637
-tmem,clock_arrival_reg_clk_shift_FF_ns,0.0580322
-tmem,clock_latency_ns,0.686207
-tmem,clock_skew_ns,0.067781
-tmem,port_skew_ns,0.0312704
-tmem,clock_slew_ps,203.958
+tmem,setup_slack_ns,0.03446
+tmem,hold_slack_ns,-0.015145
+tmem,clock_arrival_clk_func_SS_ns,0.688311
+tmem,clock_arrival_reg_clk_func_SS_ns,0.0989066
+tmem,clock_arrival_clk_func_TT_ns,0.518735
+tmem,clock_arrival_reg_clk_func_TT_ns,0.0705429
+tmem,clock_arrival_clk_func_FF_ns,0.420102
+tmem,clock_arrival_reg_clk_func_FF_ns,0.0544663
+tmem,clock_arrival_clk_shift_SS_ns,0.688311
+tmem,clock_arrival_reg_clk_shift_SS_ns,0.0989066
+tmem,clock_arrival_clk_shift_TT_ns,0.518735
+tmem,clock_arrival_reg_clk_shift_TT_ns,0.0705429
+tmem,clock_arrival_clk_shift_FF_ns,0.420102
+tmem,clock_arrival_reg_clk_shift_FF_ns,0.0544663
+tmem,clock_latency_ns,0.688311
+tmem,clock_skew_ns,0.096748
+tmem,port_skew_ns,0.0729569
+tmem,clock_slew_ps,46.039
 tmem,timed_endpoints,33266
 tmem,exceptions,15
-tmem,excepted_endpoints,450
+tmem,excepted_endpoints,448
 tmem,max_delays_ns,5.4
 tmem,all_levels_cells,139215
 tmem,cycles_per_column,4

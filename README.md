@@ -11,41 +11,42 @@ holds the port registers, the register port and the range broadcast. It is
 laid out hierarchically: `tmem_quadrant` (placed four times from one
 abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 
-![The top after routing, run 69, with its partitions' cells coloured by unit](runs/tmem_routed.png)
+![The top after routing, run 90, with its partitions' cells coloured by unit](runs/tmem_routed.png)
 
 The design is **not signed off** as a whole: both partitions are, the top
 is not. Both partitions repeat their signed-off runs from the committed
 files: the quadrant's whole sign-off reads **SIGNOFF PASS, 29 checks
 passed** (run 55, as runs 41 and 50), and so does the issue partition's
-(run 56, as runs 44 and 51). On 2026-12-23 (runs 67 to 69,
+(run 56, as runs 44 and 51). On 2026-12-23 (runs 67 to 69 and 90,
 `runs/seventh_pass.rst`) the top was rebuilt so that no net crosses a
 partition in a straight line any more: the register port stays in the west
 channel, nets that cross a partition get repeaters through the north or
 south strip after a first global route, regional clock taps in other
 channels are fed along the north strip, and the top is repaired on the
-global route's parasitics. Its whole sign-off run 69 (flow of commit
-`6a03ab0`) reads SIGNOFF FAIL with 21 checks passed. Setup now passes
-(+30.9 ps at SS, against -57.4 ps in run 58), and so do DRC, LVS, static IR
-drop and clock slew. Open: hold at FF (-14.0 ps on 18 endpoints inside the
-command port registers), slew on 2 pins (324 ps against 320),
-port-register skew (72.6 ps at SS on 11 barrier registers) and 1 routing
-marker at a supply via stack that is its rail's only joint. `structure`,
-`equiv` and `rtl` failed on loops that the detour repeaters made at
-`scan_out[12]` to `scan_out[15]`, and flat timing could not run for the
-same reason. The repeaters are fixed in the flow, and the top is being
-routed again with the fix (run 90). Every miss is a row of
-`signoff/pending` with its figure and cause. The late change's ECO on the
-quadrant has no routed database yet (`doc/eco.rst`, `runs/eco_quadrant.rst`),
-and `v1.0` is not tagged. Figures name their run in `runs/runs.csv`.
-`.ci/run` (which calls `make ci`) last passed on a clean clone of commit
-`edf6403` with an empty HOME: 8 passed, 0 failed.
+global route's parasitics. Its whole sign-off run 90 (flow of commit
+`9f0118b`) reads SIGNOFF FAIL with 22 checks passed. Setup now passes
+(+34.5 ps at SS, against -57.4 ps in run 58), and so
+do DRC, LVS, static IR drop, clock slew, structure and both equivalence
+checks. `structure`, `equiv` and `rtl` failed in that run only on their
+pending rows from run 69, which are now removed, and `record` on the figures
+of run 58 before `runs/signoff.csv` was written from this run. Open: hold at
+FF (-15.1 ps on 17 endpoints inside the command port registers),
+slew on 1 pin (322.8 ps against 320), port-register skew (73.0 ps at SS on
+11 barrier registers) and 3 routing markers. Flat timing fails at FF on the
+same hold misses and reads the partition boundary 4.5 ps short (run 58:
+17.9). Scan shift, the four-state run and the IR split pass. Every miss is a
+row of `signoff/pending` with its figure and cause. The late change's ECO on
+the quadrant has no routed database yet (`doc/eco.rst`,
+`runs/eco_quadrant.rst`), and `v1.0` is not tagged. Figures name their run
+in `runs/runs.csv`. `.ci/run` (which calls `make ci`) last passed on a clean
+clone of commit `edf6403` with an empty HOME: 8 passed, 0 failed.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +10.5 ps; issue partition +3.6 ps (an output), +12.3 ps between registers; top +30.9 ps | sign-off runs 55, 56 and 69 |
-| hold at SS and FF, routed | slack at least 0 | quadrant +1.3 ps at FF; issue partition +2.9 ps at FF; **top -14.0 ps at FF** (18 endpoints inside the command port registers), -2.0 ps at SS (1) | runs 55, 56 and 69 |
+| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +10.5 ps; issue partition +3.6 ps (an output), +12.3 ps between registers; top +34.5 ps (run 69: +30.9 ps) | sign-off runs 55, 56 and 90 |
+| hold at SS and FF, routed | slack at least 0 | quadrant +1.3 ps at FF; issue partition +2.9 ps at FF; **top -15.1 ps at FF** (17 endpoints inside the command port registers), met at SS | runs 55, 56 and 90 |
 | scan shift, 100 MHz | met | quadrant +7.51 ns setup, issue partition +7.17 ns, hold as in func; top: hold met in shift, and the `scan_out[3]` output (-2.2 ns in run 58, counted from the wrong clock) passes with the fixed constraints (`--only slack`); the top's 24 chains shift clean through the final netlists of all three levels | runs 55, 56 and 58; `make scanshift` |
 | accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
 | column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload` |
@@ -57,9 +58,9 @@ and `v1.0` is not tagged. Figures name their run in `runs/runs.csv`.
 | channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 34 and 36 |
 | north-edge pin tracks | at most 45% | quadrant 15.6%, issue 27.2%, top 11.3% | floorplan check, runs 34 to 36 |
 | SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 4.0% (672 of 16,826), top 0.4% (125 of 33,708), routed | `count_vt`, runs 41, 44, 45 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; top 1.47% VDD, 1.54% VSS (sign-off `ir` passes, runs 58 and 69); IR split top plus worst partition 2.10% VDD, 2.15% VSS against 3%, passes (run 58) | runs 55, 56, 58, 69; `make ir-split` |
-| port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report); **top 72.6 ps at SS**, 58.2 ps at TT, 51.1 ps at FF against 50 (the barrier slice's head registers on a regional tap; run 58 passed) | runs 55, 56, 69 |
-| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; **top: 1 routing marker** (the router left 49, all signal against supply on M3; the repair took out 47 supply via stacks and kept the one that is its rail's only joint); top LVS and DRC pass (no rule beyond a stock block's, 227 of 1,134 windows) | runs 55, 56, 69 |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; top 1.47% VDD, 1.54% VSS (sign-off `ir` passes); IR split top plus worst partition 2.10% VDD, 2.15% VSS against 3%, passes | runs 55, 56, 90; `make ir-split` |
+| port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report); **top 73.0 ps at SS**, 58.4 ps at TT, 51.3 ps at FF against 50 (the barrier slice's head registers on a regional tap; run 58 passed) | runs 55, 56, 90 |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; **top: 3 routing markers** (the router left 62; the repair took out 58 supply via stacks and kept the one that is its rail's only joint; 2 shorts of `rd_data[889]` against `u_quadrant3`'s obstruction at its north pin); top LVS and DRC pass (no rule beyond a stock block's, 227 of 1,134 windows) | runs 55, 56, 90 |
 | power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW; whole die 373.3 mW | runs 41, 44 and 45 |
 | mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
@@ -79,7 +80,7 @@ RTL freeze, scan chains stitched by location, the clock trees of every
 level, both partitions from synthesis to GDS with SIGNOFF PASS (quadrant
 runs 41, 50 and 55, issue partition runs 44, 51 and 56), the top's grid
 (static drop within 2% in sign-off), its clock feed, spine and port-register
-skew, the top to GDS with whole sign-off runs (run 69 the latest), the scan
+skew, the top to GDS with whole sign-off runs (run 90 the latest), the scan
 shift and four-state simulations on the final netlists, the late change's
 models, patch, bench, coverage and mutants on the patched copy, the
 hand-off views of the three closed databases (`make handoff`, built on runs
@@ -87,19 +88,17 @@ hand-off views of the three closed databases (`make handoff`, built on runs
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- the top's sign-off misses of run 69: hold -14.0 ps at FF on 18
+- the top's sign-off misses of run 90: hold -15.1 ps at FF on 17
   endpoints inside the command port registers (routed skew between a
-  regional tap's split gate and a strip tap's gate), slew 324 ps on 2 pins,
-  port-register skew 72.6 ps at SS on the barrier slice's head registers,
-  and 1 routing marker at a supply via stack that is its rail's only joint.
-  The repair on the routed database takes no new route, since a new route
-  of markers and repair buffers stalled at 1,957 markers (run 57),
-- `structure`, `equiv` and `rtl` on run 69, which failed on loops that the
-  detour repeaters made at `scan_out[12]` to `scan_out[15]`; the flow is
-  fixed and run 90 routes the top with the fix,
-- flat timing, which could not run on run 69 for the same reason (on run 58
-  it failed: func SS setup -57.4 ps, FF hold -17.9 ps at the boundary). The
-  IR split (2.10% and 2.15% against 3%, run 58) and the clock report pass,
+  regional tap's split gate and a strip tap's gate), slew 322.8 ps on 1 pin,
+  port-register skew 73.0 ps at SS on the barrier slice's head registers,
+  and 3 routing markers (a supply via stack that is its rail's only joint,
+  and two shorts at `u_quadrant3`'s pin `rd_data[889]`). The repair on the
+  routed database takes no new route, since a new route of markers and
+  repair buffers stalled at 1,957 markers (run 57),
+- flat timing, which fails at FF on run 90 (hold -15.1 ps as sign-off, and
+  -4.5 ps at the top-to-partition boundary, which sign-off on views passes);
+  func SS passes (setup +13.5 ps, hold +0.9 ps), and so does shift at SS,
 - the late change's ECO on the quadrant, which has no routed database yet
   (`runs/eco_quadrant.rst`), so no ECO sign-off or top ECO database exists,
   and the ECO's late-load goal, which sign-off does not measure,
