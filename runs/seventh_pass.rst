@@ -233,12 +233,13 @@ own checks on the run:
      - pass
    * - four-state simulation, RTL and netlist
      - pass
+   * - clock report
+     - fail at the top: port registers 70.9 ps from their mean at SS, 50.3 ps at FF; partitions pass
 
 Flat timing reads the boundary 4.5 ps short at FF where sign-off on the
 partitions' views passes it, against 17.9 ps short in run 58, so the 25 ps
 added at the quadrants' clock pins covered most but not all of the gap. Its
 worst hold and sign-off's are the same command port registers.
 
-What went unchecked: the clock report was run after the sign-off and its
-result is in the README; the partitions' flows were not rebuilt after the
+What went unchecked: the partitions' flows were not rebuilt after the
 supply via repair changed (their sign-off stands on runs 55 and 56).

@@ -34,7 +34,8 @@ FF (-15.1 ps on 17 endpoints inside the command port registers),
 slew on 1 pin (322.8 ps against 320), port-register skew (73.0 ps at SS on
 11 barrier registers) and 3 routing markers. Flat timing fails at FF on the
 same hold misses and reads the partition boundary 4.5 ps short (run 58:
-17.9). Scan shift, the four-state run and the IR split pass. Every miss is a
+17.9), and the clock report fails at the top on the same port skew. Scan
+shift, the four-state run and the IR split pass. Every miss is a
 row of `signoff/pending` with its figure and cause. The late change's ECO on
 the quadrant has no routed database yet (`doc/eco.rst`,
 `runs/eco_quadrant.rst`), and `v1.0` is not tagged. Figures name their run
@@ -98,10 +99,12 @@ Open, each listed in `signoff/pending` with its figure and cause:
   repair buffers stalled at 1,957 markers (run 57),
 - flat timing, which fails at FF on run 90 (hold -15.1 ps as sign-off, and
   -4.5 ps at the top-to-partition boundary, which sign-off on views passes);
-  func SS passes (setup +13.5 ps, hold +0.9 ps), and so does shift at SS,
+  func SS passes (setup +13.5 ps, hold +0.9 ps), and so does shift at SS;
+  the clock report fails at the top on the port skew (70.9 ps at SS),
 - the late change's ECO on the quadrant, which has no routed database yet
   (`runs/eco_quadrant.rst`), so no ECO sign-off or top ECO database exists,
-  and the ECO's late-load goal, which sign-off does not measure,
+  and the ECO's late-load goal, which no run of the main bench measures
+  (sign-off reports it open),
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
