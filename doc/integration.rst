@@ -543,18 +543,18 @@ The block is not signed off. Each miss stands in ``signoff/pending`` with
 its figure and cause, and the README gives the state of every target. For
 integration these matter most:
 
-- The top's latest whole sign-off run (run 58) fails on setup (-57.4 ps
-  on three register-port endpoints), hold at FF (-8.6 ps on 170 write-back
-  inputs of the quadrants), slew after routing (135 pins, the worst at the
-  ``scan_in[20]`` to ``scan_in[23]`` input buffers), clock slew at TT on six
-  register-port clock pins, and 12 routing markers with two shorts. Its
-  DRC, static IR drop (1.47% on VDD, 1.54% on VSS against 2%), skew and
-  abstracts pass, and the top's views are not final until it has passed.
-- The split of the 3% of static drop passes on runs 55, 56 and 58: top plus
+- The top's latest whole sign-off run (run 90) fails on hold at FF (-15.1
+  ps on 17 endpoints inside the command port registers), slew on one pin
+  (322.8 ps against 320), port-register skew (73.0 ps at SS on the barrier
+  slice's head registers) and 3 routing markers. Its setup (+34.5 ps at
+  SS), DRC, LVS, static IR drop (1.47% on VDD, 1.54% on VSS against 2%),
+  equivalence and abstracts pass, and the top's views are not final until
+  it has passed.
+- The split of the 3% of static drop passes on runs 55, 56 and 90: top plus
   worst partition 2.10% on VDD and 2.15% on VSS.
-- Flat timing across the levels fails on run 58 with runs 55 and 56: setup
-  -57.4 ps at SS as in sign-off, and hold -17.9 ps at FF at the
-  top-to-partition boundary, 9.3 ps below sign-off on views.
+- Flat timing across the levels passes at SS on run 90 with runs 55 and 56
+  and fails at FF: hold -15.1 ps as in sign-off, and -4.5 ps at the
+  top-to-partition boundary, which sign-off on views passes.
 - The late change's ECO has no routed database yet, so ``make handoff-eco``
   has nothing to hand over.
 - The issue partition's utilization is 30.7% against 54% (run 35), and up to
