@@ -39,8 +39,8 @@ shift, the four-state run and the IR split pass. Every miss is a
 row of `signoff/pending` with its figure and cause. The late change's ECO on
 the quadrant has no routed database yet (`doc/eco.rst`,
 `runs/eco_quadrant.rst`), and `v1.0` is not tagged. Figures name their run
-in `runs/runs.csv`. `.ci/run` (which calls `make ci`) last passed on a clean
-clone of commit `edf6403` with an empty HOME: 8 passed, 0 failed.
+in `runs/runs.csv`. `.ci/run` (which calls `make ci`) passed on a clean
+clone of commit `127d9a0` with an empty HOME: 8 passed, 0 failed.
 
 ## Targets and results
 
