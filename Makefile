@@ -45,6 +45,19 @@ orfs_late = $(call orfs,$(1),$(DONT_USE)) CORNERS="slow fast" CLOCK_TREE_BUILT=$
 
 results = build/flow/$(1)/results/asap7/$(1)/base
 
+# Single nets routed again on the routed database, each alone in a scratch copy (flow/tmem/eco_reroute.py).
+eco_reroute_env = RESULTS_DIR=$(call results,$(1)) REPORTS_DIR=build/flow/$(1)/reports/asap7/$(1)/base \
+	MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/common.mk) \
+	MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(1)/config.mk)
+define eco_reroute
+	$(eco_reroute_env) openroad -python -exit -threads $(NUM_CORES) flow/$(1)/eco_reroute.py prepare \
+		2>&1 | tee build/flow/$(1)/logs/asap7/$(1)/base/5_4_eco_reroute_prepare.log
+	$(eco_reroute_env) openroad -exit -no_init -threads $(NUM_CORES) flow/$(1)/eco_reroute.tcl \
+		2>&1 | tee build/flow/$(1)/logs/asap7/$(1)/base/5_4_eco_reroute.log
+	$(eco_reroute_env) openroad -python -exit -threads $(NUM_CORES) flow/$(1)/eco_reroute.py splice \
+		2>&1 | tee build/flow/$(1)/logs/asap7/$(1)/base/5_4_eco_reroute_splice.log
+endef
+
 # The top's pictures draw each partition's own cells from its routed DEF.
 IMAGE_PARTITIONS_tmem = $(foreach partition,$(PARTITIONS),--partition $(partition)=$(call results,$(partition))/6_final.def)
 stamps = build/flow/$(1)/stamps
@@ -68,7 +81,7 @@ $(call stamps,$(1))/synth.sha: FORCE
 	$$(call write_hash,$(RTL_$(1)) constraints/$(1).sdc $(2),$$(call settings_upto,$(1),FLOORPLAN),$(SYNTH_DONT_USE))
 
 $(call stamps,$(1))/floorplan.sha: FORCE
-	$$(call write_hash,$(filter-out flow/$(1)/clock%.tcl flow/$(1)/route%.tcl flow/$(1)/final%.tcl,$(wildcard flow/$(1)/*.tcl)) $(FLOW_LIB_FLOORPLAN),$$(call settings_upto,$(1),PLACEMENT),$(DONT_USE))
+	$$(call write_hash,$(filter-out flow/$(1)/clock%.tcl flow/$(1)/route%.tcl flow/$(1)/final%.tcl flow/$(1)/eco%.tcl,$(wildcard flow/$(1)/*.tcl)) $(FLOW_LIB_FLOORPLAN),$$(call settings_upto,$(1),PLACEMENT),$(DONT_USE))
 
 $(call stamps,$(1))/globalplace.sha $(call stamps,$(1))/place.sha: FORCE
 	$$(call write_hash,$(FLOW_LIB_PLACE),$$(call settings_upto,$(1),CLOCK TREE),$(DONT_USE))
@@ -80,7 +93,7 @@ $(call stamps,$(1))/grt.sha $(call stamps,$(1))/route.sha: FORCE
 	$$(call write_hash,$(wildcard flow/$(1)/route*.tcl),$$(call settings_upto,$(1),FINISHING),$(DONT_USE))
 
 $(call stamps,$(1))/eco.sha: FORCE
-	$$(call write_hash,flow/lib/eco_extract.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/supply_vias.tcl flow/lib/cut_resistance.tcl,cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))
+	$$(call write_hash,flow/lib/eco_extract.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/supply_vias.tcl flow/lib/cut_resistance.tcl $(wildcard flow/$(1)/eco*.tcl flow/$(1)/eco*.py),cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))
 
 $(call stamps,$(1))/final.sha: FORCE
 	$$(call write_hash,flow/lib/cut_resistance.tcl $(wildcard flow/$(1)/final*.tcl),cat flow/common.mk flow/$(1)/config.mk,$(DONT_USE))
@@ -122,6 +135,7 @@ $(call stamps,$(1))/route.done: $(call stamps,$(1))/route.sha $(call stamps,$(1)
 $(call stamps,$(1))/eco.done: $(call stamps,$(1))/eco.sha $(call stamps,$(1))/route.done
 	$$(call orfs_late,$(1),1) run RUN_SCRIPT=flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$$(call orfs_late,$(1),1) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(if $(wildcard flow/$(1)/eco_reroute.py),$$(call eco_reroute,$(1)))
 	cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb
 	touch $$@
 

@@ -423,8 +423,28 @@ than the top's sign-off on views (run 45). The flow's SDC adds 25 ps of hold
 uncertainty at the quadrants' clock pins, because routed hold at their
 inputs fell 17 ps below the global route's and flat timing read it 9.3 ps
 below the views (run 58: -8.6 ps on views, -17.9 ps flat, at FF). The issue
-partition's inputs keep the plain margin, since they passed and their hold
-buffers stand in the densest part of the north strip. The flow times scan_en free at
+partition's inputs keep the plain margin up to the route, since their hold
+buffers stand in the densest part of the north strip. The repair on the
+routed database adds 12 ps at the issue partition's clock pin
+(``flow/tmem/eco_hold_margin.tcl``), because flat timing read its inputs
+12.9 ps below its view (run 90: -4.5 ps flat, +8.4 ps on the view), which is
+the 5% derate of the partition's own paths that a view cannot carry.
+
+The regional taps' delay chains are sized on placement parasitics, and once
+routed the strip's taps came out later than the regional ones, whose stages
+stand together with short wires between them. In run 90 the barrier slice's
+head registers stood 71 ps before the port registers' mean at SS, and the
+command port's spare registers on a regional tap missed hold by 15.1 ps at FF
+into its pin registers on a strip tap. The repair on the routed database
+therefore swaps the regional taps' delay stages from LVT to RVT, one at a
+time (``flow/tmem/eco_clock.tcl``). A swap keeps every wire and adds about
+8 ps at SS but only 2.5 ps at FF, so it cannot balance both corners, and
+the stages are taken in two passes. The first brings every port register to
+within 40 ps of the mean, the second raises the worst hold of the taps' own
+paths while every corner's port skew stays within 45 ps. Input paths are then
+repaired to 12 ps of hold in that session, because it counts input delays
+from another register than sign-off does, which stood 7.7 ps later at SS on
+run 90's database. The flow times scan_en free at
 the func clock, so this repair covers the shift paths too, and the only
 paths that shift times differently, the register port's crossings, keep
 their func bound in shift. The run record *Clock tree: clock gates and
@@ -560,7 +580,12 @@ are left out of the hash, so a comment edit reruns nothing.
        (``flow/lib/vt_swap.tcl``), the supply via stacks in the router's
        last markers where a level asks (``flow/lib/supply_vias.tcl``), and
        buffers with a new, whole route only for a miss that the swaps
-       leave; ``-final`` fills, extracts and writes the GDS
+       leave; at the top, the regional clock taps are balanced by swaps
+       first (``flow/tmem/eco_clock.tcl``), and the nets of markers at the
+       supply stacks that stay, and any net with M4 on the first track
+       outside a partition's edge, are routed again one by one, each in a
+       scratch copy that holds every other net (``flow/tmem/eco_reroute.py``
+       and ``.tcl``); ``-final`` fills, extracts and writes the GDS
    * - ``make place``, ``make final``
      - every level through placement, or to its final database and GDS
    * - ``make LEVEL-flow-check``

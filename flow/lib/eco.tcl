@@ -25,9 +25,22 @@ report_worst_slack -min
 # SUPPLY VIAS
 # Where a level sets ECO_SUPPLY_VIAS = 1, the supply via stacks that break spacing with a signal wire in the
 # router's last markers are taken out (flow/lib/supply_vias.tcl).
+# The signal nets of markers at the stacks that it keeps are written out for a level that routes single nets
+# again (flow/tmem/eco_reroute.py).
+set ::supply_via_kept_nets {}
 if {[info exists ::env(ECO_SUPPLY_VIAS)] && $::env(ECO_SUPPLY_VIAS) == 1} {
   source flow/lib/supply_vias.tcl
   supply_via_repair $::env(REPORTS_DIR)/5_route_drc.rpt
+}
+set channel [open $::env(RESULTS_DIR)/eco_kept_nets.txt w]
+puts $channel [join [lsort -unique $::supply_via_kept_nets] \n]
+close $channel
+
+# LEVEL'S OWN REPAIR
+# A level can name a script (ECO_PRE_SWAP_TCL) that repairs its clock tree on the routed wires before the data
+# paths' swaps (the top's regional taps: flow/tmem/eco_clock.tcl).
+if {[info exists ::env(ECO_PRE_SWAP_TCL)] && $::env(ECO_PRE_SWAP_TCL) ne ""} {
+  source $::env(ECO_PRE_SWAP_TCL)
 }
 
 # THRESHOLD SWAPS
@@ -37,6 +50,10 @@ if {[info exists ::env(ECO_SUPPLY_VIAS)] && $::env(ECO_SUPPLY_VIAS) == 1} {
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 1}]
 source flow/lib/vt_swap.tcl
 vt_swap_repair $setup_target 2 400
+# Slew misses go to a faster driver where one exists.
+if {[sta::max_slew_violation_count] > 0} {
+  vt_slew_repair
+}
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 set setup [worst_slack -max]

@@ -5,7 +5,8 @@
 # rails and straps that it joined stay joined through the other stacks, and sign-off's IR and LVS checks judge
 # the grid that is left.
 #
-# supply_via_repair MARKER_REPORT returns the number of stacks removed. A supply marker on which no via
+# supply_via_repair MARKER_REPORT returns the number of stacks removed, and leaves the signal nets of the markers
+# at kept stacks in ::supply_via_kept_nets. A supply marker on which no via
 # enclosure is found is logged (FLW-0972) and counted, and left for sign-off's DRC. A marker report that is
 # missing or not read in full stops the stage.
 
@@ -41,6 +42,7 @@ proc supply_via_repair {report} {
   set removed 0
   set ::supply_via_unmatched 0
   set stacks {}
+  set stack_signals {}
   foreach marker [supply_via_markers $report] {
     lassign $marker type nets x1 y1 x2 y2 layer_name
     set supplies {}
@@ -78,6 +80,11 @@ proc supply_via_repair {report} {
           set sy2 [expr {[$shape yMax] + $vy}]
           if {$sx1 <= [lindex $box 2] && $sx2 >= [lindex $box 0] && $sy1 <= [lindex $box 3] && $sy2 >= [lindex $box 1]} {
             dict set stacks "[$net getName] $vx $vy" [list $net $vx $vy]
+            foreach name $nets {
+              if {$name ne [$net getName]} {
+                dict lappend stack_signals "[$net getName] $vx $vy" $name
+              }
+            }
             set found 1
           }
         }
@@ -94,6 +101,7 @@ proc supply_via_repair {report} {
   set m1 [[$tech findLayer M1] getRoutingLevel]
   set m2 [$tech findLayer M2]
   set ::supply_via_kept 0
+  set ::supply_via_kept_nets {}
   set gone_places {}
   dict for {key stack} $stacks {
     lassign $stack net vx vy
@@ -131,6 +139,7 @@ proc supply_via_repair {report} {
       utl::warn FLW 973 [format "supply vias: %s stack at (%.3f, %.3f) kept, the last joint of its rail" \
         [$net getName] [ord::dbu_to_microns $vx] [ord::dbu_to_microns $vy]]
       incr ::supply_via_kept
+      lappend ::supply_via_kept_nets {*}[dict get $stack_signals $key]
       continue
     }
     lappend gone_places "[$net getName] $vx $vy"

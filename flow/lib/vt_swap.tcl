@@ -274,3 +274,60 @@ proc vt_swap_repair {target_setup target_hold max_swaps} {
     [worst_slack -min]]
   return $kept
 }
+
+# vt_slew_repair: each pin over its slew limit gets its net's driver swapped to a faster flavour (R -> L -> SL),
+# which drives the same wire harder. A swap stays only if the number of slew misses falls and the worst setup
+# and hold stay at or above the lower of their values before it and floors of 0 ps and 1 ps. Returns the number
+# of swaps kept.
+proc vt_slew_repair {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -quiet -of_objects $driver]
+      if {$cell ne {}} {
+        dict set drivers [get_full_name $cell] [sta::sta_to_db_inst $cell]
+      }
+    }
+  }
+  set kept 0
+  dict for {name inst} $drivers {
+    while 1 {
+      set master [vt_next [[$inst getMaster] getName] faster]
+      if {$master eq {}} {
+        break
+      }
+      set old [$inst getMaster]
+      set misses [sta::max_slew_violation_count]
+      set setup_floor [expr {min([worst_slack -max], 0.0)}]
+      set hold_floor [expr {min([worst_slack -min], 1.0)}]
+      $inst swapMaster $master
+      if {[sta::max_slew_violation_count] < $misses && [worst_slack -max] >= $setup_floor
+          && [worst_slack -min] >= $hold_floor} {
+        utl::info FLW 984 "VT: $name [$old getName] -> [$master getName] for slew"
+        incr kept
+        break
+      }
+      if {[sta::max_slew_violation_count] <= $misses && [worst_slack -max] >= $setup_floor
+          && [worst_slack -min] >= $hold_floor} {
+        # Still over the limit but no worse: the next flavour may suffice.
+        utl::info FLW 985 "VT: $name [$old getName] -> [$master getName], still over its slew limit"
+        incr kept
+        continue
+      }
+      $inst swapMaster $old
+      utl::info FLW 986 "VT: $name [$old getName] -> [$master getName] undone"
+      break
+    }
+  }
+  return $kept
+}

@@ -67,6 +67,9 @@ export DETAILED_ROUTE_END_ITERATION = 7
 # FINISHING
 # The last misses are repaired on the routed database, by threshold swaps where they suffice.
 export ECO_REPAIR = 1
+# Ahead of the data paths' swaps, the regional clock taps are balanced on the routed wires by threshold swaps of
+# their delay stages (run 90: the barrier slice's head registers 71 ps before the port registers' mean at SS).
+export ECO_PRE_SWAP_TCL = flow/tmem/eco_clock.tcl
 # The router's last markers lay mostly on M3 between a signal wire and a supply via stack's enclosure in the
 # north strip (run 40: 54 of 58 after iteration 5), and those stacks are taken out on the routed database.
 export ECO_SUPPLY_VIAS = 1
