@@ -49,11 +49,14 @@ $(ECO_STAMPS)/place.done: $(ECO_STAMPS)/place.sha $(ECO_STAMPS)/netlist.done
 	touch $@
 
 # GLOBAL ROUTE
+# The repair reads the route in a session of its own, where the kept clock nets' guides come from the database.
 $(ECO_STAMPS)/grt.sha: FORCE
-	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/grt.tcl flow/$(ECO_FLOW)/fastroute.tcl flow/lib/vt_swap.tcl,$(ECO_SETTINGS),$(DONT_USE))
+	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/grt.tcl flow/$(ECO_FLOW)/grt_repair.tcl \
+		flow/$(ECO_FLOW)/fastroute.tcl flow/lib/vt_swap.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
 $(ECO_STAMPS)/grt.done: $(ECO_STAMPS)/grt.sha $(ECO_STAMPS)/place.done
-	$(call eco_run,grt,3_grt)
+	$(call eco_run,grt,3_1_grt)
+	$(call eco_run,grt_repair,3_2_grt_repair)
 	rm -f "global_route -start_incremental" "global_route -start_incremental"$$'\n'
 	touch $@
 

@@ -1,7 +1,6 @@
 source flow/tmem_quadrant_eco/load.tcl
 eco_load $::env(RESULTS_DIR)/2_place.odb
 set block [ord::get_db_block]
-set_dont_use $::env(DONT_USE_CELLS)
 
 set added {}
 set channel [open $::env(RESULTS_DIR)/eco_added.txt]
@@ -9,130 +8,56 @@ foreach name [split [string trim [read $channel]] \n] {
   dict set added $name 1
 }
 close $channel
+set touched {}
+set channel [open $::env(RESULTS_DIR)/eco_touched.txt]
+foreach name [split [string trim [read $channel]] \n] {
+  dict set touched $name 1
+}
+close $channel
 
 # WIRES
-# Every net is routed again, as in a whole route. With the frozen wires kept, the copy data of the north tier and
-# the pending lookahead's cone found 3 or 4 tracks in a global cell and detoured (run 66: 3,372 overflow, setup
-# -262 ps). Clock nets are routed again too. Where they kept the closed tree's wires, the global-route estimate
-# gave them next to no wire (launch at 290 ps against 368 ps extracted), so that setup and hold at global route
-# were wrong by up to 100 ps of false skew (run 72).
+# Every signal net is routed again, as in a whole route. With the frozen wires kept, the copy data of the north
+# tier and the pending lookahead's cone found 3 or 4 tracks in a global cell and detoured (run 66: 3,372 overflow,
+# setup -262 ps).
+# A clock net keeps the closed tree's wires and its double-spacing rule where every pin is on a frozen cell and
+# none was lost. Routed again, the tree's root net (clk, 93 um from the pin down to clkbuf_0_clk) went by way of
+# the west edge on 255 um of guides and clocked the main tree 70 ps after the register tree's branch: 415 hold
+# misses down to -70.9 ps and 711 hold buffers (run 75). The two clock nets that gained a new register are routed
+# again without the rule. With it, the global router started a new round of 30 iterations for each such net
+# (GRT-0273, runs 70 and 71).
 set wires 0
-set rules 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
+  }
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    set frozen 1
+    foreach iterm [$net getITerms] {
+      if {[dict exists $added [[$iterm getInst] getName]]} {
+        set frozen 0
+        break
+      }
+    }
+    if {$frozen} {
+      incr kept
+      continue
+    }
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr wires
   }
-  # The tree's double-spacing rule is taken off its nets. With it, the global router ended each round of 30
-  # iterations by dropping the rule from one more clock net (GRT-0273) and starting again (runs 70 and 71).
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
-    incr rules
   }
 }
-utl::info FLW 961 "ECO: $wires nets lose their wires, $rules lose their non-default rule"
+utl::info FLW 961 "ECO: $wires nets lose their wires, $kept clock nets keep theirs"
 
 # GLOBAL ROUTE
 source flow/tmem_quadrant_eco/fastroute.tcl
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-eco_timing "global route, global-route parasitics, before repair"
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
-  > $::env(REPORTS_DIR)/eco_grt_setup_before.rpt
-
-# REPAIR OF NEW CELLS
-# New cells are sized and buffered freely, with every frozen cell held. The buffering move of repair_timing is
-# left out, since it crashed with signal 11 in its first pass here (run 65), deep in a recursion. Cloning is left
-# to the second repair, since a clone takes loads from its driver and stopped on a held frozen load (ODB-0370 on
-# u_load_stream/_749_, run 72).
-global_route -start_incremental
-set count_before [llength [$block getInsts]]
-eco_hold_frozen $added
-eco_hold_nets 1
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-eco_hold_nets 0
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -sequence unbuffer,vt_swap,sizeup,swap -skip_last_gasp
-set added [eco_release_frozen $added]
-set count_new [llength [$block getInsts]]
-
-# REPAIR OF FROZEN PATHS
-# Frozen cells may change threshold but never size or place, and new buffers may go on any net. The kit's
-# Liberty has no cell footprints, so -match_cell_footprint restricts nothing here (a test resized 15 frozen
-# cells, among them INVx1 to INVx2). The setup repair is therefore given threshold swaps, pin swaps and clones
-# only, and any frozen cell that repair_design resizes goes back to its own size in the flavour chosen.
-set frozen {}
-foreach inst [$block getInsts] {
-  if {![dict exists $added [$inst getName]]} {
-    dict set frozen [$inst getName] [[$inst getMaster] getName]
-  }
-}
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -sequence vt_swap,swap,clone -skip_last_gasp -skip_buffer_removal -skip_size_down
-# Hold buffers go ahead of frozen loads too. The cap did not hold them to 1% of the cells: the repair added 1,147
-# in run 74 and 711 in run 75, most of them in the north channels and the control strip.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1
-
-source flow/lib/vt_swap.tcl
-set swaps 0
-set resized 0
-set removed {}
-dict for {name start} $frozen {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    lappend removed $name
-    continue
-  }
-  set master [$inst getMaster]
-  if {[$master getName] eq $start} {
-    continue
-  }
-  set start_master [[ord::get_db] findMaster $start]
-  if {[$master getWidth] != [$start_master getWidth]} {
-    set base [lindex [vt_flavour $start] 0]
-    set vt [lindex [vt_flavour [$master getName]] 1]
-    set same [[ord::get_db] findMaster "${base}_ASAP7_75t_$vt"]
-    $inst swapMaster [expr {$same eq "NULL" ? $start_master : $same}]
-    incr resized
-  }
-  if {[[$inst getMaster] getName] ne $start} {
-    incr swaps
-  }
-}
-if {$removed ne {}} {
-  utl::error FLW 964 "ECO: the repair removed [llength $removed] frozen cells, first [lindex $removed 0]"
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $frozen [$inst getName]]} {
-    dict set added [$inst getName] 1
-  }
-}
-set count_frozen [expr {[llength [$block getInsts]] - $count_new}]
-utl::info FLW 965 "ECO: $swaps frozen cells swapped in threshold, $resized sizes taken back, $count_frozen buffers and clones on frozen paths"
-
-eco_legalize $added
-# This OpenROAD writes the incremental route's congestion report to a file named "global_route
-# -start_incremental", with a line feed at the end of the name, in the working folder, whatever file is given
-# here (runs 66 and 73). make removes it.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repair.rpt
-
-# JUDGEMENT
-estimate_parasitics -global_routing
-eco_timing "global route, global-route parasitics, after repair"
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
-  > $::env(REPORTS_DIR)/eco_grt_setup.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $::env(REPORTS_DIR)/eco_grt_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_grt_electrical.rpt
 set channel [open $::env(REPORTS_DIR)/eco_grt.rpt w]
-puts $channel "nets routed again: every net ($wires with wires), $rules non-default rules taken off"
-puts $channel "cells added by the repair at global route: [expr {$count_new - $count_before}] on new paths, $count_frozen on frozen paths"
-puts $channel "frozen cells swapped in threshold: $swaps ($resized sizes taken back)"
+puts $channel "nets routed again: $wires with wires, every signal net; clock nets that keep the closed wires: $kept"
 close $channel
-set channel [open $::env(RESULTS_DIR)/eco_grt_added.txt w]
-puts $channel [join [lsort [dict keys $added]] \n]
-close $channel
-orfs_write_db $::env(RESULTS_DIR)/3_grt.odb
+orfs_write_db $::env(RESULTS_DIR)/3_1_grt.odb

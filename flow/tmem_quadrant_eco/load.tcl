@@ -72,6 +72,38 @@ proc eco_release_frozen {added} {
   return $added
 }
 
+# CONTROL STRIP
+# The strip is what lies above the banks.
+proc eco_strip_bottom {} {
+  set bottom 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set bottom [expr {max($bottom, [[$inst getBBox] yMax])}]
+    }
+  }
+  return $bottom
+}
+
+# New cells in the control strip are legalized with two sites of padding on each side. Packed among the frozen
+# u_pending cells, the pending lookahead's new cone filled its part of the strip (x = 64 to 82 um) to 85 to 100%
+# of the sites, with 27 to 35 pins per um2, and the detailed router left 13,786 markers there after two
+# iterations (run 75). Free sites lay a few um away. With the padding the cone spreads from x = 56 to 92 um at 70
+# to 80% and 20 to 25 pins per um2, as in the rest of the strip (run 94). One site was not enough (run 93).
+proc eco_pad_strip {added} {
+  set block [ord::get_db_block]
+  set strip_bottom [eco_strip_bottom]
+  set padded {}
+  dict for {name flag} $added {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getBBox] yMin] >= $strip_bottom} {
+      lappend padded $name
+    }
+  }
+  set cells [get_cells -quiet $padded]
+  set_placement_padding -instances $cells -left 2 -right 2
+  return [llength $cells]
+}
+
 # Legalization moves only new cells: the frozen ones are locked around it.
 proc eco_legalize {added} {
   set block [ord::get_db_block]
