@@ -469,3 +469,146 @@ What went unchecked
   its double-spacing rule, so its slew and port skew were not read.
 - The bench, coverage, mutants and gate-level simulation were not run on
   run 75's netlist. Sign-off's equivalence check passes on it.
+
+Clock tree kept and the control strip spread
+============================================
+
+Runs 92 to 94 of ``runs/runs.csv``, on 2026-12-23, with global route at four
+threads. Each was judged at global route, and run 94 was then routed.
+
+Why the detailed router saw more than the global router
+-------------------------------------------------------
+
+We read run 75's placement and global route over the control strip in bins
+of 2 by 2.16 um, and compared the area at x = 60 to 90 um (the hot area)
+with the strip at x = 20 to 50 um, which routed with few markers, and with
+the closed database's own global route.
+
+- Of the pending lookahead's 1,587 new cells, 1,427 lie in the hot area,
+  nearly all x1 gates of 7 sites on average. At x = 64 to 82 um they filled
+  85 to 100% of the sites, with 27 to 35 signal pins per um2 against 20 to
+  25 elsewhere in the strip. Free sites were left at x = 54 to 64 um in the
+  top rows and at x = 82 to 96 um.
+- The hot area has only 8% more pins than the strip at x = 20 to 50 um, but
+  far more wire. Its nets run to the frozen ``u_pending`` registers across
+  the strip, and the global route stacked them on the upper layers, where
+  the ECO keeps only 5% and 10% of M5 and M6 in reserve. The vias from
+  there down to the cells' M1 pins cross M2 to M4, which the global router
+  does not count. Of the area's 13,786 markers, 6,176 are end-of-line
+  keep-outs and 3,698 shorts, on M4 3,661, M3 3,585, M2 2,967 and M5 1,904.
+- Every net was routed again since run 74, so no kept frozen wire stood in
+  the area. The hold buffers were not the cause there either: 123 of run
+  75's 711 lay in the hot area, 372 elsewhere in the strip.
+
+.. list-table:: Global-route guides over the hot area (um)
+   :header-rows: 1
+
+   * - layer
+     - closed database
+     - run 75
+     - run 75, strip at x = 20 to 50 um
+   * - M2
+     - 13,770
+     - 18,092
+     - 14,133
+   * - M3
+     - 11,030
+     - 16,266
+     - 12,214
+   * - M4
+     - 5,700
+     - 11,158
+     - 6,392
+   * - M5
+     - 2,775
+     - 9,307
+     - 4,824
+   * - M6
+     - 946
+     - 5,353
+     - 1,358
+
+Nearly all hold buffers came from the rerouted clock tree. The worst hold
+path before repair ran from the register tree's branch into the main tree,
+and its capture clock reached the main tree's root buffer late. The delays
+from the pin ``clk`` to the root net's two loads were::
+
+                                          delaybuf_10_clk  clkbuf_0_clk
+  closed database, extracted              11.7 ps           31.0 ps (14.5 fF)
+  run 75, global-route estimate           23.3 ps          100.5 ps (39.9 fF, 137 ps slew)
+  run 92, closed guides in a new session  20.6 ps           38.6 ps (18.9 fF)
+
+The root net ``clk`` runs 93 um from the pin at the north edge down to
+``clkbuf_0_clk``. Routed again, it went by way of the west edge of the die
+on 255 um of guides, and the main tree was clocked 70 ps after the register
+tree's branch: 415 hold misses down to -70.9 ps before repair, mended with
+711 buffers.
+
+Fixes
+-----
+
+- The global route keeps the closed tree's wires, and its double-spacing
+  rule, on every clock net whose pins are all frozen cells' and none was
+  lost: 1,880 of 1,882 nets. In the session that routes, the estimate gave
+  the kept nets no wire (3.4 ps from the pin to ``delaybuf_10_clk``), as it
+  did in runs 72 and 73. A new session takes their closed guides from the
+  database (20.6 ps), so the repair now reads the route in a session of its
+  own (``grt_repair.tcl``). This also explains why the hold figures of
+  runs 60 to 63 were not seen again when ``3_grt.odb`` was read anew.
+- New cells in the control strip are legalized with two sites of padding
+  on each side, which spreads the cone from x = 56 to 92 um at 70 to 80% of
+  the sites and 20 to 25 pins per um2. One site (run 93) left 75 to 95%.
+- Run 93 also gave M5 and M6 the platform's 25% over the strip. The global
+  router then moved the cone's wiring down to the pin layers (M2 21,709 um
+  and M3 18,767 um over the hot area, against 19,466 and 16,222 in run 92)
+  and left 326 overflowed cells over the cone and 352 just below the strip's
+  edge. That adjustment was dropped.
+
+.. list-table:: Global route, before and after
+   :header-rows: 1
+
+   * - figure
+     - run 75
+     - run 92
+     - run 93
+     - run 94
+   * - change
+     - start
+     - clock wires kept
+     - 92, one site, strip M5 and M6 at 25%
+     - 92, two sites
+   * - overflowed global cells (hot area, rest of the strip)
+     - 71 (47, 0)
+     - 7 (2, 0)
+     - 678 (326, 0)
+     - 103 (15, 0)
+   * - setup before and after repair
+     - -94.1, -46.1 ps
+     - -59.8, -22.3 ps
+     - -127.9, -53.0 ps
+     - -63.7, -24.9 ps
+   * - hold before and after repair
+     - -70.9, -64.2 ps
+     - -1.3, +5.0 ps
+     - -1.3, +5.0 ps
+     - -1.3, +4.9 ps
+   * - hold buffers (hot area, rest of the strip)
+     - 711 (123, 372)
+     - 8
+     - 7
+     - 7 (1, 3)
+   * - slew misses after repair
+     - 6
+     - 0
+     - 0
+     - 8
+
+Run 92's routing session was a scratch session with the rule that
+``grt.tcl`` now applies, on run 75's placement, followed by the flow's
+repair session. Runs 93 and 94 were made with ``make NUM_CORES=4 eco-grt``.
+Run 94's eight slew misses are the pins of one frozen net that now also
+drives the cone (``u_pending/_5446_/Y``, 355 ps against 320 ps). The worst
+setup paths after repair are frozen ones from the input ``tc_wb_valid``
+into the write-back clock gates' enables. Most of run 94's overflow lies
+over the tops of the north banks just below the strip (88 cells at
+y = 160 to 168 um, x = 70 to 113 um), where only M5 and M6 run.

@@ -75,3 +75,6 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 74,tmem_quadrant_eco,"clock nets routed again too with the tree's double-spacing rule off (845 nets), M5 5% and M6 10%: global route overflow 26 (local); setup -77.9 ps and hold -70.2 ps before repair, -36.5 ps (TNS -740.9) and -12.3 ps after two repairs (254 frozen cells swapped in threshold, 114 slew and 1,147 hold buffers, 5 clones), 13 slew misses; whole detailed route stopped in iteration 4 at 15,028 markers (35,925, 19,734, 20,791, 15,707 after iterations 0 to 3); frozen check passes with the removed cells excepted; equiv fails on 3 load-walk registers (netlist stage fault since run 66)",,,,82.1,-36.5,-740.9,-12.3,0.04,15028,eco_quadrant.rst
 75,tmem_quadrant_eco,"run 74's flow from the netlist stage with endpoints of changed support rebuilt (2,083 changed, 4,688 added, 1,582 removed): placed setup -14.6 ps, hold +3.1 ps; global route overflow 12, setup -94.1 ps and hold -70.9 ps before repair, -46.1 ps (TNS -1,600.7) and -64.2 ps (one scan link into u_slice6; TNS -107.8) after (294 frozen cells swapped, 110 slew and 711 hold buffers, 12 clones), 6 slew misses; frozen, equiv and structure pass on its database, early passes; a two-iteration route of it left 19,345 markers, 13,786 of them in the control strip at x = 60 to 90 um around the pending lookahead's cone; not routed further",,,,82.0,-46.1,-1600.7,-64.2,0.02,19345,eco_quadrant.rst
 90,tmem,"run 69's flow with the detour repeaters keeping output ports on their nets, from global route (same figures there as run 69); routed to 62 markers (60 signal against supply, 2 shorts of rd_data[889] against u_quadrant3 at its north pin); 58 supply via stacks out, 1 kept, 60 swaps (hold -33.1 to -15.2 ps); sign-off FAIL, 22 passed: structure, equiv, rtl pass on the netlist (failed only on their stale pending rows), LVS, DRC, IR pass; hold -15.1 ps FF (17), slew 1 pin 322.8 ps, port skew 73.0 ps SS, 3 routing markers; setup +34.5 ps SS; flat timing: FF hold -15.1 ps, boundary -4.5 ps, SS setup +13.5 ps; scan shift, four-state and IR split pass",,,,4873,,34.5,0.0,-15.1,0,3,seventh_pass.rst
+92,tmem_quadrant_eco,"global route on run 75's placement with the closed tree's wires kept on the 1,880 clock nets whose pins did not change (routing session in scratch, with the rule that grt.tcl now has), repair in a session of its own that reads their closed guides: 7 overflowed global cells (2 in the control strip); setup -59.8 ps and hold -1.3 ps before repair (run 75: -94.1 and -70.9), -22.3 ps (TNS -205.9) and +5.0 ps after, 8 hold buffers (run 75: 711), no slew miss; not routed",,,,81.7,-22.3,-205.9,5.0,0.01,,eco_quadrant.rst
+93,tmem_quadrant_eco,"run 92's flow with the control strip's new cells padded by one site and M5 and M6 at 25% layer adjustment over the strip: overflow 917 (678 global cells, 326 over the pending lookahead's cone, 352 just below the strip), M2 and M3 demand over the cone rose; setup -127.9 ps before repair, -53.0 ps (TNS -1,600.2) after, hold +5.0 ps, 7 hold buffers; strip adjustment dropped, not routed",,,,81.7,-53.0,-1600.2,5.0,1.40,,eco_quadrant.rst
+94,tmem_quadrant_eco,"run 92's flow with the control strip's new cells padded by two sites (cone at 70 to 80% of its sites, 20 to 25 pins per um2; run 75: 85 to 100%, 27 to 35): overflow 104 (103 global cells, 15 over the cone, 88 just below the strip); setup -63.7 ps before repair, -24.9 ps (TNS -433.9) after, hold +4.9 ps, 7 hold buffers (1 in the hot area; run 75: 123), 8 slew misses on one frozen net into the cone; whole detailed route started at six threads",,,,81.7,-24.9,-433.9,4.9,0.16,,eco_quadrant.rst
