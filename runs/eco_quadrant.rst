@@ -612,3 +612,58 @@ setup paths after repair are frozen ones from the input ``tc_wb_valid``
 into the write-back clock gates' enables. Most of run 94's overflow lies
 over the tops of the north banks just below the strip (88 cells at
 y = 160 to 168 um, x = 70 to 113 um), where only M5 and M6 run.
+
+Detailed route of run 94
+------------------------
+
+The whole detailed route of run 94 was started with ``make NUM_CORES=6
+eco-route`` and stopped by us 20 minutes in, during its first iteration,
+since it ran well behind run 75's at the same point::
+
+  run 94   Completing 60% with 22087 violations.
+  run 75   Completing 60% with 13562 violations.
+
+A scratch session then ran that first iteration alone to get the router's
+report (50,432 markers, 40,392 listed). They lay mostly in the slice
+channels, and 6,706 of the listed ones involve a kept clock net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - markers after iteration 0, run 94
+     - with a clock net
+   * - north tier's slice channels
+     - 18,539
+     - 3,555
+   * - control strip, x = 60 to 90 um
+     - 10,839
+     - 236
+   * - south tier's slice channels
+     - 6,741
+     - 2,275
+   * - control strip, elsewhere
+     - 4,050
+     - 639
+
+The closed tree's wires run on M2 and M3 near their sinks, over sites that
+were free in the closed design. New cells now stand in many of those sites,
+mostly the copy multiplexers in the channels' reserve. Read from the
+database, 359 kept clock nets had 2,207 segments on M2 and M3 over 1,252 new
+cells, 342 of them leaf nets.
+
+Run 95 therefore keeps a clock net's closed wires only where none of its
+shapes on M1 to M3 lies over a new cell (1,522 nets), and routes the other
+358 again. Their global-route estimate brings back some skew (hold -24.9 ps
+before repair, 173 hold buffers, 24 of them in the hot area), but the root
+and the upper tree keep their closed wires. After repair, setup is
+-18.1 ps (TNS -150.1), hold +4.7 ps, with no slew miss and 67 overflow
+(12 overflowed cells over the cone).
+
+Run 96 gave the pin layers M2 and M3 half their tracks in reserve over the
+strip, to keep the cone's wiring off them. The global router could not fit
+the strip's wiring on the layers left: 4,033 overflow (1,298 overflowed
+cells over the cone, 786 below the strip) and setup -551.4 ps before
+repair. The adjustment was dropped, and run 95's global route, restored
+from its copy, was routed (``make NUM_CORES=6 eco-route``, started at
+10:05).

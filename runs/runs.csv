@@ -46,7 +46,7 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 45,tmem,"run 42 finished: final and GDS without a new route (50 supply via stacks out, 400 swaps, flow hold -20.2 ps); whole sign-off run: FAIL, 19 passed (crossings, macros, grid, routing, ir, drc with 41,205 V6 grid-via spacings, slack, clocks, electrical, constrained, record failed; LVS passes); scan shift on the final netlists passes",16564,20361,3463.6,,29.8,,-20.2,0.00,3,fourth_pass.rst
 46,tmem,"rebuilt from synthesis on the partitions' views of runs 41 and 44 written again (new abstracts without implant obstructions, insertion from the routed partitions), new grid and clocking; tree 14,903 hold buffers (flow setup +22 ps, hold +13 ps after the tree's repair); global route with repair: incremental route after the repair did not finish in 55 minutes, stopped; no result kept",,,,,22,,13,,,fifth_pass.rst
 47,tmem,"global route again from run 46's tree with clock nets on M4 and above: hold -66 ps in the global route's parasitics at the strip's registers, repair not converging; stopped; no result kept",,,,,,,-66,,,fifth_pass.rst
-48,tmem,"global route again with clock nets left free: hold -69 ps in the global route's parasitics; stopped; no result kept",,,,,,,-69,,,fifth_pass.rst
+48,tmem,global route again with clock nets left free: hold -69 ps in the global route's parasitics; stopped; no result kept,,,,,,,-69,,,fifth_pass.rst
 49,tmem,"global route with clock nets on M5 and above and no repair: setup -97.6 ps, hold -57.6 ps in the global route's parasitics (own scratch timing, paths not read); detailed route started and lost when the machine was shut down; no result kept",,,,,-97.6,,-57.6,,,fifth_pass.rst
 50,tmem_quadrant,"rebuilt from synthesis to views at 8 threads on a new machine (detailed route 0 markers, 51 min); repair by threshold swaps as in run 41 (setup +3.46 ps, hold +2.07 ps, flow), no new route; sign-off PASS, 29 passed (setup +10.5 ps SS, hold +1.3 ps FF): run 41 repeated",29277,,5580.8,,10.5,0.0,1.3,,0,fifth_pass.rst
 51,tmem_issue,"rebuilt from synthesis to views at 8 threads on a new machine (detailed route 10 markers, 42 min, taken out with their supply via stacks); repair by threshold swaps as in run 44 (setup +8.94 ps, hold +2.93 ps, flow), no new route; sign-off PASS, 29 passed (setup +3.6 ps SS, hold +2.9 ps FF): run 44 repeated",13446,,2370.3,30.7,3.6,0.0,2.9,,0,fifth_pass.rst
@@ -67,14 +67,17 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 59,tmem,"run 54's flow with the strip's bound 24 um below the die's edge and the chain 3 shift constraints, rebuilt from synthesis to global route: 1,672 strip sinks and 187 regional (1,657 and 202), no overflow; own timing at global route setup +8.4 ps SS, hold +5.6 ps SS and +9.1 ps FF, 85 slew misses (not read on run 54); not routed",,,,,8.4,0.0,5.6,0,,sixth_pass.rst
 67,tmem,"run 59's flow with the register port kept in the west channel, detour repeaters after global route, 25 ps more flow hold margin at every partition's clock pin: the first global route overflowed (147, all at x = 280 to 290 um in the north strip over the issue partition, 83% full with 866 hold buffers)",,,,,,,,0.01,,seventh_pass.rst
 68,tmem,"run 67 with a 35% density screen over the issue partition's strip and the margin at the quadrants alone: the regional tap of the west channel, fed across two partitions, clocked the register port 163 ps late at global route (hold -146.9 ps at FF before repeaters, -205.1 after); repair_design stopped with EST-0104 in the repeaters' session",,,,,-54.0,,-205.1,0,,seventh_pass.rst
-69,tmem,"run 68 with regional feeds up the trunk and along the north strip, and the repair on the global route in a session of its own: no overflow, setup +25.2 ps SS, hold +20.8 ps SS and +14.2 ps FF, no slew or capacitance miss (80 nets repeated by 228 buffers, 10 slew and 308 hold buffers at global route); routed in 48 min to 49 markers after iteration 7 (run 54: 177), all signal against supply on M3; 47 supply via stacks out, 1 kept as its rail's last joint, 52 threshold swaps; sign-off FAIL, 21 passed: setup +30.9 ps SS, hold -14.0 ps FF (18, command port registers), slew 2 pins at 324 ps, port skew 72.6 ps SS, 1 routing marker, LVS and DRC pass; structure, equiv and rtl fail on loops at scan_out[12..15] from the detour repeaters; flat timing does not run",,,,4873,,30.9,0.0,-14.0,0,1,seventh_pass.rst
+69,tmem,"run 68 with regional feeds up the trunk and along the north strip, and the repair on the global route in a session of its own: no overflow, setup +25.2 ps SS, hold +20.8 ps SS and +14.2 ps FF, no slew or capacitance miss (80 nets repeated by 228 buffers, 10 slew and 308 hold buffers at global route); routed in 48 min to 49 markers after iteration 7 (run 54: 177), all signal against supply on M3; 47 supply via stacks out, 1 kept as its rail's last joint, 52 threshold swaps; sign-off FAIL, 21 passed: setup +30.9 ps SS, hold -14.0 ps FF (18, command port registers), slew 2 pins at 324 ps, port skew 72.6 ps SS, 1 routing marker, LVS and DRC pass; structure, equiv and rtl fail on loops at scan_out[12..15] from the detour repeaters; flat timing does not run",,,4873,,30.9,0.0,-14.0,0,1,seventh_pass.rst
 70,tmem_quadrant_eco,"global route of every net from scratch (frozen wires and clock wires dropped) on run 66's placement: overflow stayed near 3,300 global cells (5.1% of tiles, 3,936 overflow after iteration 25), all in the north tier's vertical resources, then the router began a second round of 30 iterations after dropping the clock root's non-default rule (GRT-0273); stopped, no timing",,,,81.6,,,,5.06,,eco_quadrant.rst
 71,tmem_quadrant_eco,"run 70 with M5 at 10% layer adjustment in place of 25%: overflow 697 global cells (757 after iteration 25), 60 of them across the control strip over the pending lookahead; a second and third round began on two more clock nets' rules; stopped, no timing",,,,81.6,,,,1.06,,eco_quadrant.rst
 72,tmem_quadrant_eco,"M5 at 5%, M6 at 10%, clock nets keep the closed tree's wires: overflow 20 (local), setup -91.9 ps before repair with the kept clock nets given next to no wire by the estimate (launch 290 ps, capture 191 ps, against 368 and 330 ps extracted); the repair of new cells stopped on a clone (ODB-0370, held frozen load)",,,,81.6,-91.9,-3099.6,-55.8,0.03,,eco_quadrant.rst
 73,tmem_quadrant_eco,"run 72 without the clone in the first repair: threshold swaps on 58 frozen cells, 116 buffers on frozen nets, setup -27.6 ps and hold -55.8 ps after repair, both read with the kept clock nets' false estimate; stopped on a script fault before writing the database",,,,81.6,-27.6,-29.2,-55.8,0.03,,eco_quadrant.rst
 74,tmem_quadrant_eco,"clock nets routed again too with the tree's double-spacing rule off (845 nets), M5 5% and M6 10%: global route overflow 26 (local); setup -77.9 ps and hold -70.2 ps before repair, -36.5 ps (TNS -740.9) and -12.3 ps after two repairs (254 frozen cells swapped in threshold, 114 slew and 1,147 hold buffers, 5 clones), 13 slew misses; whole detailed route stopped in iteration 4 at 15,028 markers (35,925, 19,734, 20,791, 15,707 after iterations 0 to 3); frozen check passes with the removed cells excepted; equiv fails on 3 load-walk registers (netlist stage fault since run 66)",,,,82.1,-36.5,-740.9,-12.3,0.04,15028,eco_quadrant.rst
 75,tmem_quadrant_eco,"run 74's flow from the netlist stage with endpoints of changed support rebuilt (2,083 changed, 4,688 added, 1,582 removed): placed setup -14.6 ps, hold +3.1 ps; global route overflow 12, setup -94.1 ps and hold -70.9 ps before repair, -46.1 ps (TNS -1,600.7) and -64.2 ps (one scan link into u_slice6; TNS -107.8) after (294 frozen cells swapped, 110 slew and 711 hold buffers, 12 clones), 6 slew misses; frozen, equiv and structure pass on its database, early passes; a two-iteration route of it left 19,345 markers, 13,786 of them in the control strip at x = 60 to 90 um around the pending lookahead's cone; not routed further",,,,82.0,-46.1,-1600.7,-64.2,0.02,19345,eco_quadrant.rst
-90,tmem,"run 69's flow with the detour repeaters keeping output ports on their nets, from global route (same figures there as run 69); routed to 62 markers (60 signal against supply, 2 shorts of rd_data[889] against u_quadrant3 at its north pin); 58 supply via stacks out, 1 kept, 60 swaps (hold -33.1 to -15.2 ps); sign-off FAIL, 22 passed: structure, equiv, rtl pass on the netlist (failed only on their stale pending rows), LVS, DRC, IR pass; hold -15.1 ps FF (17), slew 1 pin 322.8 ps, port skew 73.0 ps SS, 3 routing markers; setup +34.5 ps SS; flat timing: FF hold -15.1 ps, boundary -4.5 ps, SS setup +13.5 ps; scan shift, four-state and IR split pass",,,,4873,,34.5,0.0,-15.1,0,3,seventh_pass.rst
+90,tmem,"run 69's flow with the detour repeaters keeping output ports on their nets, from global route (same figures there as run 69); routed to 62 markers (60 signal against supply, 2 shorts of rd_data[889] against u_quadrant3 at its north pin); 58 supply via stacks out, 1 kept, 60 swaps (hold -33.1 to -15.2 ps); sign-off FAIL, 22 passed: structure, equiv, rtl pass on the netlist (failed only on their stale pending rows), LVS, DRC, IR pass; hold -15.1 ps FF (17), slew 1 pin 322.8 ps, port skew 73.0 ps SS, 3 routing markers; setup +34.5 ps SS; flat timing: FF hold -15.1 ps, boundary -4.5 ps, SS setup +13.5 ps; scan shift, four-state and IR split pass",,,4873,,34.5,0.0,-15.1,0,3,seventh_pass.rst
 92,tmem_quadrant_eco,"global route on run 75's placement with the closed tree's wires kept on the 1,880 clock nets whose pins did not change (routing session in scratch, with the rule that grt.tcl now has), repair in a session of its own that reads their closed guides: 7 overflowed global cells (2 in the control strip); setup -59.8 ps and hold -1.3 ps before repair (run 75: -94.1 and -70.9), -22.3 ps (TNS -205.9) and +5.0 ps after, 8 hold buffers (run 75: 711), no slew miss; not routed",,,,81.7,-22.3,-205.9,5.0,0.01,,eco_quadrant.rst
 93,tmem_quadrant_eco,"run 92's flow with the control strip's new cells padded by one site and M5 and M6 at 25% layer adjustment over the strip: overflow 917 (678 global cells, 326 over the pending lookahead's cone, 352 just below the strip), M2 and M3 demand over the cone rose; setup -127.9 ps before repair, -53.0 ps (TNS -1,600.2) after, hold +5.0 ps, 7 hold buffers; strip adjustment dropped, not routed",,,,81.7,-53.0,-1600.2,5.0,1.40,,eco_quadrant.rst
-94,tmem_quadrant_eco,"run 92's flow with the control strip's new cells padded by two sites (cone at 70 to 80% of its sites, 20 to 25 pins per um2; run 75: 85 to 100%, 27 to 35): overflow 104 (103 global cells, 15 over the cone, 88 just below the strip); setup -63.7 ps before repair, -24.9 ps (TNS -433.9) after, hold +4.9 ps, 7 hold buffers (1 in the hot area; run 75: 123), 8 slew misses on one frozen net into the cone; whole detailed route started at six threads",,,,81.7,-24.9,-433.9,4.9,0.16,,eco_quadrant.rst
+94,tmem_quadrant_eco,"run 92's flow with the control strip's new cells padded by two sites (cone at 70 to 80% of its sites, 20 to 25 pins per um2; run 75: 85 to 100%, 27 to 35): overflow 104 (103 global cells, 15 over the cone, 88 just below the strip); setup -63.7 ps before repair, -24.9 ps (TNS -433.9) after, hold +4.9 ps, 7 hold buffers (1 in the hot area; run 75: 123), 8 slew misses on one frozen net into the cone; whole detailed route at six threads stopped by us in its first iteration at 22,087 markers after 60% (run 75: 13,562), a scratch first iteration ended at 50,432: 6,706 of the reported markers involve a kept clock net, whose closed M2 and M3 wires crossed 1,252 new cells (18,539 markers in the north slice channels, 10,839 over the cone)",,,,81.7,-24.9,-433.9,4.9,0.16,50432,eco_quadrant.rst
+91,tmem,"run 90's flow with M3 and M4 blocked 40 nm outside every partition edge and 12 ps more hold at the issue partition's pin in the repair on the global route (484 hold buffers, setup +26.0 ps, hold +11.6 ps, no overflow); detailed route stopped in iteration 4 at 2,706 markers (14,363, 6,239, 5,857, 3,059 after iterations 0 to 3; run 90: 12,383 to 180), since the band covered the M3 enclosures of the V2s 45 nm outside the north edges that 854 nets use",,,,,26.0,,11.6,0,2706,eighth_pass.rst
+95,tmem_quadrant_eco,"run 94's placement, with the closed clock wires kept only where no wire on M1 to M3 lies over a new cell (1,522 nets kept, 358 leaves and trunks routed again): overflow 67 (61 global cells, 12 over the pending lookahead's cone); setup -68.2 ps and hold -24.9 ps before repair, -18.1 ps (TNS -150.1) and +4.7 ps after, 173 hold buffers (24 in the hot area, 71 elsewhere in the strip), no slew miss",,,,81.7,-18.1,-150.1,4.7,0.10,,eco_quadrant.rst
+96,tmem_quadrant_eco,"run 95's flow with M2 and M3 at 50% layer adjustment over the control strip: overflow 4,033 (2,382 global cells, 1,298 over the pending lookahead's cone, 786 below the strip), setup -551.4 ps before repair, -36.0 ps after, hold -0.6 ps; dropped, and run 95's global route was routed instead",,,,81.7,-36.0,-528.8,-0.6,6.14,,eco_quadrant.rst

@@ -15,16 +15,56 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+# NEW CELLS BY ROW
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_bottom [[$block getCoreArea] yMin]
+set rows {}
+dict for {name flag} $added {
+  set box [[$block findInst $name] getBBox]
+  dict lappend rows [expr {([$box yMin] - $core_bottom) / $row_height}] [list [$box xMin] [$box xMax]]
+}
+
+# A wire crosses a new cell where one of its shapes on M1 to M3 lies over the cell.
+proc crosses_new_cell {wire rows row_height core_bottom} {
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      if {[[$path_shape cget -layer] getName] ni {M1 M2 M3}} {
+        continue
+      }
+      set shape [$path_shape cget -shape]
+      set first [expr {([$shape yMin] - $core_bottom) / $row_height}]
+      set last [expr {([$shape yMax] - $core_bottom) / $row_height}]
+      for {set row $first} {$row <= $last} {incr row} {
+        if {![dict exists $rows $row]} {
+          continue
+        }
+        foreach span [dict get $rows $row] {
+          if {[$shape xMax] > [lindex $span 0] && [$shape xMin] < [lindex $span 1]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # WIRES
 # Every signal net is routed again, as in a whole route. With the frozen wires kept, the copy data of the north
 # tier and the pending lookahead's cone found 3 or 4 tracks in a global cell and detoured (run 66: 3,372 overflow,
 # setup -262 ps).
-# A clock net keeps the closed tree's wires and its double-spacing rule where every pin is on a frozen cell and
-# none was lost. Routed again, the tree's root net (clk, 93 um from the pin down to clkbuf_0_clk) went by way of
-# the west edge on 255 um of guides and clocked the main tree 70 ps after the register tree's branch: 415 hold
-# misses down to -70.9 ps and 711 hold buffers (run 75). The two clock nets that gained a new register are routed
-# again without the rule. With it, the global router started a new round of 30 iterations for each such net
-# (GRT-0273, runs 70 and 71).
+# A clock net keeps the closed tree's wires and its double-spacing rule where every pin is on a frozen cell, none
+# was lost and no wire on M1 to M3 lies over a new cell. Routed again, the tree's root net (clk, 93 um from the
+# pin down to clkbuf_0_clk) went by way of the west edge on 255 um of guides and clocked the main tree 70 ps
+# after the register tree's branch: 415 hold misses down to -70.9 ps and 711 hold buffers (run 75). With every
+# clock wire kept, 359 nets, nearly all leaves, crossed 1,252 new cells on M2 and M3 over their pins, and the
+# detailed route's first iteration had 60% more markers than run 75's when it was stopped (run 94). The other
+# clock nets are routed again without the rule. With it, the global router started a new round of 30 iterations
+# for each such net (GRT-0273, runs 70 and 71).
 set wires 0
 set kept 0
 foreach net [$block getNets] {
@@ -39,7 +79,7 @@ foreach net [$block getNets] {
         break
       }
     }
-    if {$frozen} {
+    if {$frozen && ![crosses_new_cell [$net getWire] $rows $row_height $core_bottom]} {
       incr kept
       continue
     }
