@@ -425,10 +425,12 @@ inputs fell 17 ps below the global route's and flat timing read it 9.3 ps
 below the views (run 58: -8.6 ps on views, -17.9 ps flat, at FF). The issue
 partition's inputs keep the plain margin up to the route, since their hold
 buffers stand in the densest part of the north strip. The repair on the
-routed database adds 12 ps at the issue partition's clock pin
+routed database adds 12 ps at the issue partition's clock pin and a 10%
+early derate on its arcs against the SDC's 5%
 (``flow/tmem/eco_hold_margin.tcl``), because flat timing read its inputs
-12.9 ps below its view (run 90: -4.5 ps flat, +8.4 ps on the view), which is
-the 5% derate of the partition's own paths that a view cannot carry.
+12.9 ps below its view at FF (run 90: -4.5 ps flat, +8.4 ps on the view) and
+its outputs 10.6 ps below at SS (run 100: -3.9 ps flat, +6.7 ps), which is
+the derate of the partition's own paths that a view cannot carry.
 
 The regional taps' delay chains are sized on placement parasitics, and once
 routed the strip's taps came out later than the regional ones, whose stages
@@ -441,7 +443,8 @@ time (``flow/tmem/eco_clock.tcl``). A swap keeps every wire and adds about
 8 ps at SS but only 2.5 ps at FF, so it cannot balance both corners, and
 the stages are taken in two passes. The first brings every port register to
 within 40 ps of the mean, the second raises the worst hold of the taps' own
-paths while every corner's port skew stays within 45 ps. Input paths are then
+paths. Neither takes a swap that puts a corner's port skew above 45 ps or
+adds to the taps' paths' hold below 2 ps. Input paths are then
 repaired to 12 ps of hold in that session, because it counts input delays
 from another register than sign-off does, which stood 7.7 ps later at SS on
 run 90's database. The flow times scan_en free at

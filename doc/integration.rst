@@ -539,22 +539,15 @@ instances apart by where their register ports sit on the chip.
 Open items
 ----------
 
-The block is not signed off. Each miss stands in ``signoff/pending`` with
-its figure and cause, and the README gives the state of every target. For
-integration these matter most:
+Every level's latest whole sign-off run passes (quadrant run 55, issue
+partition run 56, top run 101), and so do flat timing across the levels,
+the clock report and the split of the static drop (top plus worst partition
+2.10% on VDD and 2.15% on VSS against 3%). The release is not made, and the
+README gives the state of every target. For integration these matter most:
 
-- The top's latest whole sign-off run (run 90) fails on hold at FF (-15.1
-  ps on 17 endpoints inside the command port registers), slew on one pin
-  (322.8 ps against 320), port-register skew (73.0 ps at SS on the barrier
-  slice's head registers) and 3 routing markers. Its setup (+34.5 ps at
-  SS), DRC, LVS, static IR drop (1.47% on VDD, 1.54% on VSS against 2%),
-  equivalence and abstracts pass, and the top's views are not final until
-  it has passed.
-- The split of the 3% of static drop passes on runs 55, 56 and 90: top plus
-  worst partition 2.10% on VDD and 2.15% on VSS.
-- Flat timing across the levels passes at SS on run 90 with runs 55 and 56
-  and fails at FF: hold -15.1 ps as in sign-off, and -4.5 ps at the
-  top-to-partition boundary, which sign-off on views passes.
+- The closed set has not yet been rebuilt from a clean checkout, which
+  ``make signoff`` must show before the release.
+- The top's hold margin at FF is 2.0 ps in sign-off and in flat timing.
 - The late change's ECO has no routed database yet, so ``make handoff-eco``
   has nothing to hand over.
 - The issue partition's utilization is 30.7% against 54% (run 35), and up to

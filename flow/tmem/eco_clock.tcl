@@ -13,6 +13,7 @@
 # window here is 45.
 
 set block [ord::get_db_block]
+source flow/tmem/eco_hold_margin.tcl
 
 # The delay stages of a regional tap: the buffers named clkbuf_feed_* that drive nothing but the next stage,
 # up from the tap's spine buffer. A tap is a spine buffer that drives no other spine buffer; the register
@@ -142,21 +143,26 @@ proc eco_skews {} {
   return [list $skews $excess]
 }
 
-# The worst hold slack (ps) over both corners of the paths that the regional taps' registers launch or capture.
+# The worst hold slack (ps) over both corners of the paths that the regional taps' registers launch or capture,
+# and the sum of those paths' slack below 2 ps.
 proc eco_tap_hold {} {
   set worst 1e9
+  set short 0.0
   foreach side {-from -to} {
-    set ends [find_timing_paths -path_delay min $side $::eco_tap_registers -group_path_count 1]
-    if {$ends ne {}} {
-      set worst [expr {min($worst, [get_property [lindex $ends 0] slack])}]
+    foreach end [find_timing_paths -path_delay min $side $::eco_tap_registers -slack_max 2.0 \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      set worst [expr {min($worst, $slack)}]
+      set short [expr {$short + 2.0 - $slack}]
     }
   }
-  return $worst
+  return [list $worst $short]
 }
 
 proc eco_state {} {
   lassign [eco_skews] skews excess
-  return [list [tcl::mathfunc::max {*}[dict values $skews]] [eco_tap_hold] [worst_slack -max] $skews $excess]
+  lassign [eco_tap_hold] hold short
+  return [list [tcl::mathfunc::max {*}[dict values $skews]] $hold [worst_slack -max] $skews $excess $short]
 }
 
 proc eco_report {id text} {
@@ -186,14 +192,16 @@ proc eco_next_stage {stages} {
 # Two passes, each taking the swap on whichever tap does most for it. The first swaps while the port registers'
 # distance beyond 40 ps falls, the second while the worst hold of the taps' own paths rises. Neither takes a swap
 # that puts the largest port skew of any corner above 45 ps or 0.5 ps above its value before the swap (the mean
-# moves too), or setup below the lower of its value at the start and 0 ps.
+# moves too), that adds to the taps' paths' hold below 2 ps (a swap moves both the paths that a tap launches and
+# those that it captures), or that takes setup below the lower of its value at the start and 0 ps. The margins of
+# flow/tmem/eco_hold_margin.tcl stand from the start.
 set rvt [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 eco_report 960 "[dict size $eco_taps] regional taps with delay stages ([llength $eco_tap_registers] registers)"
 set setup_floor [expr {min([worst_slack -max], 0.0)}]
 set swapped 0
 foreach pass {skew hold} {
   while 1 {
-    lassign [eco_state] skew hold - - excess
+    lassign [eco_state] skew hold - - excess short
     set best ""
     set best_gain 0.05
     dict for {tap stages} $eco_taps {
@@ -203,9 +211,9 @@ foreach pass {skew hold} {
       }
       set old [$stage getMaster]
       eco_swap $stage $rvt
-      lassign [eco_state] trial_skew trial_hold trial_setup - trial_excess
+      lassign [eco_state] trial_skew trial_hold trial_setup - trial_excess trial_short
       eco_swap $stage $old
-      if {$trial_setup < $setup_floor || $trial_skew > max(45.0, $skew + 0.5)} {
+      if {$trial_setup < $setup_floor || $trial_skew > max(45.0, $skew + 0.5) || $trial_short > $short + 0.05} {
         continue
       }
       if {$pass eq "skew"} {
@@ -275,6 +283,3 @@ set ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group
 utl::info FLW 963 [format "Taps: %d swaps for input hold; worst input hold %.2f ps" $input_swaps \
   [get_property [lindex $ends 0] slack]]
 
-# The data paths' swaps that follow repair hold into the issue partition with the same margin as the repair on
-# the global route.
-source flow/tmem/eco_hold_margin.tcl
