@@ -15,7 +15,7 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 
 Every level's latest whole sign-off run reads **SIGNOFF PASS**: the quadrant
 (run 55, 29 checks passed), the issue partition (run 56) and, since
-2026-12-23, the top (run 101, flow of commit `COMMIT`, 29 passed). The
+2026-12-23, the top (run 101, flow of commit `29707e0`, 29 passed). The
 project's own checks pass on those runs too: flat timing across the levels
 at SS and FF in both modes, the clock report, the IR split, the four-state
 runs and the scan shift. The top's last misses of run 90 (hold inside the
