@@ -30,7 +30,7 @@ run (the partitions' ECO stage scripts changed after runs 55 and 56, so it
 rebuilds them), the late change's ECO on the quadrant has no routed database
 yet (`doc/eco.rst`, `runs/eco_quadrant.rst`), and `v1.0` is not tagged.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
-passed on a clean clone of commit `127d9a0` with an empty HOME: 8 passed, 0
+passed on a clean clone of commit `b07ebe6` with an empty HOME: 8 passed, 0
 failed.
 
 ## Targets and results
