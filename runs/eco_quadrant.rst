@@ -667,3 +667,40 @@ cells over the cone, 786 below the strip) and setup -551.4 ps before
 repair. The adjustment was dropped, and run 95's global route, restored
 from its copy, was routed (``make NUM_CORES=6 eco-route``, started at
 10:05).
+
+The whole route of run 95 did not converge, and we stopped it in its third
+iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers, run 75 (scratch, two iterations)
+     - markers, run 95
+   * - 0
+     - 33,922
+     - 52,739
+   * - 1
+     - 19,345
+     - 21,460
+   * - 2
+     - not run
+     - 20,104 at 30%, stopped
+
+What is left
+------------
+
+- The ECO has no routed database. Keeping the clock tree's wires took the
+  hold buffers from 711 to 173 and put setup and hold at global route at
+  -18.1 ps and +4.7 ps, and the padding spread the cone to 70 to 80% of its
+  sites. Neither brought the detailed route near convergence. The first
+  iteration's markers grew from run 75's, and run 94's report puts nearly
+  half of them in the slice channels, where the copy multiplexers fill the
+  density screen's reserve, against a quarter over the cone.
+- Run 95's own markers were not located, since the router writes its first
+  report after iteration 5. The next step is a scratch first iteration of
+  run 95 for its report, then the channels' placement of the copy
+  multiplexers, which this work did not change.
+- The global router's reserve over the strip could not be raised on any
+  layer without overflow (runs 93 and 96), so the strip's demand itself has
+  to fall before the global route shows the detailed router's limit.

@@ -79,7 +79,7 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 93,tmem_quadrant_eco,"run 92's flow with the control strip's new cells padded by one site and M5 and M6 at 25% layer adjustment over the strip: overflow 917 (678 global cells, 326 over the pending lookahead's cone, 352 just below the strip), M2 and M3 demand over the cone rose; setup -127.9 ps before repair, -53.0 ps (TNS -1,600.2) after, hold +5.0 ps, 7 hold buffers; strip adjustment dropped, not routed",,,,81.7,-53.0,-1600.2,5.0,1.40,,eco_quadrant.rst
 94,tmem_quadrant_eco,"run 92's flow with the control strip's new cells padded by two sites (cone at 70 to 80% of its sites, 20 to 25 pins per um2; run 75: 85 to 100%, 27 to 35): overflow 104 (103 global cells, 15 over the cone, 88 just below the strip); setup -63.7 ps before repair, -24.9 ps (TNS -433.9) after, hold +4.9 ps, 7 hold buffers (1 in the hot area; run 75: 123), 8 slew misses on one frozen net into the cone; whole detailed route at six threads stopped by us in its first iteration at 22,087 markers after 60% (run 75: 13,562), a scratch first iteration ended at 50,432: 6,706 of the reported markers involve a kept clock net, whose closed M2 and M3 wires crossed 1,252 new cells (18,539 markers in the north slice channels, 10,839 over the cone)",,,,81.7,-24.9,-433.9,4.9,0.16,50432,eco_quadrant.rst
 91,tmem,"run 90's flow with M3 and M4 blocked 40 nm outside every partition edge and 12 ps more hold at the issue partition's pin in the repair on the global route (484 hold buffers, setup +26.0 ps, hold +11.6 ps, no overflow); detailed route stopped in iteration 4 at 2,706 markers (14,363, 6,239, 5,857, 3,059 after iterations 0 to 3; run 90: 12,383 to 180), since the band covered the M3 enclosures of the V2s 45 nm outside the north edges that 854 nets use",,,,,26.0,,11.6,0,2706,eighth_pass.rst
-95,tmem_quadrant_eco,"run 94's placement, with the closed clock wires kept only where no wire on M1 to M3 lies over a new cell (1,522 nets kept, 358 leaves and trunks routed again): overflow 67 (61 global cells, 12 over the pending lookahead's cone); setup -68.2 ps and hold -24.9 ps before repair, -18.1 ps (TNS -150.1) and +4.7 ps after, 173 hold buffers (24 in the hot area, 71 elsewhere in the strip), no slew miss",,,,81.7,-18.1,-150.1,4.7,0.10,,eco_quadrant.rst
+95,tmem_quadrant_eco,"run 94's placement, with the closed clock wires kept only where no wire on M1 to M3 lies over a new cell (1,522 nets kept, 358 leaves and trunks routed again): overflow 67 (61 global cells, 12 over the pending lookahead's cone); setup -68.2 ps and hold -24.9 ps before repair, -18.1 ps (TNS -150.1) and +4.7 ps after, 173 hold buffers (24 in the hot area, 71 elsewhere in the strip), no slew miss; whole detailed route at six threads stopped by us in its third iteration (52,739 markers after the first, 21,460 after the second, 20,104 at 30% of the third; run 75 with two iterations: 33,922 and 19,345), not converging",,,,81.7,-18.1,-150.1,4.7,0.10,21460,eco_quadrant.rst
 96,tmem_quadrant_eco,"run 95's flow with M2 and M3 at 50% layer adjustment over the control strip: overflow 4,033 (2,382 global cells, 1,298 over the pending lookahead's cone, 786 below the strip), setup -551.4 ps before repair, -36.0 ps after, hold -0.6 ps; dropped, and run 95's global route was routed instead",,,,81.7,-36.0,-528.8,-0.6,6.14,,eco_quadrant.rst
 100,tmem,"run 90's route replayed from global route (same database byte for byte, 62 markers); ECO stage: 13 delay stages of the regional taps swapped to RVT (port skew 42.0/39.5 ps in the session), 82 data swaps, place5913 to SLVT for slew, net6023 and rd_data[889] routed again alone (0 markers in the scratch copy); sign-off 29 passed, record failed on runs/signoff.csv holding every figure; flat timing FF passes, SS fails (hold -3.9 ps, u_issue/bar_data[30] to u_bar/spare_data[30])",,,4873,,39.1,0.0,2.0,0,0,eighth_pass.rst
 101,tmem,"run 100 with a 10% early derate on the issue partition's arcs in the ECO session: 13 tap stages, 86 data swaps (u_bar's spare gate to LVT), same reroute; sign-off PASS, 30 passed: setup +39.5 ps SS, hold +10.0/+12.2/+2.0 ps SS/TT/FF, port skew 39.7/39.3/40.5 ps, 0 routing and DRC markers, LVS and IR pass; flat timing, clock report, IR split, scan shift and four-state pass",,,4873,,39.5,0.0,2.0,0,0,eighth_pass.rst
