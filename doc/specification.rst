@@ -1369,6 +1369,20 @@ free. The control strip's share is its 10 um2.
 The ECO removes fill and decap cells where the new cells go and fills
 again afterwards.
 
+As built, the select has two levels in each slice. The entry select
+(``entry_selected``, one ``OAI22x1`` a bit on the write-back registers'
+inverted outputs) stands beside the write-back registers at the top of the
+channel, and the merge with the macro's read data (one ``AO21`` a bit)
+beside the ``load_word`` registers, so that one wire a lane runs down the
+channel instead of two. The RTL holds ``entry_selected`` with a ``keep``
+attribute, since synthesis would otherwise fold both levels into one gate
+placed between the two groups of registers. Synthesis of the patched RTL
+restructures the cone of ``walk_pending[1]`` as a whole; the ECO stage
+takes each of its nets that computes what a frozen net computes from the
+frozen database, which leaves 26 new cells in ``u_pending``. The ECO adds
+2,697 cells (335.2 um2) and removes 122 that drive nothing afterwards (ECO
+run 97).
+
 On the closed database at SS, with the constraints' derates and propagated
 clocks, the endpoints whose cones gain a gate have this setup slack:
 

@@ -295,7 +295,7 @@
      end
  
      assign load_buffer[entry] = load_word;
-@@ -87,6 +92,21 @@
+@@ -87,6 +92,26 @@
  
    end
  
@@ -309,10 +309,15 @@
 +    copy_from[1] <= copy_valid && copy_entry;
 +  end
 +
++  // The entry is selected beside the write-back registers and merged with the bank's data beside the load
++  // registers, so that one wire a lane runs down the channel instead of two. keep holds the select's output
++  // through synthesis, which would otherwise map both steps into one gate.
++  (* keep *) logic [BANK_WIDTH-1:0] entry_selected;
++
 +  assign bank_select = !(|copy_from);
-+  assign load_source = ({BANK_WIDTH{copy_from[0]}} & write_buffer[0])
-+                     | ({BANK_WIDTH{copy_from[1]}} & write_buffer[1])
-+                     | ({BANK_WIDTH{bank_select}} & bank_read_data);
++  assign entry_selected = ({BANK_WIDTH{copy_from[0]}} & write_buffer[0])
++                        | ({BANK_WIDTH{copy_from[1]}} & write_buffer[1]);
++  assign load_source = entry_selected | ({BANK_WIDTH{bank_select}} & bank_read_data);
 +
    // SERIALIZERS
    logic [BEATS-1:0][31:0]           read_selected;

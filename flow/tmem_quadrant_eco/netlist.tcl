@@ -300,12 +300,57 @@ proc cell_function {master_name} {
   return $base
 }
 
+# FROZEN NETS BY FUNCTION
+# Synthesis of the patched RTL restructures a changed cone as a whole, although most of its nets compute what a
+# frozen net computes. The pending lookahead's next bit (u_pending/load_pending) changed only in the select of its
+# three candidates, yet no gate of its new cone matched a frozen one in structure: 1,587 new cells were placed in
+# the control strip among the frozen ones, and 1,582 frozen cells were taken out (run 75). A patched net whose
+# values on the random patterns equal a frozen net's, with the same support, is therefore taken from the frozen
+# database as well, at the output of the gate that drives it there (which must still hold that gate's function).
+# On the patched netlist of run 95 this leaves 41 new cells in that cone. Random patterns prove nothing: sign-off's
+# equivalence check proves the ECO's netlist.
+set frozen_by_value {}
+foreach net [$frozen getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [is_register [$driver getInst]] || [support frozen $net] eq {}} {
+    continue
+  }
+  dict lappend frozen_by_value [value frozen $net] [$net getName]
+}
+
+proc frozen_net_by_value {net} {
+  global block frozen frozen_by_value
+  set key [value patched $net]
+  if {![dict exists $frozen_by_value $key]} {
+    return NULL
+  }
+  set leaves [support patched $net]
+  foreach name [dict get $frozen_by_value $key] {
+    set frozen_net [$frozen findNet $name]
+    if {[support frozen $frozen_net] ne $leaves} {
+      continue
+    }
+    set driver [net_driver $frozen_net]
+    set inst [$block findInst [[$driver getInst] getName]]
+    if {$inst eq "NULL" || [cell_function [[$inst getMaster] getName]] ne \
+        [cell_function [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    return [list $inst [[$driver getMTerm] getName]]
+  }
+  return NULL
+}
+
 # EDITS
 set scan_enable [[$block findBTerm scan_en] getNet]
 set serial 0
 set new_insts {}
 set new_nets {}
 set reused {}
+set matched_by_value 0
 
 proc new_net {name} {
   global block new_nets
@@ -359,6 +404,19 @@ proc database_net {net} {
       dict set reused $inst_name 1
       return [set built($name) $existing]
     }
+  }
+  set match [frozen_net_by_value $net]
+  if {$match ne "NULL"} {
+    lassign $match inst pin
+    set iterm [$inst findITerm $pin]
+    set existing [$iterm getNet]
+    if {$existing eq "NULL"} {
+      set existing [new_net "[$inst getName]_$pin"]
+      $iterm connect $existing
+    }
+    dict set reused [$inst getName] 1
+    incr ::matched_by_value
+    return [set built($name) $existing]
   }
   set inst [odb::dbInst_create $block [$source getMaster] "eco_[$source getName]"]
   lappend new_insts $inst
@@ -632,7 +690,7 @@ foreach inst $new_insts {
 set channel [open $reports/eco_cells.rpt w]
 puts $channel "added cells: [llength $new_insts], [format %.2f $area] um2"
 puts $channel "added nets: [llength $new_nets]"
-puts $channel "reused frozen gates: [dict size $reused]"
+puts $channel "reused frozen gates: [dict size $reused] ($::matched_by_value of them by their values)"
 puts $channel "rewired pins: [llength $rewired]"
 puts $channel "removed cells: [llength $removed]"
 foreach inst $new_insts {

@@ -73,7 +73,7 @@ puts $channel [format "new cells %d, %.1f um2, %.1f%% of the free area" [dict si
 puts $channel [format "cells added by the repairs: %d for slew and capacitance, %d for setup, %d for hold" \
   [expr {$count_design - $count_before}] [expr {$count_setup - $count_design}] [expr {$count_hold - $count_setup}]]
 puts $channel [format "largest move from the estimated place %.1f um" $distance]
-puts $channel "new cells in the control strip, padded by a site on each side: $padded"
+puts $channel "new cells in the control strip, padded by two sites on each side: $padded"
 puts $channel [format "utilization %.1f%% -> %.1f%%" [expr {100 * $used / $core_area}] \
   [expr {100 * ($used + $new_area) / $core_area}]]
 close $channel
