@@ -188,3 +188,75 @@ eco-flow-fault-except:
 	grep 'ECO FAIL: no list of added cells' $(ECO_FAULT_DIR)_except.log
 	cmp $(ECO_CONFIG) $(ECO_FAULT_DIR).toml
 	@echo "eco-flow-fault-except: caught"
+
+# TOP WITH THE ECO QUADRANT
+# The closed top's routed and repaired database takes the ECO quadrant's views in its four placements
+# (flow/tmem_eco/config.mk). The abstract must be the closed one byte for byte, or the top would need a new route,
+# which this stage does not make. The regional taps and data paths are then repaired by threshold swaps on the
+# new views, as in the closed top's own ECO stage, and the top is filled, reported and merged with the ECO
+# quadrant's GDS.
+TOP_ECO_FLOW := tmem_eco
+TOP_ECO_RESULTS := build/flow/$(TOP_ECO_FLOW)/results/asap7/tmem/base
+TOP_ECO_STAMPS := build/flow/$(TOP_ECO_FLOW)/stamps
+TOP_CLOSED_RESULTS := $(call results,tmem)
+
+$(TOP_ECO_STAMPS)/start.sha: FORCE
+	$(call write_hash,,sha256sum $(TOP_CLOSED_RESULTS)/5_route.odb $(TOP_CLOSED_RESULTS)/5_route.sdc,)
+
+$(TOP_ECO_STAMPS)/start.done: $(TOP_ECO_STAMPS)/start.sha $(call stamps,tmem)/final.done $(ECO_STAMPS)/views.done
+	cmp $(call results,tmem_quadrant)/tmem_quadrant.lef $(ECO_RESULTS)/tmem_quadrant.lef \
+		|| { echo "ECO FAIL: the ECO quadrant's abstract differs from the closed one"; exit 1; }
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_CLOSED_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_3_fillcell.odb
+	cp $(TOP_CLOSED_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	touch $@
+
+$(TOP_ECO_STAMPS)/eco.sha: FORCE
+	$(call write_hash,flow/lib/eco_extract.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/cut_resistance.tcl \
+		$(wildcard flow/tmem/eco*.tcl),cat flow/common.mk flow/tmem/config.mk flow/$(TOP_ECO_FLOW)/config.mk; \
+		sha256sum $(ECO_RESULTS)/tmem_quadrant_*.lib,$(DONT_USE))
+
+$(TOP_ECO_STAMPS)/eco.done: $(TOP_ECO_STAMPS)/eco.sha $(TOP_ECO_STAMPS)/start.done
+	$(call orfs_late,$(TOP_ECO_FLOW),1) run RUN_SCRIPT=flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(call orfs_late,$(TOP_ECO_FLOW),1) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_ECO_RESULTS)/5_4_eco.odb $(TOP_ECO_RESULTS)/5_route.odb
+	touch $@
+
+$(TOP_ECO_STAMPS)/final.sha: FORCE
+	$(call write_hash,flow/lib/cut_resistance.tcl $(wildcard flow/tmem/final*.tcl),cat flow/common.mk \
+		flow/tmem/config.mk flow/$(TOP_ECO_FLOW)/config.mk,$(DONT_USE))
+
+$(TOP_ECO_STAMPS)/final.done: $(TOP_ECO_STAMPS)/final.sha $(TOP_ECO_STAMPS)/eco.done $(ECO_STAMPS)/final.done
+	$(call orfs_late,$(TOP_ECO_FLOW),1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs_late,$(TOP_ECO_FLOW),1) do-gds
+	$(PYTHON_EXE) flow/lib/image.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.png \
+		$(LEFS) $(ECO_RESULTS)/tmem_quadrant.lef $(call results,tmem_issue)/tmem_issue.lef \
+		--partition tmem_quadrant=$(ECO_RESULTS)/6_final.def --partition tmem_issue=$(call results,tmem_issue)/6_final.def
+	touch $@
+
+.PHONY: tmem-eco-eco tmem-eco-final tmem-eco-signoff
+tmem-eco-eco: $(TOP_ECO_STAMPS)/eco.done
+tmem-eco-final: $(TOP_ECO_STAMPS)/final.done
+
+build/tmem_eco/final.odb build/tmem_eco/final.gds: $(TOP_ECO_STAMPS)/final.done
+	mkdir -p $(@D)
+	cp $(TOP_ECO_RESULTS)/6_final.odb build/tmem_eco/final.odb
+	cp $(TOP_ECO_RESULTS)/6_final.gds build/tmem_eco/final.gds
+
+# The top's sign-off on the ECO views reads the ECO quadrant's GDS and the closed issue partition's.
+tmem-eco-signoff: build/tmem/synth.v build/tmem_eco/final.odb build/tmem_eco/final.gds build/tmem_issue/final.gds \
+		build/tmem_quadrant_eco/final.gds
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/tmem_eco.toml -j $(NUM_CORES) --out build/signoff/tmem_eco
+
+# FLAT TIMING ON THE ECO DATABASES
+# The flat timing reads sign-off folders by level name, so the ECO's are linked under those names.
+ECO_FLAT_INPUTS := build/ownchecks/eco_signoff
+
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	rm -rf $(ECO_FLAT_INPUTS) && mkdir -p $(ECO_FLAT_INPUTS)
+	ln -s $(abspath build/signoff/tmem_quadrant_eco) $(ECO_FLAT_INPUTS)/tmem_quadrant
+	ln -s $(abspath build/signoff/tmem_issue) $(ECO_FLAT_INPUTS)/tmem_issue
+	ln -s $(abspath build/signoff/tmem_eco) $(ECO_FLAT_INPUTS)/tmem
+	$(MAKE) --no-print-directory flat-timing OWN_CHECKS_SIGNOFF=$(ECO_FLAT_INPUTS) own_checks=build/ownchecks/eco
