@@ -226,3 +226,68 @@ What went unchecked or stays weak
 - The partitions were not rebuilt: runs 55 and 56 stand on the ECO stage's
   earlier scripts, whose change (the supply via repair's list of kept
   stacks) writes a file and alters no database.
+
+Clean-clone ``make signoff`` (run 102)
+======================================
+
+``make NUM_CORES=8 signoff`` was started from a clean clone of commit
+``b07ebe6`` into an empty build folder on 2026-12-23 at 10:43. It was
+stopped with the session during the issue partition's detailed route, and
+resumed in the next session at commit ``a7ef168``, which changed only
+records (``README.md``, ``runs/``, ``signoff/pending``); the content-hashed
+stages reran from the issue partition's detailed route on. It rebuilt every
+level from synthesis, ran the sign-off of all three levels and then the
+project's own checks, and exited without a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - clean clone (run 102)
+     - runs 55, 56, 101
+   * - ``tmem_quadrant``
+     - SIGNOFF PASS, 28 passed
+     - run 55, SIGNOFF PASS
+   * - ``tmem_issue``
+     - SIGNOFF PASS, 28 passed
+     - run 56, SIGNOFF PASS
+   * - ``tmem``
+     - SIGNOFF PASS, 29 passed (``lock`` not applicable: the clone has no
+       locked limits beside it)
+     - run 101, SIGNOFF PASS, 30 passed
+   * - sign-off figures (92, 92 and 101 of them)
+     - equal to the earlier runs' in every figure but the RTL simulation's
+       run time
+     -
+   * - flat timing, func and shift, SS and FF
+     - pass
+     - pass
+   * - clock report, every level, SS and FF
+     - pass
+     - pass
+   * - IR split, VDD and VSS
+     - 2.102%, 2.150% (limit 3.0%)
+     - 2.10%, 2.15%
+   * - four-state (RTL and netlist), scan shift
+     - pass
+     - pass
+   * - floorplan and threshold checks
+     - pass, with the two listed misses (quadrant slices 83.1% against
+       95%, issue partition utilization 30.7% against 54%); SLVT 1.3%,
+       4.0% and 0.2% of the cells
+     - the same
+   * - late change on the patched copy (``eco-late``)
+     - the twelve runs take the frozen RTL's cycles, late-load figure 13
+       (goal at most 13)
+     - the same
+
+The quadrant's final database came out byte for byte equal to run 55's, so
+its ECO stage's swaps repeat under the changed scripts. The issue
+partition's global-routed and final databases differ in their bytes from
+run 56's, while its abstract and its Liberty views at all three corners are
+equal, and so are all its sign-off figures; we did not trace where the
+databases differ. The top's figures equal run 101's.
+
+What went unchecked: the run was split over two sessions, so no single
+process built every level; the two commits differ in no file that a stage
+reads.

@@ -83,3 +83,4 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 96,tmem_quadrant_eco,"run 95's flow with M2 and M3 at 50% layer adjustment over the control strip: overflow 4,033 (2,382 global cells, 1,298 over the pending lookahead's cone, 786 below the strip), setup -551.4 ps before repair, -36.0 ps after, hold -0.6 ps; dropped, and run 95's global route was routed instead",,,,81.7,-36.0,-528.8,-0.6,6.14,,eco_quadrant.rst
 100,tmem,"run 90's route replayed from global route (same database byte for byte, 62 markers); ECO stage: 13 delay stages of the regional taps swapped to RVT (port skew 42.0/39.5 ps in the session), 82 data swaps, place5913 to SLVT for slew, net6023 and rd_data[889] routed again alone (0 markers in the scratch copy); sign-off 29 passed, record failed on runs/signoff.csv holding every figure; flat timing FF passes, SS fails (hold -3.9 ps, u_issue/bar_data[30] to u_bar/spare_data[30])",,,4873,,39.1,0.0,2.0,0,0,eighth_pass.rst
 101,tmem,"run 100 with a 10% early derate on the issue partition's arcs in the ECO session: 13 tap stages, 86 data swaps (u_bar's spare gate to LVT), same reroute; sign-off PASS, 30 passed: setup +39.5 ps SS, hold +10.0/+12.2/+2.0 ps SS/TT/FF, port skew 39.7/39.3/40.5 ps, 0 routing and DRC markers, LVS and IR pass; flat timing, clock report, IR split, scan shift and four-state pass",,,4873,,39.5,0.0,2.0,0,0,eighth_pass.rst
+102,all levels,"clean-clone make NUM_CORES=8 signoff (started at b07ebe6, resumed at a7ef168, records only between them): every level rebuilt from synthesis; SIGNOFF PASS at tmem_quadrant (28 passed), tmem_issue (28) and tmem (29, lock not applicable in the clone), every sign-off figure equal to runs 55, 56 and 101; flat timing, clock report, IR split (2.10%/2.15%), four-state, scan shift, floorplan and SLVT checks and eco-late pass",,,,,39.5,,2.0,,0,eighth_pass.rst

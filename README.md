@@ -24,11 +24,13 @@ three routing markers) were mended on its routed database in the ECO stage,
 without a new route: the regional clock taps are balanced by threshold swaps
 of their delay stages, a slew miss takes a faster driver, and single nets
 are routed again each in a scratch copy that holds every other net
-(`runs/eighth_pass.rst`). This is not yet the release: the clean-clone
-`make signoff`, which rebuilds every level from the committed files, has not
-run (the partitions' ECO stage scripts changed after runs 55 and 56, so it
-rebuilds them), the late change's ECO on the quadrant has no routed database
-yet (`doc/eco.rst`, `runs/eco_quadrant.rst`), and `v1.0` is not tagged.
+(`runs/eighth_pass.rst`). One `make signoff` from a clean clone into an
+empty build folder (run 102, commits `b07ebe6` and `a7ef168`, which differ
+only in records) rebuilt every level and read SIGNOFF PASS at all three,
+with every sign-off figure equal to runs 55, 56 and 101, and the project's
+own checks passing. This is not yet the release: the late change's ECO on
+the quadrant has no sign-off yet (`doc/eco.rst`, `runs/eco_quadrant.rst`),
+and `v1.0` is not tagged.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
 passed on a clean clone of commit `b07ebe6` with an empty HOME: 8 passed, 0
 failed.
@@ -72,7 +74,8 @@ RTL freeze, scan chains stitched by location, the clock trees of every
 level, both partitions from synthesis to GDS with SIGNOFF PASS (quadrant
 runs 41, 50 and 55, issue partition runs 44, 51 and 56), the top's grid
 (static drop within 2% in sign-off), its clock feed, spine and port-register
-skew, the top to GDS with SIGNOFF PASS (run 101), flat timing, the clock report and the IR split passing on it, the scan
+skew, the top to GDS with SIGNOFF PASS (run 101), one clean-clone `make signoff`
+with SIGNOFF PASS at every level and the own checks passing (run 102), flat timing, the clock report and the IR split passing on it, the scan
 shift and four-state simulations on the final netlists, the late change's
 models, patch, bench, coverage and mutants on the patched copy, the
 hand-off views of the three closed databases (`make handoff`, built on runs
@@ -81,8 +84,6 @@ hand-off views of the three closed databases (`make handoff`, built on runs
 Open, each listed in `signoff/pending` with its figure and cause where it
 is a miss:
 
-- the clean-clone `make signoff`, which has not run: it rebuilds every level,
-  and the partitions' ECO stage scripts have changed since runs 55 and 56,
 - the late change's ECO on the quadrant, which has no routed database yet
   (`runs/eco_quadrant.rst`), so no ECO sign-off or top ECO database exists,
   and the ECO's late-load goal, which no run of the main bench measures
