@@ -704,3 +704,243 @@ What is left
 - The global router's reserve over the strip could not be raised on any
   layer without overflow (runs 93 and 96), so the strip's demand itself has
   to fall before the global route shows the detailed router's limit.
+
+Cones taken from the frozen database by function, and the entry select moved
+============================================================================
+
+Run 97 of ``runs/runs.csv``, on 2026-12-23: netlist, placement and global
+route with ``make NUM_CORES=4 eco-grt``, the whole detailed route with
+``make NUM_CORES=6 eco-route``, repair, fill and views with ``make
+NUM_CORES=12 eco-views``.
+
+Cause and fixes
+---------------
+
+Two changes to what the ECO adds, both found by reading the netlist
+stage's output rather than the route.
+
+- The pending lookahead's next bit (``u_pending/load_pending``) is the only
+  changed endpoint in ``u_pending``, and its patch changes only the select
+  of three candidates. Synthesis of the patched RTL restructured the whole
+  cone, so no gate of it matched a frozen gate in structure, and the stage
+  built 1,587 new cells there and took out 1,582 frozen ones: the hot area
+  of runs 75 to 95. The netlist stage now also takes a patched net from the
+  frozen database when its values on the 4,096 random patterns equal a
+  frozen net's and the two read the same ports and registers, at the
+  output of the frozen gate that drives it in the database (which must keep
+  that gate's function). A scratch count on run 95's patched netlist found
+  41 cells left in that cone; in run 97 it has 26, and 94 frozen gates are
+  reused by their values. Random patterns prove nothing here: sign-off's
+  ``equiv`` check proves the netlist (it passed on run 97's global route,
+  ``--only frozen,equiv,structure``, and in its whole sign-off).
+- Each copy bit was one ``AO221`` and one ``NOR2`` placed between the
+  write-back registers (top of the channel) and the ``load_word``
+  registers (middle), so two wires a lane crossed the densest band of the
+  north channels. The patch now names the entry select (``entry_selected``,
+  held through synthesis by ``keep``): one ``OAI22x1`` a bit on the
+  write-back registers' inverted outputs, placed beside them, and one
+  ``AO21`` a bit beside the ``load_word`` registers, so one wire a lane runs
+  down the channel. The bench's twelve runs, ``eco-late`` (late-load figure
+  13, goal at most 13) and ``eco-coverage`` (100% lines and branches on the
+  patched modules) pass on the changed patch.
+
+.. list-table:: Netlist stage and global route
+   :header-rows: 1
+
+   * - figure
+     - run 95
+     - run 97
+   * - cells added, removed
+     - 4,688 (507.7 um2), 1,582
+     - 2,697 (335.2 um2), 122
+   * - new cells in the control strip (padded by two sites)
+     - 2,249
+     - 277
+   * - utilization after placement
+     - 81.6%
+     - 81.5%
+   * - global-route overflow
+     - 67
+     - 0
+   * - global-route wire
+     - 515.9 mm
+     - 398.7 mm (closed quadrant 331 mm)
+   * - setup before and after repair at global route
+     - -68.2, -18.1 ps
+     - -23.3, -15.3 ps
+   * - hold before and after repair at global route
+     - -24.9, +4.7 ps
+     - +2.2, +5.0 ps
+   * - cells added by the repair at global route
+     - 336
+     - 33
+
+The platform's 25% on M5 and M6 instead of 5% and 10% (run 97b) needed 18
+extra rounds of the global router to clear its overflow, and setup and hold
+before repair fell to -51.6 and -13.3 ps, so run 97 keeps the lower
+reserve. The worst setup path at global route is frozen, from the input
+``tc_wb_valid`` into a write-back clock gate's enable.
+
+Detailed route
+--------------
+
+The whole detailed route converged: 0 markers after 22 iterations, 2 h 36
+min at six threads (peak 15.6 GB), with no antenna violation. The closed
+quadrant's route reached 0 in seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 5
+     - 8
+     - 10
+     - 13
+     - 16
+     - 21
+   * - markers, run 97
+     - 18,771
+     - 4,128
+     - 3,222
+     - 705
+     - 467
+     - 76
+     - 17
+     - 2
+     - 1
+     - 0
+   * - markers, run 95
+     - 52,739
+     - 21,460
+     - 20,104 at 30%, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+The routed wire is 345.5 mm against the closed quadrant's 268.7 mm, with
+418,976 vias against 363,857: the whole route does not keep the closed
+route's wires.
+
+Repair, fill and views
+----------------------
+
+.. list-table:: The ECO stage's own timing (SS setup, FF hold)
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+   * - closed database, extracted
+     - +3.5 ps
+     - +2.1 ps
+   * - detailed route, extracted
+     - -13.3 ps (TNS -43.1)
+     - -0.5 ps
+   * - after 14 threshold swaps (write-back clock gates to LVT for setup)
+     - +1.1 ps
+     - +2.1 ps
+   * - final, extracted
+     - +1.1 ps
+     - +2.1 ps
+
+The abstract written from the ECO's final database equals the closed one
+byte for byte, which the top's ECO stage checks before it starts.
+
+The flow's own sessions read the ECO's SPEF with 1,000 and more warnings
+(``STA-1648``, instance ``eco_u_slice0/_4343_`` not found): new cells are
+made in the top module under names that carry a slash, and the reader of
+the hierarchical database looks for them below a module instance that does
+not exist. The nets on their pins are then not fully annotated in those
+sessions, so the figures above, and the ECO quadrant's Liberty views, miss
+some wire on the new cells' nets. Sign-off extracts its own parasitics,
+and its ``parasitics`` and ``slack`` checks pass on the ECO database. The
+copy itself runs from register to register inside the quadrant, but the
+ready input of the register-load stream reaches the load stream's changed
+registers, whose cones hold new cells, so the views can miss wire on such
+an input arc; we did not list which boundary arcs pass through new cells.
+
+Sign-off of the ECO databases
+-----------------------------
+
+Run 103 is the ECO quadrant's whole sign-off (``make eco-signoff``, then
+``signoff run signoff/tmem_quadrant_eco.toml -j 6``): **SIGNOFF OPEN**, 29
+checks passed, with ``frozen`` (122 removed cells excepted), ``equiv``,
+``slack``, ``electrical``, ``clocks``, ``routing``, ``drc``, ``lvs``, ``ir``,
+``bench``, ``coverage``, ``mutants``, ``gatesim`` and ``record`` among them.
+Its one open item is the late-load goal, which sign-off's main bench does
+not measure (``signoff/pending``). The first two runs on this database
+failed ``routing`` on the pending row of the unrouted ECO, which was then
+removed, and ``record``, which had no row for the ECO yet; a run with
+``--record`` wrote its main figures to ``runs/signoff.csv``.
+
+.. list-table:: Sign-off figures, closed quadrant (run 55) and ECO (run 103)
+   :header-rows: 1
+
+   * - figure
+     - closed
+     - ECO
+   * - setup at SS
+     - +10.5 ps
+     - +4.0 ps
+   * - hold at FF
+     - +1.3 ps
+     - +1.8 ps
+   * - cell area
+     - 5,580.8 um2
+     - 5,908.2 um2
+   * - cells at synthesis
+     - 29,277
+     - 32,049
+   * - routed wire
+     - 268.7 mm
+     - 345.5 mm
+   * - power, workload
+     - 82.4 mW
+     - 83.2 mW
+
+The top's ECO database (``make tmem-eco-final``) starts from the closed
+top's routed and repaired database (run 101). Its ECO session balanced
+the regional taps again (2 delay stages to RVT, port skew 41.8 ps at SS
+and 37.2 ps at FF in the session) and made 106 data swaps; it ended at
+setup +31.1 ps and hold -12.1 ps in the session, whose flow constraints
+hold 25 ps more at the partitions' clock pins than sign-off. The worst
+session path is a write-back input of ``u_quadrant2``
+(``tc_wb_data[242]``), whose hold requirement in the ECO quadrant's fast
+view rose from 123.4 to 140.7 ps: the whole route shortened the input net
+and its buffer's load inside the quadrant (internal hold slack from that
+pin 37.5 ps closed, 14.8 ps ECO). Over the 256 ``tc_wb_data`` pins the
+requirement rose by 6.0 ps on average and by 51.6 ps at most
+(``tc_wb_data[60]``); the other inputs moved by 9 ps or less.
+
+The top's first sign-off on it (run 104a) passed 29 checks with setup
++39.1 ps and hold +2.1 ps, and failed ``levels``, since the configuration
+did not name the ECO quadrant's report, and ``record``, which had no row
+for the top's ECO. Flat timing on the ECO databases (``make
+flat-timing-eco``'s session on copies of runs 103 and 104a, with the four
+ECO quadrant instances' netlists and SPEF) passes: func SS setup +4.0 ps,
+hold +4.8 ps; func FF hold +2.1 ps, boundary hold +2.6 ps; shift passes at
+SS and FF.
+
+What went unchecked or stays weak
+---------------------------------
+
+- The late-load goal is not measured by sign-off (pending), so neither ECO
+  level can read SIGNOFF PASS.
+- The margins are thin: hold +1.8 ps in the ECO quadrant and +2.1 ps at
+  the top. The ECO did not hold the quadrant's input pins' hold
+  requirement to the closed view's, as the budgets ask; the top absorbs the
+  rise, by 2.1 ps at FF. Holding it would take input hold constraints in the
+  ECO's repair before its whole route, and a new route.
+- The flow's own sessions miss parasitics on the new cells' pins
+  (``STA-1648``), as said above; sign-off's extraction does not.
+- The netlist stage's reuse by values rests on 4,096 random patterns per
+  net; the equivalence check proves the result, but a false match would
+  show only there.

@@ -84,3 +84,7 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 100,tmem,"run 90's route replayed from global route (same database byte for byte, 62 markers); ECO stage: 13 delay stages of the regional taps swapped to RVT (port skew 42.0/39.5 ps in the session), 82 data swaps, place5913 to SLVT for slew, net6023 and rd_data[889] routed again alone (0 markers in the scratch copy); sign-off 29 passed, record failed on runs/signoff.csv holding every figure; flat timing FF passes, SS fails (hold -3.9 ps, u_issue/bar_data[30] to u_bar/spare_data[30])",,,4873,,39.1,0.0,2.0,0,0,eighth_pass.rst
 101,tmem,"run 100 with a 10% early derate on the issue partition's arcs in the ECO session: 13 tap stages, 86 data swaps (u_bar's spare gate to LVT), same reroute; sign-off PASS, 30 passed: setup +39.5 ps SS, hold +10.0/+12.2/+2.0 ps SS/TT/FF, port skew 39.7/39.3/40.5 ps, 0 routing and DRC markers, LVS and IR pass; flat timing, clock report, IR split, scan shift and four-state pass",,,4873,,39.5,0.0,2.0,0,0,eighth_pass.rst
 102,all levels,"clean-clone make NUM_CORES=8 signoff (started at b07ebe6, resumed at a7ef168, records only between them): every level rebuilt from synthesis; SIGNOFF PASS at tmem_quadrant (28 passed), tmem_issue (28) and tmem (29, lock not applicable in the clone), every sign-off figure equal to runs 55, 56 and 101; flat timing, clock report, IR split (2.10%/2.15%), four-state, scan shift, floorplan and SLVT checks and eco-late pass",,,,,39.5,,2.0,,0,eighth_pass.rst
+97,tmem_quadrant_eco,"netlist stage takes changed cones' nets from the frozen database where their random-pattern values and support match a frozen net's, and the copy's entry select stands beside the write-back registers (keep on entry_selected): 2,697 cells added, 122 removed (run 95: 4,688 and 1,582); global route 0 overflow, setup -15.3 ps and hold +5.0 ps after repair (33 cells); whole detailed route 0 markers after 22 iterations (2 h 36 min at six threads); 14 threshold swaps: setup +1.1 ps, hold +2.1 ps in the ECO session; abstract equal to the closed one",,,336.1,81.5,1.1,0.0,2.1,0,0,eco_quadrant.rst
+97b,tmem_quadrant_eco,"run 97 with the platform's 25% on M5 and M6 at global route: 18 extra global-route rounds to clear overflow, setup -51.6 ps and hold -13.3 ps before repair, -25.8 and +4.8 ps after (311 cells); dropped",,,,,-25.8,-255.0,4.8,0,,eco_quadrant.rst
+103,tmem_quadrant_eco,"whole sign-off of run 97: SIGNOFF OPEN, 29 passed (frozen, equiv, slack, routing, drc, lvs, ir, bench, coverage, mutants, gatesim, record among them), open: the late-load goal that the main bench does not measure; setup +4.0 ps SS, hold +1.8 ps FF, 0 routing markers, power 83.2 mW",32049,,5908.2,,4.0,0,1.8,,0,eco_quadrant.rst
+104a,tmem_eco,"closed top (run 101) with the ECO quadrant views: ECO session 2 tap stages to RVT and 106 data swaps (session hold -12.1 ps with its 25 ps at the partition pins); sign-off 29 passed, setup +39.1 ps, hold +2.1 ps, failed levels (ECO quadrant report not named) and record (no row); flat timing on the ECO databases passes (func SS setup +4.0, hold +4.8; FF hold +2.1, boundary +2.6 ps)",,,4873,,39.1,0,2.1,,0,eco_quadrant.rst

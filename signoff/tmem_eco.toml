@@ -78,6 +78,8 @@ reason = "Held from the access until the next request, and loaded into reg_rdata
 name = "tmem_quadrant"
 lef = "build/flow/tmem_quadrant_eco/results/asap7/tmem_quadrant/base/tmem_quadrant.lef"
 gds = "build/tmem_quadrant_eco/final.gds"
+# The ECO quadrant is judged in a run of its own configuration, whose folder is not named after the block.
+report = "build/signoff/tmem_quadrant_eco/report.json"
 lib = { SS = "build/flow/tmem_quadrant_eco/results/asap7/tmem_quadrant/base/tmem_quadrant_slow.lib", TT = "build/flow/tmem_quadrant_eco/results/asap7/tmem_quadrant/base/tmem_quadrant_typical.lib", FF = "build/flow/tmem_quadrant_eco/results/asap7/tmem_quadrant/base/tmem_quadrant_fast.lib" }
 
 [[macro]]

@@ -28,9 +28,9 @@ are routed again each in a scratch copy that holds every other net
 empty build folder (run 102, commits `b07ebe6` and `a7ef168`, which differ
 only in records) rebuilt every level and read SIGNOFF PASS at all three,
 with every sign-off figure equal to runs 55, 56 and 101, and the project's
-own checks passing. This is not yet the release: the late change's ECO on
-the quadrant has no sign-off yet (`doc/eco.rst`, `runs/eco_quadrant.rst`),
-and `v1.0` is not tagged.
+own checks passing. The late change's ECO on the quadrant is routed and signed off up to one
+open goal (SIGNOFF OPEN, see below and `runs/eco_quadrant.rst`), so `v1.0`
+is not tagged.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
 passed on a clean clone of commit `b07ebe6` with an empty HOME: 8 passed, 0
 failed.
@@ -60,6 +60,25 @@ failed.
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
 | ordering models | no error, every broken variant fails | 4 runs clean, 42 of 42 variants fail | `make model` |
 
+### The late change (ECO databases)
+
+The late change (a register load of a column that still sits complete in a
+write-back entry is served from that entry) went into the closed quadrant
+as an ECO on its routed database (run 97, `runs/eco_quadrant.rst`), and
+the top's ECO database is the closed top with the ECO quadrant's views in
+all four placements (the abstract is the closed one byte for byte).
+
+| target | specification | ECO quadrant | top with the ECO quadrant |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed; open: the late-load goal, which sign-off's main bench cannot measure (`signoff/pending`) | see `runs/eco_quadrant.rst`; the top's `levels` check stays open while the quadrant's run is |
+| setup at SS | at least 0 | +4.0 ps | +39.1 ps |
+| hold at FF | at least 0 | +1.8 ps | +2.1 ps |
+| flat timing, four ECO quadrant instances with their netlists and SPEF | both modes, SS and FF | passes | |
+| DRC, LVS, routing | clean | 0 router markers after a whole detailed route of 22 iterations; DRC and LVS pass | DRC, LVS and routing pass |
+| cells added, removed | E3 estimate about 256 a slice | 2,697 (335.2 um2, 7.9% of the free area), 122 removed | none |
+| late-load figure (bench, forced case) | at most 13 cycles | 13 cycles (`make eco-late`) | |
+| power, workload | no limit | 83.2 mW | |
+
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and read latency and column rate on the project's own SRAM models,
 so those figures are estimates.
@@ -84,10 +103,11 @@ hand-off views of the three closed databases (`make handoff`, built on runs
 Open, each listed in `signoff/pending` with its figure and cause where it
 is a miss:
 
-- the late change's ECO on the quadrant, which has no routed database yet
-  (`runs/eco_quadrant.rst`), so no ECO sign-off or top ECO database exists,
-  and the ECO's late-load goal, which no run of the main bench measures
-  (sign-off reports it open),
+- the ECO's late-load goal, which no run of the main bench measures, so the
+  ECO quadrant's sign-off reads SIGNOFF OPEN and the top's ECO sign-off
+  cannot read PASS either (its `levels` check needs the quadrant's PASS);
+  the ECO databases' timing margins are thin (hold +1.8 ps in the
+  quadrant, +2.1 ps at the top, at FF),
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
