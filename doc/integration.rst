@@ -539,17 +539,24 @@ instances apart by where their register ports sit on the chip.
 Open items
 ----------
 
-Every level's latest whole sign-off run passes (quadrant run 55, issue
+Every closed level's latest whole sign-off run passes (quadrant run 55, issue
 partition run 56, top run 101), and so do flat timing across the levels,
 the clock report and the split of the static drop (top plus worst partition
 2.10% on VDD and 2.15% on VSS against 3%). The release is not made, and the
 README gives the state of every target. For integration these matter most:
 
-- The closed set has not yet been rebuilt from a clean checkout, which
-  ``make signoff`` must show before the release.
+- The closed set was rebuilt from a clean checkout by one ``make signoff``
+  (run 102), with every sign-off figure equal to runs 55, 56 and 101.
 - The top's hold margin at FF is 2.0 ps in sign-off and in flat timing.
-- The late change's ECO has no routed database yet, so ``make handoff-eco``
-  has nothing to hand over.
+- The late change's ECO is routed (run 97). The ECO quadrant's sign-off
+  reads SIGNOFF OPEN (run 103: setup +4.0 ps, hold +1.8 ps; the late-load
+  goal is not measured by sign-off's bench), and the top on the ECO views
+  passes its timing, layout and flat timing (run 104a: setup +39.1 ps, hold
+  +2.1 ps). ``make handoff-eco`` has not been run on these databases.
+- The ECO quadrant's fast view asks up to 51.6 ps more hold at its
+  ``tc_wb_data`` pins than the closed one (6.0 ps on average), since its
+  whole route shortened the input nets; the top meets it with 2.1 ps to
+  spare.
 - The issue partition's utilization is 30.7% against 54% (run 35), and up to
   17% of a quadrant slice's cells lie outside its bank's channel (run 34).
   Neither changes the outline, the pins or the budgets.
