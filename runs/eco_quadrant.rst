@@ -923,7 +923,11 @@ requirement rose by 6.0 ps on average and by 51.6 ps at most
 The top's first sign-off on it (run 104a) passed 29 checks with setup
 +39.1 ps and hold +2.1 ps, and failed ``levels``, since the configuration
 did not name the ECO quadrant's report, and ``record``, which had no row
-for the top's ECO. Flat timing on the ECO databases (``make
+for the top's ECO. With the report named, run 104 (``--record``) reads
+**SIGNOFF OPEN**: 29 checks passed, DRC, LVS, routing and IR among them,
+and ``levels`` is open because the ECO quadrant's run is; setup +39.1 ps,
+hold +2.1 ps, whole-die power 377.0 mW (closed 373.3 mW). Its main figures
+are in ``runs/signoff.csv``; no later run compared them. Flat timing on the ECO databases (``make
 flat-timing-eco``'s session on copies of runs 103 and 104a, with the four
 ECO quadrant instances' netlists and SPEF) passes: func SS setup +4.0 ps,
 hold +4.8 ps; func FF hold +2.1 ps, boundary hold +2.6 ps; shift passes at

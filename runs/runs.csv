@@ -88,3 +88,4 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 97b,tmem_quadrant_eco,"run 97 with the platform's 25% on M5 and M6 at global route: 18 extra global-route rounds to clear overflow, setup -51.6 ps and hold -13.3 ps before repair, -25.8 and +4.8 ps after (311 cells); dropped",,,,,-25.8,-255.0,4.8,0,,eco_quadrant.rst
 103,tmem_quadrant_eco,"whole sign-off of run 97: SIGNOFF OPEN, 29 passed (frozen, equiv, slack, routing, drc, lvs, ir, bench, coverage, mutants, gatesim, record among them), open: the late-load goal that the main bench does not measure; setup +4.0 ps SS, hold +1.8 ps FF, 0 routing markers, power 83.2 mW",32049,,5908.2,,4.0,0,1.8,,0,eco_quadrant.rst
 104a,tmem_eco,"closed top (run 101) with the ECO quadrant views: ECO session 2 tap stages to RVT and 106 data swaps (session hold -12.1 ps with its 25 ps at the partition pins); sign-off 29 passed, setup +39.1 ps, hold +2.1 ps, failed levels (ECO quadrant report not named) and record (no row); flat timing on the ECO databases passes (func SS setup +4.0, hold +4.8; FF hold +2.1, boundary +2.6 ps)",,,4873,,39.1,0,2.1,,0,eco_quadrant.rst
+104,tmem_eco,"run 104a with the ECO quadrant report named, --record: SIGNOFF OPEN, 29 passed (drc, lvs, routing, ir, slack among them), open: levels (the ECO quadrant run is open); setup +39.1 ps, hold +2.1 ps, power 377.0 mW",,,4873,,39.1,0,2.1,,0,eco_quadrant.rst

@@ -32,7 +32,7 @@ own checks passing. The late change's ECO on the quadrant is routed and signed o
 open goal (SIGNOFF OPEN, see below and `runs/eco_quadrant.rst`), so `v1.0`
 is not tagged.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
-passed on a clean clone of commit `b07ebe6` with an empty HOME: 8 passed, 0
+passed on a clean clone of commit `9b63b82` with an empty HOME: 8 passed, 0
 failed.
 
 ## Targets and results
@@ -70,14 +70,14 @@ all four placements (the abstract is the closed one byte for byte).
 
 | target | specification | ECO quadrant | top with the ECO quadrant |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed; open: the late-load goal, which sign-off's main bench cannot measure (`signoff/pending`) | see `runs/eco_quadrant.rst`; the top's `levels` check stays open while the quadrant's run is |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed; open: the late-load goal, which sign-off's main bench cannot measure (`signoff/pending`) | **SIGNOFF OPEN**, 29 passed; open: `levels`, since the ECO quadrant's run is open (run 104) |
 | setup at SS | at least 0 | +4.0 ps | +39.1 ps |
 | hold at FF | at least 0 | +1.8 ps | +2.1 ps |
 | flat timing, four ECO quadrant instances with their netlists and SPEF | both modes, SS and FF | passes | |
 | DRC, LVS, routing | clean | 0 router markers after a whole detailed route of 22 iterations; DRC and LVS pass | DRC, LVS and routing pass |
 | cells added, removed | E3 estimate about 256 a slice | 2,697 (335.2 um2, 7.9% of the free area), 122 removed | none |
 | late-load figure (bench, forced case) | at most 13 cycles | 13 cycles (`make eco-late`) | |
-| power, workload | no limit | 83.2 mW | |
+| power, workload | no limit | 83.2 mW | whole die 377.0 mW |
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and read latency and column rate on the project's own SRAM models,
