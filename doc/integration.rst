@@ -552,7 +552,8 @@ README gives the state of every target. For integration these matter most:
   reads SIGNOFF OPEN (run 103: setup +4.0 ps, hold +1.8 ps; the late-load
   goal is not measured by sign-off's bench), and the top on the ECO views
   passes its timing, layout and flat timing (run 104a: setup +39.1 ps, hold
-  +2.1 ps). ``make handoff-eco`` has not been run on these databases.
+  +2.1 ps). ``make handoff-eco`` built the ECO set from these databases
+  (GDS, LEF, Liberty and SPEF per corner, netlists and SDC per mode).
 - The ECO quadrant's fast view asks up to 51.6 ps more hold at its
   ``tc_wb_data`` pins than the closed one (6.0 ps on average), since its
   whole route shortened the input nets; the top meets it with 2.1 ps to
