@@ -60,17 +60,21 @@ late-fault: late-frozen
 .PHONY: eco eco-src eco-bench eco-late eco-coverage
 eco: eco-bench eco-late eco-coverage
 
+# The copy is made in a folder of its own and takes the place of build/eco/src only when its content differs, so
+# that a sign-off run or a bench that reads the copy meanwhile, in a parallel make, never sees it half written.
 eco-src:
 	@test -n "$(ECO_PATCHES)" || { echo "ECO FAIL: no patch in eco/"; exit 1; }
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/doc
-	cp -r rtl tb model $(ECO_SRC)/
-	cp doc/specification.rst $(ECO_SRC)/doc/
+	@mkdir -p $(ECO_DIR)
+	new=$$(mktemp -d $(ECO_DIR)/src.XXXXXX); \
+	mkdir -p $$new/doc; \
+	cp -r rtl tb model $$new/; \
+	cp doc/specification.rst $$new/doc/; \
 	for patch in $(ECO_PATCHES); do \
-		patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
-			|| { echo "ECO FAIL: $$patch does not apply"; exit 1; }; \
-	done
-	@! find $(ECO_SRC) -name '*.rej' | grep -q .
+		patch -p1 --batch --forward --no-backup-if-mismatch -d $$new < $$patch \
+			|| { echo "ECO FAIL: $$patch does not apply"; rm -rf $$new; exit 1; }; \
+	done; \
+	if find $$new -name '*.rej' | grep -q .; then echo "ECO FAIL: a patch left rejects"; rm -rf $$new; exit 1; fi; \
+	if diff -r -q $$new $(ECO_SRC) > /dev/null 2>&1; then rm -rf $$new; else rm -rf $(ECO_SRC); mv $$new $(ECO_SRC); fi
 
 # The bench's twelve runs as sign-off runs them, without the monitor.
 eco-bench: eco-src

@@ -7,8 +7,19 @@ ECO_FROZEN := $(call results,tmem_quadrant)
 ECO_QUADRANT_RTL := $(sort $(RTL_tmem_quadrant:rtl/%=$(ECO_SRC)/rtl/%) \
 	$(addprefix $(ECO_SRC)/,$(shell sed -n 's|^+++ b/\(rtl/tmem_quadrant[^[:space:]]*\.sv\).*|\1|p' eco/quadrant.patch)))
 
-orfs_eco = $(call orfs,$(ECO_FLOW),$(1)) CORNERS="slow fast" CLOCK_TREE_BUILT=1
-eco_run = $(call orfs_eco,$(DONT_USE)) run RUN_SCRIPT=flow/$(ECO_FLOW)/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+# THREADS
+# A detailed route repeats exactly only at the thread count that made it, and every stage after it reads the
+# route, so each ECO stage runs at the count of run 97 whatever NUM_CORES is: synthesis to global route at 4,
+# the whole detailed route at 6, and the swaps, fill, GDS and views at 12. The top's ECO stage runs at 8, as
+# the closed top's stages do.
+ECO_THREADS_PLACE := 4
+ECO_THREADS_ROUTE := 6
+ECO_THREADS_LATE := 12
+TOP_ECO_THREADS := 8
+
+# $(3) is the stage's thread count.
+orfs_eco = $(call orfs,$(ECO_FLOW),$(1),$(2)) CORNERS="slow fast" CLOCK_TREE_BUILT=1
+eco_run = $(call orfs_eco,$(DONT_USE),$(3)) run RUN_SCRIPT=flow/$(ECO_FLOW)/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 # SYNTHESIS
 $(ECO_STAMPS)/synth.sha: FORCE
@@ -16,7 +27,7 @@ $(ECO_STAMPS)/synth.sha: FORCE
 
 $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sha
 	$(MAKE) --no-print-directory eco-src
-	$(call orfs,$(ECO_FLOW),$(SYNTH_DONT_USE)) VERILOG_FILES="$(ECO_QUADRANT_RTL)" \
+	$(call orfs,$(ECO_FLOW),$(SYNTH_DONT_USE),$(ECO_THREADS_PLACE)) VERILOG_FILES="$(ECO_QUADRANT_RTL)" \
 		do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
@@ -33,7 +44,7 @@ $(ECO_STAMPS)/netlist.sha: FORCE
 	$(call write_hash,flow/$(ECO_FLOW)/netlist.tcl,$(ECO_SETTINGS); sha256sum $(ECO_FROZEN_FILES),$(DONT_USE))
 
 $(ECO_STAMPS)/netlist.done: $(ECO_STAMPS)/netlist.sha $(ECO_STAMPS)/synth.done
-	$(call eco_run,netlist,1_netlist) ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_START_SPEF=$(ECO_FROZEN)/6_final.spef \
+	$(call eco_run,netlist,1_netlist,$(ECO_THREADS_PLACE)) ECO_START_ODB=$(ECO_FROZEN)/6_final.odb ECO_START_SPEF=$(ECO_FROZEN)/6_final.spef \
 		ECO_PATCHED_SYNTH=$(ECO_RESULTS)/1_synth.odb
 	touch $@
 
@@ -45,7 +56,7 @@ $(ECO_STAMPS)/place.sha: FORCE
 	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/place.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
 $(ECO_STAMPS)/place.done: $(ECO_STAMPS)/place.sha $(ECO_STAMPS)/netlist.done
-	$(call eco_run,place,2_place)
+	$(call eco_run,place,2_place,$(ECO_THREADS_PLACE))
 	touch $@
 
 # GLOBAL ROUTE
@@ -55,8 +66,8 @@ $(ECO_STAMPS)/grt.sha: FORCE
 		flow/$(ECO_FLOW)/fastroute.tcl flow/lib/vt_swap.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
 $(ECO_STAMPS)/grt.done: $(ECO_STAMPS)/grt.sha $(ECO_STAMPS)/place.done
-	$(call eco_run,grt,3_1_grt)
-	$(call eco_run,grt_repair,3_2_grt_repair)
+	$(call eco_run,grt,3_1_grt,$(ECO_THREADS_PLACE))
+	$(call eco_run,grt_repair,3_2_grt_repair,$(ECO_THREADS_PLACE))
 	rm -f "global_route -start_incremental" "global_route -start_incremental"$$'\n'
 	touch $@
 
@@ -70,7 +81,7 @@ $(ECO_STAMPS)/route.sha: FORCE
 	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/route.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sha $(ECO_STAMPS)/grt.done
-	$(call eco_run,route,4_route)
+	$(call eco_run,route,4_route,$(ECO_THREADS_ROUTE))
 	touch $@
 
 # THRESHOLD SWAPS
@@ -80,8 +91,8 @@ $(ECO_STAMPS)/repair.sha: FORCE
 		flow/lib/vt_swap.tcl flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
 $(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.sha $(ECO_STAMPS)/route.done
-	$(call eco_run,extract,4_extract)
-	$(call eco_run,repair,5_repair)
+	$(call eco_run,extract,4_extract,$(ECO_THREADS_LATE))
+	$(call eco_run,repair,5_repair,$(ECO_THREADS_LATE))
 	touch $@
 
 # FILL, REPORT AND GDS
@@ -89,8 +100,8 @@ $(ECO_STAMPS)/final.sha: FORCE
 	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/final.tcl flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.sha $(ECO_STAMPS)/repair.done
-	$(call eco_run,final,6_final)
-	$(call orfs_eco,$(DONT_USE)) do-gds
+	$(call eco_run,final,6_final,$(ECO_THREADS_LATE))
+	$(call orfs_eco,$(DONT_USE),$(ECO_THREADS_LATE)) do-gds
 	$(PYTHON_EXE) flow/lib/image.py $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.png $(LEFS)
 	touch $@
 
@@ -101,7 +112,7 @@ $(ECO_STAMPS)/views.sha: FORCE
 
 $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.sha $(ECO_STAMPS)/final.done
 	for corner in slow typical fast; do \
-		$(call orfs,$(ECO_FLOW),$(DONT_USE)) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+		$(call orfs,$(ECO_FLOW),$(DONT_USE),$(ECO_THREADS_LATE)) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 			VIEW_CORNER=$$corner; \
 	done
 	touch $@
@@ -217,8 +228,8 @@ $(TOP_ECO_STAMPS)/eco.sha: FORCE
 		sha256sum $(ECO_RESULTS)/tmem_quadrant_*.lib,$(DONT_USE))
 
 $(TOP_ECO_STAMPS)/eco.done: $(TOP_ECO_STAMPS)/eco.sha $(TOP_ECO_STAMPS)/start.done
-	$(call orfs_late,$(TOP_ECO_FLOW),1) run RUN_SCRIPT=flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(call orfs_late,$(TOP_ECO_FLOW),1) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs_late,$(TOP_ECO_FLOW),1,$(TOP_ECO_THREADS)) run RUN_SCRIPT=flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(call orfs_late,$(TOP_ECO_FLOW),1,$(TOP_ECO_THREADS)) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_ECO_RESULTS)/5_4_eco.odb $(TOP_ECO_RESULTS)/5_route.odb
 	touch $@
 
@@ -227,8 +238,8 @@ $(TOP_ECO_STAMPS)/final.sha: FORCE
 		flow/tmem/config.mk flow/$(TOP_ECO_FLOW)/config.mk,$(DONT_USE))
 
 $(TOP_ECO_STAMPS)/final.done: $(TOP_ECO_STAMPS)/final.sha $(TOP_ECO_STAMPS)/eco.done $(ECO_STAMPS)/final.done
-	$(call orfs_late,$(TOP_ECO_FLOW),1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(call orfs_late,$(TOP_ECO_FLOW),1) do-gds
+	$(call orfs_late,$(TOP_ECO_FLOW),1,$(TOP_ECO_THREADS)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs_late,$(TOP_ECO_FLOW),1,$(TOP_ECO_THREADS)) do-gds
 	$(PYTHON_EXE) flow/lib/image.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.png \
 		$(LEFS) $(ECO_RESULTS)/tmem_quadrant.lef $(call results,tmem_issue)/tmem_issue.lef \
 		--partition tmem_quadrant=$(ECO_RESULTS)/6_final.def --partition tmem_issue=$(call results,tmem_issue)/6_final.def

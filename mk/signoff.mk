@@ -28,11 +28,48 @@ signoff-tmem: signoff-tmem_quadrant signoff-tmem_issue
 
 OWN_SIGNOFF_CHECKS := flat-timing clock-report ir-split fourstate scanshift check eco-late
 
+# THE ECO
+# The ECO's two levels are judged as the closed ones are, each leaving a mark where its run does not pass (an OPEN
+# run exits 0), the top after the ECO quadrant and the issue partition, whose runs it reads. Their own checks follow
+# them: the patched bench's twelve runs, its coverage, and flat timing on the ECO databases.
+ECO_LEVELS := tmem_quadrant_eco tmem_eco
+ECO_OWN_SIGNOFF_CHECKS := eco-bench eco-coverage flat-timing-eco
+
+.PHONY: signoff-tmem_quadrant_eco signoff-tmem_eco
+signoff-tmem_quadrant_eco: eco-src build/tmem_quadrant_eco/synth.v build/tmem_quadrant_eco/final.odb \
+		build/tmem_quadrant_eco/final.gds $(ECO_STAMPS)/views.done
+	mkdir -p build/signoff
+	rm -f build/signoff/tmem_quadrant_eco.failed
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out build/signoff/tmem_quadrant_eco || touch build/signoff/tmem_quadrant_eco.failed
+
+signoff-tmem_eco: eco-src signoff-tmem_quadrant_eco signoff-tmem_issue build/tmem/synth.v build/tmem_eco/final.odb \
+		build/tmem_eco/final.gds build/tmem_issue/final.gds build/tmem_quadrant_eco/final.gds
+	rm -f build/signoff/tmem_eco.failed
+	signoff run signoff/tmem_eco.toml -j $(NUM_CORES) --out build/signoff/tmem_eco || touch build/signoff/tmem_eco.failed
+
+# Each list of own checks runs after its levels, in turn, and leaves a mark for each check that fails. The closed
+# levels' list and the ECO's can run side by side (make -j 2): they write different folders.
+define own_checks_after
+	@for target in $(1); do \
+		rm -f build/signoff/own-$$target.failed; \
+		$(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; touch build/signoff/own-$$target.failed; }; \
+	done
+endef
+
+.PHONY: own-signoff-checks own-signoff-checks-eco
+own-signoff-checks: signoff-tmem
+	$(call own_checks_after,$(OWN_SIGNOFF_CHECKS))
+
+own-signoff-checks-eco: signoff-tmem_eco
+	$(call own_checks_after,$(ECO_OWN_SIGNOFF_CHECKS))
+
 .PHONY: signoff
-signoff: signoff-tmem
+signoff: own-signoff-checks own-signoff-checks-eco
 	failed=0; \
-	for target in $(OWN_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; failed=1; }; done; \
-	for level in $(LEVELS); do \
+	for target in $(OWN_SIGNOFF_CHECKS) $(ECO_OWN_SIGNOFF_CHECKS); do \
+		if [[ -e build/signoff/own-$$target.failed ]]; then echo "$$target did not pass"; failed=1; fi; \
+	done; \
+	for level in $(LEVELS) $(ECO_LEVELS); do \
 		if [[ -e build/signoff/$$level.failed ]]; then echo "signoff of $$level did not pass"; failed=1; fi; \
 	done; \
 	exit $$failed
