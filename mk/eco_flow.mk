@@ -40,7 +40,8 @@ eco-synth: $(ECO_STAMPS)/synth.done
 ECO_FROZEN_FILES := $(ECO_FROZEN)/6_final.odb $(ECO_FROZEN)/6_final.spef $(ECO_FROZEN)/1_synth.odb
 ECO_SETTINGS := cat flow/common.mk flow/tmem_quadrant/config.mk flow/$(ECO_FLOW)/config.mk
 
-$(ECO_STAMPS)/netlist.sha: FORCE
+# The frozen files are hashed only once they are built.
+$(ECO_STAMPS)/netlist.sha: FORCE $(call stamps,tmem_quadrant)/final.done
 	$(call write_hash,flow/$(ECO_FLOW)/netlist.tcl,$(ECO_SETTINGS); sha256sum $(ECO_FROZEN_FILES),$(DONT_USE))
 
 $(ECO_STAMPS)/netlist.done: $(ECO_STAMPS)/netlist.sha $(ECO_STAMPS)/synth.done
@@ -211,7 +212,7 @@ TOP_ECO_RESULTS := build/flow/$(TOP_ECO_FLOW)/results/asap7/tmem/base
 TOP_ECO_STAMPS := build/flow/$(TOP_ECO_FLOW)/stamps
 TOP_CLOSED_RESULTS := $(call results,tmem)
 
-$(TOP_ECO_STAMPS)/start.sha: FORCE
+$(TOP_ECO_STAMPS)/start.sha: FORCE $(call stamps,tmem)/final.done
 	$(call write_hash,,sha256sum $(TOP_CLOSED_RESULTS)/5_route.odb $(TOP_CLOSED_RESULTS)/5_route.sdc,)
 
 $(TOP_ECO_STAMPS)/start.done: $(TOP_ECO_STAMPS)/start.sha $(call stamps,tmem)/final.done $(ECO_STAMPS)/views.done
@@ -222,7 +223,7 @@ $(TOP_ECO_STAMPS)/start.done: $(TOP_ECO_STAMPS)/start.sha $(call stamps,tmem)/fi
 	cp $(TOP_CLOSED_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	touch $@
 
-$(TOP_ECO_STAMPS)/eco.sha: FORCE
+$(TOP_ECO_STAMPS)/eco.sha: FORCE $(ECO_STAMPS)/views.done
 	$(call write_hash,flow/lib/eco_extract.tcl flow/lib/eco.tcl flow/lib/vt_swap.tcl flow/lib/cut_resistance.tcl \
 		$(wildcard flow/tmem/eco*.tcl),cat flow/common.mk flow/tmem/config.mk flow/$(TOP_ECO_FLOW)/config.mk; \
 		sha256sum $(ECO_RESULTS)/tmem_quadrant_*.lib,$(DONT_USE))
