@@ -37,8 +37,10 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
 
-# $(3), where given, is the stage's own thread count in place of NUM_CORES.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+# $(3), where given, is the stage's own thread count in place of NUM_CORES. The flow's own make runs its goals
+# one at a time (-j 1), since under a parallel make they would start together and read each other's unwritten
+# results.
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
 	WORK_HOME=build/flow/$(1) NUM_CORES=$(or $(3),$(NUM_CORES)) DONT_USE_CELLS="$(2)" PLATFORM_TCL=flow/lib/stage.tcl
 
 # From the clock tree on, the stages read both corners, and after it the SDC counts from the built tree.

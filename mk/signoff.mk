@@ -48,11 +48,12 @@ signoff-tmem_eco: eco-src signoff-tmem_quadrant_eco signoff-tmem_issue build/tme
 	signoff run signoff/tmem_eco.toml -j $(NUM_CORES) --out build/signoff/tmem_eco || touch build/signoff/tmem_eco.failed
 
 # Each list of own checks runs after its levels, in turn, and leaves a mark for each check that fails. The closed
-# levels' list and the ECO's can run side by side (make -j 2): they write different folders.
+# levels' list and the ECO's can run side by side (make -j 2): they write different folders. Each check runs its
+# own steps one at a time.
 define own_checks_after
 	@for target in $(1); do \
 		rm -f build/signoff/own-$$target.failed; \
-		$(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; touch build/signoff/own-$$target.failed; }; \
+		$(MAKE) -j 1 --no-print-directory $$target || { echo "$$target FAILED"; touch build/signoff/own-$$target.failed; }; \
 	done
 endef
 
