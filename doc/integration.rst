@@ -557,7 +557,10 @@ README gives the state of every target. For integration these matter most:
 - The ECO quadrant's fast view asks up to 51.6 ps more hold at its
   ``tc_wb_data`` pins than the closed one (6.0 ps on average), since its
   whole route shortened the input nets; the top meets it with 2.1 ps to
-  spare.
+  spare. Six input arcs of the ECO quadrant's views (``rf_ld_ready``,
+  ``scan_en``, ``tc_wb_data[178]``, ``tc_wb_data[184]``, ``tc_wb_last``,
+  ``tc_wb_valid``) pass through cells that the ECO added, whose wire the
+  views miss in part (``make eco-boundary``); no output arc does.
 - The issue partition's utilization is 30.7% against 54% (run 35), and up to
   17% of a quadrant slice's cells lie outside its bank's channel (run 34).
   Neither changes the outline, the pins or the budgets.

@@ -133,6 +133,21 @@ eco-report:
 	@head -5 $(ECO_REPORTS)/eco_cells.rpt
 	@cat $(ECO_REPORTS)/eco_place.rpt $(ECO_REPORTS)/eco_grt.rpt $(ECO_REPORTS)/eco_timing.rpt 2>/dev/null || true
 
+# BOUNDARY ARCS THROUGH ADDED CELLS
+# The ports whose cones pass through cells that the ECO added, whose pins the flow's own SPEF misses.
+.PHONY: eco-boundary
+eco-boundary: $(ECO_STAMPS)/final.done
+	ECO_RESULTS=$(ECO_RESULTS) openroad -python -exit scripts/eco_boundary_cells.py $(ECO_RESULTS) 2>&1 \
+		| grep -v '^\[\|^OpenROAD\|^Features\|license' | tee $(ECO_REPORTS)/eco_boundary.rpt
+	@tail -1 $(ECO_REPORTS)/eco_boundary.rpt | grep -q '^PASS'
+
+# A folder without the final database must fail.
+.PHONY: eco-boundary-fault
+eco-boundary-fault:
+	openroad -python -exit scripts/eco_boundary_cells.py tests/cases/eco_flow/no_added_cells > $(ECO_FAULT_DIR)_boundary.log 2>&1 || true
+	grep '^FAIL no added-cell list or final database' $(ECO_FAULT_DIR)_boundary.log
+	@echo "eco-boundary-fault: caught"
+
 # FROZEN EXCEPTIONS
 # The [frozen] table of the ECO's sign-off configuration ends the file, and is written from the ECO's list of
 # removed cells. Added cells are not listed: the placement check judges only start cells, and sign-off fails an

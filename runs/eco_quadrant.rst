@@ -865,7 +865,26 @@ and its ``parasitics`` and ``slack`` checks pass on the ECO database. The
 copy itself runs from register to register inside the quadrant, but the
 ready input of the register-load stream reaches the load stream's changed
 registers, whose cones hold new cells, so the views can miss wire on such
-an input arc; we did not list which boundary arcs pass through new cells.
+an input arc.
+
+``make eco-boundary`` (``scripts/eco_boundary_cells.py``, run on run 97's
+final database on 2026-12-23) walks every boundary port's combinational
+cone up to the first register, clock gate or macro and lists the added
+cells in it. Six of the 838 ports have one, all inputs, and no output does::
+
+  rf_ld_ready INPUT 2 added cells: eco_u_load_stream/_683_ eco_u_load_stream/_757_ (AOI21x1_ASAP7_75t_L)
+  scan_en INPUT 4 added cells: hold10486 load_slew10491 wire10492 wire10493 (BUFx16f_ASAP7_75t_R, BUFx2_ASAP7_75t_R)
+  tc_wb_data[178] INPUT 2 added cells: wire10496 wire10497 (BUFx10_ASAP7_75t_L, BUFx6f_ASAP7_75t_L)
+  tc_wb_data[184] INPUT 2 added cells: wire10494 wire10495 (BUFx12f_ASAP7_75t_R)
+  tc_wb_last INPUT 5 added cells: clone10501 eco_u_writeback/_633_ ... (AND4x1, AOI21x1, BUFx2, BUFx6f, OA21x2)
+  tc_wb_valid INPUT 8 added cells: clone10501 eco_u_writeback/_633_ ... (AND4x1, AO21x1, AOI21x1, BUFx2, BUFx6f, OA21x2)
+  FIGURE boundary_ports_through_added_cells 6 of 838 (inputs 6, outputs 0)
+
+So only these six input arcs of the ECO quadrant's Liberty views can miss
+wire on new cells' nets; every output arc and the other 832 ports' arcs
+pass through no new cell. The scan enable's arc is timed in shift mode
+only. The top's sign-off and flat timing read sign-off's own parasitics
+for these cells and are not affected.
 
 Sign-off of the ECO databases
 -----------------------------
@@ -944,7 +963,9 @@ What went unchecked or stays weak
   rise, by 2.1 ps at FF. Holding it would take input hold constraints in the
   ECO's repair before its whole route, and a new route.
 - The flow's own sessions miss parasitics on the new cells' pins
-  (``STA-1648``), as said above; sign-off's extraction does not.
+  (``STA-1648``), as said above; sign-off's extraction does not. Six input
+  arcs of the ECO quadrant's views pass through new cells
+  (``make eco-boundary``).
 - The netlist stage's reuse by values rests on 4,096 random patterns per
   net; the equivalence check proves the result, but a false match would
   show only there.
