@@ -138,7 +138,11 @@ registers). The bench, coverage and mutants pass on it; it adds 49 cells.
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at every level, with the project's own scripts passing,
-signs the design off. It also uses OpenROAD-flow-scripts with the ASAP7
+signs the design off. Where the command cannot serve the design, the item
+stays open in `signoff/pending` with a reason that starts with `tool:`, and
+the smallest own check stands in: sign-off reads goal figures only from the
+main bench, which may not reach inside the design, so it cannot measure the
+ECO's late-load goal, and `make eco-late` holds it instead. It also uses OpenROAD-flow-scripts with the ASAP7
 platform (`$FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with its
 built-in slang front end, Verilator, Icarus Verilog and KLayout as installed
 on the machine, and Debian's `rumur` for `make model`.
@@ -152,11 +156,11 @@ on the machine, and Debian's `rumur` for `make model`.
 | `make model` | runs both Murphi models and their broken variants (outside CI, about 20 minutes) |
 | `make LEVEL-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final` | one level through that stage |
 | `make final`, `make check` | every level to GDS, then the floorplan and SLVT checks |
-| `make signoff` | every level's whole sign-off run, then flat timing, the clock report, the IR split, the four-state and scan shift simulations and the checks; it fails if any of them fails |
+| `make signoff` | every level's whole sign-off run, the ECO's two levels included, then flat timing, the clock report, the IR split, the four-state and scan shift simulations and the checks, and for the ECO its bench, coverage, late-load case and flat timing; it fails if any of them fails (`make -j 3 NUM_CORES=8 signoff` runs the levels side by side; each ECO stage keeps its own thread count) |
 | `make fourstate`, `make scanshift`, `make flat-timing`, `make clock-report`, `make ir-split` | the project's own checks, one at a time |
 | `make eco-src`, `make eco-bench`, `make eco-late` | the late change's patched copy of RTL and testbench, its bench runs and the late-load case |
 | `make eco-synth`, `-netlist`, `-place`, `-grt`, `-route`, `-repair`, `-final`, `-views` | the late change as an ECO on the closed quadrant's routed database, stage by stage (`doc/eco.rst`) |
-| `make eco-except`, `make eco-signoff` | the ECO's `[frozen]` exceptions from its lists of added and removed cells, and its sign-off run |
+| `make eco-except`, `make eco-signoff`, `make eco-boundary` | the ECO's `[frozen]` exceptions from its lists of added and removed cells, its sign-off run, and the boundary ports whose cones pass through added cells |
 | `make handoff`, `make handoff-eco` | the hand-off views of every level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/handoff/`, for the closed and the ECO databases (`doc/integration.rst`) |
 
 `build/` holds every result and is never committed. A stage reruns when the
