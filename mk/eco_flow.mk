@@ -177,10 +177,14 @@ build/tmem_quadrant_eco/synth.v: $(ECO_STAMPS)/synth.done
 	mkdir -p $(@D)
 	cp $(ECO_RESULTS)/1_2_yosys.v $@
 
-build/tmem_quadrant_eco/final.odb build/tmem_quadrant_eco/final.gds: $(ECO_STAMPS)/final.done
+# One rule a file: under a parallel make, a rule with two targets runs once for each, side by side.
+build/tmem_quadrant_eco/final.odb: $(ECO_STAMPS)/final.done
 	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.odb build/tmem_quadrant_eco/final.odb
-	cp $(ECO_RESULTS)/6_final.gds build/tmem_quadrant_eco/final.gds
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+build/tmem_quadrant_eco/final.gds: $(ECO_STAMPS)/final.done
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 .PHONY: eco-signoff
 eco-signoff: build/tmem_quadrant_eco/synth.v build/tmem_quadrant_eco/final.odb build/tmem_quadrant_eco/final.gds \
@@ -265,10 +269,13 @@ $(TOP_ECO_STAMPS)/final.done: $(TOP_ECO_STAMPS)/final.sha $(TOP_ECO_STAMPS)/eco.
 tmem-eco-eco: $(TOP_ECO_STAMPS)/eco.done
 tmem-eco-final: $(TOP_ECO_STAMPS)/final.done
 
-build/tmem_eco/final.odb build/tmem_eco/final.gds: $(TOP_ECO_STAMPS)/final.done
+build/tmem_eco/final.odb: $(TOP_ECO_STAMPS)/final.done
 	mkdir -p $(@D)
-	cp $(TOP_ECO_RESULTS)/6_final.odb build/tmem_eco/final.odb
-	cp $(TOP_ECO_RESULTS)/6_final.gds build/tmem_eco/final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.odb $@
+
+build/tmem_eco/final.gds: $(TOP_ECO_STAMPS)/final.done
+	mkdir -p $(@D)
+	cp $(TOP_ECO_RESULTS)/6_final.gds $@
 
 # The top's sign-off on the ECO views reads the ECO quadrant's GDS and the closed issue partition's.
 tmem-eco-signoff: build/tmem/synth.v build/tmem_eco/final.odb build/tmem_eco/final.gds build/tmem_issue/final.gds \
