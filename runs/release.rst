@@ -56,3 +56,62 @@ scan shift of the top's 24 chains, the floorplan and SLVT checks (SLVT
 quadrant 507 of 37,707, issue partition 672 of 16,826, top 61 of 37,192,
 0.2%), and ``make eco-late`` (the twelve runs take the frozen RTL's cycles;
 late_load_cycles 13 against at most 13).
+
+The ECO
+-------
+
+The same make then built the ECO from the clean clone's closed quadrant.
+Every ECO stage's database is byte-identical to run 97's: the netlist
+stage (``1_netlist.odb``, and the same lists of 2,697 added and 122
+removed cells), placement, global route, the whole detailed route (0
+markers after 22 iterations, 18,771 violations after the first, as in run
+97), the threshold swaps, the final database, the abstract and the three
+Liberty views. The patched synthesis netlist differs only in its source
+attributes, which name the copy's folder by another path.
+
+The make stopped once, after the ECO quadrant's views, on a fault of its
+own: the rule that copies the final database and GDS to the sign-off
+inputs named both files as targets, and under ``make -j`` ran twice side by
+side, so that one copy failed. Commit ``f33aa24`` gives each file its own
+rule, and the clone was brought to that commit and resumed with the ECO's
+part alone (``make -j 2 NUM_CORES=8 -o signoff-tmem_issue
+own-signoff-checks-eco``). A first resume with the whole ``make signoff``
+had started the closed partitions' sign-off runs again, which empty their
+folders; it was stopped within two minutes. The issue partition's run,
+whose report the top's ECO sign-off reads, was then made again in the
+clone (SIGNOFF PASS, 28 passed, the same figures); the quadrant's closed
+run was not repeated, and its figures are those compared above, read
+before the stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clean clone (run 105)
+     - runs 103 and 104
+   * - ``tmem_quadrant_eco``
+     - SIGNOFF OPEN, 28 passed; open: goals
+     - SIGNOFF OPEN, 29 passed (lock among them)
+   * - ``tmem_eco``
+     - SIGNOFF OPEN, 29 passed; open: levels
+     - SIGNOFF OPEN, 29 passed (run 104, lock among them)
+
+Every figure of both ECO reports equals runs 103 and 104 except
+``rtl_simulation_s``, and their main figures equal ``runs/signoff.csv``
+line for line. The top's ECO run is the first whose ``record`` check
+compares the figures that run 104 recorded, and it passes (ECO quadrant:
+setup +4.0 ps SS, hold +1.8 ps FF, power 83.2 mW; top on the ECO views:
+setup +39.1 ps, hold +2.1 ps, port skew 39.2 ps, IR 1.54%, power 377.0 mW).
+The ECO quadrant's open item is its late-load goal, which sign-off cannot
+measure on this design (a ``tool:`` row in ``signoff/pending``); the top's
+is ``levels``, which waits on the ECO quadrant's PASS.
+
+The ECO's own checks in the same make: the patched bench's twelve runs
+pass (``make eco-bench``), coverage of the patched quadrant RTL over the
+thirteen runs is 100% of lines and branches (``make eco-coverage``), and
+``make eco-late`` (in the closed part above) holds the late-load figure at
+13 cycles against at most 13.
+
+Flat timing on the ECO databases (``make flat-timing-eco``, every
+instance's ECO netlist with sign-off's SPEF, both modes, SS and FF) passes
+in the same make.

@@ -89,3 +89,4 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 103,tmem_quadrant_eco,"whole sign-off of run 97: SIGNOFF OPEN, 29 passed (frozen, equiv, slack, routing, drc, lvs, ir, bench, coverage, mutants, gatesim, record among them), open: the late-load goal that the main bench does not measure; setup +4.0 ps SS, hold +1.8 ps FF, 0 routing markers, power 83.2 mW",32049,,5908.2,,4.0,0,1.8,,0,eco_quadrant.rst
 104a,tmem_eco,"closed top (run 101) with the ECO quadrant views: ECO session 2 tap stages to RVT and 106 data swaps (session hold -12.1 ps with its 25 ps at the partition pins); sign-off 29 passed, setup +39.1 ps, hold +2.1 ps, failed levels (ECO quadrant report not named) and record (no row); flat timing on the ECO databases passes (func SS setup +4.0, hold +4.8; FF hold +2.1, boundary +2.6 ps)",,,4873,,39.1,0,2.1,,0,eco_quadrant.rst
 104,tmem_eco,"run 104a with the ECO quadrant report named, --record: SIGNOFF OPEN, 29 passed (drc, lvs, routing, ir, slack among them), open: levels (the ECO quadrant run is open); setup +39.1 ps, hold +2.1 ps, power 377.0 mW",,,4873,,39.1,0,2.1,,0,eco_quadrant.rst
+105,all levels and the ECO,"clean-clone make -j 3 NUM_CORES=8 signoff with the ECO (started at 3ff00f0, resumed at f33aa24 for the ECO's part after a make-rule fault): SIGNOFF PASS at tmem_quadrant (28 passed), tmem_issue (28) and tmem (29), every figure equal to runs 55, 56 and 101, partition databases byte-identical to runs 55 and 56; ECO databases, abstract and views byte-identical to run 97; SIGNOFF OPEN at tmem_quadrant_eco (28 passed, open: goals) and tmem_eco (29 passed, open: levels), figures equal to runs 103 and 104; own checks pass",,,,,39.5,,2.0,,0,release.rst

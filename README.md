@@ -13,51 +13,55 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 
 ![The top after routing, run 101, with its partitions' cells coloured by unit](runs/tmem_routed.png)
 
-Every level's latest whole sign-off run reads **SIGNOFF PASS**: the quadrant
-(run 55, 29 checks passed), the issue partition (run 56) and, since
-2026-12-23, the top (run 101, flow of commit `29707e0`, 29 passed). The
-project's own checks pass on those runs too: flat timing across the levels
-at SS and FF in both modes, the clock report, the IR split, the four-state
-runs and the scan shift. The top's last misses of run 90 (hold inside the
-command port registers, the barrier slice's port skew, one slew pin and
-three routing markers) were mended on its routed database in the ECO stage,
-without a new route: the regional clock taps are balanced by threshold swaps
-of their delay stages, a slew miss takes a faster driver, and single nets
-are routed again each in a scratch copy that holds every other net
-(`runs/eighth_pass.rst`). One `make signoff` from a clean clone into an
-empty build folder (run 102, commits `b07ebe6` and `a7ef168`, which differ
-only in records) rebuilt every level and read SIGNOFF PASS at all three,
-with every sign-off figure equal to runs 55, 56 and 101, and the project's
-own checks passing. The late change's ECO on the quadrant is routed and signed off up to one
-open goal (SIGNOFF OPEN, see below and `runs/eco_quadrant.rst`), so `v1.0`
-is not tagged.
+Every closed level reads **SIGNOFF PASS** in one `make signoff` from a
+clean clone into an empty build folder (run 105, commit `3ff00f0`, resumed
+at `f33aa24` for the ECO's part, see `runs/release.rst`): the quadrant (28
+checks passed), the issue partition (28) and the top (29), with every
+sign-off figure equal to the runs that closed them (quadrant run 55, issue
+partition run 56, top run 101, flow of commit `29707e0`) and the
+partitions' final databases byte-identical to theirs. The project's own
+checks pass in the same run: flat timing across the levels at SS and FF in
+both modes, the clock report, the IR split, the four-state runs, the scan
+shift and the floorplan and SLVT checks. The top's last misses of run 90
+were mended on its routed database in the ECO stage, without a new route
+(`runs/eighth_pass.rst`).
+
+The late change went in as an ECO on the closed quadrant's routed database
+(run 97, `runs/eco_quadrant.rst`), and the same make rebuilt it byte for
+byte. Its two levels read **SIGNOFF OPEN**, not PASS: every check passes
+but the ECO's own late-load goal, which sign-off cannot measure on this
+design (a `tool:` row in `signoff/pending`; `make eco-late` holds the goal),
+and the top's `levels` check, which waits on the quadrant's PASS. So the
+closed set is signed off and the ECO set is not. `v1.0` is tagged on the
+commit whose README reports run 105; it marks the release of the closed set
+and the ECO set in the state given here, not a sign-off of the ECO.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
-passed on a clean clone of commit `9b63b82` with an empty HOME: 8 passed, 0
+passed on a clean clone of commit `3ff00f0` with an empty HOME: 8 passed, 0
 failed.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +10.5 ps; issue partition +3.6 ps (an output), +12.3 ps between registers; top +39.5 ps (run 90: +34.5 ps) | sign-off runs 55, 56 and 101 |
-| hold at SS and FF, routed | slack at least 0 | quadrant +1.3 ps at FF; issue partition +2.9 ps at FF; top +2.0 ps at FF, +10.0 ps at SS (run 90: -15.1 ps at FF); flat timing across the levels +2.0 ps at FF and +4.8 ps at SS | runs 55, 56 and 101; `make flat-timing` |
-| scan shift, 100 MHz | met | quadrant +7.51 ns setup, issue partition +7.17 ns, hold as in func; top: hold met in shift, and the `scan_out[3]` output (-2.2 ns in run 58, counted from the wrong clock) passes with the fixed constraints (`--only slack`); the top's 24 chains shift clean through the final netlists of all three levels | runs 55, 56 and 58; `make scanshift` |
-| accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload` |
-| column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload` |
+| main clock at SS 0.63 V 100 C, routed, extracted | 1.0 GHz, setup slack at least 0 | quadrant +10.5 ps; issue partition +3.6 ps (an output), +12.3 ps between registers; top +39.5 ps (run 90: +34.5 ps) | sign-off runs 55, 56 and 101; equal in run 105 (`3ff00f0`) |
+| hold at SS and FF, routed | slack at least 0 | quadrant +1.3 ps at FF; issue partition +2.9 ps at FF; top +2.0 ps at FF, +10.0 ps at SS (run 90: -15.1 ps at FF); flat timing across the levels +2.0 ps at FF and +4.8 ps at SS | runs 55, 56 and 101; `make flat-timing`; equal in run 105 (`3ff00f0`) |
+| scan shift, 100 MHz | met | quadrant +7.51 ns setup, issue partition +7.17 ns, hold as in func; top: hold met in shift, and the `scan_out[3]` output (-2.2 ns in run 58, counted from the wrong clock) passes with the fixed constraints (`--only slack`); the top's 24 chains shift clean through the final netlists of all three levels | runs 55, 56 and 58; `make scanshift`; equal in run 105 (`3ff00f0`) |
+| accumulator read latency | at most 7 cycles | 7 cycles | bench `latency` and `workload`, sign-off's bench in run 105 (`3ff00f0`) |
+| column rate per quadrant and port | one every 4 cycles | 4.0 cycles (512 cycles for 128 columns on the slowest of 12 streams) | bench `workload`, run 105 (`3ff00f0`) |
 | load overlap check and hold decision | one cycle | one cycle; the path from a descriptor pin through the check to the front register's clock gate meets setup at SS (+7.8 ps in the flow, LVT clock gate) | run 44 |
-| cells as placed | about 113,000 (plan) | 4 x 29,688 + 14,128 + 20,361 = 153,241 standard cells at placement without taps, RTL `fb2caf6`; plan corrected | runs 34 to 36 |
+| cells as placed | about 113,000 (plan) | 4 x 29,688 + 14,128 + 20,361 = 153,241 standard cells at placement without taps, RTL `fb2caf6`; plan corrected. Routed, in sign-off: 4 x 27,639 + 12,751 + 15,908 = 139,215 logic cells, 4 x 37,707 + 16,826 + 37,192 = 204,846 with taps, fill and buffers | runs 34 to 36; run 105 (`3ff00f0`) |
 | macros | 35 | 35 (32 x `fakeram_256x128`, 3 x `fakeregfile_64x64`) | |
-| utilization at placement | 52% quadrant, 54% issue | 52.4% quadrant; **issue 30.7%** on its quadrant-tall outline (open) | floorplan check, runs 34 and 35 |
+| utilization at placement | 52% quadrant, 54% issue | 52.4% quadrant; **issue 30.7%** on its quadrant-tall outline (open) | floorplan check, runs 34 and 35; equal in run 105 |
 | die aspect | 2.4:1 to 2.6:1 | 536.112 x 206.55 um, 2.596:1 | top floorplan |
-| channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 34 and 36 |
-| north-edge pin tracks | at most 45% | quadrant 15.6%, issue 27.2%, top 11.3% | floorplan check, runs 34 to 36 |
-| SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 4.0% (672 of 16,826), top 0.4% (125 of 33,708), routed | `count_vt`, runs 41, 44, 45 |
-| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; top 1.47% VDD, 1.54% VSS (sign-off `ir` passes); IR split top plus worst partition 2.10% VDD, 2.15% VSS against 3%, passes | runs 55, 56, 101; `make ir-split` |
-| port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report); top 39.7 ps at SS, 39.3 ps at TT, 40.5 ps at FF against 50 (run 90: 73.0 ps at SS, before the regional taps were balanced) | runs 55, 56, 101 |
-| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; top clean: the router left 62 markers, the repair took out 58 supply via stacks, and the two nets at the kept stack and at `u_quadrant3`'s pin `rd_data[889]` were routed again alone; top LVS and DRC pass | runs 55, 56, 101 |
-| power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW; whole die 373.3 mW | runs 41, 44 and 45 |
-| mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20 | RTL `815aea8` |
-| RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21 and `make ci` |
+| channels | at most 12 um | 11.58 um in the quadrant, 10.80 um at the top | floorplan check, runs 34 and 36; equal in run 105 |
+| north-edge pin tracks | at most 45% | quadrant 15.6%, issue 27.2%, top 11.3% | floorplan check, runs 34 to 36; equal in run 105 |
+| SLVT share per level | at most 35% | quadrant 1.3% (507 of 37,707), issue partition 4.0% (672 of 16,826), top 0.2% (61 of 37,192), routed | `count_vt`, run 105 (`3ff00f0`) |
+| static IR drop | 3% per rail (top 2.0%, partitions 1.0% each) | quadrant 0.63% VDD, 0.61% VSS; issue partition 0.49% VDD, 0.44% VSS; top 1.47% VDD, 1.54% VSS (sign-off `ir` passes); IR split top plus worst partition 2.10% VDD, 2.15% VSS against 3%, passes | runs 55, 56, 101; `make ir-split`; equal in run 105 (`3ff00f0`) |
+| port-register skew | within 5% of the period of the mean | quadrant 32.9 ps at SS, 21.5 ps at FF; issue partition 49.1 ps at SS (49.5 in sign-off, window 50), 26.6 ps at FF (own clock report); top 39.7 ps at SS, 39.3 ps at TT, 40.5 ps at FF against 50 (run 90: 73.0 ps at SS, before the regional taps were balanced) | runs 55, 56, 101; equal in run 105 (`3ff00f0`) |
+| DRC, LVS, routing | clean | quadrant clean (0 router markers); issue partition clean after its repair took out the 7 supply via stacks at the router's 10 last markers; top clean: the router left 62 markers, the repair took out 58 supply via stacks, and the two nets at the kept stack and at `u_quadrant3`'s pin `rd_data[889]` were routed again alone; top LVS and DRC pass | runs 55, 56, 101; equal in run 105 (`3ff00f0`) |
+| power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW; whole die 373.7 mW | sign-off's power, run 105 (`3ff00f0`) |
+| mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20, issue partition 27/30 and 20/20 | sign-off's draw in run 105 (`3ff00f0`) |
+| RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21, `make ci` and run 105 (`3ff00f0`) |
 | ordering models | no error, every broken variant fails | 4 runs clean, 42 of 42 variants fail | `make model` |
 
 ### The late change (ECO databases)
@@ -66,18 +70,23 @@ The late change (a register load of a column that still sits complete in a
 write-back entry is served from that entry) went into the closed quadrant
 as an ECO on its routed database (run 97, `runs/eco_quadrant.rst`), and
 the top's ECO database is the closed top with the ECO quadrant's views in
-all four placements (the abstract is the closed one byte for byte).
+all four placements (the abstract is the closed one byte for byte). The
+clean-clone run 105 rebuilt the ECO quadrant's databases, abstract and
+views byte for byte equal to run 97's, and its sign-off figures equal runs
+103 and 104 (`runs/release.rst`).
 
 | target | specification | ECO quadrant | top with the ECO quadrant |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**, 28 passed; open: the late-load goal, which sign-off's main bench cannot measure (`signoff/pending`) | **SIGNOFF OPEN**, 29 passed; open: `levels`, since the ECO quadrant's run is open (run 104) |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**; open: the late-load goal, which sign-off cannot measure on this design (`tool:` row in `signoff/pending`); 29 passed in run 103, 28 in run 105, where lock is not applicable | **SIGNOFF OPEN**, 29 passed; open: `levels`, since the ECO quadrant's run is open (runs 104 and 105) |
 | setup at SS | at least 0 | +4.0 ps | +39.1 ps |
 | hold at FF | at least 0 | +1.8 ps | +2.1 ps |
-| flat timing, four ECO quadrant instances with their netlists and SPEF | both modes, SS and FF | passes | |
+| flat timing, four ECO quadrant instances with their netlists and SPEF | both modes, SS and FF | passes (func SS setup +4.0 ps, hold +4.8 ps; FF hold +2.1 ps) | |
 | DRC, LVS, routing | clean | 0 router markers after a whole detailed route of 22 iterations; DRC and LVS pass | DRC, LVS and routing pass |
 | cells added, removed | E3 estimate about 256 a slice | 2,697 (335.2 um2, 7.9% of the free area), 122 removed | none |
 | late-load figure (bench, forced case) | at most 13 cycles | 13 cycles (`make eco-late`) | |
 | power, workload | no limit | 83.2 mW | whole die 377.0 mW |
+| mutants, coverage on the patched RTL | 26 of 30 and 14 of 20; 90% | 29/30 and 19/20; 100% of lines and branches | |
+| commit and runs | | run 97 (route), run 103 (sign-off); run 105 at `3ff00f0`, resumed at `f33aa24` | run 104; run 105 |
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and read latency and column rate on the project's own SRAM models,
@@ -93,8 +102,8 @@ RTL freeze, scan chains stitched by location, the clock trees of every
 level, both partitions from synthesis to GDS with SIGNOFF PASS (quadrant
 runs 41, 50 and 55, issue partition runs 44, 51 and 56), the top's grid
 (static drop within 2% in sign-off), its clock feed, spine and port-register
-skew, the top to GDS with SIGNOFF PASS (run 101), one clean-clone `make signoff`
-with SIGNOFF PASS at every level and the own checks passing (run 102), flat timing, the clock report and the IR split passing on it, the scan
+skew, the top to GDS with SIGNOFF PASS (run 101), two clean-clone `make signoff` runs
+with SIGNOFF PASS at every closed level and the own checks passing (run 102, and run 105 with the ECO included), flat timing, the clock report and the IR split passing on it, the scan
 shift and four-state simulations on the final netlists, the late change's
 models, patch, bench, coverage and mutants on the patched copy, the
 hand-off views of the three closed databases (`make handoff`, built on runs
@@ -103,8 +112,12 @@ hand-off views of the three closed databases (`make handoff`, built on runs
 Open, each listed in `signoff/pending` with its figure and cause where it
 is a miss:
 
-- the ECO's late-load goal, which no run of the main bench measures, so the
-  ECO quadrant's sign-off reads SIGNOFF OPEN and the top's ECO sign-off
+- the ECO's late-load goal, which sign-off cannot measure on this design
+  (`tool:` row): sign-off reads goal figures only from the main bench, a
+  main bench may not reach inside the design, and at the block's pins no
+  load meets its column complete in a write-back entry (review finding
+  E1); `make eco-late` holds the goal (13 cycles against at most 13). So
+  the ECO quadrant's sign-off reads SIGNOFF OPEN and the top's ECO sign-off
   cannot read PASS either (its `levels` check needs the quadrant's PASS);
   the ECO databases' timing margins are thin (hold +1.8 ps in the
   quadrant, +2.1 ps at the top, at FF),
@@ -113,8 +126,12 @@ is a miss:
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
   wide (review row S6 is closed by it),
 - the quadrant's slices, of which up to 17% of the cells lie outside their
-  bank's channel (run 34: 83.1% beside their bank at worst),
-- the release tag `v1.0`.
+  bank's channel (run 34: 83.1% beside their bank at worst).
+
+The ECO's own weaknesses (its higher hold requirement at the quadrant's
+`tc_wb_data` pins, six input arcs of its views through added cells, the
+reuse of frozen nets by random-pattern values) are listed in
+`doc/integration.rst` and `runs/eco_quadrant.rst`.
 
 Weaknesses found and left: the top passes by thin margins (hold +2.0 ps at
 FF, its worst slew pin 0.4 ps under the limit), and its regional clock taps
