@@ -73,7 +73,7 @@
       "+test=allocator",
       "+test=barriers",
       "+test=backpressure",
-      "+test=errors",
+      "+test=errors +then=copy_pins",
       "+test=reset_main",
       "+test=reset_reg",
       "+test=regport",

@@ -8,7 +8,9 @@ failing case. Rows R1 to R15 are that review. Rows S1 to S5 come from a second
 review of the fixed plan, and rows S6 to S8 from a review of the outline set
 at RTL freeze, which changed the issue partition's shape. Rows E1 to E5 come
 from the review of the late change as first planned, before it was designed
-in. The specification carries every fix. The last column names the bench run
+in, row E6 from a case at the block's pins that the first design of the
+change did not serve, and rows E7 to E11 from the review of the change as
+designed again. The specification carries every fix. The last column names the bench run
 (``+test=...``), model or script that must show it, and results are recorded
 in ``runs/``.
 
@@ -264,17 +266,16 @@ in ``runs/``.
        cycles.
      - high
      - Reachability is worked out cycle by cycle in the specification (zero
-       margin) and counted in every run. The change stays in the quadrant,
-       and directed cases withhold a write-back entry's bank write so that
-       the case arises. The frozen design holds the load, and the patched
-       one serves it with the same data, earlier.
-     - ``complete_wait_cycles`` of the late-change check in the twelve runs
-       (``make late-frozen``, ``make eco-late``), which fails under
-       ``make late-fault``. ``+test=late`` on the frozen and patched RTL,
-       with ``late_load_cycles`` 47 and 13 against the goal of 13. The
-       pipeline model's ``pipeline`` run (no load held with its column
-       complete) and its ``pipeline-withheld`` variant (clean with the copy,
-       failing as ``pipeline-withheld-frozen`` without it), ``make model``.
+       margin) and counted in every run on the frozen RTL. The change moves
+       the done to the write-back alone, so that a load held for it reaches
+       the quadrant while its column still waits in an entry (see E6).
+       Directed cases also withhold a write-back entry's bank write inside
+       the quadrant.
+     - ``complete_wait_cycles`` of the late-change check (``make
+       late-frozen``, ``make eco-late``), which fails under ``make
+       late-fault``. ``+test=late`` on the frozen and patched RTL, with
+       ``late_load_cycles`` 47 and 13 against the goal of 13. The pin-level
+       cases of E6. The ordering models, ``make model``.
    * - E2
      - A wrong copy (of the entry at the write pointer, or of an entry
        before its beat 3) runs clean in the pipeline model, which never
@@ -329,3 +330,71 @@ in ``runs/``.
        reason.
      - The ``frozen`` check of the ECO's sign-off configuration, planned.
        That configuration is not written yet.
+   * - E6
+     - At the block's pins: an accumulating MMA on columns 32 to 39 whose
+       write-back ends with an early ``last`` after column 32, with
+       ``tc_rd_ready`` held low after that column's reads, then a
+       non-accumulating MMA on column 64 whose write-back is taken at once,
+       and a LOAD of 64. Column 64 waits complete but not passed in an
+       entry for 322 cycles, the LOAD waits in the table for a done that
+       needs the walk, and its first beat leaves 337 cycles after the
+       write-back, as in the frozen design.
+     - high
+     - An MMA is done on its write-back alone, its queue entry and credit
+       are freed when it is also walked, the copy takes any complete entry
+       (the later one where both hold the column), and the idle
+       sequencer's first cycle is held on a complete entry.
+     - ``+test=errors +then=copy_pins`` in sign-off's bench on the patched
+       RTL and netlists, which fails on the first design (``late_load_cycles``
+       134) and passes with 13, read by sign-off for the ECO's goal. The
+       monitor's rules in ``make eco-late``.
+   * - E7
+     - Tensor cores that take an accumulating MMA's reads before they
+       return its write-back never complete a later MMA's write-back while
+       the walk waits on ``tc_rd``, so a copy from an entry that the walk
+       has not passed needs an early ``last`` (or a write-back ahead of its
+       reads), and the goal rests on that traffic.
+     - high
+     - The specification states where the copy is reached. The pin-level
+       cases are built on an early ``last`` with reads held off, which the
+       interface allows.
+     - ``+test=errors +then=copy_pins``; the other runs make no copy
+       (``make eco-late``, ``load_copies``).
+   * - E8
+     - The retire pointer left out of reset: after a ``rst_n`` with the
+       pointer at 5 and the done pointer at 0, four new MMAs retire three
+       false credits, and three more MMAs overwrite live queue entries.
+     - high
+     - ``retire_pointer`` is reset with the done pointer, which the
+       specification now states.
+     - The issue partition's credit assertions in every run. A reset case
+       with the retire pointer behind the done pointer is not written yet.
+   * - E9
+     - A ``rst_n`` after a COMMIT arrival discards a column that waits in
+       a write-back entry for an MMA reported done, so a LOAD after the
+       reset returns the value from before that MMA.
+     - medium
+     - The interface states that a reset discards write-back columns still
+       waiting in a buffer, those of an MMA already reported done included.
+       Holding arrivals until retirement would change the issue partition.
+     - A reset case with the model expecting the discarded column is not
+       written yet.
+   * - E10
+     - The early-``last`` flush was specified only for a walk that had
+       passed the MMA. With the walk before or inside it, a bit set as the
+       flush runs could stay set for good, or a flush could clear another
+       MMA's bit.
+     - medium
+     - The specification gives the rule for each walk position. The close
+       is registered once and read by the walk and the flush in the same
+       cycle, and the flush clears only up to ``entry_set_end``.
+     - ``+test=errors +then=copy_pins`` (a close with the walk inside the
+       MMA), ``pipeline-eco`` and ``messages-eco`` in ``make model``.
+   * - E11
+     - The ECO shape, cell counts and channel figures leave out the MMA
+       queue's done and retire change, and the first ECO (2,697 cells,
+       335.2 um2) exceeds the stated bound of 2,270 cells and 295 um2.
+     - medium
+     - The ECO shape lists ``u_mma_queue`` with its changed and new
+       registers, and the figures are restated from the ECO run.
+     - The ECO run record of the present design.

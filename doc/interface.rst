@@ -45,7 +45,10 @@ Every ready and valid output of a domain is low from the edge at which its
 reset takes hold until after the reset has been released, so no transfer
 completes while the logic behind a port is in reset. A transfer that completed
 at an earlier edge was accepted and is discarded with all other work in
-flight.
+flight. This includes write-back columns that still wait in a quadrant's
+write-back buffer for their bank write. With the late change, such a column
+can belong to an MMA already reported done, whose COMMIT arrival may then
+have been written before the reset.
 
 A ``rst_n`` reset clears the descriptor queue, the in-flight table, the
 allocator (every granule becomes free), the quadrants' queues, buffers and
@@ -223,7 +226,9 @@ COMMIT
 
 An MMA is done in a quadrant when all its write-back beats (or its early
 ``last``) have been accepted there and every column of its range has been
-walked by the quadrant's read sequencer. A LOAD is done in a quadrant when
+walked by the quadrant's read sequencer. With the late change (*TMEM
+specification*, Late change, designed in), the walk is no longer waited
+for, and the done follows the write-back alone. A LOAD is done in a quadrant when
 all its columns have been read there.
 
 Barrier port

@@ -138,11 +138,12 @@ only after the arrivals of all its earlier COMMITs. This is the dependency
 behind design review R4. An ALLOC that still waits for granules that no FREE
 returns is allowed at the end.
 
-The model is run in four settings. All use a table of three entries, MMA and
+The model is run in five settings. All use a table of three entries, MMA and
 load queues of two, two write-back entries, an answer queue of two, an
 allocator of two granules and a request FIFO of one entry. A write-back column
-is one message, except in ``messages-bypass``, which sends it as two beats and
-has the late change (see Late change).
+is one message, except in ``messages-bypass``, which sends it as two beats.
+``messages-bypass`` and ``messages-eco`` have the late change (see Late
+change).
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +182,13 @@ has the late change (see Late change).
      - 4
      - 2
      - one per run, also inside a column
+     - no
+   * - ``messages-eco``
+     - 2
+     - 2
+     - 3
+     - 2
+     - no
      - no
 
 The quadrants form a scalarset, so rumur merges states that differ only by
@@ -253,7 +261,7 @@ late change depends on their exact cycles:
   load's last column it moves to the next queued load at once, and the done
   report follows on its own.
 - The walk keeps the registered hit and index of the late change, picked at
-  every edge from the jump, step or hold candidate. In the design run they
+  every edge from the jump, step or hold candidate. Without the change they
   only serve the timing check.
 
 The timing check is an invariant. A loaded sequencer with a free load entry
@@ -339,7 +347,8 @@ to 5 change or add to it, and the others make precise what it leaves open.
    accepted (or its early ``last``) and the read sequencer has passed every
    column that the write-back delivered. Until then the MMA's buffered
    columns may have no pending bit. Arrivals and LOAD releases can come later
-   than before, and nothing changes in the order seen at the ports.
+   than before, and nothing changes in the order seen at the ports. The late
+   change drops the wait for the read sequencer (see Late change).
 2. After an early ``last`` the read sequencer still sets the pending bit of
    each column up to the one that carried ``last``, and of none after it.
 3. An early ``last`` clears only the pending bits that the read sequencer has
@@ -358,7 +367,9 @@ to 5 change or add to it, and the others make precise what it leaves open.
    This is an interface rule.
 6. An MMA queue entry and its credit are released when the read sequencer has
    passed it, its done has been reported and none of its columns is left in
-   the write-back buffer, so a buffered column always finds its entry.
+   the write-back buffer, so a buffered column always finds its entry. With
+   the late change the entry is released once done and passed, and the
+   write-back entries keep their own passed flags.
 7. The read sequencer walks a non-accumulating MMA at one column a cycle
    without a bank slot, setting pending bits as for a read.
 8. The pending bit is set at the read's slot grant and cleared at the write's
@@ -483,8 +494,8 @@ last buffered column becomes writable in the cycle after done is decided, and
 the slot arbiter writes it before a LOAD decoded after that done can reach
 the banks. The message model, in which any step can be late, fails in all
 three cases. We keep the three rules because the margin is small (zero
-cycles in the worst case of *TMEM specification*, Reachability at the frozen
-latencies).
+cycles in the worst case of *TMEM specification*, Reachability in the
+frozen design).
 
 Broken variants
 ---------------
@@ -632,54 +643,85 @@ are listed under Late change.
 Late change
 -----------
 
-The late change serves a held load from the write-back entry that holds its
-column complete and passed (*TMEM specification*, Late change, designed in).
-Both models have it behind the constant ``BYPASS``, which is off in every
-run above.
+With the late change, a register load of a column whose write-back waits
+complete in the buffer is served from that entry (*TMEM specification*, Late
+change, designed in). Both models have it behind the constant ``BYPASS``. With
+``BYPASS`` off they model the frozen design, as in every run above. With it
+on they follow the change as it goes into the quadrant:
+
+- An MMA is done when its write-back is complete, which means all its beats
+  or its early ``last`` have been accepted. The done no longer waits for the
+  read walk, and done reports keep broadcast order.
+- The MMA's queue entry and its credit are freed once the MMA is both done
+  and walked, because the walk still reads the entry. The entry no longer
+  waits for its buffered columns, since the write-back entries keep their
+  passed flags.
+- A load copies its column from any full write-back entry, passed by the
+  walk or not, whether the column's pending bit is set or not. Where both
+  entries hold the column, the one off the write pointer holds the later
+  write-back and is taken. A copying load takes no bank slot, and a load
+  whose column waits in a full entry never reads the banks.
+- An idle sequencer that takes a load straight from the broadcast has no
+  registered hit yet. If a full entry holds the broadcast column, the load
+  is held for that cycle and copied from the next.
+
+Decisions 1 and 6 therefore hold only for the frozen design. With the done
+at write-back complete, a LOAD held behind an MMA is released while that
+MMA's columns can still wait in the buffer, not yet passed by the walk and
+without pending bits. Only the copy then keeps the load off the old value in
+the banks, which is why the copy asks for neither a pending bit nor a passed
+entry.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-With ``BYPASS`` set, a loaded sequencer copies in exactly the cycle in which
-the timing check would fail: its column pending, a free load entry, the hit
-register set and the entry that it names still full. The copy steps the walk
-as a grant does and takes no slot. It reads the entry's lanes in the next
-cycle, so a beat that has landed in the entry by then is seen, and the column
-reaches the load entry at the edge of a bank read granted in the same cycle.
-A copied column carries the column of its lanes as well as their version,
-and the register-file check compares both.
+A loaded sequencer copies when its hit register is set, the entry that the
+register names is still full and a load entry is free. The hit register and
+its index are picked at every edge from the jump, step or hold candidate,
+against the entries and the write pointer of that cycle. The copy steps the
+walk as a grant does. It reads the entry's lanes in the next cycle, so a
+beat that has landed in the entry by then is seen, and the column reaches
+the load entry at the edge of a bank read granted in the same cycle. A
+copied column carries the column of its lanes as well as their version, and
+the register-file check compares both. An MMA entry retires in the cycle
+after it is done and walked, from registered state, as the RTL's retire
+pointer does, and its credit follows the same path as a done.
 
-The timing check holds at the frozen latencies (``pipeline`` above), so
-there the copy never fires. In ``pipeline-withheld`` the environment may
-refuse the write slot in one window per run, as the bench's force on
-``write_request`` does. The window opens in a cycle in which an entry asks
-for the slot and lasts as long as the environment chooses, which covers
-every fixed window of the forced cases. The admission counts every full
-entry as occupied, so a refused entry takes no beat, as under the force.
-The run draws from menu entries 1 to 6, without an early ``last``, to stay
-near a minute.
+``pipeline-eco`` is ``pipeline`` with the change, at the frozen latencies,
+with the whole menu and one early ``last`` a run. It contains the case that
+needs the new done rule, in which the tensor cores hold off ``tc_rd`` while
+a later MMA's write-back completes (see Counterexamples).
+
+In ``pipeline-withheld`` the environment may also refuse the write slot in
+one window per run, as the bench's force on ``write_request`` does. The
+window opens in a cycle in which an entry asks for the slot and lasts as
+long as the environment chooses, which covers every fixed window of the
+forced cases. The admission counts every full entry as occupied, so a
+refused entry takes no beat. The run draws from menu entries 1 to 7 without
+an early ``last``, and entry 7 becomes an MMA of column 1 alone, without
+accumulate (``SHORT_MMA``). Every other MMA of the menu starts at column 0
+and has an even number of columns, so without it the two entries never hold
+the same column.
 
 Message model
 ~~~~~~~~~~~~~
 
-``messages-bypass`` sends a write-back column as two beats. The lanes of an
-entry change with every beat that lands, and its tag (MMA and column) is
-written with the last beat and kept after the bank write. An early ``last``
-inside a column drops that column, leaves its lanes in the entry under the
-old tag, and closes the MMA after the columns before it. A load whose column is pending copies
-an entry that is full, passed by the read walk and tagged with that column.
-If both entries match, the copy takes entry 1, as the RTL does. Lanes that
-hold part of a column are a wrong version.
-
-We made the copy an error in a scratch run of this setting to see that it
-fires. The first copy that the search meets comes after an MMA closed by a
-``last`` inside its first column.
+``messages-bypass`` sends a write-back column as two beats, in one quadrant.
+The lanes of an entry change with every beat that lands, and its tag (MMA
+and column) is written with the last beat and kept after the bank write. An
+early ``last`` inside a column drops that column, leaves its lanes in the
+entry under the old tag, and closes the MMA after the columns before it. A
+load copies the latest full entry tagged with its column, and reads the
+banks only when no full entry holds it. Lanes that hold part of a column
+are a wrong version. ``messages-eco`` runs the change in the two-quadrant
+setting of ``messages``, with one beat a column.
 
 Runs
 ~~~~
 
 The design runs used two threads and each broken variant one, for which the
-states are those explored up to the error.
+states are those explored up to the error. The command was ``make
+MODEL_DIR=build/model-h2 model`` on a machine shared with other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -690,120 +732,217 @@ states are those explored up to the error.
      - states
      - seconds
      - result
-   * - ``pipeline-withheld``
-     - copy, one window of refused write slots
-     - 1,023,185
-     - 54
+   * - ``messages-eco``
+     - two quadrants, the change
+     - 8,861,108
+     - 193
      - no error
-   * - ``pipeline-withheld-unqualified``
-     - the copy does not check that the entry is still full
-     - 1,023,185
-     - 50
-     - no error
-   * - ``pipeline-withheld-frozen``
-     - the window without the copy
-     - 103,346
-     - 8
-     - invariant "no load held with its column complete in an entry"
-       failed
-   * - ``pipeline-bypass-write-pointer``
-     - copy of the entry at the write pointer
-     - 206,885
-     - 17
-     - load returned the wrong version
-   * - ``pipeline-bypass-candidate``
-     - the hit register takes ``load_position`` instead of the candidate
-     - 207,487
-     - 17
-     - load returned the wrong version
-   * - ``pipeline-bypass-candidate-step``
-     - the hit register takes the column presented now, at a loaded
-       sequencer only
-     - 945,292
-     - 92
-     - load returned the wrong version
    * - ``messages-bypass``
-     - copy, two beats a column
-     - 2,728,817
-     - 33
+     - one quadrant, two beats a column, the change
+     - 3,031,529
+     - 34
      - no error
    * - ``messages-bypass-incomplete``
      - the match takes the tag alone
-     - 2,159,068
-     - 48
+     - 1,142,950
+     - 22
+     - load returned the wrong version
+   * - ``messages-bypass-passed-only``
+     - copy only from an entry passed by the walk
+     - 38,344
+     - 0
+     - load returned the wrong version
+   * - ``messages-bypass-older-entry``
+     - of two matching entries the older is copied
+     - 828,874
+     - 19
+     - load returned the wrong version
+   * - ``pipeline-eco``
+     - the change at the frozen latencies
+     - 1,980,669
+     - 131
+     - no error
+   * - ``pipeline-eco-passed-only``
+     - copy only from an entry passed by the walk, menu entries 1 to 6
+     - 679,829
+     - 68
+     - load returned the wrong version
+   * - ``pipeline-eco-pending-only``
+     - copy only while the column is pending, menu entries 1 to 6
+     - 708,322
+     - 69
+     - load returned the wrong version
+   * - ``pipeline-eco-no-idle-hold``
+     - no hold at an idle sequencer, menu entries 1 to 6
+     - 679,845
+     - 65
+     - load returned the wrong version
+   * - ``pipeline-eco-credit-at-done``
+     - credit returned at done instead of at retirement
+     - 464,987
+     - 59
+     - MMA queue overflow
+   * - ``pipeline-withheld``
+     - the change, one window of refused write slots
+     - 1,313,254
+     - 77
+     - no error
+   * - ``pipeline-withheld-unqualified``
+     - the copy does not check that the entry is still full
+     - 1,313,293
+     - 75
+     - no error
+   * - ``pipeline-withheld-frozen``
+     - the window without the change
+     - 82,389
+     - 9
+     - invariant "no load held with its column complete in an entry" failed
+   * - ``pipeline-withheld-older-entry``
+     - of two matching entries the one at the write pointer
+     - 351,621
+     - 39
+     - load returned the wrong version
+   * - ``pipeline-bypass-write-pointer``
+     - copy of the entry at the write pointer
+     - 311,185
+     - 37
+     - load returned the wrong version
+   * - ``pipeline-bypass-candidate``
+     - the hit register takes ``load_position`` instead of the candidate
+     - 149,814
+     - 16
+     - load returned the wrong version
+   * - ``pipeline-bypass-candidate-step``
+     - the hit register takes the column presented now, at a loaded sequencer
+       only
+     - 350,798
+     - 41
      - load returned the wrong version
 
-``pipeline-withheld-unqualified`` reaches exactly the states of
-``pipeline-withheld``. The entry that a copy names is never written in the
-cycle before it, because the pending bit of its column would then be clear.
-``pipeline-withheld-frozen`` shows that the window makes the case reachable.
-A match that drops only the full flag is the design itself, because the
-passed flag is set only on a full entry, so the message model's variant
-drops both.
+Every broken variant failed with the error of its row, and every design run
+passed. Three ``pipeline-eco`` variants draw from menu entries 1 to 6, which
+hold their failing case. With the whole menu each took about 240 s, too near
+the time limit.
+
+We made the copy an error in scratch runs of ``pipeline-eco`` and
+``messages-eco`` to see that it fires. In ``pipeline-eco`` the first copy
+that the search meets is in cycle 30 of the sequence under Counterexamples,
+Load released before the walk, while ``tc_rd_ready`` is still low.
+
+``pipeline-withheld-unqualified`` reaches 39 states more than
+``pipeline-withheld``, so without the check in the copy cycle a load does
+copy from an entry that was written in the cycle before. The run finds no
+wrong data, because the model admits no beat into that entry before the copy
+reads it. The RTL's admission counts a full entry whose write is requested
+as free and can take beats sooner, so the check stays in the RTL.
+``pipeline-withheld-frozen`` shows that the window makes the case reachable
+without the change.
+
+No variant shows that a copying load must take no bank slot. A copy that
+also took a slot would only waste the slot, which the models cannot see.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
 In the pipeline traces, cycle 0 is the first descriptor at the pins and the
-cycles are the model's, as under Findings. Each trace is a forced bench case
-in *TMEM specification*, Verification of the change.
+cycles are the model's, as under Findings. Each trace is to be a bench case
+of the change (*TMEM specification*, Verification of the change).
 
-Late load (``pipeline-withheld-frozen``):
+Load released before the walk (``pipeline-eco-passed-only``,
+``pipeline-eco-pending-only`` and ``pipeline-eco-no-idle-hold``):
+
+1. MMA, column 0, count 3, accumulate, in cycle 0. The tensor cores take the
+   four read beats of column 0 in cycles 6 to 9 and then hold
+   ``tc_rd_ready`` low. They write back column 0 in cycles 10 to 13 with
+   ``last`` on beat 3.
+2. MMA, column 0, count 1, no accumulate, at the pins in cycle 13. The
+   tensor cores write back both columns in cycles 15 to 22.
+3. LOAD, column 1, count 0, at the pins in cycle 26.
+
+This is the sequence of Findings, Done before the buffered columns are
+pending. The second MMA's last column lands in cycle 24, where its done is
+decided, while the walk waits inside the first MMA and column 1 is not
+pending. The LOAD is not held and reaches the idle sequencer in cycle 29. The
+design holds it there for a cycle and copies column 1 from entry 0. Each
+variant sends it to the banks instead, and its first beat returns the value
+from before the second MMA in cycle 32 (33 in ``pipeline-eco-pending-only``,
+which keeps the hold).
+
+Credit at done (``pipeline-eco-credit-at-done``): the first MMA of the
+sequence above, closed by the same early ``last``, is done in cycle 15 while
+the walk is still inside it. Its credit comes back at once, and two MMAs on
+column 0 (count 1, accumulate) at the pins in cycles 16 and 17 are both
+issued. The second reaches the quadrant in cycle 19 while the first MMA
+still holds its entry.
+
+Older entry (``pipeline-withheld-older-entry``):
+
+1. MMA, column 1, count 0, no accumulate, in cycle 0, and the same again in
+   cycle 4. The tensor cores send both columns back to back from cycle 2.
+2. The first column lands in entry 0 in cycle 7, and the window refuses its
+   write from cycle 9. The second lands in entry 1 in cycle 11, where its
+   done is decided.
+3. LOAD, column 1, count 0, at the pins in cycle 13.
+
+In cycle 16 the LOAD is held at the idle sequencer, both entries hold column
+1, and the window ends with the write of entry 0. The broken hit names entry
+0, so in cycle 17 there is no copy and the load reads the banks, where it
+finds the first MMA's column while the second waits in entry 1.
+``messages-bypass-older-entry`` fails the same way with two MMAs and no
+window, the copy taking the first MMA's entry.
+
+Hit off the write pointer (``pipeline-bypass-write-pointer``):
 
 1. MMA, column 0, count 1, no accumulate, in cycle 0. The tensor cores send
    both columns back to back from cycle 2.
-2. Column 0 is written in cycle 9. The MMA's done is decided in cycle 11 and
-   the write of column 1 is refused from cycle 13.
-3. LOAD, column 1, count 0, at the pins in cycle 13. It is not held.
+2. Column 0 lands in entry 0 in cycle 7, and the window refuses its write
+   from cycle 9. Column 1 lands in entry 1 in cycle 11, where the MMA's done
+   is decided.
+3. LOAD, column 1, count 0, at the pins in cycle 13.
 
-The LOAD reaches the idle sequencer in cycle 16 and waits on the pending
-bit. In cycle 17 it is loaded, with column 1 complete and passed in entry 1
-since cycle 12. The frozen design holds it there until the window ends.
+The LOAD is held at the idle sequencer in cycle 16 and copied in cycle 17
+from entry 0, at the write pointer, which returns column 0's lanes. Both
+columns carry the same MMA's version, so only the column check sees it.
 
-Hit off the write pointer (``pipeline-bypass-write-pointer``): the same
-sequence, with the window opened at column 0's first request in cycle 9.
-Column 0 waits in entry 0, at the write pointer, and column 1 in entry 1.
-The LOAD of column 1 is copied in cycle 17 from entry 0, and returns column
-0's lanes. Both columns carry the same MMA's version, so only the column
-check sees it.
+Idle sequencer (``pipeline-bypass-candidate``): the same MMA without a
+window, and a LOAD of columns 2 and 3 at the pins in cycle 5. The LOAD
+reaches the idle sequencer in cycle 8, and column 2 goes to the banks. The
+broken hit register takes ``load_position``, which an idle sequencer leaves
+at column 0, and entry 0 holds column 0 complete. Column 3 is copied in
+cycle 9 and returns column 0's lanes. In the RTL ``load_position`` follows
+the broadcast input register, which here last held the MMA's column 0.
 
-Idle sequencer (``pipeline-bypass-candidate``): the same sequence and
-window. In cycle 16 the LOAD is at the idle sequencer and the hit register
-takes ``load_position``, which still shows column 0. The model leaves it at
-column 0 when the sequencer goes idle. In the RTL it follows the broadcast
-input register, which here last held the MMA's column 0. The copy in cycle
-17 returns column 0.
+Two loads in a row (``pipeline-bypass-candidate-step``):
 
-Two copies in one load (``pipeline-bypass-candidate-step``):
+1. MMA, column 1, count 0, no accumulate, in cycle 0, written back from
+   cycle 2. Column 1 lands in entry 0 in cycle 7, and the window refuses its
+   write from cycle 9.
+2. LOAD, column 1, count 0, at the pins in cycle 9, and LOAD, columns 2
+   and 3, in cycle 10.
 
-1. MMA, column 0, count 3, accumulate, in cycle 0. The tensor cores take the
-   reads as they come and write back at full rate from cycle 10.
-2. Columns 0 and 1 are written in cycles 17 and 21. The window opens at
-   column 2's first request in cycle 26, so columns 2 and 3 wait in entries
-   0 and 1. The done is decided in cycle 28.
-3. LOAD, column 2, count 1, at the pins in cycle 30.
-
-Column 2 is copied in cycle 34 and column 3 in cycle 35. For column 3 the
-broken hit names column 2's entry, which is still full in cycle 35, so
-column 3 returns column 2's lanes.
+The first LOAD is copied in cycle 13. The broken hit register then takes
+the column presented in that cycle (1) instead of the next LOAD's first
+column (2), so column 2 is copied from entry 0 in cycle 14 and returns
+column 1's lanes.
 
 Stale tag (``messages-bypass-incomplete``), in one quadrant:
 
-1. MMA, columns 0 and 1, no accumulate. Both columns are written, through
-   entries 0 and 1.
-2. MMA, column 1, no accumulate. Its column lands in entry 0, is passed and
-   waits, and its done is reported.
-3. LOAD, column 1, not held, with column 1 still pending.
+1. MMA, columns 0 and 1, no accumulate.
+2. MMA, column 1, no accumulate.
+3. LOAD, column 0, count 0.
 
-Entry 1 still carries tag 1 with the first MMA's lanes. On the tag alone
-both entries match, the copy takes entry 1 and returns the first MMA's
-version. The bench's stale-tag case, with beats of a dropped column under the
-old tag, fails the same match, but its trace is longer.
+Column 0 is written through its entry, which keeps tag 0. Column 1 fills the
+other entry, the first MMA is done and the LOAD is not held. The first beat
+of the second MMA's column lands in the written entry under the old tag.
+On the tag alone the load matches that entry and copies half a column.
+Copying only from passed entries (``messages-bypass-passed-only``) fails on
+an MMA of column 0 without accumulate and a LOAD of column 0. The done comes
+before the walk, the entry is not passed, and the load reads the banks.
 
 Results
 -------
 
-Runs of the design, with two threads each:
+Runs of the frozen design, with two threads each:
 
 .. list-table::
    :header-rows: 1
@@ -814,22 +953,22 @@ Runs of the design, with two threads each:
      - result
    * - ``messages``
      - 6,950,375
-     - 132
+     - 155
      - no error
    * - ``messages-columns``
      - 11,653,112
-     - 145
+     - 157
      - no error
    * - ``messages-allocator``
      - 2,011,258
-     - 19
+     - 18
      - no error
    * - ``pipeline``
      - 2,045,262
-     - 118
+     - 146
      - no error
 
-The runs of the late change are listed under Late change. All 47 broken
-variants failed with the expected error. A full ``make model`` took 34
+The runs of the late change are listed under Late change. All 54 broken
+variants failed with the expected error. A full ``make model`` took 44
 minutes with two threads on a machine shared with other jobs. The slowest
-single run was ``pipeline-done-at-acceptance``, 218 s on one thread.
+single run was ``pipeline-done-at-acceptance``, 239 s on one thread.

@@ -822,52 +822,74 @@ Function
 ~~~~~~~~
 
 A load of column c is served from write-back entry i when, in the cycle in
-which the register-load sequencer presents c, the exact pending bit of c is
-set and entry i holds c with all four beats and has been passed by the read
-walk. Each slice then copies its 128 bits of entry i into the register-load
-entry that a bank read of c would have filled, at the edge at which the bank
-read would have landed. The bank stores ``write_buffer[write_entry]``
-unchanged, so the copy is bit for bit the word that the entry's write will
-store. The column leaves on ``rf_ld`` in its place in the load's column
-order, with the same tag, ``last`` and data as a bank read after the write.
+which the register-load sequencer presents c, entry i holds c with all four
+beats, whether the read walk has passed the entry or not. Where both entries
+hold c, the entry that is not at ``write_entry`` is taken, because it holds
+the later write-back. Each slice then copies its 128 bits of entry i into
+the register-load entry that a bank read of c would have filled, at the edge
+at which the bank read would have landed. The bank stores
+``write_buffer[write_entry]`` unchanged, so the copy is bit for bit the word
+that the entry's write will store. The column leaves on ``rf_ld`` in its
+place in the load's column order, with the same tag, ``last`` and data as a
+bank read after the write.
 
-The copy replaces a wait and nothing else. A load whose pending bit is clear
-reads the bank as before. The entry is still written to the banks in its
-turn, and that write still clears the pending bit. A copy counts as the
-load's read of that column, so a copy of the last column finishes the load,
-reports its done and returns its credit as a bank read does. No port,
-credit, ordering rule or interface outcome changes. Only timing changes.
-The load's beats, its done and its credit come earlier, and so does any
-MMA that stalled at issue behind that load, with its ``tc_cmd`` and
-``tc_rd`` beats.
+A load reaches the quadrant only after the done of every earlier MMA that
+overlaps it, so the change also moves the done. An MMA is done in a
+quadrant when its write-back is complete there, that is, when all its
+beats or its early ``last`` have been accepted. The frozen design also
+waited for the read walk to pass the MMA's range, and the walk of a later
+MMA waits for ``tc_rd`` beats of earlier ones to be taken. The walk still
+marks each column pending, and a write-back column is still written to the
+banks only after the walk has passed it, so a column that the walk has not
+reached waits complete in its entry, and a load released by the done finds
+it there. With the frozen done, no load at the block's pins ever met its
+column in an entry (Reachability in the frozen design).
+
+The MMA queue entry is freed, and its credit returned on ``credit_mma``,
+when the MMA is both done and walked, since the walk still reads the
+entry's range and early-``last`` state. Done reports stay in broadcast
+order.
+
+The copy replaces a wait and nothing else. A load whose column is in no
+complete entry reads the bank as before, once its pending bit is clear. The
+entry is still written to the banks in its turn, and that write still
+clears the pending bit. A copy counts as the load's read of that column, so
+a copy of the last column finishes the load, reports its done and returns
+its credit as a bank read does. No port, credit count or ordering outcome of
+*TMEM interface* changes. Only timing changes. An MMA's done comes as soon
+as its write-back is complete, and with it any COMMIT arrival that waits for
+it, which can now come before the tensor cores have taken all the MMA's
+``tc_rd`` beats. A load's beats, its done and its credit come earlier, and
+so does any MMA that stalled at issue behind that load, with its ``tc_cmd``
+and ``tc_rd`` beats.
 
 A load is not served from the buffer in these cases:
 
-- The column's beats are still arriving. No entry holds it complete, and the
-  load waits for the bank write as before.
-- The entry is complete but not passed, because the read walk of its MMA
-  waits for an earlier MMA's write of the same column. The load waits for
-  the bank writes as before.
 - The column was dropped by an early ``last`` inside it. Its beats never
-  complete an entry, so they are never copied, and the load is handled as
-  in the frozen design.
-- The entry was written to the banks in the cycle before. Its pending bit is
-  then clear in the lookahead, and the load asks for a bank slot in the
-  cycle in which it would have copied.
-- The load is in its first cycle at an idle sequencer, where only the
-  granule bit is known. It is checked exactly in the next cycle, as in the
-  frozen design, and is served from then on.
-- The entry became complete or passed in the cycle before. The hit register
-  sees it one cycle late, and the copy comes in the next cycle.
+  complete an entry, so they are never copied, and the load reads the bank.
+- The entry was written to the banks in the cycle before. The hit register
+  still names it, but the copy finds the entry empty in its own cycle, and
+  the load asks for a bank slot instead, which reads the written column.
+- The load is in its first cycle at an idle sequencer, taken straight from
+  the broadcast register, where no registered hit exists. If a complete
+  entry holds the broadcast column, the load is held for that cycle, and it
+  is copied from the next.
 - No register-load entry is free. The load waits for one, as a bank read
   does.
 
-Reachability at the frozen latencies
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+No entry becomes complete with column c while a load of c is presented. The
+load is released only after the done of every earlier MMA on c, whose
+write-back is then complete, and a later MMA on c stalls at issue until the
+load is done.
 
-A load can meet its column complete in a write-back entry only if it reaches
-the quadrant before that entry's bank write. A LOAD that overlaps an
-in-flight MMA is held in the table until the MMA is done, and a later
+Reachability in the frozen design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the frozen design an MMA is done only when its write-back is complete
+and the read walk has passed its whole range. A load can meet its column
+complete in a write-back entry only if it reaches the quadrant before that
+entry's bank write. A LOAD that overlaps an in-flight MMA is held in the
+table until the MMA is done, and a later
 overlapping MMA stalls behind an earlier LOAD, so every load of c comes
 after the done of the MMA whose write of c it waits for. We worked the race
 through the RTL. Cycle d is the cycle in which ``done_fire`` of the MMA
@@ -920,12 +942,16 @@ which leave the register-load entry that the next load fills busy until
 edge d+6 at least, so an idle sequencer cannot ask for a slot in d+5
 whatever the granule bit shows.
 
-No load meets its column complete in a write-back entry at the frozen
-latencies. The first load that the lookahead presents after a done comes in
-cycle d+6, and the last write of that MMA's columns reaches the lookahead as
-a forwarded clear in d+5 at the latest. The margin is zero cycles. One more
-cycle of arbitration on the write, or one less on the way from the done to
-the quadrant, would make the case reachable.
+No load presented in the quadrant meets its column complete in a
+write-back entry in the frozen design. The first load that the lookahead
+presents after a done comes in cycle d+6, and the last write of that MMA's
+columns reaches the lookahead as a forwarded clear in d+5 at the latest.
+The margin is zero cycles. The wait moves into the table instead. While the
+read walk waits for ``tc_rd`` beats of an earlier MMA, a later MMA's column
+can sit complete but not passed in an entry for as long as the tensor cores
+hold ``tc_rd_ready`` low, and a LOAD of that column stays held in the table
+for as long, because the done waits for the same walk. The change removes
+the walk from the done for this reason.
 
 The monitor of our late-change check (see Verification of the change) counts
 this on the frozen RTL in every run of the bench at ``+period_ns=1``. A held
@@ -995,20 +1021,17 @@ granule was busy (``exact_wait_cycles`` is 0 in every run), and no write of
 a done MMA's column was granted later than three cycles after the done,
 against the bound of five.
 
-Three checks settle reachability for the change:
+Three checks settle reachability:
 
-- The pipeline model reports a load held on a pending bit while its column
-  is complete and passed in an entry as an error. The design run at the
-  stated latencies must stay clean. A variant whose environment may refuse
-  the write slot reaches the case and runs with the copy (see Verification
-  of the change).
-- The monitor runs over all twelve runs on the frozen RTL and on the
-  patched copy. A run without a force fails if a load waits a cycle with
-  its column complete in an entry, or if a single load is served from an
-  entry.
-- Directed cases make the case arise by withholding a write-back entry's
-  bank write, and show the hold on the frozen RTL and the copy on the
-  patched one.
+- The ordering models run the frozen rules and the change's rules, with
+  tensor cores that may hold off reads (*Ordering models*).
+- The monitor runs over all twelve runs on the frozen RTL, where a run
+  without a force fails if a load waits a cycle with its column complete in
+  an entry, or if a single load is served from an entry. On the patched
+  copy the pin-level cases make copies (Verification of the change).
+- Directed cases make the case arise inside the quadrant by withholding a
+  write-back entry's bank write, and show the hold on the frozen RTL and
+  the copy on the patched one.
 
 Withheld write
 ~~~~~~~~~~~~~~
@@ -1096,10 +1119,8 @@ has its column tag (``entry_column``, seen at the quadrant as
 ``entry_full``, set at that same edge, which is the complete bit. A column
 dropped inside itself by an early ``last`` never sets ``entry_full``, and the
 tag of an entry that is refilled stays on its old column until the new
-beat 3. ``entry_passed`` is set only on a full entry and is cleared with
-``entry_full`` at the write grant, so it alone marks an entry that is
-complete and passed. The match takes it together with the tag, never the
-tag alone.
+beat 3. ``entry_full`` is cleared at the edge after the entry's write grant.
+The match takes it together with the tag, never the tag alone.
 
 The register-load lookahead gains a hit register beside the pending-bit
 register ``walk_pending[1]``. In every cycle the three candidates of
@@ -1107,30 +1128,60 @@ register ``walk_pending[1]``. In every cycle the three candidates of
 ``load_column + 1`` and ``load_next_first``. At an idle sequencer
 ``load_column`` is the broadcast column, not ``load_position``, which still
 holds an older column there. For candidate k and entry i the match is
-``entry_passed[i] & (check_column[i] == candidate k)``. The hit is either
-match, and the index is the match of entry 1. The walk's jump, step or hold
-picks one candidate at the edge, as for the pending bit. The index names
-the matching entry, not the entry at ``write_entry``. The slice's existing
-128-bit select follows ``write_entry`` for the bank write, so it cannot
-serve the copy, and a load of column 5 while entry ``write_entry`` holds
-column 4 would otherwise take column 4's lanes. Both entries cannot match
-one column. The walk of the later MMA on that column cannot pass it until
-the earlier entry's write clears its pending bit, and that write also
-clears ``entry_passed``.
+``entry_full[i] & (check_column[i] == candidate k)``. The hit is either
+match. The index is the match of entry 1, or, when both entries match, the
+entry that is not at ``write_entry``. Both can hold one column when two
+MMAs on it have their write-back complete before the walk reaches the
+first, and the entry not at ``write_entry`` is then the later one, because
+entries are written in the order in which they were filled. The walk's
+jump, step or hold picks one candidate at the edge, as for the pending bit.
+The index names the matching entry, not the entry at ``write_entry``. The
+slice's existing 128-bit select follows ``write_entry`` for the bank write,
+so it cannot serve the copy, and a load of column 5 while entry
+``write_entry`` holds column 4 would otherwise take column 4's lanes.
 
 The copy is decided in the cycle in which the column is presented, from
-registers only. It needs the sequencer loaded, the pending bit and the hit
-set, a free register-load entry, and the entry named by the index still
-passed. That last term is the qualification in the copy's own cycle. An
-entry written in the cycle before has lost ``entry_passed``, and its clear
-has reached ``walk_pending[1]`` at the same edge, so the load asks for a
-bank slot instead. Either term alone stops that copy. We keep both, because
-the pending bit stops it only as long as the entry's write is the one that
-clears the bit. An entry granted in the copy cycle t is still copied. Its
-next beat lands at edge t+2 at the earliest (Withheld write), and
-``load_word`` takes the copy at that edge from the lanes of cycle t+1. A
-copy takes no bank slot. It needs the pending bit and a slot request needs
-it clear, so the two do not meet in one cycle.
+registers only. It needs the sequencer loaded, the hit set, a free
+register-load entry, and the entry named by the index still full. That last
+term is the qualification in the copy's own cycle. An entry written in the
+cycle before has lost ``entry_full``, so the load asks for a bank slot
+instead, and the write's clear has reached ``walk_pending[1]`` at the same
+edge, so the slot reads the written column. An entry granted in the copy
+cycle t is still copied. Its next beat lands at edge t+2 at the earliest
+(Withheld write), and ``load_word`` takes the copy at that edge from the
+lanes of cycle t+1. A copy takes no bank slot. A column copied from an
+entry that the walk has not passed is not pending, so the load's slot
+request is masked with ``load_copy``.
+
+An idle sequencer takes a broadcast load in the cycle in which it arrives
+and asks for a slot on the granule bit alone. A column complete in an entry
+that the walk has not passed is not pending, so the broadcast column is
+also compared with both complete entries (``bcast_hit``). A match holds the
+load for that cycle, as a busy granule does, and the hit register then has
+the column for the next.
+
+The done of the MMA queue drops ``entry_walked`` and waits for
+``entry_written`` alone. An early ``last`` still makes the MMA's pending
+bits past its close be cleared before its done, one per cycle. The close
+(``entry_closed``, ``entry_flush_from``) is registered at the edge at which
+the write-back finishes, and both the walk and the flush read it from the
+next cycle. From then on the walk sets no bit at or past the close. The
+flush clears the bits from the close up to the last column that the walk
+had passed, which ``entry_set_end`` holds. A walk that had not reached the
+MMA has set none of its bits, so nothing is flushed, and one that had
+passed it leaves the whole rest of the range to the flush, as in the
+frozen design. A bit that the walk sets before the close is counted in
+``entry_set_end`` at the same edge, so the flush never misses one, and it
+never clears a bit that another MMA set.
+
+A retire pointer follows the done
+pointer and passes an entry once it is done and ``entry_walked`` is set,
+in the cycle of the done itself when the walk has already passed it, so
+that the credit keeps the frozen design's cycle in that case.
+``credit_mma`` is sent from the retire pointer's step instead of the done,
+so the issue partition cannot reuse a queue entry that the walk still
+reads. The write-back checks (``check_passed``, ``check_owned``) read the
+entry of the MMA that they name, which stays in place until it retires.
 
 .. list-table:: Registers and signals that the change adds or reads
    :header-rows: 1
@@ -1140,16 +1191,19 @@ it clear, so the two do not meet in one cycle.
      - where
      - bits
      - value
-   * - ``entry_passed``
+   * - ``entry_full``
      - ``u_writeback``, new output port
      - 2
-     - existing register, set on a full entry at the edge after
-       ``check_passed``, cleared with ``entry_full`` at the edge after the
-       entry's write grant
+     - existing register, set at the edge after an entry's beat 3 is
+       accepted, cleared at the edge after the entry's write grant
    * - ``check_column``
      - ``u_writeback``
      - 2 x 8
      - existing ``entry_column``, written with ``entry_full``
+   * - ``write_entry``
+     - ``u_writeback``
+     - 1
+     - existing register and port, the older entry when both are full
    * - ``load_loaded``
      - ``u_load_queue``, new output port
      - 1
@@ -1166,8 +1220,17 @@ it clear, so the two do not meet in one cycle.
    * - ``load_copy``
      - ``u_bypass``, new
      - 1
-     - ``load_loaded & load_pending & load_hit
-       & entry_passed[load_hit_entry] & load_entry_free``, in cycle t
+     - ``load_loaded & load_hit & entry_full[load_hit_entry]
+       & load_entry_free``, in cycle t
+   * - ``bcast_hit``
+     - ``u_bypass``, new
+     - 1
+     - a complete entry holds ``bcast_col_q``. ORed with ``bcast_pending``
+       into the ``bcast_pending`` port of ``u_load_queue`` only.
+   * - ``request[SLOT_LOAD]``
+     - ``tmem_quadrant``
+     - 1
+     - the load queue's ``load_request`` masked with ``load_copy``
    * - ``load_advance``
      - ``tmem_quadrant``, new
      - 1
@@ -1175,6 +1238,15 @@ it clear, so the two do not meet in one cycle.
        port of ``u_load_queue``, the ``load_step`` port of ``u_pending``
        and the ``read_grant`` port of ``u_load_stream``. The bank enable and
        address keep ``grant[SLOT_LOAD]``.
+   * - ``retire_pointer``
+     - ``u_mma_queue``, new
+     - 3
+     - register, steps when ``retire_fire`` is set
+   * - ``retire_fire``
+     - ``u_mma_queue``, new output port
+     - 1
+     - ``entry_walked[retire_index] & (retire_pointer != done_pointer
+       | done_fire)``, registered into ``credit_mma``
    * - ``copy_valid``, ``copy_entry``
      - each slice, new input ports
      - 1, 1
@@ -1191,9 +1263,11 @@ it clear, so the two do not meet in one cycle.
        ``bank_read_data``, at the D pins of both ``load_word`` registers
 
 ``u_bypass`` is a new module, ``tmem_quadrant_bypass``, placed in the
-control strip beside the pending bits. The new registers need no reset.
-``load_copy`` is low while ``load_loaded`` is reset, and ``copy_from`` only
-matters at a capture edge.
+control strip beside the pending bits. ``retire_pointer`` is reset with
+the done pointer, so no credit is returned after a reset for an entry that
+was never broadcast. The other new registers need no reset. ``load_copy`` is
+low while ``load_loaded`` is reset, and ``copy_from`` only matters at a
+capture edge.
 
 A copy lands at the same edges as a bank read granted in the same cycle:
 
@@ -1205,8 +1279,8 @@ A copy lands at the same edges as a bank read granted in the same cycle:
      - copy in cycle t
    * - t
      - ``load_pending`` clear
-     - ``load_pending``, ``load_hit``, ``load_hit_entry`` set from the
-       lookahead of cycle t-1
+     - ``load_hit`` and ``load_hit_entry`` set from the lookahead of cycle
+       t-1
    * - t+1
      - macro takes address and enable. ``capture``, ``entry_busy``,
        ``entry_final``, ``entry_tag`` and ``fill_entry`` of the load stream.
@@ -1271,16 +1345,28 @@ its multiplexer and two flops.
    * - ``load_word`` of every slice
      - 2,048
      - D from ``load_source`` instead of the macro's read data
+   * - ``u_mma_queue`` ``done_pointer``, with ``done_valid_q``,
+       ``done_kind`` and ``done_tag``
+     - 3, 1, 1, 6
+     - the done no longer waits for ``entry_walked``
+   * - ``credit_mma_q``
+     - 1
+     - set from ``retire_fire`` instead of the done
+   * - ``u_arbiter`` round-robin state, and the bank enable and address
+     - 3
+     - the load request is masked by ``load_copy``
 
 None of these cells is replaced when the pins are moved. If the ECO stage
 has to bring in re-synthesized cones instead, the cells of these cones are
 replaced, and each replaced start cell goes under ``except`` in the
-``[frozen]`` table with the reason above. The arbiter, the 256 pending bits
-and the granule bits, the write-back sequencer's logic, the read side and
-the top are untouched. Of the lookahead, only ``walk_pending[1]`` changes,
-through its step input.
+``[frozen]`` table with the reason above. The 256 pending bits and the
+granule bits, the write-back sequencer's logic, the read side and the top
+are untouched. Of the lookahead, only ``walk_pending[1]`` changes, through
+its step input.
 
-The 18 new registers are scan flops. The ECO joins them to the ends of the
+The 21 new registers (18 of the copy and the three bits of
+``retire_pointer``, whose reset is a gate in front of its D pins) are scan
+flops. The ECO joins them to the ends of the
 quadrant's chains, which then differ in length by a few flops, and clocks
 them from the nearest leaves of the existing tree. No clock gate is added,
 and the tree is not rebuilt. The outline, pins, pin order and budgets stay.
@@ -1438,23 +1524,31 @@ views with flat timing.
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the frozen latencies the copy does not fire, so sign-off's bench on the
-patched RTL and on the ECO netlists must pass every run with the same cycle
-count as the frozen RTL. None of its runs reaches a copy, so it cannot tell
-the change from the frozen design. A copy differs from a hold only in
-latency at the pins.
+With the done on the write-back alone, a copy from an entry that the walk
+has not passed is reached at the block's pins when a later MMA's
+write-back completes while the walk waits on ``tc_rd`` for an earlier
+MMA. Tensor cores that take an accumulating MMA's reads before they return
+its write-back reach it only after an early ``last``, which ends an MMA
+whose reads are not all taken. In the bench's other runs no load is
+copied, since their MMAs' done comes at the frozen design's cycle. The patched bench has pin-level cases of this kind,
+which must see each LOAD served while ``tc_rd_ready`` is still low, and
+print the late-load figure that sign-off reads for the ECO's goal. They are
+listed in *Verification*, Late change.
 
 Our own check builds the same bench with a monitor bound into every
 quadrant (``make late-frozen`` on the frozen RTL, ``make eco-late`` on the
-patched copy). The monitor counts the held cycles above, applies and lifts
-the force, and asserts in every cycle that:
+patched copy). The monitor counts waiting cycles, applies and lifts the
+force, and on the patched copy asserts in every cycle that:
 
-- ``entry_passed`` is set only on a full entry,
-- no write-back beat is accepted into an entry that is full in that cycle,
-  which also keeps a copied entry's lanes from its copy cycle t until
-  ``load_word`` takes them at edge t+2,
-- no two passed entries hold one column,
-- every copy has a passed entry with the presented column.
+- no load waits with its column complete in a write-back entry, except the
+  single cycle at an idle sequencer or after the entry has just filled,
+- no load column is read from the banks while it is complete in an entry,
+- every copy comes from a complete entry that holds the presented column,
+  the later one where both hold it,
+- ``entry_passed`` is set only on a full entry, and no write-back beat is
+  accepted into an entry that is full in that cycle, which also keeps a
+  copied entry's lanes from its copy cycle t until ``load_word`` takes them
+  at edge t+2.
 
 The check runs the twelve runs without a force and ``+test=late``, whose
 cases run on every quadrant. Each withholds the write from before the
@@ -1522,9 +1616,9 @@ model checks every beat.
    * - second MMA on the column
      - A withheld accumulating MMA on column 88, a non-accumulating MMA on
        88 whose column waits complete but not passed in the other entry,
-       and a LOAD of 88 behind both
-     - 0
-     - an entry passed before its walk
+       and a LOAD of 88 behind both, released by the second MMA's done
+     - 1
+     - a copy of the older entry
    * - lift at the load
      - A withheld MMA on column 84, a LOAD of it, and an MMA on columns 96
        to 103 whose write-back queues behind. The force is lifted in the
@@ -1539,28 +1633,33 @@ the LOAD's ``rf_ld_valid`` is first seen high, counted as
 ``read_latency_cycles`` is, and the worst of the four quadrants. From the
 latencies above it is 12 on the frozen RTL without a force, 47 on the frozen
 RTL with the force (the lift, then the write and a bank read), and 13 on
-the patched RTL with the force. The copy comes one cycle later than an
-unforced bank read because the load first spends a cycle on the busy
-granule bit. The ECO's goal is ``late_load_cycles`` of at most 13. It is a
-figure of our own check, and a miss stands in ``signoff/pending`` under a
-key without a colon.
+the patched RTL with the force and in the pin-level cases. The copy comes
+one cycle later than an unforced bank read because the load first spends a
+cycle on the busy granule bit or on ``bcast_hit``. The ECO's goal is
+``late_load_cycles`` of at most 13, read by sign-off from the pin-level
+cases as ``bench_max_late_load_cycles``.
 
-The ordering models get the copy before the patch's RTL is written:
+The ordering models run the change's rules with ``BYPASS`` set and the
+frozen rules without it (*Ordering models*, Late change). With the change,
+a done follows the write-back alone, the entry and credit retire when done
+and walked, a load copies from any full entry (the later one where both
+hold its column) and never reads the banks while one does, and an idle
+sequencer's first cycle is held on a full entry with the broadcast column.
 
-- The pipeline model reports a load held with its column complete in the
-  buffer as an error, and its design run must stay clean. A variant
-  (``pipeline-withheld``) lets the environment refuse the write slot once
-  in a run, for any number of cycles, with the copy in place. It keeps the
-  two entries as slots, as the RTL does, each with its tag, beat count and
-  full flag, the tag kept after the write, and it keeps the registered hit
-  and index. A copied column carries its source's column as well as its
-  version, so a copy of another column of the same MMA is caught.
-- The message model gets a beat count per write-back entry and an early
-  ``last`` inside a column, with the copy, in the ``messages-bypass``
-  setting.
+- ``pipeline-eco`` runs the pipeline at the frozen latencies with an early
+  ``last`` while ``tc_rd_ready`` stays low, which reaches the copy from an
+  entry that the walk has not passed. ``pipeline-withheld`` also lets the
+  environment refuse the write slot once in a run, for any number of
+  cycles. Both keep the two entries as slots, as the RTL does, each with
+  its tag, beat count and full flag, the tag kept after the write, and
+  the registered hit and index. A copied column carries its source's
+  column as well as its version, so a copy of another column of the same
+  MMA is caught.
+- ``messages-eco`` and ``messages-bypass`` run the message model with the
+  change, with a beat count per write-back entry and an early ``last``
+  inside a column.
 
-Each broken variant must fail with "load returned the wrong version", which
-also covers a load served with another column than its own:
+Each broken variant must fail with its stated error:
 
 .. list-table::
    :header-rows: 1
@@ -1570,38 +1669,37 @@ also covers a load served with another column than its own:
      - change
    * - ``pipeline-bypass-write-pointer``
      - copy of the entry at the write pointer instead of the matching one
-   * - ``pipeline-bypass-candidate``
+   * - ``pipeline-bypass-candidate``, ``pipeline-bypass-candidate-step``
      - the hit register takes ``load_position`` instead of the candidate
-       that the walk moves to, so after a step or a jump, or at an idle
-       sequencer, another column's entry is copied
-   * - ``pipeline-bypass-candidate-step``
-     - the same at a loaded sequencer only, where ``load_position`` is the
-       column presented now
+       that the walk moves to
    * - ``messages-bypass-incomplete``
-     - the match takes the tag alone, so an entry whose tag is left from
-       its last write and whose beats are still arriving is copied
+     - the match takes the tag alone, so an entry whose beats are still
+       arriving under an old tag is copied
+   * - ``pipeline-eco-passed-only``, ``messages-bypass-passed-only``
+     - copy only from an entry that the walk has passed, as first designed
+   * - ``pipeline-eco-pending-only``
+     - copy only while the column's pending bit is set
+   * - ``pipeline-eco-no-idle-hold``
+     - no hold of the idle sequencer's first cycle
+   * - ``pipeline-withheld-older-entry``, ``messages-bypass-older-entry``
+     - the older entry taken where both hold the column
+   * - ``pipeline-eco-credit-at-done``
+     - the MMA credit returned at the done instead of at retirement, which
+       overflows the MMA queue
 
-A match that drops only ``entry_full`` is the design itself, since
-``entry_passed`` is set only on a full entry. A copy before beat 3 can only
-come from a stale tag. The table holds every LOAD until all write-back
-beats of the MMAs before it are accepted, so a load never meets its own
-column half gathered. The stale tag needs four descriptors (a written
-column c, a withheld MMA on c, the LOAD and a later MMA on another column),
-which is why that variant runs in the message model. A variant without the
-qualification in the copy cycle (``pipeline-withheld-unqualified``) is
-expected to run clean, for the reason given under Logic, and is run to show
-it. Each counterexample becomes a
-forced bench case. A run that takes longer than five minutes is cut down,
-and *Ordering models* records what it leaves out.
+The wrong copies fail with "load returned the wrong version", and the
+early credit with an MMA queue overflow. A variant without the
+qualification in the copy cycle (``pipeline-withheld-unqualified``) still
+runs clean, but reaches more states than ``pipeline-withheld``: a copy from
+an entry written in the cycle before does occur in the model, and its data
+is right only because the model admits write-back beats more strictly than
+the RTL. The RTL keeps the qualification. A run that takes longer than five
+minutes is cut down, and *Ordering models* records what it leaves out.
 
-Mutants drawn in the new logic change nothing that sign-off's bench can
-see, since the copy does not fire there. Each such survivor is rerun in the
-forced cases and listed with the result, and one that they miss too is
-listed with the reason. Line and branch coverage does not show the gap.
-The new logic has no branch that only a copy takes, and ``make
-eco-coverage`` reads 100% of the quadrant's lines and branches on the
-patched copy with the twelve runs alone as well as with the forced cases.
-The monitor's ``load_copies`` count shows it instead, 0 in the twelve runs.
+Mutants drawn in the new logic are judged by sign-off's bench, whose
+pin-level cases make copies. ``make eco-coverage`` reads the quadrant's line
+and branch coverage on the patched copy, for the twelve runs alone and with
+the forced cases.
 
 The results of these checks, and of broken versions of the copy that the
 forced cases must catch, are in *Verification*, Late change.

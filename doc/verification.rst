@@ -724,16 +724,86 @@ Late change
 -----------
 
 The late change (*TMEM specification*, Late change, designed in) is tested
-by a check of our own, which builds the same bench with
-``tb/tmem_tb_late.sv`` bound into every quadrant. That file holds the
-monitor that counts held cycles, withholds a quadrant's bank write and
-asserts the rules of the write-back entries. It reaches inside the design,
-so it runs on RTL only and never in sign-off's runs. Without it, the bench
-prints nothing new, and ``+test=late`` fails at once with a line that names
-the force it could not apply. The patches in ``eco/`` turn the forced
-cases' expectation from the hold into the copy (``LATE_COPY`` in
-``tmem_tb_pkg``), and the model needs no change, since a copy returns the
-value that a bank read after the write would.
+at the pins by the patched bench and inside the quadrant by a check of our
+own. The patches in ``eco/`` add the pin-level cases to the bench, turn the
+forced cases' expectation from the hold into the copy (``LATE_COPY`` in
+``tmem_tb_pkg``) and fit the monitor to the patched design. The model needs
+no change, since a copy returns the value that a bank read after the write
+would.
+
+Pin-level cases
+~~~~~~~~~~~~~~~
+
+``+test=copy_pins`` drives the block at its pins only, with no force and no
+monitor. In each quadrant an accumulating MMA on columns 32 to 39 is closed
+by an early ``last`` after column 32, and ``tc_rd`` takes that column's four
+beats and then holds its ready low. The read walk stops inside that range,
+so the write-back of a later non-accumulating MMA waits complete in the
+buffer without being passed, and it cannot reach the banks until
+``tc_rd_ready`` rises. A LOAD of those columns must leave on ``rf_ld``
+within 100 cycles of the last write-back beat, while ``tc_rd_ready`` is
+still low, or the case fails. The model checks the data and tag of every
+beat, and ERROR must then show the quadrant's early-``last`` flag alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - case
+     - MMAs behind the stopped walk
+     - LOAD
+   * - LOAD after the write-back
+     - one on column 64
+     - column 64, at the pins two cycles after the last write-back beat
+   * - LOAD before the write-back
+     - one on column 64, its write-back held back for 20 cycles
+     - column 64, held in the in-flight table until the done
+   * - two columns
+     - one on columns 64 and 65, filling both entries
+     - columns 64 and 65, two cycles after
+   * - two writes of one column (two passes)
+     - two on column 64, both complete
+     - column 64, two cycles after, returning the second MMA's data
+   * - LOAD 30 cycles after the write-back
+     - one on column 64
+     - column 64, not held by the table, so the idle sequencer holds it for
+       a cycle
+
+Each pass of the two-write case fills three entries, so the passes start
+from different gather entries. A copy of the older entry fails only in the
+second pass. The run prints ``FIGURE late_load_cycles``, counted as the
+specification defines it, the worst of the cases whose LOAD reached the pins
+by two cycles after the last write-back beat.
+
+Sign-off takes at most twelve runs, so the ECO's list runs these cases after
+the errors run (``+test=errors +then=copy_pins``), and sign-off reads the
+ECO's goal ``bench_max_late_load_cycles`` from that run.
+
+Check of our own
+~~~~~~~~~~~~~~~~
+
+The check builds the same bench with ``tb/tmem_tb_late.sv`` bound into every
+quadrant. That file holds the monitor, which counts waiting cycles,
+withholds a quadrant's bank write for the forced cases of ``+test=late`` and
+asserts the rules below. It reaches inside the design, so it runs on RTL
+only and never in sign-off's runs. Without it, ``+test=late`` fails at once
+with a line that names the force it could not apply.
+
+On the patched design the monitor holds these rules in every run, forced or
+not:
+
+- No load waits with its column complete in a write-back entry. The copy
+  starts from a hit registered a cycle before, so a single cycle is allowed
+  when the entry has only just filled, or when an idle sequencer takes the
+  load from the broadcast register (``copy_hold_cycles``).
+- No load column is read from the banks while it is complete in an entry.
+- A copy comes from a complete entry that holds the column, and from the
+  later one where both hold it.
+- A passed entry is full, no beat lands in a full entry, and the two passed
+  entries never hold one column.
+
+The frozen RTL keeps the monitor as it was written for it, which fails a run
+without a force if any load waits with its column complete or is copied.
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +812,7 @@ value that a bank read after the write would.
    * - target
      - runs
    * - ``make late-frozen``
-     - the frozen RTL with the monitor: the twelve runs and ``+test=late``,
+     - the frozen RTL with its monitor: the twelve runs and ``+test=late``,
        which expects every load to wait for its withheld write
    * - ``make late-faults``
      - the hazards run with ``+late_fault``, and three faults planted in
@@ -752,21 +822,25 @@ value that a bank read after the write would.
      - the patches applied to a copy of the RTL, model, testbench and
        specification under ``build/eco/src``
    * - ``make eco-bench``
-     - the twelve runs on the patched copy, as sign-off runs them
+     - the patched bench's twelve runs as sign-off runs them, the errors
+       run with the pin-level cases after it
    * - ``make eco-late``
-     - the patched copy with the monitor: the twelve runs, each of which
-       must take the frozen RTL's cycles, and ``+test=late``, which expects
-       the copies and ``late_load_cycles`` of at most 13
+     - the patched copy with the monitor: the twelve runs and
+       ``+test=late``. Each of the twelve must take the cycles that it
+       takes in ``eco-bench``, so the monitor disturbs nothing. A run
+       with no early done and no copy must also take the frozen RTL's
+       cycles, and the others are listed. The workload's ``stream_cycles``,
+       ``stream_columns`` and ``read_latency_cycles`` must equal the frozen
+       RTL's, and ``late_load_cycles`` must be at most 13 in ``+test=late``
+       and in the pin-level cases.
    * - ``make eco-coverage``
      - line and branch coverage of the quadrant's RTL on the patched copy,
        from Verilator's counters, with a goal of 90%
    * - ``make eco-faults``
-     - six broken versions of the copy, each of which must fail
-       ``+test=late``
+     - nine broken versions of the copy, each of which must fail
+       ``+test=late`` or the pin-level cases
 
-Each run of the check prints these figures before its verdict. A run
-without a force fails if ``complete_wait_cycles`` or ``load_copies`` is
-above 0.
+Each run of the check prints these figures before its verdict.
 
 .. list-table::
    :header-rows: 1
@@ -780,79 +854,70 @@ above 0.
    * - ``exact_wait_cycles``
      - those of them in which the exact bit stops a loaded sequencer
    * - ``complete_wait_cycles``
-     - those of them with the column complete in a write-back entry
+     - cycles in which a load waits with its column complete in an entry,
+       beyond the allowed single cycles (must be 0)
+   * - ``copy_hold_cycles``
+     - the allowed single cycles (patched copy only)
    * - ``load_copies``
      - columns served from a write-back entry
+   * - ``early_dones``
+     - MMAs reported done before the read walk had passed them (patched
+       copy only)
    * - ``done_to_write_cycles``
      - the longest time from an MMA's done to the write grant of its column
        that still waits in an entry
    * - ``late_load_unforced_cycles``, ``late_load_cycles``
      - the late load's latency without and with the force, as the
-       specification defines it (``+test=late`` only)
+       specification defines it (``+test=late``), and ``late_load_cycles``
+       of the pin-level cases
 
 Results
 ~~~~~~~
 
-We ran every target above with Verilator 5.046 at ``+period_ns=1``. All
-passed. The twelve runs took the same cycles on the frozen RTL with the
-monitor, on the patched copy with it, and on the patched copy without it:
+We ran ``make eco-late`` (which runs ``eco-bench`` first) with Verilator
+5.046 at ``+period_ns=1``, on the patch whose MMA retires in the cycle of
+its done when the walk has already passed it. Every run passed, and every
+run took the same cycles with the monitor as without it. Eleven of the
+twelve had no early done and no copy, and took exactly the frozen RTL's
+cycles (from 1,724 for the workload to 22,977 for the hazards run). The
+errors run with the pin-level cases after it took 22,750 cycles, against
+15,605 for the frozen errors run alone, with 104 early dones and 32 copies.
+The workload gave 512 cycles for 128 columns and a read latency of 7, as on
+the frozen RTL. ``complete_wait_cycles`` was 0 in every run. With an
+earlier version of the patch, whose credit came back a cycle after every
+done, eight runs took other cycles than on the frozen RTL (the random run
+with seed 1 took 23,056 against 18,507), which is why the retire now
+follows the done in its own cycle. ``make eco-coverage`` read 100% of the
+quadrant's 314 lines and 142 branches, for the twelve runs alone and with
+``+test=late``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - cycles
-   * - ``+test=workload``
-     - 1,724
-   * - ``+test=latency``
-     - 4,656
-   * - ``+test=hazards``
-     - 22,977
-   * - ``+test=allocator``
-     - 3,666
-   * - ``+test=barriers``
-     - 8,754
-   * - ``+test=backpressure``
-     - 16,528
-   * - ``+test=errors``
-     - 15,605
-   * - ``+test=reset_main``
-     - 5,840
-   * - ``+test=reset_reg``
-     - 4,735
-   * - ``+test=regport``
-     - 10,161
-   * - ``+test=random +seed=1``
-     - 18,507
-   * - ``+test=random +seed=2``
-     - 19,038
-
-In all twelve, ``complete_wait_cycles``, ``exact_wait_cycles`` and
-``load_copies`` were 0, and ``done_to_write_cycles`` at most 3. The
-held cycles of each run are listed in the specification.
-
-.. list-table:: ``+test=late``
+.. list-table:: ``late_load_cycles``
    :header-rows: 1
 
    * - RTL
-     - cycles
-     - ``late_load_unforced_cycles``
-     - ``late_load_cycles``
-     - ``load_copies``
+     - ``+test=late``
+     - pin-level cases
    * - frozen
-     - 8,576
-     - 12
      - 47
-     - 0
-   * - patched
-     - 8,184
-     - 12
+     - not in the frozen bench
+   * - committed patch
      - 13
-     - 56
+     - 134, and the run fails
+   * - patched
+     - 13
+     - 13
 
-The 56 copies are 14 in each quadrant, as the cases expect. The workload
-figures stayed at 512 cycles for 128 columns and a read latency of 7 on
-both.
+With the patch as first committed, done still waited for the walk, so the
+LOAD stayed in the in-flight table until ``tc_rd_ready`` rose. We ran
+``make eco-bench`` on a copy of the repository with that patch in place. The
+errors run then failed all 24 pin-level cases with ``the LOAD of columns 64
+to 64 still waits 100 cycles after its write-back, with tc_rd held``, and
+the other eleven runs passed.
+
+In ``+test=late`` on the patched copy, the case of a second MMA on the
+withheld column now expects a copy. Its done no longer waits for its walk,
+so the LOAD is released while that MMA's column waits complete in the other
+entry, and it is served from there.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -900,6 +965,25 @@ the unchanged RTL passes.
    * - ``copy_from_held``
      - ``copy_from`` written only on a copy
      - data of column 53, bank read then copy
+   * - ``hit_lost``
+     - the registered hit is cleared when the sequencer neither steps nor
+       jumps
+     - ``a load waited 453 cycles with its column complete in a write-back
+       entry`` (``+test=late``)
+   * - ``bcast_unheld``
+     - the broadcast hit no longer holds an idle sequencer
+     - ``column 64 read from the banks while complete in a write-back
+       entry``, then data of column 64 (pin-level cases)
+   * - ``older_entry``
+     - with both entries holding the column, the copy takes entry 1
+     - ``column 64 copied from the older of two entries``, then data of
+       column 64, in the second pass of the two-write case only (pin-level
+       cases)
+
+We ran the last three on the patch now in ``eco/``. The first ten are the
+results recorded on the patch as first committed, and we have not rerun
+them since. The ``tag_alone`` fault now matches ``entry_full`` in place of
+``entry_passed``, and each of the six copy faults still changes its file.
 
 A jump that takes the next column after a copy only delays the second
 load's copy by a cycle, which the serializer hides. Only the case after a
@@ -908,21 +992,18 @@ bank read, with that next column in the other entry, shows it.
 Coverage
 ~~~~~~~~
 
-``make eco-coverage`` read 100% of the quadrant's lines (310) and branches
-(138) on the patched copy, with the thirteen runs and with the twelve alone.
-The new logic has no branch that only a copy takes, so line and branch
-coverage cannot show that the twelve runs never copy. ``load_copies`` shows
-it.
+``make eco-coverage`` read 100% of the quadrant's lines (314) and branches
+(142) on the patched copy, with the twelve runs and ``+test=late``, and with
+the twelve alone.
 
 Not run
 ~~~~~~~
 
-- Sign-off's mutant and coverage checks on the patched RTL, and the bench on
-  the ECO netlists, since the ECO has no sign-off configuration or database
-  yet. Mutants drawn in the new logic will survive the twelve runs and are
-  to be rerun in the forced cases.
+- Sign-off's bench, coverage and mutant checks on the patched RTL and
+  netlists with the pin-level cases. We ran sign-off's design check alone on
+  a copy of the repository, which showed that a thirteenth run fails it
+  (``13 runs (at most 12)``).
 - The forced cases on any netlist. The monitor's names exist in the RTL
   only.
-- The ordering models' variants of the copy, which are being added to the
-  models.
+- The ordering models' variants of the copy.
 - The four-state and scan shift simulations of the patched design.

@@ -1,14 +1,388 @@
 --- a/tb/tmem_tb_pkg.sv
 +++ b/tb/tmem_tb_pkg.sv
-@@ -41,7 +41,7 @@
+@@ -41,9 +41,8 @@
    // LATE CHANGE
    // Written by the monitor that the late-change check binds into each quadrant. The bench never reaches inside
    // the design, and without the monitor these stay at their initial values.
 -  localparam bit LATE_COPY = 0;             // the forced cases expect the load served from the write-back entry
 +  localparam bit LATE_COPY = 1;             // the forced cases expect the load served from the write-back entry
    bit late_bound [QUADRANTS] = '{default: 0};
-   bit late_forced = 0;                      // a case withheld a bank write in this run
+-  bit late_forced = 0;                      // a case withheld a bank write in this run
    bit withhold_wanted [QUADRANTS] = '{default: 0};
+   bit withhold_lift_on_load [QUADRANTS] = '{default: 0};
+   bit withhold_active [QUADRANTS] = '{default: 0};
+@@ -52,6 +51,8 @@
+   longint unsigned pending_wait_cycles = 0;
+   longint unsigned exact_wait_cycles = 0;   // of these, on the exact bit rather than the granule bit
+   longint unsigned complete_wait_cycles = 0;
++  longint unsigned copy_hold_cycles = 0;    // the one-cycle waits before a copy
++  int early_dones = 0;                      // MMAs done before the read walk passed them
+   int done_to_write_cycles = 0;
+   longint unsigned load_copies [QUADRANTS] = '{default: 0};
+ 
+@@ -82,13 +83,13 @@
+       $display("FIGURE pending_wait_cycles %0d", pending_wait_cycles);
+       $display("FIGURE exact_wait_cycles %0d", exact_wait_cycles);
+       $display("FIGURE complete_wait_cycles %0d", complete_wait_cycles);
++      $display("FIGURE copy_hold_cycles %0d", copy_hold_cycles);
+       $display("FIGURE load_copies %0d", copies);
++      $display("FIGURE early_dones %0d", early_dones);
+       $display("FIGURE done_to_write_cycles %0d", done_to_write_cycles);
+-      if (!late_forced && complete_wait_cycles > 0)
+-        fail($sformatf("a load waited %0d cycles on a pending bit with its column complete in a write-back entry",
++      if (complete_wait_cycles > 0)
++        fail($sformatf("a load waited %0d cycles with its column complete in a write-back entry",
+                        complete_wait_cycles));
+-      if (!late_forced && copies > 0)
+-        fail($sformatf("%0d loads were served from a write-back entry without a withheld write", copies));
+     endfunction
+ 
+     // RANDOM NUMBERS
+--- a/tb/tmem_tb.sv
++++ b/tb/tmem_tb.sv
+@@ -11,6 +11,7 @@
+   real reg_start_ns = 0.0;
+   longint unsigned max_cycles = 60000;
+   string test = "random";
++  string then_test = "";                    // run after test, since sign-off takes at most twelve runs
+   int unsigned seed = 1;
+   int verbose = 0;                          // status line every this many cycles
+ 
+@@ -2350,8 +2351,9 @@
+     wait_sent();
+     late_end(q, "jump after a bank read", id, 1);
+ 
+-    // A second MMA on the withheld column waits complete in the other entry, but its walk cannot pass the column
+-    // before the first write. The load behind it is never served from either entry.
++    // A second MMA on the withheld column waits complete in the other entry, and its walk cannot pass the column
++    // before the first write. Its done no longer waits for that walk, and the load it releases is served from the
++    // later entry.
+     late_begin(q, "second MMA on the column");
+     send(bench::make_mma(mask, 88, 1, 1));
+     send(bench::make_mma(mask, 88, 1, 0));
+@@ -2360,7 +2362,7 @@
+     late_probe(q);
+     load_range(mask, 88, 1);
+     wait_sent();
+-    late_end(q, "second MMA on the column", id - 1, 0);
++    late_end(q, "second MMA on the column", id - 1, 1);
+ 
+     // The force is lifted in the cycle in which the load is presented, while write-back beats queue behind it.
+     late_begin(q, "lift at the load", 1);
+@@ -2392,6 +2394,171 @@
+     check_registers();
+   endtask
+ 
++  // LOADS SERVED FROM THE WRITE-BACK BUFFER
++  // Driven at the pins alone. An accumulating MMA on columns 32 to 39 is closed after its first column while
++  // tc_rd takes only that column, so the read walk stops inside its range. Later non-accumulating MMAs then leave
++  // their write-back complete in the buffer, and a LOAD of those columns must leave on rf_ld before tc_rd_ready
++  // rises again.
++  localparam int COPY_WAIT_CYCLES = 100;    // tc_rd held this long after the last write-back beat
++  int copy_load_worst = 0;
++
++  // writers MMAs of `columns` columns from column 64, then a LOAD of them. A held LOAD is sent while the first
++  // MMA's write-back is kept back, any other `offset` cycles after the last write-back beat.
++  task automatic copy_case(int q, string name, int writers, int columns, bit held, int offset);
++    logic [3:0] mask = 4'(1 << q);
++    logic [5:0] tag;
++    int stall;
++    int first_id;
++    int load;
++    longint unsigned written = 0;
++    int accepted;
++
++    bench::note($sformatf("copy case: %s, quadrant %0d", name, q));
++    rd_allowance[q] = BEATS;
++    send_early_last(bench::make_mma(mask, 32, 8, 1), 1);
++    stall = tmem_model::last_mma();
++    wait_allowance(q);
++
++    first_id = tmem_model::mmas.size();
++    if (held)
++      tc_hold_id = first_id;
++    for (int k = 0; k < writers; k++)
++      send(bench::make_mma(mask, 64, columns, 0));
++    wait_sent();
++    if (held) begin
++      late_probe(q);
++      send_load(mask, 64, columns, tag);
++      wait_sent();
++      cycles(20);
++      tc_hold_id = -1;
++    end
++    wait_until_done(first_id + writers - 1);
++    for (int id = first_id; id < first_id + writers; id++)
++      if (tmem_model::mmas[id].done_cycle[q] > written)
++        written = tmem_model::mmas[id].done_cycle[q];
++    if (!held) begin
++      cycles(offset);
++      late_probe(q);
++      send_load(mask, 64, columns, tag);
++      wait_sent();
++    end
++    load = tag_load[tag];
++    accepted = int'(probe_desc_cycle) - int'(written);
++
++    while (!tmem_model::load_finish.exists(load) && cycle < written + COPY_WAIT_CYCLES)
++      cycles(1);
++    if (!tmem_model::read_pending(q) || tmem_model::reads[q][0].id != stall)
++      bench::fail($sformatf("%s, quadrant %0d: the read walk was not held inside MMA %0d", name, q, stall));
++    if (!tmem_model::load_finish.exists(load))
++      bench::fail($sformatf("%s, quadrant %0d: the LOAD of columns 64 to %0d still waits %0d cycles after its write-back, with tc_rd held",
++                            name, q, 63 + columns, COPY_WAIT_CYCLES));
++    if ((held && accepted >= 0) || (!held && accepted > offset + 2))
++      bench::fail($sformatf("%s, quadrant %0d: the LOAD crossed desc_ %0d cycles after the last write-back beat",
++                            name, q, accepted));
++    rd_allowance[q] = -1;
++    wait_quiet();
++    expect_errors(32'(1) << (8 + 4 * q + ERR_EARLY_LAST));
++
++    // Only a LOAD that reached the pins by two cycles after the write-back counts towards the figure.
++    bench::note($sformatf("%s, quadrant %0d: LOAD accepted at %0d, first rf_ld beat at %0d", name, q, accepted,
++                          int'(probe_ld_cycle[q] - written)));
++    if (accepted <= 2 && int'(probe_ld_cycle[q] - written) > copy_load_worst)
++      copy_load_worst = int'(probe_ld_cycle[q] - written);
++  endtask
++
++  // RESET WITH A COLUMN IN THE WRITE-BACK BUFFER
++  // The MMA on column 64 is done while the read walk waits inside the accumulating MMA closed early, and the
++  // arrival of the COMMIT behind both is written. rst_n then discards the column still in the buffer, so column
++  // 64 keeps its value from before that MMA. The accumulating MMA takes the last queue entry, which keeps the
++  // queue's retire pointer, held on it, away from zero at the reset.
++  task automatic copy_reset_case(int q);
++    logic [3:0] mask = 4'(1 << q);
++    logic [5:0] tag;
++    int lead;
++    int stall;
++    int writer;
++    int waited = 0;
++    int commands;
++
++    bench::note($sformatf("copy case: reset with column 64 in the buffer, quadrant %0d", q));
++    lead = MMA_QUEUE_DEPTH - 1 - tmem_model::mmas_since_reset(q) % MMA_QUEUE_DEPTH;
++    for (int k = 0; k < lead; k++)
++      send(bench::make_mma(mask, 96, 1, 0));
++    wait_quiet();
++
++    rd_allowance[q] = BEATS;
++    send_early_last(bench::make_mma(mask, 32, 8, 1), 1);
++    stall = tmem_model::last_mma();
++    wait_allowance(q);
++    send(bench::make_mma(mask, 64, 1, 0));
++    writer = tmem_model::last_mma();
++    send(bench::make_commit(6'(40 + q), 32'hC700_0000 + 32'(q)));
++    wait_sent();
++    wait_until_done(writer);
++    while (tmem_model::answer_pending()) begin
++      cycles(1);
++      if (++waited > 200)
++        fatal($sformatf("quadrant %0d: the arrival behind MMA %0d was not written", q, writer));
++    end
++
++    // Twice the model's margin for a done MMA's bank write.
++    cycles(2 * tmem_model::SAFE_WRITE_CYCLES);
++    if (!tmem_model::read_pending(q) || tmem_model::reads[q][0].id != stall)
++      bench::fail($sformatf("reset case, quadrant %0d: the read walk was not held inside MMA %0d", q, stall));
++
++    // The LOAD of column 64 waits at desc_ through the reset, so it is taken in the first cycle of desc_ready.
++    fork
++      main_reset(bench::random_range(4, 12));
++      begin
++        wait (!rst_n);
++        cycles(2);
++        send_load(mask, 64, 1, tag);
++      end
++    join
++    rd_allowance[q] = -1;
++    wait_sent();
++
++    // A full queue of MMAs with their write-back held. A fifth must wait for a credit.
++    tc_hold_from = tmem_model::mmas.size();
++    commands = cmd_count;
++    for (int k = 0; k <= MMA_QUEUE_DEPTH; k++)
++      send(bench::make_mma(mask, 64 + k, 1, k % 2 == 0));
++    wait_sent();
++    cycles(40);
++    if (cmd_count - commands != MMA_QUEUE_DEPTH)
++      bench::fail($sformatf("reset case, quadrant %0d: %0d MMAs reached tc_cmd with their write-back held, expected %0d",
++                            q, cmd_count - commands, MMA_QUEUE_DEPTH));
++    tc_hold_from = -1;
++    load_range(mask, 64, MMA_QUEUE_DEPTH + 1);
++    load_range(mask, 32, 8);
++
++    // further traffic on the same entries
++    for (int k = 0; k < MMA_QUEUE_DEPTH; k++) begin
++      send(bench::make_mma(mask, 32 + 2 * k, 2, k % 2 == 1));
++      load_range(mask, 32 + 2 * k, 2);
++    end
++    wait_quiet();
++  endtask
++
++  task automatic test_copy_pins();
++    fill(0, 128);
++    for (int q = 0; q < QUADRANTS; q++) begin
++      copy_case(q, "one column, LOAD after the write-back", 1, 1, 0, 0);
++      copy_case(q, "one column, LOAD before the write-back", 1, 1, 1, 0);
++      copy_case(q, "two columns in both entries", 1, 2, 0, 0);
++
++      // Each pass fills three write-back entries, so the two passes start from different gather entries.
++      for (int pass = 0; pass < 2; pass++)
++        copy_case(q, $sformatf("two writes of one column, pass %0d", pass), 2, 1, 0, 0);
++      copy_case(q, "LOAD 30 cycles after the write-back", 1, 1, 0, 30);
++    end
++    $display("FIGURE late_load_cycles %0d", copy_load_worst);
++
++    for (int q = 0; q < QUADRANTS; q++)
++      copy_reset_case(q);
++    check_registers();
++  endtask
++
+   // RUN
+   initial begin
+     if (!$value$plusargs("period_ns=%f", period_ns))
+@@ -2451,7 +2618,19 @@
+     power_up = 0;
+     cycles(8);
+ 
+-    case (test)
++    run_test(test);
++    if ($value$plusargs("then=%s", then_test)) begin
++      wait_quiet();
++      bench::note({"test ", then_test});
++      run_test(then_test);
++    end
++
++    wait_quiet();
++    finish_run();
++  end
++
++  task automatic run_test(string name);
++    case (name)
+       "workload": test_workload();
+       "latency": test_latency();
+       "hazards": test_hazards();
+@@ -2464,11 +2643,9 @@
+       "regport": test_regport();
+       "random": test_random();
+       "late": test_late();
+-      default: bench::fail({"unknown test ", test});
++      "copy_pins": test_copy_pins();
++      default: bench::fail({"unknown test ", name});
+     endcase
+-
+-    wait_quiet();
+-    finish_run();
+-  end
++  endtask
+ 
+ endmodule
+--- a/tb/tmem_tb_late.sv
++++ b/tb/tmem_tb_late.sv
+@@ -17,6 +17,7 @@
+   // MMA DONE
+   input logic                 mma_done,
+   input logic [1:0]           done_index,
++  input logic [3:0]           mma_walked,
+   input logic [1:0][1:0]      entry_mma,
+ 
+   // WRITE-BACK ENTRIES
+@@ -24,6 +25,7 @@
+   input logic [1:0]           entry_passed,
+   input logic [1:0][7:0]      entry_column,
+   input logic                 write_entry,
++  input logic                 copy_entry,
+   input logic                 gather_entry,
+   input logic [2*BEATS-1:0]   gather_enable
+ );
+@@ -44,13 +46,16 @@
+   logic       copy;
+   logic [1:0] complete;
+   logic [1:0] source;
++  bit   [1:0] complete_before = '0;
++  logic [1:0] full_before = '0;
++  logic [1:0][7:0] column_before;
+ 
+   assign request = entry_full[write_entry] && entry_passed[write_entry];
+   assign copy = stream_grant && !grant[2];
+ 
+   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+     assign complete[entry] = entry_full[entry] && entry_column[entry] == load_column;
+-    assign source[entry] = entry_passed[entry] && entry_column[entry] == load_column;
++    assign source[entry] = entry_full[entry] && entry_column[entry] == load_column;
+   end
+ 
+   // Everything is sampled and forced at the falling edge, where the cycle's values have settled. A force there
+@@ -71,6 +76,7 @@
+       hidden = 0;
+       low_cycles = 0;
+       draining = '{default: 0};
++      full_before = '0;
+       withhold_active[quadrant] = 0;
+     end else begin
+       gather_next[quadrant] = gather_entry;
+@@ -80,9 +86,28 @@
+         pending_wait_cycles++;
+         if (load_loaded)
+           exact_wait_cycles++;
+-        if (|complete)
++      end
++
++      // WAITS WITH THE COLUMN COMPLETE
++      // The copy starts from a hit registered in the cycle before. A load therefore waits one cycle when its
++      // column's entry has only just filled, or when an idle sequencer takes it from the broadcast register.
++      for (int entry = 0; entry < 2; entry++)
++        complete_before[entry] = full_before[entry] && column_before[entry] == load_column;
++      if (walk_valid && load_entry_free && |complete && !copy) begin
++        if (load_loaded && |complete_before)
+           complete_wait_cycles++;
++        else
++          copy_hold_cycles++;
+       end
++      if (grant[2] && |complete)
++        bench::fail($sformatf("quadrant %0d: column %0d read from the banks while complete in a write-back entry",
++                              quadrant, load_column));
++      full_before = entry_full;
++      column_before = entry_column;
++
++      // DONE BEFORE THE WALK
++      if (mma_done && !mma_walked[done_index])
++        early_dones++;
+ 
+       // DONE TO WRITE
+       // Cycles from an MMA's done to the write grant of each of its columns that still waits in an entry.
+@@ -117,6 +142,9 @@
+         load_copies[quadrant]++;
+         if (!(|source))
+           bench::fail($sformatf("quadrant %0d: column %0d served with no complete entry", quadrant, load_column));
++        if (&source && copy_entry == write_entry)
++          bench::fail($sformatf("quadrant %0d: column %0d copied from the older of two entries", quadrant,
++                                load_column));
+       end
+ 
+       // WITHHELD WRITE
+@@ -135,7 +163,6 @@
+       end else if (!forcing && withhold_wanted[quadrant] && low_cycles >= 6) begin
+         force u_writeback.write_request = 1'b0;
+         forcing = 1;
+-        late_forced = 1;
+         withhold_active[quadrant] = 1;
+       end
+ 
+@@ -176,11 +203,13 @@
+   .stream_grant    (u_load_stream.read_grant),
+   .mma_done        (mma_done),
+   .done_index      (u_mma_queue.done_index),
++  .mma_walked      (u_mma_queue.entry_walked),
+   .entry_mma       (check_entry),
+   .entry_full      (u_writeback.entry_full),
+   .entry_passed    (u_writeback.entry_passed),
+   .entry_column    (check_column),
+   .write_entry     (write_entry),
++  .copy_entry      (load_hit_entry),
+   .gather_entry    (u_writeback.gather_entry),
+   .gather_enable   (gather_enable)
+ );
 --- /dev/null
 +++ b/tb/tmem_quadrant_copy_tb.sv
 @@ -0,0 +1,326 @@
@@ -238,7 +612,7 @@
 +  // write can lose the slot to a read. A LOAD of the column, and of the column before it in half the cases,
 +  // follows at each offset, with the column's write-back beats starting at each of five steps. Every load must return the MMA's data, and the sum of the last beats' times after
 +  // the last write-back beats must match what the copy gives.
-+  localparam int COPY_LOAD_CYCLES = 12059;   // with the copy, against 12094 when every load waits for its write
++  localparam int COPY_LOAD_CYCLES = 11708;   // with the copy, against 12094 when every load waits for its write
 +
 +  int load_cycles = 0;
 +  int serial = 1;
@@ -338,3 +712,217 @@
 +  end
 +
 +endmodule
+--- a/model/tmem_model.sv
++++ b/model/tmem_model.sv
+@@ -15,6 +15,7 @@
+     logic [QUADRANTS-1:0][1:0] partial;     // beats of a column cut short by an early last
+     logic [3:0] done;
+     logic [QUADRANTS-1:0][63:0] done_cycle;
++    logic [QUADRANTS-1:0][63:0] walked_cycle;  // no read of an earlier MMA waits at tc_rd from here on
+     bit flushed;
+   } mma_t;
+ 
+@@ -56,6 +57,10 @@
+     localparam int SAFE_DONE_CYCLES = 16;
+     localparam int SAFE_WRITE_CYCLES = 64;
+ 
++    // Columns that the read walk can have passed while their beats have not all left on tc_rd: two read
++    // entries, and three beats in the output register and the top's two-entry slice.
++    localparam int READ_AHEAD_COLUMNS = 3;
++
+     // ACCUMULATOR STORE
+     static column_t store [QUADRANTS][COLUMNS];
+     static bit known [QUADRANTS][COLUMNS];
+@@ -63,6 +68,7 @@
+     // MMA RECORDS
+     static mma_t mmas [$];                           // indexed by MMA id
+     static int mma_scan = 0;                         // older MMAs are done long ago or flushed
++    static int reset_mma = 0;                        // first MMA id after the last reset
+ 
+     // EXPECTED COMMANDS AND READS
+     static desc_t commands [$];
+@@ -70,6 +76,13 @@
+ 
+     static read_t reads [QUADRANTS][$];
+     static int read_beat [QUADRANTS] = '{default: 0};
++    static int walk_scan [QUADRANTS] = '{default: 0};  // earlier MMAs have their walked cycle
++
++    // COLUMNS BEFORE AN MMA
++    // Kept for an MMA accepted behind more reads than the walk can run ahead, since a reset can then discard
++    // its write-back before any of it reaches the banks.
++    static column_t undo_value [longint];
++    static bit undo_known [longint];
+ 
+     // EXPECTED LOADS
+     static load_t loads [QUADRANTS][$];
+@@ -133,22 +146,61 @@
+         end
+       mmas.delete();
+       mma_scan = 0;
++      reset_mma = 0;
++      for (int q = 0; q < QUADRANTS; q++)
++        walk_scan[q] = 0;
++      undo_value.delete();
++      undo_known.delete();
+       clear_expectations();
+     endfunction
+ 
+-    // The store keeps its contents through a reset, except columns whose
+-    // write-back may have been lost on the way to the banks.
++    // The store keeps its contents through a reset, except columns whose write-back may have been lost on the
++    // way to the banks. A column is written only after the read walk has passed it, and a done MMA's columns can
++    // still wait in the write-back buffer while the walk waits for tc_rd beats of an earlier MMA. Where more
++    // earlier reads wait at the pins than the walk can run ahead, nothing of the MMA was written, and its columns
++    // keep their values from before it. Newer MMAs are undone first.
+     static function void model_reset();
+-      for (int id = mma_scan; id < mmas.size(); id++) begin
++      bit lost [QUADRANTS][COLUMNS];
++      for (int q = 0; q < QUADRANTS; q++)
++        for (int c = 0; c < COLUMNS; c++)
++          lost[q][c] = 0;
++
++      for (int id = mmas.size() - 1; id >= mma_scan; id--) begin
+         if (mmas[id].flushed)
+           continue;
+-        for (int q = 0; q < QUADRANTS; q++)
+-          if (mmas[id].mask[q] && !(mmas[id].done[q] && mmas[id].done_cycle[q] + SAFE_WRITE_CYCLES <= cycle))
+-            for (int c = mmas[id].first; c < mmas[id].first + mmas[id].columns; c++)
++        for (int q = 0; q < QUADRANTS; q++) begin
++          if (!mmas[id].mask[q] || mma_written(id, q))
++            continue;
++          if (walk_unreached(id, q)) begin
++            for (int i = 0; i < int'(mmas[id].sent[q]); i++) begin
++              int c = mmas[id].first + i;
++              longint key = bench::read_key(id, q, i);
++              if (lost[q][c])
++                continue;
++              if (undo_known.exists(key)) begin
++                store[q][c] = undo_value[key];
++                known[q][c] = undo_known[key];
++              end else begin
++                known[q][c] = 0;
++                lost[q][c] = 1;
++              end
++            end
++          end else begin
++            for (int c = mmas[id].first; c < mmas[id].first + mmas[id].columns; c++) begin
+               known[q][c] = 0;
++              lost[q][c] = 1;
++            end
++          end
++        end
+         mmas[id].flushed = 1;
+       end
++
++      for (int id = mma_scan; id < mmas.size(); id++)
++        forget_columns(id);
+       mma_scan = mmas.size();
++      reset_mma = mmas.size();
++      for (int q = 0; q < QUADRANTS; q++)
++        walk_scan[q] = mmas.size();
+       clear_expectations();
+     endfunction
+ 
+@@ -166,9 +218,49 @@
+       return 1;
+     endfunction
+ 
++    // WRITES AND THE READ WALK
++    // The write of a done MMA's columns waits for the read walk, which waits for the reads of earlier MMAs.
++    static function bit mma_written(int id, int q);
++      return mmas[id].done[q] && mmas[id].done_cycle[q] + SAFE_WRITE_CYCLES <= cycle
++          && id < walk_scan[q] && mmas[id].walked_cycle[q] + SAFE_WRITE_CYCLES <= cycle;
++    endfunction
++
++    static function bit walk_unreached(int id, int q);
++      int earlier = 0;
++      for (int k = 0; k < reads[q].size() && reads[q][k].id < id; k++)
++        earlier++;
++      return earlier > READ_AHEAD_COLUMNS;
++    endfunction
++
++    static function void advance_walk(int q);
++      while (walk_scan[q] < mmas.size() && (reads[q].size() == 0 || reads[q][0].id >= walk_scan[q])) begin
++        mmas[walk_scan[q]].walked_cycle[q] = cycle;
++        walk_scan[q]++;
++      end
++    endfunction
++
++    static function void forget_columns(int id);
++      for (int q = 0; q < QUADRANTS; q++)
++        for (int i = 0; i < int'(mmas[id].sent[q]); i++) begin
++          undo_value.delete(bench::read_key(id, q, i));
++          undo_known.delete(bench::read_key(id, q, i));
++        end
++    endfunction
++
++    static function bit mma_retired(int id);
++      if (mmas[id].flushed)
++        return 1;
++      for (int q = 0; q < QUADRANTS; q++)
++        if (mmas[id].mask[q] && !mma_written(id, q))
++          return 0;
++      return 1;
++    endfunction
++
+     static function void advance_scan();
+-      while (mma_scan < mmas.size() && mma_settled(mma_scan, SAFE_WRITE_CYCLES))
++      while (mma_scan < mmas.size() && mma_retired(mma_scan)) begin
++        forget_columns(mma_scan);
+         mma_scan++;
++      end
+     endfunction
+ 
+     static function void writeback_done(int q, int id);
+@@ -189,6 +281,7 @@
+       mma.accumulate = bench::desc_accumulate(d);
+       mma.done = '0;
+       mma.done_cycle = '0;
++      mma.walked_cycle = '0;
+       mma.flushed = 0;
+ 
+       if (mma.mask == 0) begin
+@@ -231,6 +324,11 @@
+       for (int q = 0; q < QUADRANTS; q++) begin
+         if (!mma.mask[q])
+           continue;
++        if (reads[q].size() > READ_AHEAD_COLUMNS)
++          for (int i = 0; i < int'(mma.sent[q]); i++) begin
++            undo_value[bench::read_key(id, q, i)] = store[q][mma.first + i];
++            undo_known[bench::read_key(id, q, i)] = known[q][mma.first + i];
++          end
+         if (mma.accumulate)
+           for (int i = 0; i < mma.columns; i++) begin
+             read_t r;
+@@ -249,6 +347,8 @@
+             known[q][c] = 1;
+         end
+       end
++      for (int q = 0; q < QUADRANTS; q++)
++        advance_walk(q);
+     endfunction
+ 
+     static function bit overlaps_busy_mma(logic [3:0] mask, int first, int columns);
+@@ -409,6 +509,7 @@
+       if (read_beat[q] == BEATS) begin
+         read_beat[q] = 0;
+         void'(reads[q].pop_front());
++        advance_walk(q);
+       end
+       return r.id;
+     endfunction
+@@ -558,6 +659,14 @@
+       return mmas.size() - 1;
+     endfunction
+ 
++    static function int mmas_since_reset(int q);
++      int count = 0;
++      for (int id = reset_mma; id < mmas.size(); id++)
++        if (mmas[id].mask[q])
++          count++;
++      return count;
++    endfunction
++
+     static function int last_load();
+       return next_load - 1;
+     endfunction

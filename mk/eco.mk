@@ -10,6 +10,12 @@ ECO_JOBS ?= 3
 LATE_MONITOR := tb/tmem_tb_late.sv
 LATE_RUNS = $(BENCH_RUNS) test=late
 
+# The patched bench adds the pin-level copy cases, which the frozen bench does not have. Sign-off takes at most
+# twelve runs, so they follow the errors run in the same run.
+comma := ,
+ECO_RUNS = $(foreach run,$(BENCH_RUNS),$(if $(filter test=errors,$(run)),$(run)$(comma)then=copy_pins,$(run)))
+ECO_LATE_RUNS = $(ECO_RUNS) test=late
+
 # BUILD AND RUN
 # $(1) is the folder, $(2) the root of the sources, $(3) more files and $(4) more Verilator options.
 define late_build
@@ -76,47 +82,68 @@ eco-src:
 	if find $$new -name '*.rej' | grep -q .; then echo "ECO FAIL: a patch left rejects"; rm -rf $$new; exit 1; fi; \
 	if diff -r -q $$new $(ECO_SRC) > /dev/null 2>&1; then rm -rf $$new; else rm -rf $(ECO_SRC); mv $$new $(ECO_SRC); fi
 
-# The bench's twelve runs as sign-off runs them, without the monitor.
+# The patched bench's twelve runs as sign-off runs them, without the monitor.
 eco-bench: eco-src
 	$(call late_build,$(ECO_DIR)/bench,$(ECO_SRC))
-	$(call late_runs,$(ECO_DIR)/bench,$(BENCH_RUNS))
+	$(call late_runs,$(ECO_DIR)/bench,$(ECO_RUNS))
 
-# With the monitor: the twelve runs must take exactly the cycles that they take on the frozen RTL, since the
-# copy never fires there, and the forced cases expect the copy within the goal.
-eco-late: eco-src late-frozen
+# With the monitor: every run must keep its rules and take the cycles that it takes without the monitor, so the
+# monitor's counts describe sign-off's runs. A run without an early done or a copy must also take the frozen RTL's
+# cycles, since the change then alters no cycle. The others are listed. The workload's figures must still equal
+# the frozen RTL's, and the forced cases and the pin-level cases must meet the goal.
+eco-late: eco-src late-frozen eco-bench
 	$(call late_build,$(ECO_DIR)/late,$(ECO_SRC),$(ECO_SRC)/$(LATE_MONITOR))
-	$(call late_runs,$(ECO_DIR)/late,$(LATE_RUNS))
-	@for run in $(BENCH_RUNS); do \
-		frozen=$(call figure_of,$(ECO_DIR)/frozen/$$run.log,cycles); \
+	$(call late_runs,$(ECO_DIR)/late,$(ECO_LATE_RUNS))
+	@for run in $(ECO_RUNS); do \
+		alone=$(call figure_of,$(ECO_DIR)/bench/$$run.log,cycles); \
 		patched=$(call figure_of,$(ECO_DIR)/late/$$run.log,cycles); \
-		[ -n "$$frozen" ] && [ "$$frozen" = "$$patched" ] \
-			|| { echo "ECO FAIL: $$run takes $$patched cycles against $$frozen on the frozen RTL"; exit 1; }; \
+		base=$${run%%,then=*}; \
+		frozen=$(call figure_of,$(ECO_DIR)/frozen/$$base.log,cycles); \
+		[ -n "$$alone" ] && [ "$$alone" = "$$patched" ] \
+			|| { echo "ECO FAIL: $$run takes $$patched cycles with the monitor against $$alone without it"; exit 1; }; \
+		early=$(call figure_of,$(ECO_DIR)/late/$$run.log,early_dones); \
+		copies=$(call figure_of,$(ECO_DIR)/late/$$run.log,load_copies); \
+		[ -n "$$early" ] && [ -n "$$copies" ] \
+			|| { echo "ECO FAIL: $$run printed no early_dones or load_copies"; exit 1; }; \
+		if [ "$$early" = 0 ] && [ "$$copies" = 0 ] && [ "$$patched" != "$$frozen" ]; then \
+			echo "ECO FAIL: $$run takes $$patched cycles against $$frozen on the frozen RTL, without an early done or a copy"; \
+			exit 1; \
+		fi; \
+		echo "eco-late: $$run $$patched cycles (frozen RTL $${frozen:-none}), early dones $$early, copies $$copies"; \
 	done
-	@echo "eco-late: the twelve runs take the frozen RTL's cycles"
-	@late=$(call figure_of,$(ECO_DIR)/late/test=late.log,late_load_cycles); \
-	[ -n "$$late" ] && [ "$$late" -le $(ECO_LATE_LOAD_GOAL) ] \
-		|| { echo "ECO FAIL: late_load_cycles $$late against at most $(ECO_LATE_LOAD_GOAL)"; exit 1; }; \
-	echo "eco-late: late_load_cycles $$late, goal at most $(ECO_LATE_LOAD_GOAL)"
+	@for figure in stream_cycles stream_columns read_latency_cycles; do \
+		frozen=$$(awk -v name=$$figure '$$1 == "FIGURE" && $$2 == name { print $$3 }' $(ECO_DIR)/frozen/test=workload.log); \
+		patched=$$(awk -v name=$$figure '$$1 == "FIGURE" && $$2 == name { print $$3 }' $(ECO_DIR)/late/test=workload.log); \
+		[ -n "$$frozen" ] && [ "$$frozen" = "$$patched" ] \
+			|| { echo "ECO FAIL: workload $$figure $$patched against $$frozen on the frozen RTL"; exit 1; }; \
+		echo "eco-late: workload $$figure $$patched, as on the frozen RTL"; \
+	done
+	@for run in test=late $(filter %then=copy_pins,$(ECO_RUNS)); do \
+		late=$(call figure_of,$(ECO_DIR)/late/$$run.log,late_load_cycles); \
+		[ -n "$$late" ] && [ "$$late" -le $(ECO_LATE_LOAD_GOAL) ] \
+			|| { echo "ECO FAIL: $$run late_load_cycles $$late against at most $(ECO_LATE_LOAD_GOAL)"; exit 1; }; \
+		echo "eco-late: $$run late_load_cycles $$late, goal at most $(ECO_LATE_LOAD_GOAL)"; \
+	done
 
-# Line and branch coverage of the quadrant's RTL from Verilator's own counters. The goal holds for the thirteen
-# runs. The twelve alone are what sign-off's bench reaches, since no run of it makes a copy, and are only shown.
+# Line and branch coverage of the quadrant's RTL from Verilator's own counters. The goal holds for all the runs,
+# the forced cases included. Sign-off's twelve alone are only shown.
 ECO_COVERAGE_GOAL := 90
 
 eco-coverage: eco-src
 	$(call late_build,$(ECO_DIR)/coverage,$(ECO_SRC),$(ECO_SRC)/$(LATE_MONITOR),--coverage-line)
 	@rm -f $(ECO_DIR)/coverage/*.dat
-	@for run in $(LATE_RUNS); do \
+	@for run in $(ECO_LATE_RUNS); do \
 		$(ECO_DIR)/coverage/obj/$(BENCH_TOP) +$${run//,/ +} +verilator+coverage+file+$(ECO_DIR)/coverage/$$run.dat \
 			+period_ns=1 > $(ECO_DIR)/coverage/$$run.log 2>&1 || true; \
 		[ "$$(grep -v '^- ' $(ECO_DIR)/coverage/$$run.log | tail -1 || true)" = "BENCH PASS" ] \
 			|| { echo "ECO FAIL: $$run did not pass with coverage"; exit 1; }; \
 	done
 	verilator_coverage --write-info $(ECO_DIR)/coverage/bench.info \
-		$(filter-out %/test=late.dat,$(LATE_RUNS:%=$(ECO_DIR)/coverage/%.dat))
+		$(ECO_RUNS:%=$(ECO_DIR)/coverage/%.dat)
 	python3 scripts/eco_coverage.py --goal 0 --info $(ECO_DIR)/coverage/bench.info $(ECO_SRC)/rtl/tmem_quadrant*.sv \
 		> $(ECO_DIR)/coverage/bench.txt
 	@grep '^FIGURE' $(ECO_DIR)/coverage/bench.txt | sed 's/^/twelve runs: /'
-	verilator_coverage --write-info $(ECO_DIR)/coverage/all.info $(LATE_RUNS:%=$(ECO_DIR)/coverage/%.dat)
+	verilator_coverage --write-info $(ECO_DIR)/coverage/all.info $(ECO_LATE_RUNS:%=$(ECO_DIR)/coverage/%.dat)
 	python3 scripts/eco_coverage.py --goal $(ECO_COVERAGE_GOAL) --info $(ECO_DIR)/coverage/all.info \
 		$(ECO_SRC)/rtl/tmem_quadrant*.sv > $(ECO_DIR)/coverage/all.txt || { cat $(ECO_DIR)/coverage/all.txt; exit 1; }
 	@cat $(ECO_DIR)/coverage/all.txt
@@ -152,10 +179,33 @@ fault_sed_step_candidate := s/candidate_(hit|entry)\[[12]\]/candidate_\1[0]/
 fault_file_jump_candidate := tmem_quadrant_bypass.sv
 fault_sed_jump_candidate := s/candidate_(hit|entry)\[2\]/candidate_\1[1]/
 fault_file_tag_alone := tmem_quadrant_bypass.sv
-fault_sed_tag_alone := s/entry_passed\[[01]\] && entry_column/entry_column/; s/ && entry_passed\[load_hit_entry\]//
+fault_sed_tag_alone := s/entry_full\[[01]\] && entry_column/entry_column/; s/ && entry_full\[load_hit_entry\]//
 fault_file_copy_from_held := tmem_quadrant_slice.sv
 fault_sed_copy_from_held := s/copy_from\[([01])\] <= copy_valid && (!?copy_entry);/if (copy_valid) copy_from[\1] <= \2;/
 $(foreach fault,$(ECO_FAULTS),$(eval fault_test_$(fault) := late)$(eval fault_says_$(fault) := BENCH FAIL cycle))
+
+# Faults of the patched copy that the monitor's own rules must catch.
+COPY_FAULTS := hit_lost bcast_unheld older_entry credit_at_done
+
+fault_file_hit_lost := tmem_quadrant_bypass.sv
+fault_sed_hit_lost := s/load_hit <= candidate_hit\[0\];/load_hit <= 0;/
+fault_test_hit_lost := late
+fault_says_hit_lost := with its column complete in a write-back entry
+
+fault_file_bcast_unheld := tmem_quadrant.sv
+fault_sed_bcast_unheld := s/load_bcast_blocked = bcast_pending \|\| bcast_hit;/load_bcast_blocked = bcast_pending;/
+fault_test_bcast_unheld := copy_pins
+fault_says_bcast_unheld := read from the banks while complete
+
+fault_file_credit_at_done := tmem_quadrant.sv
+fault_sed_credit_at_done := s/credit_mma_q <= mma_retire;/credit_mma_q <= mma_done;/
+fault_test_credit_at_done := copy_pins
+fault_says_credit_at_done := BENCH FAIL
+
+fault_file_older_entry := tmem_quadrant_bypass.sv
+fault_sed_older_entry := s/&match [?] !write_entry : match\[1\]/match[1]/
+fault_test_older_entry := copy_pins
+fault_says_older_entry := copied from the older of two entries
 
 # $(1) is the fault and $(2) the root of the sources it changes.
 define fault_steps
@@ -174,7 +224,7 @@ endef
 
 .PHONY: late-faults eco-faults
 late-faults: late-fault $(LATE_FAULTS:%=late-fault-%)
-eco-faults: $(ECO_FAULTS:%=eco-fault-%)
+eco-faults: $(ECO_FAULTS:%=eco-fault-%) $(COPY_FAULTS:%=eco-fault-%)
 
 $(foreach fault,$(LATE_FAULTS),$(eval late-fault-$(fault): ; $$(call fault_steps,$(fault),.)))
-$(foreach fault,$(ECO_FAULTS),$(eval eco-fault-$(fault): eco-src ; $$(call fault_steps,$(fault),$(ECO_SRC))))
+$(foreach fault,$(ECO_FAULTS) $(COPY_FAULTS),$(eval eco-fault-$(fault): eco-src ; $$(call fault_steps,$(fault),$(ECO_SRC))))

@@ -20,7 +20,7 @@ model-faults: $(MODEL_FAULTS:%=$(MODEL_DIR)/%.result)
 
 $(MODEL_DIR)/%.result: $(MODEL_SOURCES)
 	@mkdir -p $(MODEL_DIR)
-	murphi/check.sh $* > $@.new; status=$$?; cat $@.new; \
+	status=0; murphi/check.sh $* > $@.new || status=$$?; cat $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
 model-clean:

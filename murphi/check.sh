@@ -73,7 +73,7 @@ if [ "$expect" = pass ]; then
   exit 1
 fi
 if [ -n "$found" ] && [[ "$found" == *"$expect"* ]]; then
-  echo "$name: fails as expected, $found"
+  echo "$name: fails as expected, $found, $states states, $seconds s"
   exit 0
 fi
 echo "$name: FAIL, expected '$expect' but got '${found:-no error}' (see $out/$name.log)"

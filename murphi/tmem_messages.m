@@ -14,7 +14,7 @@ const
   ALLOCATOR: false;       -- descriptors include ALLOC and FREE
   TC_FAULTS: 0;           -- early or late last per run
   BEATS: 1;               -- beats of a write-back column
-  BYPASS: false;          -- late change: a held load is copied from its write-back entry
+  BYPASS: false;          -- late change: a load is copied from a complete write-back entry
 
 type
   Quadrant: scalarset(QUADRANTS);
@@ -304,29 +304,25 @@ begin
   return position + (quadrants[q].wb_beat > 0 ? 1 : 0) < quadrants[q].wb_count;
 end;
 
--- The copy's source is the match of the highest entry, as in the RTL.
+-- The copy takes any full entry of the column, passed or not. Entries are
+-- kept in write order, so of two the later one holds the later write-back.
 function copy_entry(q: Quadrant; c: Column): 0..WB_ENTRIES;
 var found: 0..WB_ENTRIES;
 begin
   found := WB_ENTRIES;
   alias quad: quadrants[q] do
-    for slot := 0 to WB_ENTRIES-1 do
-      for i := 0 to WB_ENTRIES-1 do
-        if (quad.wb_first + i) % WB_ENTRIES = slot then
-          if wb_full(q, i) & read_passed(q, quad.wb_buffer[i].seq, quad.wb_buffer[i].col) & quad.wb_buffer[i].col = c then
-            found := i;
-          end;
-        end;
-      end;
+    for i := 0 to WB_ENTRIES-1 do
+      if wb_full(q, i) & quad.wb_buffer[i].col = c then found := i; end;
     end;
   end;
   return found;
 end;
 
 -- An MMA queue entry and its credit are released once both sequencers have
--- passed it and none of its columns is left in the write-back buffer,
--- because a buffered column is matched against the entry that the read
--- sequencer walks.
+-- passed it and its done is reported. Without the change the entry also
+-- waits until none of its columns is left in the write-back buffer, because
+-- a buffered column is matched against the entry that the read sequencer
+-- walks. The RTL of the change keeps that match in sticky flags instead.
 procedure release_mma_entries(q: Quadrant);
 var busy: boolean;
 begin
@@ -334,7 +330,7 @@ begin
     while quad.mma_count > 0 & quad.read_index > 0 & quad.wb_index > 0 do
       busy := quad.mma[0].owed;
       for i := 0 to WB_ENTRIES-1 do
-        if wb_full(q, i) then
+        if !BYPASS & wb_full(q, i) then
           if quad.wb_buffer[i].seq = quad.mma[0].seq then busy := true; end;
         end;
       end;
@@ -887,14 +883,16 @@ ruleset q: Quadrant do
     release_mma_entries(q);
   end;
 
-  -- The done report waits until the read sequencer has marked every column
-  -- that the write-back delivered, because once the MMA is done only a
-  -- pending bit stops a load of a column still in the write-back buffer.
+  -- Without the change the done report waits until the read sequencer has
+  -- marked every column that the write-back delivered, because once the MMA
+  -- is done only a pending bit stops a load of a column still in the
+  -- write-back buffer. With it the copy serves that load, and the done
+  -- follows the write-back alone.
   ruleset index: 0..QUEUE_DEPTH-1 do
     rule "report MMA done"
       index < quad.mma_count & quad.mma[index].owed
       & !(exists i: 0..QUEUE_DEPTH-1 do i < index & quad.mma[i].owed end)
-      & read_passed(q, quad.mma[index].seq, done_column(quad.mma[index]))
+      & (BYPASS | read_passed(q, quad.mma[index].seq, done_column(quad.mma[index])))
     ==>
     begin
       push_done(quad, KIND_MMA, quad.mma[index].seq);
@@ -936,6 +934,7 @@ ruleset q: Quadrant do
   rule "load sequencer"
     quad.load_count > 0
     & !quad.pending[quad.load[0].first + quad.load_offset]
+    & !(BYPASS & copy_entry(q, quad.load[0].first + quad.load_offset) < WB_ENTRIES)
   ==>
   var c: Column;
   begin
@@ -946,11 +945,10 @@ ruleset q: Quadrant do
     end;
   end;
 
-  -- A held load of a column that is complete and passed in a write-back
-  -- entry takes that entry's lanes instead of waiting for the bank write.
+  -- A load of a column that is complete in a write-back entry takes that
+  -- entry's lanes, whether the column is pending or not, and never the bank.
   rule "load copy"
     BYPASS & quad.load_count > 0
-    & quad.pending[quad.load[0].first + quad.load_offset]
     & copy_entry(q, quad.load[0].first + quad.load_offset) < WB_ENTRIES
   ==>
   var c: Column;

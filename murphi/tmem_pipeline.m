@@ -14,8 +14,9 @@ const
   DESCRIPTORS: 3;
   TC_FAULTS: 1;           -- early last per run
   MENU: 10;
-  BYPASS: false;          -- late change: a held load is copied from its write-back entry
+  BYPASS: false;          -- late change: a load is copied from a complete write-back entry
   WITHHOLD: 0;            -- windows per run in which the write slot is refused
+  SHORT_MMA: false;       -- menu entry 7 is a one-column MMA on column 1
 
 type
   Column: 0..COLUMNS-1;
@@ -205,7 +206,9 @@ var
 -- DESCRIPTOR MENU
 -- Ranges are chosen to collide on columns 0 and 1. Entries 6 and 7 run
 -- past the last column, so the LOAD is clipped and the MMA is dropped.
--- Entry 10 has more write-back beats than the buffer holds.
+-- Entry 10 has more write-back beats than the buffer holds. The short MMA
+-- lets two entries hold one column, since every other MMA starts at column 0
+-- and has an even number of columns.
 function menu(choice: Choice): Descriptor;
 var d: Descriptor;
 begin
@@ -217,7 +220,12 @@ begin
   case 4: d.op := OP_LOAD; d.first := 1; d.count := 0;
   case 5: d.op := OP_LOAD; d.first := 2; d.count := 1;
   case 6: d.op := OP_LOAD; d.first := 1; d.count := 3;
-  case 7: d.op := OP_MMA;  d.first := 3; d.count := 1; d.accumulate := true;
+  case 7:
+    if SHORT_MMA then
+      d.op := OP_MMA;  d.first := 1; d.count := 0; d.accumulate := false;
+    else
+      d.op := OP_MMA;  d.first := 3; d.count := 1; d.accumulate := true;
+    end;
   case 8: d.op := OP_COMMIT;
   case 9: d.op := OP_ALLOC;
   else    d.op := OP_MMA;  d.first := 0; d.count := 3; d.accumulate := false;
@@ -344,13 +352,17 @@ begin
 end;
 
 -- BYPASS
--- The index is the match of the highest entry, as in the RTL.
-function entry_match(entries: WbEntries; col: Column): WbMatch;
+-- With the change any full entry matches, passed or not, and of two the
+-- one off the write pointer holds the later write-back. Without it the
+-- match only serves the timing check, on passed entries.
+function entry_match(entries: WbEntries; write_entry: WbSlot; col: Column): WbMatch;
 var found: WbMatch;
 begin
   found := WB_ENTRIES;
   for i: WbSlot do
-    if entries[i].full & entries[i].passed & entries[i].col = col then found := i; end;
+    if entries[i].full & (BYPASS | entries[i].passed) & entries[i].col = col then
+      if found = WB_ENTRIES | !BYPASS | i != write_entry then found := i; end;
+    end;
   end;
   return found;
 end;
@@ -363,12 +375,13 @@ begin
   return load[load_index].first;
 end;
 
--- A loaded sequencer with a free load entry, whose column is pending and
--- has been complete and passed in an entry since the previous cycle.
+-- A loaded sequencer with a free load entry, whose column has been
+-- complete in an entry since the previous cycle. Without the change the
+-- timing check asks only about a pending column in a passed entry.
 function copy_ready(): boolean;
 begin
   if !load_loaded | !load_hit then return false; end;
-  return pending[load_position] & wb[load_hit_entry].full & load_buffer_count < LOAD_ENTRIES;
+  return (BYPASS | pending[load_position]) & wb[load_hit_entry].full & load_buffer_count < LOAD_ENTRIES;
 end;
 
 -- CHECKER
@@ -548,9 +561,14 @@ var hit: WbMatch;
 var entries: WbEntries;
 var write_entry: WbSlot;
 var passed_now: array [WbSlot] of boolean;
+var retire: boolean;
 begin
   -- The copy is decided from registers, the load entry's included.
   copy := BYPASS & copy_ready();
+
+  -- With the change an MMA entry retires in the cycle after it is both done
+  -- and walked, from the registered pointers.
+  retire := BYPASS & mma_count > 0 & read_index > 0 & wb_index > 0 & !mma[0].owed;
 
   -- REGISTER-FILE SLICE TAKES A LOAD BEAT
   if rf_ld_ready then
@@ -681,7 +699,13 @@ begin
   want_load := false;
   if walk_valid then
     load_col := load_column();
-    want_load := !pending[load_col] & load_buffer_count < LOAD_ENTRIES;
+    want_load := !pending[load_col] & load_buffer_count < LOAD_ENTRIES & !copy;
+
+    -- An idle sequencer has no registered hit yet, so a column that waits in
+    -- a full entry holds it for one cycle, after which it is copied.
+    if BYPASS & !load_loaded then
+      if entry_match(entries, write_entry, load_col) < WB_ENTRIES then want_load := false; end;
+    end;
   end;
 
   -- SLOT ARBITER
@@ -800,7 +824,7 @@ begin
     end;
   end;
   hit := WB_ENTRIES;
-  if has_candidate then hit := entry_match(entries, candidate); end;
+  if has_candidate then hit := entry_match(entries, write_entry, candidate); end;
   load_hit := hit < WB_ENTRIES;
   if load_hit then load_hit_entry := hit; else undefine load_hit_entry; end;
   if has_candidate then load_position := candidate; else load_position := 0; end;
@@ -855,13 +879,14 @@ begin
   end;
 
   -- DONE REPORT
-  -- MMA reports go first, and a LOAD report waits a cycle behind one.
+  -- MMA reports go first, and a LOAD report waits a cycle behind one. With
+  -- the change an MMA is done once its write-back is complete, walked or not.
   undefine next_done;
   next_done.valid := false;
   for i := 0 to QUEUE_DEPTH-1 do
     if !next_done.valid & i < mma_count then
       if mma[i].owed then
-        if read_passed(mma[i].seq, done_column(i)) then
+        if BYPASS | read_passed(mma[i].seq, done_column(i)) then
           next_done.valid := true;
           next_done.kind := KIND_MMA;
           next_done.tag := mma[i].seq;
@@ -882,15 +907,19 @@ begin
   end;
 
   -- MMA QUEUE RELEASE
-  if mma_count > 0 & read_index > 0 & wb_index > 0 then
-    if !mma[0].owed & !(exists i: WbSlot do wb[i].full & wb[i].seq = mma[0].seq end) then
-      for i := 0 to QUEUE_DEPTH-2 do mma[i] := mma[i+1]; end;
-      undefine mma[QUEUE_DEPTH-1];
-      mma_count := mma_count - 1;
-      read_index := read_index - 1;
-      wb_index := wb_index - 1;
-      next_credit_mma := true;
-    end;
+  -- Without the change the entry also waits for its buffered columns. With
+  -- it the entry retires once done and walked, as in the RTL, whose
+  -- write-back entries keep their passed flags after the entry is gone.
+  if !BYPASS & mma_count > 0 & read_index > 0 & wb_index > 0 then
+    retire := !mma[0].owed & !(exists i: WbSlot do wb[i].full & wb[i].seq = mma[0].seq end);
+  end;
+  if retire then
+    for i := 0 to QUEUE_DEPTH-2 do mma[i] := mma[i+1]; end;
+    undefine mma[QUEUE_DEPTH-1];
+    mma_count := mma_count - 1;
+    read_index := read_index - 1;
+    wb_index := wb_index - 1;
+    next_credit_mma := true;
   end;
 
   -- WRITE-BACK INPUT AND READY

@@ -109,13 +109,14 @@ load_ff = 10
 # Loads that meet their column complete in a write-back entry, driven at the quadrant's own pins, where the
 # bank write can lose its slot to a read. The forced cases of the late-change monitor are not listed here
 # because the monitor forces names inside the quadrant that the mutated netlist does not have. They run in
-# make eco-late, which also holds late_load_cycles to its goal.
+# make eco-late.
 [[extra_bench]]
 top = "tmem_quadrant_copy_tb"
 files = ["build/eco/src/tb/tmem_quadrant_copy_tb.sv"]
 plusargs = ["+test=copy"]
 
-# The ECO's goal: a load that meets its column complete in a write-back entry is served within 13 cycles.
+# The ECO's goal: a load that meets its column complete in a write-back entry is served within 13 cycles. The
+# main bench's pin-level cases, which follow its errors run, print the figure.
 [[goal]]
 figure = "bench_max_late_load_cycles"
 max = 13

@@ -26,15 +26,22 @@ shift and the floorplan and SLVT checks. The top's last misses of run 90
 were mended on its routed database in the ECO stage, without a new route
 (`runs/eighth_pass.rst`).
 
-The late change went in as an ECO on the closed quadrant's routed database
-(run 97, `runs/eco_quadrant.rst`), and the same make rebuilt it byte for
-byte. Its two levels read **SIGNOFF OPEN**, not PASS: every check passes
-but the ECO's own late-load goal, which sign-off cannot measure on this
-design (a `tool:` row in `signoff/pending`; `make eco-late` holds the goal),
-and the top's `levels` check, which waits on the quadrant's PASS. So the
-closed set is signed off and the ECO set is not. `v1.0` is tagged on the
-commit whose README reports run 105; it marks the release of the closed set
-and the ECO set in the state given here, not a sign-off of the ECO.
+The late change (a register load of a column that waits complete in the
+write-back buffer is served from that buffer) was designed again after its
+first ECO, because as first designed it never acted at the block's pins:
+the done of an MMA waited for the quadrant's read walk, so a load held in
+the in-flight table reached the quadrant only after the column had been
+written. The done now follows the write-back alone, and a load is served
+from any complete write-back entry (`doc/specification.rst`, Late change,
+designed in). The patched bench serves such loads at the pins while the
+tensor cores hold reads off, and sign-off's bench reads the late-load
+figure there (13 cycles, goal at most 13). The ECO of this design on the
+closed quadrant's routed database is being laid out (run 106), so **no ECO
+database of the present design is signed off yet**. The ECO databases of
+the first design (run 97, SIGNOFF OPEN at both ECO levels in runs 103 to
+105) are superseded and described in `runs/eco_quadrant.rst`. `v1.0` is
+tagged on the commit whose README reports run 105; it marks the release of
+the closed set, not a sign-off of the ECO.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
 passed on a clean clone of commit `3ff00f0` with an empty HOME: 8 passed, 0
 failed.
@@ -62,18 +69,17 @@ failed.
 | power, workload | no limit | quadrant 82.4 mW; issue partition 25.6 mW; whole die 373.7 mW | sign-off's power, run 105 (`3ff00f0`) |
 | mutants (sign-off's draw) | 26 of 30, 14 of 20 in control | tmem 28/30 and 19/20, quadrant 28/30 and 18/20, issue partition 27/30 and 20/20 | sign-off's draw in run 105 (`3ff00f0`) |
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21, `make ci` and run 105 (`3ff00f0`) |
-| ordering models | no error, every broken variant fails | 4 runs clean, 42 of 42 variants fail | `make model` |
+| ordering models | no error, every broken variant fails | 9 runs clean (4 of the frozen rules, 5 with the late change), 54 of 54 variants fail | `make model` (rumur 2025.02.02) |
 
 ### The late change (ECO databases)
 
-The late change (a register load of a column that still sits complete in a
-write-back entry is served from that entry) went into the closed quadrant
-as an ECO on its routed database (run 97, `runs/eco_quadrant.rst`), and
-the top's ECO database is the closed top with the ECO quadrant's views in
-all four placements (the abstract is the closed one byte for byte). The
-clean-clone run 105 rebuilt the ECO quadrant's databases, abstract and
-views byte for byte equal to run 97's, and its sign-off figures equal runs
-103 and 104 (`runs/release.rst`).
+The table gives the ECO databases of the first design of the late change,
+which are superseded: that design served only a load that the quadrant
+already presented, from an entry that the read walk had passed, which never
+happened at the block's pins, and its late-load figure came from forced
+cases inside the quadrant (run 97, `runs/eco_quadrant.rst`; runs 103 to
+105, `runs/release.rst`). The ECO of the present design (run 106) replaces
+them once it is laid out and signed off.
 
 | target | specification | ECO quadrant | top with the ECO quadrant |
 |---|---|---|---|
@@ -105,22 +111,18 @@ runs 41, 50 and 55, issue partition runs 44, 51 and 56), the top's grid
 skew, the top to GDS with SIGNOFF PASS (run 101), two clean-clone `make signoff` runs
 with SIGNOFF PASS at every closed level and the own checks passing (run 102, and run 105 with the ECO included), flat timing, the clock report and the IR split passing on it, the scan
 shift and four-state simulations on the final netlists, the late change's
-models, patch, bench, coverage and mutants on the patched copy, the
+patch and bench on the patched copy (the pin-level cases, `make eco-bench`,
+`make eco-late`, `make eco-coverage`), the
 hand-off views of the three closed databases (`make handoff`, built on runs
 55, 56 and 58), and the review's channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure and cause where it
 is a miss:
 
-- the ECO's late-load goal, which sign-off cannot measure on this design
-  (`tool:` row): sign-off reads goal figures only from the main bench, a
-  main bench may not reach inside the design, and at the block's pins no
-  load meets its column complete in a write-back entry (review finding
-  E1); `make eco-late` holds the goal (13 cycles against at most 13). So
-  the ECO quadrant's sign-off reads SIGNOFF OPEN and the top's ECO sign-off
-  cannot read PASS either (its `levels` check needs the quadrant's PASS);
-  the ECO databases' timing margins are thin (hold +1.8 ps in the
-  quadrant, +2.1 ps at the top, at FF),
+- the ECO of the present design of the late change: its layout on the
+  closed quadrant (run 106), both ECO levels' sign-off and flat timing, and
+  the ordering models' and mutants' runs on the present design; until they
+  land, no ECO database is signed off,
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
@@ -157,9 +159,7 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at every level, with the project's own scripts passing,
 signs the design off. Where the command cannot serve the design, the item
 stays open in `signoff/pending` with a reason that starts with `tool:`, and
-the smallest own check stands in: sign-off reads goal figures only from the
-main bench, which may not reach inside the design, so it cannot measure the
-ECO's late-load goal, and `make eco-late` holds it instead. It also uses OpenROAD-flow-scripts with the ASAP7
+the smallest own check stands in. No item is open for that reason now. It also uses OpenROAD-flow-scripts with the ASAP7
 platform (`$FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with its
 built-in slang front end, Verilator, Icarus Verilog and KLayout as installed
 on the machine, and Debian's `rumur` for `make model`.
@@ -170,7 +170,7 @@ on the machine, and Debian's `rumur` for `make model`.
 |---|---|
 | `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants on every level, the quadrant's flow to global placement with its checks, the early constraint checks, and the floorplan check |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
-| `make model` | runs both Murphi models and their broken variants (outside CI, about 20 minutes) |
+| `make model` | runs both Murphi models and their broken variants (outside CI, about 45 minutes) |
 | `make LEVEL-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final` | one level through that stage |
 | `make final`, `make check` | every level to GDS, then the floorplan and SLVT checks |
 | `make signoff` | every level's whole sign-off run, the ECO's two levels included, then flat timing, the clock report, the IR split, the four-state and scan shift simulations and the checks, and for the ECO its bench, coverage, late-load case and flat timing; it fails if any of them fails (`make -j 3 NUM_CORES=8 signoff` runs the levels side by side; each ECO stage keeps its own thread count) |
