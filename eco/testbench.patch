@@ -69,7 +69,7 @@
  
      // The force is lifted in the cycle in which the load is presented, while write-back beats queue behind it.
      late_begin(q, "lift at the load", 1);
-@@ -2392,6 +2394,171 @@
+@@ -2392,6 +2394,172 @@
      check_registers();
    endtask
  
@@ -148,8 +148,8 @@
 +  // RESET WITH A COLUMN IN THE WRITE-BACK BUFFER
 +  // The MMA on column 64 is done while the read walk waits inside the accumulating MMA closed early, and the
 +  // arrival of the COMMIT behind both is written. rst_n then discards the column still in the buffer, so column
-+  // 64 keeps its value from before that MMA. The accumulating MMA takes the last queue entry, which keeps the
-+  // queue's retire pointer, held on it, away from zero at the reset.
++  // 64 keeps its value from before that MMA. The accumulating MMA is placed in the last queue entry, so that a
++  // queue whose retirement state survived the reset would be out of step with its first entry.
 +  task automatic copy_reset_case(int q);
 +    logic [3:0] mask = 4'(1 << q);
 +    logic [5:0] tag;
@@ -180,7 +180,8 @@
 +        fatal($sformatf("quadrant %0d: the arrival behind MMA %0d was not written", q, writer));
 +    end
 +
-+    // Twice the model's margin for a done MMA's bank write.
++    // Twice the model's margin for a done MMA's bank write, so that only the held walk keeps column 64 out of the
++    // banks.
 +    cycles(2 * tmem_model::SAFE_WRITE_CYCLES);
 +    if (!tmem_model::read_pending(q) || tmem_model::reads[q][0].id != stall)
 +      bench::fail($sformatf("reset case, quadrant %0d: the read walk was not held inside MMA %0d", q, stall));
@@ -205,13 +206,13 @@
 +    wait_sent();
 +    cycles(40);
 +    if (cmd_count - commands != MMA_QUEUE_DEPTH)
-+      bench::fail($sformatf("reset case, quadrant %0d: %0d MMAs reached tc_cmd with their write-back held, expected %0d",
-+                            q, cmd_count - commands, MMA_QUEUE_DEPTH));
++      bench::fail($sformatf("reset case, quadrant %0d: %0d MMAs reached tc_cmd with their write-back held, not %0d", q,
++                            cmd_count - commands, MMA_QUEUE_DEPTH));
 +    tc_hold_from = -1;
 +    load_range(mask, 64, MMA_QUEUE_DEPTH + 1);
 +    load_range(mask, 32, 8);
 +
-+    // further traffic on the same entries
++    // more traffic through the same entries
 +    for (int k = 0; k < MMA_QUEUE_DEPTH; k++) begin
 +      send(bench::make_mma(mask, 32 + 2 * k, 2, k % 2 == 1));
 +      load_range(mask, 32 + 2 * k, 2);
@@ -241,7 +242,7 @@
    // RUN
    initial begin
      if (!$value$plusargs("period_ns=%f", period_ns))
-@@ -2451,7 +2618,19 @@
+@@ -2451,7 +2619,19 @@
      power_up = 0;
      cycles(8);
  
@@ -262,7 +263,7 @@
        "workload": test_workload();
        "latency": test_latency();
        "hazards": test_hazards();
-@@ -2464,11 +2643,9 @@
+@@ -2464,11 +2644,9 @@
        "regport": test_regport();
        "random": test_random();
        "late": test_late();
