@@ -274,7 +274,7 @@ in ``runs/``.
      - ``complete_wait_cycles`` of the late-change check (``make
        late-frozen``, ``make eco-late``), which fails under ``make
        late-fault``. ``+test=late`` on the frozen and patched RTL, with
-       ``late_load_cycles`` 47 and 13 against the goal of 13. The pin-level
+       ``late_load_cycles`` 47 and 12 against the goal of 13. The pin-level
        cases of E6. The ordering models, ``make model``.
    * - E2
      - A wrong copy (of the entry at the write pointer, or of an entry
@@ -346,7 +346,7 @@ in ``runs/``.
        sequencer's first cycle is held on a complete entry.
      - ``+test=errors +then=copy_pins`` in sign-off's bench on the patched
        RTL and netlists, which fails on the first design (``late_load_cycles``
-       134) and passes with 13, read by sign-off for the ECO's goal. The
+       134) and passes with 12, read by sign-off for the ECO's goal. The
        monitor's rules in ``make eco-late``.
    * - E7
      - Tensor cores that take an accumulating MMA's reads before they
@@ -361,14 +361,16 @@ in ``runs/``.
      - ``+test=errors +then=copy_pins``; the other runs make no copy
        (``make eco-late``, ``load_copies``).
    * - E8
-     - The retire pointer left out of reset: after a ``rst_n`` with the
-       pointer at 5 and the done pointer at 0, four new MMAs retire three
-       false credits, and three more MMAs overwrite live queue entries.
+     - A pointer of the change left out of reset: after a ``rst_n`` with
+       the pointer at 5 and the done pointer at 0, four new MMAs give three
+       false reports or credits, and three more MMAs overwrite live queue
+       entries.
      - high
-     - ``retire_pointer`` is reset with the done pointer, which the
-       specification now states.
-     - The issue partition's credit assertions in every run. A reset case
-       with the retire pointer behind the done pointer is not written yet.
+     - The MMA queue keeps its frozen done, which frees the entry and
+       returns the credit, and the new ``report_pointer`` is reset with the
+       done pointer, which the specification states.
+     - The reset case of ``+test=copy_pins``, with a done reported ahead of
+       the walk at the reset: exactly four MMAs reach ``tc_cmd`` after it.
    * - E9
      - A ``rst_n`` after a COMMIT arrival discards a column that waits in
        a write-back entry for an MMA reported done, so a LOAD after the
@@ -377,22 +379,25 @@ in ``runs/``.
      - The interface states that a reset discards write-back columns still
        waiting in a buffer, those of an MMA already reported done included.
        Holding arrivals until retirement would change the issue partition.
-     - A reset case with the model expecting the discarded column is not
-       written yet.
+     - The same reset case, after the COMMIT's arrival, with the model
+       expecting the column's value from before the MMA. It fails with the
+       model's former rule and with a design that writes the column at the
+       reset.
    * - E10
      - The early-``last`` flush was specified only for a walk that had
        passed the MMA. With the walk before or inside it, a bit set as the
        flush runs could stay set for good, or a flush could clear another
        MMA's bit.
      - medium
-     - The specification gives the rule for each walk position. The close
-       is registered once and read by the walk and the flush in the same
-       cycle, and the flush clears only up to ``entry_set_end``.
+     - The flush stays with the frozen done, after the walk, and only the
+       report moves. A load released early over a column past the close
+       waits for the flush, as that column is never written.
      - ``+test=errors +then=copy_pins`` (a close with the walk inside the
-       MMA), ``pipeline-eco`` and ``messages-eco`` in ``make model``.
+       MMA), and the frozen pending bits, unchanged in the ECO's netlist
+       comparison.
    * - E11
      - The ECO shape, cell counts and channel figures leave out the MMA
-       queue's done and retire change, and the first ECO (2,697 cells,
+       queue's change of the done, and the first ECO (2,697 cells,
        335.2 um2) exceeds the stated bound of 2,270 cells and 295 um2.
      - medium
      - The ECO shape lists ``u_mma_queue`` with its changed and new

@@ -1,12 +1,13 @@
 Late change on the routed quadrant
 ==================================
 
-The late change (see the specification, Late change, designed in) is applied
-to the closed quadrant as an ECO on its routed database. The database is
-never rebuilt. The frozen RTL, scripts and database stay as they are, and
-the ECO writes only under ``build/flow/tmem_quadrant_eco``. The four quadrant
+The late change (see the specification, Late change, designed in) goes into
+the closed quadrant as an ECO on its routed database. That database is never
+rebuilt. The frozen RTL, scripts and database stay as they are, and the ECO
+writes only under ``build/flow/tmem_quadrant_eco``. The four quadrant
 instances at the top take the result through one new abstract and one
-Liberty view per corner.
+Liberty view per corner, and the top's own ECO places those views in the
+closed top's routed database.
 
 Starting database
 -----------------
@@ -22,8 +23,9 @@ fillers are removed before placement and placed again at the end.
 Steps
 -----
 
-Each step is a make target. Its stamp is rewritten when the content of its
-scripts, settings or frozen inputs changes, as in the frozen levels.
+Each step is a make target in ``mk/eco_flow.mk``. Its stamp is rewritten
+when the content of its scripts, settings or frozen inputs changes, as in
+the frozen levels.
 
 .. list-table::
    :header-rows: 1
@@ -45,17 +47,18 @@ scripts, settings or frozen inputs changes, as in the frozen levels.
        are removed.
    * - ``eco-place``
      - ``2_place.odb``
-     - Fillers are removed, every frozen cell is locked, the new cells are
-       legalized into free sites, and the new cells are sized and buffered
-       for slew, setup and hold with every frozen cell held. The locks are
-       released.
+     - Fillers are removed, every frozen cell is locked, and the new cells
+       are legalized into free sites. The new cells are then sized and
+       buffered for slew, setup and hold with every frozen cell held, and
+       legalized again once the holds are released.
    * - ``eco-grt``
-     - ``3_grt.odb``
-     - Every net loses its wires, clock nets too, and is routed again from
-       scratch. The new cells are repaired with every frozen cell held, and
-       then the frozen paths with threshold swaps, pin swaps, clones and
-       buffers. An incremental route takes the changed nets, and timing on
-       global-route parasitics is recorded.
+     - ``3_1_grt.odb``, ``3_grt.odb``
+     - Every signal net loses its wires and is routed again from scratch.
+       Clock nets whose pins and wires meet no new cell keep their closed
+       wires. In a session of its own, the new cells are repaired with every
+       frozen cell held, then the frozen paths with threshold swaps, pin
+       swaps, clones and buffers. An incremental route takes the changed
+       nets, and timing on global-route parasitics is recorded.
    * - ``eco-route``
      - ``4_route.odb``
      - A whole detailed route of every net on the global route's guides,
@@ -70,8 +73,15 @@ scripts, settings or frozen inputs changes, as in the frozen levels.
        a picture.
    * - ``eco-views``
      - views
-     - The abstract LEF and one Liberty file per corner, each corner in a
-       session of its own and without driving cells.
+     - The abstract LEF and one Liberty file per corner (slow, typical and
+       fast), each corner in a session of its own and without driving cells.
+
+Each stage runs at a fixed thread count, whatever ``NUM_CORES`` is:
+synthesis to global route at 4, the detailed route at 10, and the swaps,
+fill, GDS and views at 12. A detailed route repeats exactly only at the
+thread count that made it, and every later stage reads the route. These
+are the counts of run 106. ``3_grt.odb`` is kept, so ``make eco-route``
+starts the route again alone.
 
 ``make eco-report`` prints the comparison, the cells, the free area and the
 timing of every step. ``make eco-except`` writes the ``[frozen]`` table of
@@ -89,22 +99,29 @@ output port) is given a structural signature: the cell and pin that drive
 its net over the signatures of that cell's inputs, down to ports and
 registers. Synthesis maps a changed module anew, so many cones that the
 patch leaves alone come out with another structure. Those are also
-simulated on 4,096 random patterns with the cells' Liberty functions, and an
+simulated on 4,096 random patterns with the cells' Liberty functions. An
 endpoint whose values agree and whose cone reads the same ports and
-registers is left alone. The equivalence check of the ECO's sign-off then
-proves every endpoint.
-
-The second condition was added after the patterns had missed the copy's
-step of the load walk. ``u_load_queue/load_pointer[1]``, ``[2]`` and
-``load_loaded`` read the new ``load_hit`` register in the patched netlist,
-agreed on every pattern and kept their frozen cones, and sign-off's
-equivalence check failed on them in every ECO database up to run 74.
+registers is left alone. A cone that reads another set of ports or
+registers is changed whatever the patterns give, because random patterns
+can miss a step that depends on a new register (the copy's step of the
+load walk reads ``load_hit``). The equivalence check of the ECO's sign-off
+then proves every endpoint.
 
 A changed cone is built from the patched netlist. Its leaves are found in
 the database by name: ports, registers and macro pins. A gate of the cone
-whose signature exists in the frozen synthesis is reused when the database
-still holds that gate with its function, since resizing and threshold swaps
-keep the function. Every other gate is created under the name
+is reused from the database in two cases, provided the database still
+holds that gate with its function (resizing and threshold swaps keep the
+function):
+
+- its signature exists in the frozen synthesis,
+- its output net has the values and the support of a frozen net on the
+  random patterns.
+
+The second case matters because synthesis restructures a changed cone as a
+whole, although most of its nets compute what a frozen net computes. The
+pending lookahead's next bit changed only in the select of its candidates,
+and without this reuse its whole cone would be placed anew among the frozen
+``u_pending`` cells. Every other gate is created under the name
 ``eco_<patched name>``. The changed pins are then rewired, together with the
 copies of a clock gate that the frozen flow split (``*_splitN``).
 
@@ -113,10 +130,13 @@ in the frozen scan swap), keep their RTL names and get ``scan_en``. Each
 takes the clock net of the nearest frozen register that had the same clock
 source in the frozen synthesis, and enters that register's scan chain just
 ahead of it. No chain changes clock or length by more than its new flops.
+Gates of the old cones that now drive nothing are removed, together with
+the hold and repair buffers between them.
 
-The stage stops with an error if the patch removes a register, changes an
-output port or the clock of a frozen register, since none of these is
-needed by the late change and none is handled.
+The stage stops with an error if the patched netlist does not differ from
+the frozen one, or if the patch removes a register, changes an output port
+or changes the clock of a frozen register. None of these is needed by the
+late change, and none is handled.
 
 Result of the comparison and placement
 --------------------------------------
@@ -127,35 +147,35 @@ Result of the comparison and placement
    * - figure
      - value
    * - registers, frozen and patched synthesis
-     - 7,483 and 7,501
+     - 7,483 and 7,504
    * - changed endpoints
-     - 2,083 (2,048 ``load_word`` bits, load sequencer, pending lookahead,
-       register-load stream and write-back beat count)
+     - 2,091 (2,048 ``load_word`` bits, load sequencer, pending lookahead,
+       register-load stream, write-back beat count and the done report)
    * - endpoints of other structure with equal values and supports
-     - 2,138
+     - 2,099
    * - new registers
-     - 18 (``copy_from`` in each slice, ``load_hit`` and ``load_hit_entry``)
+     - 21 (``copy_from`` in each slice, ``load_hit``, ``hit_entry`` and
+       ``report_pointer``)
    * - cells added by the netlist edits
-     - 4,688, 507.7 um2
+     - 2,821, 348.7 um2
    * - cells added by the placement's repair
-     - 14 (10 for slew, 3 for setup, 1 for hold)
+     - 20 (5 for slew and capacitance, 13 for setup, 2 for hold)
    * - cells added by the global route's repair
-     - 833 (711 hold and 110 slew buffers, 12 clones), with 294 frozen
-       cells swapped in threshold
+     - 32 buffers and clones, with 111 frozen cells swapped in threshold
    * - frozen gates reused in new cones
-     - 1,388
+     - 145
    * - cells removed
-     - 1,582
+     - 166
    * - free area of the core after removal
-     - 4,411.0 um2 (20.8%)
+     - 4,255.1 um2 (20.1%)
    * - new area against the free area
-     - 11.5% (509.5 um2 after placement)
+     - 8.2% (350.7 um2 after placement)
    * - utilization of the core
-     - 79.2% frozen, 81.6% with the ECO after placement
+     - 79.9% frozen, 81.6% with the ECO after placement
    * - largest move from the estimated place
-     - 10.9 um
+     - 12.1 um
    * - nets routed again
-     - every net, clock nets included
+     - every signal net (37,011); 1,493 clock nets keep their closed wires
 
 Timing
 ------
@@ -173,256 +193,216 @@ Timing
      - +2.1 ps
    * - ECO placed, before repair
      - placement estimate
-     - -109.1 ps (TNS -498.9 ps)
-     - -15.8 ps (TNS -265.8 ps)
+     - -257.9 ps (TNS -1,601.2 ps), 27 slew misses
+     - -9.8 ps (TNS -9.8 ps)
    * - ECO placed and repaired
      - placement estimate
-     - -14.6 ps (TNS -182.1 ps), 9 slew misses
-     - +3.1 ps
+     - -14.4 ps (TNS -180.2 ps), 14 slew misses
+     - +3.5 ps
    * - ECO global route, before repair
      - global-route estimate
-     - -94.1 ps (TNS -4,546.5 ps), 122 slew misses
-     - -70.9 ps (TNS -5,551.1 ps)
+     - -39.0 ps (TNS -363.2 ps), 15 slew misses
+     - -2.5 ps (TNS -2.5 ps)
    * - ECO global route, repaired
      - global-route estimate
-     - -46.1 ps (TNS -1,600.7 ps), 6 slew misses
-     - -64.2 ps (TNS -107.8 ps)
+     - -4.6 ps (TNS -20.5 ps), no slew miss
+     - +5.0 ps
 
-The figures are those of run 75, made on 2026-12-23 by
-``make NUM_CORES=4 eco-grt`` (run record *Late change on the closed
-quadrant*, section *Whole global route and detailed route*). The placement
-figures rest on estimated wires for every net, including the frozen ones,
-so they are not comparable with the extracted start. At global route the
-worst setup paths run from the input ``tc_wb_valid`` into the write-back
-clock gates' enables, and the worst hold path is one scan link into
-``u_slice6`` (``u_pending/pending[181]``).
+The figures are those of run 106, made on 2026-12-24 by ``make eco-views``
+at run 106's thread counts (run record *Late change at the block's pins*).
+The global route has no overflow. The placement figures rest on estimated
+wires for every net, including the frozen ones, so they are not comparable
+with the extracted start.
 
-Placement and global route
---------------------------
+Placement
+---------
 
-New cells start at the median of the boxes of their nets, computed over the
-other pins, which is where the sum of the nets' lengths is least. The copy
-selects of each slice sit between the write-back registers at the top of
-its channel and the ``load_word`` registers lower down. Started at the
-centre of their pins, each landed halfway, so that its inputs and its output
-all crossed the channel and the new nets measured 143 mm before
-legalization, against 122 mm from the medians.
+Before legalization, each new cell is moved from the centre of the cells
+that it connects to the median of the boxes of its nets, computed over the
+other pins, which is where the sum of the nets' lengths is least. At the
+centre, the copy selects of each slice sit halfway between the write-back
+registers at the top of the channel and the ``load_word`` registers lower
+down, so that both their inputs and their output cross the channel.
 
-The placement's repairs size only new cells and buffer only nets that reach
-a new cell, because every frozen cell is held with ``dont_touch``. For
-``repair_design`` a net that reaches a frozen input is held as well, since
-the resizer cannot insert a buffer ahead of a held load. The load-splitting
-move of ``repair_timing`` is left out for the same reason.
+New cells in the control strip, which is everything above the banks, are
+legalized with two sites of padding on each side. Packed into the free
+sites among the frozen ``u_pending`` cells, the pending lookahead's new cone
+fills its part of the strip almost completely, and the detailed router
+cannot clear the pin density there. With the padding the cone spreads to
+about the density of the rest of the strip. In run 106, 398 new cells were
+padded.
 
-The first ECO routes kept the frozen wiring of untouched nets. Where the
-kept wires left 3 or 4 tracks in a global cell they overflowed by about
-10,000, nearly all of it above y = 110 um, and rerouting only some frozen
-nets traded overflow for detours on frozen paths that a repair holding
-frozen cells could not mend (3,372 overflow and -262.2 ps in run 66).
+Every frozen cell is held with ``dont_touch`` during the placement's
+repairs, so they size only new cells and buffer only nets that reach a new
+cell. For ``repair_design`` a net that reaches a frozen input is held as
+well, since the resizer cannot insert a buffer ahead of a held load. The
+load-splitting move of ``repair_timing`` is left out for the same reason.
 
-The global route is now a whole one. Every net loses its wires and is
-routed again, clock nets included, as the detailed route after it will be.
-The copy data of each north slice runs from the write-back registers near
-the north edge to the ``load_word`` registers lower down, across the band
-that also carries the south tier to the pins, and there the demand stood
-about 3% over the vertical capacity (3,323 cells over in run 70). M5 and M6
-carry no cell or bank pin, so the ECO's copy of the platform's global-route
-settings keeps 5% of M5 and 10% of M6 for the detailed router instead of
-25%. Over a bank the global router counts only 3 or 4 of M5's 12 tracks in a
-0.57 um cell, so the figures there understate the real room.
+Global route
+------------
 
-The tree's double-spacing rule is taken off the 845 clock nets that carry
-it. With the rule, each round of 30 iterations that ended with overflow
-dropped it from one more net and started again (GRT-0273, runs 70 and 71).
-Keeping the closed tree's wires instead left those nets without a global
-route, and the estimate then gave them next to no wire, so that timing at
-global route was wrong by up to 100 ps of false skew (run 72).
+The global route is a whole one. Every signal net loses its wires and is
+routed again, as the detailed route after it will be. With the frozen
+wires kept, the copy data of the north tier and the pending lookahead's
+cone found only 3 or 4 free tracks in a global cell and detoured, and a
+repair that holds the frozen cells cannot mend a detour on a frozen path.
+
+A clock net keeps the closed tree's wires and its double-spacing rule when
+every pin is on a frozen cell, none was lost, and none of its wires on M1
+to M3 lies over a new cell. The other clock nets are routed again without
+the rule. Each part of this rule avoids a fault that the other choice
+brings:
+
+- Routed again, the tree's root net can take a long detour and clock the
+  main tree late against the register tree's branch, which the hold repair
+  then answers with hundreds of buffers.
+- Kept over new cells, the leaf nets block the new cells' pins on M2 and
+  M3, and the detailed route starts with far more markers.
+- With the double-spacing rule on a rerouted net, the global router starts
+  a new round of 30 iterations for each such net (GRT-0273).
+
+The repair then reads the route in a session of its own. In the routing
+session the estimate sees no wire on the kept clock nets, while a new
+session takes their closed guides from the database.
+
+M5 and M6 carry no cell or bank pin, so the ECO's copy of the platform's
+global-route settings keeps 5% of M5 and 10% of M6 for the detailed router
+instead of 25%. The copy data of the north tier runs up the slice channels
+and over the banks, where M5 is the only vertical layer, and at 25% the
+demand there stands a few percent over capacity. Over a bank the global
+router counts only about 4 of M5's tracks in a cell, so the overflow there
+overstates the detailed router's.
 
 Frozen cells may take a threshold swap, which keeps their footprint and
 place, and new buffers may go on frozen nets. The repair at global route
-therefore runs twice. The first sizes and buffers new cells with every
-frozen cell held. The second releases them and runs ``repair_design``, a
-setup repair limited to threshold swaps, pin swaps and clones, and a hold
-repair. The kit's Liberty has no cell footprints, so
-``-match_cell_footprint`` restricts nothing, and a frozen cell that
-``repair_design`` resizes is set back to its own size in the flavour chosen.
-The buffering move of ``repair_timing`` is left out of both, since it crashed
-with signal 11 on global-route parasitics (run 65).
+therefore runs twice:
 
-.. list-table::
-   :header-rows: 1
+- The new cells are sized and buffered with every frozen cell held.
+  Neither the buffering move of ``repair_timing`` (it crashed with signal
+  11 on global-route parasitics) nor cloning (a clone takes loads from its
+  driver and stops on a held frozen load) is used here.
+- The frozen cells are released. ``repair_design`` runs, then a setup
+  repair limited to threshold swaps, pin swaps and clones, then a hold
+  repair whose buffers are capped at 1% of the cells. The kit's Liberty has
+  no cell footprints, so ``-match_cell_footprint`` restricts nothing, and a
+  frozen cell that ``repair_design`` resizes is set back to its own size in
+  the flavour chosen. The stage fails if a repair removed a frozen cell.
 
-   * - global route
-     - nets routed again
-     - overflow
-     - setup WNS after repair
-   * - centres, frozen wires kept
-     - 8,495
-     - 10,210
-     - -787.1 ps
-   * - medians, strip rerouted (run 66)
-     - 16,014
-     - 3,372
-     - -262.2 ps
-   * - whole, 25% on every layer (run 70)
-     - 41,863
-     - 3,936 (stopped)
-     - not read
-   * - whole, M5 5% and M6 10% (run 74)
-     - 41,863
-     - 26
-     - -36.5 ps
-   * - run 74 with the corrected netlist (run 75)
-     - 41,790
-     - 12
-     - -46.1 ps
+New and repair cells are legalized again with the strip padding, and an
+incremental global route takes the nets that changed.
 
-Detailed route
---------------
+Detailed route and repair
+-------------------------
 
-The whole detailed route of run 74's global route did not converge. It held
-35,925 markers after its first iteration and 15,707 after its fourth, where
-the closed quadrant's own route was down to 15, and we stopped it in its
-fifth. Two iterations on run 75's database place three quarters of the
-markers (13,786 of 19,345) in the control strip between x = 60 and 90 um,
-where the pending lookahead's new cone sits among the frozen ``u_pending``
-cells, mostly on M2 to M4. The global route saw little or no overflow there.
-The repair at global route also puts most of its hold buffers into the
-control strip (495 of 711 in run 75). No routed, repaired or final database
-of the ECO exists yet. The cone has to be given more room before the next
-whole route.
+The detailed route is a whole one on the global route's guides, followed by
+up to three rounds of antenna repair and routing. Every signal net was
+routed again at global route, so the detailed route has to lay all of
+them.
+
+Run 106's detailed route (``make eco-route`` at 10 threads) was started at
+19:17 on 2026-12-24. Its iteration 0 ended with::
+
+       Completing 100% with 15372 violations.
+   [INFO DRT-0199]   Number of violations = 19050.
+
+The route of the first design's ECO (run 97) held 18,771 markers after
+iteration 0 and 0 after 22 iterations. Run 106's route had not ended when
+this note was written, and its repair, final database and views and the
+ECO's sign-off have not run. Their record goes into the run record *Late
+change at the block's pins*.
+
+The repair after the route changes no wire. Cells are swapped between
+threshold flavours, which share one footprint in the kit, aiming at 1 ps of
+setup and 2 ps of hold over sign-off, and a pin over its slew limit gets its
+driver swapped to a faster flavour. A miss that the swaps leave needs
+buffers and another whole route, which the stage does not make, so it stays
+for sign-off to list.
 
 Weaknesses
 ----------
 
-- An endpoint taken as unchanged on the strength of the random patterns and
-  its cone's support is proved only by the sign-off's equivalence check,
-  which passes on run 75's database.
+- An endpoint taken as unchanged, and a frozen net reused in a new cone, on
+  the strength of random patterns and support are proved only by the
+  sign-off's equivalence check, which has not run on run 106's database.
 - The whole global route reroutes the frozen paths too, so the closed
-  database's slack does not carry over. Before repair, the worst paths at
-  global route were frozen ones (bank write enables from ``bcast_col_q``,
-  -77.9 ps in run 74).
-- The clock tree is routed again without its double-spacing rule, so its
-  latency, skew and slew differ from the closed tree's and must be read
-  again at sign-off and in the top's views.
-- Repair after the detailed route is by threshold swaps alone. A setup,
-  slew or capacitance miss that the swaps leave needs a buffer and a new
-  route.
+  database's slack does not carry over. In run 106 the worst setup path
+  after the repair at global route is frozen (the input ``tc_wb_valid`` into
+  a write-back clock gate of ``u_slice5``, -4.6 ps).
+- Clock nets that touch or cross new cells are routed again without their
+  double-spacing rule, so the tree's latency, skew and slew differ from the
+  closed tree's and must be read again at sign-off and in the top's views.
+- Repair after the detailed route is by threshold swaps alone.
 
-Checks of the patched copy
---------------------------
+Sign-off configuration of the ECO
+---------------------------------
 
-On 2026-12-22 we ran the front-end checks of the ECO's sign-off
-configuration on the patched copy, at three threads:
+``signoff/tmem_quadrant_eco.toml`` includes the quadrant's locked limits
+and reads the ECO's synthesis netlist, final database and GDS. Its
+``[frozen]`` table keeps the ports, pins, pin order, outline and placement
+of the closed quadrant, and excepts the removed cells that
+``make eco-except`` lists.
 
-.. code-block:: sh
+Its bench is the patched bench's twelve runs, in which the errors run is
+followed by the pin-level cases (``+test=errors +then=copy_pins``, see
+*Verification*, Late change). Sign-off reads the late-load figure of those
+cases as ``bench_late_load_cycles`` for the ECO's goal
+``bench_max_late_load_cycles``, which is at most 13. A run of the lock,
+design and bench checks on run 106's patch passed every run and read 12
+(``bench_cycles`` 1,724, ``bench_read_latency_cycles`` 7). The goals
+check was not part of that run. Sign-off evaluates this goal itself, so it
+needs no check of our own.
 
-   make eco-src
-   signoff run signoff/tmem_quadrant_eco.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/eco-front-copy
+The extra bench is a quadrant bench (``tmem_quadrant_copy_tb``, in the
+testbench patch). It drives the quadrant's own pins, where a LOAD can reach
+the quadrant before the bank write of its column and the write can lose its
+slot to a read. Its 1,040 copy cases vary the LOAD's offset, the reading
+MMA's offset, the first write-back beat and the load's width, and 19 reset
+cases follow. It checks every ``rf_ld`` beat, the outputs during reset, and
+that ``done_kind`` and ``done_tag`` hold between dones. The sum of the load
+times after the last write-back beat must be exactly 11,632 cycles
+(``COPY_LOAD_CYCLES``). Without the copy it is 12,094.
 
-The first run (``--out build/signoff/eco-front``) had the late-change monitor
-as its extra bench. Lock, design, bench and coverage passed, and mutants
-failed before any mutant ran::
-
-   ERROR mutants      0 of 1 items passed, 106 s
-           error run: the bench does not build: %Error: build/eco/src/tb/tmem_tb_late.sv:69:17: Can't find definition of scope/variable: 'u_writeback'
-
-The mutants check builds every bench against a flattened netlist of the
-quadrant without internal names, so a monitor that forces
-``u_writeback.write_request`` cannot be bound there. The twelve runs of the
-main bench never make a copy, because the case is not reachable from the
-block's pins at the frozen latencies. We therefore added a quadrant bench
-(``tmem_quadrant_copy_tb``, in the testbench patch) and made it the extra
-bench. It drives the quadrant's own pins, where a LOAD can reach the
-quadrant before the bank write of its column and the write can lose its
-slot to a read. It checks every ``rf_ld`` beat, the outputs during a reset
-and ``done_kind`` and ``done_tag`` between dones. Its 1,040 cases make 62
-copies, and the sum of the load times after the last write-back beat must
-be exactly 12,059 cycles. Without the copy it is 12,094.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - first run
-     - with the quadrant bench
-   * - lock, design
-     - pass
-     - pass
-   * - bench, twelve runs
-     - pass
-     - pass
-   * - coverage, lines and branches
-     - 100% and 100% (310 and 146)
-     - 100% and 100%
-   * - mutants, all
-     - error, bench does not build
-     - 29 of 30 (96.7%)
-   * - mutants, control
-     - error
-     - 19 of 20 (95%)
-
-The main bench alone catches 90% in both draws. The bench figures are
-unchanged: ``bench_cycles`` 1,724, ``bench_max_cycles`` 22,977,
-``read_latency_cycles`` 7, and 512 cycles for 128 columns on the slowest
-stream.
-
-Three mutants in the changed modules are caught by the quadrant bench
-alone. Mutant 8 was caught from its first version. Mutants 24 and 102
-survived that version, which had no reset cases or done checks, and are
-caught now:
-
-- 8, ``candidate_hit[0]`` inverted in ``tmem_quadrant_bypass``, by the data
-  and load-time checks,
-- 24, ``reset_n`` stuck at 1 in the gating of ``credit_mma``, by the reset
-  cases, which meet an MMA done in the first cycle of reset,
-- 102, ``mma_done`` stuck at 1 in the ``done_kind`` update, by the check that
-  ``done_kind`` and ``done_tag`` hold between dones.
-
-Two survivors remain, and both draws pass with them:
-
-- 26, the reset value of ``entry_owned[1]`` inverted in
-  ``tmem_quadrant_writeback``. It cannot be caught. ``entry_owned`` is
-  written in the cycle in which its entry is passed, and it is read only
-  with a write grant, which needs that entry passed.
-- 103, ``head_finished`` stuck at 1 in the flush clear of
-  ``tmem_quadrant_mma_queue``, which the patch does not change. No test was
-  written for it.
-
-The late-change monitor's forced cases are no longer in the configuration.
-They run in ``make eco-late``, which was not run for this note. In the
-first run's coverage build they passed with ``late_load_cycles`` 13.
-
-The goal ``bench_max_late_load_cycles`` (at most 13) is accepted by
-``signoff validate`` but never evaluated. The bench check runs the twelve
-main runs only, and no figure is taken from an extra bench. A run with
-``--only bench,goals --out build/signoff/eco-front-goals`` reported::
-
-   ERROR goals        0 of 2 items passed, 0 s
-           error bench_max_late_load_cycles: this run measured no figure bench_max_late_load_cycles
-
-The other item, ``die_area_um2``, has no figure without a layout. The goal
-is left in the configuration, so the ECO's full sign-off run will fail on it
-until it is moved to a check of our own with a row in the pending list.
+The forced cases of the late-change monitor are not in the configuration,
+because the monitor forces names inside the quadrant that the mutants
+check's flattened netlist does not have. They run in ``make eco-late``,
+whose results are in *Verification*, Late change.
 
 Top after the ECO
 -----------------
 
-The top's ECO takes the ECO quadrant's abstract and views in all four
-placements, with no new floorplan or grid. Its step must:
+The top's ECO consists of three make stages under the flow name
+``tmem_eco``, at 8 threads as in the closed top. It takes the ECO
+quadrant's views in all four placements, with no new floorplan, grid or
+route.
 
-- read the closed top's ``6_final.odb`` and replace the master of the four
-  quadrant instances by the ECO abstract, which has the same outline and
-  pins, so every placement, orientation and top wire stays,
-- check that the abstract's pins and obstructions still clear the top's
-  wires over the quadrants,
-- read the ECO quadrant's Liberty per corner with the routed parasitics of
-  the top, and repair the boundary's hold by threshold swaps and, only
-  where swaps fall short, by buffers outside the quadrants with an
-  incremental route of the touched nets,
-- write the top's final database, GDS (with the ECO quadrant's GDS), SPEF
-  and netlist under ``build/tmem_eco``.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
 
-Its sign-off configuration reads the ECO quadrant's views and GDS, keeps the
-closed top's ports, pins, pin order, outline and placement, and includes the
-same locked limits and power sources.
+   * - stage
+     - work
+   * - start
+     - The ECO quadrant's abstract must equal the closed one byte for byte,
+       or the stage fails, since another abstract would need a new route of
+       the top. The closed top's routed and repaired database and its SDC
+       are copied under ``build/flow/tmem_eco``.
+   * - eco (``make tmem-eco-eco``)
+     - Routed parasitics are extracted in a session of their own. On the ECO
+       quadrant's Liberty views the regional clock taps are balanced again
+       and the data paths swapped in threshold, as in the closed top's own
+       repair. No supply via is removed and no new route is made, so a miss
+       that the swaps leave stays for sign-off to list.
+   * - final (``make tmem-eco-final``)
+     - Fill, final SDC and report, GDS merged with the ECO quadrant's GDS
+       and the closed issue partition's, and a picture.
+
+``make tmem-eco-signoff`` runs ``signoff/tmem_eco.toml``. It includes the
+top's locked limits and power sources, reads the closed top's synthesis
+netlist, and takes the ECO quadrant's abstract, Liberty per corner, GDS and
+sign-off report in place of the closed quadrant's, with the closed issue
+partition's views. Its ``[frozen]`` table keeps the closed top's ports,
+pins, pin order, outline and placement.
+``make signoff`` runs both ECO levels after the closed ones, followed by
+the patched bench, its coverage and flat timing on the ECO databases
+(``make flat-timing-eco``). None of the top's stages has run on run 106's
+views yet.

@@ -268,9 +268,8 @@ The timing check is an invariant. A loaded sequencer with a free load entry
 must never find its column pending while its hit register is set and the
 entry that it names is still full. The hit register was set from the
 entries of the previous cycle, so the column has been complete and passed
-since then. This leaves out the holds that the late change does not serve
-(the first cycle at an idle sequencer, no free load entry, and the cycle in
-which the passed flag is new).
+since then. This leaves out the first cycle at an idle sequencer, a load
+without a free load entry, and the cycle in which the passed flag is new.
 
 The tensor cores see ``tc_cmd`` in the cycle after decode. A read beat leaves
 the read entry at the pin, without the quadrant output register and the top's
@@ -348,7 +347,8 @@ to 5 change or add to it, and the others make precise what it leaves open.
    column that the write-back delivered. Until then the MMA's buffered
    columns may have no pending bit. Arrivals and LOAD releases can come later
    than before, and nothing changes in the order seen at the ports. The late
-   change drops the wait for the read sequencer (see Late change).
+   change reports the done without the wait for the read sequencer, and the
+   queue entry still waits for it (see Late change).
 2. After an early ``last`` the read sequencer still sets the pending bit of
    each column up to the one that carried ``last``, and of none after it.
 3. An early ``last`` clears only the pending bits that the read sequencer has
@@ -368,8 +368,9 @@ to 5 change or add to it, and the others make precise what it leaves open.
 6. An MMA queue entry and its credit are released when the read sequencer has
    passed it, its done has been reported and none of its columns is left in
    the write-back buffer, so a buffered column always finds its entry. With
-   the late change the entry is released once done and passed, and the
-   write-back entries keep their own passed flags.
+   the late change the entry is released at the frozen design's done, which
+   can come after the done report, and the write-back entries keep their own
+   passed flags.
 7. The read sequencer walks a non-accumulating MMA at one column a cycle
    without a bank slot, setting pending bits as for a read.
 8. The pending bit is set at the read's slot grant and cleared at the write's
@@ -649,28 +650,33 @@ change, designed in). Both models have it behind the constant ``BYPASS``. With
 ``BYPASS`` off they model the frozen design, as in every run above. With it
 on they follow the change as it goes into the quadrant:
 
-- An MMA is done when its write-back is complete, which means all its beats
-  or its early ``last`` have been accepted. The done no longer waits for the
-  read walk, and done reports keep broadcast order.
-- The MMA's queue entry and its credit are freed once the MMA is both done
-  and walked, because the walk still reads the entry. The entry no longer
-  waits for its buffered columns, since the write-back entries keep their
-  passed flags.
+- An MMA's done is reported when its write-back is complete, which means
+  all its beats or its early ``last`` have been accepted. The report does
+  not wait for the read walk, and reports keep broadcast order.
+- The MMA's queue entry keeps the frozen done. It is freed, and its credit
+  returned, once the MMA is written, walked and, after an early ``last``,
+  flushed, because the walk still reads the entry. The report of the same
+  entry goes out in that cycle or before. The entry no longer waits for its
+  buffered columns, since the write-back entries keep their passed flags.
+- The pending bits that an early ``last`` leaves behind are flushed at the
+  frozen done, after the walk, so a LOAD released by an earlier report can
+  wait on them.
 - A load copies its column from any full write-back entry, passed by the
   walk or not, whether the column's pending bit is set or not. Where both
   entries hold the column, the one off the write pointer holds the later
-  write-back and is taken. A copying load takes no bank slot, and a load
-  whose column waits in a full entry never reads the banks.
-- An idle sequencer that takes a load straight from the broadcast has no
-  registered hit yet. If a full entry holds the broadcast column, the load
-  is held for that cycle and copied from the next.
+  write-back and is taken.
+- An idle sequencer that takes a load straight from the broadcast compares
+  the broadcast column with both entries in that cycle and copies at once.
+- A copying load whose pending bit is clear also asks for a bank slot and
+  may be granted one. The read of that slot is discarded, because the copy's
+  data is taken at the capture edge.
 
-Decisions 1 and 6 therefore hold only for the frozen design. With the done
-at write-back complete, a LOAD held behind an MMA is released while that
-MMA's columns can still wait in the buffer, not yet passed by the walk and
-without pending bits. Only the copy then keeps the load off the old value in
-the banks, which is why the copy asks for neither a pending bit nor a passed
-entry.
+Decision 1 therefore holds only for the frozen design. With the done
+reported at write-back complete, a LOAD held behind an MMA is released while
+that MMA's columns can still wait in the buffer, not yet passed by the walk
+and without pending bits. Only the copy then keeps the load off the old
+value in the banks, which is why the copy asks for neither a pending bit nor
+a passed entry.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -678,14 +684,23 @@ Pipeline model
 A loaded sequencer copies when its hit register is set, the entry that the
 register names is still full and a load entry is free. The hit register and
 its index are picked at every edge from the jump, step or hold candidate,
-against the entries and the write pointer of that cycle. The copy steps the
-walk as a grant does. It reads the entry's lanes in the next cycle, so a
-beat that has landed in the entry by then is seen, and the column reaches
-the load entry at the edge of a bank read granted in the same cycle. A
-copied column carries the column of its lanes as well as their version, and
-the register-file check compares both. An MMA entry retires in the cycle
-after it is done and walked, from registered state, as the RTL's retire
-pointer does, and its credit follows the same path as a done.
+against the entries and the write pointer of that cycle. An idle sequencer
+copies when a full entry holds the broadcast column at the start of the
+cycle and a load entry is free. The copy steps the walk as a grant does,
+and a slot granted in the same cycle only moves the arbiter. The copy reads
+the entry's lanes in the next cycle, so a beat that has landed in the entry
+by then is seen, and the column reaches the load entry at the edge of a bank
+read granted in the same cycle. A copied column carries the column of its
+lanes as well as their version, and the register-file check compares both.
+
+The done report keeps the model's frozen timing, one report a cycle with
+MMA reports first. An MMA entry is freed in a cycle in which the registered
+state shows it walked and written, with its report in the same cycle if it
+has not gone before, and not in a cycle with a LOAD report, as the RTL's
+``done_fire`` is held by a load done. Its credit follows the same path as a
+done. The bits of an early ``last`` are recorded when it lands and flushed
+when the entry is freed, in no cycles, where the RTL takes one a cycle. The
+frozen model clears them when the ``last`` lands.
 
 ``pipeline-eco`` is ``pipeline`` with the change, at the frozen latencies,
 with the whole menu and one early ``last`` a run. It contains the case that
@@ -712,16 +727,20 @@ and column) is written with the last beat and kept after the bank write. An
 early ``last`` inside a column drops that column, leaves its lanes in the
 entry under the old tag, and closes the MMA after the columns before it. A
 load copies the latest full entry tagged with its column, and reads the
-banks only when no full entry holds it. Lanes that hold part of a column
-are a wrong version. ``messages-eco`` runs the change in the two-quadrant
-setting of ``messages``, with one beat a column.
+banks only when no full entry holds it. A bank read made beside a copy is
+left out, since its data is discarded. Lanes that hold part of a column
+are a wrong version. An MMA entry is released at the frozen done, walked,
+written and reported, and the bits of an early ``last`` are flushed then.
+``messages-eco`` runs the change in the two-quadrant setting of
+``messages``, with one beat a column. The message model has no cycles, so
+the idle sequencer's copy is the same step as any other copy there.
 
 Runs
 ~~~~
 
 The design runs used two threads and each broken variant one, for which the
 states are those explored up to the error. The command was ``make
-MODEL_DIR=build/model-h2 model`` on a machine shared with other jobs.
+MODEL_DIR=build/model-h6 model`` on a machine shared with other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -735,101 +754,105 @@ MODEL_DIR=build/model-h2 model`` on a machine shared with other jobs.
    * - ``messages-eco``
      - two quadrants, the change
      - 8,861,108
-     - 193
+     - 171
      - no error
    * - ``messages-bypass``
      - one quadrant, two beats a column, the change
-     - 3,031,529
-     - 34
+     - 3,144,285
+     - 38
      - no error
    * - ``messages-bypass-incomplete``
      - the match takes the tag alone
-     - 1,142,950
-     - 22
+     - 1,191,292
+     - 23
      - load returned the wrong version
    * - ``messages-bypass-passed-only``
      - copy only from an entry passed by the walk
-     - 38,344
-     - 0
+     - 40,177
+     - 1
      - load returned the wrong version
    * - ``messages-bypass-older-entry``
      - of two matching entries the older is copied
-     - 828,874
-     - 19
+     - 867,759
+     - 15
      - load returned the wrong version
    * - ``pipeline-eco``
      - the change at the frozen latencies
-     - 1,980,669
-     - 131
+     - 1,943,505
+     - 132
      - no error
    * - ``pipeline-eco-passed-only``
      - copy only from an entry passed by the walk, menu entries 1 to 6
-     - 679,829
-     - 68
+     - 659,959
+     - 64
      - load returned the wrong version
    * - ``pipeline-eco-pending-only``
      - copy only while the column is pending, menu entries 1 to 6
-     - 708,322
-     - 69
+     - 660,071
+     - 63
      - load returned the wrong version
-   * - ``pipeline-eco-no-idle-hold``
-     - no hold at an idle sequencer, menu entries 1 to 6
-     - 679,845
-     - 65
+   * - ``pipeline-eco-no-idle-copy``
+     - an idle sequencer never copies and reads the bank, menu entries 1 to 6
+     - 660,038
+     - 57
      - load returned the wrong version
-   * - ``pipeline-eco-credit-at-done``
-     - credit returned at done instead of at retirement
-     - 464,987
-     - 59
+   * - ``pipeline-eco-credit-at-report``
+     - credit returned at the report instead of at the frozen done
+     - 465,077
+     - 50
      - MMA queue overflow
    * - ``pipeline-withheld``
      - the change, one window of refused write slots
-     - 1,313,254
-     - 77
+     - 1,313,593
+     - 91
      - no error
    * - ``pipeline-withheld-unqualified``
      - the copy does not check that the entry is still full
-     - 1,313,293
-     - 75
+     - 1,313,650
+     - 86
      - no error
    * - ``pipeline-withheld-frozen``
      - the window without the change
      - 82,389
-     - 9
+     - 7
      - invariant "no load held with its column complete in an entry" failed
    * - ``pipeline-withheld-older-entry``
      - of two matching entries the one at the write pointer
-     - 351,621
-     - 39
+     - 304,180
+     - 29
      - load returned the wrong version
    * - ``pipeline-bypass-write-pointer``
      - copy of the entry at the write pointer
-     - 311,185
-     - 37
+     - 272,848
+     - 30
      - load returned the wrong version
    * - ``pipeline-bypass-candidate``
      - the hit register takes ``load_position`` instead of the candidate
-     - 149,814
-     - 16
+     - 150,573
+     - 13
      - load returned the wrong version
    * - ``pipeline-bypass-candidate-step``
-     - the hit register takes the column presented now, at a loaded sequencer
-       only
-     - 350,798
-     - 41
+     - the hit register takes the column presented now, at a loaded sequencer only
+     - 302,906
+     - 32
      - load returned the wrong version
 
 Every broken variant failed with the error of its row, and every design run
 passed. Three ``pipeline-eco`` variants draw from menu entries 1 to 6, which
 hold their failing case. With the whole menu each took about 240 s, too near
-the time limit.
+the time limit. The message model's flush and release moved with the
+change, but ``messages-eco`` has no early ``last``, so it reaches the same
+states as before.
 
 We made the copy an error in scratch runs of ``pipeline-eco`` and
-``messages-eco`` to see that it fires. In ``pipeline-eco`` the first copy
-that the search meets is in cycle 30 of the sequence under Counterexamples,
-Load released before the walk, while ``tc_rd_ready`` is still low.
+``messages-eco`` to see that it fires, and both stopped there. In
+``pipeline-eco`` the first copy that the search meets is at the idle
+sequencer in cycle 29 of the sequence under Counterexamples, Load released
+before the walk, with ``tc_rd_ready`` still low after cycle 9. A third
+scratch run of ``pipeline-eco`` stopped on a copy beside a load grant, in
+cycle 29 of the same sequence with the reads of cycles 24 to 27.
 
-``pipeline-withheld-unqualified`` reaches 39 states more than
+``pipeline-withheld-unqualified`` reaches 57 states more than
 ``pipeline-withheld``, so without the check in the copy cycle a load does
 copy from an entry that was written in the cycle before. The run finds no
 wrong data, because the model admits no beat into that entry before the copy
@@ -838,8 +861,10 @@ as free and can take beats sooner, so the check stays in the RTL.
 ``pipeline-withheld-frozen`` shows that the window makes the case reachable
 without the change.
 
-No variant shows that a copying load must take no bank slot. A copy that
-also took a slot would only waste the slot, which the models cannot see.
+A copying load whose pending bit is clear asks for a bank slot in the
+pipeline model as in the RTL, and a slot granted beside the copy only
+moves the arbiter. The design runs pass with it. The message model leaves
+that read out, because its data never reaches a load entry.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -849,7 +874,8 @@ cycles are the model's, as under Findings. Each trace is to be a bench case
 of the change (*TMEM specification*, Verification of the change).
 
 Load released before the walk (``pipeline-eco-passed-only``,
-``pipeline-eco-pending-only`` and ``pipeline-eco-no-idle-hold``):
+``pipeline-eco-pending-only`` and ``pipeline-eco-no-idle-copy``, all three
+on the same sequence):
 
 1. MMA, column 0, count 3, accumulate, in cycle 0. The tensor cores take the
    four read beats of column 0 in cycles 6 to 9 and then hold
@@ -857,23 +883,24 @@ Load released before the walk (``pipeline-eco-passed-only``,
    ``last`` on beat 3.
 2. MMA, column 0, count 1, no accumulate, at the pins in cycle 13. The
    tensor cores write back both columns in cycles 15 to 22.
-3. LOAD, column 1, count 0, at the pins in cycle 26.
+3. The tensor cores take the read beats of the first MMA's column 1 in
+   cycles 24 to 27. LOAD, column 1, count 0, at the pins in cycle 26.
 
 This is the sequence of Findings, Done before the buffered columns are
 pending. The second MMA's last column lands in cycle 24, where its done is
-decided, while the walk waits inside the first MMA and column 1 is not
-pending. The LOAD is not held and reaches the idle sequencer in cycle 29. The
-design holds it there for a cycle and copies column 1 from entry 0. Each
-variant sends it to the banks instead, and its first beat returns the value
-from before the second MMA in cycle 32 (33 in ``pipeline-eco-pending-only``,
-which keeps the hold).
+reported, while the walk is still inside the first MMA and column 1 is not
+pending. The LOAD is not held and reaches the idle sequencer in cycle 29,
+the cycle in which the walk passes column 1 of the second MMA. The design
+copies column 1 from entry 0 in that cycle. Each variant sends the load to
+the banks instead, and its first beat returns the value from before the
+second MMA in cycle 32.
 
-Credit at done (``pipeline-eco-credit-at-done``): the first MMA of the
-sequence above, closed by the same early ``last``, is done in cycle 15 while
-the walk is still inside it. Its credit comes back at once, and two MMAs on
-column 0 (count 1, accumulate) at the pins in cycles 16 and 17 are both
-issued. The second reaches the quadrant in cycle 19 while the first MMA
-still holds its entry.
+Credit at the report (``pipeline-eco-credit-at-report``): the first MMA of
+the sequence above, closed by the same early ``last``, is reported in cycle
+15 while the walk is still inside it. Its credit comes back with the
+report, and two MMAs on column 0 (count 1, accumulate) at the pins in
+cycles 16 and 17 are both issued. The second reaches the quadrant in cycle
+19 while the first MMA still holds its entry.
 
 Older entry (``pipeline-withheld-older-entry``):
 
@@ -881,13 +908,13 @@ Older entry (``pipeline-withheld-older-entry``):
    cycle 4. The tensor cores send both columns back to back from cycle 2.
 2. The first column lands in entry 0 in cycle 7, and the window refuses its
    write from cycle 9. The second lands in entry 1 in cycle 11, where its
-   done is decided.
+   done is reported.
 3. LOAD, column 1, count 0, at the pins in cycle 13.
 
-In cycle 16 the LOAD is held at the idle sequencer, both entries hold column
-1, and the window ends with the write of entry 0. The broken hit names entry
-0, so in cycle 17 there is no copy and the load reads the banks, where it
-finds the first MMA's column while the second waits in entry 1.
+In cycle 16 the LOAD reaches the idle sequencer, both entries hold column
+1, and the window ends with the write of entry 0. The broken match takes
+entry 0, which is still copied in its write cycle and returns the first
+MMA's column while the second waits in entry 1.
 ``messages-bypass-older-entry`` fails the same way with two MMAs and no
 window, the copy taking the first MMA's entry.
 
@@ -897,11 +924,11 @@ Hit off the write pointer (``pipeline-bypass-write-pointer``):
    both columns back to back from cycle 2.
 2. Column 0 lands in entry 0 in cycle 7, and the window refuses its write
    from cycle 9. Column 1 lands in entry 1 in cycle 11, where the MMA's done
-   is decided.
+   is reported.
 3. LOAD, column 1, count 0, at the pins in cycle 13.
 
-The LOAD is held at the idle sequencer in cycle 16 and copied in cycle 17
-from entry 0, at the write pointer, which returns column 0's lanes. Both
+The LOAD is copied at the idle sequencer in cycle 16 from entry 0, at the
+write pointer, which returns column 0's lanes. Both
 columns carry the same MMA's version, so only the column check sees it.
 
 Idle sequencer (``pipeline-bypass-candidate``): the same MMA without a
@@ -912,18 +939,18 @@ at column 0, and entry 0 holds column 0 complete. Column 3 is copied in
 cycle 9 and returns column 0's lanes. In the RTL ``load_position`` follows
 the broadcast input register, which here last held the MMA's column 0.
 
-Two loads in a row (``pipeline-bypass-candidate-step``):
+Step of a loaded sequencer (``pipeline-bypass-candidate-step``):
 
 1. MMA, column 1, count 0, no accumulate, in cycle 0, written back from
    cycle 2. Column 1 lands in entry 0 in cycle 7, and the window refuses its
-   write from cycle 9.
-2. LOAD, column 1, count 0, at the pins in cycle 9, and LOAD, columns 2
-   and 3, in cycle 10.
+   write from cycle 9 to cycle 12.
+2. LOAD, column 1, count 3 (columns 1 to 3), at the pins in cycle 9.
 
-The first LOAD is copied in cycle 13. The broken hit register then takes
-the column presented in that cycle (1) instead of the next LOAD's first
-column (2), so column 2 is copied from entry 0 in cycle 14 and returns
-column 1's lanes.
+The LOAD reaches the idle sequencer in cycle 12, and column 1 is copied
+from entry 0 at once. The broken hit register then takes the column
+presented in that cycle (1) instead of the next (2), so column 2 is copied
+from entry 0 in cycle 13, the cycle of its write, and returns column 1's
+lanes.
 
 Stale tag (``messages-bypass-incomplete``), in one quadrant:
 
@@ -953,22 +980,23 @@ Runs of the frozen design, with two threads each:
      - result
    * - ``messages``
      - 6,950,375
-     - 155
+     - 164
      - no error
    * - ``messages-columns``
      - 11,653,112
-     - 157
+     - 164
      - no error
    * - ``messages-allocator``
      - 2,011,258
-     - 18
+     - 19
      - no error
    * - ``pipeline``
      - 2,045,262
-     - 146
+     - 124
      - no error
 
-The runs of the late change are listed under Late change. All 54 broken
-variants failed with the expected error. A full ``make model`` took 44
-minutes with two threads on a machine shared with other jobs. The slowest
-single run was ``pipeline-done-at-acceptance``, 239 s on one thread.
+The runs of the late change are listed under Late change. With ``make
+MODEL_DIR=build/model-h6 model`` every design run passed, and all 54 broken
+variants failed with the expected error. The whole run took 44 minutes on a
+machine shared with other jobs. The slowest single run was
+``pipeline-done-at-acceptance``, 230 s on one thread.

@@ -846,9 +846,9 @@ it there. With the frozen done, no load at the block's pins ever met its
 column in an entry (Reachability in the frozen design).
 
 The MMA queue entry is freed, and its credit returned on ``credit_mma``,
-when the MMA is both done and walked, since the walk still reads the
-entry's range and early-``last`` state. Done reports stay in broadcast
-order.
+at the frozen design's done, when the MMA is written, walked and flushed,
+since the walk still reads the entry's range and early-``last`` state. Done
+reports stay in broadcast order.
 
 The copy replaces a wait and nothing else. A load whose column is in no
 complete entry reads the bank as before, once its pending bit is clear. The
@@ -870,10 +870,6 @@ A load is not served from the buffer in these cases:
 - The entry was written to the banks in the cycle before. The hit register
   still names it, but the copy finds the entry empty in its own cycle, and
   the load asks for a bank slot instead, which reads the written column.
-- The load is in its first cycle at an idle sequencer, taken straight from
-  the broadcast register, where no registered hit exists. If a complete
-  entry holds the broadcast column, the load is held for that cycle, and it
-  is copied from the next.
 - No register-load entry is free. The load waits for one, as a bank read
   does.
 
@@ -1149,39 +1145,36 @@ instead, and the write's clear has reached ``walk_pending[1]`` at the same
 edge, so the slot reads the written column. An entry granted in the copy
 cycle t is still copied. Its next beat lands at edge t+2 at the earliest
 (Withheld write), and ``load_word`` takes the copy at that edge from the
-lanes of cycle t+1. A copy takes no bank slot. A column copied from an
-entry that the walk has not passed is not pending, so the load's slot
-request is masked with ``load_copy``.
+lanes of cycle t+1.
 
-An idle sequencer takes a broadcast load in the cycle in which it arrives
-and asks for a slot on the granule bit alone. A column complete in an entry
-that the walk has not passed is not pending, so the broadcast column is
-also compared with both complete entries (``bcast_hit``). A match holds the
-load for that cycle, as a busy granule does, and the hit register then has
-the column for the next.
+A column copied from an entry that the walk has not passed is not pending,
+so the load also asks for a bank slot in the copy cycle and may be granted
+one. The read of that slot is discarded, because ``copy_from`` selects the
+entry at the capture edge. We leave the request alone on purpose. Masking
+it with ``load_copy`` would change the slot arbiter and the address and
+enable cones of all eight banks, which are among the quadrant's longest
+paths, for a slot that is lost only after an early ``last``.
 
-The done of the MMA queue drops ``entry_walked`` and waits for
-``entry_written`` alone. An early ``last`` still makes the MMA's pending
-bits past its close be cleared before its done, one per cycle. The close
-(``entry_closed``, ``entry_flush_from``) is registered at the edge at which
-the write-back finishes, and both the walk and the flush read it from the
-next cycle. From then on the walk sets no bit at or past the close. The
-flush clears the bits from the close up to the last column that the walk
-had passed, which ``entry_set_end`` holds. A walk that had not reached the
-MMA has set none of its bits, so nothing is flushed, and one that had
-passed it leaves the whole rest of the range to the flush, as in the
-frozen design. A bit that the walk sets before the close is counted in
-``entry_set_end`` at the same edge, so the flush never misses one, and it
-never clears a bit that another MMA set.
+An idle sequencer takes a broadcast load in the cycle in which it arrives,
+where no registered hit exists. The broadcast column is compared with both
+complete entries in that cycle, from registers only (``bcast_col_q``,
+``check_column``, ``entry_full``), and a match copies at once, from the
+entry not at ``write_entry`` where both match.
 
-A retire pointer follows the done
-pointer and passes an entry once it is done and ``entry_walked`` is set,
-in the cycle of the done itself when the walk has already passed it, so
-that the credit keeps the frozen design's cycle in that case.
-``credit_mma`` is sent from the retire pointer's step instead of the done,
-so the issue partition cannot reuse a queue entry that the walk still
-reads. The write-back checks (``check_passed``, ``check_owned``) read the
-entry of the MMA that they name, which stays in place until it retires.
+The MMA queue keeps its frozen done (``done_fire``: written, walked and,
+after an early ``last``, flushed), which still advances ``done_pointer``,
+frees the entry and returns ``credit_mma``. A new report pointer reports
+the done instead. It passes an entry once ``entry_written`` is set, in
+order and in cycles without a load done, and the report of an entry fires
+with its ``done_fire`` or before it, never after. The early-``last`` flush,
+the pending bits and the write-back checks (``check_passed``,
+``check_owned``) are those of the frozen design, and the entry of the MMA
+that the checks name stays in place until its frozen done. A LOAD released
+by an early report may cover a column past an MMA's early ``last`` that
+the walk had marked pending. That column is never written, and the load
+waits for the flush, which comes with the walk as in the frozen design.
+Leaving the frozen done in place keeps the cones of the 256 pending bits,
+which read it through the flush, unchanged in the ECO.
 
 .. list-table:: Registers and signals that the change adds or reads
    :header-rows: 1
@@ -1213,24 +1206,22 @@ entry of the MMA that they name, which stays in place until it retires.
      - 1
      - register, written at every edge from the candidate that the walk's
        jump (``load_finish``), step (``load_advance``) or hold picks
-   * - ``load_hit_entry``
+   * - ``hit_entry``, ``load_hit_entry``
      - ``u_bypass``, new
-     - 1
-     - register, written with ``load_hit``, the matching entry
+     - 1, 1
+     - register written with ``load_hit``, the matching entry, and the
+       entry copied in cycle t (``hit_entry``, or ``bcast_entry`` at an
+       idle sequencer)
    * - ``load_copy``
      - ``u_bypass``, new
      - 1
-     - ``load_loaded & load_hit & entry_full[load_hit_entry]
-       & load_entry_free``, in cycle t
+     - ``load_entry_free & (load_loaded ? load_hit & entry_full[hit_entry]
+       : bcast_load & bcast_hit)``, in cycle t
    * - ``bcast_hit``
      - ``u_bypass``, new
      - 1
-     - a complete entry holds ``bcast_col_q``. ORed with ``bcast_pending``
-       into the ``bcast_pending`` port of ``u_load_queue`` only.
-   * - ``request[SLOT_LOAD]``
-     - ``tmem_quadrant``
-     - 1
-     - the load queue's ``load_request`` masked with ``load_copy``
+     - a complete entry holds ``bcast_col_q``, with its entry in
+       ``bcast_entry``
    * - ``load_advance``
      - ``tmem_quadrant``, new
      - 1
@@ -1238,15 +1229,17 @@ entry of the MMA that they name, which stays in place until it retires.
        port of ``u_load_queue``, the ``load_step`` port of ``u_pending``
        and the ``read_grant`` port of ``u_load_stream``. The bank enable and
        address keep ``grant[SLOT_LOAD]``.
-   * - ``retire_pointer``
+   * - ``report_pointer``
      - ``u_mma_queue``, new
      - 3
-     - register, steps when ``retire_fire`` is set
-   * - ``retire_fire``
-     - ``u_mma_queue``, new output port
-     - 1
-     - ``entry_walked[retire_index] & (retire_pointer != done_pointer
-       | done_fire)``, registered into ``credit_mma``
+     - register, reset with ``done_pointer``, steps when ``report_fire``
+       is set
+   * - ``report_fire``, ``report_tag``
+     - ``u_mma_queue``, new output ports
+     - 1, 6
+     - ``report_pointer != write_pointer & entry_written[report_index]
+       & !done_blocked``, and the entry's tag, into ``done_valid_q``,
+       ``done_kind`` and ``done_tag`` in place of ``done_fire``
    * - ``copy_valid``, ``copy_entry``
      - each slice, new input ports
      - 1, 1
@@ -1263,8 +1256,8 @@ entry of the MMA that they name, which stays in place until it retires.
        ``bank_read_data``, at the D pins of both ``load_word`` registers
 
 ``u_bypass`` is a new module, ``tmem_quadrant_bypass``, placed in the
-control strip beside the pending bits. ``retire_pointer`` is reset with
-the done pointer, so no credit is returned after a reset for an entry that
+control strip beside the pending bits. ``report_pointer`` is reset with
+the done pointer, so no done is reported after a reset for an entry that
 was never broadcast. The other new registers need no reset. ``load_copy`` is
 low while ``load_loaded`` is reset, and ``copy_from`` only matters at a
 capture edge.
@@ -1345,30 +1338,24 @@ its multiplexer and two flops.
    * - ``load_word`` of every slice
      - 2,048
      - D from ``load_source`` instead of the macro's read data
-   * - ``u_mma_queue`` ``done_pointer``, with ``done_valid_q``,
-       ``done_kind`` and ``done_tag``
-     - 3, 1, 1, 6
-     - the done no longer waits for ``entry_walked``
-   * - ``credit_mma_q``
-     - 1
-     - set from ``retire_fire`` instead of the done
-   * - ``u_arbiter`` round-robin state, and the bank enable and address
-     - 3
-     - the load request is masked by ``load_copy``
+   * - ``done_valid_q``, ``done_kind``, ``done_tag``
+     - 1, 1, 6
+     - set from the report pointer instead of ``done_fire``
 
 None of these cells is replaced when the pins are moved. If the ECO stage
 has to bring in re-synthesized cones instead, the cells of these cones are
 replaced, and each replaced start cell goes under ``except`` in the
-``[frozen]`` table with the reason above. The 256 pending bits and the
-granule bits, the write-back sequencer's logic, the read side and the top
-are untouched. Of the lookahead, only ``walk_pending[1]`` changes, through
+``[frozen]`` table with the reason above. The slot arbiter, the bank address and
+enable, the 256 pending bits and the granule bits, the write-back
+sequencer's logic, the read side and the top are untouched. Of the lookahead, only ``walk_pending[1]`` changes, through
 its step input.
 
 The 21 new registers (18 of the copy and the three bits of
-``retire_pointer``, whose reset is a gate in front of its D pins) are scan
-flops. The ECO joins them to the ends of the
-quadrant's chains, which then differ in length by a few flops, and clocks
-them from the nearest leaves of the existing tree. No clock gate is added,
+``report_pointer``, whose reset is a gate in front of its D pins) are scan
+flops. The ECO puts each one into the scan chain just ahead of the nearest
+frozen register with the same clock source, so the chains differ in length
+by a few flops, and clocks it from that register's leaf of the existing
+tree. No clock gate is added,
 and the tree is not rebuilt. The outline, pins, pin order and budgets stay.
 
 .. list-table:: Cells added
@@ -1540,9 +1527,10 @@ quadrant (``make late-frozen`` on the frozen RTL, ``make eco-late`` on the
 patched copy). The monitor counts waiting cycles, applies and lifts the
 force, and on the patched copy asserts in every cycle that:
 
-- no load waits with its column complete in a write-back entry, except the
-  single cycle at an idle sequencer or after the entry has just filled,
+- no load waits with its column complete in a write-back entry, except a
+  single cycle after the entry has just filled,
 - no load column is read from the banks while it is complete in an entry,
+  except in the copy's own cycle, whose bank read is discarded,
 - every copy comes from a complete entry that holds the presented column,
   the later one where both hold it,
 - ``entry_passed`` is set only on a full entry, and no write-back beat is
@@ -1632,19 +1620,18 @@ which the MMA's last write-back beat crosses ``tc_wb`` to the one at which
 the LOAD's ``rf_ld_valid`` is first seen high, counted as
 ``read_latency_cycles`` is, and the worst of the four quadrants. From the
 latencies above it is 12 on the frozen RTL without a force, 47 on the frozen
-RTL with the force (the lift, then the write and a bank read), and 13 on
-the patched RTL with the force and in the pin-level cases. The copy comes
-one cycle later than an unforced bank read because the load first spends a
-cycle on the busy granule bit or on ``bcast_hit``. The ECO's goal is
+RTL with the force (the lift, then the write and a bank read), and 12 on
+the patched RTL with the force and in the pin-level cases, where the copy
+lands at the edge of the bank read that it replaces. The ECO's goal is
 ``late_load_cycles`` of at most 13, read by sign-off from the pin-level
 cases as ``bench_max_late_load_cycles``.
 
 The ordering models run the change's rules with ``BYPASS`` set and the
 frozen rules without it (*Ordering models*, Late change). With the change,
-a done follows the write-back alone, the entry and credit retire when done
-and walked, a load copies from any full entry (the later one where both
-hold its column) and never reads the banks while one does, and an idle
-sequencer's first cycle is held on a full entry with the broadcast column.
+a done is reported on the write-back alone, the entry and credit are freed
+when the MMA is also walked, a load copies from any full entry (the later
+one where both hold its column), and an idle sequencer copies in its first
+cycle from a full entry with the broadcast column.
 
 - ``pipeline-eco`` runs the pipeline at the frozen latencies with an early
   ``last`` while ``tc_rd_ready`` stays low, which reaches the copy from an
@@ -1679,13 +1666,14 @@ Each broken variant must fail with its stated error:
      - copy only from an entry that the walk has passed, as first designed
    * - ``pipeline-eco-pending-only``
      - copy only while the column's pending bit is set
-   * - ``pipeline-eco-no-idle-hold``
-     - no hold of the idle sequencer's first cycle
+   * - ``pipeline-eco-no-idle-copy``
+     - no copy in the idle sequencer's first cycle, which then reads the
+       bank
    * - ``pipeline-withheld-older-entry``, ``messages-bypass-older-entry``
      - the older entry taken where both hold the column
-   * - ``pipeline-eco-credit-at-done``
-     - the MMA credit returned at the done instead of at retirement, which
-       overflows the MMA queue
+   * - ``pipeline-eco-credit-at-report``
+     - the MMA credit returned at the done report instead of at the frozen
+       done, which overflows the MMA queue
 
 The wrong copies fail with "load returned the wrong version", and the
 early credit with an MMA queue overflow. A variant without the

@@ -727,9 +727,10 @@ The late change (*TMEM specification*, Late change, designed in) is tested
 at the pins by the patched bench and inside the quadrant by a check of our
 own. The patches in ``eco/`` add the pin-level cases to the bench, turn the
 forced cases' expectation from the hold into the copy (``LATE_COPY`` in
-``tmem_tb_pkg``) and fit the monitor to the patched design. The model needs
-no change, since a copy returns the value that a bank read after the write
-would.
+``tmem_tb_pkg``) and fit the monitor to the patched design. A copy
+returns the value that a bank read after the write would, so the model
+changes only in what a reset leaves in a column whose write-back still
+waits in the buffer.
 
 Pin-level cases
 ~~~~~~~~~~~~~~~
@@ -766,14 +767,44 @@ beat, and ERROR must then show the quadrant's early-``last`` flag alone.
      - column 64, two cycles after, returning the second MMA's data
    * - LOAD 30 cycles after the write-back
      - one on column 64
-     - column 64, not held by the table, so the idle sequencer holds it for
-       a cycle
+     - column 64, not held by the table, so the idle sequencer copies it
+       in its first cycle
 
 Each pass of the two-write case fills three entries, so the passes start
 from different gather entries. A copy of the older entry fails only in the
 second pass. The run prints ``FIGURE late_load_cycles``, counted as the
 specification defines it, the worst of the cases whose LOAD reached the pins
 by two cycles after the last write-back beat.
+
+Two more cases follow in each quadrant. They are not part of the figure.
+
+- Reset with a column in the buffer. An MMA on column 64 is done while the
+  read walk waits inside the closed MMA, and the arrival of a COMMIT behind
+  both is written. A main-domain reset then discards the column that still
+  waits unpassed in the buffer. A LOAD of column 64 waits at ``desc_``
+  through the reset and is taken in the first cycle of ``desc_ready``. Then
+  five MMAs are sent with their write-back held, and exactly four must
+  reach ``tc_cmd``. The closed MMA is placed in the last queue entry, so
+  that a report pointer which kept its value through the reset would be out
+  of step with the first entry.
+- Credits of done MMAs. With the walk again stopped inside the closed MMA,
+  seven one-column MMAs on columns 64 to 70 follow, and the tensor cores
+  return each write-back at once. After 100 cycles the closed MMA and the
+  two MMAs whose columns fill the write-back entries must be done, and
+  exactly four MMAs must have reached ``tc_cmd``. An MMA queue entry and its
+  credit are freed only when the walk has passed it, so the other four MMAs
+  wait in the issue partition until ``tc_rd_ready`` rises. The case then
+  waits for every MMA to complete and loads columns 64 to 70 and 32 to 39,
+  which the model checks.
+
+For the reset case the model decides what a reset leaves in a column. A
+done MMA's columns count as written only 64 cycles after no read of an
+earlier MMA waits at that quadrant's ``tc_rd`` pins, since the write waits
+for the walk. At a reset before then, if more reads of earlier MMAs wait at
+the pins than the walk can run ahead of them (3 columns), nothing of the MMA
+can have been written, and the column keeps its value from before that MMA.
+Otherwise the column is marked unknown, and any value read from it is
+accepted.
 
 Sign-off takes at most twelve runs, so the ECO's list runs these cases after
 the errors run (``+test=errors +then=copy_pins``), and sign-off reads the
@@ -792,11 +823,11 @@ with a line that names the force it could not apply.
 On the patched design the monitor holds these rules in every run, forced or
 not:
 
-- No load waits with its column complete in a write-back entry. The copy
-  starts from a hit registered a cycle before, so a single cycle is allowed
-  when the entry has only just filled, or when an idle sequencer takes the
-  load from the broadcast register (``copy_hold_cycles``).
-- No load column is read from the banks while it is complete in an entry.
+- No load waits with its column complete in a write-back entry. A loaded
+  sequencer copies from a hit registered a cycle before, so a single cycle
+  is allowed when the entry has only just filled (``copy_hold_cycles``).
+- No load column is read from the banks while it is complete in an entry,
+  except in the copy's own cycle, whose bank read is discarded.
 - A copy comes from a complete entry that holds the column, and from the
   later one where both hold it.
 - A passed entry is full, no beat lands in a full entry, and the two passed
@@ -837,7 +868,7 @@ without a force if any load waits with its column complete or is copied.
      - line and branch coverage of the quadrant's RTL on the patched copy,
        from Verilator's counters, with a goal of 90%
    * - ``make eco-faults``
-     - nine broken versions of the copy, each of which must fail
+     - ten broken versions of the copy, each of which must fail
        ``+test=late`` or the pin-level cases
 
 Each run of the check prints these figures before its verdict.
@@ -875,21 +906,20 @@ Results
 ~~~~~~~
 
 We ran ``make eco-late`` (which runs ``eco-bench`` first) with Verilator
-5.046 at ``+period_ns=1``, on the patch whose MMA retires in the cycle of
-its done when the walk has already passed it. Every run passed, and every
-run took the same cycles with the monitor as without it. Eleven of the
-twelve had no early done and no copy, and took exactly the frozen RTL's
-cycles (from 1,724 for the workload to 22,977 for the hazards run). The
-errors run with the pin-level cases after it took 22,750 cycles, against
-15,605 for the frozen errors run alone, with 104 early dones and 32 copies.
-The workload gave 512 cycles for 128 columns and a read latency of 7, as on
-the frozen RTL. ``complete_wait_cycles`` was 0 in every run. With an
-earlier version of the patch, whose credit came back a cycle after every
-done, eight runs took other cycles than on the frozen RTL (the random run
-with seed 1 took 23,056 against 18,507), which is why the retire now
-follows the done in its own cycle. ``make eco-coverage`` read 100% of the
-quadrant's 314 lines and 142 branches, for the twelve runs alone and with
-``+test=late``.
+5.046 at ``+period_ns=1`` on the patch of run 106, in which a report
+pointer reports the done on the write-back and the frozen done frees the
+entry and the credit, and an idle sequencer copies in its first cycle.
+Every run passed, and every run took the same cycles with the monitor as
+without it. Eleven of the twelve had no early done and no copy, and took
+exactly the frozen RTL's cycles (from 1,724 for the workload to 22,977 for
+the hazards run). The errors run with the pin-level cases after it, the
+reset and credit cases included, took 26,026 cycles, against 15,605 for the
+frozen errors run alone, with 124 early dones, 32 copies and no
+``copy_hold_cycles``. The workload gave 512 cycles for 128 columns and a
+read latency of 7, as on the frozen RTL. ``complete_wait_cycles`` was 0 in
+every run. An earlier form of the patch returned the credit a cycle after
+every done, and eight runs then took other cycles than on the frozen RTL
+(the random run with seed 1 took 23,056 against 18,507).
 
 .. list-table:: ``late_load_cycles``
    :header-rows: 1
@@ -903,9 +933,12 @@ quadrant's 314 lines and 142 branches, for the twelve runs alone and with
    * - committed patch
      - 13
      - 134, and the run fails
-   * - patched
+   * - patched, idle sequencer held a cycle (earlier form)
      - 13
      - 13
+   * - patched, run 106
+     - 12
+     - 12
 
 With the patch as first committed, done still waited for the walk, so the
 LOAD stayed in the in-flight table until ``tc_rd_ready`` rose. We ran
@@ -970,8 +1003,8 @@ the unchanged RTL passes.
        jumps
      - ``a load waited 453 cycles with its column complete in a write-back
        entry`` (``+test=late``)
-   * - ``bcast_unheld``
-     - the broadcast hit no longer holds an idle sequencer
+   * - ``bcast_uncopied``
+     - an idle sequencer no longer copies in its first cycle
      - ``column 64 read from the banks while complete in a write-back
        entry``, then data of column 64 (pin-level cases)
    * - ``older_entry``
@@ -979,11 +1012,56 @@ the unchanged RTL passes.
      - ``column 64 copied from the older of two entries``, then data of
        column 64, in the second pass of the two-write case only (pin-level
        cases)
+   * - ``credit_at_report``
+     - ``credit_mma`` returned at the done report instead of at the
+       frozen done
+     - ``credit case, quadrant 0: 8 MMAs reached tc_cmd with tc_rd held,
+       expected 4``, after ``5 MMAs done with tc_rd held, expected 3``, and
+       then no progress (pin-level cases). Every other case passes with
+       this fault.
 
-We ran the last three on the patch now in ``eco/``. The first ten are the
-results recorded on the patch as first committed, and we have not rerun
-them since. The ``tag_alone`` fault now matches ``entry_full`` in place of
-``entry_passed``, and each of the six copy faults still changes its file.
+On the patch of run 106 (``make ECO_DIR=build/eco-me eco-fault-NAME``),
+``hit_lost`` is not caught. It passes ``+test=late`` and the pin-level cases
+alone, since every load there copies either in its first cycle at an idle
+sequencer or at a step, and none has to hold while its column waits in an
+entry that the walk has not passed. With the fault such a load would lose
+its hit and read the stale bank. It stays listed as a surviving fault until
+a case holds ``rf_ld_ready`` low in front of such a copy. The other three
+copy faults of the table were run on the earlier form of the patch, with
+the retire pointer and the idle sequencer held a cycle, under the names
+``bcast_unheld`` and ``credit_at_done``. The first ten are the results
+recorded on the patch as first committed, and we have not rerun them
+since. The ``tag_alone`` fault now matches ``entry_full`` in place of
+``entry_passed``, and each of the six copy faults still changes its
+file.
+
+The reset case was checked against three faults planted by hand in a copy,
+which are not ``make`` targets, on the earlier form of the patch. Each failed the errors run followed by the
+pin-level cases, and the pin-level cases alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - fault
+     - failure
+   * - the pointer of the earlier done left out of the reset
+     - in quadrant 0, five MMAs reached ``tc_cmd`` with their write-back
+       held, against four, then the issue partition's assertion ``credit
+       returned beyond the queue depth`` (``MMA done report out of broadcast
+       order`` when the pin-level cases run alone)
+   * - the model's earlier rule, in which a done MMA's columns count as
+       written 64 cycles after the done
+     - data of column 64 on ``rf_ld`` and ``tc_rd``, where the design
+       returns the value from before the MMA and the model expects the
+       MMA's
+   * - a design that writes the discarded column to the banks at the reset
+     - the same mismatch the other way, the design returning the MMA's value
+
+Note that the model's branch which marks a column unknown is reached by no
+run. It covers a done MMA that is not yet counted as written while 3 or
+fewer reads of earlier MMAs wait at the pins. A design fault in that
+window, such as a wrong value written at the reset, would pass.
 
 A jump that takes the next column after a copy only delays the second
 load's copy by a cycle, which the serializer hides. Only the case after a

@@ -17,21 +17,23 @@
      .load_jump       (load_finish),
      .load_pending    (load_pending),
      .bcast_column    (bcast_col_q),
-@@ -152,6 +153,7 @@
+@@ -151,7 +152,8 @@
+   logic [1:0]                    check_owned;
    logic                          load_done;
    logic                          mma_done;
-   logic [TAG_WIDTH-1:0]          mma_done_tag;
-+  logic                          mma_retire;
+-  logic [TAG_WIDTH-1:0]          mma_done_tag;
++  logic                          mma_report;
++  logic [TAG_WIDTH-1:0]          mma_report_tag;
  
    tmem_quadrant_mma_queue u_mma_queue (
      .clk                  (clk),
-@@ -189,13 +191,17 @@
+@@ -189,13 +191,15 @@
      .flush_column         (flush_column),
      .done_blocked         (load_done),
      .done_fire            (mma_done),
 -    .done_tag             (mma_done_tag)
-+    .done_tag             (mma_done_tag),
-+    .retire_fire          (mma_retire)
++    .report_fire          (mma_report),
++    .report_tag           (mma_report_tag)
    );
  
    // LOAD QUEUE AND SEQUENCER
@@ -39,23 +41,14 @@
    logic                 load_final;
    logic [TAG_WIDTH-1:0] load_tag;
 +  logic                 load_loaded;
-+  logic                 load_request;
-+  logic                 load_bcast_blocked;
  
    tmem_quadrant_load_queue u_load_queue (
      .clk             (clk),
-@@ -204,15 +210,16 @@
-     .bcast_first     (bcast_col_q),
-     .bcast_last      (bcast_last),
-     .bcast_tag       (bcast_tag_q),
--    .bcast_pending   (bcast_pending),
-+    .bcast_pending   (load_bcast_blocked),
-     .load_next_first (load_next_first),
+@@ -209,10 +213,11 @@
      .load_pending    (load_pending),
      .load_entry_free (load_entry_free),
--    .load_request    (request[SLOT_LOAD]),
+     .load_request    (request[SLOT_LOAD]),
 -    .load_grant      (grant[SLOT_LOAD]),
-+    .load_request    (load_request),
 +    .load_grant      (load_advance),
      .load_column     (load_column),
      .load_final      (load_final),
@@ -64,7 +57,7 @@
      .load_finish     (load_finish)
    );
  
-@@ -223,6 +230,7 @@
+@@ -223,6 +228,7 @@
    logic               error_early;
    logic               error_late;
    logic               error_stray;
@@ -72,7 +65,7 @@
  
    tmem_quadrant_writeback u_writeback (
      .clk           (clk),
-@@ -241,6 +249,7 @@
+@@ -241,6 +247,7 @@
      .check_column  (check_column),
      .check_passed  (check_passed),
      .check_owned   (check_owned),
@@ -80,17 +73,18 @@
      .gather_enable (gather_enable),
      .write_request (write_request),
      .write_grant   (grant[SLOT_WRITE]),
-@@ -254,6 +263,35 @@
+@@ -254,6 +261,34 @@
  
    assign request[SLOT_WRITE] = write_request;
  
 +  // COPY FROM THE WRITE-BACK ENTRIES
-+  // A load whose column waits complete in a write-back entry takes it from there without a bank slot, whether
-+  // the read walk has passed the entry or not. The copy steps the walk, the pending lookahead and the load
-+  // stream as a grant does. Such a column need not be pending, so the copy also keeps the load off the banks.
++  // A load whose column waits complete in a write-back entry takes it from there, whether the read walk has
++  // passed the entry or not. The copy steps the walk, the pending lookahead and the load stream as a grant does.
++  // A column that the walk has not passed is not pending, so the load may also ask for a bank slot in that
++  // cycle. The slot's read is then discarded at the capture edge, and the request is left alone so that the
++  // slot arbiter and the bank address keep their frozen logic.
 +  logic load_copy;
 +  logic load_hit_entry;
-+  logic bcast_hit;
 +
 +  tmem_quadrant_bypass u_bypass (
 +    .clk             (clk),
@@ -100,23 +94,21 @@
 +    .load_jump       (load_finish),
 +    .load_loaded     (load_loaded),
 +    .load_entry_free (load_entry_free),
++    .bcast_load      (bcast_load),
 +    .bcast_column    (bcast_col_q),
 +    .entry_full      (entry_full),
 +    .entry_column    (check_column),
 +    .write_entry     (write_entry),
-+    .bcast_hit       (bcast_hit),
 +    .load_copy       (load_copy),
 +    .load_hit_entry  (load_hit_entry)
 +  );
 +
-+  assign load_bcast_blocked = bcast_pending || bcast_hit;
-+  assign request[SLOT_LOAD] = load_request && !load_copy;
 +  assign load_advance = grant[SLOT_LOAD] || load_copy;
 +
    // BANK SLOT ARBITER
    logic       bank_enable;
    logic       bank_write;
-@@ -308,7 +346,7 @@
+@@ -308,7 +343,7 @@
      .clk          (clk),
      .rst_n        (reset_n),
      .scan_en      (scan_en),
@@ -125,26 +117,37 @@
      .read_final   (load_final),
      .read_tag     (load_tag),
      .entry_free   (load_entry_free),
-@@ -325,7 +363,8 @@
+@@ -325,7 +360,9 @@
  
    // DONE REPORTS
    // A finished load is registered first and then has the done slot to itself.
 -  // An MMA done waits at the head of its queue for a cycle without one.
 +  // An MMA done waits at the head of its queue for a cycle without one. An
-+  // MMA's credit goes back when its queue entry retires, which can be later.
++  // MMA's done is reported on its write-back, and its credit goes back when
++  // its queue entry is freed, which can be later.
    logic                 load_done_q;
    logic [TAG_WIDTH-1:0] load_done_tag_q;
    logic                 done_valid_q;
-@@ -346,7 +385,7 @@
+@@ -344,15 +381,15 @@
+       credit_load_q <= 1'b0;
+     end else begin
        load_done_q <= load_finish;
-       done_valid_q <= load_done_q || mma_done;
+-      done_valid_q <= load_done_q || mma_done;
++      done_valid_q <= load_done_q || mma_report;
        credit_load_q <= load_done_q;
--      credit_mma_q <= mma_done;
-+      credit_mma_q <= mma_retire;
+       credit_mma_q <= mma_done;
        if (load_done_q) begin
          done_kind <= DONE_LOAD;
          done_tag <= load_done_tag_q;
-@@ -481,7 +520,9 @@
+-      end else if (mma_done) begin
++      end else if (mma_report) begin
+         done_kind <= DONE_MMA;
+-        done_tag <= mma_done_tag;
++        done_tag <= mma_report_tag;
+       end
+     end
+   end
+@@ -481,7 +518,9 @@
      .load_data       (load_beat_data[32*0+:32]),
      .gather_enable   (gather_enable),
      .gather_data     (tc_wb_data[32*0+:32]),
@@ -155,7 +158,7 @@
    );
  
    tmem_quadrant_slice u_slice1 (
-@@ -499,7 +540,9 @@
+@@ -499,7 +538,9 @@
      .load_data       (load_beat_data[32*1+:32]),
      .gather_enable   (gather_enable),
      .gather_data     (tc_wb_data[32*1+:32]),
@@ -166,7 +169,7 @@
    );
  
    tmem_quadrant_slice u_slice2 (
-@@ -517,7 +560,9 @@
+@@ -517,7 +558,9 @@
      .load_data       (load_beat_data[32*2+:32]),
      .gather_enable   (gather_enable),
      .gather_data     (tc_wb_data[32*2+:32]),
@@ -177,7 +180,7 @@
    );
  
    tmem_quadrant_slice u_slice3 (
-@@ -535,7 +580,9 @@
+@@ -535,7 +578,9 @@
      .load_data       (load_beat_data[32*3+:32]),
      .gather_enable   (gather_enable),
      .gather_data     (tc_wb_data[32*3+:32]),
@@ -188,7 +191,7 @@
    );
  
    tmem_quadrant_slice u_slice4 (
-@@ -553,7 +600,9 @@
+@@ -553,7 +598,9 @@
      .load_data       (load_beat_data[32*4+:32]),
      .gather_enable   (gather_enable),
      .gather_data     (tc_wb_data[32*4+:32]),
@@ -199,7 +202,7 @@
    );
  
    tmem_quadrant_slice u_slice5 (
-@@ -571,7 +620,9 @@
+@@ -571,7 +618,9 @@
      .load_data       (load_beat_data[32*5+:32]),
      .gather_enable   (gather_enable),
      .gather_data     (tc_wb_data[32*5+:32]),
@@ -210,7 +213,7 @@
    );
  
    tmem_quadrant_slice u_slice6 (
-@@ -589,7 +640,9 @@
+@@ -589,7 +638,9 @@
      .load_data       (load_beat_data[32*6+:32]),
      .gather_enable   (gather_enable),
      .gather_data     (tc_wb_data[32*6+:32]),
@@ -221,7 +224,7 @@
    );
  
    tmem_quadrant_slice u_slice7 (
-@@ -607,7 +660,9 @@
+@@ -607,7 +658,9 @@
      .load_data       (load_beat_data[32*7+:32]),
      .gather_enable   (gather_enable),
      .gather_data     (tc_wb_data[32*7+:32]),
@@ -234,7 +237,7 @@
  endmodule
 --- /dev/null
 +++ b/rtl/tmem_quadrant_bypass.sv
-@@ -0,0 +1,70 @@
+@@ -0,0 +1,78 @@
 +// Match of the register-load walk's next column against the complete write-back entries.
 +module tmem_quadrant_bypass (
 +  input  logic            clk,
@@ -246,7 +249,8 @@
 +  input  logic            load_jump,
 +  input  logic            load_loaded,
 +  input  logic            load_entry_free,
-+  input  logic [7:0]      bcast_column,
++  input  logic            bcast_load,
++  input  logic [7:0]      bcast_column,       // the column that an idle sequencer presents
 +
 +  // WRITE-BACK ENTRIES
 +  input  logic [1:0]      entry_full,         // all four beats in, passed by the read walk or not
@@ -254,9 +258,8 @@
 +  input  logic            write_entry,        // the older entry when both are full
 +
 +  // COPY
-+  output logic            bcast_hit,          // the broadcast column waits in an entry
 +  output logic            load_copy,
-+  output logic            load_hit_entry
++  output logic            load_hit_entry      // the entry copied in this cycle
 +);
 +
 +  // CANDIDATES
@@ -266,6 +269,7 @@
 +  logic [2:0]      candidate_hit;
 +  logic [2:0]      candidate_entry;
 +  logic            load_hit;
++  logic            hit_entry;
 +
 +  assign candidate[0] = load_column;
 +  assign candidate[1] = load_column + 8'd1;
@@ -283,26 +287,33 @@
 +  always_ff @(posedge clk) begin
 +    if (load_jump) begin
 +      load_hit <= candidate_hit[2];
-+      load_hit_entry <= candidate_entry[2];
++      hit_entry <= candidate_entry[2];
 +    end else if (load_step) begin
 +      load_hit <= candidate_hit[1];
-+      load_hit_entry <= candidate_entry[1];
++      hit_entry <= candidate_entry[1];
 +    end else begin
 +      load_hit <= candidate_hit[0];
-+      load_hit_entry <= candidate_entry[0];
++      hit_entry <= candidate_entry[0];
 +    end
 +  end
 +
 +  // IDLE SEQUENCER
-+  // A load that an idle sequencer takes straight from the broadcast register has no registered hit yet. If its
-+  // column waits in an entry, it is held for a cycle and copied from the next.
-+  assign bcast_hit = (entry_full[0] && entry_column[0] == bcast_column)
-+                  || (entry_full[1] && entry_column[1] == bcast_column);
++  // A load that an idle sequencer takes straight from the broadcast register has no registered hit. Its column
++  // is compared with the entries in that cycle, from registers only.
++  logic [1:0] bcast_match;
++  logic       bcast_hit;
++  logic       bcast_entry;
++
++  assign bcast_match[0] = entry_full[0] && entry_column[0] == bcast_column;
++  assign bcast_match[1] = entry_full[1] && entry_column[1] == bcast_column;
++  assign bcast_hit = |bcast_match;
++  assign bcast_entry = &bcast_match ? !write_entry : bcast_match[1];
 +
 +  // COPY
 +  // The entry is checked again in the copy's own cycle. One written in the cycle before has lost its bits, and
 +  // the load then asks for a bank slot instead.
-+  assign load_copy = load_loaded && load_hit && entry_full[load_hit_entry] && load_entry_free;
++  assign load_hit_entry = load_loaded ? hit_entry : bcast_entry;
++  assign load_copy = load_entry_free && (load_loaded ? load_hit && entry_full[hit_entry] : bcast_load && bcast_hit);
 +
 +endmodule
 --- a/rtl/tmem_quadrant_load_queue.sv
@@ -325,13 +336,15 @@
    logic       walk_blocked;
 --- a/rtl/tmem_quadrant_mma_queue.sv
 +++ b/rtl/tmem_quadrant_mma_queue.sv
-@@ -47,7 +47,8 @@
+@@ -46,8 +46,9 @@
+   output logic                           flush_clear,
    output logic [7:0]                     flush_column,
    input  logic                           done_blocked,
-   output logic                           done_fire,
+-  output logic                           done_fire,
 -  output logic [TAG_WIDTH-1:0]           done_tag
-+  output logic [TAG_WIDTH-1:0]           done_tag,
-+  output logic                           retire_fire      // entry free again, its credit goes back
++  output logic                           done_fire,       // walked, written and flushed: the entry is free
++  output logic                           report_fire,     // write-back complete: the done is reported
++  output logic [TAG_WIDTH-1:0]           report_tag
  );
  
    // ENTRIES
@@ -339,62 +352,44 @@
    logic [INDEX_BITS:0]                       read_pointer;
    logic [INDEX_BITS:0]                       writeback_pointer;
    logic [INDEX_BITS:0]                       done_pointer;
-+  logic [INDEX_BITS:0]                       retire_pointer;
++  logic [INDEX_BITS:0]                       report_pointer;
    logic [INDEX_BITS-1:0]                     write_index;
    logic [INDEX_BITS-1:0]                     read_index;
    logic [INDEX_BITS-1:0]                     read_next_index;
-@@ -164,9 +166,9 @@
-   end
- 
-   // DONE AND FLUSH
--  // Done also waits for the walk. The write-back of a non-accumulating MMA can
--  // be complete before its columns are marked pending, and a load released by
--  // that done must still find them pending.
-+  // Done follows the write-back alone. A column that the walk has not yet
-+  // passed waits complete in a write-back entry, and a load released by the
-+  // done is served from there.
-   // An MMA ended early still holds pending bits on the columns the walk passed
-   // before it closed. They are cleared here one per cycle, in cycles without a
-   // write-back write, before its done is reported.
-@@ -176,7 +178,7 @@
-   logic [8:0] head_flush_from;
- 
-   assign done_present = done_pointer != write_pointer;
--  assign head_finished = done_present && entry_walked[done_index] && entry_written[done_index];
-+  assign head_finished = done_present && entry_written[done_index];
-   assign head_flush_from = entry_flush_from[done_index];
-   assign flush_needed = entry_closed[done_index] && (head_flush_from < entry_set_end[done_index]);
+@@ -182,7 +184,18 @@
    assign flush_clear = head_finished && flush_needed && !clear_busy;
-@@ -184,12 +186,23 @@
+   assign flush_column = head_flush_from[7:0];
    assign done_fire = head_finished && !flush_needed && !done_blocked;
-   assign done_tag = entry_tag[done_index];
+-  assign done_tag = entry_tag[done_index];
++
++  // DONE REPORT
++  // The done is reported once the write-back is complete, ahead of the walk. A
++  // column that the walk has not yet passed waits complete in a write-back
++  // entry, and a load released by the report is served from there. The entry
++  // and its credit are still freed by done_fire. Whenever done_fire is set,
++  // the report of the same entry fires with it or has fired before.
++  logic [INDEX_BITS-1:0] report_index;
++
++  assign report_index = report_pointer[INDEX_BITS-1:0];
++  assign report_fire = report_pointer != write_pointer && entry_written[report_index] && !done_blocked;
++  assign report_tag = entry_tag[report_index];
  
-+  // RETIREMENT
-+  // The walk of a done MMA can still be reading its range, and it reads the
-+  // entry's range and early-last state. The entry and its credit are freed
-+  // once it is both done and walked, in the done's own cycle if the walk has
-+  // already passed it.
-+  logic [INDEX_BITS-1:0] retire_index;
-+
-+  assign retire_index = retire_pointer[INDEX_BITS-1:0];
-+  assign retire_fire = entry_walked[retire_index] && (retire_pointer != done_pointer || done_fire);
-+
    // POINTERS AND ENTRY STATE
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
+@@ -190,6 +203,7 @@
        write_pointer <= '0;
        writeback_pointer <= '0;
        done_pointer <= '0;
-+      retire_pointer <= '0;
++      report_pointer <= '0;
        entry_walked <= '0;
        entry_written <= '0;
        entry_closed <= '0;
-@@ -211,6 +224,9 @@
+@@ -211,6 +225,9 @@
        if (done_fire) begin
          done_pointer <= done_pointer + 1'b1;
        end
-+      if (retire_fire) begin
-+        retire_pointer <= retire_pointer + 1'b1;
++      if (report_fire) begin
++        report_pointer <= report_pointer + 1'b1;
 +      end
      end
    end

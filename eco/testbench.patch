@@ -69,7 +69,7 @@
  
      // The force is lifted in the cycle in which the load is presented, while write-back beats queue behind it.
      late_begin(q, "lift at the load", 1);
-@@ -2392,6 +2394,172 @@
+@@ -2392,6 +2394,219 @@
      check_registers();
    endtask
  
@@ -220,6 +220,51 @@
 +    wait_quiet();
 +  endtask
 +
++  // CREDITS OF DONE MMAS
++  // The read walk waits inside an accumulating MMA closed early, and the MMAs behind it are done from their
++  // write-back alone. Their queue entries stay until the walk has passed them, and so do their credits, so only a
++  // queue's worth of MMAs may reach tc_cmd before tc_rd_ready rises.
++  localparam int CREDIT_WRITERS = MMA_QUEUE_DEPTH + 3;
++
++  task automatic copy_credit_case(int q);
++    logic [3:0] mask = 4'(1 << q);
++    int stall;
++    int commands;
++    int done = 0;
++
++    bench::note($sformatf("copy case: credits of done MMAs, quadrant %0d", q));
++    commands = cmd_count;
++    rd_allowance[q] = BEATS;
++    send_early_last(bench::make_mma(mask, 32, 8, 1), 1);
++    stall = tmem_model::last_mma();
++    wait_allowance(q);
++
++    for (int k = 0; k < CREDIT_WRITERS; k++)
++      send(bench::make_mma(mask, 64 + k, 1, 0));
++    wait_sent();
++    cycles(COPY_WAIT_CYCLES);
++    if (!tmem_model::read_pending(q) || tmem_model::reads[q][0].id != stall)
++      bench::fail($sformatf("credit case, quadrant %0d: the read walk was not held inside MMA %0d", q, stall));
++    for (int id = stall; id < tmem_model::mmas.size(); id++)
++      if (tmem_model::mma_done(id))
++        done++;
++
++    // The closed MMA and one MMA in each write-back entry are done, so the case holds credits that a done
++    // would otherwise have given back.
++    if (done != 3)
++      bench::fail($sformatf("credit case, quadrant %0d: %0d MMAs done with tc_rd held, expected 3", q, done));
++    if (cmd_count - commands != MMA_QUEUE_DEPTH)
++      bench::fail($sformatf("credit case, quadrant %0d: %0d MMAs reached tc_cmd with tc_rd held, expected %0d", q,
++                            cmd_count - commands, MMA_QUEUE_DEPTH));
++
++    rd_allowance[q] = -1;
++    wait_quiet();
++    expect_errors(32'(1) << (8 + 4 * q + ERR_EARLY_LAST));
++    load_range(mask, 64, CREDIT_WRITERS);
++    load_range(mask, 32, 8);
++    wait_quiet();
++  endtask
++
 +  task automatic test_copy_pins();
 +    fill(0, 128);
 +    for (int q = 0; q < QUADRANTS; q++) begin
@@ -236,13 +281,15 @@
 +
 +    for (int q = 0; q < QUADRANTS; q++)
 +      copy_reset_case(q);
++    for (int q = 0; q < QUADRANTS; q++)
++      copy_credit_case(q);
 +    check_registers();
 +  endtask
 +
    // RUN
    initial begin
      if (!$value$plusargs("period_ns=%f", period_ns))
-@@ -2451,7 +2619,19 @@
+@@ -2451,7 +2666,19 @@
      power_up = 0;
      cycles(8);
  
@@ -263,7 +310,7 @@
        "workload": test_workload();
        "latency": test_latency();
        "hazards": test_hazards();
-@@ -2464,11 +2644,9 @@
+@@ -2464,11 +2691,9 @@
        "regport": test_regport();
        "random": test_random();
        "late": test_late();
@@ -280,8 +327,15 @@
  endmodule
 --- a/tb/tmem_tb_late.sv
 +++ b/tb/tmem_tb_late.sv
-@@ -17,6 +17,7 @@
-   // MMA DONE
+@@ -12,11 +12,12 @@
+   input logic                 load_entry_free,
+   input logic [7:0]           load_column,
+   input logic [2:0]           grant,
+-  input logic                 stream_grant,     // a bank read or a copy fills a register-load entry
++  input logic                 load_copy,
+ 
+-  // MMA DONE
++  // MMA DONE REPORT
    input logic                 mma_done,
    input logic [1:0]           done_index,
 +  input logic [3:0]           mma_walked,
@@ -305,7 +359,8 @@
 +  logic [1:0][7:0] column_before;
  
    assign request = entry_full[write_entry] && entry_passed[write_entry];
-   assign copy = stream_grant && !grant[2];
+-  assign copy = stream_grant && !grant[2];
++  assign copy = load_copy;
  
    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
      assign complete[entry] = entry_full[entry] && entry_column[entry] == load_column;
@@ -322,7 +377,7 @@
        withhold_active[quadrant] = 0;
      end else begin
        gather_next[quadrant] = gather_entry;
-@@ -80,9 +86,28 @@
+@@ -80,9 +86,29 @@
          pending_wait_cycles++;
          if (load_loaded)
            exact_wait_cycles++;
@@ -340,7 +395,8 @@
 +        else
 +          copy_hold_cycles++;
        end
-+      if (grant[2] && |complete)
++      // A load that copies may also hold a bank slot, whose read is discarded.
++      if (grant[2] && |complete && !copy)
 +        bench::fail($sformatf("quadrant %0d: column %0d read from the banks while complete in a write-back entry",
 +                              quadrant, load_column));
 +      full_before = entry_full;
@@ -352,7 +408,7 @@
  
        // DONE TO WRITE
        // Cycles from an MMA's done to the write grant of each of its columns that still waits in an entry.
-@@ -117,6 +142,9 @@
+@@ -117,6 +143,9 @@
          load_copies[quadrant]++;
          if (!(|source))
            bench::fail($sformatf("quadrant %0d: column %0d served with no complete entry", quadrant, load_column));
@@ -362,7 +418,16 @@
        end
  
        // WITHHELD WRITE
-@@ -135,7 +163,6 @@
+@@ -125,7 +154,7 @@
+       low_cycles = request ? 0 : low_cycles + 1;
+       if (forcing && !hidden) begin
+         if (!withhold_wanted[quadrant]
+-            || (withhold_lift_on_load[quadrant] && load_loaded && load_column == entry_column[write_entry])) begin
++            || (withhold_lift_on_load[quadrant] && walk_valid && load_column == entry_column[write_entry])) begin
+           release u_writeback.write_request;
+           forcing = 0;
+           withhold_wanted[quadrant] = 0;
+@@ -135,7 +164,6 @@
        end else if (!forcing && withhold_wanted[quadrant] && low_cycles >= 6) begin
          force u_writeback.write_request = 1'b0;
          forcing = 1;
@@ -370,10 +435,16 @@
          withhold_active[quadrant] = 1;
        end
  
-@@ -176,11 +203,13 @@
-   .stream_grant    (u_load_stream.read_grant),
-   .mma_done        (mma_done),
-   .done_index      (u_mma_queue.done_index),
+@@ -173,14 +201,16 @@
+   .load_entry_free (load_entry_free),
+   .load_column     (load_column),
+   .grant           (grant),
+-  .stream_grant    (u_load_stream.read_grant),
+-  .mma_done        (mma_done),
+-  .done_index      (u_mma_queue.done_index),
++  .load_copy       (load_copy),
++  .mma_done        (mma_report),
++  .done_index      (u_mma_queue.report_index),
 +  .mma_walked      (u_mma_queue.entry_walked),
    .entry_mma       (check_entry),
    .entry_full      (u_writeback.entry_full),
@@ -613,7 +684,7 @@
 +  // write can lose the slot to a read. A LOAD of the column, and of the column before it in half the cases,
 +  // follows at each offset, with the column's write-back beats starting at each of five steps. Every load must return the MMA's data, and the sum of the last beats' times after
 +  // the last write-back beats must match what the copy gives.
-+  localparam int COPY_LOAD_CYCLES = 11708;   // with the copy, against 12094 when every load waits for its write
++  localparam int COPY_LOAD_CYCLES = 11632;   // with the copy, against 12094 when every load waits for its write
 +
 +  int load_cycles = 0;
 +  int serial = 1;

@@ -185,22 +185,22 @@ fault_sed_copy_from_held := s/copy_from\[([01])\] <= copy_valid && (!?copy_entry
 $(foreach fault,$(ECO_FAULTS),$(eval fault_test_$(fault) := late)$(eval fault_says_$(fault) := BENCH FAIL cycle))
 
 # Faults of the patched copy that the monitor's own rules must catch.
-COPY_FAULTS := hit_lost bcast_unheld older_entry credit_at_done
+COPY_FAULTS := hit_lost bcast_uncopied older_entry credit_at_report
 
 fault_file_hit_lost := tmem_quadrant_bypass.sv
 fault_sed_hit_lost := s/load_hit <= candidate_hit\[0\];/load_hit <= 0;/
-fault_test_hit_lost := late
+fault_test_hit_lost := copy_pins
 fault_says_hit_lost := with its column complete in a write-back entry
 
-fault_file_bcast_unheld := tmem_quadrant.sv
-fault_sed_bcast_unheld := s/load_bcast_blocked = bcast_pending \|\| bcast_hit;/load_bcast_blocked = bcast_pending;/
-fault_test_bcast_unheld := copy_pins
-fault_says_bcast_unheld := read from the banks while complete
+fault_file_bcast_uncopied := tmem_quadrant_bypass.sv
+fault_sed_bcast_uncopied := s/: bcast_load \&\& bcast_hit\);/: 0);/
+fault_test_bcast_uncopied := copy_pins
+fault_says_bcast_uncopied := read from the banks while complete
 
-fault_file_credit_at_done := tmem_quadrant.sv
-fault_sed_credit_at_done := s/credit_mma_q <= mma_retire;/credit_mma_q <= mma_done;/
-fault_test_credit_at_done := copy_pins
-fault_says_credit_at_done := BENCH FAIL
+fault_file_credit_at_report := tmem_quadrant.sv
+fault_sed_credit_at_report := s/credit_mma_q <= mma_done;/credit_mma_q <= mma_report;/
+fault_test_credit_at_report := copy_pins
+fault_says_credit_at_report := MMAs reached tc_cmd with tc_rd held
 
 fault_file_older_entry := tmem_quadrant_bypass.sv
 fault_sed_older_entry := s/&match [?] !write_entry : match\[1\]/match[1]/

@@ -76,6 +76,7 @@ type
     accumulate: boolean;
     closed: boolean;           -- by an early last
     close_end: Offset;         -- first column that the write-back did not deliver
+    flush_end: Offset;         -- one past the last column that the read marked from close_end
     owed: boolean;             -- write-back complete, done not yet reported
   end;
 
@@ -322,7 +323,8 @@ end;
 -- passed it and its done is reported. Without the change the entry also
 -- waits until none of its columns is left in the write-back buffer, because
 -- a buffered column is matched against the entry that the read sequencer
--- walks. The RTL of the change keeps that match in sticky flags instead.
+-- walks. The RTL of the change keeps that match in sticky flags instead, and
+-- flushes the bits of an early last here, at the frozen done.
 procedure release_mma_entries(q: Quadrant);
 var busy: boolean;
 begin
@@ -335,6 +337,11 @@ begin
         end;
       end;
       if busy then return; end;
+      if BYPASS & quad.mma[0].closed then
+        for d: Column do
+          if d >= quad.mma[0].close_end & d < quad.mma[0].flush_end then quad.pending[d] := false; end;
+        end;
+      end;
       for i := 0 to QUEUE_DEPTH-2 do quad.mma[i] := quad.mma[i+1]; end;
       undefine quad.mma[QUEUE_DEPTH-1];
       quad.mma_count := quad.mma_count - 1;
@@ -886,8 +893,8 @@ ruleset q: Quadrant do
   -- Without the change the done report waits until the read sequencer has
   -- marked every column that the write-back delivered, because once the MMA
   -- is done only a pending bit stops a load of a column still in the
-  -- write-back buffer. With it the copy serves that load, and the done
-  -- follows the write-back alone.
+  -- write-back buffer. With it the copy serves that load, and the report
+  -- follows the write-back alone. The entry stays until the frozen done.
   ruleset index: 0..QUEUE_DEPTH-1 do
     rule "report MMA done"
       index < quad.mma_count & quad.mma[index].owed
@@ -946,7 +953,8 @@ ruleset q: Quadrant do
   end;
 
   -- A load of a column that is complete in a write-back entry takes that
-  -- entry's lanes, whether the column is pending or not, and never the bank.
+  -- entry's lanes, whether the column is pending or not. A bank read made
+  -- beside the copy is discarded, so it is left out.
   rule "load copy"
     BYPASS & quad.load_count > 0
     & copy_entry(q, quad.load[0].first + quad.load_offset) < WB_ENTRIES
@@ -1061,10 +1069,11 @@ ruleset q: Quadrant do
           if last & (!final | c < entry.last) then
             entry.closed := true;
             entry.close_end := final ? c + 1 : c;
-            -- only bits set by this MMA's read
+            if BYPASS then entry.flush_end := entry.close_end; end;
+            -- only bits set by this MMA's read, at the frozen done with the change
             for d: Column do
               if d >= entry.close_end & d <= entry.last & read_passed(q, entry.seq, d) then
-                quad.pending[d] := false;
+                if BYPASS then entry.flush_end := d + 1; else quad.pending[d] := false; end;
               end;
             end;
           elsif final & c = entry.last & !last then

@@ -80,6 +80,7 @@ type
     accumulate: boolean;
     closed: boolean;
     close_col: Column;
+    flush_last: Column;        -- last column that the walk marked past close_col
     owed: boolean;
   end;
 
@@ -375,13 +376,23 @@ begin
   return load[load_index].first;
 end;
 
--- A loaded sequencer with a free load entry, whose column has been
--- complete in an entry since the previous cycle. Without the change the
--- timing check asks only about a pending column in a passed entry.
-function copy_ready(): boolean;
+-- Entry that the column presented now is copied from, WB_ENTRIES for none.
+-- A loaded sequencer takes its hit register, still qualified by the entry
+-- being full. An idle one compares the broadcast column with the entries in
+-- this cycle. Without the change the timing check asks only about a loaded
+-- sequencer and a pending column in a passed entry.
+function copy_source(): WbMatch;
+var col: Column;
 begin
-  if !load_loaded | !load_hit then return false; end;
-  return (BYPASS | pending[load_position]) & wb[load_hit_entry].full & load_buffer_count < LOAD_ENTRIES;
+  if load_index >= load_count | load_buffer_count >= LOAD_ENTRIES then return WB_ENTRIES; end;
+  col := load_column();
+  if !(BYPASS | pending[col]) then return WB_ENTRIES; end;
+  if load_loaded then
+    if load_hit & wb[load_hit_entry].full then return load_hit_entry; end;
+    return WB_ENTRIES;
+  end;
+  if BYPASS then return entry_match(wb, wb_write, col); end;
+  return WB_ENTRIES;
 end;
 
 -- CHECKER
@@ -553,6 +564,7 @@ var next_credit_load: boolean;
 var free_beats: 0..WB_ENTRIES*BEATS;
 var walk_valid: boolean;
 var copy: boolean;
+var source: WbMatch;
 var advance: boolean;
 var load_col: Column;
 var candidate: Column;
@@ -564,11 +576,14 @@ var passed_now: array [WbSlot] of boolean;
 var retire: boolean;
 begin
   -- The copy is decided from registers, the load entry's included.
-  copy := BYPASS & copy_ready();
+  source := WB_ENTRIES;
+  if BYPASS then source := copy_source(); end;
+  copy := source < WB_ENTRIES;
 
-  -- With the change an MMA entry retires in the cycle after it is both done
-  -- and walked, from the registered pointers.
-  retire := BYPASS & mma_count > 0 & read_index > 0 & wb_index > 0 & !mma[0].owed;
+  -- With the change an MMA entry is freed at the frozen done, from the
+  -- registered pointers (walked and written). Its report goes out in this
+  -- cycle if it has not gone before.
+  retire := BYPASS & mma_count > 0 & read_index > 0 & wb_index > 0;
 
   -- REGISTER-FILE SLICE TAKES A LOAD BEAT
   if rf_ld_ready then
@@ -699,13 +714,10 @@ begin
   want_load := false;
   if walk_valid then
     load_col := load_column();
-    want_load := !pending[load_col] & load_buffer_count < LOAD_ENTRIES & !copy;
 
-    -- An idle sequencer has no registered hit yet, so a column that waits in
-    -- a full entry holds it for one cycle, after which it is copied.
-    if BYPASS & !load_loaded then
-      if entry_match(entries, write_entry, load_col) < WB_ENTRIES then want_load := false; end;
-    end;
+    -- A copying load whose column is not pending asks for a slot as well,
+    -- and the slot's read is discarded.
+    want_load := !pending[load_col] & load_buffer_count < LOAD_ENTRIES;
   end;
 
   -- SLOT ARBITER
@@ -778,7 +790,7 @@ begin
   end;
 
   -- LOAD SEQUENCER
-  -- A copy steps the walk as a grant does and takes no bank slot.
+  -- A copy steps the walk as a grant does, and its data wins over a grant.
   advance := (granted & grant = 2) | copy;
   has_candidate := false;
   if walk_valid then
@@ -789,7 +801,7 @@ begin
         buffer.seq := entry.seq;
         buffer.col := c;
         if copy then
-          buffer.copy_from := load_hit_entry;
+          buffer.copy_from := source;
         else
           buffer.value := store[c];
           buffer.source := c;
@@ -856,9 +868,11 @@ begin
         if beat.last & c < entry.last then
           entry.closed := true;
           entry.close_col := c;
+          if BYPASS then entry.flush_last := c; end;
           for d: Column do
             if d > c & d <= entry.last & read_passed(entry.seq, d) then
-              pending[d] := false;
+              -- with the change these bits are flushed at the frozen done
+              if BYPASS then entry.flush_last := d; else pending[d] := false; end;
             end;
           end;
         end;
@@ -880,7 +894,8 @@ begin
 
   -- DONE REPORT
   -- MMA reports go first, and a LOAD report waits a cycle behind one. With
-  -- the change an MMA is done once its write-back is complete, walked or not.
+  -- the change an MMA is reported once its write-back is complete, walked or
+  -- not, and the report leaves its entry in place.
   undefine next_done;
   next_done.valid := false;
   for i := 0 to QUEUE_DEPTH-1 do
@@ -904,16 +919,25 @@ begin
     load_count := load_count - 1;
     load_index := load_index - 1;
     next_credit_load := true;
+
+    -- a LOAD report holds the frozen done back, as in the RTL
+    retire := false;
   end;
 
   -- MMA QUEUE RELEASE
   -- Without the change the entry also waits for its buffered columns. With
-  -- it the entry retires once done and walked, as in the RTL, whose
-  -- write-back entries keep their passed flags after the entry is gone.
+  -- it the entry is freed at the frozen done, walked, written and flushed,
+  -- as in the RTL, whose write-back entries keep their passed flags after
+  -- the entry is gone. The flush takes no cycles here.
   if !BYPASS & mma_count > 0 & read_index > 0 & wb_index > 0 then
     retire := !mma[0].owed & !(exists i: WbSlot do wb[i].full & wb[i].seq = mma[0].seq end);
   end;
   if retire then
+    if BYPASS & mma[0].closed then
+      for d: Column do
+        if d > mma[0].close_col & d <= mma[0].flush_last then pending[d] := false; end;
+      end;
+    end;
     for i := 0 to QUEUE_DEPTH-2 do mma[i] := mma[i+1]; end;
     undefine mma[QUEUE_DEPTH-1];
     mma_count := mma_count - 1;
@@ -1271,4 +1295,4 @@ invariant "no pending bit when idle"
 -- Without the copy, a load must never wait for a write-back entry that it
 -- could have been served from.
 invariant "no load held with its column complete in an entry"
-  BYPASS | !copy_ready();
+  BYPASS | copy_source() = WB_ENTRIES;

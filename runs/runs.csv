@@ -90,3 +90,6 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 104a,tmem_eco,"closed top (run 101) with the ECO quadrant views: ECO session 2 tap stages to RVT and 106 data swaps (session hold -12.1 ps with its 25 ps at the partition pins); sign-off 29 passed, setup +39.1 ps, hold +2.1 ps, failed levels (ECO quadrant report not named) and record (no row); flat timing on the ECO databases passes (func SS setup +4.0, hold +4.8; FF hold +2.1, boundary +2.6 ps)",,,4873,,39.1,0,2.1,,0,eco_quadrant.rst
 104,tmem_eco,"run 104a with the ECO quadrant report named, --record: SIGNOFF OPEN, 29 passed (drc, lvs, routing, ir, slack among them), open: levels (the ECO quadrant run is open); setup +39.1 ps, hold +2.1 ps, power 377.0 mW",,,4873,,39.1,0,2.1,,0,eco_quadrant.rst
 105,all levels and the ECO,"clean-clone make -j 3 NUM_CORES=8 signoff with the ECO (started at 3ff00f0, resumed at f33aa24 for the ECO's part after a make-rule fault): SIGNOFF PASS at tmem_quadrant (28 passed), tmem_issue (28) and tmem (29), every figure equal to runs 55, 56 and 101, partition databases byte-identical to runs 55 and 56; ECO databases, abstract and views byte-identical to run 97; SIGNOFF OPEN at tmem_quadrant_eco (28 passed, open: goals) and tmem_eco (29 passed, open: levels), figures equal to runs 103 and 104; own checks pass",,,,,39.5,,2.0,,0,release.rst
+106a,tmem_quadrant_eco,"late change designed again, first form (done without the walk, retire pointer, load request masked by the copy, idle sequencer held): netlist stage 2,545 changed endpoints incl. all bank address/enable cones and the 256 pending bits; placement before repair setup -3,132.5 ps, 1,081 slew misses; setup repair stopped on ODB-0373",,,,,-3132.5,-859411.1,-7.3,,,eco_pins.rst
+106b,tmem_quadrant_eco,"106a without the request mask, idle sequencer copying in its first cycle: 2,388 changed endpoints, the 256 pending bits still among them; placement before repair setup -2,760.5 ps at u_pending/pending[141]; stopped on ODB-0373",,,,,-2760.5,-659463.4,-6.0,,,eco_pins.rst
+106,tmem_quadrant_eco,"frozen done kept, separate done report pointer: 2,091 changed endpoints, 2,821 cells added (348.7 um2), 166 removed; placed and repaired setup -14.4 ps, hold +3.5 ps; global route 0 overflow, repaired setup -4.6 ps, hold +5.0 ps; whole detailed route started at 10 threads, 19,050 violations after iteration 0, running at the landing",,,,81.6,-4.6,-20.5,5.0,0,,eco_pins.rst

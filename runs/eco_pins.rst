@@ -1,0 +1,130 @@
+Late change at the block's pins
+===============================
+
+Runs 106a, 106b and 106 of ``runs/runs.csv``, on 2026-12-24. The late
+change as first designed (run 97 and ``runs/eco_quadrant.rst``) copied a
+column only for a load that the quadrant already presented, from a
+write-back entry that the read walk had passed. At the block's pins that
+never happened.
+
+Case and cause
+--------------
+
+An accumulating MMA on columns 32 to 39 whose write-back ends with an early
+``last`` after column 32, with ``tc_rd_ready`` held low after that column's
+four reads, then a non-accumulating MMA on column 64 whose write-back is
+taken at once, then a LOAD of column 64. Column 64 waited complete but not
+passed in write-back entry 1 for 322 cycles, and the LOAD's first beat left
+337 cycles after the write-back, as in the frozen design.
+
+A LOAD that overlaps an in-flight MMA waits in the issue partition's table
+for that MMA's done, and the quadrant reported the done only after both the
+write-back and the read walk. The walk waited on ``tc_rd`` for the earlier
+MMA, so the load reached the quadrant only after the column had been
+written. The forced cases inside the quadrant were the only place where the
+copy ran.
+
+Fix
+---
+
+The quadrant reports an MMA's done once its write-back is complete, through
+a new report pointer, and keeps its frozen done (written, walked, flushed)
+to free the queue entry and return the credit. The copy takes any complete
+entry, passed or not, the later one where both hold the column, and an idle
+sequencer copies in its first cycle from a compare of the broadcast column
+with the entries. Outline, pins and budgets are unchanged.
+
+Two earlier forms of the fix were dropped at the ECO's placement, where the
+netlist comparison showed what they changed in the closed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - run
+     - form
+     - placement, before repair
+   * - 106a
+     - the done moved itself (no walk), a retire pointer for the credit,
+       the load's bank request masked by ``load_copy``, the idle
+       sequencer held a cycle on a complete entry
+     - 2,545 changed endpoints, bank address and enable of all eight banks
+       and all 256 pending bits among them; setup -3,132.5 ps, 1,081 slew
+       misses; the setup repair stopped on ``ODB-0373`` (a held net)
+   * - 106b
+     - 106a without the request mask, the idle sequencer copying in its
+       first cycle
+     - 2,388 changed endpoints, the 256 pending bits still among them
+       (their clear reads the done through the early-``last`` flush);
+       setup -2,760.5 ps at ``u_pending/pending[141]``, stopped on
+       ``ODB-0373``
+   * - 106
+     - the frozen done kept, a separate report pointer
+     - 2,091 changed endpoints (the 2,048 ``load_word`` bits, the load
+       walk and stream, ``load_pending`` and the done report registers);
+       setup -257.9 ps, 27 slew misses
+
+The new cones of 106a and 106b read held frozen nets, so the placement's
+repairs could not buffer them. The bank address and the pending bits are
+among the quadrant's widest cones, so we kept the change off them instead
+of repairing them.
+
+A first version of 106a returned the credit a cycle after every done, and
+eight of the twelve bench runs took other cycles than on the frozen RTL
+(``random`` seed 1: 23,056 against 18,507). With the frozen done returning
+the credit, every run without an early done takes the frozen RTL's cycles.
+
+Checks of the design
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check, on run 106's patch
+     - result
+   * - pin-level cases, first design
+     - fail, every case waiting 100 cycles, ``late_load_cycles`` 134
+   * - ``make ECO_DIR=build/eco-me eco-late`` (with ``eco-bench``)
+     - pass; ``late_load_cycles`` 12 forced and at the pins; eleven runs at
+       the frozen RTL's cycles; errors run with the pin-level cases 26,026
+       cycles, 124 early dones, 32 copies
+   * - ``signoff run ... --only lock,design,bench``
+     - 3 passed; ``bench_late_load_cycles=12``, ``bench_cycles=1724``,
+       read latency 7, 512 cycles for 128 columns
+   * - quadrant copy bench, built and run by hand
+     - ``copy_load_cycles`` 11,632 (11,708 with the idle sequencer held a
+       cycle, 12,094 without the copy)
+   * - planted fault ``hit_lost``
+     - not caught by ``+test=late`` or the pin-level cases (listed)
+   * - ``make model`` (BYPASS rules of this form)
+     - 9 design runs pass, 54 of 54 broken variants fail, 44 minutes
+
+The closed partitions rebuilt in this session read SIGNOFF PASS with
+sign-off's ``record`` check passing (quadrant 29 passed, issue partition 29
+passed), so the ECO starts from the signed-off quadrant.
+
+ECO layout (run 106)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - netlist edits
+     - 2,821 cells added (348.7 um2), 145 frozen gates reused, 2,112 pins
+       rewired, 166 cells removed, 21 new registers
+   * - placement
+     - 2,841 new cells, 350.7 um2, 8.2% of the free area; utilization
+       79.9% to 81.6%; largest move 12.1 um; repaired setup -14.4 ps,
+       hold +3.5 ps
+   * - global route
+     - 0 overflow; before repair setup -39.0 ps, hold -2.5 ps; after
+       repair (111 threshold swaps, 32 buffers and clones) setup -4.6 ps,
+       hold +5.0 ps, no slew miss
+   * - detailed route
+     - started at 19:17 at 10 threads; after iteration 0 the router
+       reported ``Completing 100% with 15372 violations`` and ``Number of
+       violations = 19050`` (run 97: 18,771 markers); still running when
+       this record was written

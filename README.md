@@ -25,19 +25,24 @@ both modes, the clock report, the IR split, the four-state runs, the scan
 shift and the floorplan and SLVT checks. The top's last misses of run 90
 were mended on its routed database in the ECO stage, without a new route
 (`runs/eighth_pass.rst`).
+The closed partitions were rebuilt on a new machine on 2026-12-24 and read
+SIGNOFF PASS again, with sign-off's `record` check against
+`runs/signoff.csv` passing (quadrant and issue partition, 29 passed each).
 
 The late change (a register load of a column that waits complete in the
 write-back buffer is served from that buffer) was designed again after its
 first ECO, because as first designed it never acted at the block's pins:
 the done of an MMA waited for the quadrant's read walk, so a load held in
 the in-flight table reached the quadrant only after the column had been
-written. The done now follows the write-back alone, and a load is served
-from any complete write-back entry (`doc/specification.rst`, Late change,
-designed in). The patched bench serves such loads at the pins while the
-tensor cores hold reads off, and sign-off's bench reads the late-load
-figure there (13 cycles, goal at most 13). The ECO of this design on the
-closed quadrant's routed database is being laid out (run 106), so **no ECO
-database of the present design is signed off yet**. The ECO databases of
+written. The done is now reported on the write-back alone, while the
+frozen done still frees the queue entry and its credit, and a load is
+served from any complete write-back entry (`doc/specification.rst`, Late
+change, designed in). The patched bench serves such loads at the pins
+while the tensor cores hold reads off, with a late-load figure of 12
+cycles against at most 13 (`make eco-late`, and sign-off's bench). The ECO
+of this design on the closed quadrant's routed database (run 106) reached
+its detailed route in this session, so **no ECO database of the present
+design is signed off yet**. The ECO databases of
 the first design (run 97, SIGNOFF OPEN at both ECO levels in runs 103 to
 105) are superseded and described in `runs/eco_quadrant.rst`. `v1.0` is
 tagged on the commit whose README reports run 105; it marks the release of
@@ -120,9 +125,14 @@ Open, each listed in `signoff/pending` with its figure and cause where it
 is a miss:
 
 - the ECO of the present design of the late change: its layout on the
-  closed quadrant (run 106), both ECO levels' sign-off and flat timing, and
-  the ordering models' and mutants' runs on the present design; until they
-  land, no ECO database is signed off,
+  closed quadrant (run 106, globally routed with no overflow and setup
+  -4.6 ps before its detailed route), both ECO levels' sign-off, flat
+  timing on the ECO databases, and sign-off's coverage and mutants on the
+  present patch; until they land, no ECO database is signed off
+  (`runs/eco_pins.rst`),
+- the planted fault `hit_lost` of the copy, which no case catches yet: a
+  load that holds while its column waits in an entry that the walk has not
+  passed (`doc/verification.rst`, Late change),
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
