@@ -915,7 +915,9 @@ exactly the frozen RTL's cycles (from 1,724 for the workload to 22,977 for
 the hazards run). The errors run with the pin-level cases after it, the
 reset and credit cases included, took 26,026 cycles, against 15,605 for the
 frozen errors run alone, with 124 early dones, 32 copies and no
-``copy_hold_cycles``. The workload gave 512 cycles for 128 columns and a
+``copy_hold_cycles``. ``make ECO_DIR=build/eco-me eco-coverage`` read 100%
+of the quadrant's 316 lines and 146 branches, for the twelve runs alone and
+with ``+test=late``. The workload gave 512 cycles for 128 columns and a
 read latency of 7, as on the frozen RTL. ``complete_wait_cycles`` was 0 in
 every run. An earlier form of the patch returned the credit a cycle after
 every done, and eight runs then took other cycles than on the frozen RTL
@@ -1021,17 +1023,24 @@ the unchanged RTL passes.
        this fault.
 
 On the patch of run 106 (``make ECO_DIR=build/eco-me eco-fault-NAME``),
-``hit_lost`` is not caught. It passes ``+test=late`` and the pin-level cases
-alone, since every load there copies either in its first cycle at an idle
-sequencer or at a step, and none has to hold while its column waits in an
-entry that the walk has not passed. With the fault such a load would lose
-its hit and read the stale bank. It stays listed as a surviving fault until
-a case holds ``rf_ld_ready`` low in front of such a copy. The other three
-copy faults of the table were run on the earlier form of the patch, with
-the retire pointer and the idle sequencer held a cycle, under the names
-``bcast_unheld`` and ``credit_at_done``. The first ten are the results
-recorded on the patch as first committed, and we have not rerun them
-since. The ``tag_alone`` fault now matches ``entry_full`` in place of
+``bcast_uncopied`` (the idle sequencer's first-cycle copy removed) is
+caught with ``column 64 read from the banks while complete in a write-back
+entry``, and ``credit_at_report`` (``credit_mma`` returned at the done
+report instead of at the frozen done) with ``MMAs reached tc_cmd with tc_rd
+held``. Two faults of the registered hit survive: ``hit_lost`` passes
+``+test=late`` and the pin-level cases alone, and ``older_entry``, which
+now changes only the registered hit's choice of entry, passes the
+pin-level cases. Every load there copies either in its first cycle at an
+idle sequencer, from the broadcast compare, or at a step with one entry
+matching, and none holds or steps onto a column that both entries hold.
+With ``hit_lost`` a load that holds while its column waits in an entry that
+the walk has not passed would lose its hit and read the stale bank. Both
+stay listed as surviving faults until a case makes a loaded sequencer hold
+on such a column, and step onto one that both entries hold.
+``older_entry_idle``, the same fault on the broadcast compare, is added for
+the idle path. The first ten faults of the table are the results recorded
+on the patch as first committed, and we have not rerun them since. The
+``tag_alone`` fault now matches ``entry_full`` in place of
 ``entry_passed``, and each of the six copy faults still changes its
 file.
 

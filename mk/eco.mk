@@ -185,12 +185,12 @@ fault_sed_copy_from_held := s/copy_from\[([01])\] <= copy_valid && (!?copy_entry
 $(foreach fault,$(ECO_FAULTS),$(eval fault_test_$(fault) := late)$(eval fault_says_$(fault) := BENCH FAIL cycle))
 
 # Faults of the patched copy that the monitor's own rules must catch.
-COPY_FAULTS := hit_lost bcast_uncopied older_entry credit_at_report
+COPY_FAULTS := hit_lost bcast_uncopied older_entry older_entry_idle credit_at_report
 
 fault_file_hit_lost := tmem_quadrant_bypass.sv
 fault_sed_hit_lost := s/load_hit <= candidate_hit\[0\];/load_hit <= 0;/
 fault_test_hit_lost := copy_pins
-fault_says_hit_lost := with its column complete in a write-back entry
+fault_says_hit_lost := data of load [0-9]* (tag [0-9]*) column 64 beat 0: got
 
 fault_file_bcast_uncopied := tmem_quadrant_bypass.sv
 fault_sed_bcast_uncopied := s/: bcast_load \&\& bcast_hit\);/: 0);/
@@ -201,6 +201,11 @@ fault_file_credit_at_report := tmem_quadrant.sv
 fault_sed_credit_at_report := s/credit_mma_q <= mma_done;/credit_mma_q <= mma_report;/
 fault_test_credit_at_report := copy_pins
 fault_says_credit_at_report := MMAs reached tc_cmd with tc_rd held
+
+fault_file_older_entry_idle := tmem_quadrant_bypass.sv
+fault_sed_older_entry_idle := s/&bcast_match [?] !write_entry : bcast_match\[1\]/bcast_match[1]/
+fault_test_older_entry_idle := copy_pins
+fault_says_older_entry_idle := copied from the older of two entries
 
 fault_file_older_entry := tmem_quadrant_bypass.sv
 fault_sed_older_entry := s/&match [?] !write_entry : match\[1\]/match[1]/

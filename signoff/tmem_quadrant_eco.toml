@@ -130,7 +130,30 @@ start = "build/flow/tmem_quadrant/results/asap7/tmem_quadrant/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "Removed: gates and buffers of the old input cones of the changed registers, hold buffers among them, which drive nothing once the patched cones are connected. Every other start cell keeps its place and size, and may differ in threshold flavour only."
 except = [
+  "_320_",
+  "_321_",
+  "_323_",
+  "_324_",
+  "_325_",
+  "_327_",
+  "_328_",
+  "_329_",
+  "_331_",
+  "_332_",
+  "_333_",
+  "_335_",
+  "_336_",
+  "_337_",
+  "_339_",
+  "_340_",
+  "_341_",
+  "_363_",
+  "_365_",
+  "_367_",
+  "_368_",
+  "_369_",
   "_370_",
+  "_371_",
   "place3278",
   "u_load_queue/_0691_",
   "u_load_queue/_0879_",
@@ -223,6 +246,27 @@ except = [
   "u_load_stream/_768_",
   "u_load_stream/_769_",
   "u_load_stream/_770_",
+  "u_mma_queue/_3169_",
+  "u_mma_queue/_3170_",
+  "u_mma_queue/_3171_",
+  "u_mma_queue/_3172_",
+  "u_mma_queue/_3173_",
+  "u_mma_queue/_3174_",
+  "u_mma_queue/_3175_",
+  "u_mma_queue/_3176_",
+  "u_mma_queue/_3177_",
+  "u_mma_queue/_3178_",
+  "u_mma_queue/_3179_",
+  "u_mma_queue/_3180_",
+  "u_mma_queue/_3181_",
+  "u_mma_queue/_3182_",
+  "u_mma_queue/_3183_",
+  "u_mma_queue/_3184_",
+  "u_mma_queue/_3185_",
+  "u_mma_queue/_3583_",
+  "u_mma_queue/_3584_",
+  "u_mma_queue/_3585_",
+  "u_mma_queue/_3586_",
   "u_pending/_5643_",
   "u_pending/_5644_",
   "u_pending/_5652_",
