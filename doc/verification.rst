@@ -776,7 +776,7 @@ second pass. The run prints ``FIGURE late_load_cycles``, counted as the
 specification defines it, the worst of the cases whose LOAD reached the pins
 by two cycles after the last write-back beat.
 
-Two more cases follow in each quadrant. They are not part of the figure.
+Four more cases follow in each quadrant. They are not part of the figure.
 
 - Reset with a column in the buffer. An MMA on column 64 is done while the
   read walk waits inside the closed MMA, and the arrival of a COMMIT behind
@@ -796,6 +796,19 @@ Two more cases follow in each quadrant. They are not part of the figure.
   wait in the issue partition until ``tc_rd_ready`` rises. The case then
   waits for every MMA to complete and loads columns 64 to 70 and 32 to 39,
   which the model checks.
+- A load stopped on a buffered column. With the walk again held inside the
+  closed MMA, an MMA on columns 64 and 65 leaves both complete in the
+  write-back entries with their pending bits clear. With
+  ``rf_ld_q<q>_ready`` held low for 24 cycles, a LOAD of columns 62 to 65
+  reads 62 and 63 from the banks into both register-load entries, and the
+  load walk stops on column 64, which must hold its registered hit. When
+  ready rises, columns 64 and 65 must leave on ``rf_ld`` before
+  ``tc_rd_ready`` rises again, and the model checks every beat.
+- A load stepping onto a column in both entries, in two passes that start
+  from different gather entries. With the walk held inside the closed MMA,
+  two MMAs on column 64 leave it complete in both write-back entries, and
+  a LOAD of 63 and 64 reads 63 from the banks and steps onto 64, so the
+  copy follows the registered hit, which must name the later entry.
 
 For the reset case the model decides what a reset leaves in a column. A
 done MMA's columns count as written only 64 cycles after no read of an
@@ -1027,16 +1040,12 @@ On the patch of run 106 (``make ECO_DIR=build/eco-me eco-fault-NAME``),
 caught with ``column 64 read from the banks while complete in a write-back
 entry``, and ``credit_at_report`` (``credit_mma`` returned at the done
 report instead of at the frozen done) with ``MMAs reached tc_cmd with tc_rd
-held``. Two faults of the registered hit survive: ``hit_lost`` passes
-``+test=late`` and the pin-level cases alone, and ``older_entry``, which
-now changes only the registered hit's choice of entry, passes the
-pin-level cases. Every load there copies either in its first cycle at an
-idle sequencer, from the broadcast compare, or at a step with one entry
-matching, and none holds or steps onto a column that both entries hold.
-With ``hit_lost`` a load that holds while its column waits in an entry that
-the walk has not passed would lose its hit and read the stale bank. Both
-stay listed as surviving faults until a case makes a loaded sequencer hold
-on such a column, and step onto one that both entries hold.
+held``. ``hit_lost`` (the registered hit cleared while the walk holds)
+passes ``+test=late`` and every pin-level case but the stopped load, which
+reads the stale bank for columns 64 and 65 under it. ``older_entry``, which
+now changes only the registered hit's choice of entry, is caught by the
+step onto a column in both entries (``column 64 copied from the older of
+two entries``, then the data of column 64), in one of the two passes.
 ``older_entry_idle``, the same fault on the broadcast compare, is added for
 the idle path. The first ten faults of the table are the results recorded
 on the patch as first committed, and we have not rerun them since. The

@@ -69,7 +69,7 @@
  
      // The force is lifted in the cycle in which the load is presented, while write-back beats queue behind it.
      late_begin(q, "lift at the load", 1);
-@@ -2392,6 +2394,219 @@
+@@ -2392,6 +2394,311 @@
      check_registers();
    endtask
  
@@ -265,6 +265,93 @@
 +    wait_quiet();
 +  endtask
 +
++  // LOAD STOPPED BY RF_LD ON A BUFFERED COLUMN
++  // Columns 62 and 63 come from the banks and fill both register-load entries while rf_ld_ready is low, so the
++  // load walk stops on column 64 and waits there with the column complete in a write-back entry that the read walk
++  // has not passed. Its pending bit is clear and the bank still holds the value from before the MMA, so only the
++  // copy gives the right data once ready rises.
++  localparam int COPY_READY_LOW_CYCLES = 24;
++
++  task automatic copy_stopped_load_case(int q);
++    logic [3:0] mask = 4'(1 << q);
++    logic [5:0] tag;
++    int stall;
++    int writer;
++    int load;
++    longint unsigned raised;
++
++    bench::note($sformatf("copy case: LOAD stopped by rf_ld on a buffered column, quadrant %0d", q));
++    rd_allowance[q] = BEATS;
++    send_early_last(bench::make_mma(mask, 32, 8, 1), 1);
++    stall = tmem_model::last_mma();
++    wait_allowance(q);
++
++    send(bench::make_mma(mask, 64, 2, 0));
++    writer = tmem_model::last_mma();
++    wait_sent();
++    wait_until_done(writer);
++
++    ready_percent[PORT_LD + q] = 0;
++    send_load(mask, 62, 4, tag);
++    wait_sent();
++    load = tag_load[tag];
++    cycles(COPY_READY_LOW_CYCLES);
++    if (!rf_ld_valid[q] || rf_ld_ready[q] || tmem_model::load_start.exists(load))
++      bench::fail($sformatf("stopped load case, quadrant %0d: rf_ld_q%0d_valid is not held high by the LOAD of columns 62 to 65",
++                            q, q));
++
++    ready_percent[PORT_LD + q] = 100;
++    raised = cycle;
++    while (!tmem_model::load_finish.exists(load) && cycle < raised + COPY_WAIT_CYCLES)
++      cycles(1);
++    if (!tmem_model::read_pending(q) || tmem_model::reads[q][0].id != stall)
++      bench::fail($sformatf("stopped load case, quadrant %0d: the read walk was not held inside MMA %0d", q, stall));
++    if (!tmem_model::load_finish.exists(load))
++      bench::fail($sformatf("stopped load case, quadrant %0d: the LOAD of columns 62 to 65 still waits %0d cycles after rf_ld_ready rose, with tc_rd held",
++                            q, COPY_WAIT_CYCLES));
++    rd_allowance[q] = -1;
++    wait_quiet();
++    expect_errors(32'(1) << (8 + 4 * q + ERR_EARLY_LAST));
++  endtask
++
++  // Two writes of column 64 wait in both entries, and a LOAD of 63 and 64 steps onto 64 after a bank read, so the
++  // copy follows the registered hit, which must name the later entry.
++  task automatic copy_step_case(int q, int pass);
++    logic [3:0] mask = 4'(1 << q);
++    logic [5:0] tag;
++    int stall;
++    int writer;
++    int load;
++    longint unsigned written;
++
++    bench::note($sformatf("copy case: LOAD stepping onto a column in both entries, pass %0d, quadrant %0d", pass, q));
++    rd_allowance[q] = BEATS;
++    send_early_last(bench::make_mma(mask, 32, 8, 1), 1);
++    stall = tmem_model::last_mma();
++    wait_allowance(q);
++
++    send(bench::make_mma(mask, 64, 1, 0));
++    send(bench::make_mma(mask, 64, 1, 0));
++    writer = tmem_model::last_mma();
++    wait_sent();
++    wait_until_done(writer);
++    written = cycle;
++
++    send_load(mask, 63, 2, tag);
++    wait_sent();
++    load = tag_load[tag];
++    while (!tmem_model::load_finish.exists(load) && cycle < written + COPY_WAIT_CYCLES)
++      cycles(1);
++    if (!tmem_model::read_pending(q) || tmem_model::reads[q][0].id != stall)
++      bench::fail($sformatf("step case, quadrant %0d: the read walk was not held inside MMA %0d", q, stall));
++    if (!tmem_model::load_finish.exists(load))
++      bench::fail($sformatf("step case, quadrant %0d: the LOAD of columns 63 and 64 still waits %0d cycles after the done, with tc_rd held",
++                            q, COPY_WAIT_CYCLES));
++    rd_allowance[q] = -1;
++    wait_quiet();
++    expect_errors(32'(1) << (8 + 4 * q + ERR_EARLY_LAST));
++  endtask
++
 +  task automatic test_copy_pins();
 +    fill(0, 128);
 +    for (int q = 0; q < QUADRANTS; q++) begin
@@ -283,13 +370,18 @@
 +      copy_reset_case(q);
 +    for (int q = 0; q < QUADRANTS; q++)
 +      copy_credit_case(q);
++    for (int q = 0; q < QUADRANTS; q++)
++      copy_stopped_load_case(q);
++    for (int q = 0; q < QUADRANTS; q++)
++      for (int pass = 0; pass < 2; pass++)
++        copy_step_case(q, pass);
 +    check_registers();
 +  endtask
 +
    // RUN
    initial begin
      if (!$value$plusargs("period_ns=%f", period_ns))
-@@ -2451,7 +2666,19 @@
+@@ -2451,7 +2758,19 @@
      power_up = 0;
      cycles(8);
  
@@ -310,7 +402,7 @@
        "workload": test_workload();
        "latency": test_latency();
        "hazards": test_hazards();
-@@ -2464,11 +2691,9 @@
+@@ -2464,11 +2783,9 @@
        "regport": test_regport();
        "random": test_random();
        "late": test_late();

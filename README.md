@@ -130,10 +130,6 @@ is a miss:
   timing on the ECO databases, and sign-off's coverage and mutants on the
   present patch; until they land, no ECO database is signed off
   (`runs/eco_pins.rst`),
-- the planted faults `hit_lost` and `older_entry` of the copy's
-  registered hit, which no case catches yet: a loaded sequencer that holds
-  on, or steps onto, a column that waits in the entries
-  (`doc/verification.rst`, Late change),
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
