@@ -291,8 +291,8 @@ in ``runs/``.
        step and jump candidates, tag alone, ``copy_from`` held), each
        failing ``+test=late``. ``pipeline-bypass-write-pointer``,
        ``pipeline-bypass-candidate``, ``pipeline-bypass-candidate-step`` and
-       ``messages-bypass-incomplete`` fail in ``make model``. Mutants of the
-       patched modules, planned.
+       ``messages-bypass-incomplete`` fail in ``make model``. Sign-off's
+       mutants of the patched modules, judged by the pin-level cases.
    * - E3
      - Entry A holds column 4 and B column 5, and a LOAD of 5 hits B. The
        slice's only 128-bit select of a write-back entry follows the write
@@ -304,8 +304,9 @@ in ``runs/``.
        lands at a bank read's edge. About 1,250 cells a quadrant, 2,270 at
        the bound, within the free area of the slice channels.
      - ``+test=late``: hit off the write pointer with the pointer on each
-       entry, bank read then copy, copy then bank read. The ECO run record
-       of cells added against free area, planned.
+       entry, bank read then copy, copy then bank read. ECO run 106 adds
+       2,821 cells (348.7 um2, 8.2% of the free area, run record *Late
+       change at the block's pins*).
    * - E4
      - The ECO rewires the load data nets of every slice, and a detailed
        route on a routed quadrant with any touched nets re-routes every net
@@ -316,8 +317,9 @@ in ``runs/``.
        hours), repair by threshold swaps for setup and by hold buffers on
        the new paths into ``load_word``, and the top's whole sign-off again
        on the new views, with flat timing.
-     - The ECO run record, the top's sign-off and flat timing on the ECO
-       database, all planned and not yet run.
+     - ECO run 106's whole detailed route, started on 2026-12-24. Its
+       repair, the top's sign-off and flat timing on the ECO database are
+       not yet run.
    * - E5
      - A copy must step the load walk as a grant does, which changes the
        next state of the load sequencer's registers. Bringing in the
@@ -328,8 +330,9 @@ in ``runs/``.
        ports, a new module, and output ports on existing registers. Every
        removed or replaced start cell is listed under ``except`` with its
        reason.
-     - The ``frozen`` check of the ECO's sign-off configuration, planned.
-       That configuration is not written yet.
+     - The ``frozen`` check of the ECO's sign-off configuration, whose
+       ``except`` list ``make eco-except`` writes from run 106's 166 removed
+       cells. Not yet run on run 106's database.
    * - E6
      - At the block's pins: an accumulating MMA on columns 32 to 39 whose
        write-back ends with an early ``last`` after column 32, with

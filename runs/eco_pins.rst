@@ -95,8 +95,14 @@ Checks of the design
    * - quadrant copy bench, built and run by hand
      - ``copy_load_cycles`` 11,632 (11,708 with the idle sequencer held a
        cycle, 12,094 without the copy)
-   * - planted fault ``hit_lost``
-     - not caught by ``+test=late`` or the pin-level cases (listed)
+   * - ``make ECO_DIR=build/eco-me eco-coverage``
+     - 100% of the quadrant's 316 lines and 146 branches
+   * - planted copy faults (``make eco-fault-NAME``)
+     - ``bcast_uncopied``, ``credit_at_report``, ``older_entry_idle``
+       caught; ``hit_lost`` and ``older_entry`` survived the cases of the
+       first redesign and are caught since two cases were added (a load
+       stopped by ``rf_ld_ready`` on a buffered column, a load stepping
+       onto a column that both entries hold)
    * - ``make model`` (BYPASS rules of this form)
      - 9 design runs pass, 54 of 54 broken variants fail, 44 minutes
 
