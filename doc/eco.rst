@@ -367,6 +367,24 @@ because the monitor forces names inside the quadrant that the mutants
 check's flattened netlist does not have. They run in ``make eco-late``,
 whose results are in *Verification*, Late change.
 
+A run of the lock, design, bench, coverage and mutants checks on run
+106's patch (``--only lock,design,bench,coverage,mutants``, three threads)
+passed all five. Coverage was 100% of lines and branches from the main
+bench alone. The draw caught 29 of 30 mutants and 19 of 20 in control
+logic, against bars of 26 and 14. The two survivors cannot change an
+output:
+
+- 27, the reset value of ``entry_owned[1]`` inverted in
+  ``tmem_quadrant_writeback``. ``entry_owned`` is written in the cycle in
+  which its entry is passed, and read only with a write grant, which needs
+  that entry passed.
+- 104, ``head_finished`` stuck at 1 in the flush clear of
+  ``tmem_quadrant_mma_queue``. The flush clears only bits of a closed MMA
+  past its close, which the walk no longer sets once the close is
+  registered, so clearing them before the walk has ended changes nothing.
+  A slot with no MMA keeps the state of its last one, whose flush had
+  ended before its done, so nothing is flushed there either.
+
 Top after the ECO
 -----------------
 
