@@ -126,10 +126,11 @@ is a miss:
 
 - the ECO of the present design of the late change: its layout on the
   closed quadrant (run 106, globally routed with no overflow and setup
-  -4.6 ps before its detailed route), both ECO levels' sign-off, flat
-  timing on the ECO databases, and sign-off's coverage and mutants on the
-  present patch; until they land, no ECO database is signed off
-  (`runs/eco_pins.rst`),
+  -4.6 ps before its detailed route), both ECO levels' sign-off and flat
+  timing on the ECO databases; until they land, no ECO database is signed
+  off (`runs/eco_pins.rst`). Sign-off's front checks on the present patch
+  pass (lock, design, bench, coverage 100%, mutants 29 of 30 and 19 of 20,
+  `doc/eco.rst`),
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
