@@ -103,6 +103,9 @@ Checks of the design
        first redesign and are caught since two cases were added (a load
        stopped by ``rf_ld_ready`` on a buffered column, a load stepping
        onto a column that both entries hold)
+   * - ``signoff run ... --only lock,design,bench,coverage,mutants``
+     - 5 passed; coverage 100%; mutants 29 of 30 and 19 of 20, survivors
+       27 and 104 (``doc/eco.rst``)
    * - ``make model`` (BYPASS rules of this form)
      - 9 design runs pass, 54 of 54 broken variants fail, 44 minutes
 
