@@ -133,7 +133,13 @@ ECO layout (run 106)
        repair (111 threshold swaps, 32 buffers and clones) setup -4.6 ps,
        hold +5.0 ps, no slew miss
    * - detailed route
-     - started at 19:17 at 10 threads; after iteration 0 the router
-       reported ``Completing 100% with 15372 violations`` and ``Number of
-       violations = 19050`` (run 97: 18,771 markers); still running when
-       this record was written
+     - started at 19:17 at 10 threads; the router's violation counts
+       (``DRT-0199``) were 19,050 after iteration 0 (run 97: 18,771), 4,119
+       after iteration 1 and 3,425 after iteration 2, at 45 to 75 minutes
+       an iteration on this machine beside the closed top's own runs;
+       stopped with the session in iteration 3
+
+No routed database of run 106 exists. The route restarts from
+``3_grt.odb`` with ``make eco-route``. At run 97's pace it needs about 20
+iterations, so it should be given a session of its own, with the
+machine otherwise idle.

@@ -40,9 +40,10 @@ served from any complete write-back entry (`doc/specification.rst`, Late
 change, designed in). The patched bench serves such loads at the pins
 while the tensor cores hold reads off, with a late-load figure of 12
 cycles against at most 13 (`make eco-late`, and sign-off's bench). The ECO
-of this design on the closed quadrant's routed database (run 106) reached
-its detailed route in this session, so **no ECO database of the present
-design is signed off yet**. The ECO databases of
+of this design on the closed quadrant's routed database (run 106) was
+globally routed with no overflow, and its whole detailed route was stopped
+with the session after three iterations (3,425 violations left), so **no
+ECO database of the present design exists or is signed off yet**. The ECO databases of
 the first design (run 97, SIGNOFF OPEN at both ECO levels in runs 103 to
 105) are superseded and described in `runs/eco_quadrant.rst`. `v1.0` is
 tagged on the commit whose README reports run 105; it marks the release of
