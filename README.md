@@ -49,7 +49,7 @@ the first design (run 97, SIGNOFF OPEN at both ECO levels in runs 103 to
 tagged on the commit whose README reports run 105; it marks the release of
 the closed set, not a sign-off of the ECO.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
-passed on a clean clone of commit `3ff00f0` with an empty HOME: 8 passed, 0
+passed on a clean clone of commit `cccc308` with an empty HOME: 8 passed, 0
 failed.
 
 ## Targets and results
