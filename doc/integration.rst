@@ -328,8 +328,11 @@ Resets and scan
 ---------------
 
 ``rst_n`` (south) and ``reg_rst_n`` (west) are active low and may be asserted
-asynchronously. Each is synchronized inside the block and takes hold at an edge
-of its own clock. Assertion must last at least four cycles of that clock.
+asynchronously. Each is synchronized inside the block. After ``rst_n``
+falls, a transfer can still complete at the next two ``clk`` edges, and none
+completes from the third edge up to and including the fourth edge after
+``rst_n`` rises; ``reg_ack`` follows the same count for ``reg_rst_n``, in
+``reg_clk`` edges. Assertion must last at least four cycles of that clock.
 Either reset may be used alone, and what each clears is specified in *TMEM
 interface*, Clocks and resets.
 
@@ -410,15 +413,19 @@ These rules come from *TMEM interface*, and the block relies on them:
 
 - A sender holds valid, ``last`` and data stable until the transfer. A
   receiver may raise and lower ready at any time.
-- The tensor cores must not make a write-back wait for a later read, in any
-  quadrant.
+- The tensor cores must not make a write-back wait for a later command or a
+  later read, in any quadrant, and must keep taking ``tc_rd`` beats while
+  ``tc_wb`` is held off, including the rest of an MMA that they ended with
+  an early ``last``.
 - Write-back beats of quadrant q arrive in the order of the MMAs on
   ``tc_cmd`` that include quadrant q.
 - While ``rst_n`` is asserted, and until the block next raises
   ``desc_ready``, the tensor cores and register-file slices discard every
   command, read beat and load beat in flight, and send no write-back beat for
   an MMA issued before the reset.
-- ``bar_ready`` must not wait for a later descriptor to be accepted.
+- No ready input (``tc_cmd_ready``, ``tc_rd_q<q>_ready``,
+  ``rf_ld_q<q>_ready``, ``bar_ready``) may wait for a later descriptor to be
+  accepted.
 - After ``desc_ready`` falls, up to two more descriptors may still be taken.
   A sender that follows valid and ready needs nothing more.
 - The register-port host follows the four-phase handshake and waits for

@@ -39,8 +39,11 @@ Clocks and resets
      - active-low reset of the ``reg_clk`` domain, asynchronous at the pin
 
 Each reset is synchronized into its domain and then delayed by two more
-``clk`` (or ``reg_clk``) cycles, so it takes hold at a clock edge on every
-port of its domain. Assertion must last at least four cycles of its clock.
+``clk`` (or ``reg_clk``) cycles. After ``rst_n`` falls, a transfer can still
+complete at the next two ``clk`` edges. None completes from the third edge
+up to and including the fourth edge after ``rst_n`` rises. ``reg_ack``
+follows the same count for ``reg_rst_n``, in ``reg_clk`` edges. Assertion
+must last at least four cycles of its clock.
 Every ready and valid output of a domain is low from the edge at which its
 reset takes hold until after the reset has been released, so no transfer
 completes while the logic behind a port is in reset. A transfer that completed
@@ -184,7 +187,7 @@ The operand descriptors are passed to the tensor cores unchanged.
      - ignored
    * - 31:26
      - tag
-     - LOAD: tag on ``rf_ld``; COMMIT: value of the arrival; MMA: returned in the MMA's done report
+     - LOAD: tag on ``rf_ld``; COMMIT: value of the arrival; MMA: sent on ``tc_cmd`` with the descriptor, and seen at no other port
    * - 63:32
      - address
      - shared-memory address of the barrier (COMMIT) or of the result word (ALLOC)
@@ -202,6 +205,7 @@ MMA
   return the range on ``tc_wb_q<q>`` in column order, with ``last`` on beat 3
   of the final column, and every column is written to the store. With
   accumulate clear nothing is read, and the write-back may come at once.
+  Its ``tc_rd`` beats may leave before its ``tc_cmd`` transfer.
 
 LOAD
   In every quadrant of the mask the range is read to ``rf_ld_q<q>`` in column
@@ -249,7 +253,8 @@ Barrier port
 
 Allocation status is 0 for granted, 1 for retry (the request FIFO of four
 entries was full) and 2 for a bad size. Column and count are those of the
-block for a grant and zero otherwise. ``bar_ready`` must never wait for a
+block for a grant and zero otherwise. No ready input (``tc_cmd_ready``,
+``tc_rd_q<q>_ready``, ``rf_ld_q<q>_ready``, ``bar_ready``) may wait for a
 later descriptor to be accepted.
 
 Ordering
@@ -268,13 +273,16 @@ resource, the table below gives the outcome.
        write-back, and the later write-back is written last.
    * - LOAD after an MMA, overlapping in a common quadrant
      - The LOAD returns the MMA's write-back. Descriptors behind the LOAD go
-       on while it waits.
+       on while it waits. A released LOAD that waits for load credit holds
+       back only later LOADs that share a quadrant with it.
    * - MMA after a LOAD, overlapping in a common quadrant
      - The LOAD returns the old value. Issue stops at the MMA until the LOAD
        has read its columns in every quadrant of its mask.
    * - Two LOADs in one quadrant
      - In descriptor order, unless the earlier one waits for an MMA. Their
-       order on ``rf_ld`` is then free, and the tag tells them apart.
+       order on ``rf_ld`` is then free, and the tag tells them apart. A
+       LOAD's columns leave together, never interleaved with another
+       LOAD's.
    * - A LOAD and an MMA with no common column or quadrant
      - Independent. Reads, write-back and loads of one quadrant share its
        banks, and their order is free.
@@ -284,19 +292,23 @@ resource, the table below gives the outcome.
      - Free. Arrivals keep their own order, and results are written when
        granted.
    * - Two allocation results
-     - Grants, retries and bad-size answers each leave in request order among
-       themselves. A retry or bad-size answer may pass a waiting grant.
+     - Grants leave in request order, and retries and bad-size answers
+       together in request order. The order between a grant and a retry or
+       bad-size answer is free.
    * - ALLOC against FREE
      - A FREE accepted before an ALLOC's grant can satisfy it. A waiting ALLOC
-       never blocks a later FREE, COMMIT or other descriptor.
+       never blocks a later FREE, COMMIT or other descriptor. A request
+       leaves the FIFO when its grant is taken toward ``bar_``, so while
+       ``bar_`` is held off a granted request still fills its FIFO entry.
    * - Register write against a status or error update in the same cycle
      - A new error sets its flag even in the cycle in which software clears
        it. Writes to read-only registers are ignored.
 
-The tensor cores must never make a write-back wait for a later read, in any
-quadrant, and must keep taking ``tc_rd`` beats while ``tc_wb`` is held off,
-including the rest of an MMA that they ended with an early ``last``. Write-back beats of quadrant q must arrive in the order of the MMAs
-on ``tc_cmd`` that include quadrant q.
+The tensor cores must never make a write-back wait for a later command or a
+later read, in any quadrant, and must keep taking ``tc_rd`` beats while
+``tc_wb`` is held off, including the rest of an MMA that they ended with an
+early ``last``. Write-back beats of quadrant q must arrive in the order of the
+MMAs on ``tc_cmd`` that include quadrant q.
 
 Errors
 ------
@@ -333,17 +345,22 @@ register.
      - a FREE of a bad size, misaligned, or with a free granule is ignored
    * - early last, quadrant q
      - 8 + 4q
-     - ``last`` before the MMA's final column closes the MMA and reports it done; the rest of its range is still read but never written
+     - ``last`` before beat 3 of the MMA's final column closes the MMA and reports it done; a column that it ends before beat 3 is dropped, and the rest of the range is still read but never written
    * - late last, quadrant q
      - 9 + 4q
      - beats past the MMA's final column are dropped up to ``last``
    * - stray write-back, quadrant q
      - 10 + 4q
-     - beats with no MMA outstanding are accepted and dropped
+     - beats with no MMA outstanding are accepted and dropped, and leave no partial column, so the next MMA's write-back starts at its beat 0
 
-A bad descriptor is consumed. A COMMIT still waits for all earlier MMAs that
-were issued. When ``bar_`` is held off, decode stops only when an ALLOC has
-to be answered at once and the answer queue of four entries is full.
+An MMA with a zero mask that also runs past column 255 sets bits 1 and 3, and
+such a LOAD sets bit 3 only. A bad descriptor is consumed. A COMMIT still
+waits for all earlier MMAs that were issued. When ``bar_`` is held off, decode
+stops only when an ALLOC has to be answered at once and the answer queue of
+four entries is full. Three results or arrivals wait in the ``bar_`` output
+path ahead of the answer queue (the issue partition's register and the top's
+two-entry slice). Grants wait in the request FIFO and arrivals in the commit
+queue.
 
 Register port
 -------------
@@ -373,12 +390,12 @@ waits, and it is made after the reset ends.
      - CONTROL
      - RW
      - 0
-     - bit 0 pause: ``desc_ready`` is held low while set
+     - bit 0 pause: ``desc_ready`` is held low while set; bits 31:1 read 0 and ignore writes
    * - 0x02
      - STATUS
      - RO
      - 0x01000000
-     - bits 6:0 descriptors queued, 13:8 in-flight entries, 23:16 allocated granules (bit g for columns 32g to 32g+31), 24 idle
+     - bits 6:0 descriptors accepted and not yet taken by decode (up to 67), 13:8 in-flight table entries in use (MMAs and LOADs; a waiting COMMIT or ALLOC takes no entry), 23:16 allocated granules (bit g for columns 32g to 32g+31), 24 idle, other bits 0
    * - 0x03
      - ERROR
      - RW1C
