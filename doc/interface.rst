@@ -253,9 +253,7 @@ Barrier port
 
 Allocation status is 0 for granted, 1 for retry (the request FIFO of four
 entries was full) and 2 for a bad size. Column and count are those of the
-block for a grant and zero otherwise. No ready input (``tc_cmd_ready``,
-``tc_rd_q<q>_ready``, ``rf_ld_q<q>_ready``, ``bar_ready``) may wait for a
-later descriptor to be accepted.
+block for a grant and zero otherwise.
 
 Ordering
 --------
@@ -304,11 +302,13 @@ resource, the table below gives the outcome.
      - A new error sets its flag even in the cycle in which software clears
        it. Writes to read-only registers are ignored.
 
-The tensor cores must never make a write-back wait for a later command or a
-later read, in any quadrant, and must keep taking ``tc_rd`` beats while
-``tc_wb`` is held off, including the rest of an MMA that they ended with an
-early ``last``. Write-back beats of quadrant q must arrive in the order of the
-MMAs on ``tc_cmd`` that include quadrant q.
+No ready input (``tc_cmd_ready``, ``tc_rd_q<q>_ready``, ``rf_ld_q<q>_ready``,
+``bar_ready``) may wait for a later descriptor to be accepted. The tensor
+cores must never make a write-back wait for a later command or a later read,
+in any quadrant, and must keep taking ``tc_rd`` beats while ``tc_wb`` is held
+off, including the rest of an MMA that they ended with an early ``last``.
+Write-back beats of quadrant q must arrive in the order of the MMAs on
+``tc_cmd`` that include quadrant q.
 
 Errors
 ------

@@ -10,10 +10,10 @@ ECO_QUADRANT_RTL := $(sort $(RTL_tmem_quadrant:rtl/%=$(ECO_SRC)/rtl/%) \
 # THREADS
 # A detailed route repeats exactly only at the thread count that made it, and every stage after it reads the
 # route, so each ECO stage runs at the count of run 106 whatever NUM_CORES is: synthesis to global route at 4,
-# the whole detailed route at 10, and the swaps, fill, GDS and views at 12. The top's ECO stage runs at 8, as
+# the whole detailed route at 12 (run 106 was restarted at 12 on an idle machine), and the swaps, fill, GDS and views at 12. The top's ECO stage runs at 8, as
 # the closed top's stages do.
 ECO_THREADS_PLACE := 4
-ECO_THREADS_ROUTE := 10
+ECO_THREADS_ROUTE := 12
 ECO_THREADS_LATE := 12
 TOP_ECO_THREADS := 8
 
