@@ -555,19 +555,11 @@ README gives the state of every target. For integration these matter most:
 - The closed set was rebuilt from a clean checkout by one ``make signoff``
   (run 102), with every sign-off figure equal to runs 55, 56 and 101.
 - The top's hold margin at FF is 2.0 ps in sign-off and in flat timing.
-- The late change's ECO is routed (run 97). The ECO quadrant's sign-off
-  reads SIGNOFF OPEN (run 103: setup +4.0 ps, hold +1.8 ps; the late-load
-  goal is not measured by sign-off's bench), and the top on the ECO views
-  passes its timing, layout and flat timing (run 104a: setup +39.1 ps, hold
-  +2.1 ps). ``make handoff-eco`` built the ECO set from these databases
-  (GDS, LEF, Liberty and SPEF per corner, netlists and SDC per mode).
-- The ECO quadrant's fast view asks up to 51.6 ps more hold at its
-  ``tc_wb_data`` pins than the closed one (6.0 ps on average), since its
-  whole route shortened the input nets; the top meets it with 2.1 ps to
-  spare. Six input arcs of the ECO quadrant's views (``rf_ld_ready``,
-  ``scan_en``, ``tc_wb_data[178]``, ``tc_wb_data[184]``, ``tc_wb_last``,
-  ``tc_wb_valid``) pass through cells that the ECO added, whose wire the
-  views miss in part (``make eco-boundary``); no output arc does.
+- The late change's ECO of the present design (run 106) is not signed off,
+  and no ECO hand-off set of it exists yet; the README gives the stage it
+  has reached. The ECO of the first design (run 97), whose set ``make
+  handoff-eco`` built before, is superseded, because that design never
+  served a load at the block's pins.
 - The issue partition's utilization is 30.7% against 54% (run 35), and up to
   17% of a quadrant slice's cells lie outside its bank's channel (run 34).
   Neither changes the outline, the pins or the budgets.

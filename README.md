@@ -30,24 +30,18 @@ SIGNOFF PASS again, with sign-off's `record` check against
 `runs/signoff.csv` passing (quadrant and issue partition, 29 passed each).
 
 The late change (a register load of a column that waits complete in the
-write-back buffer is served from that buffer) was designed again after its
-first ECO, because as first designed it never acted at the block's pins:
-the done of an MMA waited for the quadrant's read walk, so a load held in
-the in-flight table reached the quadrant only after the column had been
-written. The done is now reported on the write-back alone, while the
-frozen done still frees the queue entry and its credit, and a load is
-served from any complete write-back entry (`doc/specification.rst`, Late
-change, designed in). The patched bench serves such loads at the pins
-while the tensor cores hold reads off, with a late-load figure of 12
-cycles against at most 13 (`make eco-late`, and sign-off's bench). The ECO
-of this design on the closed quadrant's routed database (run 106) was
-globally routed with no overflow, and its whole detailed route was stopped
-with the session after three iterations (3,425 violations left), so **no
-ECO database of the present design exists or is signed off yet**. The ECO databases of
-the first design (run 97, SIGNOFF OPEN at both ECO levels in runs 103 to
-105) are superseded and described in `runs/eco_quadrant.rst`. `v1.0` is
-tagged on the commit whose README reports run 105; it marks the release of
-the closed set, not a sign-off of the ECO.
+write-back buffer is served from that buffer) is designed so that it acts
+at the block's pins: the quadrant reports an MMA's done once its write-back
+is complete, the frozen done still frees the queue entry and its credit,
+and a load is served from any complete write-back entry
+(`doc/specification.rst`, Late change, designed in). The main testbench
+serves such loads at the block's pins while the tensor cores hold reads
+off, and sign-off's bench check reads the late-load figure there: 12 cycles
+against at most 13. The ECO of this design on the closed quadrant's routed
+database is run 106; **the ECO set is not signed off**, and the table under
+*The late change* says which stage it has reached. `v1.0` is tagged on the
+commit whose README reports run 105; it marks the release of the closed
+set, not a sign-off of the ECO.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
 passed on a clean clone of commit `cccc308` with an empty HOME: 8 passed, 0
 failed.
@@ -77,28 +71,21 @@ failed.
 | RTL coverage | 90% of lines and branches | 100% and 100% at every level | run 21, `make ci` and run 105 (`3ff00f0`) |
 | ordering models | no error, every broken variant fails | 9 runs clean (4 of the frozen rules, 5 with the late change), 54 of 54 variants fail | `make model` (rumur 2025.02.02) |
 
-### The late change (ECO databases)
+### The late change
 
-The table gives the ECO databases of the first design of the late change,
-which are superseded: that design served only a load that the quadrant
-already presented, from an entry that the read walk had passed, which never
-happened at the block's pins, and its late-load figure came from forced
-cases inside the quadrant (run 97, `runs/eco_quadrant.rst`; runs 103 to
-105, `runs/release.rst`). The ECO of the present design (run 106) replaces
-them once it is laid out and signed off.
+Run 106, the ECO of the present design on the closed quadrant's routed
+database (`runs/eco_pins.rst`). Its figures replace those of the ECO of the
+first design, which never acted at the block's pins and is described in
+`runs/eco_quadrant.rst`.
 
 | target | specification | ECO quadrant | top with the ECO quadrant |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**; open: the late-load goal, which sign-off cannot measure on this design (`tool:` row in `signoff/pending`); 29 passed in run 103, 28 in run 105, where lock is not applicable | **SIGNOFF OPEN**, 29 passed; open: `levels`, since the ECO quadrant's run is open (runs 104 and 105) |
-| setup at SS | at least 0 | +4.0 ps | +39.1 ps |
-| hold at FF | at least 0 | +1.8 ps | +2.1 ps |
-| flat timing, four ECO quadrant instances with their netlists and SPEF | both modes, SS and FF | passes (func SS setup +4.0 ps, hold +4.8 ps; FF hold +2.1 ps) | |
-| DRC, LVS, routing | clean | 0 router markers after a whole detailed route of 22 iterations; DRC and LVS pass | DRC, LVS and routing pass |
-| cells added, removed | E3 estimate about 256 a slice | 2,697 (335.2 um2, 7.9% of the free area), 122 removed | none |
-| late-load figure (bench, forced case) | at most 13 cycles | 13 cycles (`make eco-late`) | |
-| power, workload | no limit | 83.2 mW | whole die 377.0 mW |
-| mutants, coverage on the patched RTL | 26 of 30 and 14 of 20; 90% | 29/30 and 19/20; 100% of lines and branches | |
-| commit and runs | | run 97 (route), run 103 (sign-off); run 105 at `3ff00f0`, resumed at `f33aa24` | run 104; run 105 |
+| sign-off verdict | SIGNOFF PASS | not run on a routed database yet | not run yet |
+| late-load figure, main testbench at the block's pins | at most 13 cycles | 12 cycles (sign-off's bench check on the patched RTL) | |
+| mutants, coverage on the patched RTL | 26 of 30 and 14 of 20; 90% | 29/30 and 19/20; 100% of lines and branches (sign-off's checks) | |
+| cells added, removed | E3 estimate about 256 a slice | 2,821 added (348.7 um2), 166 removed | |
+| setup at SS, hold, global route | at least 0 | -4.6 ps, +5.0 ps after the repair at global route, 0 overflow | |
+| DRC, LVS, routing | clean | detailed route in progress | |
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and read latency and column rate on the project's own SRAM models,
