@@ -77,10 +77,10 @@ the frozen levels.
        fast), each corner in a session of its own and without driving cells.
 
 Each stage runs at a fixed thread count, whatever ``NUM_CORES`` is:
-synthesis to global route at 4, the detailed route at 10, and the swaps,
-fill, GDS and views at 12. A detailed route repeats exactly only at the
-thread count that made it, and every later stage reads the route. These
-are the counts of run 106. ``3_grt.odb`` is kept, so ``make eco-route``
+synthesis to global route at 4, and the detailed route, the swaps, fill,
+GDS and views at 12. A detailed route repeats exactly only at the thread
+count that made it, and every later stage reads the route. These are the
+counts of run 106, whose detailed route was restarted at 12 threads. ``3_grt.odb`` is kept, so ``make eco-route``
 starts the route again alone.
 
 ``make eco-report`` prints the comparison, the cells, the free area and the
