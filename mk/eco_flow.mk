@@ -85,13 +85,37 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sha $(ECO_STAMPS)/grt.done
 	$(call eco_run,route,4_route,$(ECO_THREADS_ROUTE))
 	touch $@
 
+# SINGLE NETS ROUTED AGAIN
+# Each signal net in the router's last markers is routed alone in a scratch copy that holds the other nets' shapes
+# around it, and its new wires go into 4_reroute.odb (flow/lib/net_reroute.py). Without markers the route passes on
+# unchanged. Run 106's router ended with one marker, an M2 spacing between a bank's obstruction and a new net.
+ECO_SCRATCH := $(ECO_RESULTS)/net_reroute
+$(ECO_STAMPS)/reroute.sha: FORCE
+	$(call write_hash,flow/lib/net_reroute.py flow/lib/net_reroute.tcl flow/$(ECO_FLOW)/fastroute.tcl,$(ECO_SETTINGS),)
+
+$(ECO_STAMPS)/reroute.done: $(ECO_STAMPS)/reroute.sha $(ECO_STAMPS)/route.done
+	rm -rf $(ECO_SCRATCH)
+	openroad -python -exit -threads $(ECO_THREADS_ROUTE) flow/lib/net_reroute.py prepare $(ECO_RESULTS)/4_route.odb \
+		$(ECO_WORK)/reports/asap7/tmem_quadrant/base/eco_route_drc.rpt $(ECO_SCRATCH) \
+		2>&1 | tee $(ECO_WORK)/logs/asap7/tmem_quadrant/base/4_reroute_prepare.log
+	NET_REROUTE_SCRATCH=$(ECO_SCRATCH) NET_REROUTE_SETTINGS=flow/$(ECO_FLOW)/fastroute.tcl \
+		MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/common.mk) \
+		MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/tmem_quadrant/config.mk) \
+		MIN_CLK_ROUTING_LAYER=$(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER *?= *//p' $(FLOW_HOME)/platforms/asap7/config.mk) \
+		openroad -exit -no_init -threads $(ECO_THREADS_ROUTE) flow/lib/net_reroute.tcl \
+		2>&1 | tee $(ECO_WORK)/logs/asap7/tmem_quadrant/base/4_reroute.log
+	openroad -python -exit -threads $(ECO_THREADS_ROUTE) flow/lib/net_reroute.py splice $(ECO_RESULTS)/4_route.odb \
+		$(ECO_SCRATCH) $(ECO_RESULTS)/4_reroute.odb \
+		2>&1 | tee $(ECO_WORK)/logs/asap7/tmem_quadrant/base/4_reroute_splice.log
+	touch $@
+
 # THRESHOLD SWAPS
 # The routed timing is read in a session of its own, since extraction spoils the wires of the database in memory.
 $(ECO_STAMPS)/repair.sha: FORCE
 	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/extract.tcl flow/$(ECO_FLOW)/repair.tcl \
 		flow/lib/vt_swap.tcl flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
-$(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.sha $(ECO_STAMPS)/route.done
+$(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.sha $(ECO_STAMPS)/reroute.done
 	$(call eco_run,extract,4_extract,$(ECO_THREADS_LATE))
 	$(call eco_run,repair,5_repair,$(ECO_THREADS_LATE))
 	touch $@
@@ -118,8 +142,9 @@ $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.sha $(ECO_STAMPS)/final.done
 	done
 	touch $@
 
-.PHONY: eco-route eco-repair eco-final eco-views eco-report
+.PHONY: eco-route eco-reroute eco-repair eco-final eco-views eco-report
 eco-route: $(ECO_STAMPS)/route.done
+eco-reroute: $(ECO_STAMPS)/reroute.done
 eco-repair: $(ECO_STAMPS)/repair.done
 eco-final: $(ECO_STAMPS)/final.done
 eco-views: $(ECO_STAMPS)/views.done

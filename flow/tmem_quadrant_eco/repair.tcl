@@ -1,5 +1,5 @@
 source flow/tmem_quadrant_eco/load.tcl
-eco_load $::env(RESULTS_DIR)/4_route.odb
+eco_load $::env(RESULTS_DIR)/4_reroute.odb
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/4_route.spef
 }
