@@ -86,17 +86,18 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sha $(ECO_STAMPS)/grt.done
 	touch $@
 
 # SINGLE NETS ROUTED AGAIN
-# Each signal net in the router's last markers is routed alone in a scratch copy that holds the other nets' shapes
+# Each signal net in the router's last markers, and each net in flow/$(ECO_FLOW)/reroute_nets.txt, is routed alone in a scratch copy that holds the other nets' shapes
 # around it, and its new wires go into 4_reroute.odb (flow/lib/net_reroute.py). Without markers the route passes on
 # unchanged. Run 106's router ended with one marker, an M2 spacing between a bank's obstruction and a new net.
 ECO_SCRATCH := $(ECO_RESULTS)/net_reroute
 $(ECO_STAMPS)/reroute.sha: FORCE
-	$(call write_hash,flow/lib/net_reroute.py flow/lib/net_reroute.tcl flow/$(ECO_FLOW)/fastroute.tcl,$(ECO_SETTINGS),)
+	$(call write_hash,flow/lib/net_reroute.py flow/lib/net_reroute.tcl flow/$(ECO_FLOW)/fastroute.tcl \
+		flow/$(ECO_FLOW)/reroute_nets.txt,$(ECO_SETTINGS),)
 
 $(ECO_STAMPS)/reroute.done: $(ECO_STAMPS)/reroute.sha $(ECO_STAMPS)/route.done
 	rm -rf $(ECO_SCRATCH)
 	openroad -python -exit -threads $(ECO_THREADS_ROUTE) flow/lib/net_reroute.py prepare $(ECO_RESULTS)/4_route.odb \
-		$(ECO_WORK)/reports/asap7/tmem_quadrant/base/eco_route_drc.rpt $(ECO_SCRATCH) \
+		$(ECO_WORK)/reports/asap7/tmem_quadrant/base/eco_route_drc.rpt flow/$(ECO_FLOW)/reroute_nets.txt $(ECO_SCRATCH) \
 		2>&1 | tee $(ECO_WORK)/logs/asap7/tmem_quadrant/base/4_reroute_prepare.log
 	NET_REROUTE_SCRATCH=$(ECO_SCRATCH) NET_REROUTE_SETTINGS=flow/$(ECO_FLOW)/fastroute.tcl \
 		MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/common.mk) \
@@ -113,7 +114,7 @@ $(ECO_STAMPS)/reroute.done: $(ECO_STAMPS)/reroute.sha $(ECO_STAMPS)/route.done
 # The routed timing is read in a session of its own, since extraction spoils the wires of the database in memory.
 $(ECO_STAMPS)/repair.sha: FORCE
 	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/extract.tcl flow/$(ECO_FLOW)/repair.tcl \
-		flow/lib/vt_swap.tcl flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
+		flow/$(ECO_FLOW)/spef.tcl flow/lib/vt_swap.tcl flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
 $(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.sha $(ECO_STAMPS)/reroute.done
 	$(call eco_run,extract,4_extract,$(ECO_THREADS_LATE))
@@ -122,7 +123,8 @@ $(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.sha $(ECO_STAMPS)/reroute.done
 
 # FILL, REPORT AND GDS
 $(ECO_STAMPS)/final.sha: FORCE
-	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/final.tcl flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
+	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/final.tcl flow/$(ECO_FLOW)/spef.tcl \
+		flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.sha $(ECO_STAMPS)/repair.done
 	$(call eco_run,final,6_final,$(ECO_THREADS_LATE))

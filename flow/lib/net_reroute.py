@@ -4,11 +4,13 @@
 # wiring and every other net is special without wires, and its new wires are copied into a copy of the database.
 # The closed top's ECO stage does the same for its own list of nets (flow/tmem/eco_reroute.py).
 #
-#   net_reroute.py prepare DATABASE REPORT SCRATCH   writes SCRATCH/tech.lef, cells_*.lef, scratch.def, nets.txt
+#   net_reroute.py prepare DATABASE REPORT LIST SCRATCH
+#                                     writes SCRATCH/tech.lef, cells_*.lef, scratch.def, nets.txt; LIST names more nets,
+#                                     one a line, each with its reason after a '#'
 #   (flow/lib/net_reroute.tcl routes the scratch copy into SCRATCH/routed.odb)
 #   net_reroute.py splice DATABASE SCRATCH OUTPUT    copies the new wires into DATABASE and writes OUTPUT
 #
-# A report with no marker gives an empty nets.txt, and splice then writes DATABASE unchanged. A marker that names no
+# A report with no marker and an empty list give an empty nets.txt, and splice then writes DATABASE unchanged. A marker that names no
 # signal net, a net without wires, or a new wire that leaves the window in which other nets keep their shapes fails.
 
 import os
@@ -71,15 +73,28 @@ def marker_nets(report):
     return markers, sorted(names)
 
 
-def prepare(database, report, scratch):
+def listed_nets(path):
+    names = []
+    with open(path) as channel:
+        for line in channel:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                names.append(line)
+    return names
+
+
+def prepare(database, report, listed, scratch):
     markers, names = marker_nets(report)
     os.makedirs(scratch, exist_ok=True)
     print(f"[INFO FLW-0941] net reroute: {markers} markers, {len(names)} signal nets: {' '.join(names)}")
-    if markers == 0:
+    if markers > 0 and not names:
+        fail(f"{markers} markers in {report} name no signal net")
+    extra = listed_nets(listed)
+    print(f"[INFO FLW-0948] net reroute: {len(extra)} listed nets: {' '.join(extra)}")
+    names = sorted(set(names) | set(extra))
+    if not names:
         open(os.path.join(scratch, "nets.txt"), "w").close()
         return
-    if not names:
-        fail(f"{markers} markers in {report} name no signal net")
 
     tech = Tech()
     design = Design(tech)
@@ -219,6 +234,6 @@ def splice(database, scratch, output):
     odb.write_db(keep, output)
 
 
-if len(sys.argv) != 5 or sys.argv[1] not in ("prepare", "splice"):
-    fail("usage: net_reroute.py prepare DATABASE REPORT SCRATCH | splice DATABASE SCRATCH OUTPUT")
+if (sys.argv[1:2], len(sys.argv)) not in ((["prepare"], 6), (["splice"], 5)):
+    fail("usage: net_reroute.py prepare DATABASE REPORT LIST SCRATCH | splice DATABASE SCRATCH OUTPUT")
 {"prepare": prepare, "splice": splice}[sys.argv[1]](*sys.argv[2:])
