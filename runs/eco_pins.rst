@@ -133,13 +133,56 @@ ECO layout (run 106)
        repair (111 threshold swaps, 32 buffers and clones) setup -4.6 ps,
        hold +5.0 ps, no slew miss
    * - detailed route
-     - started at 19:17 at 10 threads; the router's violation counts
-       (``DRT-0199``) were 19,050 after iteration 0 (run 97: 18,771), 4,119
-       after iteration 1 and 3,425 after iteration 2, at 45 to 75 minutes
-       an iteration on this machine beside the closed top's own runs;
-       stopped with the session in iteration 3
+     - restarted from ``3_grt.odb`` on 2026-12-24 at 23:46 at 12 threads on
+       an otherwise idle machine (the first start at 10 threads was
+       stopped with a session); 3 h 52 min, peak 17.3 GB, all 64
+       iterations. Violations (``DRT-0199``) after iterations 0 to 12:
+       19,050, 4,119, 3,425, 678, 537, 469, 353, 155, 76, 22, 10, 10, 1.
+       The last marker, an M2 spacing between bank 6's obstruction and
+       the new net ``eco_u_slice6/entry_selected[116]``, stayed through
+       iteration 63. 347.8 mm of wire, 423,297 vias, no antenna violation
+   * - single net routed again
+     - ``eco_u_slice6/entry_selected[116]`` alone in a scratch copy that
+       holds every other net's shapes within 5 um of it
+       (``flow/lib/net_reroute.py``): 0 markers, 62.2 um of wire, 2.5 min
+   * - threshold swaps
+     - 14 kept; flow timing setup -5.1 ps, hold +2.5 ps. The flow's SPEF
+       left the new cells' pins out (``STA-1648``, below), so these
+       figures miss the wire on the new cells' nets
+   * - sign-off, first run
+     - **SIGNOFF FAIL**, 26 passed; failed: ``routing``, ``slack``,
+       ``clocks``, ``record``. Passed among others: ``drc``, ``lvs``,
+       ``equiv``, ``frozen``, ``bench``, ``coverage``, ``mutants`` and
+       ``goals`` (late load 12 cycles against at most 13)
 
-No routed database of run 106 exists. The route restarts from
-``3_grt.odb`` with ``make eco-route``. At run 97's pace it needs about 20
-iterations, so it should be given a session of its own, with the
-machine otherwise idle.
+The four failed checks of the first sign-off run:
+
+- ``routing``: an M3 corner spacing between the rerouted
+  ``eco_u_slice6/entry_selected[116]`` and ``u_slice6/_0016_`` at
+  (94.887, 140.880) um. The scratch copy holds the other nets as special
+  wiring, and the router's report showed no marker there.
+- ``slack``: setup -5.0 ps at SS from ``bcast_col_q[0]`` to
+  ``u_pending/load_pending``, one endpoint of 16,280; hold +2.0 ps.
+  ``load_pending`` is a changed register whose cone holds new cells. The
+  flow's repair never saw the miss: its SPEF names new cells
+  ``eco_u_slice6/_4292_`` with a bare slash, the SPEF reader took the
+  slash for a hierarchy divider and found no such instance (over 1,000
+  ``STA-1648`` warnings in every session that read it), and the wire on
+  the new cells' pins was left out of the flow's timing and of the
+  views.
+- ``clocks``: clock slew 69.2 ps at TT against at most 60 at
+  ``u_slice6/g_entry[0].g_beat[1].write_lanes[9]``. The whole route took
+  that write-clock leaf of slice 6 round the new cells beside bank 6,
+  115.1 um of wire against 45.0 um in the closed quadrant.
+- ``record``: ``bench_late_load_cycles`` is a new figure with no column
+  in ``runs/signoff.csv`` yet; sign-off writes it with ``--record`` once
+  a run passes.
+
+What was changed for the next run (106c): the SPEF written by the ECO's
+extraction and final stages escapes the slash of every name that starts
+with ``eco_`` (``flow/tmem_quadrant_eco/spef.tcl``), so the swaps see the
+new cells' wire; and ``u_slice6/_0016_`` is routed again with
+``entry_selected[116]`` in the scratch copy (0 markers). Routing slice
+6's write-clock leaf in the same scratch copy pushed
+``entry_selected[116]`` back against bank 6 (one M2 spacing marker in two
+tries), so that leaf is not in the list and its slew stays open.
