@@ -299,17 +299,26 @@ up to three rounds of antenna repair and routing. Every signal net was
 routed again at global route, so the detailed route has to lay all of
 them.
 
-Run 106's detailed route (``make eco-route`` at 10 threads) was started at
-19:17 on 2026-12-24. Its iteration 0 ended with::
+Run 106's detailed route ran all 64 iterations at 12 threads in 3 h 52
+min and left one marker from iteration 12 on, an M2 spacing between bank
+6's obstruction and a new net. The router's incremental mode would route
+every net again, so ``make eco-reroute`` routes each signal net of the
+router's last markers, and each net listed in
+``flow/tmem_quadrant_eco/reroute_nets.txt`` with its reason, alone in a
+scratch copy that holds every other net's shapes within 5 um of it as
+special wiring, and splices the new wires into ``4_reroute.odb``
+(``flow/lib/net_reroute.py``). A marker left in the scratch copy, or a new
+wire outside its window, fails the stage. The router does not hold the
+special wiring to every rule that sign-off checks: after the first such
+route, sign-off's routing check found an M3 corner spacing to a held net,
+which is now routed in the same scratch copy. The run record *Late change
+at the block's pins* gives the figures.
 
-       Completing 100% with 15372 violations.
-   [INFO DRT-0199]   Number of violations = 19050.
-
-The route of the first design's ECO (run 97) held 18,771 markers after
-iteration 0 and 0 after 22 iterations. Run 106's route had not ended when
-this note was written, and its repair, final database and views and the
-ECO's sign-off have not run. Their record goes into the run record *Late
-change at the block's pins*.
+The ECO's extraction and final stages write the SPEF with the slash of every
+new cell's and net's name escaped (``eco_u_slice6\/_4292_``,
+``flow/tmem_quadrant_eco/spef.tcl``). Written bare, the slash was read as a
+hierarchy divider below an instance that does not exist, and the wire on
+the new cells' pins was left out of the repair's timing and of the views.
 
 The repair after the route changes no wire. Cells are swapped between
 threshold flavours, which share one footprint in the kit, aiming at 1 ps of
