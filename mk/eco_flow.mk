@@ -86,35 +86,44 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sha $(ECO_STAMPS)/grt.done
 	touch $@
 
 # SINGLE NETS ROUTED AGAIN
-# Each signal net in the router's last markers, and each net in flow/$(ECO_FLOW)/reroute_nets.txt, is routed alone in a scratch copy that holds the other nets' shapes
-# around it, and its new wires go into 4_reroute.odb (flow/lib/net_reroute.py). Without markers the route passes on
-# unchanged. Run 106's router ended with one marker, an M2 spacing between a bank's obstruction and a new net.
+# Each signal net in the router's last markers, and each net in flow/$(ECO_FLOW)/reroute_nets.txt, is routed alone in
+# a scratch copy that holds the other nets' shapes around it, and its new wires are spliced in (flow/lib/net_reroute.py).
+# A second pass does the same for flow/$(ECO_FLOW)/reroute_clock_nets.txt with the first pass's wires in place. The
+# new cells' and nets' names then get an escaped slash (flow/$(ECO_FLOW)/rename.py), and the result is 4_reroute.odb.
+# Run 106's router ended with one marker, an M2 spacing between a bank's obstruction and a new net.
 ECO_SCRATCH := $(ECO_RESULTS)/net_reroute
+ECO_LOGS := $(ECO_WORK)/logs/asap7/tmem_quadrant/base
+eco_reroute_env = NET_REROUTE_SETTINGS=flow/$(ECO_FLOW)/fastroute.tcl \
+	MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/common.mk) \
+	MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/tmem_quadrant/config.mk) \
+	MIN_CLK_ROUTING_LAYER=$(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER *?= *//p' $(FLOW_HOME)/platforms/asap7/config.mk)
+# $(1) pass, $(2) database in, $(3) router report, $(4) net list, $(5) database out
+define eco_reroute_pass
+	rm -rf $(ECO_SCRATCH)_$(1)
+	openroad -python -exit -threads $(ECO_THREADS_ROUTE) flow/lib/net_reroute.py prepare $(2) $(3) $(4) $(ECO_SCRATCH)_$(1) \
+		2>&1 | tee $(ECO_LOGS)/4_reroute_$(1)_prepare.log
+	NET_REROUTE_SCRATCH=$(ECO_SCRATCH)_$(1) $(eco_reroute_env) openroad -exit -no_init -threads $(ECO_THREADS_ROUTE) \
+		flow/lib/net_reroute.tcl 2>&1 | tee $(ECO_LOGS)/4_reroute_$(1).log
+	openroad -python -exit -threads $(ECO_THREADS_ROUTE) flow/lib/net_reroute.py splice $(2) $(ECO_SCRATCH)_$(1) $(5) \
+		2>&1 | tee $(ECO_LOGS)/4_reroute_$(1)_splice.log
+endef
+
 $(ECO_STAMPS)/reroute.sha: FORCE
 	$(call write_hash,flow/lib/net_reroute.py flow/lib/net_reroute.tcl flow/$(ECO_FLOW)/fastroute.tcl \
-		flow/$(ECO_FLOW)/reroute_nets.txt,$(ECO_SETTINGS),)
+		flow/$(ECO_FLOW)/reroute_nets.txt flow/$(ECO_FLOW)/reroute_clock_nets.txt flow/$(ECO_FLOW)/rename.py,$(ECO_SETTINGS),)
 
 $(ECO_STAMPS)/reroute.done: $(ECO_STAMPS)/reroute.sha $(ECO_STAMPS)/route.done
-	rm -rf $(ECO_SCRATCH)
-	openroad -python -exit -threads $(ECO_THREADS_ROUTE) flow/lib/net_reroute.py prepare $(ECO_RESULTS)/4_route.odb \
-		$(ECO_WORK)/reports/asap7/tmem_quadrant/base/eco_route_drc.rpt flow/$(ECO_FLOW)/reroute_nets.txt $(ECO_SCRATCH) \
-		2>&1 | tee $(ECO_WORK)/logs/asap7/tmem_quadrant/base/4_reroute_prepare.log
-	NET_REROUTE_SCRATCH=$(ECO_SCRATCH) NET_REROUTE_SETTINGS=flow/$(ECO_FLOW)/fastroute.tcl \
-		MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/common.mk) \
-		MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/tmem_quadrant/config.mk) \
-		MIN_CLK_ROUTING_LAYER=$(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER *?= *//p' $(FLOW_HOME)/platforms/asap7/config.mk) \
-		openroad -exit -no_init -threads $(ECO_THREADS_ROUTE) flow/lib/net_reroute.tcl \
-		2>&1 | tee $(ECO_WORK)/logs/asap7/tmem_quadrant/base/4_reroute.log
-	openroad -python -exit -threads $(ECO_THREADS_ROUTE) flow/lib/net_reroute.py splice $(ECO_RESULTS)/4_route.odb \
-		$(ECO_SCRATCH) $(ECO_RESULTS)/4_reroute.odb \
-		2>&1 | tee $(ECO_WORK)/logs/asap7/tmem_quadrant/base/4_reroute_splice.log
+	$(call eco_reroute_pass,1,$(ECO_RESULTS)/4_route.odb,$(ECO_WORK)/reports/asap7/tmem_quadrant/base/eco_route_drc.rpt,flow/$(ECO_FLOW)/reroute_nets.txt,$(ECO_RESULTS)/4_reroute_1.odb)
+	$(call eco_reroute_pass,2,$(ECO_RESULTS)/4_reroute_1.odb,/dev/null,flow/$(ECO_FLOW)/reroute_clock_nets.txt,$(ECO_RESULTS)/4_reroute.odb)
+	openroad -python -exit -threads 1 flow/$(ECO_FLOW)/rename.py $(ECO_RESULTS)/4_reroute.odb \
+		2>&1 | tee $(ECO_LOGS)/4_rename.log
 	touch $@
 
 # THRESHOLD SWAPS
 # The routed timing is read in a session of its own, since extraction spoils the wires of the database in memory.
 $(ECO_STAMPS)/repair.sha: FORCE
 	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/extract.tcl flow/$(ECO_FLOW)/repair.tcl \
-		flow/$(ECO_FLOW)/spef.tcl flow/lib/vt_swap.tcl flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
+		flow/lib/vt_swap.tcl flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
 $(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.sha $(ECO_STAMPS)/reroute.done
 	$(call eco_run,extract,4_extract,$(ECO_THREADS_LATE))
@@ -123,8 +132,7 @@ $(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.sha $(ECO_STAMPS)/reroute.done
 
 # FILL, REPORT AND GDS
 $(ECO_STAMPS)/final.sha: FORCE
-	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/final.tcl flow/$(ECO_FLOW)/spef.tcl \
-		flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
+	$(call write_hash,flow/$(ECO_FLOW)/load.tcl flow/$(ECO_FLOW)/final.tcl flow/lib/cut_resistance.tcl,$(ECO_SETTINGS),$(DONT_USE))
 
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.sha $(ECO_STAMPS)/repair.done
 	$(call eco_run,final,6_final,$(ECO_THREADS_LATE))

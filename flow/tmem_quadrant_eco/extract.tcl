@@ -5,8 +5,7 @@ eco_load $::env(RESULTS_DIR)/4_reroute.odb
 source flow/lib/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-source flow/tmem_quadrant_eco/spef.tcl
-eco_write_spef $::env(RESULTS_DIR)/4_route.spef
+write_spef $::env(RESULTS_DIR)/4_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/4_route.spef
 }

@@ -15,8 +15,7 @@ write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_ma
 source flow/lib/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-source flow/tmem_quadrant_eco/spef.tcl
-eco_write_spef $::env(RESULTS_DIR)/6_final.spef
+write_spef $::env(RESULTS_DIR)/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
