@@ -307,18 +307,23 @@ router's last markers, and each net listed in
 ``flow/tmem_quadrant_eco/reroute_nets.txt`` with its reason, alone in a
 scratch copy that holds every other net's shapes within 5 um of it as
 special wiring, and splices the new wires into ``4_reroute.odb``
-(``flow/lib/net_reroute.py``). A marker left in the scratch copy, or a new
+(``flow/lib/net_reroute.py``). A second pass routes the nets of
+``reroute_clock_nets.txt`` with the first pass's wires in place. A marker
+left in a scratch copy, or a new
 wire outside its window, fails the stage. The router does not hold the
 special wiring to every rule that sign-off checks: after the first such
 route, sign-off's routing check found an M3 corner spacing to a held net,
 which is now routed in the same scratch copy. The run record *Late change
 at the block's pins* gives the figures.
 
-The ECO's extraction and final stages write the SPEF with the slash of every
-new cell's and net's name escaped (``eco_u_slice6\/_4292_``,
-``flow/tmem_quadrant_eco/spef.tcl``). Written bare, the slash was read as a
-hierarchy divider below an instance that does not exist, and the wire on
-the new cells' pins was left out of the repair's timing and of the views.
+After the reroute, the new cells' and nets' names get an escaped slash
+in the database (``flow/tmem_quadrant_eco/rename.py``), as the clock
+tree's flat names have. With a bare slash (``eco_u_slice6/_4292_``) the
+SPEF reader took it for a hierarchy divider below an instance that does
+not exist, and left the wire on the new cells' pins out of the repair's
+timing and of the views. Two registers of the removed bypass module
+(``u_bypass/hit_entry``, ``u_bypass/load_hit``) keep a bare slash, and the
+flow's timing still misses their nets' wire.
 
 The repair after the route changes no wire. Cells are swapped between
 threshold flavours, which share one footprint in the kit, aiming at 1 ps of

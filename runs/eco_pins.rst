@@ -178,11 +178,23 @@ The four failed checks of the first sign-off run:
   in ``runs/signoff.csv`` yet; sign-off writes it with ``--record`` once
   a run passes.
 
-What was changed for the next run (106c): the SPEF written by the ECO's
-extraction and final stages escapes the slash of every name that starts
-with ``eco_`` (``flow/tmem_quadrant_eco/spef.tcl``), so the swaps see the
-new cells' wire; and ``u_slice6/_0016_`` is routed again with
-``entry_selected[116]`` in the scratch copy (0 markers). Routing slice
-6's write-clock leaf in the same scratch copy pushed
-``entry_selected[116]`` back against bank 6 (one M2 spacing marker in two
-tries), so that leaf is not in the list and its slew stays open.
+What was changed for the next run (106c):
+
+- the new cells' and nets' names get an escaped slash in the database
+  (``flow/tmem_quadrant_eco/rename.py``: 2,774 cells and 2,785 nets), as
+  the clock tree's flat names have. Escaping the slash in the SPEF alone
+  was tried first and left them unfound, since the reader then looks for a
+  name with a backslash that the database does not hold. After the rename
+  the extraction session read the SPEF with 20 warnings, all on two
+  registers of the removed bypass module (``u_bypass/hit_entry`` and
+  ``u_bypass/load_hit``), whose names keep a bare slash and whose nets'
+  wire the flow's timing still misses. The swaps then saw the miss at
+  ``load_pending`` (-4.98 ps) and mended it with two NAND2 cells to SLVT
+  (+3.86 ps); 12 swaps kept, flow setup -5.1 ps at clock-gate enables that
+  the first sign-off run did not list, hold +2.6 ps;
+- ``u_slice6/_0016_`` is routed again with ``entry_selected[116]`` in the
+  first scratch pass (0 markers, 3.9 um);
+- slice 6's write-clock leaf is routed alone in a second pass with the
+  first pass's wires in place: 0 markers, 49.3 um of wire against 115.1 um.
+  Routed in the first pass beside ``entry_selected[116]``, it pushed that
+  net back against bank 6 (one M2 marker in two tries).
