@@ -198,3 +198,41 @@ What was changed for the next run (106c):
   first pass's wires in place: 0 markers, 49.3 um of wire against 115.1 um.
   Routed in the first pass beside ``entry_selected[116]``, it pushed that
   net back against bank 6 (one M2 marker in two tries).
+
+Run 106c: sign-off
+------------------
+
+``make eco-views`` from the reroute on, then ``make -j 2 NUM_CORES=7
+tmem-eco-final signoff-tmem_quadrant_eco``, on 2026-12-25, flow of commit
+``30a3e3a``. The extraction read the SPEF with 20 warnings, all on the two
+bypass registers named above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - verdict
+     - **SIGNOFF FAIL**, 28 passed; failed: ``routing``, ``record``
+   * - ``slack``
+     - pass; setup +3.9 ps at SS, hold +1.7 ps
+   * - ``clocks``
+     - pass (10 of 10); the rerouted leaf is within the slew limit
+   * - ``routing``
+     - one M6 corner spacing between ``clknet_0_u_slice6/write_clock[5]``
+       and the rerouted leaf ``clknet_1_1__leaf_u_slice6/write_clock[1]``
+       at (93.300, 153.584) um. The scratch copy held the first as
+       special wiring, and the router reported no marker there, as with
+       the M3 corner spacing of run 106
+   * - ``record``
+     - ``bench_late_load_cycles`` (12) has no row in ``runs/signoff.csv``
+   * - ``drc``, ``lvs``, ``equiv``, ``frozen``, ``goals``
+     - pass; late load 12 cycles
+   * - power
+     - 83.3 mW
+
+Routing both clock nets together in the second scratch pass left two
+markers in the scratch copy after ten iterations, so the stage failed and
+106c's list stands. The top with the ECO quadrant's 106c views was then
+signed off (below, when it ends).

@@ -38,10 +38,10 @@ and a load is served from any complete write-back entry
 serves such loads at the block's pins while the tensor cores hold reads
 off, and sign-off's bench check reads the late-load figure there: 12 cycles
 against at most 13. The ECO of this design on the closed quadrant's routed
-database is run 106; its first sign-off reads **SIGNOFF FAIL** (setup -5.0
-ps at one endpoint, one clock leaf over the slew limit, one routing
-spacing, and the record of the new figure), so **the ECO set is not signed
-off**; the table under *The late change* gives the figures. `v1.0` is tagged on the
+database is run 106c; its sign-off reads **SIGNOFF FAIL** with 28 checks
+passed and two failed (one routing corner spacing, and the record of the
+new figure), so **the ECO set is not signed off**; the table under *The
+late change* gives the figures. `v1.0` is tagged on the
 commit whose README reports run 105; it marks the release of the closed
 set, not a sign-off of the ECO.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
@@ -84,22 +84,24 @@ first design, which never acted at the block's pins and is described in
 
 | target | specification | ECO quadrant | top with the ECO quadrant |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**, 26 passed; failed: `routing`, `slack`, `clocks`, `record` (first sign-off of run 106) | not run yet |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**, 28 passed; failed: `routing` (one M6 corner spacing between two of slice 6's write-clock nets, beside the leaf routed again) and `record` (the new late-load figure has no row in `runs/signoff.csv` yet) | see below |
 | late-load figure, main testbench at the block's pins | at most 13 cycles | 12 cycles; sign-off's `goals` check passes | |
-| setup at SS | at least 0 | **-5.0 ps**, one endpoint (`bcast_col_q[0]` to `u_pending/load_pending`) | |
-| hold at FF | at least 0 | +2.0 ps | |
-| clock slew at TT | at most 60 ps | **69.2 ps** on slice 6's write-clock leaf, which the whole route stretched to 115.1 um (45.0 um closed) | |
-| DRC, LVS, routing | clean | DRC and LVS pass; the router left one marker, whose net was routed again alone; sign-off's routing check then found **one M3 corner spacing** beside it | |
+| setup at SS | at least 0 | +3.9 ps | |
+| hold at FF | at least 0 | +1.7 ps | |
+| clocks (slew, skew, gating) | sign-off's limits | pass | |
+| DRC, LVS | clean | pass | |
 | equivalence, frozen placement and pins | pass | pass | |
 | mutants, coverage on the patched RTL | 26 of 30 and 14 of 20; 90% | 29/30 and 19/20; 100% of lines and branches | |
 | cells added, removed | E3 estimate about 256 a slice | 2,821 added (348.7 um2), 166 removed | |
 | power, workload | no limit | 83.3 mW | |
+| commit and run | | run 106c, flow of `30a3e3a` | |
 
-The flow has since been changed for each failed check except the clock
-slew (`runs/eco_pins.rst`): the ECO's SPEF now carries the new cells' wire,
-which the repair had not seen, and the net beside the rerouted one is
-routed again with it. Their run (106c) had not been signed off when this
-README was written.
+The figures are those of run 106c: run 106's whole detailed route, with
+three nets routed again alone and the new cells' names escaped so that the
+flow's timing reads their wire (`runs/eco_pins.rst`). The first sign-off of
+run 106 had failed setup (-5.0 ps), the clock slew of one leaf (69.2 ps
+against 60) and one M3 spacing; 106c mends those three. The top with the
+ECO quadrant was being signed off when this README was written.
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and read latency and column rate on the project's own SRAM models,
@@ -126,13 +128,13 @@ hand-off views of the three closed databases (`make handoff`, built on runs
 Open, each listed in `signoff/pending` with its figure and cause where it
 is a miss:
 
-- the ECO of the present design of the late change (run 106): its first
-  sign-off reads SIGNOFF FAIL with setup -5.0 ps at one endpoint, a clock
-  leaf at 69.2 ps of slew against 60, one M3 corner spacing and the
-  record of the new late-load figure; the top with the ECO quadrant and
-  flat timing on the ECO databases are not signed off
-  (`runs/eco_pins.rst`). The flow's own timing on the ECO had missed the
-  new cells' wire (`STA-1648`); that is mended for the next run,
+- the ECO of the present design of the late change (run 106c): SIGNOFF
+  FAIL with one M6 corner spacing between two of slice 6's write-clock
+  nets, which the single-net reroute's scratch copy does not see (it holds
+  the other nets as special wiring), and the record of the new late-load
+  figure, which sign-off writes with `--record` once a run passes; the top
+  with the ECO quadrant and flat timing on the ECO databases are not
+  signed off (`runs/eco_pins.rst`),
 - the closed top's ECO stage routes single nets with its own copy of the
   splice in `flow/lib/net_reroute.py` (`flow/tmem/eco_reroute.py`):
   folding it in would rerun the closed top's ECO stage, so it waits for
