@@ -232,7 +232,11 @@ bypass registers named above.
    * - power
      - 83.3 mW
 
-Routing both clock nets together in the second scratch pass left two
-markers in the scratch copy after ten iterations, so the stage failed and
-106c's list stands. The top with the ECO quadrant's 106c views was then
+Three ways to clear the M6 corner spacing were tried after the run and
+none was kept, so the flow stands as in 106c: both clock nets together in
+the second pass left two markers in the scratch copy; the second pass with
+clock nets held to M4 and M5 routed the leaf clean in 47.9 um but still on
+M6 (nine M6 shapes); with every net of the pass held to M5 the scratch copy
+kept three markers. The trunk alone in a third pass, tried by hand, was at
+15 markers after eight iterations when it was stopped. The top with the ECO quadrant's 106c views was then
 signed off (below, when it ends).
