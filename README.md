@@ -100,8 +100,14 @@ The figures are those of run 106c: run 106's whole detailed route, with
 three nets routed again alone and the new cells' names escaped so that the
 flow's timing reads their wire (`runs/eco_pins.rst`). The first sign-off of
 run 106 had failed setup (-5.0 ps), the clock slew of one leaf (69.2 ps
-against 60) and one M3 spacing; 106c mends those three. The top with the
-ECO quadrant was being signed off when this README was written.
+against 60) and one M3 spacing; 106c mends those three.
+
+The top with the ECO quadrant's 106c views (`make tmem-eco-signoff`,
+started on 2026-12-25 at 05:38): every check that had ended when this
+README was written passed, 27 of them, among them slack, clocks, routing,
+equivalence, frozen, power, IR and LVS. Its DRC was still running, and its
+`levels` check cannot pass while the ECO quadrant's run fails. Flat timing
+on the ECO databases had not run.
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and read latency and column rate on the project's own SRAM models,
