@@ -240,3 +240,15 @@ M6 (nine M6 shapes); with every net of the pass held to M5 the scratch copy
 kept three markers. The trunk alone in a third pass, tried by hand, was at
 15 markers after eight iterations when it was stopped. The top with the ECO quadrant's 106c views was then
 signed off (below, when it ends).
+
+Run 107: the top with the ECO quadrant
+--------------------------------------
+
+``make tmem-eco-signoff`` on the top's ECO database built from the closed
+top's routed database and the ECO quadrant's 106c views (``make
+tmem-eco-final``: 118 threshold swaps, session hold -14.07 ps with its 25 ps
+reserve at the partition pins). **SIGNOFF FAIL**, 29 passed; failed:
+``levels``, since the ECO quadrant's report says FAIL, and ``record``, since
+``bench_late_load_cycles`` has no row in ``runs/signoff.csv``. Setup +39.1
+ps, hold +2.1 ps, whole die 377.0 mW; slack, clocks, routing, DRC (4,202 s),
+LVS, IR, equivalence, frozen and goals pass.

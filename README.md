@@ -84,16 +84,16 @@ first design, which never acted at the block's pins and is described in
 
 | target | specification | ECO quadrant | top with the ECO quadrant |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**, 28 passed; failed: `routing` (one M6 corner spacing between two of slice 6's write-clock nets, beside the leaf routed again) and `record` (the new late-load figure has no row in `runs/signoff.csv` yet) | see below |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**, 28 passed; failed: `routing` (one M6 corner spacing between two of slice 6's write-clock nets, beside the leaf routed again) and `record` (the new late-load figure has no row in `runs/signoff.csv` yet) | **SIGNOFF FAIL**, 29 passed; failed: `levels`, `record` (run 107) |
 | late-load figure, main testbench at the block's pins | at most 13 cycles | 12 cycles; sign-off's `goals` check passes | |
-| setup at SS | at least 0 | +3.9 ps | |
-| hold at FF | at least 0 | +1.7 ps | |
+| setup at SS | at least 0 | +3.9 ps | +39.1 ps |
+| hold at FF | at least 0 | +1.7 ps | +2.1 ps |
 | clocks (slew, skew, gating) | sign-off's limits | pass | |
-| DRC, LVS | clean | pass | |
+| DRC, LVS | clean | pass | pass |
 | equivalence, frozen placement and pins | pass | pass | |
 | mutants, coverage on the patched RTL | 26 of 30 and 14 of 20; 90% | 29/30 and 19/20; 100% of lines and branches | |
 | cells added, removed | E3 estimate about 256 a slice | 2,821 added (348.7 um2), 166 removed | |
-| power, workload | no limit | 83.3 mW | |
+| power, workload | no limit | 83.3 mW | whole die 377.0 mW |
 | commit and run | | run 106c, flow of `30a3e3a` | |
 
 The figures are those of run 106c: run 106's whole detailed route, with
@@ -102,12 +102,13 @@ flow's timing reads their wire (`runs/eco_pins.rst`). The first sign-off of
 run 106 had failed setup (-5.0 ps), the clock slew of one leaf (69.2 ps
 against 60) and one M3 spacing; 106c mends those three.
 
-The top with the ECO quadrant's 106c views (`make tmem-eco-signoff`,
-started on 2026-12-25 at 05:38): every check that had ended when this
-README was written passed, 27 of them, among them slack, clocks, routing,
-equivalence, frozen, power, IR and LVS. Its DRC was still running, and its
-`levels` check cannot pass while the ECO quadrant's run fails. Flat timing
-on the ECO databases had not run.
+The top with the ECO quadrant's 106c views (`make tmem-eco-signoff`, run
+107 on 2026-12-25) reads **SIGNOFF FAIL** with 29 passed; failed: `levels`,
+since the ECO quadrant's run fails, and `record`, for the same new figure.
+Setup +39.1 ps, hold +2.1 ps, whole die 377.0 mW; slack, clocks, routing,
+DRC, LVS, IR, equivalence, frozen and goals pass.
+
+![The top with the ECO quadrant after routing, run 107](runs/tmem_eco_routed.png)
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and read latency and column rate on the project's own SRAM models,
@@ -139,8 +140,8 @@ is a miss:
   nets, which the single-net reroute's scratch copy does not see (it holds
   the other nets as special wiring), and the record of the new late-load
   figure, which sign-off writes with `--record` once a run passes; the top
-  with the ECO quadrant and flat timing on the ECO databases are not
-  signed off (`runs/eco_pins.rst`),
+  with the ECO quadrant (run 107) fails only `levels` and `record` for
+  these reasons (`runs/eco_pins.rst`),
 - the closed top's ECO stage routes single nets with its own copy of the
   splice in `flow/lib/net_reroute.py` (`flow/tmem/eco_reroute.py`):
   folding it in would rerun the closed top's ECO stage, so it waits for
