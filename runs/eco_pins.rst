@@ -252,3 +252,8 @@ reserve at the partition pins). **SIGNOFF FAIL**, 29 passed; failed:
 ``bench_late_load_cycles`` has no row in ``runs/signoff.csv``. Setup +39.1
 ps, hold +2.1 ps, whole die 377.0 mW; slack, clocks, routing, DRC (4,202 s),
 LVS, IR, equivalence, frozen and goals pass.
+
+``make flat-timing-eco`` on runs 106c and 107 with the closed issue
+partition: FLAT TIMING PASS. func SS setup +3.9 ps, hold +4.8 ps; func FF
+hold +1.6 ps (at a partition boundary); shift SS hold +4.8 ps, shift FF hold
++1.6 ps.

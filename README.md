@@ -106,7 +106,10 @@ The top with the ECO quadrant's 106c views (`make tmem-eco-signoff`, run
 107 on 2026-12-25) reads **SIGNOFF FAIL** with 29 passed; failed: `levels`,
 since the ECO quadrant's run fails, and `record`, for the same new figure.
 Setup +39.1 ps, hold +2.1 ps, whole die 377.0 mW; slack, clocks, routing,
-DRC, LVS, IR, equivalence, frozen and goals pass.
+DRC, LVS, IR, equivalence, frozen and goals pass. Flat timing across the
+ECO databases (`make flat-timing-eco`, four ECO quadrant instances with
+their netlists and SPEF) passes in both modes: func SS setup +3.9 ps, hold
++4.8 ps; FF hold +1.6 ps, at a partition boundary.
 
 ![The top with the ECO quadrant after routing, run 107](runs/tmem_eco_routed.png)
 
