@@ -88,7 +88,8 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sha $(ECO_STAMPS)/grt.done
 # SINGLE NETS ROUTED AGAIN
 # Each signal net in the router's last markers, and each net in flow/$(ECO_FLOW)/reroute_nets.txt, is routed alone in
 # a scratch copy that holds the other nets' shapes around it, and its new wires are spliced in (flow/lib/net_reroute.py).
-# A second pass does the same for flow/$(ECO_FLOW)/reroute_clock_nets.txt with the first pass's wires in place. The
+# A second pass does the same for flow/$(ECO_FLOW)/reroute_clock_nets.txt with the first pass's wires in place, and
+# with the routing keep-outs that the list names in its scratch copy. The
 # new cells' and nets' names then get an escaped slash (flow/$(ECO_FLOW)/rename.py), and the result is 4_reroute.odb.
 # Run 106's router ended with one marker, an M2 spacing between a bank's obstruction and a new net.
 ECO_SCRATCH := $(ECO_RESULTS)/net_reroute

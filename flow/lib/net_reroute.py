@@ -6,7 +6,8 @@
 #
 #   net_reroute.py prepare DATABASE REPORT LIST SCRATCH
 #                                     writes SCRATCH/tech.lef, cells_*.lef, scratch.def, nets.txt; LIST names more nets,
-#                                     one a line, each with its reason after a '#'
+#                                     one a line, each with its reason after a '#', and routing keep-outs of the
+#                                     scratch copy as 'keepout LAYER X1 Y1 X2 Y2' in microns, each with its reason
 #   (flow/lib/net_reroute.tcl routes the scratch copy into SCRATCH/routed.odb)
 #   net_reroute.py splice DATABASE SCRATCH OUTPUT    copies the new wires into DATABASE and writes OUTPUT
 #
@@ -74,13 +75,26 @@ def marker_nets(report):
 
 
 def listed_nets(path):
+    """The nets of a list, and its keep-outs as (layer, x1, y1, x2, y2) in microns."""
     names = []
+    keepouts = []
     with open(path) as channel:
         for line in channel:
-            line = line.split("#", 1)[0].strip()
-            if line:
-                names.append(line)
-    return names
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if fields[0] == "keepout":
+                if len(fields) != 6:
+                    fail(f"{path}: a keep-out needs a layer and four coordinates: {line.strip()}")
+                try:
+                    keepouts.append((fields[1], *[float(value) for value in fields[2:]]))
+                except ValueError:
+                    fail(f"{path}: unparsed keep-out: {line.strip()}")
+            elif len(fields) == 1:
+                names.append(fields[0])
+            else:
+                fail(f"{path}: unparsed line: {line.strip()}")
+    return names, keepouts
 
 
 def prepare(database, report, listed, scratch):
@@ -89,7 +103,7 @@ def prepare(database, report, listed, scratch):
     print(f"[INFO FLW-0941] net reroute: {markers} markers, {len(names)} signal nets: {' '.join(names)}")
     if markers > 0 and not names:
         fail(f"{markers} markers in {report} name no signal net")
-    extra = listed_nets(listed)
+    extra, keepouts = listed_nets(listed)
     print(f"[INFO FLW-0948] net reroute: {len(extra)} listed nets: {' '.join(extra)}")
     names = sorted(set(names) | set(extra))
     if not names:
@@ -151,6 +165,23 @@ def prepare(database, report, listed, scratch):
         net.clearGuides()
     for net in targets:
         odb.dbWire.destroy(net.getWire())
+
+    # KEEP-OUTS
+    # The router holds no corner spacing to special wiring, so where a held net's corner would meet a rerouted
+    # net's, the list puts a routing obstruction over the corner, grown by the corner spacing less the spacing.
+    # Each lies in a window; it exists only in the scratch copy.
+    units = block.getDbUnitsPerMicron()
+    for layer_name, *corners in keepouts:
+        layer = block.getTech().findLayer(layer_name)
+        if layer is None or layer.getType() != "ROUTING":
+            fail(f"keep-out on {layer_name}, which is no routing layer")
+        x1, y1, x2, y2 = [round(value * units) for value in corners]
+        if not (x1 < x2 and y1 < y2):
+            fail(f"keep-out {layer_name} {corners} is empty")
+        if not any(x1 >= bx1 and y1 >= by1 and x2 <= bx2 and y2 <= by2 for bx1, by1, bx2, by2 in boxes):
+            fail(f"keep-out {layer_name} {corners} lies outside every window")
+        odb.dbObstruction.create(block, layer, x1, y1, x2, y2)
+        print(f"[INFO FLW-0949] net reroute: keep-out on {layer_name} at {' '.join(str(value) for value in corners)} um")
     print(f"[INFO FLW-0942] net reroute: {held} nets held as special wiring in the windows")
 
     odb.write_tech_lef(tech.getDB().getTech(), os.path.join(scratch, "tech.lef"))
