@@ -311,9 +311,15 @@ special wiring, and splices the new wires into ``4_reroute.odb``
 ``reroute_clock_nets.txt`` with the first pass's wires in place. A marker
 left in a scratch copy, or a new
 wire outside its window, fails the stage. The router does not hold the
-special wiring to every rule that sign-off checks: after the first such
-route, sign-off's routing check found an M3 corner spacing to a held net,
-which is now routed in the same scratch copy. The run record *Late change
+special wiring to every rule that sign-off checks, corner spacing in
+particular: after the first such route, sign-off's routing check found an
+M3 corner spacing to a held net, which is now routed in the same scratch
+copy, and after the second an M6 corner spacing between the rerouted
+clock leaf and the end of a tree trunk. A list may therefore name routing
+keep-outs (a layer and a box, each with its reason), which exist only in
+the scratch copy; the clock pass keeps that trunk's end, grown by the
+corner spacing, clear. Holding the tree's nets widened by their double
+spacing instead left markers in both passes. The run record *Late change
 at the block's pins* gives the figures.
 
 After the reroute, the new cells' and nets' names get an escaped slash

@@ -241,6 +241,36 @@ kept three markers. The trunk alone in a third pass, tried by hand, was at
 15 markers after eight iterations when it was stopped. The top with the ECO quadrant's 106c views was then
 signed off (below, when it ends).
 
+Run 106d: sign-off
+------------------
+
+Run 106's route again, with a routing keep-out in the second pass's scratch
+copy (``make eco-reroute``, then ``make eco-views``, on 2026-12-25, flow of
+commit ``6b60c96``). The list ``reroute_clock_nets.txt`` names an M6
+obstruction over the trunk's end, the via enclosure of
+``clknet_0_u_slice6/write_clock[5]`` at (93.324, 153.616) um grown by the
+corner spacing (0.040 um); it exists only in the scratch copy. The first
+pass is unchanged (``entry_selected[116]`` 63.5 um, ``_0016_`` 3.9 um, 0
+markers); the leaf routed clean in 51.0 um (49.3 um in 106c), and its M6
+piece on the track below the trunk now ends at x = 92.963 um, 338 nm
+short of the trunk's end. 12 threshold swaps, the same as 106c; flow
+setup -5.1 ps at clock-gate enables, hold +2.6 ps.
+
+Tried first and not kept: holding every neighbour with a non-default rule
+widened by that rule's extra spacing on M4 and up (the tree's double
+spacing). The first pass then kept 4 shorts in its scratch copy and, with
+the first pass held as drawn, the second pass kept 4 markers.
+
+``signoff run signoff/tmem_quadrant_eco.toml -j 11 --record``:
+**SIGNOFF PASS**, 29 passed; not applicable: antenna, rebuilt, levels,
+faults, record (written). Setup +3.9 ps at SS, hold +1.7 ps, 83.3 mW;
+routing 6 of 6 (0 markers), clocks 10 of 10, DRC, LVS, equivalence, frozen,
+goals (late load 12 cycles) pass. ``runs/signoff.csv`` now holds
+``bench_late_load_cycles`` = 12 and this run's figures. A first run of the
+same database without ``--record`` read the routing check clean and failed it
+only because the pending row for the corner spacing still stood; it was
+stopped and run again with the row removed.
+
 Run 107: the top with the ECO quadrant
 --------------------------------------
 

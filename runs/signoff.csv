@@ -68,18 +68,19 @@ tmem_quadrant,synth_cells,29277
 tmem_quadrant,timed_endpoints,33556
 tmem_quadrant,wire_length_um,268745
 tmem_quadrant_eco,bench_cycles,1724
+tmem_quadrant_eco,bench_late_load_cycles,12
 tmem_quadrant_eco,bench_read_latency_cycles,7
 tmem_quadrant_eco,bench_stream_columns,128
 tmem_quadrant_eco,bench_stream_cycles,512
-tmem_quadrant_eco,cell_area_um2,5908.17
+tmem_quadrant_eco,cell_area_um2,5918.34
 tmem_quadrant_eco,core_area_um2,21208.4
 tmem_quadrant_eco,die_area_um2,21269.5
 tmem_quadrant_eco,excepted_endpoints,0
 tmem_quadrant_eco,exceptions,2
-tmem_quadrant_eco,hold_slack_ns,0.001766
+tmem_quadrant_eco,hold_slack_ns,0.001664
 tmem_quadrant_eco,period_ns,1
-tmem_quadrant_eco,power_mw,83.241
-tmem_quadrant_eco,setup_slack_ns,0.003967
-tmem_quadrant_eco,synth_cells,32049
-tmem_quadrant_eco,timed_endpoints,33628
-tmem_quadrant_eco,wire_length_um,345454
+tmem_quadrant_eco,power_mw,83.2516
+tmem_quadrant_eco,setup_slack_ns,0.003858
+tmem_quadrant_eco,synth_cells,32148
+tmem_quadrant_eco,timed_endpoints,33640
+tmem_quadrant_eco,wire_length_um,347736
