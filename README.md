@@ -239,3 +239,4 @@ then be built again on the routed views.
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, partition interfaces, budgets, floorplan, verification, review table |
 | `runs/` | run table, run records and layout pictures |
+| `eco/` | the late change's patches of the quadrant RTL, testbench and specification; `eco/superseded/` keeps the first design's patches (they run at commit `e030b3e`) and the SPEF post-edit of run 106 (at `f2e144d`), outside the build and CI |
