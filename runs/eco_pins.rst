@@ -1,7 +1,8 @@
 Late change at the block's pins
 ===============================
 
-Runs 106a, 106b and 106 of ``runs/runs.csv``, on 2026-12-24. The late
+Runs 106a, 106b, 106, 106c and 106d of the ECO quadrant and runs 107 and
+108 of the top with it, in ``runs/runs.csv``, on 2026-12-24 and 25. The late
 change as first designed (run 97 and ``runs/eco_quadrant.rst``) copied a
 column only for a load that the quadrant already presented, from a
 write-back entry that the read walk had passed. At the block's pins that
@@ -287,3 +288,22 @@ LVS, IR, equivalence, frozen and goals pass.
 partition: FLAT TIMING PASS. func SS setup +3.9 ps, hold +4.8 ps; func FF
 hold +1.6 ps (at a partition boundary); shift SS hold +4.8 ps, shift FF hold
 +1.6 ps.
+
+Run 108: the top with the ECO quadrant's 106d views
+---------------------------------------------------
+
+``make tmem-eco-final`` on the 106d views (118 threshold swaps, session
+hold -14.07 ps with its 25 ps reserve at the partition pins, as in run
+107), then ``signoff run signoff/tmem_eco.toml -j 14 --record`` on
+2026-12-25, flow of commit ``6b60c96``, after the ECO quadrant's run 106d
+had passed. **SIGNOFF PASS**, 30 passed; not applicable: antenna, rebuilt,
+faults, record (written: ``bench_late_load_cycles`` = 12 and this run's
+figures). Setup +39.1 ps, hold +2.1 ps, whole die 377.0 mW; levels (both
+partitions' runs pass), slack, clocks, routing, DRC (3,226 s), LVS, IR,
+equivalence, frozen, mutants (the two survivors of the closed top,
+explained in the verification plan) and goals pass.
+
+``make flat-timing-eco`` on runs 106d and 108 with the closed issue
+partition: FLAT TIMING PASS. func SS setup +3.9 ps, hold +4.8 ps; func FF
+hold +1.6 ps (at a partition boundary); shift SS hold +4.8 ps, shift FF hold
++1.6 ps, the same as on runs 106c and 107.

@@ -96,3 +96,4 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 106c,tmem_quadrant_eco,"run 106's route with the new cells' and nets' names escaped (2,774 cells, 2,785 nets), eco_u_slice6/entry_selected[116] and u_slice6/_0016_ routed again in a first scratch pass and slice 6's write-clock leaf in a second (49.3 um against 115.1); 12 threshold swaps, load_pending -4.98 to +3.86 ps in the flow; sign-off SIGNOFF FAIL, 28 passed; failed: routing (one M6 corner spacing between the rerouted leaf and clknet_0_u_slice6/write_clock[5]) and record (bench_late_load_cycles not in runs/signoff.csv); slack, clocks, DRC, LVS, equivalence, frozen, goals (late load 12) pass; setup +3.9 ps, hold +1.7 ps, 83.3 mW",32148,,5918.3,,3.9,0,1.7,0,1 routing marker,eco_pins.rst
 107,tmem_eco,"closed top (rebuilt to final on 2026-12-24) with the ECO quadrant's 106c views: ECO session 118 swaps, session hold -14.07 ps with its 25 ps at the partition pins; sign-off SIGNOFF FAIL, 29 passed; failed: levels (the ECO quadrant's run 106c fails) and record (bench_late_load_cycles not in runs/signoff.csv); setup +39.1 ps, hold +2.1 ps, 377.0 mW; DRC 4,202 s",16513,,4873,,39.1,0,2.1,0,clean,eco_pins.rst
 106d,tmem_quadrant_eco,"run 106's route, the second reroute pass with an M6 keep-out over the end of clknet_0_u_slice6/write_clock[5] in its scratch copy: slice 6's write-clock leaf 51.0 um, 0 markers; 12 threshold swaps; sign-off SIGNOFF PASS, 29 passed, figures recorded (bench_late_load_cycles 12); setup +3.9 ps, hold +1.7 ps, 83.3 mW",32148,,5918.3,,3.9,0,1.7,0,clean,eco_pins.rst
+108,tmem_eco,"closed top with the ECO quadrant's 106d views: ECO session 118 swaps, session hold -14.07 ps with its 25 ps at the partition pins; sign-off SIGNOFF PASS, 30 passed, figures recorded (bench_late_load_cycles 12); setup +39.1 ps, hold +2.1 ps, 377.0 mW; DRC 3,226 s",16513,,4873,,39.1,0,2.1,0,clean,eco_pins.rst

@@ -18,6 +18,7 @@ tmem,synth_cells,16513
 tmem,timed_endpoints,33266
 tmem,wire_length_um,195686
 tmem_eco,bench_cycles,1724
+tmem_eco,bench_late_load_cycles,12
 tmem_eco,bench_read_latency_cycles,7
 tmem_eco,bench_stream_columns,128
 tmem_eco,bench_stream_cycles,512
@@ -30,7 +31,7 @@ tmem_eco,exceptions,15
 tmem_eco,hold_slack_ns,0.002074
 tmem_eco,max_delays_ns,5.4
 tmem_eco,period_ns,1
-tmem_eco,power_mw,376.971
+tmem_eco,power_mw,376.982
 tmem_eco,setup_slack_ns,0.03907
 tmem_eco,synth_cells,16513
 tmem_eco,timed_endpoints,33266

@@ -38,12 +38,12 @@ and a load is served from any complete write-back entry
 serves such loads at the block's pins while the tensor cores hold reads
 off, and sign-off's bench check reads the late-load figure there: 12 cycles
 against at most 13. The ECO of this design on the closed quadrant's routed
-database is run 106c; its sign-off reads **SIGNOFF FAIL** with 28 checks
-passed and two failed (one routing corner spacing, and the record of the
-new figure), so **the ECO set is not signed off**; the table under *The
-late change* gives the figures. `v1.0` is tagged on the
-commit whose README reports run 105; it marks the release of the closed
-set, not a sign-off of the ECO.
+database (run 106d, flow of commit `6b60c96`) reads **SIGNOFF PASS** with
+29 checks passed, and the top with the ECO quadrant's views (run 108)
+reads **SIGNOFF PASS** with 30 passed; flat timing across the ECO
+databases passes. The table under *The late change* gives the figures.
+`v1.0` is tagged on the commit whose README reports run 105; it marks the
+release of the closed set, before the ECO.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
 passed on a clean clone of commit `cccc308` with an empty HOME: 8 passed, 0
 failed.
@@ -75,43 +75,45 @@ failed.
 
 ### The late change
 
-Run 106, the ECO of the present design on the closed quadrant's routed
-database (`runs/eco_pins.rst`). Its figures replace those of the ECO of the
+Run 106d, the ECO of the present design on the closed quadrant's routed
+database (`runs/eco_pins.rst`), and run 108, the top with its views. Its figures replace those of the ECO of the
 first design, which never acted at the block's pins and is described in
 `runs/eco_quadrant.rst`.
 
-![The ECO quadrant after routing, run 106, with its cells coloured by unit](runs/tmem_quadrant_eco_routed.png)
+![The ECO quadrant after routing, run 106d, with its cells coloured by unit](runs/tmem_quadrant_eco_routed.png)
 
 | target | specification | ECO quadrant | top with the ECO quadrant |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**, 28 passed; failed: `routing` (one M6 corner spacing between two of slice 6's write-clock nets, beside the leaf routed again) and `record` (the new late-load figure has no row in `runs/signoff.csv` yet) | **SIGNOFF FAIL**, 29 passed; failed: `levels`, `record` (run 107) |
-| late-load figure, main testbench at the block's pins | at most 13 cycles | 12 cycles; sign-off's `goals` check passes | |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (figures recorded in `runs/signoff.csv`) | **SIGNOFF PASS**, 30 passed (figures recorded) |
+| late-load figure, main testbench at the block's pins | at most 13 cycles | 12 cycles; sign-off's `goals` check passes | 12 cycles; `goals` passes |
 | setup at SS | at least 0 | +3.9 ps | +39.1 ps |
 | hold at FF | at least 0 | +1.7 ps | +2.1 ps |
-| clocks (slew, skew, gating) | sign-off's limits | pass | |
-| DRC, LVS | clean | pass | pass |
-| equivalence, frozen placement and pins | pass | pass | |
+| clocks (slew, skew, gating) | sign-off's limits | pass | pass |
+| routing, DRC, LVS | clean | pass (0 markers) | pass |
+| equivalence, frozen placement and pins | pass | pass | pass |
 | mutants, coverage on the patched RTL | 26 of 30 and 14 of 20; 90% | 29/30 and 19/20; 100% of lines and branches | |
 | cells added, removed | E3 estimate about 256 a slice | 2,821 added (348.7 um2), 166 removed | |
 | power, workload | no limit | 83.3 mW | whole die 377.0 mW |
-| commit and run | | run 106c, flow of `30a3e3a` | |
+| commit and run | | run 106d, flow of `6b60c96` | run 108, flow of `6b60c96` |
 
-The figures are those of run 106c: run 106's whole detailed route, with
-three nets routed again alone and the new cells' names escaped so that the
-flow's timing reads their wire (`runs/eco_pins.rst`). The first sign-off of
-run 106 had failed setup (-5.0 ps), the clock slew of one leaf (69.2 ps
-against 60) and one M3 spacing; 106c mends those three.
+The quadrant's figures are those of run 106d: run 106's whole detailed
+route, with three nets routed again alone (the clock leaf kept off a tree
+trunk's end by a keep-out in its scratch copy) and the new cells' names
+escaped so that the flow's timing reads their wire (`runs/eco_pins.rst`).
+The first sign-off of run 106 had failed setup (-5.0 ps), the clock slew
+of one leaf (69.2 ps against 60) and one M3 spacing, and run 106c one M6
+corner spacing beside the rerouted leaf; 106d mends all four.
 
-The top with the ECO quadrant's 106c views (`make tmem-eco-signoff`, run
-107 on 2026-12-25) reads **SIGNOFF FAIL** with 29 passed; failed: `levels`,
-since the ECO quadrant's run fails, and `record`, for the same new figure.
-Setup +39.1 ps, hold +2.1 ps, whole die 377.0 mW; slack, clocks, routing,
-DRC, LVS, IR, equivalence, frozen and goals pass. Flat timing across the
-ECO databases (`make flat-timing-eco`, four ECO quadrant instances with
-their netlists and SPEF) passes in both modes: func SS setup +3.9 ps, hold
+The top with the ECO quadrant's 106d views (`make tmem-eco-final`, then
+sign-off with `--record`, run 108 on 2026-12-25) reads **SIGNOFF PASS**
+with 30 passed: setup +39.1 ps, hold +2.1 ps, whole die 377.0 mW; levels
+(both partitions' runs pass), slack, clocks, routing, DRC, LVS, IR,
+equivalence, frozen and goals pass. Flat timing across the ECO databases
+(`make flat-timing-eco`, four ECO quadrant instances with their netlists
+and SPEF) passes in both modes (on runs 106d and 108): func SS setup +3.9 ps, hold
 +4.8 ps; FF hold +1.6 ps, at a partition boundary.
 
-![The top with the ECO quadrant after routing, run 107](runs/tmem_eco_routed.png)
+![The top with the ECO quadrant after routing, run 108](runs/tmem_eco_routed.png)
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and read latency and column rate on the project's own SRAM models,
@@ -131,20 +133,15 @@ skew, the top to GDS with SIGNOFF PASS (run 101), two clean-clone `make signoff`
 with SIGNOFF PASS at every closed level and the own checks passing (run 102, and run 105 with the ECO included), flat timing, the clock report and the IR split passing on it, the scan
 shift and four-state simulations on the final netlists, the late change's
 patch and bench on the patched copy (the pin-level cases, `make eco-bench`,
-`make eco-late`, `make eco-coverage`), the
+`make eco-late`, `make eco-coverage`), the ECO of the present design
+on the closed quadrant's routed database and the top with its views, both
+with SIGNOFF PASS (runs 106d and 108) and flat timing passing, the
 hand-off views of the three closed databases (`make handoff`, built on runs
 55, 56 and 58), and the review's channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure and cause where it
 is a miss:
 
-- the ECO of the present design of the late change (run 106c): SIGNOFF
-  FAIL with one M6 corner spacing between two of slice 6's write-clock
-  nets, which the single-net reroute's scratch copy does not see (it holds
-  the other nets as special wiring), and the record of the new late-load
-  figure, which sign-off writes with `--record` once a run passes; the top
-  with the ECO quadrant (run 107) fails only `levels` and `record` for
-  these reasons (`runs/eco_pins.rst`),
 - the closed top's ECO stage routes single nets with its own copy of the
   splice in `flow/lib/net_reroute.py` (`flow/tmem/eco_reroute.py`):
   folding it in would rerun the closed top's ECO stage, so it waits for
