@@ -317,9 +317,12 @@ in ``runs/``.
        hours), repair by threshold swaps for setup and by hold buffers on
        the new paths into ``load_word``, and the top's whole sign-off again
        on the new views, with flat timing.
-     - ECO run 106's whole detailed route, started on 2026-12-24. Its
-       repair, the top's sign-off and flat timing on the ECO database are
-       not yet run.
+     - ECO run 106's whole detailed route (3 h 52 min at 12 threads, one
+       marker left), three nets routed again alone and 12 threshold swaps:
+       run 106d reads SIGNOFF PASS (setup +3.9 ps, hold +1.7 ps); the top
+       on its views, run 108, reads SIGNOFF PASS (setup +39.1 ps, hold
+       +2.1 ps); flat timing on both ECO databases passes (run record *Late
+       change at the block's pins*).
    * - E5
      - A copy must step the load walk as a grant does, which changes the
        next state of the load sequencer's registers. Bringing in the
@@ -332,7 +335,8 @@ in ``runs/``.
        reason.
      - The ``frozen`` check of the ECO's sign-off configuration, whose
        ``except`` list ``make eco-except`` writes from run 106's 166 removed
-       cells. Not yet run on run 106's database.
+       cells. It passes in run 106d's sign-off, and in run 108's at the
+       top.
    * - E6
      - At the block's pins: an accumulating MMA on columns 32 to 39 whose
        write-back ends with an early ``last`` after column 32, with

@@ -555,11 +555,12 @@ README gives the state of every target. For integration these matter most:
 - The closed set was rebuilt from a clean checkout by one ``make signoff``
   (run 102), with every sign-off figure equal to runs 55, 56 and 101.
 - The top's hold margin at FF is 2.0 ps in sign-off and in flat timing.
-- The late change's ECO of the present design (run 106) is not signed off,
-  and no ECO hand-off set of it exists yet; the README gives the stage it
-  has reached. The ECO of the first design (run 97), whose set ``make
-  handoff-eco`` built before, is superseded, because that design never
-  served a load at the block's pins.
+- The late change's ECO of the present design reads SIGNOFF PASS in the
+  quadrant (run 106d) and at the top with its views (run 108), and flat
+  timing across the ECO databases passes; ``make handoff-eco`` builds its
+  hand-off set from those databases. The ECO of the first design (run 97),
+  whose set ``make handoff-eco`` built before, is superseded, because that
+  design never served a load at the block's pins.
 - The issue partition's utilization is 30.7% against 54% (run 35), and up to
   17% of a quadrant slice's cells lie outside its bank's channel (run 34).
   Neither changes the outline, the pins or the budgets.
