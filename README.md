@@ -156,7 +156,14 @@ is a miss:
 The ECO's own weaknesses (its higher hold requirement at the quadrant's
 `tc_wb_data` pins, six input arcs of its views through added cells, the
 reuse of frozen nets by random-pattern values) are listed in
-`doc/integration.rst` and `runs/eco_quadrant.rst`.
+`doc/integration.rst` and `runs/eco_quadrant.rst`. Its layout has three
+more: the single-net reroute holds the other nets as special wiring, to
+which the router keeps no corner spacing, so the clock pass's keep-out was
+placed from sign-off's marker and a new route of the ECO needs its lists
+read again; two frozen registers of the removed bypass module keep a bare
+slash in their names, so the flow's timing misses their nets' wire, which
+sign-off reads; and its whole detailed route spent 52 of its 64 iterations on one
+marker that the reroute stage then mended (`doc/eco.rst`).
 
 Weaknesses found and left: the top passes by thin margins (hold +2.0 ps at
 FF, its worst slew pin 0.4 ps under the limit), and its regional clock taps
