@@ -170,7 +170,7 @@ eco-report:
 	@cat $(ECO_REPORTS)/eco_place.rpt $(ECO_REPORTS)/eco_grt.rpt $(ECO_REPORTS)/eco_timing.rpt 2>/dev/null || true
 
 # BOUNDARY ARCS THROUGH ADDED CELLS
-# The ports whose cones pass through cells that the ECO added, whose pins the flow's own SPEF misses.
+# The ports whose cones pass through cells that the ECO added (the views' arcs through new cells).
 .PHONY: eco-boundary
 eco-boundary: $(ECO_STAMPS)/final.done
 	ECO_RESULTS=$(ECO_RESULTS) openroad -python -exit scripts/eco_boundary_cells.py $(ECO_RESULTS) 2>&1 \

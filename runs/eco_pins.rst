@@ -272,6 +272,30 @@ same database without ``--record`` read the routing check clean and failed it
 only because the pending row for the corner spacing still stood; it was
 stopped and run again with the row removed.
 
+``make eco-boundary`` on run 106d's final database (2026-12-25) walks
+every boundary port's combinational cone up to the first register, clock
+gate or macro and lists the cells added by the ECO in it. Its script first
+failed on this database, as it looked the new cells up by the names before
+the rename; it now looks a listed ``eco_`` name up with its slash escaped
+as well, and still fails on a name that the database holds in neither form
+(tried with ``eco_u_slice9/_99999_``)::
+
+  rf_ld_ready INPUT 2 added cells: eco_u_load_stream\/_683_ eco_u_load_stream\/_757_ (AOI21x1_ASAP7_75t_L)
+  scan_en INPUT 3 added cells: hold10497 hold10498 wire10510 (BUFx16f_ASAP7_75t_R, BUFx2_ASAP7_75t_R, HB4xp67_ASAP7_75t_R)
+  tc_wb_data[201] INPUT 1 added cells: hold10538 (BUFx2_ASAP7_75t_R)
+  tc_wb_data[226] INPUT 2 added cells: wire10515 wire10516 (BUFx6f_ASAP7_75t_L)
+  tc_wb_data[229] INPUT 2 added cells: wire10513 wire10514 (BUFx12f_ASAP7_75t_R, BUFx6f_ASAP7_75t_L)
+  tc_wb_data[235] INPUT 2 added cells: wire10511 wire10512 (BUFx12f_ASAP7_75t_R, BUFx6f_ASAP7_75t_L)
+  tc_wb_last INPUT 5 added cells: clone10518 eco_u_writeback\/_632_ ... (AND4x1, AOI21x1, BUFx2, BUFx6f, OA21x2)
+  tc_wb_valid INPUT 8 added cells: clone10518 eco_u_writeback\/_632_ ... (AND4x1, AO21x1, AOI21x1, BUFx2, BUFx6f, OA21x2)
+  FIGURE boundary_ports_through_added_cells 8 of 838 (inputs 8, outputs 0)
+
+Since the rename the flow reads the wire on these cells' pins. Of the two
+new registers whose names keep a bare slash, a walk of the same cones
+(run by hand in a scratch script, not committed) finds one net in a port's
+cone: the scan enable's buffered net ``net10497``, timed in shift mode
+only.
+
 Run 107: the top with the ECO quadrant
 --------------------------------------
 

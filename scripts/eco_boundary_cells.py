@@ -1,9 +1,11 @@
 # Lists the ECO quadrant's boundary ports whose combinational cone, up to the first register, clock gate or
-# macro, passes through a cell that the ECO added. The flow's own sessions read no parasitics on those cells'
-# pins, so these are the arcs of the ECO's Liberty views that miss some wire (doc/eco.rst).
+# macro, passes through a cell that the ECO added: the arcs of the ECO's Liberty views that run through new cells.
+# Before the ECO stage escaped the slash in the new cells' names, the flow's SPEF left those cells' pins out, so
+# these arcs missed some wire; since the rename the flow reads it (doc/eco.rst, Detailed route and repair).
 # Usage: openroad -python -exit scripts/eco_boundary_cells.py RESULTS_DIR
 import collections
 import os
+import re
 import sys
 
 from openroad import Design, Tech
@@ -22,10 +24,25 @@ tech = Tech()
 design = Design(tech)
 design.readDb(os.path.join(results, "6_final.odb"))
 block = design.getBlock()
-missing = [name for name in added if block.findInst(name) is None]
+# After the reroute the ECO stage escapes the slash in the new cells' names (flow/tmem_quadrant_eco/rename.py), so
+# a listed eco_ name is looked up as written and then with its slash escaped.
+BARE = re.compile(r"(?<!\\)/")
+
+
+def stored(name):
+    if block.findInst(name) is not None:
+        return name
+    if name.startswith("eco_") and block.findInst(BARE.sub(r"\\/", name)) is not None:
+        return BARE.sub(r"\\/", name)
+    return None
+
+
+found = {name: stored(name) for name in added}
+missing = [name for name, inst_name in found.items() if inst_name is None]
 if missing:
     print(f"FAIL {len(missing)} listed cells are not in the database, e.g. {missing[0]}")
     sys.exit(1)
+added = set(found.values())
 
 SEQUENTIAL = ("DFF", "SDF", "ICG", "DLL", "DHL", "ASYNC")
 
