@@ -409,4 +409,6 @@ in ``runs/``.
      - medium
      - The ECO shape lists ``u_mma_queue`` with its changed and new
        registers, and the figures are restated from the ECO run.
-     - The ECO run record of the present design.
+     - The ECO run record of the present design. The specification's *ECO
+       shape* gives ECO run 106's 2,821 cells (348.7 um2), also above the
+       bound, 8.2% of the core's free area.

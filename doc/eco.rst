@@ -327,8 +327,9 @@ in the database (``flow/tmem_quadrant_eco/rename.py``), as the clock
 tree's flat names have. With a bare slash (``eco_u_slice6/_4292_``) the
 SPEF reader took it for a hierarchy divider below an instance that does
 not exist, and left the wire on the new cells' pins out of the repair's
-timing and of the views. Two registers of the removed bypass module
-(``u_bypass/hit_entry``, ``u_bypass/load_hit``) keep a bare slash, and the
+timing and of the views. Two new registers of the copy's module
+(``u_bypass/hit_entry``, ``u_bypass/load_hit``) keep their RTL names, whose
+bare slash names a module that the flat database does not hold, and the
 flow's timing still misses their nets' wire.
 
 The repair after the route changes no wire. Cells are swapped between
@@ -343,7 +344,7 @@ Weaknesses
 
 - An endpoint taken as unchanged, and a frozen net reused in a new cone, on
   the strength of random patterns and support are proved only by the
-  sign-off's equivalence check, which has not run on run 106's database.
+  sign-off's equivalence check, which passes on run 106d's database.
 - The whole global route reroutes the frozen paths too, so the closed
   database's slack does not carry over. In run 106 the worst setup path
   after the repair at global route is frozen (the input ``tc_wb_valid`` into

@@ -506,11 +506,15 @@ instances as that partition's own GDS of the same set, which also shows that
 the ECO top carries the ECO quadrant.
 
 Figures that rest on the SRAMs' typical-only views are estimates. The README
-states whether the block is signed off. So far the hand-off has been built
-for the two partitions, from the databases of runs 50 and 51, and the
-issue partition's func SDC was read back in OpenSTA with its hand-off
-netlist and SPEF and the kit's slow libraries. The top's views and the ECO set have not been
-built, because their databases do not exist yet.
+states whether the block is signed off. ``make handoff-eco`` built the ECO
+set on 2026-12-25 from the ECO quadrant of run 106d, the ECO top of run 108
+and the closed issue partition as rebuilt on 2026-12-24 (sign-off PASS,
+with run 56's figures). ``make handoff`` built the closed set on
+2026-12-22 from the databases of runs 55, 56 and 58; run 58's top failed
+sign-off, and the closed set has not been built again from the signed-off
+top of run 101. The issue partition's func SDC was read back in OpenSTA
+with its hand-off netlist and SPEF and the kit's slow libraries on the set
+of run 51 only.
 
 On the chip
 -----------

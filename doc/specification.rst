@@ -1453,8 +1453,12 @@ placed between the two groups of registers. Synthesis of the patched RTL
 restructures the cone of ``walk_pending[1]`` as a whole; the ECO stage
 takes each of its nets that computes what a frozen net computes from the
 frozen database, which leaves 26 new cells in ``u_pending``. The ECO adds
-2,697 cells (335.2 um2) and removes 122 that drive nothing afterwards (ECO
-run 97).
+2,821 cells (348.7 um2) and removes 166 that drive nothing afterwards (ECO
+run 106, run record *Late change at the block's pins*). That is above the
+bound of 2,270 cells and 295 um2: each slice takes 305 new cells with its
+two flops, the copy's module 162, the control strip's other modules 193
+and the quadrant level 26, and the new area after placement is 8.2% of the
+core's free area.
 
 On the closed database at SS, with the constraints' derates and propagated
 clocks, the endpoints whose cones gain a gate have this setup slack:
@@ -1503,7 +1507,8 @@ frozen flops at both ends, so the ECO's repair uses threshold swaps for
 setup and hold buffers for hold. Should every one
 of these paths need a ``BUFx2`` (0.073 um2), a slice takes 18.7 um2 more,
 and its channel at most 20% at the bound (``u_bank4``). The hit registers'
-slack is estimated and will be read on the ECO database. The routed nets
+slack is estimated here; on the ECO database of run 106d every endpoint,
+these among them, meets setup at SS in sign-off (worst +3.9 ps). The routed nets
 change in every slice, so the ECO needs a whole detailed route of the
 quadrant (about four hours), and the top's sign-off runs again on the new
 views with flat timing.

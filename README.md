@@ -100,9 +100,6 @@ The quadrant's figures are those of run 106d: run 106's whole detailed
 route, with three nets routed again alone (the clock leaf kept off a tree
 trunk's end by a keep-out in its scratch copy) and the new cells' names
 escaped so that the flow's timing reads their wire (`runs/eco_pins.rst`).
-The first sign-off of run 106 had failed setup (-5.0 ps), the clock slew
-of one leaf (69.2 ps against 60) and one M3 spacing, and run 106c one M6
-corner spacing beside the rerouted leaf; 106d mends all four.
 
 The top with the ECO quadrant's 106d views (`make tmem-eco-final`, then
 sign-off with `--record`, run 108 on 2026-12-25) reads **SIGNOFF PASS**
@@ -130,14 +127,15 @@ level, both partitions from synthesis to GDS with SIGNOFF PASS (quadrant
 runs 41, 50 and 55, issue partition runs 44, 51 and 56), the top's grid
 (static drop within 2% in sign-off), its clock feed, spine and port-register
 skew, the top to GDS with SIGNOFF PASS (run 101), two clean-clone `make signoff` runs
-with SIGNOFF PASS at every closed level and the own checks passing (run 102, and run 105 with the ECO included), flat timing, the clock report and the IR split passing on it, the scan
+with SIGNOFF PASS at every closed level and the own checks passing (run 102, and run 105 with the superseded first design's ECO included), flat timing, the clock report and the IR split passing on it, the scan
 shift and four-state simulations on the final netlists, the late change's
 patch and bench on the patched copy (the pin-level cases, `make eco-bench`,
 `make eco-late`, `make eco-coverage`), the ECO of the present design
 on the closed quadrant's routed database and the top with its views, both
 with SIGNOFF PASS (runs 106d and 108) and flat timing passing, the
-hand-off views of the three closed databases (`make handoff`, built on runs
-55, 56 and 58), and the review's channel finding (S6).
+hand-off views of the ECO set, which chip integration takes (`make
+handoff-eco`, built on runs 106d and 108 with the closed issue partition),
+and the review's channel finding (S6).
 
 Open, each listed in `signoff/pending` with its figure and cause where it
 is a miss:
@@ -146,6 +144,9 @@ is a miss:
   splice in `flow/lib/net_reroute.py` (`flow/tmem/eco_reroute.py`):
   folding it in would rerun the closed top's ECO stage, so it waits for
   the top's next rebuild,
+- the closed set's hand-off views were built on runs 55, 56 and 58, so
+  its top's are from a database that failed sign-off and have not been
+  built again from run 101's (`doc/integration.rst`, *Views*),
 - the issue partition's utilization, 30.7% against 54%: at 54% an outline
   is either too narrow to route (24.624 um) or too short for the channel
   limit (114.48 um), so the partition is as tall as a quadrant and 40.176 um
@@ -153,17 +154,26 @@ is a miss:
 - the quadrant's slices, of which up to 17% of the cells lie outside their
   bank's channel (run 34: 83.1% beside their bank at worst).
 
-The ECO's own weaknesses (its higher hold requirement at the quadrant's
-`tc_wb_data` pins, six input arcs of its views through added cells, the
-reuse of frozen nets by random-pattern values) are listed in
-`doc/integration.rst` and `runs/eco_quadrant.rst`. Its layout has three
-more: the single-net reroute holds the other nets as special wiring, to
-which the router keeps no corner spacing, so the clock pass's keep-out was
-placed from sign-off's marker and a new route of the ECO needs its lists
-read again; two frozen registers of the removed bypass module keep a bare
-slash in their names, so the flow's timing misses their nets' wire, which
-sign-off reads; and its whole detailed route spent 52 of its 64 iterations on one
-marker that the reroute stage then mended (`doc/eco.rst`).
+The present ECO's weaknesses, with where each is recorded: its hold
+margins are thin (ECO quadrant +1.7 ps at FF, top +2.1 ps, flat timing
++1.6 ps at FF; runs 106d and 108, `runs/eco_pins.rst`); an endpoint taken
+as unchanged and a frozen net reused in a new cone rest on values on random
+patterns, which only sign-off's equivalence check proves (it passes in run
+106d), and the repair after the detailed route is by threshold swaps
+alone (`doc/eco.rst`, *Weaknesses*). Eight of the ECO quadrant's 838 ports,
+all inputs, have a cell added by the ECO in their cone, so those arcs of
+its views run through new cells, whose wire the flow reads since the
+rename (`make eco-boundary` on run 106d). Its layout has three more: the single-net
+reroute holds the other nets as special wiring, to which the router keeps
+no corner spacing, so the clock pass's keep-out was placed from sign-off's
+marker and a new route of the ECO needs its lists read again; two new
+registers of the copy's module (`u_bypass/hit_entry`, `u_bypass/load_hit`)
+keep their RTL names, whose bare slash names a module that the flat
+database does not hold, so the flow's timing and views miss their nets'
+wire, which sign-off reads (of the ports' cones only `scan_en`'s, timed in
+shift mode, reaches one of those nets); and its whole detailed route spent
+52 of its 64 iterations on one marker that the reroute stage then mended
+(`doc/eco.rst`).
 
 Weaknesses found and left: the top passes by thin margins (hold +2.0 ps at
 FF, its worst slew pin 0.4 ps under the limit), and its regional clock taps
