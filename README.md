@@ -45,7 +45,7 @@ databases passes. The table under *The late change* gives the figures.
 `v1.0` is tagged on the commit whose README reports run 105; it marks the
 release of the closed set, before the ECO.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
-passed on a clean clone of commit `9df00ad` with an empty HOME: 8 passed, 0
+passed on a clean clone of commit `1ad95d0` with an empty HOME: 8 passed, 0
 failed.
 
 ## Targets and results
