@@ -2,7 +2,7 @@
 # Two lanes run side by side: the quadrant's flow with its early check, and everything else. Every step runs
 # even after a failure, and the target fails if any step did.
 CI_FLOW_STEPS := ci-flow ci-early-tmem_quadrant
-CI_STEPS := ci-power-sources $(foreach level,$(LEVELS),ci-function-$(level)) ci-early-tmem_issue ci-early-tmem
+CI_STEPS := ci-make-names ci-power-sources $(foreach level,$(LEVELS),ci-function-$(level)) ci-early-tmem_issue ci-early-tmem
 CI_SIGNOFF_CORES ?= 6
 ci_logs := build/constraints/ci
 
@@ -45,6 +45,12 @@ ci-function-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_function,$(level))))
+
+# MAKE VARIABLE NAMES
+# Each make variable is defined in one place only (scripts/check_make_names.sh).
+.PHONY: ci-make-names
+ci-make-names:
+	scripts/check_make_names.sh
 
 # POWER FEED POINTS
 # The committed feed points must match the top's core area and M9 straps.

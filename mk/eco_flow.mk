@@ -94,7 +94,7 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sha $(ECO_STAMPS)/grt.done
 # Run 106's router ended with one marker, an M2 spacing between a bank's obstruction and a new net.
 ECO_SCRATCH := $(ECO_RESULTS)/net_reroute
 ECO_LOGS := $(ECO_WORK)/logs/asap7/tmem_quadrant/base
-eco_reroute_env = NET_REROUTE_SETTINGS=flow/$(ECO_FLOW)/fastroute.tcl \
+net_reroute_env = NET_REROUTE_SETTINGS=flow/$(ECO_FLOW)/fastroute.tcl \
 	MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/common.mk) \
 	MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/tmem_quadrant/config.mk) \
 	MIN_CLK_ROUTING_LAYER=$(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER *?= *//p' $(FLOW_HOME)/platforms/asap7/config.mk)
@@ -103,7 +103,7 @@ define eco_reroute_pass
 	rm -rf $(ECO_SCRATCH)_$(1)
 	openroad -python -exit -threads $(ECO_THREADS_ROUTE) flow/lib/net_reroute.py prepare $(2) $(3) $(4) $(ECO_SCRATCH)_$(1) \
 		2>&1 | tee $(ECO_LOGS)/4_reroute_$(1)_prepare.log
-	NET_REROUTE_SCRATCH=$(ECO_SCRATCH)_$(1) $(eco_reroute_env) openroad -exit -no_init -threads $(ECO_THREADS_ROUTE) \
+	NET_REROUTE_SCRATCH=$(ECO_SCRATCH)_$(1) $(net_reroute_env) openroad -exit -no_init -threads $(ECO_THREADS_ROUTE) \
 		flow/lib/net_reroute.tcl 2>&1 | tee $(ECO_LOGS)/4_reroute_$(1).log
 	openroad -python -exit -threads $(ECO_THREADS_ROUTE) flow/lib/net_reroute.py splice $(2) $(ECO_SCRATCH)_$(1) $(5) \
 		2>&1 | tee $(ECO_LOGS)/4_reroute_$(1)_splice.log
