@@ -557,7 +557,8 @@ the clock report and the split of the static drop (top plus worst partition
 README gives the state of every target. For integration these matter most:
 
 - The closed set was rebuilt from a clean checkout by one ``make signoff``
-  (run 102), with every sign-off figure equal to runs 55, 56 and 101.
+  (runs 102 and 105, and run 109 at commit ``3e788b0`` on a new machine),
+  with every sign-off figure equal to runs 55, 56 and 101.
 - The top's hold margin at FF is 2.0 ps in sign-off and in flat timing.
 - The late change's ECO of the present design reads SIGNOFF PASS in the
   quadrant (run 106d) and at the top with its views (run 108), and flat

@@ -1,5 +1,85 @@
-Clean-clone make signoff with the ECO (run 105)
-===============================================
+Clean-clone make signoff
+========================
+
+Run 109 (commit 3e788b0)
+------------------------
+
+``make -j 3 NUM_CORES=8 signoff`` was started from a clean clone of commit
+``3e788b0`` into an empty build folder on a new machine on 2026-12-26 at
+15:42, at the closed levels' thread count of 8 and the ECO stages' pinned
+counts. The times below are those of each level's sign-off report.
+
+Closed levels
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clean clone (run 109)
+     - finished
+   * - ``tmem_quadrant``
+     - SIGNOFF PASS, 28 passed
+     - 17:17
+   * - ``tmem_issue``
+     - SIGNOFF PASS, 28 passed
+     - 16:56
+   * - ``tmem``
+     - SIGNOFF PASS, 29 passed
+     - 19:44
+
+The lock check is not applicable in the clone, which has no locked limits
+beside it. Every figure of the three reports equals ``runs/signoff.csv``
+(``scripts/signoff_figures.py`` on the clone's reports, sorted and
+compared with ``diff``), and sign-off's own ``record`` check passes at
+each level. The databases of runs 55, 56 and 101 were on the earlier
+machine, so no byte comparison was made.
+
+The top's ECO stage (``5_4_eco.log``) ends as in run 101: after the swaps
+setup +18.94 ps and hold -0.33 ps, with warning FLW-0996. The hold miss is
+against the session's own margins at the issue partition
+(``flow/tmem/eco_hold_margin.tcl``: 12 ps more hold uncertainty at its
+clock pin and a 10% early derate on its arcs), on ``u_issue/bar_data[30]`` to
+``u_bar/spare_data[30]`` at SS, printed in the log as ``-0.3 slack
+(VIOLATED)``; the path has no top cell that a swap could change, and the
+top takes no new route. Sign-off reads the top's hold without those
+margins: +10.0 ps at SS, +12.2 ps at TT and +2.0 ps at FF (its
+``hold.rpt`` per corner). Its single-net reroute routed
+``net6023`` and ``rd_data[889]`` again alone, each to 0 markers in its
+scratch copy.
+
+The project's own checks on the closed levels pass in the same make, with
+run 105's figures: flat timing (func SS setup +13.5 ps, hold +4.8 ps; FF
+hold +2.0 ps, boundary hold +3.4 ps; 204,881 clock leaves), the clock
+report (port registers within 32.9 ps of their mean in the quadrant, 49.1
+ps in the issue partition and 42.0 ps at the top, at SS, against 50), the
+IR split (2.102% VDD, 2.150% VSS against 3%), four-state on RTL and
+netlist, the scan shift of the top's 24 chains, the floorplan and SLVT
+checks (SLVT quadrant 507 of 37,707, issue partition 672 of 16,826, top 61
+of 37,192), and ``make eco-late`` (eleven of the twelve runs take the frozen RTL's
+cycles, the copy case 29,226 against 15,605; late_load_cycles 12 against
+at most 13).
+
+The ECO
+~~~~~~~
+
+The same make built the ECO from the clone's closed quadrant, each stage at
+its pinned thread count (4 to global route, 12 after it). The whole
+detailed route gave run 106's markers iteration for iteration (19,050,
+4,119, 3,425, 678, 537, 469, 353, 155, 76, 22, 10, 10, then one M2
+spacing between bank 6's macro and ``eco_u_slice6/entry_selected[116]``
+to the end) in 2 h 44 min at 12 threads beside the closed top's route and
+the partitions' sign-off. The reroute, the threshold swaps, the final
+stage and the views followed, and the ECO quadrant reads SIGNOFF PASS (at
+20:14) with 29 passed (not applicable: lock, antenna, rebuilt, levels, faults), every
+figure equal to run 106d's in ``runs/signoff.csv`` (compared with
+``diff``), with ``record`` passing. The top's ECO session ended as in run
+108 (118 swaps kept; setup +31.14 ps, hold -14.07 ps against its 25 ps at
+the partition pins). The top's ECO sign-off had not ended when this was
+written.
+
+Run 105 (commit 3ff00f0)
+------------------------
 
 ``make -j 3 NUM_CORES=8 signoff`` was started from a clean clone of commit
 ``3ff00f0`` into an empty build folder on 2026-12-23 at 18:46, and ran
@@ -17,7 +97,7 @@ whole detailed route, 12 after it), whatever ``NUM_CORES`` is, and the
 closed levels at 8, as in runs 55, 56, 101 and 102.
 
 Closed levels
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +138,7 @@ quadrant 507 of 37,707, issue partition 672 of 16,826, top 61 of 37,192,
 late_load_cycles 13 against at most 13).
 
 The ECO
--------
+~~~~~~~
 
 The same make then built the ECO from the clean clone's closed quadrant.
 Every ECO stage's database is byte-identical to run 97's: the netlist

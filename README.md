@@ -13,21 +13,22 @@ abstract), `tmem_issue` and the top `tmem`, with 35 macros in all.
 
 ![The top after routing, run 101, with its partitions' cells coloured by unit](runs/tmem_routed.png)
 
-Every closed level reads **SIGNOFF PASS** in one `make signoff` from a
-clean clone into an empty build folder (run 105, commit `3ff00f0`, resumed
-at `f33aa24` for the ECO's part, see `runs/release.rst`): the quadrant (28
-checks passed), the issue partition (28) and the top (29), with every
+Every closed level reads **SIGNOFF PASS** in one `make -j 3 NUM_CORES=8
+signoff` from a clean clone of commit `3e788b0` into an empty build folder
+on a new machine (run 109, 2026-12-26, `runs/release.rst`): the quadrant
+(28 checks passed), the issue partition (28) and the top (29), with every
 sign-off figure equal to the runs that closed them (quadrant run 55, issue
-partition run 56, top run 101, flow of commit `29707e0`) and the
-partitions' final databases byte-identical to theirs. The project's own
-checks pass in the same run: flat timing across the levels at SS and FF in
-both modes, the clock report, the IR split, the four-state runs, the scan
-shift and the floorplan and SLVT checks. The top's last misses of run 90
-were mended on its routed database in the ECO stage, without a new route
-(`runs/eighth_pass.rst`).
-The closed partitions were rebuilt on a new machine on 2026-12-24 and read
-SIGNOFF PASS again, with sign-off's `record` check against
-`runs/signoff.csv` passing (quadrant and issue partition, 29 passed each).
+partition run 56, top run 101, flow of commit `29707e0`) as
+`runs/signoff.csv` records them, and sign-off's `record` check passing.
+The project's own checks pass in the same run: flat timing across the
+levels at SS and FF in both modes, the clock report, the IR split, the
+four-state runs, the scan shift and the floorplan and SLVT checks. The
+top's last misses of run 90 were mended on its routed database in the ECO
+stage, without a new route (`runs/eighth_pass.rst`).
+The same make built the ECO of the present design from the clone's closed
+quadrant: the ECO quadrant reads **SIGNOFF PASS** with 29 passed, every
+figure equal to run 106d's in `runs/signoff.csv`; the top with its views
+was still in sign-off when this was written.
 
 The late change (a register load of a column that waits complete in the
 write-back buffer is served from that buffer) is designed so that it acts
@@ -45,7 +46,7 @@ databases passes. The table under *The late change* gives the figures.
 `v1.0` is tagged on the commit whose README reports run 105; it marks the
 release of the closed set, before the ECO.
 Figures name their run in `runs/runs.csv`. `.ci/run` (which calls `make ci`)
-passed on a clean clone of commit `1ad95d0` with an empty HOME: 8 passed, 0
+passed on a clean clone of commit `3e788b0` with an empty HOME: 9 passed, 0
 failed.
 
 ## Targets and results
@@ -126,8 +127,8 @@ RTL freeze, scan chains stitched by location, the clock trees of every
 level, both partitions from synthesis to GDS with SIGNOFF PASS (quadrant
 runs 41, 50 and 55, issue partition runs 44, 51 and 56), the top's grid
 (static drop within 2% in sign-off), its clock feed, spine and port-register
-skew, the top to GDS with SIGNOFF PASS (run 101), two clean-clone `make signoff` runs
-with SIGNOFF PASS at every closed level and the own checks passing (run 102, and run 105 with the superseded first design's ECO included), flat timing, the clock report and the IR split passing on it, the scan
+skew, the top to GDS with SIGNOFF PASS (run 101), three clean-clone `make signoff` runs
+with SIGNOFF PASS at every closed level and the own checks passing (run 102, run 105 with the superseded first design's ECO included, and run 109 at `3e788b0` with the present ECO), flat timing, the clock report and the IR split passing on it, the scan
 shift and four-state simulations on the final netlists, the late change's
 patch and bench on the patched copy (the pin-level cases, `make eco-bench`,
 `make eco-late`, `make eco-coverage`), the ECO of the present design
@@ -176,7 +177,15 @@ shift mode, reaches one of those nets); and its whole detailed route spent
 (`doc/eco.rst`).
 
 Weaknesses found and left: the top passes by thin margins (hold +2.0 ps at
-FF, its worst slew pin 0.4 ps under the limit), and its regional clock taps
+FF, its worst slew pin 0.4 ps under the limit). Its ECO stage misses its own
+hold target: after the swaps it ends with hold -0.33 ps at SS on
+`u_issue/bar_data[30]` to `u_bar/spare_data[30]` against the margins that
+the session adds at the issue partition (12 ps more hold uncertainty and a
+10% early derate, `flow/tmem/eco_hold_margin.tcl`), which its log prints as
+`-0.3 slack (VIOLATED)` with warning FLW-0996; the path has no top cell for
+a swap, and the top takes no new route. Sign-off, without those margins,
+reads the top's hold at +10.0 ps at SS and +2.0 ps at FF (runs 101 and
+109). The top's regional clock taps
 are balanced by the ECO stage's swaps on the routed wires, since their delay
 chains are sized on placement parasitics, so a new route of the top needs
 that stage again (`runs/eighth_pass.rst`). The issue partition's port-register skew passes
@@ -208,7 +217,7 @@ on the machine, and Debian's `rumur` for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants on every level, the quadrant's flow to global placement with its checks, the early constraint checks, and the floorplan check |
+| `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants on every level, the quadrant's flow to global placement with its checks, the early constraint checks, the floorplan check, and that no make variable is defined twice |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | runs both Murphi models and their broken variants (outside CI, about 45 minutes) |
 | `make LEVEL-place`, `-cts`, `-grt`, `-route`, `-eco`, `-final` | one level through that stage |
