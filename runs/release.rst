@@ -75,8 +75,16 @@ stage and the views followed, and the ECO quadrant reads SIGNOFF PASS (at
 figure equal to run 106d's in ``runs/signoff.csv`` (compared with
 ``diff``), with ``record`` passing. The top's ECO session ended as in run
 108 (118 swaps kept; setup +31.14 ps, hold -14.07 ps against its 25 ps at
-the partition pins). The top's ECO sign-off had not ended when this was
-written.
+the partition pins). The top with the ECO quadrant's views reads
+SIGNOFF PASS (at 20:53) with 30 passed (not applicable: lock, antenna,
+rebuilt, faults; DRC 2,337 s), every figure equal to run 108's in
+``runs/signoff.csv``, with ``levels`` and ``record`` passing.
+
+The ECO's own checks pass in the same make: the patched bench's twelve
+runs, coverage of the patched quadrant RTL (100% of lines and branches
+against 90%), and flat timing on the ECO databases (func SS setup +3.9 ps,
+hold +4.8 ps; FF hold +1.6 ps, boundary hold +1.6 ps; 215,725 clock
+leaves), as on runs 106d and 108. The make ended at 21:12 with exit code 0.
 
 Run 105 (commit 3ff00f0)
 ------------------------

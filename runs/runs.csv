@@ -97,4 +97,4 @@ run,level,stage reached,cells at synthesis,cells placed,cell area (um2),utilizat
 107,tmem_eco,"closed top (rebuilt to final on 2026-12-24) with the ECO quadrant's 106c views: ECO session 118 swaps, session hold -14.07 ps with its 25 ps at the partition pins; sign-off SIGNOFF FAIL, 29 passed; failed: levels (the ECO quadrant's run 106c fails) and record (bench_late_load_cycles not in runs/signoff.csv); setup +39.1 ps, hold +2.1 ps, 377.0 mW; DRC 4,202 s",16513,,4873,,39.1,0,2.1,0,clean,eco_pins.rst
 106d,tmem_quadrant_eco,"run 106's route, the second reroute pass with an M6 keep-out over the end of clknet_0_u_slice6/write_clock[5] in its scratch copy: slice 6's write-clock leaf 51.0 um, 0 markers; 12 threshold swaps; sign-off SIGNOFF PASS, 29 passed, figures recorded (bench_late_load_cycles 12); setup +3.9 ps, hold +1.7 ps, 83.3 mW",32148,,5918.3,,3.9,0,1.7,0,clean,eco_pins.rst
 108,tmem_eco,"closed top with the ECO quadrant's 106d views: ECO session 118 swaps, session hold -14.07 ps with its 25 ps at the partition pins; sign-off SIGNOFF PASS, 30 passed, figures recorded (bench_late_load_cycles 12); setup +39.1 ps, hold +2.1 ps, 377.0 mW; DRC 3,226 s",16513,,4873,,39.1,0,2.1,0,clean,eco_pins.rst
-109,all levels and the ECO,"clean-clone make -j 3 NUM_CORES=8 signoff at 3e788b0 on a new machine: SIGNOFF PASS at tmem_quadrant (28 passed), tmem_issue (28) and tmem (29, lock not applicable in the clone), every figure equal to runs/signoff.csv (runs 55, 56, 101), record passes; the top's ECO stage ends with session hold -0.33 ps against its added margins (FLW-0996), sign-off hold +10.0/+12.2/+2.0 ps SS/TT/FF; own checks pass with run 105's figures; ECO route as run 106 (2 h 44 min at 12 threads), tmem_quadrant_eco SIGNOFF PASS (29 passed), figures equal to run 106d; tmem_eco sign-off not ended at this record",,,,,39.5,,2.0,,0,release.rst
+109,all levels and the ECO,"clean-clone make -j 3 NUM_CORES=8 signoff at 3e788b0 on a new machine: SIGNOFF PASS at tmem_quadrant (28 passed), tmem_issue (28) and tmem (29, lock not applicable in the clone), every figure equal to runs/signoff.csv (runs 55, 56, 101), record passes; the top's ECO stage ends with session hold -0.33 ps against its added margins (FLW-0996), sign-off hold +10.0/+12.2/+2.0 ps SS/TT/FF; own checks pass with run 105's figures; ECO route as run 106 (2 h 44 min at 12 threads), tmem_quadrant_eco SIGNOFF PASS (29 passed) and tmem_eco SIGNOFF PASS (30 passed), figures equal to runs 106d and 108; ECO bench, coverage and flat timing pass; make exit 0",,,,,39.5,,2.0,,0,release.rst

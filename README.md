@@ -26,9 +26,11 @@ four-state runs, the scan shift and the floorplan and SLVT checks. The
 top's last misses of run 90 were mended on its routed database in the ECO
 stage, without a new route (`runs/eighth_pass.rst`).
 The same make built the ECO of the present design from the clone's closed
-quadrant: the ECO quadrant reads **SIGNOFF PASS** with 29 passed, every
-figure equal to run 106d's in `runs/signoff.csv`; the top with its views
-was still in sign-off when this was written.
+quadrant and judged both ECO levels: the ECO quadrant reads **SIGNOFF
+PASS** with 29 passed and the top with its views **SIGNOFF PASS** with 30,
+every figure equal to runs 106d and 108 in `runs/signoff.csv`, and the
+ECO's own checks (patched bench, coverage, flat timing on the ECO
+databases) pass; the make exited 0.
 
 The late change (a register load of a column that waits complete in the
 write-back buffer is served from that buffer) is designed so that it acts
